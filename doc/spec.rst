@@ -165,6 +165,11 @@ Column 3 transferred                            13
 This leaves three edges of margin against the bound of 16. Behind a larger
 block, the coefficient buffer holds the 4x4 block's first beat until at most
 four earlier pixel beats are left before the adder, so the same budget holds.
+The engine takes a new 4x4 block no sooner than 6 cycles after the one
+before, because the next block's rows may enter the networks only after the
+two column pairs of the block before have read the 4x4 tile. Two idle cycles
+then separate the columns of consecutive 4x4 blocks at the adder, and the
+coefficient buffer counts them in its admission rule (section 8.2).
 
 The second table gives the loop from a reconstructed column leaving the adder
 to the dependent block's first predicted column reaching it, against the bound
@@ -433,9 +438,9 @@ the adder 8 edges after the first coefficient beat is accepted when nothing
 is ahead of it. A 4x4 block accepted at edge t therefore meets the bound
 when E(t) + L <= 11. E(t) is the number of cycles from edge t until every
 earlier transform block has left the adder (its last beat has passed). L is
-the predictor's loop of 4 cycles for an intra block and 0 for an inter
-block, because every intra block is taken as dependent on the block before
-it.
+the predictor's loop of 4 cycles for an intra block, because every intra
+block is taken as dependent on the block before it. For an inter block L is
+the 2 idle cycles that the engine leaves between two 4x4 blocks (section 4).
 
 The buffer keeps an estimate of E in two 12-bit registers. The countdown
 gives the cycles until every counted block has left the adder, from the
@@ -457,7 +462,7 @@ outstanding count one edge after it has passed the adder.
 =========================================== ============== ==============
 Counted block                               S              L
 =========================================== ============== ==============
-4x4 with coefficients                       7              4 intra, 0 inter
+4x4 with coefficients                       7              4 intra, 2 inter
 8x8, 16x16, 32x32 with coefficients         10             8, 11, 19 intra,
                                                            0 inter
 Intra 4x4, 8x8, 16x16, 32x32 token without  8, 12, 15, 23  4, 8, 11, 19
@@ -469,7 +474,9 @@ S counts from the event to the block's first beat at the adder with nothing
 ahead, and L from the block before it leaving the adder. For blocks with
 coefficients S is the engine's (column 0 at the adder 7 cycles after the
 last beat of a 4x4 block, 10 cycles after the last beat of a larger block),
-and the engine must then deliver a block's residuals at one a cycle. The
+and the engine must then deliver a block's residuals at one a cycle. The L
+of an inter 4x4 block with coefficients is the engine's too, and it is
+counted even where the block before had no coefficients. The
 intra figures of the larger sizes include the left column load and the DC
 sums. Every figure must be at least the one of the unit it describes, and
 the unit testbench checks after every edge that the estimate covers the
@@ -479,17 +486,22 @@ five of them, so neither register exceeds 1,400.
 
 coef_ready is a flip-flop, so the choice for edge t is made in the cycle
 before edge t - 1, from the estimate after edge t - 2. The first beat of a
-4x4 block may then be admitted when the estimate is at most 13 for an inter
-block and at most 9 for an intra block. A 4x4 block counted at edge t - 1 raises
-the estimate to 12 at least, and then only an inter block may follow at
-edge t, with the estimate after edge t - 2 at most 9. A 4x4 first beat
-right behind the last beat of a larger block is always held.
+4x4 block may then be admitted when the estimate is at most 11 for an inter
+block and at most 9 for an intra block. No choice to admit is made in a
+cycle in which a block is being counted, so a 4x4 first beat is accepted at
+least three edges after the last beat of a block with coefficients. Behind
+a larger block, whose residuals the engine does not pass at one a cycle,
+the first beat is held until the outstanding count is zero.
 
 From an idle pipeline, a 4x4 intra block accepted at edge a has an
 estimate of 12 at a. The next dependent block is accepted at a + 5, with
 an estimate of 7, and its column 0 reaches the adder at a + 16, four cycles
 after the first block left it. Each later block of the chain is accepted 8
 cycles after the one before, so a chain completes one block every 8 cycles.
+In a chain of inter 4x4 blocks the second block is accepted 4 edges after
+the first at the earliest, and the chain settles at the engine's rate of one
+block every 6 cycles, with the last pixel beat of each block 15 or 16 edges
+after its first coefficient beat.
 The first 4x4 transform block of a block command is admitted once its tag
 is in the queue, so its first beat is accepted at edge h + 4 at the
 earliest.
@@ -596,7 +608,8 @@ bench.
 Property                                     Value
 ============================================ ==================================
 Back-to-back inter 32x32 blocks              256 cycles a block
-4x4 block, first beat to last pixel          at most 15 cycles over the bench
+4x4 block, first beat to last pixel          at most 16 cycles over the bench
+Interval of consecutive 4x4 blocks           6 cycles at least
 Cells at first synthesis (run r01)           140,079, of which 31,857 transpose
 ============================================ ==================================
 

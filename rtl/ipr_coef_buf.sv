@@ -150,6 +150,10 @@ module ipr_coef_buf (
   localparam logic [8:0]  START_INTER = 9'd3;
   localparam logic [8:0]  LOOP        = 9'd4;
 
+  // The engine takes a 4x4 block no sooner than 6 cycles after the one
+  // before, so two idle cycles at the adder separate their columns.
+  localparam logic [8:0]  QUAD_GAP    = 9'd2;
+
   logic             block_inter;
   logic             ready_prev;
   logic             beat_seen;
@@ -186,9 +190,17 @@ module ipr_coef_buf (
   endfunction
 
   // Cycles from the previous block leaving the adder to this block's first
-  // beat there. Every intra block is taken as dependent on the one before.
-  function automatic logic [8:0] loop_cycles(input logic [1:0] size, input logic inter);
-    loop_cycles = inter ? 9'd0 : LOOP + dc_cycles(size);
+  // beat there. Every intra block is taken as dependent on the one before,
+  // and every inter 4x4 block with coefficients as following another one.
+  function automatic logic [8:0] loop_cycles(input logic skip, input logic [1:0] size,
+                                             input logic inter);
+    if (!inter) begin
+      loop_cycles = LOOP + dc_cycles(size);
+    end else if (!skip && size == 2'd0) begin
+      loop_cycles = QUAD_GAP;
+    end else begin
+      loop_cycles = 9'd0;
+    end
   endfunction
 
   // Events
@@ -245,7 +257,7 @@ module ipr_coef_buf (
 
   assign event_beats  = beats_of(event_size);
   assign event_start  = start_cycles(event_skip, event_size, block_inter);
-  assign event_loop   = loop_cycles(event_size, block_inter);
+  assign event_loop   = loop_cycles(event_skip, event_size, block_inter);
   assign start_last   = event_start + event_beats - 9'd1;
   assign loop_last    = event_loop + event_beats - 9'd1;
   assign start_excess = signed'({1'b0, event_start}) - signed'({1'b0, event_loop});
@@ -294,9 +306,9 @@ module ipr_coef_buf (
   // A 4x4 first beat accepted at edge t needs estimate(t) + loop <= 11, so
   // that column 0 reaches the adder by t + 11 and the last pixel leaves by
   // t + 16. The choice made now is for the edge after next, so the estimate
-  // now may be 13 for an inter block and 9 for an intra block. A 4x4 block
-  // counted at the next edge raises it to 12 at least, and then only an
-  // inter block can follow, with the estimate now at most 9.
+  // now may be 11 for an inter block and 9 for an intra block. No choice is
+  // made while an event is being counted, so a 4x4 first beat waits at least
+  // two cycles behind the last beat of a block with coefficients.
   //
   // The engine does not pass a larger block's residuals to the adder at one
   // beat a cycle, so its outstanding beats say nothing of the time left. A
@@ -305,9 +317,8 @@ module ipr_coef_buf (
   logic large_pending;
   logic drained;
   logic low_9;
-  logic low_13;
+  logic low_11;
   logic admit_wait;
-  logic admit_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,19 +330,10 @@ module ipr_coef_buf (
     end
   end
 
-  assign drained = ~large_pending | (outstanding == '0);
-  assign low_9   = (countdown <= WIDTH'(9)) & (outstanding <= WIDTH'(9)) & drained;
-  assign low_13  = (countdown <= WIDTH'(13)) & (outstanding <= WIDTH'(13)) & drained;
-
-  always_comb begin
-    if (pin_event) begin
-      admit_wait = (t_size[0] == 2'd0) & block_inter & low_9;
-    end else if (late_valid) begin
-      admit_wait = 1'b0;
-    end else begin
-      admit_wait = block_inter ? low_13 : low_9;
-    end
-  end
+  assign drained    = ~large_pending | (outstanding == '0);
+  assign low_9      = (countdown <= WIDTH'(9)) & (outstanding <= WIDTH'(9)) & drained;
+  assign low_11     = (countdown <= WIDTH'(11)) & (outstanding <= WIDTH'(11)) & drained;
+  assign admit_wait = ~event_any & (block_inter ? low_11 : low_9);
 
   // --------------------------------------------------------------------------
   // Admission for the next beat
@@ -369,9 +371,6 @@ module ipr_coef_buf (
   assign t1n_size     = tag_pop ? t_size[2] : t_size[1];
   assign t0n_last     = last_beat(t0n_size);
 
-  // The beat after this one, when this one is the last beat of a 4x4 block
-  assign admit_next = (t0n_size == 2'd0) & block_inter & low_9;
-
   // A block command handed over now starts with a luma transform block.
   // Its first 4x4 beat waits for the tag, two cycles later.
   assign cmd_tx4 = (cmd_data[3:0] == 4'd3) & (cmd_data[11:10] == 2'd0) & ~cmd_data[9];
@@ -400,7 +399,7 @@ module ipr_coef_buf (
       ok_after  = t0n_valid;
     end else begin
       ok_behind = t1n_valid & ((t1n_size != 2'd0) | admit_wait);
-      ok_after  = t1n_valid & ((t1n_size != 2'd0) | admit_next);
+      ok_after  = t1n_valid & (t1n_size != 2'd0);
     end
   end
 

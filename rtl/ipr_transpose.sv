@@ -40,12 +40,11 @@ module ipr_transpose #(
   output logic                      fill_done,
 
   // Column sources of the gathers
-  input  logic                      c8_tile,
   input  logic [1:0]                c8_col,
   output logic [31:0][15:0]         c8_src,
-  input  logic                      c16_tile,
   input  logic [1:0]                c16_col,
-  output logic [31:0][15:0]         c16_src
+  output logic [31:0][15:0]         c16_src,
+  output logic [3:0][3:0][15:0]     quad_tile
 );
 
   localparam int G = LANES / 8;
@@ -192,6 +191,8 @@ module ipr_transpose #(
   logic [2:0] drain_tile;
   logic [2:0] drain_last;
   logic       drain_go;
+  logic [7:0] drain_hot;
+  logic [7:0] hot_now;
   logic [2:0] tile_now;
   logic       page_now;
   logic [5:0] write_addr;
@@ -202,16 +203,22 @@ module ipr_transpose #(
   assign write_addr = (drain_start ? drain_addr : drain_addr_q)
                       + column_step(drain_start ? drain_size : drain_size_q, tile_now);
 
+  // The tile of the write word, also one-hot
+  assign hot_now = drain_start ? 8'd1 : drain_hot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_on   <= 1'b0;
       drain_tile <= '0;
+      drain_hot  <= '0;
     end else if (drain_start) begin
       drain_on   <= 1'b1;
       drain_tile <= 3'd1;
+      drain_hot  <= 8'd2;
     end else if (drain_on) begin
       drain_on   <= (drain_tile != drain_last);
       drain_tile <= drain_tile + 3'd1;
+      drain_hot  <= {drain_hot[6:0], 1'b0};
     end
   end
 
@@ -295,7 +302,12 @@ module ipr_transpose #(
     if (drain_go) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
-          ram_wdata[16*(4*r+c) +: 16] <= stg_value[r][{tile_now, 2'(c)}];
+          logic [15:0] v;
+          v = '0;
+          for (int t = 0; t < 8; t++) begin
+            v = v | (stg_value[r][4*t+c] & {16{hot_now[t]}});
+          end
+          ram_wdata[16*(4*r+c) +: 16] <= v;
         end
       end
     end
@@ -363,21 +375,8 @@ module ipr_transpose #(
   // Column sources
   // ==========================================================================
 
-  always_comb begin
-    c8_src  = rdx_value[c8_col];
-    c16_src = rdx_value[c16_col];
-    if (c8_tile) begin
-      c8_src = '0;
-      for (int r = 0; r < 4; r++) begin
-        c8_src[r] = quad_value[r][c8_col];
-      end
-    end
-    if (c16_tile) begin
-      c16_src = '0;
-      for (int r = 0; r < 4; r++) begin
-        c16_src[r] = quad_value[r][c16_col];
-      end
-    end
-  end
+  assign c8_src    = rdx_value[c8_col];
+  assign c16_src   = rdx_value[c16_col];
+  assign quad_tile = quad_value;
 
 endmodule

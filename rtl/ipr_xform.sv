@@ -28,14 +28,15 @@ module ipr_xform
 
   localparam int G  = LANES / 8;
   localparam int TW = 7;
+  localparam int NP = 4;
 
-  // Cycles from the first slot of a vector to its results, first and last
-  // part. Results are written at the end of that cycle.
-  localparam int R_QUAD  = 1;
-  localparam int R_EIGHT = 5;
-  localparam int R_D16   = 6;
-  localparam int R_WIDE0 = (G == 2) ? 7 : 8;
-  localparam int R_WIDE1 = (G == 2) ? 7 : 9;
+  // Cycles from the first network cycle of a vector to its results, first
+  // and last part. Results are written at the end of that cycle.
+  localparam int R_QUAD  = 2;
+  localparam int R_EIGHT = 8;
+  localparam int R_D16   = 9;
+  localparam int R_WIDE0 = (G == 2) ? 11 : 12;
+  localparam int R_WIDE1 = (G == 2) ? 11 : 13;
 
   // Gather patterns
   localparam logic [2:0] GA_QUAD  = 3'd0;
@@ -64,7 +65,6 @@ module ipr_xform
     n8_mode_t      mode;
     n8_final_t     fin;
     logic          col;
-    logic [2:0]    shift;
     logic [TW-1:0] tag;
     logic          ib;
     logic [1:0]    column;
@@ -82,7 +82,7 @@ module ipr_xform
   function automatic slot_t slot(input logic [1:0] src, input logic [2:0] gather,
                                  input logic [1:0] offset, input n8_mode_t mode,
                                  input n8_final_t fin, input logic adst, input logic half,
-                                 input logic col, input logic [2:0] shift, input logic [TW-1:0] tag,
+                                 input logic col, input logic [TW-1:0] tag,
                                  input logic ib, input logic [1:0] column);
     slot_t s;
     s.valid  = 1'b1;
@@ -95,7 +95,6 @@ module ipr_xform
     s.mode   = mode;
     s.fin    = fin;
     s.col    = col;
-    s.shift  = shift;
     s.tag    = tag;
     s.ib     = ib;
     s.column = column;
@@ -134,9 +133,11 @@ module ipr_xform
   logic                   ib_w;
   logic                   ib_r;
 
-  // Issue plan of the current and next two cycles, and order keeping
-  slot_t      s0_n8_plan [3];
-  slot_t      s0_n16_plan [3];
+  // Gather plan of the current and next three cycles, and order keeping.
+  // A planned vector is gathered one cycle after its slot is planned and
+  // enters its network the cycle after that.
+  slot_t      pl_n8_plan [NP];
+  slot_t      pl_n16_plan [NP];
   logic [4:0] busy_row;
   logic [4:0] busy_col;
   logic [5:0] stg_wait;
@@ -167,19 +168,16 @@ module ipr_xform
   logic              n8q_col;
   logic [TW-1:0]     n8q_tag;
   logic [3:0][15:0]  n8q_data;
-  logic [3:0][8:0]   n8q_res;
   logic              n16q_valid;
   logic              n16q_col;
   logic [TW-1:0]     n16q_tag;
   logic [3:0][15:0]  n16q_data;
-  logic [3:0][8:0]   n16q_res;
 
   logic              n8o_valid;
   logic              n8o_col;
   logic              n8o_wide;
   logic [TW-1:0]     n8o_tag;
   logic [15:0][15:0] n8o_data;
-  logic [15:0][8:0]  n8o_res;
   logic [15:0][15:0] even16;
 
   logic                     n16o_valid;
@@ -188,13 +186,11 @@ module ipr_xform
   logic                     n16o_half;
   logic [TW-1:0]            n16o_tag;
   logic [2*LANES-1:0][15:0] n16o_data;
-  logic [2*LANES-1:0][8:0]  n16o_res;
 
   // ==========================================================================
   // Intake
   // ==========================================================================
 
-  logic        in_active;
   logic [1:0]  in_q;
   logic [1:0]  in_size;
   logic        in_adst;
@@ -262,14 +258,19 @@ module ipr_xform
   // Acceptance
   // --------------------------------------------------------------------------
 
+  // A 4x4 beat enters both networks in the cycle it is taken, when no
+  // gathered vector or 4x4 column pair holds them. An 8-point beat is
+  // planned like any vector; longer rows wait in the input buffer.
   logic       start_ok;
-  logic       direct_ok;
+  logic       quad_ok;
+  logic       dir_ok;
   logic       ib_ok;
   logic       xf_fire;
-  logic       direct_fire;
-  logic [4:0] direct_r;
-
-  assign direct_r = 5'((cur_size == 2'd0) ? R_QUAD : R_EIGHT);
+  logic       dir_go;
+  logic       quad_go;
+  logic       s0_busy8;
+  logic       s0_busy16;
+  logic       qc_valid;
 
   always_comb begin
     if (xf_size == 2'd0) begin
@@ -277,27 +278,23 @@ module ipr_xform
     end else begin
       start_ok = (q_count < 3'd4) && (use_w || use_other);
     end
-    direct_ok = !s0_n8_plan[0].valid
-                && !((cur_size == 2'd0) && s0_n16_plan[0].valid)
-                && !ib_used[0] && !ib_used[1]
-                && (direct_r > busy_row)
-                && ((cur_size == 2'd0) || ({1'b0, direct_r} >= stg_wait));
     // The write buffer takes beats until its row is complete.
     ib_ok = !ib_used[ib_w]
             || (!xf_first && ib_beats[ib_w] != ((ib_size[ib_w] == 2'd3) ? 3'd4 : 3'd2));
+    quad_ok = !s0_busy8 && !s0_busy16 && !qc_valid && !ib_used[0] && !ib_used[1];
   end
 
-  assign xf_ready    = (!xf_first || start_ok) && (direct ? direct_ok : ib_ok);
-  assign xf_fire     = xf_valid & xf_ready;
-  assign direct_fire = xf_fire & direct;
+  assign xf_ready = (!xf_first || start_ok)
+                    && ((cur_size == 2'd0) ? quad_ok : (cur_size == 2'd1) ? dir_ok : ib_ok);
+  assign xf_fire  = xf_valid & xf_ready;
+  assign dir_go   = xf_valid && (cur_size == 2'd1) && (!xf_first || start_ok) && dir_ok;
+  assign quad_go  = xf_valid && (cur_size == 2'd0) && (!xf_first || start_ok) && quad_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_active <= 1'b0;
-      in_beat   <= '0;
+      in_beat <= '0;
     end else if (xf_fire) begin
-      in_active <= !xf_last;
-      in_beat   <= xf_last ? 7'd0 : cur_beat + 7'd1;
+      in_beat <= xf_last ? 7'd0 : cur_beat + 7'd1;
     end
   end
 
@@ -310,13 +307,19 @@ module ipr_xform
   end
 
   // ==========================================================================
-  // Planner: a column or row vector whose first slot is the next cycle
+  // Planner: a column or row vector whose first gather is the next cycle
   // ==========================================================================
 
-  slot_t      col_n8 [3];
-  slot_t      col_n16 [3];
-  slot_t      row_n8 [3];
-  slot_t      row_n16 [3];
+  // Planned cycles are counted from the decision: slot k is gathered in
+  // cycle k + 1 and enters its network in cycle k + 2. The r values give
+  // the landing cycle of the first and last results minus 2.
+  slot_t      col_n8 [NP];
+  slot_t      col_n16 [NP];
+  slot_t      row_n8 [NP];
+  slot_t      row_n16 [NP];
+  slot_t      dir_n8 [NP];
+  slot_t      dir_n16 [NP];
+  logic [4:0] dir_r;
   logic [4:0] col_r0;
   logic [4:0] col_r1;
   logic [4:0] row_r0;
@@ -330,46 +333,64 @@ module ipr_xform
   assign cq_adst = q_col_adst[q_cols];
 
   // The columns of a 4x4 block may start once its last rows land, this
-  // cycle at the latest.
-  assign c_quad_ready = q_rows_done[q_cols]
-                        || (n16q_valid && !n16q_col && n16q_tag == {q_cols, 5'd3});
+  // cycle at the latest: rows 2 and 3 land two cycles after their beat.
+  logic [1:0] qr_valid;
+  logic [1:0] qr_q1;
+  logic [1:0] qr_q2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      qr_valid <= '0;
+    end else begin
+      qr_valid <= {qr_valid[0], quad_go && (cur_row == 5'd2)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    qr_q1 <= cur_q;
+    qr_q2 <= qr_q1;
+  end
+
+  assign c_quad_ready = q_rows_done[q_cols] || (qr_valid[1] && qr_q2 == q_cols);
   assign c_ready = q_valid[q_cols] && ((cq_size == 2'd0) ? c_quad_ready : rs_full);
 
-  // Slots of one vector: entry k is k + 1 cycles after the decision.
   always_comb begin
     logic [TW-1:0] tag;
     logic          adst;
     logic [1:0]    cc;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < NP; k++) begin
       col_n8[k]  = '0;
       col_n16[k] = '0;
       row_n8[k]  = '0;
       row_n16[k] = '0;
+      dir_n8[k]  = '0;
+      dir_n16[k] = '0;
     end
 
-    // Column vector
+    // Direct beat: one 8-point row
+    dir_n8[0] = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8, 2'd0, cur_adst ? N8_ADST8 : N8_DCT8,
+                     F8_OUT, 1'b0, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
+    dir_r = 5'(R_EIGHT);
+
+    // Column vector. The two columns of a 4x4 pair enter the networks
+    // straight from the tile in the cycle after the decision.
     tag  = {q_cols, c_index};
     adst = cq_adst;
     cc   = c_index[1:0];
     case (cq_size)
       2'd0: begin
-        // Two columns of a 4x4 block, one for each network
-        col_n8[0]  = slot(SRC_COL, GA_QUAD, 2'd0, adst ? N8_ADST4 : N8_DCT4, F8_OUT, adst, 1'b0,
-                          1'b1, 3'd4, tag, 1'b0, cc);
-        col_n16[0] = slot(SRC_COL, GA_QUAD, 2'd0, adst ? N8_ADST4 : N8_DCT4, F8_OUT, adst, 1'b0,
-                          1'b1, 3'd4, tag | TW'(1), 1'b0, cc | 2'd1);
-        col_r0 = 5'(R_QUAD);
-        col_r1 = 5'(R_QUAD);
+        col_r0 = 5'(R_QUAD - 1);
+        col_r1 = 5'(R_QUAD - 1);
       end
       2'd1: begin
         col_n8[0] = slot(SRC_COL, adst ? GA_ADST8 : GA_DCT8, 2'd0, adst ? N8_ADST8 : N8_DCT8,
-                         F8_OUT, 1'b0, 1'b0, 1'b1, 3'd5, tag, 1'b0, cc);
+                         F8_OUT, 1'b0, 1'b0, 1'b1, tag, 1'b0, cc);
         col_r0 = 5'(R_EIGHT);
         col_r1 = 5'(R_EIGHT);
       end
       2'd2: begin
         if (adst) begin
-          col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b1, 1'b0, 1'b1, 3'd6, tag,
+          col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b1, 1'b0, 1'b1, tag,
                             1'b0, cc);
           if (G == 1) begin
             col_n16[1] = col_n16[0];
@@ -378,24 +399,24 @@ module ipr_xform
           col_r0 = 5'(R_WIDE0);
           col_r1 = 5'(R_WIDE1);
         end else begin
-          col_n8[0] = slot(SRC_COL, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, 3'd6, tag,
+          col_n8[0] = slot(SRC_COL, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
-          col_n8[1] = slot(SRC_COL, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b1, 3'd6, tag,
+          col_n8[1] = slot(SRC_COL, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
           col_r0 = 5'(R_D16);
           col_r1 = 5'(R_D16);
         end
       end
       default: begin
-        col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b0, 1'b0, 1'b1, 3'd6, tag,
+        col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b0, 1'b0, 1'b1, tag,
                           1'b0, cc);
         if (G == 1) begin
           col_n16[1] = col_n16[0];
           col_n16[1].half = 1'b1;
         end
-        col_n8[2-G] = slot(SRC_COL, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, 3'd6, tag,
+        col_n8[3-G] = slot(SRC_COL, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
-        col_n8[3-G] = slot(SRC_COL, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b1, 3'd6, tag,
+        col_n8[4-G] = slot(SRC_COL, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
         col_r0 = 5'(R_WIDE0);
         col_r1 = 5'(R_WIDE1);
@@ -406,116 +427,130 @@ module ipr_xform
     tag  = {ib_q[ib_r], ib_row[ib_r]};
     adst = ib_adst[ib_r];
     if (ib_size[ib_r] == 2'd2 && !adst) begin
-      row_n8[0] = slot(SRC_IB, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, 3'd6, tag, ib_r, 2'd0);
-      row_n8[1] = slot(SRC_IB, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b0, 3'd6, tag, ib_r, 2'd0);
+      row_n8[0] = slot(SRC_IB, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+      row_n8[1] = slot(SRC_IB, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
       row_r0 = 5'(R_D16);
       row_r1 = 5'(R_D16);
     end else begin
       row_n16[0] = slot(SRC_IB, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, ib_size[ib_r] == 2'd2, 1'b0,
-                        1'b0, 3'd6, tag, ib_r, 2'd0);
+                        1'b0, tag, ib_r, 2'd0);
       if (G == 1) begin
         row_n16[1] = row_n16[0];
         row_n16[1].half = 1'b1;
       end
       if (ib_size[ib_r] == 2'd3) begin
-        row_n8[2-G] = slot(SRC_IB, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, 3'd6, tag, ib_r, 2'd0);
-        row_n8[3-G] = slot(SRC_IB, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b0, 3'd6, tag, ib_r, 2'd0);
+        row_n8[3-G] = slot(SRC_IB, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+        row_n8[4-G] = slot(SRC_IB, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
       end
       row_r0 = 5'(R_WIDE0);
       row_r1 = 5'(R_WIDE1);
     end
   end
 
-  function automatic logic fits(input slot_t a8 [3], input slot_t a16 [3],
-                                input slot_t p8 [3], input slot_t p16 [3]);
+  function automatic logic fits(input slot_t a8 [NP], input slot_t a16 [NP],
+                                input slot_t p8 [NP], input slot_t p16 [NP]);
     logic ok;
     ok = 1'b1;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < NP - 1; k++) begin
       if (a8[k].valid && p8[k+1].valid) ok = 1'b0;
       if (a16[k].valid && p16[k+1].valid) ok = 1'b0;
     end
     return ok;
   endfunction
 
-  // Row of the input buffer complete, counting a beat landing in this cycle
+  // Row of the input buffer complete
   logic       row_ready;
-  logic [2:0] ib_beats_now;
   logic [2:0] ib_need;
   logic       row_ends_group;
   logic [5:0] row_tiles;
 
   always_comb begin
-    ib_beats_now = ib_beats[ib_r] + 3'((xf_fire && !direct && ib_w == ib_r) ? 1 : 0);
-    ib_need      = (ib_size[ib_r] == 2'd3) ? 3'd4 : 3'd2;
-    row_ready    = ib_used[ib_r] && !ib_issued[ib_r] && (ib_beats_now == ib_need);
+    ib_need        = (ib_size[ib_r] == 2'd3) ? 3'd4 : 3'd2;
+    row_ready      = ib_used[ib_r] && !ib_issued[ib_r] && (ib_beats[ib_r] == ib_need);
     row_ends_group = (ib_row[ib_r][1:0] == 2'd3);
     row_tiles      = (ib_size[ib_r] == 2'd2) ? 6'd4 : 6'd8;
   end
 
-  // A direct issue of this cycle is ordered ahead of the planned vector.
-  logic [4:0] busy_row_now;
-  logic [5:0] stg_wait_now;
-  logic       col_go;
-  logic       row_go;
+  // Columns go first, then rows of the input buffer, then a direct beat,
+  // which comes after every row still in the buffer. A 4x4 column pair
+  // needs both networks free in the cycle after the decision.
+  logic col_go;
+  logic row_go;
+  logic col_fits;
 
   always_comb begin
-    busy_row_now = busy_row;
-    stg_wait_now = stg_wait;
-    if (direct_fire) begin
-      busy_row_now = direct_r;
-      if (cur_size == 2'd1 && cur_row[1:0] == 2'd3 && 6'(R_EIGHT + 2) > stg_wait) begin
-        stg_wait_now = 6'(R_EIGHT + 2);
-      end
+    if (cq_size == 2'd0) begin
+      col_fits = !pl_n8_plan[0].valid && !pl_n16_plan[0].valid;
+    end else begin
+      col_fits = fits(col_n8, col_n16, pl_n8_plan, pl_n16_plan);
     end
-    col_go = c_ready && fits(col_n8, col_n16, s0_n8_plan, s0_n16_plan)
+    col_go = c_ready && col_fits
              && (fifo_used < 3'd4)
-             && ((col_r0 + 5'd1) > busy_col);
-    row_go = !col_go && row_ready && fits(row_n8, row_n16, s0_n8_plan, s0_n16_plan)
-             && ((row_r0 + 5'd1) > busy_row_now)
-             && ({1'b0, row_r0} + 6'd1 >= stg_wait_now);
+             && ((col_r0 + 5'd2) > busy_col);
+    row_go = !col_go && row_ready && fits(row_n8, row_n16, pl_n8_plan, pl_n16_plan)
+             && ((row_r0 + 5'd2) > busy_row)
+             && ({1'b0, row_r0} + 6'd2 >= stg_wait);
+    dir_ok = !col_go && !row_go && fits(dir_n8, dir_n16, pl_n8_plan, pl_n16_plan)
+             && !ib_used[0] && !ib_used[1]
+             && ((dir_r + 5'd2) > busy_row)
+             && ({1'b0, dir_r} + 6'd2 >= stg_wait);
   end
 
   // --------------------------------------------------------------------------
   // Plan and order state
   // --------------------------------------------------------------------------
 
+  slot_t plan8_next [NP];
+  slot_t plan16_next [NP];
+
+  always_comb begin
+    for (int k = 0; k < NP; k++) begin
+      plan8_next[k]  = (k < NP - 1) ? pl_n8_plan[k+1] : '0;
+      plan16_next[k] = (k < NP - 1) ? pl_n16_plan[k+1] : '0;
+      if (col_go && col_n8[k].valid)  plan8_next[k]  = col_n8[k];
+      if (col_go && col_n16[k].valid) plan16_next[k] = col_n16[k];
+      if (row_go && row_n8[k].valid)  plan8_next[k]  = row_n8[k];
+      if (row_go && row_n16[k].valid) plan16_next[k] = row_n16[k];
+      if (dir_go && dir_n8[k].valid)  plan8_next[k]  = dir_n8[k];
+      if (dir_go && dir_n16[k].valid) plan16_next[k] = dir_n16[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 3; k++) begin
-        s0_n8_plan[k]  <= '0;
-        s0_n16_plan[k] <= '0;
+      for (int k = 0; k < NP; k++) begin
+        pl_n8_plan[k]  <= '0;
+        pl_n16_plan[k] <= '0;
       end
       busy_row <= '0;
       busy_col <= '0;
       stg_wait <= '0;
     end else begin
-      for (int k = 0; k < 3; k++) begin
-        slot_t a8;
-        slot_t a16;
-        a8  = (k < 2) ? s0_n8_plan[k+1] : '0;
-        a16 = (k < 2) ? s0_n16_plan[k+1] : '0;
-        if (col_go && col_n8[k].valid)  a8  = col_n8[k];
-        if (col_go && col_n16[k].valid) a16 = col_n16[k];
-        if (row_go && row_n8[k].valid)  a8  = row_n8[k];
-        if (row_go && row_n16[k].valid) a16 = row_n16[k];
-        s0_n8_plan[k]  <= a8;
-        s0_n16_plan[k] <= a16;
+      for (int k = 0; k < NP; k++) begin
+        pl_n8_plan[k]  <= plan8_next[k];
+        pl_n16_plan[k] <= plan16_next[k];
       end
       begin
         logic [4:0] br;
         logic [4:0] bc;
         logic [5:0] sw;
-        br = busy_row_now;
+        br = busy_row;
         bc = busy_col;
-        sw = stg_wait_now;
+        sw = stg_wait;
         if (row_go) begin
-          if (row_r1 + 5'd1 > br) br = row_r1 + 5'd1;
-          if (row_ends_group && ({1'b0, row_r1} + 6'd1 + row_tiles > sw)) begin
-            sw = {1'b0, row_r1} + 6'd1 + row_tiles;
+          if (row_r1 + 5'd2 > br) br = row_r1 + 5'd2;
+          if (row_ends_group && ({1'b0, row_r1} + 6'd2 + row_tiles > sw)) begin
+            sw = {1'b0, row_r1} + 6'd2 + row_tiles;
           end
         end
-        if (col_go && (col_r1 + 5'd1 > bc)) begin
-          bc = col_r1 + 5'd1;
+        if (dir_go) begin
+          if (dir_r + 5'd2 > br) br = dir_r + 5'd2;
+          if (cur_row[1:0] == 2'd3 && ({1'b0, dir_r} + 6'd4 > sw)) begin
+            sw = {1'b0, dir_r} + 6'd4;
+          end
+        end
+        if (col_go && (col_r1 + 5'd2 > bc)) begin
+          bc = col_r1 + 5'd2;
         end
         busy_row <= (br == 5'd0) ? 5'd0 : br - 5'd1;
         busy_col <= (bc == 5'd0) ? 5'd0 : bc - 5'd1;
@@ -543,6 +578,27 @@ module ipr_xform
       if (col_block_end) begin
         q_cols <= q_cols + 2'd1;
       end
+    end
+  end
+
+  // A 4x4 column pair enters the networks in the next cycle.
+  logic [TW-1:0] qc_tag;
+  logic [1:0]    qc_column;
+  logic          qc_adst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      qc_valid <= 1'b0;
+    end else begin
+      qc_valid <= col_go && (cq_size == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_go) begin
+      qc_tag    <= {q_cols, c_index};
+      qc_column <= c_index[1:0];
+      qc_adst   <= cq_adst;
     end
   end
 
@@ -605,7 +661,7 @@ module ipr_xform
   logic ib_write;
   logic ib_row_end;
 
-  assign ib_write   = xf_fire && !direct;
+  assign ib_write   = xf_valid && !direct && (!xf_first || start_ok) && ib_ok;
   assign ib_row_end = (cur_size == 2'd2) ? cur_part[0] : (cur_part == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -637,7 +693,7 @@ module ipr_xform
       end
       if (row_go) begin
         ib_issued[ib_r] <= 1'b1;
-        ib_hold[ib_r]   <= (ib_size[ib_r] == 2'd3) ? 2'(G + 1) : 2'd2;
+        ib_hold[ib_r]   <= (ib_size[ib_r] == 2'd3) ? 2'(4 - G) : 2'd2;
         ib_r            <= ~ib_r;
       end
     end
@@ -818,47 +874,105 @@ module ipr_xform
 
   logic [31:0][15:0]      c8_src;
   logic [31:0][15:0]      c16_src;
+  logic [3:0][3:0][15:0]  quad_tile;
+  logic [127:0]           pl_beat;
+  logic [31:0][15:0]      beat_src;
   logic [31:0][15:0]      xf_src;
   logic [31:0][15:0]      n8_src;
   logic [31:0][15:0]      n16_src;
+  slot_t                  s0_slot8;
+  slot_t                  s0_slot16;
+  logic [7:0][15:0]       s0_lanes8;
+  logic [LANES-1:0][15:0] s0_lanes16;
   slot_t                  n8_now;
   slot_t                  n16_now;
   logic [7:0][15:0]       n8_lanes;
   logic [LANES-1:0][15:0] n16_lanes;
+  logic [31:0][15:0]      tile8;
+  logic [31:0][15:0]      tile16;
 
-  assign xf_src = {384'd0, xf_data};
-
-  // A direct beat describes its own slots.
-  always_comb begin
-    n8_now  = s0_n8_plan[0];
-    n16_now = s0_n16_plan[0];
-    if (direct_fire) begin
-      if (cur_size == 2'd0) begin
-        n8_now  = slot(SRC_XF, GA_QUAD, 2'd0, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
-                       1'b0, 3'd4, {cur_q, cur_row}, 1'b0, 2'd0);
-        n16_now = slot(SRC_XF, GA_QUAD, 2'd1, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
-                       1'b0, 3'd4, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
-      end else begin
-        n8_now  = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8, 2'd0, cur_adst ? N8_ADST8 : N8_DCT8,
-                       F8_OUT, 1'b0, 1'b0, 1'b0, 3'd5, {cur_q, cur_row}, 1'b0, 2'd0);
-      end
+  // An 8-point beat waits one cycle for its gather.
+  always_ff @(posedge clk) begin
+    if (dir_go) begin
+      pl_beat <= xf_data;
     end
-    case (n8_now.src)
-      SRC_XF:  n8_src = xf_src;
-      SRC_IB:  n8_src = ib_value[n8_now.ib];
+  end
+
+  assign beat_src = {384'd0, pl_beat};
+  assign xf_src   = {384'd0, xf_data};
+
+  // Lanes of the slots planned for this cycle
+  always_comb begin
+    case (pl_n8_plan[0].src)
+      SRC_XF:  n8_src = beat_src;
+      SRC_IB:  n8_src = ib_value[pl_n8_plan[0].ib];
       default: n8_src = c8_src;
     endcase
-    case (n16_now.src)
-      SRC_XF:  n16_src = xf_src;
-      SRC_IB:  n16_src = ib_value[n16_now.ib];
+    case (pl_n16_plan[0].src)
+      SRC_XF:  n16_src = beat_src;
+      SRC_IB:  n16_src = ib_value[pl_n16_plan[0].ib];
       default: n16_src = c16_src;
     endcase
-    n8_lanes = gather8(n8_src, n8_now.gather, n8_now.offset);
-    for (int g = 0; g < G; g++) begin
-      n16_lanes[8*g +: 8] = gather16(n16_src, n16_now.adst, (G == 2) ? 1'(g) : n16_now.half);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_slot8  <= '0;
+      s0_slot16 <= '0;
+    end else begin
+      s0_slot8  <= pl_n8_plan[0];
+      s0_slot16 <= pl_n16_plan[0];
     end
-    if (n16_now.quad) begin
-      n16_lanes[7:0] = gather8(n16_src, GA_QUAD, n16_now.offset);
+  end
+
+  always_ff @(posedge clk) begin
+    s0_lanes8 <= gather8(n8_src, pl_n8_plan[0].gather, pl_n8_plan[0].offset);
+    for (int g = 0; g < G; g++) begin
+      s0_lanes16[8*g +: 8] <= gather16(n16_src, pl_n16_plan[0].adst, (G == 2) ? 1'(g) : pl_n16_plan[0].half);
+    end
+  end
+
+  assign s0_busy8  = s0_slot8.valid;
+  assign s0_busy16 = s0_slot16.valid;
+
+  // Network inputs: a gathered vector, else a 4x4 column pair from the tile,
+  // else the rows of a 4x4 beat straight from the port.
+  always_comb begin
+    tile8  = '0;
+    tile16 = '0;
+    for (int r = 0; r < 4; r++) begin
+      tile8[r]  = quad_tile[r][qc_column];
+      tile16[r] = quad_tile[r][qc_column | 2'd1];
+    end
+    n8_lanes  = s0_lanes8;
+    n16_lanes = s0_lanes16;
+    if (!s0_slot8.valid) begin
+      n8_lanes = qc_valid ? gather8(tile8, GA_QUAD, 2'd0) : gather8(xf_src, GA_QUAD, 2'd0);
+    end
+    if (!s0_slot16.valid) begin
+      n16_lanes[7:0] = qc_valid ? gather8(tile16, GA_QUAD, 2'd0) : gather8(xf_src, GA_QUAD, 2'd1);
+    end
+    // The operation codes follow the same choice; only the valid bit of
+    // the port's rows depends on the beat being taken.
+    if (s0_slot8.valid) begin
+      n8_now = s0_slot8;
+    end else if (qc_valid) begin
+      n8_now = slot(SRC_COL, GA_QUAD, 2'd0, qc_adst ? N8_ADST4 : N8_DCT4, F8_OUT, qc_adst, 1'b0,
+                    1'b1, qc_tag, 1'b0, qc_column);
+    end else begin
+      n8_now       = slot(SRC_XF, GA_QUAD, 2'd0, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
+                          1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
+      n8_now.valid = quad_go;
+    end
+    if (s0_slot16.valid) begin
+      n16_now = s0_slot16;
+    end else if (qc_valid) begin
+      n16_now = slot(SRC_COL, GA_QUAD, 2'd0, qc_adst ? N8_ADST4 : N8_DCT4, F8_OUT, qc_adst, 1'b0,
+                     1'b1, qc_tag | TW'(1), 1'b0, qc_column | 2'd1);
+    end else begin
+      n16_now       = slot(SRC_XF, GA_QUAD, 2'd1, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
+                           1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
+      n16_now.valid = quad_go;
     end
   end
 
@@ -875,20 +989,17 @@ module ipr_xform
     .in_mode    (n8_now.mode),
     .in_final   (n8_now.fin),
     .in_col     (n8_now.col),
-    .in_shift   (n8_now.shift),
     .in_tag     (n8_now.tag),
     .in_lanes   (n8_lanes),
     .quad_valid (n8q_valid),
     .quad_col   (n8q_col),
     .quad_tag   (n8q_tag),
     .quad_data  (n8q_data),
-    .quad_res   (n8q_res),
     .out_valid  (n8o_valid),
     .out_col    (n8o_col),
     .out_wide   (n8o_wide),
     .out_tag    (n8o_tag),
     .out_data   (n8o_data),
-    .out_res    (n8o_res),
     .even16     (even16)
   );
 
@@ -903,7 +1014,6 @@ module ipr_xform
     .in_adst    (n16_now.adst),
     .in_half    (n16_now.half),
     .in_col     (n16_now.col),
-    .in_shift   (n16_now.shift),
     .in_tag     (n16_now.tag),
     .in_lanes   (n16_lanes),
     .even16     (even16),
@@ -911,14 +1021,12 @@ module ipr_xform
     .quad_col   (n16q_col),
     .quad_tag   (n16q_tag),
     .quad_data  (n16q_data),
-    .quad_res   (n16q_res),
     .out_valid  (n16o_valid),
     .out_col    (n16o_col),
     .out_adst   (n16o_adst),
     .out_half   (n16o_half),
     .out_tag    (n16o_tag),
-    .out_data   (n16o_data),
-    .out_res    (n16o_res)
+    .out_data   (n16o_data)
   );
 
   // ==========================================================================
@@ -1000,27 +1108,28 @@ module ipr_xform
     .fill_size   (fq_size),
     .fill_busy   (fill_busy),
     .fill_done   (fill_done),
-    .c8_tile     (s0_n8_plan[0].quad),
-    .c8_col      (s0_n8_plan[0].column),
+    .c8_col      (pl_n8_plan[0].column),
     .c8_src      (c8_src),
-    .c16_tile    (s0_n16_plan[0].quad),
-    .c16_col     (s0_n16_plan[0].column),
-    .c16_src     (c16_src)
+    .c16_col     (pl_n16_plan[0].column),
+    .c16_src     (c16_src),
+    .quad_tile   (quad_tile)
   );
 
   // ==========================================================================
   // Column results: output FIFO and residual register
   // ==========================================================================
 
-  // Four entries of one column each (two for a 4x4 pair); the planner
-  // reserves an entry for every column vector it starts.
-  logic [3:0][31:0][8:0] fifo_res;
-  logic [3:0][2:0]       fifo_beats;
-  logic [3:0]            fifo_last;
-  logic [3:0]            fifo_ready;
-  logic [1:0]            fifo_wp;
-  logic [1:0]            fifo_rp;
-  logic [2:0]            fifo_beat;
+  // Four entries of one column each (two for a 4x4 pair) hold the 16-bit
+  // column results; the planner reserves an entry for every column vector
+  // it starts. Round2 and saturation happen on the way to rs_data.
+  logic [3:0][31:0][15:0] fifo_value;
+  logic [3:0][2:0]        fifo_beats;
+  logic [3:0][2:0]        fifo_shift;
+  logic [3:0]             fifo_last;
+  logic [3:0]             fifo_ready;
+  logic [1:0]             fifo_wp;
+  logic [1:0]             fifo_rp;
+  logic [2:0]             fifo_beat;
 
   logic       c8_land;
   logic       c16_land;
@@ -1040,13 +1149,26 @@ module ipr_xform
     return half ? pb[k] : pa[k];
   endfunction
 
+  function automatic logic [2:0] final_shift(input logic [1:0] size);
+    case (size)
+      2'd0:    return 3'd4;
+      2'd1:    return 3'd5;
+      default: return 3'd6;
+    endcase
+  endfunction
+
   assign c8_land  = n8o_valid & n8o_col;
   assign c16_land = n16o_valid & n16o_col;
   assign cq_land  = n16q_valid & n16q_col;
 
-  assign rs_take  = !rs_valid || rs_ready;
-  assign rs_load  = rs_take && fifo_ready[fifo_rp];
-  assign fifo_pop = rs_load && (fifo_beat == fifo_beats[fifo_rp]);
+  // The first column of a 4x4 pair goes straight to the residual register
+  // when nothing waits before it; its entry then starts at the second beat.
+  logic rs_bypass;
+
+  assign rs_take   = !rs_valid || rs_ready;
+  assign rs_load   = rs_take && fifo_ready[fifo_rp];
+  assign fifo_pop  = rs_load && (fifo_beat == fifo_beats[fifo_rp]);
+  assign rs_bypass = rs_take && cq_land && !fifo_ready[fifo_rp];
 
   // A block frees its queue entry when its last column lands.
   always_comb begin
@@ -1068,61 +1190,81 @@ module ipr_xform
 
   assign land_free = land_done && (land_index == last_index(q_size[land_q]));
 
+  // Head entry and beat of the next cycle, and their one-hot copy that
+  // selects the values of the residual register
+  logic [1:0]  rp_next;
+  logic [2:0]  beat_next;
+  logic [31:0] rs_pick;
+
+  always_comb begin
+    rp_next   = fifo_rp;
+    beat_next = fifo_beat;
+    if (rs_load) begin
+      if (fifo_pop) begin
+        rp_next   = fifo_rp + 2'd1;
+        beat_next = 3'd0;
+      end else begin
+        beat_next = fifo_beat + 3'd1;
+      end
+    end
+    if (rs_bypass) begin
+      beat_next = 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_ready <= '0;
       fifo_wp    <= '0;
       fifo_rp    <= '0;
       fifo_beat  <= '0;
+      rs_pick    <= 32'd1;
     end else begin
       if (c8_land || (c16_land && n16o_last) || cq_land) begin
         fifo_ready[fifo_wp] <= 1'b1;
         fifo_wp             <= fifo_wp + 2'd1;
       end
-      if (rs_load) begin
-        if (fifo_pop) begin
-          fifo_ready[fifo_rp] <= 1'b0;
-          fifo_rp             <= fifo_rp + 2'd1;
-          fifo_beat           <= 3'd0;
-        end else begin
-          fifo_beat <= fifo_beat + 3'd1;
-        end
+      if (fifo_pop) begin
+        fifo_ready[fifo_rp] <= 1'b0;
       end
+      fifo_rp   <= rp_next;
+      fifo_beat <= beat_next;
+      rs_pick   <= 32'd1 << {rp_next, beat_next};
     end
   end
 
-  // Residuals of the landing column at their row positions
-  logic [31:0][8:0] res_bus;
-  logic [31:0]      res_mask;
-  logic             res_land;
+  // Results of the landing column at their row positions
+  logic [31:0][15:0] col_bus;
+  logic [31:0]       col_mask;
+  logic              col_land;
 
-  assign res_land = c8_land || c16_land || cq_land;
+  assign col_land = c8_land || c16_land || cq_land;
 
   always_comb begin
-    res_bus  = '0;
-    res_mask = '0;
+    col_bus  = '0;
+    col_mask = '0;
     if (c16_land) begin
       for (int s = 0; s < G; s++) begin
         for (int k = 0; k < 8; k++) begin
-          res_bus[row_of((G == 2) ? 1'(s) : n16o_half, k)]  = n16o_res[16*s+k];
-          res_mask[row_of((G == 2) ? 1'(s) : n16o_half, k)] = 1'b1;
+          col_bus[row_of((G == 2) ? 1'(s) : n16o_half, k)]  = n16o_data[16*s+k];
+          col_mask[row_of((G == 2) ? 1'(s) : n16o_half, k)] = 1'b1;
           if (!n16o_adst) begin
-            res_bus[5'd31 - row_of((G == 2) ? 1'(s) : n16o_half, k)]  = n16o_res[16*s+8+k];
-            res_mask[5'd31 - row_of((G == 2) ? 1'(s) : n16o_half, k)] = 1'b1;
+            col_bus[5'd31 - row_of((G == 2) ? 1'(s) : n16o_half, k)]  = n16o_data[16*s+8+k];
+            col_mask[5'd31 - row_of((G == 2) ? 1'(s) : n16o_half, k)] = 1'b1;
           end
         end
       end
     end else if (c8_land) begin
       for (int i = 0; i < 16; i++) begin
-        res_bus[i]  = n8o_res[i];
-        res_mask[i] = (i < 8) || n8o_wide;
+        col_bus[i]  = n8o_data[i];
+        col_mask[i] = (i < 8) || n8o_wide;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        res_bus[i]    = n8q_res[i];
-        res_bus[4+i]  = n16q_res[i];
-        res_mask[i]   = 1'b1;
-        res_mask[4+i] = 1'b1;
+        col_bus[i]    = n8q_data[i];
+        col_bus[4+i]  = n16q_data[i];
+        col_mask[i]   = 1'b1;
+        col_mask[4+i] = 1'b1;
       end
     end
   end
@@ -1133,13 +1275,13 @@ module ipr_xform
 
       ipr_icg u_icg (
         .clk     (clk),
-        .en      (res_land && res_mask[r] && fifo_wp == 2'(e)),
+        .en      (col_land && col_mask[r] && fifo_wp == 2'(e)),
         .test_en (scan_en),
         .gclk    (fifo_clk)
       );
 
       always_ff @(posedge fifo_clk) begin
-        fifo_res[e][r] <= res_bus[r];
+        fifo_value[e][r] <= col_bus[r];
       end
     end
   end
@@ -1147,14 +1289,17 @@ module ipr_xform
   always_ff @(posedge clk) begin
     if (c8_land) begin
       fifo_beats[fifo_wp] <= n8o_wide ? 3'd3 : 3'd1;
+      fifo_shift[fifo_wp] <= final_shift(q_size[n8o_tag[6:5]]);
       fifo_last[fifo_wp]  <= (n8o_tag[4:0] == last_index(q_size[n8o_tag[6:5]]));
     end
     if (c16_land) begin
       fifo_beats[fifo_wp] <= n16o_adst ? 3'd3 : 3'd7;
+      fifo_shift[fifo_wp] <= 3'd6;
       fifo_last[fifo_wp]  <= (n16o_tag[4:0] == last_index(q_size[n16o_tag[6:5]]));
     end
     if (cq_land) begin
       fifo_beats[fifo_wp] <= 3'd1;
+      fifo_shift[fifo_wp] <= 3'd4;
       fifo_last[fifo_wp]  <= (n16q_tag[4:0] == 5'd3);
     end
   end
@@ -1175,16 +1320,39 @@ module ipr_xform
     if (rst) begin
       rs_valid_q <= 1'b0;
     end else if (rs_take) begin
-      rs_valid_q <= fifo_ready[fifo_rp];
+      rs_valid_q <= fifo_ready[fifo_rp] | rs_bypass;
     end
   end
 
+  logic [3:0][15:0] pick_value;
+  logic [2:0]       pick_shift;
+
+  always_comb begin
+    pick_value = '0;
+    pick_shift = '0;
+    for (int e = 0; e < 4; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int r = 0; r < 4; r++) begin
+          pick_value[r] = pick_value[r] | (fifo_value[e][4*b+r] & {16{rs_pick[8*e+b]}});
+        end
+      end
+      pick_shift = pick_shift | (fifo_shift[e] & {3{|rs_pick[8*e +: 8]}});
+    end
+  end
+
+  // Entries of 4x4 columns hold wrap16(x + 8).
   always_ff @(posedge clk) begin
     if (rs_load) begin
       for (int r = 0; r < 4; r++) begin
-        rs_data_q[9*r +: 9] <= fifo_res[fifo_rp][{fifo_beat, 2'(r)}];
+        rs_data_q[9*r +: 9] <= (pick_shift == 3'd4) ? residual_z(pick_value[r])
+                                                     : residual(pick_value[r], pick_shift);
       end
       rs_last_q <= fifo_last[fifo_rp] && (fifo_beat == fifo_beats[fifo_rp]);
+    end else if (rs_bypass) begin
+      for (int r = 0; r < 4; r++) begin
+        rs_data_q[9*r +: 9] <= residual_z(n8q_data[r]);
+      end
+      rs_last_q <= 1'b0;
     end
   end
 

@@ -1,21 +1,21 @@
 // ============================================================================
-// ipr_xform_csa.sv : carry-save adder tree, N rows to two
+// ipr_xform_csa.sv : carry-save adder tree, N rows down to OUT rows
 // ============================================================================
 
 module ipr_xform_csa #(
   parameter int ROWS  = 3,
+  parameter int OUT   = 2,
   parameter int WIDTH = 30
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  output logic [OUT-1:0][WIDTH-1:0]  out
 );
 
   function automatic int rows_after(input int n, input int levels);
     int k;
     k = n;
     for (int i = 0; i < levels; i++) begin
-      if (k > 2) begin
+      if (k > OUT) begin
         k = (k / 3) * 2 + (k % 3);
       end
     end
@@ -27,7 +27,7 @@ module ipr_xform_csa #(
     int k;
     d = 0;
     k = n;
-    while (k > 2) begin
+    while (k > OUT) begin
       k = (k / 3) * 2 + (k % 3);
       d++;
     end
@@ -35,6 +35,7 @@ module ipr_xform_csa #(
   endfunction
 
   localparam int DEPTH = tree_depth(ROWS);
+  localparam int LAST  = rows_after(ROWS, DEPTH);
 
   logic [ROWS-1:0][WIDTH-1:0] level [DEPTH+1];
 
@@ -67,12 +68,13 @@ module ipr_xform_csa #(
     end
   end
 
-  if (ROWS == 1) begin : g_one
-    assign sum   = level[DEPTH][0];
-    assign carry = '0;
-  end else begin : g_two
-    assign sum   = level[DEPTH][0];
-    assign carry = level[DEPTH][1];
+  // Rows past the last level's count are zero.
+  for (genvar r = 0; r < OUT; r++) begin : g_out
+    if (r < LAST && r < ROWS) begin : g_row
+      assign out[r] = level[DEPTH][r];
+    end else begin : g_none
+      assign out[r] = '0;
+    end
   end
 
 endmodule

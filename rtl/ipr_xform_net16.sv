@@ -16,7 +16,6 @@ module ipr_xform_net16
   input  logic                      in_adst,
   input  logic                      in_half,
   input  logic                      in_col,
-  input  logic [2:0]                in_shift,
   input  logic [TW-1:0]             in_tag,
   input  logic [LANES-1:0][15:0]    in_lanes,
 
@@ -26,15 +25,13 @@ module ipr_xform_net16
   output logic                      quad_col,
   output logic [TW-1:0]             quad_tag,
   output logic [3:0][15:0]          quad_data,
-  output logic [3:0][8:0]           quad_res,
 
   output logic                      out_valid,
   output logic                      out_col,
   output logic                      out_adst,
   output logic                      out_half,
   output logic [TW-1:0]             out_tag,
-  output logic [2*LANES-1:0][15:0]  out_data,
-  output logic [2*LANES-1:0][8:0]   out_res
+  output logic [2*LANES-1:0][15:0]  out_data
 );
 
   // Halves of a vector: A then B in consecutive cycles at 8 lanes, side by
@@ -128,46 +125,65 @@ module ipr_xform_net16
   localparam int L7_RU [8] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
                                rot(48, 0), rot(48, 1), rot(48, 2), rot(48, 3)};
 
+  localparam int C1 = CUT_FIRST;
+  localparam int C2 = CUT_LATER;
+
+  // One copy of a stage's type bits for each lane, so that no control
+  // register drives every lane. An empty stage holds a value of its own in
+  // each copy, which keeps the copies apart in synthesis.
+  typedef struct packed {
+    logic       idle;
+    logic [2:0] ctl;
+  } lctl_t;
+
+  function automatic lctl_t lane_ctl(input logic valid, input logic [1:0] ctl, input int o);
+    lctl_t m;
+    m.idle = !valid;
+    m.ctl  = valid ? {1'b0, ctl} : 3'(o);
+    return m;
+  endfunction
+
   // ==========================================================================
-  // Stages 1 to 5, one copy per half
+  // Control of stages 1 to 7, one copy for both halves
   // ==========================================================================
 
-  logic             s5_valid;
-  logic             s5_adst;
-  logic             s5_half;
-  logic             s5_col;
-  logic [2:0]       s5_shift;
-  logic [TW-1:0]    s5_tag;
-
-  logic [G-1:0][3:0][29:0] s5_sum;
-  logic [G-1:0][3:0][29:0] s5_carry;
-  logic [G-1:0][3:0][15:0] s5_pass;
-
-  logic             s1_valid;
-  logic             s1_quad;
-  logic             s1_adst;
-  logic             s1_half;
-  logic             s1_col;
-  logic [2:0]       s1_shift;
-  logic [TW-1:0]    s1_tag;
-  logic             s2_valid;
-  logic             s2_adst;
-  logic             s2_half;
-  logic             s2_col;
-  logic [2:0]       s2_shift;
-  logic [TW-1:0]    s2_tag;
-  logic             s3_valid;
-  logic             s3_adst;
-  logic             s3_half;
-  logic             s3_col;
-  logic [2:0]       s3_shift;
-  logic [TW-1:0]    s3_tag;
-  logic             s4_valid;
-  logic             s4_adst;
-  logic             s4_half;
-  logic             s4_col;
-  logic [2:0]       s4_shift;
-  logic [TW-1:0]    s4_tag;
+  logic          s1_valid;
+  logic          s1_quad;
+  logic          s1_adst;
+  logic          s1_half;
+  logic          s1_col;
+  logic [TW-1:0] s1_tag;
+  logic          s2_valid;
+  logic          s2_quad;
+  logic          s2_adst;
+  logic          s2_half;
+  logic          s2_col;
+  logic [TW-1:0] s2_tag;
+  logic          s3_valid;
+  logic          s3_adst;
+  logic          s3_half;
+  logic          s3_col;
+  logic [TW-1:0] s3_tag;
+  logic          s4_valid;
+  logic          s4_adst;
+  logic          s4_half;
+  logic          s4_col;
+  logic [TW-1:0] s4_tag;
+  logic          s5_valid;
+  logic          s5_adst;
+  logic          s5_half;
+  logic          s5_col;
+  logic [TW-1:0] s5_tag;
+  logic          s6_valid;
+  logic          s6_adst;
+  logic          s6_half;
+  logic          s6_col;
+  logic [TW-1:0] s6_tag;
+  logic          s7_valid;
+  logic          s7_adst;
+  logic          s7_half;
+  logic          s7_col;
+  logic [TW-1:0] s7_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,65 +192,74 @@ module ipr_xform_net16
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
       s1_valid <= in_valid;
-      s2_valid <= s1_valid & ~s1_quad;
-      s3_valid <= s2_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid & ~s2_quad;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_quad  <= in_quad;
-    s1_adst  <= in_adst;
-    s1_half  <= in_half;
-    s1_col   <= in_col;
-    s1_shift <= in_shift;
-    s1_tag   <= in_tag;
-    s2_adst  <= s1_adst;
-    s2_half  <= s1_half;
-    s2_col   <= s1_col;
-    s2_shift <= s1_shift;
-    s2_tag   <= s1_tag;
-    s3_adst  <= s2_adst;
-    s3_half  <= s2_half;
-    s3_col   <= s2_col;
-    s3_shift <= s2_shift;
-    s3_tag   <= s2_tag;
-    s4_adst  <= s3_adst;
-    s4_half  <= s3_half;
-    s4_col   <= s3_col;
-    s4_shift <= s3_shift;
-    s4_tag   <= s3_tag;
-    s5_adst  <= s4_adst;
-    s5_half  <= s4_half;
-    s5_col   <= s4_col;
-    s5_shift <= s4_shift;
-    s5_tag   <= s4_tag;
+    s1_quad <= in_quad;
+    s1_adst <= in_adst;
+    s1_half <= in_half;
+    s1_col  <= in_col;
+    s1_tag  <= in_tag;
+    s2_quad <= s1_quad;
+    s2_adst <= s1_adst;
+    s2_half <= s1_half;
+    s2_col  <= s1_col;
+    s2_tag  <= s1_tag;
+    s3_adst <= s2_adst;
+    s3_half <= s2_half;
+    s3_col  <= s2_col;
+    s3_tag  <= s2_tag;
+    s4_adst <= s3_adst;
+    s4_half <= s3_half;
+    s4_col  <= s3_col;
+    s4_tag  <= s3_tag;
+    s5_adst <= s4_adst;
+    s5_half <= s4_half;
+    s5_col  <= s4_col;
+    s5_tag  <= s4_tag;
+    s6_adst <= s5_adst;
+    s6_half <= s5_half;
+    s6_col  <= s5_col;
+    s6_tag  <= s5_tag;
+    s7_adst <= s6_adst;
+    s7_half <= s6_half;
+    s7_col  <= s6_col;
+    s7_tag  <= s6_tag;
   end
+
+  // Products of the third rotations after the rest of their trees, and the
+  // pass values, of each half: the operands of the cross butterflies
+  logic [G-1:0][3:0][29:0] l8_sum;
+  logic [G-1:0][3:0][29:0] l8_carry;
+  logic [G-1:0][3:0][15:0] l8_pass;
 
   for (genvar g = 0; g < G; g++) begin : g_half
 
     logic half_in;
-    logic half_s2;
     logic half_s4;
 
     // A second half is fixed at 16 lanes and follows the slot at 8 lanes.
     assign half_in = (G == 2) ? 1'(g) : in_half;
-    assign half_s2 = (G == 2) ? 1'(g) : s2_half;
     assign half_s4 = (G == 2) ? 1'(g) : s4_half;
 
     // ------------------------------------------------------------------------
-    // Stage 1: first rotations
+    // Stage 1: first rotations, first levels of their trees
     // ------------------------------------------------------------------------
 
-    logic [3:0][29:0] l1_ps;
-    logic [3:0][29:0] l1_pc;
-    logic [3:0][29:0] l1_qs;
-    logic [3:0][29:0] l1_qc;
-    logic [29:0]      l1_vs;
-    logic [29:0]      l1_vc;
+    logic [3:0][C1-1:0][29:0] l1_prow;
+    logic [3:0][C1-1:0][29:0] l1_qrow;
+    logic [C1-1:0][29:0]      l1_vrow;
 
     if (g == 0) begin : g_quad
 
@@ -252,234 +277,354 @@ module ipr_xform_net16
         end
       end
 
-      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU0)) u_l1_ru0 (
-        .sel (l1_sel4), .a (in_lanes[0]), .b (in_lanes[1]),
-        .p_sum (l1_ps[0]), .p_carry (l1_pc[0]), .q_sum (l1_qs[0]), .q_carry (l1_qc[0])
+      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU0), .CUT(C1)) u_l1_ru0 (
+        .sel (l1_sel4), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
       );
 
-      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU1)) u_l1_ru1 (
-        .sel (l1_sel4), .a (in_lanes[2]), .b (in_lanes[3]),
-        .p_sum (l1_ps[1]), .p_carry (l1_pc[1]), .q_sum (l1_qs[1]), .q_carry (l1_qc[1])
+      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU1), .CUT(C1)) u_l1_ru1 (
+        .sel (l1_sel4), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
       );
 
-      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU2)) u_l1_ru2 (
-        .sel (l1_sel3), .a (in_lanes[4]), .b (in_lanes[5]),
-        .p_sum (l1_ps[2]), .p_carry (l1_pc[2]), .q_sum (l1_qs[2]), .q_carry (l1_qc[2])
+      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU2), .CUT(C1)) u_l1_ru2 (
+        .sel (l1_sel3), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
       );
 
-      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU3)) u_l1_ru3 (
-        .sel (l1_sel3), .a (in_lanes[6]), .b (in_lanes[7]),
-        .p_sum (l1_ps[3]), .p_carry (l1_pc[3]), .q_sum (l1_qs[3]), .q_carry (l1_qc[3])
+      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU3), .CUT(C1)) u_l1_ru3 (
+        .sel (l1_sel3), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
       );
 
       // x0 - x2 + x3 of the 4-point ADST, wrapped before its product
       assign l1_v = in_lanes[0] - in_lanes[1] + in_lanes[3];
 
-      ipr_xform_rot #(.NSET(1), .COEF(Q1_V)) u_l1_v (
-        .sel (1'b1), .a (l1_v), .b (16'd0),
-        .p_sum (l1_vs), .p_carry (l1_vc), .q_sum (), .q_carry ()
+      ipr_xform_rot #(.NSET(1), .COEF(Q1_V), .CUT(C1)) u_l1_v (
+        .sel (1'b1), .a (l1_v), .b (16'd0), .p_rows (l1_vrow), .q_rows ()
       );
 
     end else begin : g_pair
 
       logic [1:0] l1_sel;
 
-      assign l1_sel = half_in ? 2'b10 : 2'b01;
-      assign l1_vs  = '0;
-      assign l1_vc  = '0;
+      assign l1_sel  = half_in ? 2'b10 : 2'b01;
+      assign l1_vrow = '0;
 
-      ipr_xform_rot #(.NSET(2), .COEF(L1_RU0)) u_l1_ru0 (
-        .sel (l1_sel), .a (in_lanes[8*g+0]), .b (in_lanes[8*g+1]),
-        .p_sum (l1_ps[0]), .p_carry (l1_pc[0]), .q_sum (l1_qs[0]), .q_carry (l1_qc[0])
+      ipr_xform_rot #(.NSET(2), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
+        .sel (l1_sel), .a (in_lanes[8*g+0]), .b (in_lanes[8*g+1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
       );
 
-      ipr_xform_rot #(.NSET(2), .COEF(L1_RU1)) u_l1_ru1 (
-        .sel (l1_sel), .a (in_lanes[8*g+2]), .b (in_lanes[8*g+3]),
-        .p_sum (l1_ps[1]), .p_carry (l1_pc[1]), .q_sum (l1_qs[1]), .q_carry (l1_qc[1])
+      ipr_xform_rot #(.NSET(2), .COEF(L1_RU1), .CUT(C1)) u_l1_ru1 (
+        .sel (l1_sel), .a (in_lanes[8*g+2]), .b (in_lanes[8*g+3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
       );
 
-      ipr_xform_rot #(.NSET(2), .COEF(L1_RU2)) u_l1_ru2 (
-        .sel (l1_sel), .a (in_lanes[8*g+4]), .b (in_lanes[8*g+5]),
-        .p_sum (l1_ps[2]), .p_carry (l1_pc[2]), .q_sum (l1_qs[2]), .q_carry (l1_qc[2])
+      ipr_xform_rot #(.NSET(2), .COEF(L1_RU2), .CUT(C1)) u_l1_ru2 (
+        .sel (l1_sel), .a (in_lanes[8*g+4]), .b (in_lanes[8*g+5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
       );
 
-      ipr_xform_rot #(.NSET(2), .COEF(L1_RU3)) u_l1_ru3 (
-        .sel (l1_sel), .a (in_lanes[8*g+6]), .b (in_lanes[8*g+7]),
-        .p_sum (l1_ps[3]), .p_carry (l1_pc[3]), .q_sum (l1_qs[3]), .q_carry (l1_qc[3])
+      ipr_xform_rot #(.NSET(2), .COEF(L1_RU3), .CUT(C1)) u_l1_ru3 (
+        .sel (l1_sel), .a (in_lanes[8*g+6]), .b (in_lanes[8*g+7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
       );
 
     end
 
-    logic [7:0][29:0] s1_sum;
-    logic [7:0][29:0] s1_carry;
-    logic [29:0]      s1_vsum;
-    logic [29:0]      s1_vcarry;
-
-    always_ff @(posedge clk) begin
-      for (int r = 0; r < 4; r++) begin
-        s1_sum[2*r]     <= l1_ps[r];
-        s1_carry[2*r]   <= l1_pc[r];
-        s1_sum[2*r+1]   <= l1_qs[r];
-        s1_carry[2*r+1] <= l1_qc[r];
-      end
-      s1_vsum   <= l1_vs;
-      s1_vcarry <= l1_vc;
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 2: rounding and first butterflies, 4-point results
-    // ------------------------------------------------------------------------
-
-    cpa_t             l2_cpa [8];
-    hop_t             l2_hop [8];
-    logic [8:0][15:0] l2_r;
-    logic [7:0][15:0] l2_out;
+    logic [3:0][C1-1:0][29:0] s1_prow;
+    logic [3:0][C1-1:0][29:0] s1_qrow;
+    logic [C1-1:0][29:0]      s1_vrow;
+    cpa_t                     l1_cpa [8];
+    cpa_t [7:0]               s1_cpa;
+    lctl_t [7:0]              s1_lctl;
 
     always_comb begin
-      if (s1_quad && g == 0) begin
-        l2_cpa = s1_adst ? CPA_ADST4 : CPA_OWN;
-        l2_hop = s1_adst ? H2_ADST4 : H2_DCT4;
+      if (in_quad && g == 0) begin
+        l1_cpa = in_adst ? CPA_ADST4 : CPA_OWN;
       end else begin
-        l2_cpa = s1_adst ? CPA_ADST : CPA_OWN;
-        l2_hop = s1_adst ? H2_ADST : H2_ODD;
-      end
-      for (int k = 0; k < 8; k++) begin
-        l2_r[k] = round_pair(s1_sum[k], s1_carry[k], s1_sum[k^2], s1_carry[k^2], l2_cpa[k]);
-      end
-      l2_r[8] = round_pair(s1_vsum, s1_vcarry, '0, '0, OWN);
-      for (int o = 0; o < 8; o++) begin
-        l2_out[o] = hadd(l2_r[l2_hop[o].a], l2_r[l2_hop[o].b], l2_hop[o]);
+        l1_cpa = in_adst ? CPA_ADST : CPA_OWN;
       end
     end
 
-    if (g == 0) begin : g_quad_out
-      assign quad_valid = s1_valid & s1_quad;
-      assign quad_col   = s1_col;
-      assign quad_tag   = s1_tag;
-      always_comb begin
-        for (int i = 0; i < 4; i++) begin
-          quad_data[i] = l2_out[2+i];
-          quad_res[i]  = residual(l2_out[2+i], s1_shift);
+    always_ff @(posedge clk) begin
+      s1_prow <= l1_prow;
+      s1_qrow <= l1_qrow;
+      s1_vrow <= l1_vrow;
+      for (int k = 0; k < 8; k++) begin
+        s1_cpa[k]  <= l1_cpa[k];
+        s1_lctl[k] <= lane_ctl(in_valid, {in_quad && (g == 0), in_adst}, k);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: rest of the trees, rounding carries
+    // ------------------------------------------------------------------------
+
+    logic [8:0][1:0][29:0] l2_cs;
+    cpa_t                  l2_cpa [8];
+    rnd_t [8:0]            l2_rnd;
+    logic [7:0][2:0]       l2_plo;
+
+    for (genvar r = 0; r < 4; r++) begin : g_l2
+      ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_p (.rows (s1_prow[r]), .out (l2_cs[2*r]));
+      ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_q (.rows (s1_qrow[r]), .out (l2_cs[2*r+1]));
+    end
+
+    ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
+
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        l2_cpa[k] = s1_cpa[k];
+      end
+      for (int k = 0; k < 9; k++) begin
+        l2_rnd[k] = rounded(l2_cs[k][0], l2_cs[k][1]);
+      end
+      for (int k = 0; k < 8; k++) begin
+        l2_plo[k] = pair_low(l2_cs[k][0][13:0], l2_cs[k][1][13:0], l2_cs[k^2][0][13:0],
+                             l2_cs[k^2][1][13:0], l2_cpa[k]);
+      end
+    end
+
+    // Operands of each stage 3 lane. 4x4 columns leave as wrap16(x + 8),
+    // ready for Round2 by 4.
+    lane_t [7:0] l2_ops;
+
+    always_comb begin
+      for (int o = 0; o < 8; o++) begin
+        hop_t op;
+        logic quad;
+        logic adst;
+        logic zcol;
+        quad = !s1_lctl[o].idle && s1_lctl[o].ctl[1];
+        adst = !s1_lctl[o].idle && s1_lctl[o].ctl[0];
+        if (quad) begin
+          op = adst ? H2_ADST4[o] : H2_DCT4[o];
+        end else begin
+          op = adst ? H2_ADST[o] : H2_ODD[o];
+        end
+        zcol = quad && s1_col;
+        if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
+          l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
+                                l2_cpa[op.a[2:0]], zcol);
+        end else begin
+          l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && l2_cpa[op.a[2:0]].neg1),
+                              l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && l2_cpa[op.b[2:0]].neg1),
+                              op.useb, zcol);
         end
       end
     end
 
-    logic [7:0][15:0] s2_lane;
+    lane_t [7:0]     s2_ops;
+    logic [1:0]      s2_sel0;
+    logic [3:0]      s2_sel1;
 
     always_ff @(posedge clk) begin
-      s2_lane <= l2_out;
+      s2_ops  <= l2_ops;
+      s2_sel0 <= ((G == 2) ? 1'(g) : s1_half) ? 2'b10 : 2'b01;
+      s2_sel1 <= 4'b0001 << {s1_adst, (G == 2) ? 1'(g) : s1_half};
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: second rotations
+    // Stage 3: first butterflies, 4-point results
     // ------------------------------------------------------------------------
 
-    logic [1:0]       l3_sel0;
-    logic [3:0]       l3_sel1;
-    logic [1:0][29:0] l3_ps;
-    logic [1:0][29:0] l3_pc;
-    logic [1:0][29:0] l3_qs;
-    logic [1:0][29:0] l3_qc;
-
-    assign l3_sel0 = half_s2 ? 2'b10 : 2'b01;
-    assign l3_sel1 = 4'b0001 << {s2_adst, half_s2};
-
-    ipr_xform_rot #(.NSET(2), .COEF(L3_RU0)) u_l3_ru0 (
-      .sel (l3_sel0), .a (s2_lane[0]), .b (s2_lane[1]),
-      .p_sum (l3_ps[0]), .p_carry (l3_pc[0]), .q_sum (l3_qs[0]), .q_carry (l3_qc[0])
-    );
-
-    ipr_xform_rot #(.NSET(4), .COEF(L3_RU1)) u_l3_ru1 (
-      .sel (l3_sel1), .a (s2_lane[2]), .b (s2_lane[3]),
-      .p_sum (l3_ps[1]), .p_carry (l3_pc[1]), .q_sum (l3_qs[1]), .q_carry (l3_qc[1])
-    );
-
-    logic [3:0][29:0] s3_sum;
-    logic [3:0][29:0] s3_carry;
-    logic [3:0][15:0] s3_pass;
-
-    always_ff @(posedge clk) begin
-      for (int r = 0; r < 2; r++) begin
-        s3_sum[2*r]     <= l3_ps[r];
-        s3_carry[2*r]   <= l3_pc[r];
-        s3_sum[2*r+1]   <= l3_qs[r];
-        s3_carry[2*r+1] <= l3_qc[r];
-      end
-      for (int j = 0; j < 4; j++) begin
-        s3_pass[j] <= s2_lane[4+j];
-      end
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 4: rounding and second butterflies
-    // ------------------------------------------------------------------------
-
-    cpa_t             l4_cpa [4];
-    hop_t             l4_hop [8];
-    logic [7:0][15:0] l4_v;
-    logic [7:0][15:0] l4_out;
+    logic [7:0][15:0] l3_out;
 
     always_comb begin
-      l4_cpa = s3_adst ? CPA_P2 : CPA_OWN4;
-      case ({s3_adst, (G == 2) ? 1'(g) : s3_half})
-        2'b00:   l4_hop = H4_ODD_A;
-        2'b01:   l4_hop = H4_ODD_B;
-        2'b10:   l4_hop = H4_ADST_A;
-        default: l4_hop = H4_ADST_B;
-      endcase
-      for (int k = 0; k < 4; k++) begin
-        l4_v[k] = round_pair(s3_sum[k], s3_carry[k], s3_sum[k^3], s3_carry[k^3], l4_cpa[k]);
+      for (int o = 0; o < 8; o++) begin
+        l3_out[o] = lane_sum(s2_ops[o]);
       end
-      for (int j = 0; j < 4; j++) begin
-        l4_v[4+j] = s3_pass[j];
+    end
+
+    if (g == 0) begin : g_quad_out
+      assign quad_valid = s2_valid & s2_quad;
+      assign quad_col   = s2_col;
+      assign quad_tag   = s2_tag;
+      always_comb begin
+        for (int i = 0; i < 4; i++) begin
+          quad_data[i] = l3_out[2+i];
+        end
+      end
+    end
+
+    logic [7:0][15:0] s3_lane;
+    logic [1:0]       s3_sel0;
+    logic [3:0]       s3_sel1;
+
+    always_ff @(posedge clk) begin
+      s3_lane <= l3_out;
+      s3_sel0 <= s2_sel0;
+      s3_sel1 <= s2_sel1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: second rotations, first levels
+    // ------------------------------------------------------------------------
+
+    logic [1:0]               l4_sel0;
+    logic [3:0]               l4_sel1;
+    logic [1:0][C2-1:0][29:0] l4_prow;
+    logic [1:0][C2-1:0][29:0] l4_qrow;
+
+    assign l4_sel0 = s3_sel0;
+    assign l4_sel1 = s3_sel1;
+
+    ipr_xform_rot #(.NSET(2), .COEF(L3_RU0), .CUT(C2)) u_l4_ru0 (
+      .sel (l4_sel0), .a (s3_lane[0]), .b (s3_lane[1]), .p_rows (l4_prow[0]), .q_rows (l4_qrow[0])
+    );
+
+    ipr_xform_rot #(.NSET(4), .COEF(L3_RU1), .CUT(C2)) u_l4_ru1 (
+      .sel (l4_sel1), .a (s3_lane[2]), .b (s3_lane[3]), .p_rows (l4_prow[1]), .q_rows (l4_qrow[1])
+    );
+
+    logic [1:0][C2-1:0][29:0] s4_prow;
+    logic [1:0][C2-1:0][29:0] s4_qrow;
+    logic [3:0][15:0]         s4_pass;
+    cpa_t [3:0]               s4_cpa;
+    lctl_t [7:0]              s4_lctl;
+
+    always_ff @(posedge clk) begin
+      s4_prow <= l4_prow;
+      s4_qrow <= l4_qrow;
+      for (int k = 0; k < 4; k++) begin
+        s4_cpa[k] <= s3_adst ? CPA_P2[k] : CPA_OWN4[k];
       end
       for (int o = 0; o < 8; o++) begin
-        l4_out[o] = hadd(l4_v[l4_hop[o].a[2:0]], l4_v[l4_hop[o].b[2:0]], l4_hop[o]);
+        s4_lctl[o] <= lane_ctl(s3_valid, {s3_adst, (G == 2) ? 1'(g) : s3_half}, o);
+      end
+      for (int j = 0; j < 4; j++) begin
+        s4_pass[j] <= s3_lane[4+j];
       end
     end
 
-    logic [7:0][15:0] s4_lane;
+    // ------------------------------------------------------------------------
+    // Stage 5: rest of the trees, rounding carries
+    // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-      s4_lane <= l4_out;
+    logic [3:0][1:0][29:0] l5_cs;
+    cpa_t                  l5_cpa [4];
+    rnd_t [3:0]            l5_rnd;
+    logic [3:0][2:0]       l5_plo;
+
+    for (genvar r = 0; r < 2; r++) begin : g_l5
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s4_prow[r]), .out (l5_cs[2*r]));
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
     end
 
-    // ------------------------------------------------------------------------
-    // Stage 5: third rotations, full precision
-    // ------------------------------------------------------------------------
-
-    logic [2:0]       l5_sel;
-    logic [1:0][29:0] l5_ps;
-    logic [1:0][29:0] l5_pc;
-    logic [1:0][29:0] l5_qs;
-    logic [1:0][29:0] l5_qc;
-
-    assign l5_sel = !half_s4 ? 3'b001 : (s4_adst ? 3'b100 : 3'b010);
-
-    ipr_xform_rot #(.NSET(3), .COEF(L5_RU)) u_l5_ru0 (
-      .sel (l5_sel), .a (s4_lane[0]), .b (s4_lane[1]),
-      .p_sum (l5_ps[0]), .p_carry (l5_pc[0]), .q_sum (l5_qs[0]), .q_carry (l5_qc[0])
-    );
-
-    ipr_xform_rot #(.NSET(3), .COEF(L5_RU)) u_l5_ru1 (
-      .sel (l5_sel), .a (s4_lane[2]), .b (s4_lane[3]),
-      .p_sum (l5_ps[1]), .p_carry (l5_pc[1]), .q_sum (l5_qs[1]), .q_carry (l5_qc[1])
-    );
-
-    always_ff @(posedge clk) begin
-      for (int r = 0; r < 2; r++) begin
-        s5_sum[g][2*r]     <= l5_ps[r];
-        s5_carry[g][2*r]   <= l5_pc[r];
-        s5_sum[g][2*r+1]   <= l5_qs[r];
-        s5_carry[g][2*r+1] <= l5_qc[r];
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        l5_cpa[k] = s4_cpa[k];
       end
-      s5_pass[g] <= s4_lane[7:4];
+      for (int k = 0; k < 4; k++) begin
+        l5_rnd[k] = rounded(l5_cs[k][0], l5_cs[k][1]);
+        l5_plo[k] = pair_low(l5_cs[k][0][13:0], l5_cs[k][1][13:0], l5_cs[k^3][0][13:0],
+                             l5_cs[k^3][1][13:0], l5_cpa[k]);
+      end
     end
+
+    // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes
+    // 4 to 7
+    hop_t        l5_hop [8];
+    rnd_t [7:0]  l5_val;
+    lane_t [7:0] l5_ops;
+
+    always_comb begin
+      for (int o = 0; o < 8; o++) begin
+        case (s4_lctl[o].idle ? 2'b00 : s4_lctl[o].ctl[1:0])
+          2'b00:   l5_hop[o] = H4_ODD_A[o];
+          2'b01:   l5_hop[o] = H4_ODD_B[o];
+          2'b10:   l5_hop[o] = H4_ADST_A[o];
+          default: l5_hop[o] = H4_ADST_B[o];
+        endcase
+      end
+      for (int k = 0; k < 4; k++) begin
+        l5_val[k] = l5_rnd[k];
+      end
+      for (int j = 0; j < 4; j++) begin
+        l5_val[4+j] = '{hs: s4_pass[j], hc: 16'd0, cr: 2'd0};
+      end
+      for (int o = 0; o < 8; o++) begin
+        hop_t op;
+        op = l5_hop[o];
+        if (op.a < 4 && l5_cpa[op.a[1:0]].use2) begin
+          l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
+                                l5_cpa[op.a[1:0]], 1'b0);
+        end else begin
+          l5_ops[o] = prep_bf(l5_val[op.a[2:0]], op.a < 4, op.nega ^ (op.a < 4 && l5_cpa[op.a[1:0]].neg1),
+                              l5_val[op.b[2:0]], op.b < 4, op.negb ^ (op.b < 4 && l5_cpa[op.b[1:0]].neg1),
+                              op.useb, 1'b0);
+        end
+      end
+    end
+
+    lane_t [7:0]      s5_ops;
+    logic [2:0]       s5_sel;
+
+    always_ff @(posedge clk) begin
+      s5_ops  <= l5_ops;
+      s5_sel  <= !half_s4 ? 3'b001 : (s4_adst ? 3'b100 : 3'b010);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: second butterflies
+    // ------------------------------------------------------------------------
+
+    logic [7:0][15:0] l6_out;
+
+    always_comb begin
+      for (int o = 0; o < 8; o++) begin
+        l6_out[o] = lane_sum(s5_ops[o]);
+      end
+    end
+
+    logic [7:0][15:0] s6_lane;
+    logic [2:0]       s6_sel;
+
+    always_ff @(posedge clk) begin
+      s6_lane <= l6_out;
+      s6_sel  <= s5_sel;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 7: third rotations, first levels
+    // ------------------------------------------------------------------------
+
+    logic [2:0]               l7_sel;
+    logic [1:0][C2-1:0][29:0] l7_prow;
+    logic [1:0][C2-1:0][29:0] l7_qrow;
+
+    assign l7_sel = s6_sel;
+
+    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2)) u_l7_ru0 (
+      .sel (l7_sel), .a (s6_lane[0]), .b (s6_lane[1]), .p_rows (l7_prow[0]), .q_rows (l7_qrow[0])
+    );
+
+    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2)) u_l7_ru1 (
+      .sel (l7_sel), .a (s6_lane[2]), .b (s6_lane[3]), .p_rows (l7_prow[1]), .q_rows (l7_qrow[1])
+    );
+
+    logic [1:0][C2-1:0][29:0] s7_prow;
+    logic [1:0][C2-1:0][29:0] s7_qrow;
+    logic [3:0][15:0]         s7_pass;
+
+    always_ff @(posedge clk) begin
+      s7_prow <= l7_prow;
+      s7_qrow <= l7_qrow;
+      s7_pass <= s6_lane[7:4];
+    end
+
+    // Rest of the trees, in stage 8
+    for (genvar r = 0; r < 2; r++) begin : g_l8
+      logic [1:0][29:0] p_cs;
+      logic [1:0][29:0] q_cs;
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s7_prow[r]), .out (p_cs));
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s7_qrow[r]), .out (q_cs));
+      assign l8_sum[g][2*r]     = p_cs[0];
+      assign l8_carry[g][2*r]   = p_cs[1];
+      assign l8_sum[g][2*r+1]   = q_cs[0];
+      assign l8_carry[g][2*r+1] = q_cs[1];
+    end
+
+    assign l8_pass[g] = s7_pass;
 
   end
 
   // ==========================================================================
-  // Stage 6: butterflies across the halves
+  // Stage 8: operands of the butterflies across the halves, rounding carries
   // ==========================================================================
 
   // Operands of one cross half: carry-save products of rotation k of each
@@ -490,36 +635,57 @@ module ipr_xform_net16
     logic [3:0][15:0] pass;
   } cross_t;
 
-  function automatic logic [7:0][15:0] butterfly_across(input cross_t x, input logic adst, input logic sub);
-    cpa_t             c [4];
-    hop_t             o [8];
-    logic [7:0][15:0] v;
-    logic [7:0][15:0] r;
+  // Operands of the eight lanes of one cross half, as kept in stage 8
+  typedef lane_t [7:0] crossr_t;
+
+  function automatic cpa_t [3:0] cross_cpa(input logic adst, input logic sub);
     case ({adst, sub})
-      2'b00:   begin c = CPA_OWN4; o = H6_ODD_A;  end
-      2'b01:   begin c = CPA_OWN4; o = H6_ODD_B;  end
-      2'b10:   begin c = CPA_P2;   o = H6_ADST_A; end
-      default: begin c = CPA_P2N;  o = H6_ADST_B; end
+      2'b10:   return {CPA_P2[3], CPA_P2[2], CPA_P2[1], CPA_P2[0]};
+      2'b11:   return {CPA_P2N[3], CPA_P2N[2], CPA_P2N[1], CPA_P2N[0]};
+      default: return {OWN, OWN, OWN, OWN};
     endcase
-    for (int k = 0; k < 4; k++) begin
-      v[k] = round_pair(x.sum[k], x.carry[k], x.sum[k^3], x.carry[k^3], c[k]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      v[4+j] = x.pass[j];
-    end
-    for (int i = 0; i < 8; i++) begin
-      r[i] = hadd(v[o[i].a[2:0]], v[o[i].b[2:0]], o[i]);
-    end
-    return r;
   endfunction
 
-  logic                s6_valid;
-  logic                s6_adst;
-  logic                s6_sub;
-  logic                s6_col;
-  logic [2:0]          s6_shift;
-  logic [TW-1:0]       s6_tag;
-  logic [G-1:0][7:0][15:0] s6_lane;
+  function automatic crossr_t cross_round(input cross_t x, input logic adst, input logic sub);
+    cpa_t [3:0]       c;
+    hop_t             o [8];
+    rnd_t [3:0]       r;
+    logic [3:0][2:0]  lo;
+    rnd_t [7:0]       v;
+    crossr_t          ops;
+    c = cross_cpa(adst, sub);
+    case ({adst, sub})
+      2'b00:   o = H6_ODD_A;
+      2'b01:   o = H6_ODD_B;
+      2'b10:   o = H6_ADST_A;
+      default: o = H6_ADST_B;
+    endcase
+    for (int k = 0; k < 4; k++) begin
+      r[k]  = rounded(x.sum[k], x.carry[k]);
+      lo[k] = pair_low(x.sum[k][13:0], x.carry[k][13:0], x.sum[k^3][13:0], x.carry[k^3][13:0], c[k]);
+      v[k]  = r[k];
+    end
+    for (int j = 0; j < 4; j++) begin
+      v[4+j] = '{hs: x.pass[j], hc: 16'd0, cr: 2'd0};
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (o[i].a < 4 && c[o[i].a[1:0]].use2) begin
+        ops[i] = prep_pair(r[o[i].a[1:0]], r[o[i].a[1:0] ^ 2'd3], lo[o[i].a[1:0]], c[o[i].a[1:0]], 1'b0);
+      end else begin
+        ops[i] = prep_bf(v[o[i].a[2:0]], o[i].a < 4, o[i].nega ^ (o[i].a < 4 && c[o[i].a[1:0]].neg1),
+                         v[o[i].b[2:0]], o[i].b < 4, o[i].negb ^ (o[i].b < 4 && c[o[i].b[1:0]].neg1),
+                         o[i].useb, 1'b0);
+      end
+    end
+    return ops;
+  endfunction
+
+  logic                s8_valid;
+  logic                s8_adst;
+  logic                s8_sub;
+  logic                s8_col;
+  logic [TW-1:0]       s8_tag;
+  crossr_t [G-1:0]     s8_cross;
 
   if (G == 2) begin : g_cross_wide
 
@@ -528,225 +694,301 @@ module ipr_xform_net16
 
     always_comb begin
       for (int s = 0; s < 2; s++) begin
-        xa.sum[2*s]     = s5_sum[s][0];
-        xa.carry[2*s]   = s5_carry[s][0];
-        xa.sum[2*s+1]   = s5_sum[s][1];
-        xa.carry[2*s+1] = s5_carry[s][1];
-        xa.pass[2*s]    = s5_pass[s][0];
-        xa.pass[2*s+1]  = s5_pass[s][1];
-        xb.sum[2*s]     = s5_sum[s][2];
-        xb.carry[2*s]   = s5_carry[s][2];
-        xb.sum[2*s+1]   = s5_sum[s][3];
-        xb.carry[2*s+1] = s5_carry[s][3];
-        xb.pass[2*s]    = s5_pass[s][2];
-        xb.pass[2*s+1]  = s5_pass[s][3];
+        xa.sum[2*s]     = l8_sum[s][0];
+        xa.carry[2*s]   = l8_carry[s][0];
+        xa.sum[2*s+1]   = l8_sum[s][1];
+        xa.carry[2*s+1] = l8_carry[s][1];
+        xa.pass[2*s]    = l8_pass[s][0];
+        xa.pass[2*s+1]  = l8_pass[s][1];
+        xb.sum[2*s]     = l8_sum[s][2];
+        xb.carry[2*s]   = l8_carry[s][2];
+        xb.sum[2*s+1]   = l8_sum[s][3];
+        xb.carry[2*s+1] = l8_carry[s][3];
+        xb.pass[2*s]    = l8_pass[s][2];
+        xb.pass[2*s+1]  = l8_pass[s][3];
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        s6_valid <= 1'b0;
+        s8_valid <= 1'b0;
       end else begin
-        s6_valid <= s5_valid;
+        s8_valid <= s7_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      s6_adst    <= s5_adst;
-      s6_sub     <= 1'b0;
-      s6_col     <= s5_col;
-      s6_shift   <= s5_shift;
-      s6_tag     <= s5_tag;
-      s6_lane[0] <= butterfly_across(xa, s5_adst, 1'b0);
-      s6_lane[1] <= butterfly_across(xb, s5_adst, 1'b1);
+      s8_adst     <= s7_adst;
+      s8_sub      <= 1'b0;
+      s8_col      <= s7_col;
+      s8_tag      <= s7_tag;
+      s8_cross[0] <= cross_round(xa, s7_adst, 1'b0);
+      s8_cross[1] <= cross_round(xb, s7_adst, 1'b1);
     end
 
   end else begin : g_cross_fold
 
-    // Half A waits in s6_held_a for half B. The second cross half is formed
+    // Half A waits in s8_held_a for half B. The second cross half is formed
     // one cycle later from both held halves.
-    logic [3:0][29:0] s6_held_a_sum;
-    logic [3:0][29:0] s6_held_a_carry;
-    logic [3:0][15:0] s6_held_a_pass;
-    logic [1:0][29:0] s6_held_b_sum;
-    logic [1:0][29:0] s6_held_b_carry;
-    logic [1:0][15:0] s6_held_b_pass;
-    logic             s6_second;
-    logic             s6_held_adst;
-    logic             s6_held_col;
-    logic [2:0]       s6_held_shift;
-    logic [TW-1:0]    s6_held_tag;
+    logic [3:0][29:0] s8_held_a_sum;
+    logic [3:0][29:0] s8_held_a_carry;
+    logic [3:0][15:0] s8_held_a_pass;
+    logic [1:0][29:0] s8_held_b_sum;
+    logic [1:0][29:0] s8_held_b_carry;
+    logic [1:0][15:0] s8_held_b_pass;
+    logic             s8_second;
+    logic             s8_held_adst;
+    logic             s8_held_col;
+    logic [TW-1:0]    s8_held_tag;
 
-    logic   first_half;
-    cross_t x;
+    logic        first_half;
+    lctl_t [4:0] s7_lfold;
+    cross_t      x;
 
-    assign first_half = s5_valid & s5_half;
+    assign first_half = s7_valid & s7_half;
+
+    // Copies of the half bit for the operand choice, one per product pair
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 5; k++) begin
+        s7_lfold[k] <= lane_ctl(s6_valid, {1'b0, s6_half}, k);
+      end
+    end
 
     always_comb begin
-      if (first_half) begin
-        x.sum   = {s5_sum[0][1], s5_sum[0][0], s6_held_a_sum[1], s6_held_a_sum[0]};
-        x.carry = {s5_carry[0][1], s5_carry[0][0], s6_held_a_carry[1], s6_held_a_carry[0]};
-        x.pass  = {s5_pass[0][1], s5_pass[0][0], s6_held_a_pass[1], s6_held_a_pass[0]};
+      for (int k = 0; k < 2; k++) begin
+        logic fa;
+        logic fb;
+        fa = !s7_lfold[k].idle && s7_lfold[k].ctl[0];
+        fb = !s7_lfold[k+2].idle && s7_lfold[k+2].ctl[0];
+        x.sum[k]     = fa ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
+        x.carry[k]   = fa ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
+        x.sum[k+2]   = fb ? l8_sum[0][k] : s8_held_b_sum[k];
+        x.carry[k+2] = fb ? l8_carry[0][k] : s8_held_b_carry[k];
+      end
+      if (!s7_lfold[4].idle && s7_lfold[4].ctl[0]) begin
+        x.pass = {l8_pass[0][1], l8_pass[0][0], s8_held_a_pass[1], s8_held_a_pass[0]};
       end else begin
-        x.sum   = {s6_held_b_sum[1], s6_held_b_sum[0], s6_held_a_sum[3], s6_held_a_sum[2]};
-        x.carry = {s6_held_b_carry[1], s6_held_b_carry[0], s6_held_a_carry[3], s6_held_a_carry[2]};
-        x.pass  = {s6_held_b_pass[1], s6_held_b_pass[0], s6_held_a_pass[3], s6_held_a_pass[2]};
+        x.pass = {s8_held_b_pass[1], s8_held_b_pass[0], s8_held_a_pass[3], s8_held_a_pass[2]};
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        s6_valid  <= 1'b0;
-        s6_second <= 1'b0;
+        s8_valid  <= 1'b0;
+        s8_second <= 1'b0;
       end else begin
-        s6_valid  <= first_half | s6_second;
-        s6_second <= first_half;
+        s8_valid  <= first_half | s8_second;
+        s8_second <= first_half;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (s5_valid && !s5_half) begin
-        s6_held_a_sum   <= s5_sum[0];
-        s6_held_a_carry <= s5_carry[0];
-        s6_held_a_pass  <= s5_pass[0];
+      if (s7_valid && !s7_half) begin
+        s8_held_a_sum   <= l8_sum[0];
+        s8_held_a_carry <= l8_carry[0];
+        s8_held_a_pass  <= l8_pass[0];
       end
       if (first_half) begin
-        s6_held_b_sum   <= s5_sum[0][3:2];
-        s6_held_b_carry <= s5_carry[0][3:2];
-        s6_held_b_pass  <= s5_pass[0][3:2];
-        s6_held_adst    <= s5_adst;
-        s6_held_col     <= s5_col;
-        s6_held_shift   <= s5_shift;
-        s6_held_tag     <= s5_tag;
+        s8_held_b_sum   <= l8_sum[0][3:2];
+        s8_held_b_carry <= l8_carry[0][3:2];
+        s8_held_b_pass  <= l8_pass[0][3:2];
+        s8_held_adst    <= s7_adst;
+        s8_held_col     <= s7_col;
+        s8_held_tag     <= s7_tag;
       end
-      s6_adst    <= first_half ? s5_adst : s6_held_adst;
-      s6_sub     <= ~first_half;
-      s6_col     <= first_half ? s5_col : s6_held_col;
-      s6_shift   <= first_half ? s5_shift : s6_held_shift;
-      s6_tag     <= first_half ? s5_tag : s6_held_tag;
-      s6_lane[0] <= butterfly_across(x, first_half ? s5_adst : s6_held_adst, ~first_half);
+      s8_adst     <= first_half ? s7_adst : s8_held_adst;
+      s8_sub      <= ~first_half;
+      s8_col      <= first_half ? s7_col : s8_held_col;
+      s8_tag      <= first_half ? s7_tag : s8_held_tag;
+      s8_cross[0] <= cross_round(x, first_half ? s7_adst : s8_held_adst, ~first_half);
     end
 
   end
 
   // ==========================================================================
-  // Stages 7 and 8: last rotations and the 32-point butterflies
+  // Stage 9: butterflies across the halves
   // ==========================================================================
 
-  logic          s7_valid;
-  logic          s7_adst;
-  logic          s7_sub;
-  logic          s7_col;
-  logic [2:0]    s7_shift;
-  logic [TW-1:0] s7_tag;
+  logic                    s9_valid;
+  logic                    s9_adst;
+  logic                    s9_sub;
+  logic                    s9_col;
+  logic [TW-1:0]           s9_tag;
+  logic [G-1:0][7:0][15:0] s9_lane;
+  logic [G-1:0][1:0]       s9_sel0;
+  logic [G-1:0][1:0]       s9_sel1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s7_valid <= 1'b0;
+      s9_valid <= 1'b0;
     end else begin
-      s7_valid <= s6_valid;
+      s9_valid <= s8_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s7_adst  <= s6_adst;
-    s7_sub   <= s6_sub;
-    s7_col   <= s6_col;
-    s7_shift <= s6_shift;
-    s7_tag   <= s6_tag;
+    s9_adst <= s8_adst;
+    s9_sub  <= s8_sub;
+    s9_col  <= s8_col;
+    s9_tag  <= s8_tag;
+    for (int c = 0; c < G; c++) begin
+      logic sub;
+      sub = (G == 2) ? 1'(c) : s8_sub;
+      for (int i = 0; i < 8; i++) begin
+        s9_lane[c][i] <= lane_sum(s8_cross[c][i]);
+      end
+      s9_sel0[c] <= (s8_adst && !sub) ? 2'b10 : 2'b01;
+      s9_sel1[c] <= (s8_adst && sub) ? 2'b10 : 2'b01;
+    end
   end
 
-  assign out_valid = s7_valid;
-  assign out_col   = s7_col;
-  assign out_adst  = s7_adst;
-  assign out_half  = s7_sub;
-  assign out_tag   = s7_tag;
+  // ==========================================================================
+  // Stages 10 to 12: last rotations and the 32-point butterflies
+  // ==========================================================================
+
+  logic          s10_valid;
+  logic          s10_adst;
+  logic          s10_sub;
+  logic          s10_col;
+  logic [TW-1:0] s10_tag;
+  logic          s11_valid;
+  logic          s11_adst;
+  logic          s11_sub;
+  logic          s11_col;
+  logic [TW-1:0] s11_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s10_valid <= 1'b0;
+      s11_valid <= 1'b0;
+    end else begin
+      s10_valid <= s9_valid;
+      s11_valid <= s10_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s10_adst <= s9_adst;
+    s10_sub  <= s9_sub;
+    s10_col  <= s9_col;
+    s10_tag  <= s9_tag;
+    s11_adst <= s10_adst;
+    s11_sub  <= s10_sub;
+    s11_col  <= s10_col;
+    s11_tag  <= s10_tag;
+  end
+
+  assign out_valid = s11_valid;
+  assign out_col   = s11_col;
+  assign out_adst  = s11_adst;
+  assign out_half  = s11_sub;
+  assign out_tag   = s11_tag;
 
   for (genvar c = 0; c < G; c++) begin : g_last
 
-    logic sub_s6;
-    logic sub_s7;
+    // Stage 10: rotations, first levels
+    logic [1:0]               l10_sel0;
+    logic [1:0]               l10_sel1;
+    logic [1:0][C2-1:0][29:0] l10_prow;
+    logic [1:0][C2-1:0][29:0] l10_qrow;
 
-    assign sub_s6 = (G == 2) ? 1'(c) : s6_sub;
-    assign sub_s7 = (G == 2) ? 1'(c) : s7_sub;
+    assign l10_sel0 = s9_sel0[c];
+    assign l10_sel1 = s9_sel1[c];
 
-    logic [1:0]       l7_sel0;
-    logic [1:0]       l7_sel1;
-    logic [1:0][29:0] l7_ps;
-    logic [1:0][29:0] l7_pc;
-    logic [1:0][29:0] l7_qs;
-    logic [1:0][29:0] l7_qc;
-
-    assign l7_sel0 = (s6_adst && !sub_s6) ? 2'b10 : 2'b01;
-    assign l7_sel1 = (s6_adst && sub_s6) ? 2'b10 : 2'b01;
-
-    ipr_xform_rot #(.NSET(2), .COEF(L7_RU)) u_l7_ru0 (
-      .sel (l7_sel0), .a (s6_lane[c][0]), .b (s6_lane[c][1]),
-      .p_sum (l7_ps[0]), .p_carry (l7_pc[0]), .q_sum (l7_qs[0]), .q_carry (l7_qc[0])
+    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2)) u_l10_ru0 (
+      .sel (l10_sel0), .a (s9_lane[c][0]), .b (s9_lane[c][1]), .p_rows (l10_prow[0]), .q_rows (l10_qrow[0])
     );
 
-    ipr_xform_rot #(.NSET(2), .COEF(L7_RU)) u_l7_ru1 (
-      .sel (l7_sel1), .a (s6_lane[c][2]), .b (s6_lane[c][3]),
-      .p_sum (l7_ps[1]), .p_carry (l7_pc[1]), .q_sum (l7_qs[1]), .q_carry (l7_qc[1])
+    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2)) u_l10_ru1 (
+      .sel (l10_sel1), .a (s9_lane[c][2]), .b (s9_lane[c][3]), .p_rows (l10_prow[1]), .q_rows (l10_qrow[1])
     );
 
-    logic [3:0][29:0] s7_sum;
-    logic [3:0][29:0] s7_carry;
-    logic [3:0][15:0] s7_pass;
+    logic [1:0][C2-1:0][29:0] s10_prow;
+    logic [1:0][C2-1:0][29:0] s10_qrow;
+    logic [3:0][15:0]         s10_pass;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < 2; r++) begin
-        s7_sum[2*r]     <= l7_ps[r];
-        s7_carry[2*r]   <= l7_pc[r];
-        s7_sum[2*r+1]   <= l7_qs[r];
-        s7_carry[2*r+1] <= l7_qc[r];
-      end
-      s7_pass <= s6_lane[c][7:4];
+      s10_prow <= l10_prow;
+      s10_qrow <= l10_qrow;
+      s10_pass <= s9_lane[c][7:4];
     end
 
-    // Stage 8 logic: results in the lane order of the receivers
-    logic [3:0][15:0]  l8_r;
-    logic [7:0][15:0]  l8_v;
-    logic [7:0][3:0]   l8_pos;
-    logic [15:0][15:0] l8_out;
+    // Stage 11: rest of the trees, rounding carries
+    logic [3:0][1:0][29:0] l11_cs;
+    rnd_t [3:0]            l11_rnd;
+
+    for (genvar r = 0; r < 2; r++) begin : g_l11
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s10_prow[r]), .out (l11_cs[2*r]));
+      ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s10_qrow[r]), .out (l11_cs[2*r+1]));
+    end
 
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        l8_r[k] = round_pair(s7_sum[k], s7_carry[k], '0, '0, OWN);
+        l11_rnd[k] = rounded(l11_cs[k][0], l11_cs[k][1]);
       end
-      if (s7_adst) begin
-        l8_v = {s7_pass[1], s7_pass[3], l8_r[2], l8_r[1], l8_r[0], l8_r[3], s7_pass[2], s7_pass[0]};
-        if (sub_s7) begin
-          l8_v[2] = l8_r[2];
-          l8_v[3] = l8_r[1];
-          l8_v[4] = l8_r[0];
-          l8_v[5] = l8_r[3];
-        end else begin
-          l8_v[2] = l8_r[3];
-          l8_v[3] = l8_r[0];
-          l8_v[4] = l8_r[1];
-          l8_v[5] = l8_r[2];
-        end
+    end
+
+    // Operand of each output lane of stage 12
+    logic [7:0][2:0]  l11_pick;
+    rnd_t [7:0]       l11_val;
+    logic             sub_s10;
+
+    assign sub_s10 = (G == 2) ? 1'(c) : s10_sub;
+
+    always_comb begin
+      if (s10_adst) begin
+        l11_pick = sub_s10 ? {3'd5, 3'd7, 3'd3, 3'd0, 3'd1, 3'd2, 3'd6, 3'd4}
+                           : {3'd5, 3'd7, 3'd2, 3'd1, 3'd0, 3'd3, 3'd6, 3'd4};
       end else begin
-        l8_v = {s7_pass[0], s7_pass[1], l8_r[0], l8_r[2], l8_r[3], l8_r[1], s7_pass[2], s7_pass[3]};
+        l11_pick = {3'd4, 3'd5, 3'd0, 3'd2, 3'd3, 3'd1, 3'd6, 3'd7};
       end
-      l8_pos = sub_s7 ? {4'd14, 4'd13, 4'd10, 4'd9, 4'd6, 4'd5, 4'd2, 4'd1}
-                      : {4'd15, 4'd12, 4'd11, 4'd8, 4'd7, 4'd4, 4'd3, 4'd0};
+      for (int k = 0; k < 4; k++) begin
+        l11_val[k] = l11_rnd[k];
+      end
+      for (int j = 0; j < 4; j++) begin
+        l11_val[4+j] = '{hs: s10_pass[j], hc: 16'd0, cr: 2'd0};
+      end
+    end
+
+    rnd_t [7:0]       s11_op;
+    logic [7:0]       s11_round;
+    logic             s11_odd;
+    logic             s11_half;
+
+    always_ff @(posedge clk) begin
       for (int k = 0; k < 8; k++) begin
-        if (s7_adst) begin
-          l8_out[k]   = l8_v[k];
-          l8_out[8+k] = 16'd0;
+        s11_op[k]    <= l11_val[l11_pick[k]];
+        s11_round[k] <= (l11_pick[k] < 4);
+      end
+      s11_odd  <= s10_adst;
+      s11_half <= sub_s10;
+    end
+
+    // Stage 12 logic: results in the lane order of the receivers. The 32-point
+    // DCT adds its even half: lane k is even[p] + odd, lane 8 + k is
+    // even[p] - odd, for p the k-th position of this half.
+    localparam logic [7:0][3:0] POS_A = {4'd15, 4'd12, 4'd11, 4'd8, 4'd7, 4'd4, 4'd3, 4'd0};
+    localparam logic [7:0][3:0] POS_B = {4'd14, 4'd13, 4'd10, 4'd9, 4'd6, 4'd5, 4'd2, 4'd1};
+
+    logic [15:0][15:0] l12_out;
+
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        rnd_t e;
+        e = '{hs: s11_half ? even16[POS_B[k]] : even16[POS_A[k]], hc: 16'd0, cr: 2'd0};
+        if (s11_odd) begin
+          l12_out[k]   = butterfly(s11_op[k], s11_round[k], 1'b0, '0, 1'b0, 1'b0, 1'b0);
+          l12_out[8+k] = 16'd0;
         end else begin
-          l8_out[k]   = even16[l8_pos[k]] + l8_v[k];
-          l8_out[8+k] = even16[l8_pos[k]] - l8_v[k];
+          l12_out[k]   = butterfly(e, 1'b0, 1'b0, s11_op[k], s11_round[k], 1'b0, 1'b1);
+          l12_out[8+k] = butterfly(e, 1'b0, 1'b0, s11_op[k], s11_round[k], 1'b1, 1'b1);
         end
       end
     end
 
     always_comb begin
       for (int i = 0; i < 16; i++) begin
-        out_data[16*c+i] = l8_out[i];
-        out_res[16*c+i]  = residual(l8_out[i], s7_shift);
+        out_data[16*c+i] = l12_out[i];
       end
     end
 

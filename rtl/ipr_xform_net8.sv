@@ -14,7 +14,6 @@ module ipr_xform_net8
   input  n8_mode_t          in_mode,
   input  n8_final_t         in_final,
   input  logic              in_col,
-  input  logic [2:0]        in_shift,
   input  logic [TW-1:0]     in_tag,
   input  logic [7:0][15:0]  in_lanes,
 
@@ -22,20 +21,17 @@ module ipr_xform_net8
   output logic              quad_col,
   output logic [TW-1:0]     quad_tag,
   output logic [3:0][15:0]  quad_data,
-  output logic [3:0][8:0]   quad_res,
 
   output logic              out_valid,
   output logic              out_col,
   output logic              out_wide,
   output logic [TW-1:0]     out_tag,
   output logic [15:0][15:0] out_data,
-  output logic [15:0][8:0]  out_res,
 
   output logic [15:0][15:0] even16
 );
 
   localparam cpa_t OWN   = '{neg1: 1'b0, use2: 1'b0, neg2: 1'b0, down: 1'b0};
-  localparam cpa_t OWN_N = '{neg1: 1'b1, use2: 1'b0, neg2: 1'b0, down: 1'b1};
   localparam cpa_t SUM   = '{neg1: 1'b0, use2: 1'b1, neg2: 1'b0, down: 1'b0};
   localparam cpa_t SUM_N = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b1, down: 1'b1};
   localparam cpa_t DIF   = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b0, down: 1'b0};
@@ -54,8 +50,38 @@ module ipr_xform_net8
     return h(a, 1, 0, 0);
   endfunction
 
+  function automatic cpa_t [7:0] l1_cpa_of(input n8_mode_t mode);
+    case (mode)
+      N8_ADST8: return {DIF, DIF, SUM, SUM_N, DIF, DIF, SUM, SUM_N};
+      N8_ADST4: return {OWN, OWN, OWN, SUM, OWN, OWN, SUM, SUM};
+      default:  return {OWN, OWN, OWN, OWN, OWN, OWN, OWN, OWN};
+    endcase
+  endfunction
+
+  function automatic cpa_t [3:0] l2_cpa_of(input n8_mode_t mode);
+    case (mode)
+      N8_ADST8: return {DIF, DIF, SUM_N, SUM};
+      default:  return {OWN, OWN, OWN, OWN};
+    endcase
+  endfunction
+
+  // One copy of the mode for each lane of a stage, so that no mode register
+  // drives every lane. An empty stage holds a value of its own in each copy,
+  // which keeps the copies apart in synthesis.
+  typedef struct packed {
+    logic     idle;
+    n8_mode_t mode;
+  } lmode_t;
+
+  function automatic lmode_t lane_mode(input logic valid, input n8_mode_t mode, input int o);
+    lmode_t m;
+    m.idle = !valid;
+    m.mode = valid ? mode : n8_mode_t'(o);
+    return m;
+  endfunction
+
   // ==========================================================================
-  // Stage 1: first rotations
+  // Stage 1: first rotations, first levels of their trees
   // ==========================================================================
 
   localparam int L1_RU0 [12] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
@@ -71,15 +97,13 @@ module ipr_xform_net8
                                  rot(6, 0), rot(6, 1), rot(6, 2), rot(6, 3),
                                  -13377, -5283, 0, 0};
   localparam int L1_V [4]    = '{13377, 0, 0, 0};
+  localparam int C1          = CUT_FIRST;
 
-  logic [2:0]       l1_sel;
-  logic [3:0][29:0] l1_ps;
-  logic [3:0][29:0] l1_pc;
-  logic [3:0][29:0] l1_qs;
-  logic [3:0][29:0] l1_qc;
-  logic [15:0]      l1_v;
-  logic [29:0]      l1_vs;
-  logic [29:0]      l1_vc;
+  logic [2:0]                  l1_sel;
+  logic [3:0][C1-1:0][29:0]    l1_prow;
+  logic [3:0][C1-1:0][29:0]    l1_qrow;
+  logic [15:0]                 l1_v;
+  logic [C1-1:0][29:0]         l1_vrow;
 
   always_comb begin
     case (in_mode)
@@ -89,45 +113,40 @@ module ipr_xform_net8
     endcase
   end
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU0)) u_l1_ru0 (
-    .sel (l1_sel), .a (in_lanes[0]), .b (in_lanes[1]),
-    .p_sum (l1_ps[0]), .p_carry (l1_pc[0]), .q_sum (l1_qs[0]), .q_carry (l1_qc[0])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
+    .sel (l1_sel), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU1)) u_l1_ru1 (
-    .sel (l1_sel), .a (in_lanes[2]), .b (in_lanes[3]),
-    .p_sum (l1_ps[1]), .p_carry (l1_pc[1]), .q_sum (l1_qs[1]), .q_carry (l1_qc[1])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU1), .CUT(C1)) u_l1_ru1 (
+    .sel (l1_sel), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU2)) u_l1_ru2 (
-    .sel (l1_sel), .a (in_lanes[4]), .b (in_lanes[5]),
-    .p_sum (l1_ps[2]), .p_carry (l1_pc[2]), .q_sum (l1_qs[2]), .q_carry (l1_qc[2])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU2), .CUT(C1)) u_l1_ru2 (
+    .sel (l1_sel), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU3)) u_l1_ru3 (
-    .sel (l1_sel), .a (in_lanes[6]), .b (in_lanes[7]),
-    .p_sum (l1_ps[3]), .p_carry (l1_pc[3]), .q_sum (l1_qs[3]), .q_carry (l1_qc[3])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU3), .CUT(C1)) u_l1_ru3 (
+    .sel (l1_sel), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
   );
 
   // The 4-point ADST scales x0 - x2 + x3 after wrapping it, so that sum
   // gets its own product instead of one per input.
   assign l1_v = in_lanes[0] - in_lanes[1] + in_lanes[3];
 
-  ipr_xform_rot #(.NSET(1), .COEF(L1_V)) u_l1_v (
-    .sel (1'b1), .a (l1_v), .b (16'd0),
-    .p_sum (l1_vs), .p_carry (l1_vc), .q_sum (), .q_carry ()
+  ipr_xform_rot #(.NSET(1), .COEF(L1_V), .CUT(C1)) u_l1_v (
+    .sel (1'b1), .a (l1_v), .b (16'd0), .p_rows (l1_vrow), .q_rows ()
   );
 
-  logic             s1_valid;
-  n8_mode_t         s1_mode;
-  n8_final_t        s1_final;
-  logic             s1_col;
-  logic [2:0]       s1_shift;
-  logic [TW-1:0]    s1_tag;
-  logic [7:0][29:0] s1_sum;
-  logic [7:0][29:0] s1_carry;
-  logic [29:0]      s1_vsum;
-  logic [29:0]      s1_vcarry;
+  logic                     s1_valid;
+  n8_mode_t                 s1_mode;
+  n8_final_t                s1_final;
+  logic                     s1_col;
+  logic [TW-1:0]            s1_tag;
+  logic [3:0][C1-1:0][29:0] s1_prow;
+  logic [3:0][C1-1:0][29:0] s1_qrow;
+  logic [C1-1:0][29:0]      s1_vrow;
+  cpa_t [7:0]               s1_cpa;
+  lmode_t [7:0]             s1_lmode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,86 +157,96 @@ module ipr_xform_net8
   end
 
   always_ff @(posedge clk) begin
-    s1_mode   <= in_mode;
-    s1_final  <= in_final;
-    s1_col    <= in_col;
-    s1_shift  <= in_shift;
-    s1_tag    <= in_tag;
-    for (int r = 0; r < 4; r++) begin
-      s1_sum[2*r]     <= l1_ps[r];
-      s1_carry[2*r]   <= l1_pc[r];
-      s1_sum[2*r+1]   <= l1_qs[r];
-      s1_carry[2*r+1] <= l1_qc[r];
-    end
-    s1_vsum   <= l1_vs;
-    s1_vcarry <= l1_vc;
-  end
-
-  // ==========================================================================
-  // Stage 2: rounding and first butterflies, 4-point results
-  // ==========================================================================
-
-  localparam hop_t L2_DCT [8]   = '{h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
-                                   h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
-  localparam hop_t L2_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
-                                   h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
-  localparam hop_t L2_ADST8 [8] = '{p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
-  localparam hop_t L2_ADST4 [8] = '{p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
-
-  cpa_t  l2_cpa [8];
-  hop_t  l2_hop [8];
-
-  always_comb begin
-    case (s1_mode)
-      N8_ADST8: l2_cpa = '{SUM_N, SUM, DIF, DIF, SUM_N, SUM, DIF, DIF};
-      N8_ADST4: l2_cpa = '{SUM, SUM, OWN, OWN, SUM, OWN, OWN, OWN};
-      default:  l2_cpa = '{OWN, OWN, OWN, OWN, OWN, OWN, OWN, OWN};
-    endcase
-    case (s1_mode)
-      N8_ODD8:  l2_hop = L2_ODD8;
-      N8_ADST8: l2_hop = L2_ADST8;
-      N8_ADST4: l2_hop = L2_ADST4;
-      default:  l2_hop = L2_DCT;
-    endcase
-  end
-
-  logic [8:0][15:0] l2_r;
-  logic [7:0][15:0] l2_out;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      l2_r[k] = round_pair(s1_sum[k], s1_carry[k], s1_sum[k^2], s1_carry[k^2], l2_cpa[k]);
-    end
-    l2_r[8] = round_pair(s1_vsum, s1_vcarry, '0, '0, OWN);
+    s1_mode  <= in_mode;
+    s1_final <= in_final;
+    s1_col   <= in_col;
+    s1_tag   <= in_tag;
+    s1_prow  <= l1_prow;
+    s1_qrow  <= l1_qrow;
+    s1_vrow  <= l1_vrow;
+    s1_cpa   <= l1_cpa_of(in_mode);
     for (int o = 0; o < 8; o++) begin
-      l2_out[o] = hadd(l2_r[l2_hop[o].a], l2_r[l2_hop[o].b], l2_hop[o]);
+      s1_lmode[o] <= lane_mode(in_valid, in_mode, o);
     end
   end
 
-  assign quad_valid = s1_valid & ((s1_mode == N8_DCT4) | (s1_mode == N8_ADST4));
-  assign quad_col   = s1_col;
-  assign quad_tag   = s1_tag;
+  // ==========================================================================
+  // Stage 2: rest of the trees, rounding carries
+  // ==========================================================================
+
+  logic [8:0][1:0][29:0] l2_cs;
+  rnd_t [8:0]            l2_rnd;
+  logic [7:0][2:0]       l2_plo;
+  cpa_t [7:0]            l2_cpa;
+
+  for (genvar r = 0; r < 4; r++) begin : g_l2
+    ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_p (.rows (s1_prow[r]), .out (l2_cs[2*r]));
+    ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_q (.rows (s1_qrow[r]), .out (l2_cs[2*r+1]));
+  end
+
+  ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      quad_data[i] = l2_out[2+i];
-      quad_res[i]  = residual(l2_out[2+i], s1_shift);
+    l2_cpa = s1_cpa;
+    for (int k = 0; k < 9; k++) begin
+      l2_rnd[k] = rounded(l2_cs[k][0], l2_cs[k][1]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      l2_plo[k] = pair_low(l2_cs[k][0][13:0], l2_cs[k][1][13:0], l2_cs[k^2][0][13:0],
+                           l2_cs[k^2][1][13:0], l2_cpa[k]);
     end
   end
 
-  logic             s2_valid;
-  n8_mode_t         s2_mode;
-  n8_final_t        s2_final;
-  logic             s2_col;
-  logic [2:0]       s2_shift;
-  logic [TW-1:0]    s2_tag;
-  logic [7:0][15:0] s2_lane;
+  localparam hop_t L3_DCT [8]   = '{h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
+                                   h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
+  localparam hop_t L3_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
+                                   h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
+  localparam hop_t L3_ADST8 [8] = '{p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
+  localparam hop_t L3_ADST4 [8] = '{p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
+
+  // Operands of each stage 3 lane: one rounded sum of two products (8-
+  // and 4-point ADST) or a butterfly of two separately rounded products.
+  // 4x4 columns leave as wrap16(x + 8), ready for Round2 by 4.
+  lane_t [7:0] l2_ops;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      hop_t     op;
+      logic     zcol;
+      n8_mode_t m;
+      m = s1_lmode[o].mode;
+      case (s1_lmode[o].idle ? N8_DCT8 : m)
+        N8_ODD8:  op = L3_ODD8[o];
+        N8_ADST8: op = L3_ADST8[o];
+        N8_ADST4: op = L3_ADST4[o];
+        default:  op = L3_DCT[o];
+      endcase
+      zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col;
+      if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
+        l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
+                              l2_cpa[op.a[2:0]], zcol);
+      end else begin
+        l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && l2_cpa[op.a[2:0]].neg1),
+                            l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && l2_cpa[op.b[2:0]].neg1),
+                            op.useb, zcol);
+      end
+    end
+  end
+
+  logic            s2_valid;
+  n8_mode_t        s2_mode;
+  n8_final_t       s2_final;
+  logic            s2_col;
+  logic [TW-1:0]   s2_tag;
+  lane_t [7:0]     s2_ops;
+  logic [1:0]      s2_sel0;
+  logic [1:0]      s2_sel1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid & ~quad_valid;
+      s2_valid <= s1_valid;
     end
   end
 
@@ -225,55 +254,48 @@ module ipr_xform_net8
     s2_mode  <= s1_mode;
     s2_final <= s1_final;
     s2_col   <= s1_col;
-    s2_shift <= s1_shift;
     s2_tag   <= s1_tag;
-    s2_lane  <= l2_out;
+    s2_ops   <= l2_ops;
+    s2_sel0  <= (s1_mode == N8_DCT8) ? 2'b01 : 2'b10;
+    s2_sel1  <= (s1_mode == N8_ADST8) ? 2'b10 : 2'b01;
   end
 
   // ==========================================================================
-  // Stage 3: second rotations
+  // Stage 3: first butterflies, 4-point results
   // ==========================================================================
 
-  localparam int L3_RU0 [8] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
-                                rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3)};
-  localparam int L3_RU1 [8] = '{rot(56, 0), rot(56, 1), rot(56, 2), rot(56, 3),
-                                rot(8, 0), rot(8, 1), rot(8, 2), rot(8, 3)};
+  logic [7:0][15:0] l3_out;
 
-  logic [1:0]       l3_sel0;
-  logic [1:0]       l3_sel1;
-  logic [1:0][29:0] l3_ps;
-  logic [1:0][29:0] l3_pc;
-  logic [1:0][29:0] l3_qs;
-  logic [1:0][29:0] l3_qc;
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      l3_out[o] = lane_sum(s2_ops[o]);
+    end
+  end
 
-  assign l3_sel0 = (s2_mode == N8_DCT8) ? 2'b01 : 2'b10;
-  assign l3_sel1 = (s2_mode == N8_ADST8) ? 2'b10 : 2'b01;
+  assign quad_valid = s2_valid & ((s2_mode == N8_DCT4) | (s2_mode == N8_ADST4));
+  assign quad_col   = s2_col;
+  assign quad_tag   = s2_tag;
 
-  ipr_xform_rot #(.NSET(2), .COEF(L3_RU0)) u_l3_ru0 (
-    .sel (l3_sel0), .a (s2_lane[0]), .b (s2_lane[1]),
-    .p_sum (l3_ps[0]), .p_carry (l3_pc[0]), .q_sum (l3_qs[0]), .q_carry (l3_qc[0])
-  );
-
-  ipr_xform_rot #(.NSET(2), .COEF(L3_RU1)) u_l3_ru1 (
-    .sel (l3_sel1), .a (s2_lane[2]), .b (s2_lane[3]),
-    .p_sum (l3_ps[1]), .p_carry (l3_pc[1]), .q_sum (l3_qs[1]), .q_carry (l3_qc[1])
-  );
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      quad_data[i] = l3_out[2+i];
+    end
+  end
 
   logic             s3_valid;
   n8_mode_t         s3_mode;
   n8_final_t        s3_final;
   logic             s3_col;
-  logic [2:0]       s3_shift;
   logic [TW-1:0]    s3_tag;
-  logic [3:0][29:0] s3_sum;
-  logic [3:0][29:0] s3_carry;
-  logic [5:0][15:0] s3_pass;
+  logic [7:0][15:0] s3_lane;
+  logic [1:0]       s3_sel0;
+  logic [1:0]       s3_sel1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid <= s2_valid & ~quad_valid;
     end
   end
 
@@ -281,67 +303,48 @@ module ipr_xform_net8
     s3_mode  <= s2_mode;
     s3_final <= s2_final;
     s3_col   <= s2_col;
-    s3_shift <= s2_shift;
     s3_tag   <= s2_tag;
-    for (int r = 0; r < 2; r++) begin
-      s3_sum[2*r]     <= l3_ps[r];
-      s3_carry[2*r]   <= l3_pc[r];
-      s3_sum[2*r+1]   <= l3_qs[r];
-      s3_carry[2*r+1] <= l3_qc[r];
-    end
-    for (int j = 0; j < 6; j++) begin
-      s3_pass[j] <= s2_lane[2+j];
-    end
+    s3_lane  <= l3_out;
+    s3_sel0  <= s2_sel0;
+    s3_sel1  <= s2_sel1;
   end
 
   // ==========================================================================
-  // Stage 4: rounding and second butterflies
+  // Stage 4: second rotations, first levels
   // ==========================================================================
 
-  localparam hop_t L4_DCT [8]   = '{h(4, 1, 9, 1), h(5, 1, 1, 1), h(6, 1, 0, 1), h(7, 1, 8, 1),
-                                   h(7, 1, 8, -1), h(6, 1, 0, -1), h(5, 1, 1, -1), h(4, 1, 9, -1)};
-  localparam hop_t L4_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(9, 1, 8, -1), h(6, 1, 7, -1),
-                                   h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(8, 1, 9, 1)};
-  localparam hop_t L4_ADST8 [8] = '{h(6, 1, 8, -1), h(9, 1, 7, -1), p(2), p(3),
-                                   h(6, 1, 8, 1), h(7, 1, 9, 1), p(1), p(0)};
+  localparam int L4_RU0 [8] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
+                                rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3)};
+  localparam int L4_RU1 [8] = '{rot(56, 0), rot(56, 1), rot(56, 2), rot(56, 3),
+                                rot(8, 0), rot(8, 1), rot(8, 2), rot(8, 3)};
+  localparam int C2         = CUT_LATER;
 
-  cpa_t  l4_cpa [4];
-  hop_t  l4_hop [8];
+  logic [1:0]               l4_sel0;
+  logic [1:0]               l4_sel1;
+  logic [1:0][C2-1:0][29:0] l4_prow;
+  logic [1:0][C2-1:0][29:0] l4_qrow;
 
-  always_comb begin
-    case (s3_mode)
-      N8_ADST8: l4_cpa = '{SUM, SUM_N, DIF, DIF};
-      default:  l4_cpa = '{OWN, OWN, OWN, OWN};
-    endcase
-    case (s3_mode)
-      N8_ODD8:  l4_hop = L4_ODD8;
-      N8_ADST8: l4_hop = L4_ADST8;
-      default:  l4_hop = L4_DCT;
-    endcase
-  end
+  assign l4_sel0 = s3_sel0;
+  assign l4_sel1 = s3_sel1;
 
-  logic [9:0][15:0] l4_v;
-  logic [7:0][15:0] l4_out;
+  ipr_xform_rot #(.NSET(2), .COEF(L4_RU0), .CUT(C2)) u_l4_ru0 (
+    .sel (l4_sel0), .a (s3_lane[0]), .b (s3_lane[1]), .p_rows (l4_prow[0]), .q_rows (l4_qrow[0])
+  );
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      l4_v[k] = round_pair(s3_sum[k], s3_carry[k], s3_sum[k^3], s3_carry[k^3], l4_cpa[k]);
-    end
-    for (int j = 0; j < 6; j++) begin
-      l4_v[4+j] = s3_pass[j];
-    end
-    for (int o = 0; o < 8; o++) begin
-      l4_out[o] = hadd(l4_v[l4_hop[o].a], l4_v[l4_hop[o].b], l4_hop[o]);
-    end
-  end
+  ipr_xform_rot #(.NSET(2), .COEF(L4_RU1), .CUT(C2)) u_l4_ru1 (
+    .sel (l4_sel1), .a (s3_lane[2]), .b (s3_lane[3]), .p_rows (l4_prow[1]), .q_rows (l4_qrow[1])
+  );
 
-  logic             s4_valid;
-  n8_mode_t         s4_mode;
-  n8_final_t        s4_final;
-  logic             s4_col;
-  logic [2:0]       s4_shift;
-  logic [TW-1:0]    s4_tag;
-  logic [7:0][15:0] s4_lane;
+  logic                     s4_valid;
+  n8_mode_t                 s4_mode;
+  n8_final_t                s4_final;
+  logic                     s4_col;
+  logic [TW-1:0]            s4_tag;
+  logic [1:0][C2-1:0][29:0] s4_prow;
+  logic [1:0][C2-1:0][29:0] s4_qrow;
+  logic [5:0][15:0]         s4_pass;
+  cpa_t [3:0]               s4_cpa;
+  lmode_t [7:0]             s4_lmode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,41 +358,88 @@ module ipr_xform_net8
     s4_mode  <= s3_mode;
     s4_final <= s3_final;
     s4_col   <= s3_col;
-    s4_shift <= s3_shift;
     s4_tag   <= s3_tag;
-    s4_lane  <= l4_out;
+    s4_prow  <= l4_prow;
+    s4_qrow  <= l4_qrow;
+    s4_cpa   <= l2_cpa_of(s3_mode);
+    for (int o = 0; o < 8; o++) begin
+      s4_lmode[o] <= lane_mode(s3_valid, s3_mode, o);
+    end
+    for (int j = 0; j < 6; j++) begin
+      s4_pass[j] <= s3_lane[2+j];
+    end
   end
 
   // ==========================================================================
-  // Stage 5: third rotations
+  // Stage 5: rest of the trees, rounding carries
   // ==========================================================================
 
-  localparam int L5_RU [4] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3)};
+  logic [3:0][1:0][29:0] l5_cs;
+  rnd_t [3:0]            l5_rnd;
+  logic [3:0][2:0]       l5_plo;
+  cpa_t [3:0]            l5_cpa;
 
-  logic [1:0][29:0] l5_ps;
-  logic [1:0][29:0] l5_pc;
-  logic [1:0][29:0] l5_qs;
-  logic [1:0][29:0] l5_qc;
+  for (genvar r = 0; r < 2; r++) begin : g_l5
+    ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s4_prow[r]), .out (l5_cs[2*r]));
+    ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
+  end
 
-  ipr_xform_rot #(.NSET(1), .COEF(L5_RU)) u_l5_ru0 (
-    .sel (1'b1), .a (s4_lane[0]), .b (s4_lane[1]),
-    .p_sum (l5_ps[0]), .p_carry (l5_pc[0]), .q_sum (l5_qs[0]), .q_carry (l5_qc[0])
-  );
+  always_comb begin
+    l5_cpa = s4_cpa;
+    for (int k = 0; k < 4; k++) begin
+      l5_rnd[k] = rounded(l5_cs[k][0], l5_cs[k][1]);
+      l5_plo[k] = pair_low(l5_cs[k][0][13:0], l5_cs[k][1][13:0], l5_cs[k^3][0][13:0],
+                           l5_cs[k^3][1][13:0], l5_cpa[k]);
+    end
+  end
 
-  ipr_xform_rot #(.NSET(1), .COEF(L5_RU)) u_l5_ru1 (
-    .sel (1'b1), .a (s4_lane[2]), .b (s4_lane[3]),
-    .p_sum (l5_ps[1]), .p_carry (l5_pc[1]), .q_sum (l5_qs[1]), .q_carry (l5_qc[1])
-  );
+  localparam hop_t L6_DCT [8]   = '{h(4, 1, 9, 1), h(5, 1, 1, 1), h(6, 1, 0, 1), h(7, 1, 8, 1),
+                                   h(7, 1, 8, -1), h(6, 1, 0, -1), h(5, 1, 1, -1), h(4, 1, 9, -1)};
+  localparam hop_t L6_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(9, 1, 8, -1), h(6, 1, 7, -1),
+                                   h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(8, 1, 9, 1)};
+  localparam hop_t L6_ADST8 [8] = '{h(6, 1, 8, -1), h(9, 1, 7, -1), p(2), p(3),
+                                   h(6, 1, 8, 1), h(7, 1, 9, 1), p(1), p(0)};
+
+  // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes 4
+  // to 9
+  hop_t        l5_hop [8];
+  rnd_t [9:0]  l5_val;
+  lane_t [7:0] l5_ops;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      case (s4_lmode[o].idle ? N8_DCT8 : s4_lmode[o].mode)
+        N8_ODD8:  l5_hop[o] = L6_ODD8[o];
+        N8_ADST8: l5_hop[o] = L6_ADST8[o];
+        default:  l5_hop[o] = L6_DCT[o];
+      endcase
+    end
+    for (int k = 0; k < 4; k++) begin
+      l5_val[k] = l5_rnd[k];
+    end
+    for (int j = 0; j < 6; j++) begin
+      l5_val[4+j] = '{hs: s4_pass[j], hc: 16'd0, cr: 2'd0};
+    end
+    for (int o = 0; o < 8; o++) begin
+      hop_t op;
+      op = l5_hop[o];
+      if (op.a < 4 && l5_cpa[op.a[1:0]].use2) begin
+        l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
+                              l5_cpa[op.a[1:0]], 1'b0);
+      end else begin
+        l5_ops[o] = prep_bf(l5_val[op.a], op.a < 4, op.nega ^ (op.a < 4 && l5_cpa[op.a[1:0]].neg1),
+                            l5_val[op.b], op.b < 4, op.negb ^ (op.b < 4 && l5_cpa[op.b[1:0]].neg1),
+                            op.useb, 1'b0);
+      end
+    end
+  end
 
   logic             s5_valid;
   n8_mode_t         s5_mode;
   n8_final_t        s5_final;
   logic             s5_col;
-  logic [2:0]       s5_shift;
   logic [TW-1:0]    s5_tag;
-  logic [3:0][29:0] s5_sum;
-  logic [3:0][29:0] s5_carry;
-  logic [7:0][15:0] s5_pass;
+  lane_t [7:0]      s5_ops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -403,82 +453,211 @@ module ipr_xform_net8
     s5_mode  <= s4_mode;
     s5_final <= s4_final;
     s5_col   <= s4_col;
-    s5_shift <= s4_shift;
     s5_tag   <= s4_tag;
-    for (int r = 0; r < 2; r++) begin
-      s5_sum[2*r]     <= l5_ps[r];
-      s5_carry[2*r]   <= l5_pc[r];
-      s5_sum[2*r+1]   <= l5_qs[r];
-      s5_carry[2*r+1] <= l5_qc[r];
-    end
-    s5_pass <= s4_lane;
+    s5_ops   <= l5_ops;
   end
 
   // ==========================================================================
-  // Stage 6: rounding, last butterflies of the 16-point transform, residuals
+  // Stage 6: second butterflies
   // ==========================================================================
 
-  logic [3:0][15:0]  l6_r;
-  logic [7:0][15:0]  l6_eight;
-  logic [15:0][15:0] l6_wide;
-  logic [7:0][15:0]  s6_even8;
-  logic [15:0][15:0] s6_even16;
+  logic [7:0][15:0] l6_out;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      l6_r[k] = round_pair(s5_sum[k], s5_carry[k], '0, '0,
-                           ((s5_mode == N8_ADST8) && (k == 1 || k == 2)) ? OWN_N : OWN);
+    for (int o = 0; o < 8; o++) begin
+      l6_out[o] = lane_sum(s5_ops[o]);
     end
-    case (s5_mode)
-      N8_ADST8: begin
-        l6_eight[0] = s5_pass[4];
-        l6_eight[1] = s5_pass[6];
-        l6_eight[2] = l6_r[3];
-        l6_eight[3] = l6_r[1];
-        l6_eight[4] = l6_r[0];
-        l6_eight[5] = l6_r[2];
-        l6_eight[6] = s5_pass[7];
-        l6_eight[7] = s5_pass[5];
-      end
-      N8_ODD8: begin
-        l6_eight[0] = s5_pass[7];
-        l6_eight[1] = s5_pass[6];
-        l6_eight[2] = l6_r[1];
-        l6_eight[3] = l6_r[3];
-        l6_eight[4] = l6_r[2];
-        l6_eight[5] = l6_r[0];
-        l6_eight[6] = s5_pass[5];
-        l6_eight[7] = s5_pass[4];
-      end
-      default: begin
-        l6_eight = s5_pass;
-      end
-    endcase
-    for (int i = 0; i < 8; i++) begin
-      l6_wide[i]    = s6_even8[i] + l6_eight[i];
-      l6_wide[15-i] = s6_even8[i] - l6_eight[i];
+  end
+
+  logic             s6_valid;
+  n8_mode_t         s6_mode;
+  n8_final_t        s6_final;
+  logic             s6_col;
+  logic [TW-1:0]    s6_tag;
+  logic [7:0][15:0] s6_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid && s5_final == F8_E8) begin
-      s6_even8 <= l6_eight;
-    end
-    if (s5_valid && s5_final == F8_E16) begin
-      s6_even16 <= l6_wide;
+    s6_mode  <= s5_mode;
+    s6_final <= s5_final;
+    s6_col   <= s5_col;
+    s6_tag   <= s5_tag;
+    s6_lane  <= l6_out;
+  end
+
+  // ==========================================================================
+  // Stage 7: third rotations, first levels
+  // ==========================================================================
+
+  localparam int L7_RU [4] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3)};
+
+  logic [1:0][C2-1:0][29:0] l7_prow;
+  logic [1:0][C2-1:0][29:0] l7_qrow;
+
+  ipr_xform_rot #(.NSET(1), .COEF(L7_RU), .CUT(C2)) u_l7_ru0 (
+    .sel (1'b1), .a (s6_lane[0]), .b (s6_lane[1]), .p_rows (l7_prow[0]), .q_rows (l7_qrow[0])
+  );
+
+  ipr_xform_rot #(.NSET(1), .COEF(L7_RU), .CUT(C2)) u_l7_ru1 (
+    .sel (1'b1), .a (s6_lane[2]), .b (s6_lane[3]), .p_rows (l7_prow[1]), .q_rows (l7_qrow[1])
+  );
+
+  logic                     s7_valid;
+  n8_final_t                s7_final;
+  logic                     s7_col;
+  logic [TW-1:0]            s7_tag;
+  logic [1:0][C2-1:0][29:0] s7_prow;
+  logic [1:0][C2-1:0][29:0] s7_qrow;
+  logic [7:0][15:0]         s7_pass;
+  lmode_t [7:0]             s7_lmode;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
     end
   end
 
-  assign even16    = s6_even16;
-  assign out_valid = s5_valid & ((s5_final == F8_OUT) | (s5_final == F8_OUT16));
-  assign out_col   = s5_col;
-  assign out_wide  = (s5_final == F8_OUT16);
-  assign out_tag   = s5_tag;
+  always_ff @(posedge clk) begin
+    s7_final <= s6_final;
+    s7_col   <= s6_col;
+    s7_tag   <= s6_tag;
+    s7_prow  <= l7_prow;
+    s7_qrow  <= l7_qrow;
+    s7_pass  <= s6_lane;
+    for (int o = 0; o < 8; o++) begin
+      s7_lmode[o] <= lane_mode(s6_valid, s6_mode, o);
+    end
+  end
+
+  // ==========================================================================
+  // Stage 8: rest of the trees, rounding carries
+  // ==========================================================================
+
+  logic [3:0][1:0][29:0] l8_cs;
+  rnd_t [3:0]            l8_rnd;
+
+  for (genvar r = 0; r < 2; r++) begin : g_l8
+    ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s7_prow[r]), .out (l8_cs[2*r]));
+    ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s7_qrow[r]), .out (l8_cs[2*r+1]));
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      l8_rnd[k] = rounded(l8_cs[k][0], l8_cs[k][1]);
+    end
+  end
+
+  logic             s8_valid;
+  n8_final_t        s8_final;
+  logic             s8_col;
+  logic [TW-1:0]    s8_tag;
+  rnd_t [7:0]       s8_op;
+  logic [7:0]       s8_round;
+  logic [7:0]       s8_neg;
+  logic             s8_wide;
+
+  // Operand of each output lane of stage 9: rounded products 0 to 3, pass
+  // lanes 4 to 11, and its sign
+  localparam logic [7:0][3:0] P8_ADST8     = {4'd9, 4'd11, 4'd2, 4'd0, 4'd1, 4'd3, 4'd10, 4'd8};
+  localparam logic [7:0]      N8_ADST8_NEG = 8'b0010_1000;
+  localparam logic [7:0][3:0] P8_ODD8      = {4'd8, 4'd9, 4'd0, 4'd2, 4'd3, 4'd1, 4'd10, 4'd11};
+  localparam logic [7:0][3:0] P8_DCT8      = {4'd11, 4'd10, 4'd9, 4'd8, 4'd7, 4'd6, 4'd5, 4'd4};
+
+  logic [7:0][3:0]  l8_pick;
+  logic [7:0]       l8_neg;
+  rnd_t [11:0]      l8_val;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      case (s7_lmode[i].idle ? N8_DCT8 : s7_lmode[i].mode)
+        N8_ADST8: begin
+          l8_pick[i] = P8_ADST8[i];
+          l8_neg[i]  = N8_ADST8_NEG[i];
+        end
+        N8_ODD8: begin
+          l8_pick[i] = P8_ODD8[i];
+          l8_neg[i]  = 1'b0;
+        end
+        default: begin
+          l8_pick[i] = P8_DCT8[i];
+          l8_neg[i]  = 1'b0;
+        end
+      endcase
+    end
+    for (int k = 0; k < 4; k++) begin
+      l8_val[k] = l8_rnd[k];
+    end
+    for (int j = 0; j < 8; j++) begin
+      l8_val[4+j] = '{hs: s7_pass[j], hc: 16'd0, cr: 2'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s8_final <= s7_final;
+    s8_col   <= s7_col;
+    s8_tag   <= s7_tag;
+    s8_neg   <= l8_neg;
+    for (int i = 0; i < 8; i++) begin
+      s8_op[i]    <= l8_val[l8_pick[i]];
+      s8_round[i] <= (l8_pick[i] < 4);
+    end
+    s8_wide  <= (s7_final == F8_OUT16);
+  end
+
+  // ==========================================================================
+  // Stage 9: last butterflies of the 8- and 16-point transforms
+  // ==========================================================================
+
+  logic [7:0][15:0]  l9_eight;
+  logic [15:0][15:0] l9_wide;
+  logic [7:0][15:0]  s9_even8;
+  logic [15:0][15:0] s9_even16;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rnd_t e;
+      e = '{hs: s9_even8[i], hc: 16'd0, cr: 2'd0};
+      l9_eight[i]   = butterfly(s8_op[i], s8_round[i], s8_neg[i], '0, 1'b0, 1'b0, 1'b0);
+      l9_wide[i]    = butterfly(e, 1'b0, 1'b0, s8_op[i], s8_round[i], s8_neg[i], 1'b1);
+      l9_wide[15-i] = butterfly(e, 1'b0, 1'b0, s8_op[i], s8_round[i], ~s8_neg[i], 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s8_valid && s8_final == F8_E8) begin
+      s9_even8 <= l9_eight;
+    end
+    if (s8_valid && s8_final == F8_E16) begin
+      s9_even16 <= l9_wide;
+    end
+  end
+
+  assign even16    = s9_even16;
+  assign out_valid = s8_valid & ((s8_final == F8_OUT) | (s8_final == F8_OUT16));
+  assign out_col   = s8_col;
+  assign out_wide  = (s8_final == F8_OUT16);
+  assign out_tag   = s8_tag;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      out_data[i] = (s5_final == F8_OUT16) ? l6_wide[i] : ((i < 8) ? l6_eight[i & 7] : 16'd0);
-      out_res[i]  = residual(out_data[i], s5_shift);
+      out_data[i] = s8_wide ? l9_wide[i] : ((i < 8) ? l9_eight[i & 7] : 16'd0);
     end
   end
 

@@ -80,44 +80,168 @@ package ipr_xform_pkg;
   // Arithmetic
   // --------------------------------------------------------------------------
 
-  function automatic logic [15:0] round_pair(input logic [29:0] s1, input logic [29:0] c1,
-                                             input logic [29:0] s2, input logic [29:0] c2,
-                                             input cpa_t ctl);
-    logic [29:0] r1;
-    logic [29:0] r2;
-    logic [29:0] r3;
-    logic [29:0] r4;
-    logic [29:0] k;
-    logic [29:0] x1;
-    logic [29:0] y1;
-    logic [29:0] x2;
-    logic [29:0] y2;
-    logic [29:0] x3;
-    logic [29:0] y3;
-    logic [29:0] total;
-    r1 = ctl.neg1 ? ~s1 : s1;
-    r2 = ctl.neg1 ? ~c1 : c1;
-    r3 = ctl.use2 ? (ctl.neg2 ? ~s2 : s2) : '0;
-    r4 = ctl.use2 ? (ctl.neg2 ? ~c2 : c2) : '0;
-    k  = (ctl.down ? 30'd8191 : 30'd8192)
-       + (ctl.neg1 ? 30'd2 : 30'd0)
-       + ((ctl.use2 && ctl.neg2) ? 30'd2 : 30'd0);
+  // Sklansky prefix adder, so that the depth stays logarithmic after mapping
+  function automatic logic [15:0] add16(input logic [15:0] x, input logic [15:0] y, input logic cin);
+    logic [15:0] g;
+    logic [15:0] p;
+    logic [15:0] gg;
+    logic [15:0] pp;
+    logic [15:0] gn;
+    logic [15:0] pn;
+    logic [16:0] c;
+    g = x & y;
+    p = x ^ y;
+    gg = g;
+    pp = p;
+    for (int l = 0; l < 4; l++) begin
+      gn = gg;
+      pn = pp;
+      for (int i = 0; i < 16; i++) begin
+        if ((i >> l) % 2 == 1) begin
+          gn[i] = gg[i] | (pp[i] & gg[((i >> l) << l) - 1]);
+          pn[i] = pp[i] & pp[((i >> l) << l) - 1];
+        end
+      end
+      gg = gn;
+      pp = pn;
+    end
+    c[0] = cin;
+    for (int i = 0; i < 16; i++) begin
+      c[i+1] = gg[i] | (pp[i] & cin);
+    end
+    return p ^ c[15:0];
+  endfunction
+
+  // Carry out of the low 14 bits of s + c + k into bit 14 (0 to 2)
+  function automatic logic [1:0] low_carry(input logic [13:0] s, input logic [13:0] c, input logic [13:0] k);
+    logic [13:0] x;
+    logic [13:0] y;
+    logic [15:0] t;
+    x = s ^ c ^ k;
+    y = (s & c) | (s & k) | (c & k);
+    t = add16({2'b00, x}, {1'b0, y, 1'b0}, 1'b0);
+    return t[15:14];
+  endfunction
+
+  // Upper half of a rotation output and its rounding carry: Round2(s + c, 14)
+  // wrapped to 16 bits is hi_s + hi_c + carry.
+  typedef struct packed {
+    logic [15:0] hs;
+    logic [15:0] hc;
+    logic [1:0]  cr;
+  } rnd_t;
+
+  function automatic rnd_t rounded(input logic [29:0] s, input logic [29:0] c);
+    rnd_t r;
+    r.hs = s[29:14];
+    r.hc = c[29:14];
+    r.cr = low_carry(s[13:0], c[13:0], 14'd8192);
+    return r;
+  endfunction
+
+  function automatic logic [31:0] csa(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+  endfunction
+
+  // Four 16-bit rows and a small correction (0 to 15) that enters in the
+  // third compressor level, then the prefix adder
+  function automatic logic [15:0] sum4(input logic [3:0][15:0] row, input logic [3:0] corr);
+    logic [31:0] l1;
+    logic [31:0] l2;
+    logic [31:0] l3;
+    l1 = csa(row[0], row[1], row[2]);
+    l2 = csa(l1[31:16], l1[15:0], row[3]);
+    l3 = csa(l2[31:16], l2[15:0], {12'd0, corr});
+    return add16(l3[31:16], l3[15:0], 1'b0);
+  endfunction
+
+  // A rotation's compressor tree is cut after its first levels: rows kept
+  // in the register between the two halves of the tree.
+  localparam int CUT_FIRST = 6;
+  localparam int CUT_LATER = 4;
+
+  // Carry into bit 14 of the low halves of a full-precision pair sum (0 to
+  // 4): ctl negates the first product, adds the second and negates it; down
+  // rounds with 8191 for a negated result. Formed in the stage before the
+  // butterflies.
+  function automatic logic [2:0] pair_low(input logic [13:0] s1, input logic [13:0] c1,
+                                          input logic [13:0] s2, input logic [13:0] c2,
+                                          input cpa_t ctl);
+    logic [16:0] r1;
+    logic [16:0] r2;
+    logic [16:0] r3;
+    logic [16:0] r4;
+    logic [16:0] k;
+    logic [16:0] x1;
+    logic [16:0] y1;
+    logic [16:0] x2;
+    logic [16:0] y2;
+    logic [16:0] x3;
+    logic [16:0] y3;
+    logic [16:0] t;
+    r1 = {3'd0, ctl.neg1 ? ~s1 : s1};
+    r2 = {3'd0, ctl.neg1 ? ~c1 : c1};
+    r3 = ctl.use2 ? {3'd0, ctl.neg2 ? ~s2 : s2} : 17'd0;
+    r4 = ctl.use2 ? {3'd0, ctl.neg2 ? ~c2 : c2} : 17'd0;
+    k  = (ctl.down ? 17'd8191 : 17'd8192)
+       + (ctl.neg1 ? 17'd2 : 17'd0)
+       + ((ctl.use2 && ctl.neg2) ? 17'd2 : 17'd0);
     x1 = r1 ^ r2 ^ r3;
     y1 = ((r1 & r2) | (r1 & r3) | (r2 & r3)) << 1;
     x2 = x1 ^ y1 ^ r4;
     y2 = ((x1 & y1) | (x1 & r4) | (y1 & r4)) << 1;
     x3 = x2 ^ y2 ^ k;
     y3 = ((x2 & y2) | (x2 & k) | (y2 & k)) << 1;
-    total = x3 + y3;
-    return total[29:14];
+    t  = x3 + y3;
+    return t[16:14];
   endfunction
 
-  function automatic logic [15:0] hadd(input logic [15:0] x, input logic [15:0] y, input hop_t op);
-    logic [15:0] p;
-    logic [15:0] q;
-    p = op.nega ? ~x : x;
-    q = op.useb ? (op.negb ? ~y : y) : '0;
-    return p + q + 16'(op.nega | (op.useb & op.negb));
+  // One butterfly output before its adder: four 16-bit rows, already
+  // negated where needed, and a small correction (0 to 15)
+  typedef struct packed {
+    logic [3:0][15:0] row;
+    logic [3:0]       corr;
+  } lane_t;
+
+  // Rounded full-precision pair sum from the upper halves and pair_low
+  function automatic lane_t prep_pair(input rnd_t x1, input rnd_t x2, input logic [2:0] low,
+                                      input cpa_t ctl, input logic bias8);
+    lane_t l;
+    l.row[0] = ctl.neg1 ? ~x1.hs : x1.hs;
+    l.row[1] = ctl.neg1 ? ~x1.hc : x1.hc;
+    l.row[2] = ctl.use2 ? (ctl.neg2 ? ~x2.hs : x2.hs) : 16'd0;
+    l.row[3] = ctl.use2 ? (ctl.neg2 ? ~x2.hc : x2.hc) : 16'd0;
+    l.corr   = {bias8, low};
+    return l;
+  endfunction
+
+  // +-A +- B, each a rounded rotation output or a 16-bit value. A negated
+  // term -(hs + hc + cr) is ~hs + ~hc + 2 - cr and a negated value ~v + 1.
+  function automatic lane_t prep_bf(input rnd_t a, input logic a_round, input logic a_neg,
+                                    input rnd_t b, input logic b_round, input logic b_neg,
+                                    input logic b_use, input logic bias8);
+    lane_t      l;
+    logic [1:0] ca;
+    logic [1:0] cb;
+    l.row[0] = a_neg ? ~a.hs : a.hs;
+    l.row[1] = a_round ? (a_neg ? ~a.hc : a.hc) : '0;
+    l.row[2] = b_use ? (b_neg ? ~b.hs : b.hs) : '0;
+    l.row[3] = (b_use && b_round) ? (b_neg ? ~b.hc : b.hc) : '0;
+    ca = a_round ? (a_neg ? 2'd2 - a.cr : a.cr) : {1'b0, a_neg};
+    cb = !b_use ? 2'd0 : b_round ? (b_neg ? 2'd2 - b.cr : b.cr) : {1'b0, b_neg};
+    l.corr = {bias8, 3'({1'b0, ca} + {1'b0, cb})};
+    return l;
+  endfunction
+
+  function automatic logic [15:0] lane_sum(input lane_t l);
+    return sum4(l.row, l.corr);
+  endfunction
+
+  // The same in one stage
+  function automatic logic [15:0] butterfly(input rnd_t a, input logic a_round, input logic a_neg,
+                                            input rnd_t b, input logic b_round, input logic b_neg,
+                                            input logic b_use);
+    return lane_sum(prep_bf(a, a_round, a_neg, b, b_round, b_neg, b_use, 1'b0));
   endfunction
 
   // Round2 by shift, then saturate to -256..255
@@ -128,6 +252,17 @@ package ipr_xform_pkg;
     r = t >>> shift;
     if (r > 17'sd255) return 9'h0FF;
     if (r < -17'sd256) return 9'h100;
+    return r[8:0];
+  endfunction
+
+  // Residual of a 4x4 column from z = wrap16(x + 8), x the wrapped column
+  // value: Round2(x, 4) is z >>> 4, except where x + 8 wrapped.
+  function automatic logic [8:0] residual_z(input logic [15:0] z);
+    logic signed [11:0] r;
+    r = z[15:4];
+    if (z[15:3] == 13'h1000) return 9'h0FF;
+    if (r > 12'sd255) return 9'h0FF;
+    if (r < -12'sd256) return 9'h100;
     return r[8:0];
   endfunction
 

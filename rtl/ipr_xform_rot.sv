@@ -1,18 +1,17 @@
 // ============================================================================
-// ipr_xform_rot.sv : rotation products to carry-save, selectable constants
+// ipr_xform_rot.sv : rotation products, first levels of the tree
 // ============================================================================
 
 module ipr_xform_rot #(
   parameter int NSET          = 1,
-  parameter int COEF [4*NSET] = '{default: 0}
+  parameter int COEF [4*NSET] = '{default: 0},
+  parameter int CUT           = 4
 ) (
-  input  logic [NSET-1:0]  sel,
-  input  logic [15:0]      a,
-  input  logic [15:0]      b,
-  output logic [29:0]      p_sum,
-  output logic [29:0]      p_carry,
-  output logic [29:0]      q_sum,
-  output logic [29:0]      q_carry
+  input  logic [NSET-1:0]          sel,
+  input  logic [15:0]              a,
+  input  logic [15:0]              b,
+  output logic [CUT-1:0][29:0]     p_rows,
+  output logic [CUT-1:0][29:0]     q_rows
 );
 
   // --------------------------------------------------------------------------
@@ -138,44 +137,44 @@ module ipr_xform_rot #(
     return t;
   endfunction
 
-  logic [NP-1:0][29:0] p_rows;
-  logic [NQ-1:0][29:0] q_rows;
+  logic [NP-1:0][29:0] p_all;
+  logic [NQ-1:0][29:0] q_all;
 
   always_comb begin
-    p_rows = '0;
-    q_rows = '0;
+    p_all = '0;
+    q_all = '0;
     for (int m = 0; m < NSET; m++) begin
       if (sel[m]) begin
-        for (int r = 0; r < N0; r++) p_rows[r]    = p_rows[r]    | term(a_bias, DIGIT[m][0][r]);
-        for (int r = 0; r < N1; r++) p_rows[N0+r] = p_rows[N0+r] | term(b_bias, DIGIT[m][1][r]);
-        for (int r = 0; r < N2; r++) q_rows[r]    = q_rows[r]    | term(a_bias, DIGIT[m][2][r]);
-        for (int r = 0; r < N3; r++) q_rows[N2+r] = q_rows[N2+r] | term(b_bias, DIGIT[m][3][r]);
-        p_rows[NP-1] = p_rows[NP-1] | OFFSET[m][0];
-        q_rows[NQ-1] = q_rows[NQ-1] | OFFSET[m][1];
+        for (int r = 0; r < N0; r++) p_all[r]    = p_all[r]    | term(a_bias, DIGIT[m][0][r]);
+        for (int r = 0; r < N1; r++) p_all[N0+r] = p_all[N0+r] | term(b_bias, DIGIT[m][1][r]);
+        for (int r = 0; r < N2; r++) q_all[r]    = q_all[r]    | term(a_bias, DIGIT[m][2][r]);
+        for (int r = 0; r < N3; r++) q_all[N2+r] = q_all[N2+r] | term(b_bias, DIGIT[m][3][r]);
+        p_all[NP-1] = p_all[NP-1] | OFFSET[m][0];
+        q_all[NQ-1] = q_all[NQ-1] | OFFSET[m][1];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Compression
+  // Compression to CUT rows; the rest of the tree follows the register
   // --------------------------------------------------------------------------
 
   ipr_xform_csa #(
     .ROWS  (NP),
+    .OUT   (CUT),
     .WIDTH (30)
   ) u_p_tree (
-    .rows  (p_rows),
-    .sum   (p_sum),
-    .carry (p_carry)
+    .rows (p_all),
+    .out  (p_rows)
   );
 
   ipr_xform_csa #(
     .ROWS  (NQ),
+    .OUT   (CUT),
     .WIDTH (30)
   ) u_q_tree (
-    .rows  (q_rows),
-    .sum   (q_sum),
-    .carry (q_carry)
+    .rows (q_all),
+    .out  (q_rows)
   );
 
 endmodule
