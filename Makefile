@@ -24,15 +24,15 @@ run = ODB=$(CURDIR)/$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM
 
 export VERILOG_FILES ?= $(shell python3 flow/rtl_files.py)
 
-COMMON      := flow/config.mk flow/open_db.tcl
+COMMON      := flow/config.mk
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# Content stamps: $(BUILD)/stamps/NAME holds the hash of a stage's input files
+# Content stamps: $(BUILD)/stamps/VARIANT/NAME holds the hash of a stage's input files
 # and is rewritten only when it changes, so a fresh checkout over an old build
 # folder redoes only the stages whose inputs changed.
-stamp = $(shell python3 flow/stamp.py $(BUILD)/stamps/$(1) $(2))
+stamp = $(shell python3 flow/stamp.py $(BUILD)/stamps/$(VARIANT)/$(1) $(2))
 
-.PHONY: all synth floorplan global-place place checks early check-floorplan \
+.PHONY: all synth floorplan global-place place cts global-route route finish gds checks early check-floorplan \
 	timing-place stage-slack unit-cells clean-flow
 
 all: place checks
@@ -46,13 +46,18 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(REPORTS)/3_3_check_placed.pass
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_2_yosys.v: $(call stamp,synth,$(VERILOG_FILES) $(COMMON) flow/synth.mk flow/rtl_files.py design.json)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # A change of constraints alone restarts from the netlist.
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(call stamp,constraints,$(CONSTRAINTS))
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,flow/floorplan.mk \
@@ -72,6 +77,22 @@ $(REPORTS)/3_3_check_placed.pass: $(RESULTS)/3_3_place_gp.odb \
 
 $(RESULTS)/3_place.odb: $(REPORTS)/3_3_check_placed.pass $(call stamp,detail_place,flow/detail_place.tcl)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,flow/cts.mk flow/cts_pre.tcl \
+		flow/cts_post.tcl $(CONSTRAINTS))
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/route.mk flow/grt_pre.tcl)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Checks and reports on the placed database
@@ -95,6 +116,48 @@ stage-slack: $(RESULTS)/3_place.odb
 
 unit-cells: $(RESULTS)/1_synth.odb
 	$(call run,flow/unit_cells.tcl,$(RESULTS)/1_synth.odb,1_synth_unit_cells)
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed database
+# ----------------------------------------------------------------------------
+
+# Extracted parasitics of the final report, the same for both corners
+FINAL      := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(CURDIR)/$(RESULTS)/6_final.spef
+routed = CLOCK_TREE_BUILT=1 SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) $(call run,$(1),$(FINAL),$(2))
+
+.PHONY: final-checks check-floorplan-final vt-share clock-report stage-slack-final scan-sim
+
+final-checks: check-floorplan-final vt-share clock-report stage-slack-final scan-sim
+
+check-floorplan-final: $(FINAL)
+	$(call run,scripts/check_floorplan.tcl,$(FINAL),6_final_check_floorplan)
+
+vt-share: $(FINAL)
+	$(call run,scripts/vt_share.tcl,$(FINAL),6_final_vt_share) || sh scripts/listed_miss.sh vt_share
+
+clock-report: $(FINAL)
+	$(call routed,scripts/clock_report.tcl,6_final_clock_report)
+
+stage-slack-final: $(FINAL)
+	$(call routed,scripts/xform_stage_slack.tcl,6_final_stage_slack) \
+		|| sh scripts/listed_miss.sh stage_spread
+
+scan-sim: $(FINAL)
+	tests/scan/run.sh $(RESULTS)/6_final.v
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage to GDS, the command, then the own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every check runs, and the target fails if any of them fails.
+signoff: gds
+	status=0; \
+	signoff run signoff/vp9_ipr.toml --out build/signoff/full || status=1; \
+	$(MAKE) -k final-checks xcheck || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results/asap7/vp9_ipr/$(VARIANT) $(BUILD)/reports/asap7/vp9_ipr/$(VARIANT) \

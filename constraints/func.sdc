@@ -10,7 +10,11 @@ create_clock -name clk     -period 943   [found ports clk]
 create_clock -name cfg_clk -period 10000 [found ports cfg_clk]
 
 # Functional mode holds scan shift off at every flip-flop and clock gate.
-set_case_analysis 0 [found ports scan_en]
+# The flow's own SDC leaves scan_en free instead, so that its tree is
+# buffered and the shift paths get hold repair.
+if {![info exists ::scan_enable_free]} {
+    set_case_analysis 0 [found ports scan_en]
+}
 
 source constraints/margins.tcl
 source constraints/boundary.tcl

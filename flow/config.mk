@@ -15,7 +15,7 @@ export OR_SEED     = 17
 
 export VERILOG_FILES      ?= $(shell python3 $(PROJECT_DIR)/flow/rtl_files.py)
 export SYNTH_HDL_FRONTEND  = slang
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 
 # SRAM macros, typical view only
 FAKERAM_NAMES = fakeram7_64x256 fakeram_256x128
@@ -47,3 +47,5 @@ export HOLD_SLACK_MARGIN = 10
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -7,9 +7,9 @@
 # compensation.
 # The core is the die less 1.08 um on every edge, so that the rails at its
 # edges keep their vias.
-export DIE_AREA   = 0 0 232.308 0 232.308 137.97 139.374 137.97 139.374 275.94 0 275.94
-export CORE_AREA  = 1.08 1.08 231.228 1.08 231.228 136.89 138.294 136.89 138.294 274.86 1.08 274.86
-export NOTCH_AREA = 139.374 137.97 232.308 275.94
+export DIE_AREA   = 0 0 236.412 0 236.412 140.40 141.858 140.40 141.858 280.80 0 280.80
+export CORE_AREA  = 1.08 1.08 235.332 1.08 235.332 139.32 140.778 139.32 140.778 279.72 1.08 279.72
+export NOTCH_AREA = 141.858 140.40 236.412 280.80
 
 # Width between the pin edges of the line SRAMs, which holds the predictor
 export PREDICTOR_CHANNEL = 61.6

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/open_db.tcl
-estimate_parasitics -placement
+puts "parasitics: [::load_parasitics]"
 
 # ----------------------------------------------------------------------------
 # Setup at SS

@@ -7,7 +7,7 @@
 # The stage-balance target is 15% of the period.
 
 source $::env(PROJECT_DIR)/flow/open_db.tcl
-estimate_parasitics -placement
+puts "parasitics: [::load_parasitics]"
 
 set target 141.0
 

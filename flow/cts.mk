@@ -1,0 +1,18 @@
+# ============================================================================
+# cts.mk : ORFS clock tree settings for vp9_ipr
+# ============================================================================
+
+# LVT buffers only, so the tree keeps one Vt at every corner
+export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+
+# Timing is repaired in the post-tree hook, after the SDC is read again with
+# the tree built, so that port budgets count from the real clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export PROJECT_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
+
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,87 @@
+# ============================================================================
+# cts_post.tcl : SRAM clock pins, constraints and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the net of the nearest buffer that drives
+# flip-flops, so the macros are clocked with their own registers.
+proc ::drives_flops {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf*" [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set net [$pin getNet]
+        if {$net ne "NULL" && [::drives_flops $net]} {
+            lappend leaves [list $inst $net]
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "cts_post.tcl: no clock buffer drives flip-flops"
+}
+
+foreach name $::sram_clock_pins {
+    set macro [$block findInst $name]
+    set pin [$macro findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "cts_post.tcl: no location for the clk pin of $name"
+    }
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect [lindex $best 1]
+    puts [format "cts_post.tcl: %s clk on %s, %.1f um from its buffer" $name \
+        [[lindex $best 1] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the propagated clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+puts "cts_post.tcl: before repair"
+report_clock_skew -setup -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+puts "cts_post.tcl: after repair"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,19 @@
+# ============================================================================
+# route.mk : ORFS routing and finishing settings for vp9_ipr
+# ============================================================================
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Detailed route. A run that has not converged by then is judged from its
+# markers, not run on.
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# ASAP7's technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finish. The platform gives M8 and M9 no resistance, which stops the
+# final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
