@@ -914,26 +914,34 @@ The core is the die less 1.08 um on every edge (four rows, twenty sites),
 so that the rails along the core edges keep their vias. The outline is given
 in the following table, in um.
 
-=============================== ====================================
+=============================== ======================================
 Item                            Value
-=============================== ====================================
-Bounding box (die)              232.308 x 275.94
-Notch                           x 139.374 to 232.308, y 137.97 to 275.94
-L-shaped core area              50,188 um2
-Standard cells after synthesis  21,214 um2 (175,243 cells)
+=============================== ======================================
+Bounding box (die)              236.412 x 280.80
+Notch                           x 141.858 to 236.412, y 140.40 to 280.80
+L-shaped core area              51,997 um2
+Standard cells after synthesis  22,125 um2 (169,218 cells)
 Macros                          5,921 um2
-Utilization over the L          54.1%
-=============================== ====================================
+Utilization over the L          53.9%
+=============================== ======================================
 
 Utilization is standard-cell and macro area over the area of the L-shaped
 core, without taps. The sign-off figure counts the core's bounding box
 instead and reads lower. ``flow/outline.py`` gives the smallest outline of
 the plan's aspect ratio (196 by 165) that holds the synthesized area at 54%
 over the L, with the notch edges at 60% of the width and 50% of the height
-on the site grid. The transpose channel sets the least width. The first
-synthesis of the full RTL gave 3.4 times the planned cell area, so the box
-is larger than the planned 165 x 196 um, and it is sized again at RTL
-freeze.
+on the site grid. The transpose channel sets the least width. The
+synthesized design is 3.4 times the planned cell area, so the box is
+larger than the planned 165 x 196 um.
+
+The outline was fixed at RTL freeze from the synthesis of the retimed
+engine (run r04). The box is the smallest of the plan's aspect ratio whose
+L holds the 28,046 um2 of cells and macros at no more than 54%. Its
+height is 1,040 rows (280.80 um) and its width 236.412 um, the notch
+corner lies on the site grid at 60% of the width (141.858 um) and at half
+the height (140.40 um), and the L less the 1.08 um core margin on every
+edge is 51,997 um2, which gives 53.9%. The next smaller box, two rows
+lower, would exceed 54%.
 
 13.1 Macros
 -----------
@@ -946,13 +954,13 @@ as the following table gives. The instance paths end in these names.
 ================= ================ ====== =================================================
 Instance          Lower left (um)  Orient Place
 ================= ================ ====== =================================================
-u_transpose_ram0  1.080, 228.048   MY     north edge of the west arm, against the west edge
-u_transpose_ram1  105.044, 228.048 R0     north edge of the west arm, against the notch
-u_line_ram_chroma 136.188, 1.104   MY     south edge, facing luma across the predictor
-u_line_ram_luma   214.508, 1.104   R0     south-east corner
+u_transpose_ram0  1.080, 232.896   MY     north edge of the west arm, against the west edge
+u_transpose_ram1  107.528, 232.896 R0     north edge of the west arm, against the notch
+u_line_ram_chroma 140.292, 1.104   MY     south edge, facing luma across the predictor
+u_line_ram_luma   218.612, 1.104   R0     south-east corner
 ================= ================ ====== =================================================
 
-The transpose SRAMs face each other across a channel of 70.7 um (at least
+The transpose SRAMs face each other across a channel of 73.2 um (at least
 32 um), which holds their write and read registers and the hold buffers.
 The line SRAMs face each other across the predictor, 61.6 um apart. Every
 pin edge has at least 10 um of free channel in front of it. The rows stop
@@ -973,12 +981,12 @@ cfg_rdata, cfg_ack                                      west (M4)    y 2 to 40
 cfg_wdata, cfg_addr, cfg_we, cfg_req                    west (M4)    y 40 to 78
 cfg_rst_n, cfg_clk                                      west (M4)    y 78 to 80
 scan_en, scan_in, scan_out                              west (M4)    y 80 to 94
-rst_n                                                   west (M4)    y 135.0 to 137.0
-clk                                                     west (M4)    y 137.0 to 139.0, at the junction
-coef_valid, coef_cmd, coef_ready, coef_data             west (M4)    y 140.0 to 227.9
-inter_valid, inter_first, inter_frame, inter_data[15:0] notch (M4)   y 139.0 to 150.0 on x 139.374
-inter_ready, inter_data[31:16]                          notch (M5)   x 140.4 to 151.4 on y 137.97
-pix_*                                                   south (M5)   x 156.9 to 210.5
+rst_n                                                   west (M4)    y 138.4
+clk                                                     west (M4)    y 140.4, at the junction
+coef_valid, coef_cmd, coef_ready, coef_data             west (M4)    y 142.7 to 232.5
+inter_valid, inter_first, inter_frame, inter_data[15:0] notch (M4)   y 141.6 to 152.2 on x 141.858
+inter_ready, inter_data[31:16]                          notch (M5)   x 143.2 to 153.5 on y 140.40
+pix_*                                                   south (M5)   x 161.4 to 214.2
 ======================================================= ============ =================================
 
 The coefficient pins end below the west transpose SRAM, the inter-sample
@@ -1002,6 +1010,30 @@ Chain Clock      scan_in    scan_out    Flip-flops
 0     cfg_clk    scan_in[0] scan_out[0] 112
 1-7   clk        scan_in[i] scan_out[i] 2,248 or 2,249
 ===== ========== ========== =========== ====================
+
+13.4 Clock tree
+---------------
+
+clk enters on the west edge at the junction of the two arms, so that the
+tree reaches both arms from their common corner, and cfg_clk enters on the
+west edge of the south arm beside the control port. The flow's own hooks
+build the tree as follows:
+
+- Clock wires are estimated on M5, whose resistance is about a third of
+  the platform's default clock wire.
+- The tree uses LVT buffers only (BUFx12f, BUFx8 and BUFx4f), so its
+  delay tracks one threshold flavour at both corners.
+- The four SRAM clock pins are taken off clk before the tree is built and
+  joined afterwards to the leaf net of the nearest buffer that drives
+  flip-flops. The tree builder would otherwise put the macros on a tree of
+  their own, balanced apart from the registers that read and write them.
+- The SDC is read again with ``clock_tree_built`` set, so that the port
+  budgets count from the propagated arrival, and setup and hold are then
+  repaired at both corners with a hold margin of 10 ps.
+
+The clock gates of the stream buffers, the transpose staging and the
+corner store sit on the clk tree like flip-flops. Insertion delay and skew
+are measured on the routed database by ``scripts/clock_report.tcl``.
 
 14. Power grid
 ==============
@@ -1045,6 +1077,11 @@ Mode  clk        cfg_clk        scan_en
 func  943 ps     10,000 ps      0, by case analysis
 shift 10,000 ps  10,000 ps      1, by case analysis
 ===== ========== ============== ==================================
+
+The flow places and repairs one netlist for both modes from
+``constraints/flow.sdc``, which is the func file with scan_en left free.
+The enable's tree is then buffered, and the shift paths between chain
+stages get hold repair. Sign-off times each mode with its own file.
 
 Both modes carry 28 ps of setup and 8 ps of hold uncertainty, and 5%
 early and late derates on cell and net delays. The SRAM Liberty is a typical
