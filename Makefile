@@ -143,8 +143,10 @@ stage-slack-final: $(FINAL)
 	$(call routed,scripts/xform_stage_slack.tcl,6_final_stage_slack) \
 		|| sh scripts/listed_miss.sh stage_spread
 
-scan-sim: $(FINAL)
-	tests/scan/run.sh $(RESULTS)/6_final.v
+# Any netlist with the chains can be given; the flow runs only without one.
+NETLIST ?= $(RESULTS)/6_final.v
+scan-sim: $(if $(filter file,$(origin NETLIST)),$(FINAL))
+	tests/scan/run.sh $(NETLIST)
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS, the command, then the own checks
