@@ -55,9 +55,12 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/1_2_yosys.v: $(call stamp,synth,$(VERILOG_FILES) $(COMMON) flow/synth.mk flow/rtl_files.py design.json)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-# A change of constraints alone restarts from the netlist.
+# A change of constraints alone restarts from the netlist. Placement runs on
+# the func constraints, with scan_en held at 0: with it free, the placer's
+# timing-driven repair spent over half an hour on its first pass without
+# finishing. The flow's SDC with scan_en free is read from the clock tree on.
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(call stamp,constraints,$(CONSTRAINTS))
-	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,flow/floorplan.mk \
