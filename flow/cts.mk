@@ -16,3 +16,8 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
 
 export SETUP_SLACK_MARGIN = 0
+
+# Setup repair takes the worst tenth of the violating endpoints, which
+# bounds its run time while the design is far from its period. The worst
+# path is always among them.
+export TNS_END_PERCENT = 10
