@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin joins the net of the nearest buffer that drives
-# flip-flops, so the macros are clocked with their own registers.
+# flip-flops from the ungated clk tree, so the macros are clocked with their
+# own registers. A buffer behind a clock gate is never taken.
 proc ::drives_flops {net} {
     foreach pin [$net getITerms] {
         if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
@@ -19,19 +20,44 @@ proc ::drives_flops {net} {
     return 0
 }
 
+# True when the buffer's input traces back to the clk port through tree
+# buffers only
+proc ::on_root_tree {inst} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {$net eq $root} {
+            return 1
+        }
+        set driver {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match "clkbuf*" [$inst getName]]} continue
-    foreach pin [$inst getITerms] {
-        if {![$pin isOutputSignal]} continue
-        set net [$pin getNet]
-        if {$net ne "NULL" && [::drives_flops $net]} {
-            lappend leaves [list $inst $net]
-        }
+    if {![::on_root_tree $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [::drives_flops $net]} {
+        lappend leaves [list $inst $net]
     }
 }
 if {![llength $leaves]} {
-    error "cts_post.tcl: no clock buffer drives flip-flops"
+    error "cts_post.tcl: no buffer of the clk tree drives flip-flops"
 }
 
 foreach name $::sram_clock_pins {
