@@ -112,10 +112,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 timing-place: $(RESULTS)/3_place.odb
 	$(call run,flow/report_timing.tcl,$(RESULTS)/3_place.odb,3_place_timing)
 
-# The stage spread is a listed miss until the engine is rebalanced.
+# The stage spread is a listed miss until the engine is rebalanced. Only a
+# missed target is taken as that miss; any other failure stops the build.
+LOGS := $(BUILD)/logs/asap7/vp9_ipr/$(VARIANT)
+spread_missed = grep -q "stage slack spread .* exceeds" $(LOGS)/$(1).log && sh scripts/listed_miss.sh stage_spread
+
 stage-slack: $(RESULTS)/3_place.odb
 	$(call run,scripts/xform_stage_slack.tcl,$(RESULTS)/3_place.odb,3_place_stage_slack) \
-		|| sh scripts/listed_miss.sh stage_spread
+		|| $(call spread_missed,3_place_stage_slack)
 
 unit-cells: $(RESULTS)/1_synth.odb
 	$(call run,flow/unit_cells.tcl,$(RESULTS)/1_synth.odb,1_synth_unit_cells)
@@ -144,7 +148,7 @@ clock-report: $(FINAL)
 
 stage-slack-final: $(FINAL)
 	$(call routed,scripts/xform_stage_slack.tcl,6_final_stage_slack) \
-		|| sh scripts/listed_miss.sh stage_spread
+		|| $(call spread_missed,6_final_stage_slack)
 
 # Any netlist with the chains can be given; the flow runs only without one.
 NETLIST ?= $(RESULTS)/6_final.v

@@ -11,6 +11,18 @@ puts "parasitics: [::load_parasitics]"
 
 set target 141.0
 
+# True when a tie cell drives the pin's net
+proc tied {pin} {
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"
+            && [string match TIE* [get_property [get_lib_cells -of_objects [get_cells -of_objects $other]] name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tied_count 0
 set worst {}
 set where {}
 set count {}
@@ -21,6 +33,11 @@ foreach inst [get_cells -hierarchical *] {
     if {![llength $pin]} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} {
+        # A D pin tied to a constant has no path. Any other has a fault.
+        if {[tied $pin]} {
+            incr tied_count
+            continue
+        }
         error "xform_stage_slack.tcl: $name/D has no setup check"
     }
     dict incr count $stage
@@ -40,6 +57,7 @@ foreach stage [lsort -integer [dict keys $worst]] {
 
 set slacks [dict values $worst]
 set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
+puts "$tied_count stage registers with a tied D pin, left out"
 puts [format "spread %.1f ps, target %.1f ps" $spread $target]
 if {$spread > $target} {
     error "xform_stage_slack.tcl: stage slack spread [format %.1f $spread] ps exceeds $target ps"
