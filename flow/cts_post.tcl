@@ -101,7 +101,11 @@ report_worst_slack -min -digits 1
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Setup repair is bounded in iterations while the design is far from its
+# period; the first tree's unbounded pass was still gaining 4 ps every ten
+# iterations after 270. Hold is repaired in full, with its margin.
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
 estimate_parasitics -placement

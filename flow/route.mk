@@ -4,11 +4,13 @@
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+# Timing is repaired after the tree. Repair after global routing is left
+# out while the design is far from its period, to keep the run to hours.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route. A run that has not converged by then is judged from its
 # markers, not run on.
-export DETAILED_ROUTE_END_ITERATION = 40
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
