@@ -193,7 +193,6 @@ function:
 xcheck:
 	tests/xcheck/run.sh
 
-# The test command: function first, then the flow through placement with its
-# checks. A failing step stops the run. The four-state run is not part of it
-# while Icarus cannot compile the transform engine (signoff/pending).
-ci: model-test function place checks
+# The test command: function and the four-state run first, then the flow
+# through placement with its checks. A failing step stops the run.
+ci: model-test function xcheck place checks

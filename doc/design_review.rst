@@ -229,7 +229,7 @@ R2    per-stage slack table: not meaningful yet, the first engine      open
       stage misses by 867 ps (r03)
 R3    cells by unit at first synthesis (r01): 175,243 against 51,500;  open
       hold buffers not yet inserted
-R4    test=latency and the whole bench: latency4_cycles 15             met
+R4    test=latency and the whole bench: latency4_cycles 16             met
 R5    placed timing at SS: WNS -867 ps (r03)                           open
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
@@ -245,12 +245,12 @@ R16   test=split                                                       met
 R17   test=tiles                                                       met
 R18   test=split                                                       met
 R19   intra32_chain_cycles 265, against 260 in the plan                open
-R20   adder_busy_pct 92 on the Y 32x32 and U/V 16x16 mix               met
+R20   adder_busy_pct 87 on the Y 32x32 and U/V 16x16 mix               met
 R21   model self-test, test=transforms                                 met
 R22   test=reset_core, at the skew where frame N+1's frame start is    partly met
       not yet sent. The reverse skew, where frame N+1's first inter
       beat is taken before the reset and lost while its frame start
       is not, leaves the frame waiting for inter beats: open
-R23   test=latency: latency4_cycles 15                                 met
+R23   test=latency: latency4_cycles 16                                 met
 R24   test=edges: 2160-line frame with a 64x64 inter block             met
 ===== ================================================================ ============

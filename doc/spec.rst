@@ -22,6 +22,12 @@ The required rate is 3840 x 2160 x 1.5 x 120 = 1.49 Gpixel/s. At 4 pixels a
 cycle the adder is busy 35% of the time at 1.06 GHz, and 70% when every
 block is a dependent 4x4 intra block at 8 cycles per 16 pixels.
 
+The RTL is frozen at the retimed transform engine (commit e5d7f83, with the
+engine's parameters rewritten for Icarus Verilog and proven equivalent
+after it). The outline of section 13 was fixed from that synthesis. From
+the freeze on, an RTL change needs a reason from a report, a design review
+finding or a failing test, and names it in its commit.
+
 2. Units
 ========
 
@@ -920,9 +926,9 @@ Item                            Value
 Bounding box (die)              236.412 x 280.80
 Notch                           x 141.858 to 236.412, y 140.40 to 280.80
 L-shaped core area              51,997 um2
-Standard cells after synthesis  22,125 um2 (169,218 cells)
+Standard cells after synthesis  22,071 um2 (168,581 cells)
 Macros                          5,921 um2
-Utilization over the L          53.9%
+Utilization over the L          53.8%
 =============================== ======================================
 
 Utilization is standard-cell and macro area over the area of the L-shaped
@@ -936,11 +942,11 @@ larger than the planned 165 x 196 um.
 
 The outline was fixed at RTL freeze from the synthesis of the retimed
 engine (run r04). The box is the smallest of the plan's aspect ratio whose
-L holds the 28,046 um2 of cells and macros at no more than 54%. Its
+L holds the 27,992 um2 of cells and macros at no more than 54%. Its
 height is 1,040 rows (280.80 um) and its width 236.412 um, the notch
 corner lies on the site grid at 60% of the width (141.858 um) and at half
 the height (140.40 um), and the L less the 1.08 um core margin on every
-edge is 51,997 um2, which gives 53.9%. The next smaller box, two rows
+edge is 51,997 um2, which gives 53.8%. The next smaller box, two rows
 lower, would exceed 54%.
 
 13.1 Macros
@@ -997,9 +1003,11 @@ pixel pins lie between the line SRAMs, under the predictor.
 ----------------
 
 Every flip-flop is the scan flip-flop SDFH, swapped in after the floorplan
-with SE on scan_en. SDFH has only QN, so each stage inverts the shifted
-value. The chains are stitched after global placement in bands of 10 um,
-west to east and back, as the following table gives. The stages of a
+with SE on scan_en through two levels of buffers (184 leaf buffers of up
+to 128 SE pins each, in instance-name order, under 12 trunk buffers). SDFH
+has only QN, so each stage inverts the shifted value. The chains are
+stitched after global placement in bands of 10 um, west to east and back,
+as the following table gives. The stages of a
 synchronizer stay adjacent in stage order, and no chain ends on a first
 stage (sync_meta). The order of each chain is written to
 ``scan_chains.txt`` in the reports of the run.
@@ -1008,7 +1016,7 @@ stage (sync_meta). The order of each chain is written to
 Chain Clock      scan_in    scan_out    Flip-flops
 ===== ========== ========== =========== ====================
 0     cfg_clk    scan_in[0] scan_out[0] 112
-1-7   clk        scan_in[i] scan_out[i] 2,248 or 2,249
+1-7   clk        scan_in[i] scan_out[i] 3,342 or 3,343
 ===== ========== ========== =========== ====================
 
 13.4 Clock tree
@@ -1078,10 +1086,11 @@ func  943 ps     10,000 ps      0, by case analysis
 shift 10,000 ps  10,000 ps      1, by case analysis
 ===== ========== ============== ==================================
 
-The flow places and repairs one netlist for both modes from
-``constraints/flow.sdc``, which is the func file with scan_en left free.
-The enable's tree is then buffered, and the shift paths between chain
-stages get hold repair. Sign-off times each mode with its own file.
+The flow builds one netlist for both modes. It places with the func file,
+and from the clock tree on it reads ``constraints/flow.sdc``, which is the
+func file with scan_en left free, so that the enable's tree is repaired and
+the shift paths between chain stages get hold repair. Sign-off times each
+mode with its own file.
 
 Both modes carry 28 ps of setup and 8 ps of hold uncertainty, and 5%
 early and late derates on cell and net delays. The SRAM Liberty is a typical
@@ -1140,30 +1149,31 @@ set_false_path -hold                    from rst_n and from cfg_rst_n     asynch
 =================
 
 The plan estimated 51,500 cells at LANES = 8. The first synthesis of the
-full RTL gave 175,243 cells and 21,214 um2 of standard cells (run r01 in
-runs/), so the planned size is corrected to the measured one, as the
+full RTL gave 175,243 cells (run r01), and the synthesis of the retimed
+engine at RTL freeze gives 168,581 cells and 22,071 um2 of standard cells
+(run r04), so the planned size is corrected to the measured one, as the
 following table gives. LANES stays at 8, the value nearest the plan's
 50,000 cells.
 
-=========================================== ============ ============
-Unit                                        Plan         First synthesis
-=========================================== ============ ============
-Transform engine with commutators           26,000       108,222
-Transpose staging and SRAM interface        7,000        31,857
-Intra predictor, edge buffer, corner store  8,000        20,158
-Adder, left column and line SRAM interface  4,500        8,511
-Sequencer, control port and synchronizers   3,500        4,535
-Stream buffers                              1,500        1,960
-Hold buffers at the SRAM inputs             1,000        not yet built
-Total                                       51,500       175,243
-=========================================== ============ ============
+=========================================== ============ ================ ============
+Unit                                        Plan         First synthesis  RTL freeze
+=========================================== ============ ================ ============
+Transform engine with commutators           26,000       108,222          116,516
+Transpose staging and SRAM interface        7,000        31,857           16,840
+Intra predictor, edge buffer, corner store  8,000        20,158           20,012
+Adder, left column and line SRAM interface  4,500        8,511            8,655
+Sequencer, control port and synchronizers   3,500        4,535            4,540
+Stream buffers                              1,500        1,960            1,895
+Hold buffers at the SRAM inputs             1,000        not yet built    not yet built
+Total                                       51,500       175,243          168,458
+=========================================== ============ ================ ============
 
 The engine's rotation units select among up to four constant sets, so each
 is a small general multiplier, and the 8-point and 16-point networks are
-both built in full. It is the largest part of the excess, and it puts the
-design over the specification's ceiling of 100,000 cells. The engine is to be
-restructured with fixed-constant rotations before the outline is fixed at
-RTL freeze.
+both built in full. The retiming split every rotation tree over two stages
+and gave each lane its own copy of the mode registers, which took the
+engine from 11,386 to 19,044 flip-flops. The engine is the largest part of the excess, and it puts
+the design over the specification's ceiling of 100,000 cells (open).
 
 17. Reference model
 ===================

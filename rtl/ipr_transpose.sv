@@ -302,10 +302,12 @@ module ipr_transpose #(
     if (drain_go) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
-          logic [15:0] v;
-          v = '0;
+          logic [31:0][15:0] row;
+          logic [15:0]       v;
+          row = stg_value[r];
+          v   = '0;
           for (int t = 0; t < 8; t++) begin
-            v = v | (stg_value[r][4*t+c] & {16{hot_now[t]}});
+            v = v | (row[4*t+c] & {16{hot_now[t]}});
           end
           ram_wdata[16*(4*r+c) +: 16] <= v;
         end
@@ -354,8 +356,8 @@ module ipr_transpose #(
       .gclk    (rdx_clk)
     );
 
-    always_ff @(posedge rdx_clk) begin
-      for (int c = 0; c < 4; c++) begin
+    for (genvar c = 0; c < 4; c++) begin : g_col
+      always_ff @(posedge rdx_clk) begin
         for (int r = 0; r < 4; r++) begin
           rdx_value[c][4*t+r] <= rd_word[16*(4*r+c) +: 16];
         end

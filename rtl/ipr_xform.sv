@@ -136,8 +136,8 @@ module ipr_xform
   // Gather plan of the current and next three cycles, and order keeping.
   // A planned vector is gathered one cycle after its slot is planned and
   // enters its network the cycle after that.
-  slot_t      pl_n8_plan [NP];
-  slot_t      pl_n16_plan [NP];
+  slot_t [0:NP-1] pl_n8_plan;
+  slot_t [0:NP-1] pl_n16_plan;
   logic [4:0] busy_row;
   logic [4:0] busy_col;
   logic [5:0] stg_wait;
@@ -313,12 +313,12 @@ module ipr_xform
   // Planned cycles are counted from the decision: slot k is gathered in
   // cycle k + 1 and enters its network in cycle k + 2. The r values give
   // the landing cycle of the first and last results minus 2.
-  slot_t      col_n8 [NP];
-  slot_t      col_n16 [NP];
-  slot_t      row_n8 [NP];
-  slot_t      row_n16 [NP];
-  slot_t      dir_n8 [NP];
-  slot_t      dir_n16 [NP];
+  slot_t [0:NP-1] col_n8;
+  slot_t [0:NP-1] col_n16;
+  slot_t [0:NP-1] row_n8;
+  slot_t [0:NP-1] row_n16;
+  slot_t [0:NP-1] dir_n8;
+  slot_t [0:NP-1] dir_n16;
   logic [4:0] dir_r;
   logic [4:0] col_r0;
   logic [4:0] col_r1;
@@ -368,7 +368,8 @@ module ipr_xform
     end
 
     // Direct beat: one 8-point row
-    dir_n8[0] = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8, 2'd0, cur_adst ? N8_ADST8 : N8_DCT8,
+    dir_n8[0] = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8, 2'd0,
+                     n8_mode_t'(cur_adst ? N8_ADST8 : N8_DCT8),
                      F8_OUT, 1'b0, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
     dir_r = 5'(R_EIGHT);
 
@@ -383,7 +384,8 @@ module ipr_xform
         col_r1 = 5'(R_QUAD - 1);
       end
       2'd1: begin
-        col_n8[0] = slot(SRC_COL, adst ? GA_ADST8 : GA_DCT8, 2'd0, adst ? N8_ADST8 : N8_DCT8,
+        col_n8[0] = slot(SRC_COL, adst ? GA_ADST8 : GA_DCT8, 2'd0,
+                         n8_mode_t'(adst ? N8_ADST8 : N8_DCT8),
                          F8_OUT, 1'b0, 1'b0, 1'b1, tag, 1'b0, cc);
         col_r0 = 5'(R_EIGHT);
         col_r1 = 5'(R_EIGHT);
@@ -447,8 +449,8 @@ module ipr_xform
     end
   end
 
-  function automatic logic fits(input slot_t a8 [NP], input slot_t a16 [NP],
-                                input slot_t p8 [NP], input slot_t p16 [NP]);
+  function automatic logic fits(input slot_t [0:NP-1] a8, input slot_t [0:NP-1] a16,
+                                input slot_t [0:NP-1] p8, input slot_t [0:NP-1] p16);
     logic ok;
     ok = 1'b1;
     for (int k = 0; k < NP - 1; k++) begin
@@ -467,7 +469,7 @@ module ipr_xform
   always_comb begin
     ib_need        = (ib_size[ib_r] == 2'd3) ? 3'd4 : 3'd2;
     row_ready      = ib_used[ib_r] && !ib_issued[ib_r] && (ib_beats[ib_r] == ib_need);
-    row_ends_group = (ib_row[ib_r][1:0] == 2'd3);
+    row_ends_group = ((ib_row[ib_r] & 5'd3) == 5'd3);
     row_tiles      = (ib_size[ib_r] == 2'd2) ? 6'd4 : 6'd8;
   end
 
@@ -500,8 +502,8 @@ module ipr_xform
   // Plan and order state
   // --------------------------------------------------------------------------
 
-  slot_t plan8_next [NP];
-  slot_t plan16_next [NP];
+  slot_t [0:NP-1] plan8_next;
+  slot_t [0:NP-1] plan16_next;
 
   always_comb begin
     for (int k = 0; k < NP; k++) begin
@@ -927,7 +929,10 @@ module ipr_xform
 
   always_ff @(posedge clk) begin
     s0_lanes8 <= gather8(n8_src, pl_n8_plan[0].gather, pl_n8_plan[0].offset);
-    for (int g = 0; g < G; g++) begin
+  end
+
+  for (genvar g = 0; g < G; g++) begin : g_lanes16
+    always_ff @(posedge clk) begin
       s0_lanes16[8*g +: 8] <= gather16(n16_src, pl_n16_plan[0].adst, (G == 2) ? 1'(g) : pl_n16_plan[0].half);
     end
   end
@@ -941,8 +946,10 @@ module ipr_xform
     tile8  = '0;
     tile16 = '0;
     for (int r = 0; r < 4; r++) begin
-      tile8[r]  = quad_tile[r][qc_column];
-      tile16[r] = quad_tile[r][qc_column | 2'd1];
+      logic [3:0][15:0] tile_row;
+      tile_row  = quad_tile[r];
+      tile8[r]  = tile_row[qc_column];
+      tile16[r] = tile_row[qc_column | 2'd1];
     end
     n8_lanes  = s0_lanes8;
     n16_lanes = s0_lanes16;
@@ -957,21 +964,21 @@ module ipr_xform
     if (s0_slot8.valid) begin
       n8_now = s0_slot8;
     end else if (qc_valid) begin
-      n8_now = slot(SRC_COL, GA_QUAD, 2'd0, qc_adst ? N8_ADST4 : N8_DCT4, F8_OUT, qc_adst, 1'b0,
-                    1'b1, qc_tag, 1'b0, qc_column);
+      n8_now = slot(SRC_COL, GA_QUAD, 2'd0, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                    qc_adst, 1'b0, 1'b1, qc_tag, 1'b0, qc_column);
     end else begin
-      n8_now       = slot(SRC_XF, GA_QUAD, 2'd0, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
-                          1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
+      n8_now       = slot(SRC_XF, GA_QUAD, 2'd0, n8_mode_t'(cur_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                          cur_adst, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
       n8_now.valid = quad_go;
     end
     if (s0_slot16.valid) begin
       n16_now = s0_slot16;
     end else if (qc_valid) begin
-      n16_now = slot(SRC_COL, GA_QUAD, 2'd0, qc_adst ? N8_ADST4 : N8_DCT4, F8_OUT, qc_adst, 1'b0,
-                     1'b1, qc_tag | TW'(1), 1'b0, qc_column | 2'd1);
+      n16_now = slot(SRC_COL, GA_QUAD, 2'd0, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                     qc_adst, 1'b0, 1'b1, qc_tag | TW'(1), 1'b0, qc_column | 2'd1);
     end else begin
-      n16_now       = slot(SRC_XF, GA_QUAD, 2'd1, cur_adst ? N8_ADST4 : N8_DCT4, F8_OUT, cur_adst, 1'b0,
-                           1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
+      n16_now       = slot(SRC_XF, GA_QUAD, 2'd1, n8_mode_t'(cur_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                           cur_adst, 1'b0, 1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
       n16_now.valid = quad_go;
     end
   end
@@ -1331,9 +1338,11 @@ module ipr_xform
     pick_value = '0;
     pick_shift = '0;
     for (int e = 0; e < 4; e++) begin
+      logic [31:0][15:0] entry;
+      entry = fifo_value[e];
       for (int b = 0; b < 8; b++) begin
         for (int r = 0; r < 4; r++) begin
-          pick_value[r] = pick_value[r] | (fifo_value[e][4*b+r] & {16{rs_pick[8*e+b]}});
+          pick_value[r] = pick_value[r] | (entry[4*b+r] & {16{rs_pick[8*e+b]}});
         end
       end
       pick_shift = pick_shift | (fifo_shift[e] & {3{|rs_pick[8*e +: 8]}});

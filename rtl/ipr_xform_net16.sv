@@ -38,16 +38,30 @@ module ipr_xform_net16
   // side at 16 lanes.
   localparam int G = LANES / 8;
 
-  localparam cpa_t OWN   = '{neg1: 1'b0, use2: 1'b0, neg2: 1'b0, down: 1'b0};
-  localparam cpa_t SUM   = '{neg1: 1'b0, use2: 1'b1, neg2: 1'b0, down: 1'b0};
-  localparam cpa_t SUM_N = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b1, down: 1'b1};
-  localparam cpa_t DIF   = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b0, down: 1'b0};
+  // {neg1, use2, neg2, down}
+  localparam cpa_t OWN   = 4'b0000;
+  localparam cpa_t SUM   = 4'b0100;
+  localparam cpa_t SUM_N = 4'b1111;
+  localparam cpa_t DIF   = 4'b1100;
 
-  localparam cpa_t CPA_OWN [8]  = '{OWN, OWN, OWN, OWN, OWN, OWN, OWN, OWN};
-  localparam cpa_t CPA_ADST [8] = '{SUM_N, SUM, DIF, DIF, SUM_N, SUM, DIF, DIF};
-  localparam cpa_t CPA_P2 [4]   = '{SUM, SUM_N, DIF, DIF};
-  localparam cpa_t CPA_P2N [4]  = '{SUM_N, SUM, DIF, DIF};
-  localparam cpa_t CPA_OWN4 [4] = '{OWN, OWN, OWN, OWN};
+  // Rounding of the first rotations' sums, quad for the 4-point transforms
+  function automatic cpa_t [7:0] l1_cpa_of(input logic quad, input logic adst);
+    case ({quad, adst})
+      2'b11:   return {OWN, OWN, OWN, SUM, OWN, OWN, SUM, SUM};
+      2'b01:   return {DIF, DIF, SUM, SUM_N, DIF, DIF, SUM, SUM_N};
+      default: return {OWN, OWN, OWN, OWN, OWN, OWN, OWN, OWN};
+    endcase
+  endfunction
+
+  // Rounding of the product pairs of the second rotations and of the cross
+  // butterflies, sub for the second cross half
+  function automatic cpa_t [3:0] pair_cpa(input logic adst, input logic sub);
+    case ({adst, sub})
+      2'b10:   return {DIF, DIF, SUM_N, SUM};
+      2'b11:   return {DIF, DIF, SUM, SUM_N};
+      default: return {OWN, OWN, OWN, OWN};
+    endcase
+  endfunction
 
   function automatic hop_t h(input int a, input int sa, input int b, input int sb);
     hop_t op;
@@ -63,67 +77,69 @@ module ipr_xform_net16
     return h(a, 1, 0, 0);
   endfunction
 
-  localparam hop_t H2_ODD [8]   = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
-                                   h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
-  localparam hop_t H2_ADST [8]  = '{p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
-  localparam hop_t H4_ODD_A [8] = '{h(7, 1, 6, -1), h(4, 1, 5, -1), h(1, 1, 3, -1), h(0, 1, 2, -1),
-                                   h(4, 1, 5, 1), h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1)};
-  localparam hop_t H4_ODD_B [8] = '{h(6, 1, 7, -1), h(5, 1, 4, -1), h(3, 1, 1, -1), h(2, 1, 0, -1),
-                                   h(4, 1, 5, 1), h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1)};
-  localparam hop_t H4_ADST_A [8] = '{h(4, 1, 6, -1), h(7, 1, 5, -1), p(2), p(3),
-                                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
-  localparam hop_t H4_ADST_B [8] = '{h(7, 1, 5, -1), h(4, 1, 6, -1), p(3), p(2),
-                                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
-  localparam hop_t H6_ODD_A [8] = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(5, 1, 7, -1), h(4, 1, 6, -1),
-                                   h(4, 1, 6, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(7, 1, 5, 1)};
-  localparam hop_t H6_ODD_B [8] = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(5, 1, 7, -1), h(4, 1, 6, -1),
-                                   h(4, 1, 6, 1), h(0, 1, 2, 1), h(1, 1, 3, 1), h(5, 1, 7, 1)};
-  localparam hop_t H6_ADST_A [8] = '{h(4, 1, 6, -1), h(7, 1, 5, -1), p(3), p(2),
-                                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
-  localparam hop_t H6_ADST_B [8] = '{h(5, 1, 7, -1), h(6, 1, 4, -1), p(2), p(3),
-                                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
+  // Add of stage 3 lane o, quad for the 4-point transforms
+  function automatic hop_t h2_hop(input logic quad, input logic adst, input int o);
+    hop_t [0:7] t;
+    case ({quad, adst})
+      2'b11:   t = {p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
+      2'b10:   t = {h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
+                    h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
+      2'b01:   t = {p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
+      default: t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
+                    h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
+    endcase
+    return t[o];
+  endfunction
 
-  localparam int L1_RU0 [8] = '{rot(31, 0), rot(31, 1), rot(31, 2), rot(31, 3),
-                                rot(27, 0), rot(27, 1), rot(27, 2), rot(27, 3)};
-  localparam int L1_RU1 [8] = '{rot(15, 0), rot(15, 1), rot(15, 2), rot(15, 3),
-                                rot(11, 0), rot(11, 1), rot(11, 2), rot(11, 3)};
-  localparam int L1_RU2 [8] = '{rot(23, 0), rot(23, 1), rot(23, 2), rot(23, 3),
-                                rot(19, 0), rot(19, 1), rot(19, 2), rot(19, 3)};
-  localparam int L1_RU3 [8] = '{rot(7, 0), rot(7, 1), rot(7, 2), rot(7, 3),
-                                rot(3, 0), rot(3, 1), rot(3, 2), rot(3, 3)};
+  // Add of stage 6 lane o, sel = {adst, second half}
+  function automatic hop_t h4_hop(input logic [1:0] sel, input int o);
+    hop_t [0:7] t;
+    case (sel)
+      2'b00:   t = {h(7, 1, 6, -1), h(4, 1, 5, -1), h(1, 1, 3, -1), h(0, 1, 2, -1),
+                    h(4, 1, 5, 1), h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1)};
+      2'b01:   t = {h(6, 1, 7, -1), h(5, 1, 4, -1), h(3, 1, 1, -1), h(2, 1, 0, -1),
+                    h(4, 1, 5, 1), h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1)};
+      2'b10:   t = {h(4, 1, 6, -1), h(7, 1, 5, -1), p(2), p(3),
+                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
+      default: t = {h(7, 1, 5, -1), h(4, 1, 6, -1), p(3), p(2),
+                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
+    endcase
+    return t[o];
+  endfunction
+
+  // Add of cross butterfly lane o, sel = {adst, second cross half}
+  function automatic hop_t h6_hop(input logic [1:0] sel, input int o);
+    hop_t [0:7] t;
+    case (sel)
+      2'b00:   t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(5, 1, 7, -1), h(4, 1, 6, -1),
+                    h(4, 1, 6, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(7, 1, 5, 1)};
+      2'b01:   t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(5, 1, 7, -1), h(4, 1, 6, -1),
+                    h(4, 1, 6, 1), h(0, 1, 2, 1), h(1, 1, 3, 1), h(5, 1, 7, 1)};
+      2'b10:   t = {h(4, 1, 6, -1), h(7, 1, 5, -1), p(3), p(2),
+                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
+      default: t = {h(5, 1, 7, -1), h(6, 1, 4, -1), p(2), p(3),
+                    h(4, 1, 6, 1), h(5, 1, 7, 1), p(1), p(0)};
+    endcase
+    return t[o];
+  endfunction
+
+  localparam logic [127:0] L1_RU0 = {rot_set(31), rot_set(27)};
+  localparam logic [127:0] L1_RU1 = {rot_set(15), rot_set(11)};
+  localparam logic [127:0] L1_RU2 = {rot_set(23), rot_set(19)};
+  localparam logic [127:0] L1_RU3 = {rot_set(7), rot_set(3)};
   // The first half also runs the 4-point transforms, second vector of a pair.
-  localparam int Q1_RU0 [16] = '{rot(31, 0), rot(31, 1), rot(31, 2), rot(31, 3),
-                                 rot(27, 0), rot(27, 1), rot(27, 2), rot(27, 3),
-                                 rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
-                                 5283, 15212, 9929, -5283};
-  localparam int Q1_RU1 [16] = '{rot(15, 0), rot(15, 1), rot(15, 2), rot(15, 3),
-                                 rot(11, 0), rot(11, 1), rot(11, 2), rot(11, 3),
-                                 rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3),
-                                 13377, 9929, 13377, -15212};
-  localparam int Q1_RU2 [12] = '{rot(23, 0), rot(23, 1), rot(23, 2), rot(23, 3),
-                                 rot(19, 0), rot(19, 1), rot(19, 2), rot(19, 3),
-                                 15212, 9929, 0, 0};
-  localparam int Q1_RU3 [12] = '{rot(7, 0), rot(7, 1), rot(7, 2), rot(7, 3),
-                                 rot(3, 0), rot(3, 1), rot(3, 2), rot(3, 3),
-                                 -13377, -5283, 0, 0};
-  localparam int Q1_V [4]    = '{13377, 0, 0, 0};
+  localparam logic [255:0] Q1_RU0 = {rot_set(31), rot_set(27), rot_set(16),
+                                     coef_set(5283, 15212, 9929, -5283)};
+  localparam logic [255:0] Q1_RU1 = {rot_set(15), rot_set(11), rot_set(24),
+                                     coef_set(13377, 9929, 13377, -15212)};
+  localparam logic [191:0] Q1_RU2 = {rot_set(23), rot_set(19), coef_set(15212, 9929, 0, 0)};
+  localparam logic [191:0] Q1_RU3 = {rot_set(7), rot_set(3), coef_set(-13377, -5283, 0, 0)};
+  localparam logic [63:0]  Q1_V   = coef_set(13377, 0, 0, 0);
 
-  localparam cpa_t CPA_ADST4 [8] = '{SUM, SUM, OWN, OWN, SUM, OWN, OWN, OWN};
-  localparam hop_t H2_DCT4 [8]   = '{h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
-                                    h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
-  localparam hop_t H2_ADST4 [8]  = '{p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
-
-  localparam int L3_RU0 [8] = '{rot(28, 0), rot(28, 1), rot(28, 2), rot(28, 3),
-                                rot(12, 0), rot(12, 1), rot(12, 2), rot(12, 3)};
-  localparam int L3_RU1 [16] = '{rot(60, 0), rot(60, 1), rot(60, 2), rot(60, 3),
-                                 rot(44, 0), rot(44, 1), rot(44, 2), rot(44, 3),
-                                 rot(4, 0), rot(4, 1), rot(4, 2), rot(4, 3),
-                                 rot(20, 0), rot(20, 1), rot(20, 2), rot(20, 3)};
-  localparam int L5_RU [12] = '{rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3),
-                                rot(56, 0), rot(56, 1), rot(56, 2), rot(56, 3),
-                                rot(8, 0), rot(8, 1), rot(8, 2), rot(8, 3)};
-  localparam int L7_RU [8] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
-                               rot(48, 0), rot(48, 1), rot(48, 2), rot(48, 3)};
+  localparam logic [127:0] L3_RU0 = {rot_set(28), rot_set(12)};
+  localparam logic [255:0] L3_RU1 = {rot_set(60), rot_set(44), rot_set(4), rot_set(20)};
+  localparam logic [191:0] L5_RU  = {rot_set(24), rot_set(56), rot_set(8)};
+  localparam logic [127:0] L7_RU  = {rot_set(16), rot_set(48)};
 
   localparam int C1 = CUT_FIRST;
   localparam int C2 = CUT_LATER;
@@ -328,17 +344,11 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] s1_prow;
     logic [3:0][C1-1:0][29:0] s1_qrow;
     logic [C1-1:0][29:0]      s1_vrow;
-    cpa_t                     l1_cpa [8];
+    cpa_t [7:0]               l1_cpa;
     cpa_t [7:0]               s1_cpa;
     lctl_t [7:0]              s1_lctl;
 
-    always_comb begin
-      if (in_quad && g == 0) begin
-        l1_cpa = in_adst ? CPA_ADST4 : CPA_OWN;
-      end else begin
-        l1_cpa = in_adst ? CPA_ADST : CPA_OWN;
-      end
-    end
+    assign l1_cpa = l1_cpa_of(in_quad && g == 0, in_adst);
 
     always_ff @(posedge clk) begin
       s1_prow <= l1_prow;
@@ -355,7 +365,7 @@ module ipr_xform_net16
     // ------------------------------------------------------------------------
 
     logic [8:0][1:0][29:0] l2_cs;
-    cpa_t                  l2_cpa [8];
+    cpa_t [7:0]            l2_cpa;
     rnd_t [8:0]            l2_rnd;
     logic [7:0][2:0]       l2_plo;
 
@@ -371,11 +381,10 @@ module ipr_xform_net16
         l2_cpa[k] = s1_cpa[k];
       end
       for (int k = 0; k < 9; k++) begin
-        l2_rnd[k] = rounded(l2_cs[k][0], l2_cs[k][1]);
+        l2_rnd[k] = rounded(l2_cs[k]);
       end
       for (int k = 0; k < 8; k++) begin
-        l2_plo[k] = pair_low(l2_cs[k][0][13:0], l2_cs[k][1][13:0], l2_cs[k^2][0][13:0],
-                             l2_cs[k^2][1][13:0], l2_cpa[k]);
+        l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], l2_cpa[k]);
       end
     end
 
@@ -391,11 +400,7 @@ module ipr_xform_net16
         logic zcol;
         quad = !s1_lctl[o].idle && s1_lctl[o].ctl[1];
         adst = !s1_lctl[o].idle && s1_lctl[o].ctl[0];
-        if (quad) begin
-          op = adst ? H2_ADST4[o] : H2_DCT4[o];
-        end else begin
-          op = adst ? H2_ADST[o] : H2_ODD[o];
-        end
+        op = h2_hop(quad, adst, o);
         zcol = quad && s1_col;
         if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
           l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
@@ -480,9 +485,7 @@ module ipr_xform_net16
     always_ff @(posedge clk) begin
       s4_prow <= l4_prow;
       s4_qrow <= l4_qrow;
-      for (int k = 0; k < 4; k++) begin
-        s4_cpa[k] <= s3_adst ? CPA_P2[k] : CPA_OWN4[k];
-      end
+      s4_cpa <= pair_cpa(s3_adst, 1'b0);
       for (int o = 0; o < 8; o++) begin
         s4_lctl[o] <= lane_ctl(s3_valid, {s3_adst, (G == 2) ? 1'(g) : s3_half}, o);
       end
@@ -496,7 +499,7 @@ module ipr_xform_net16
     // ------------------------------------------------------------------------
 
     logic [3:0][1:0][29:0] l5_cs;
-    cpa_t                  l5_cpa [4];
+    cpa_t [3:0]            l5_cpa;
     rnd_t [3:0]            l5_rnd;
     logic [3:0][2:0]       l5_plo;
 
@@ -510,32 +513,26 @@ module ipr_xform_net16
         l5_cpa[k] = s4_cpa[k];
       end
       for (int k = 0; k < 4; k++) begin
-        l5_rnd[k] = rounded(l5_cs[k][0], l5_cs[k][1]);
-        l5_plo[k] = pair_low(l5_cs[k][0][13:0], l5_cs[k][1][13:0], l5_cs[k^3][0][13:0],
-                             l5_cs[k^3][1][13:0], l5_cpa[k]);
+        l5_rnd[k] = rounded(l5_cs[k]);
+        l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], l5_cpa[k]);
       end
     end
 
     // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes
     // 4 to 7
-    hop_t        l5_hop [8];
+    hop_t [7:0]  l5_hop;
     rnd_t [7:0]  l5_val;
     lane_t [7:0] l5_ops;
 
     always_comb begin
       for (int o = 0; o < 8; o++) begin
-        case (s4_lctl[o].idle ? 2'b00 : s4_lctl[o].ctl[1:0])
-          2'b00:   l5_hop[o] = H4_ODD_A[o];
-          2'b01:   l5_hop[o] = H4_ODD_B[o];
-          2'b10:   l5_hop[o] = H4_ADST_A[o];
-          default: l5_hop[o] = H4_ADST_B[o];
-        endcase
+        l5_hop[o] = h4_hop(s4_lctl[o].idle ? 2'b00 : s4_lctl[o].ctl[1:0], o);
       end
       for (int k = 0; k < 4; k++) begin
         l5_val[k] = l5_rnd[k];
       end
       for (int j = 0; j < 4; j++) begin
-        l5_val[4+j] = '{hs: s4_pass[j], hc: 16'd0, cr: 2'd0};
+        l5_val[4+j] = plain(s4_pass[j]);
       end
       for (int o = 0; o < 8; o++) begin
         hop_t op;
@@ -627,46 +624,35 @@ module ipr_xform_net16
   // Stage 8: operands of the butterflies across the halves, rounding carries
   // ==========================================================================
 
-  // Operands of one cross half: carry-save products of rotation k of each
-  // half and two pass values of each half.
-  typedef struct packed {
-    logic [3:0][29:0] sum;
-    logic [3:0][29:0] carry;
-    logic [3:0][15:0] pass;
-  } cross_t;
-
   // Operands of the eight lanes of one cross half, as kept in stage 8
   typedef lane_t [7:0] crossr_t;
 
-  function automatic cpa_t [3:0] cross_cpa(input logic adst, input logic sub);
-    case ({adst, sub})
-      2'b10:   return {CPA_P2[3], CPA_P2[2], CPA_P2[1], CPA_P2[0]};
-      2'b11:   return {CPA_P2N[3], CPA_P2N[2], CPA_P2N[1], CPA_P2N[0]};
-      default: return {OWN, OWN, OWN, OWN};
-    endcase
-  endfunction
-
-  function automatic crossr_t cross_round(input cross_t x, input logic adst, input logic sub);
-    cpa_t [3:0]       c;
-    hop_t             o [8];
-    rnd_t [3:0]       r;
-    logic [3:0][2:0]  lo;
-    rnd_t [7:0]       v;
-    crossr_t          ops;
-    c = cross_cpa(adst, sub);
-    case ({adst, sub})
-      2'b00:   o = H6_ODD_A;
-      2'b01:   o = H6_ODD_B;
-      2'b10:   o = H6_ADST_A;
-      default: o = H6_ADST_B;
-    endcase
+  // One cross half from the carry-save products of rotation k of each half
+  // and two pass values of each half
+  function automatic crossr_t cross_round(input logic [3:0][29:0] sum, input logic [3:0][29:0] carry,
+                                          input logic [3:0][15:0] pass, input logic adst,
+                                          input logic sub);
+    logic [3:0][1:0][29:0] cs;
+    cpa_t [3:0]            c;
+    hop_t [7:0]            o;
+    rnd_t [3:0]            r;
+    logic [3:0][2:0]       lo;
+    rnd_t [7:0]            v;
+    crossr_t               ops;
+    c = pair_cpa(adst, sub);
+    for (int i = 0; i < 8; i++) begin
+      o[i] = h6_hop({adst, sub}, i);
+    end
     for (int k = 0; k < 4; k++) begin
-      r[k]  = rounded(x.sum[k], x.carry[k]);
-      lo[k] = pair_low(x.sum[k][13:0], x.carry[k][13:0], x.sum[k^3][13:0], x.carry[k^3][13:0], c[k]);
+      cs[k] = {carry[k], sum[k]};
+    end
+    for (int k = 0; k < 4; k++) begin
+      r[k]  = rounded(cs[k]);
+      lo[k] = pair_low(cs[k], cs[k^3], c[k]);
       v[k]  = r[k];
     end
     for (int j = 0; j < 4; j++) begin
-      v[4+j] = '{hs: x.pass[j], hc: 16'd0, cr: 2'd0};
+      v[4+j] = plain(pass[j]);
     end
     for (int i = 0; i < 8; i++) begin
       if (o[i].a < 4 && c[o[i].a[1:0]].use2) begin
@@ -680,6 +666,14 @@ module ipr_xform_net16
     return ops;
   endfunction
 
+  function automatic logic [7:0][15:0] cross_sum(input crossr_t ops);
+    logic [7:0][15:0] s;
+    for (int i = 0; i < 8; i++) begin
+      s[i] = lane_sum(ops[i]);
+    end
+    return s;
+  endfunction
+
   logic                s8_valid;
   logic                s8_adst;
   logic                s8_sub;
@@ -689,25 +683,20 @@ module ipr_xform_net16
 
   if (G == 2) begin : g_cross_wide
 
-    cross_t xa;
-    cross_t xb;
+    // Rotations 0 and 1 of both halves go to cross half A, 2 and 3 to B
+    logic [3:0][29:0] xa_sum;
+    logic [3:0][29:0] xa_carry;
+    logic [3:0][15:0] xa_pass;
+    logic [3:0][29:0] xb_sum;
+    logic [3:0][29:0] xb_carry;
+    logic [3:0][15:0] xb_pass;
 
-    always_comb begin
-      for (int s = 0; s < 2; s++) begin
-        xa.sum[2*s]     = l8_sum[s][0];
-        xa.carry[2*s]   = l8_carry[s][0];
-        xa.sum[2*s+1]   = l8_sum[s][1];
-        xa.carry[2*s+1] = l8_carry[s][1];
-        xa.pass[2*s]    = l8_pass[s][0];
-        xa.pass[2*s+1]  = l8_pass[s][1];
-        xb.sum[2*s]     = l8_sum[s][2];
-        xb.carry[2*s]   = l8_carry[s][2];
-        xb.sum[2*s+1]   = l8_sum[s][3];
-        xb.carry[2*s+1] = l8_carry[s][3];
-        xb.pass[2*s]    = l8_pass[s][2];
-        xb.pass[2*s+1]  = l8_pass[s][3];
-      end
-    end
+    assign xa_sum   = {l8_sum[1][1:0], l8_sum[0][1:0]};
+    assign xa_carry = {l8_carry[1][1:0], l8_carry[0][1:0]};
+    assign xa_pass  = {l8_pass[1][1:0], l8_pass[0][1:0]};
+    assign xb_sum   = {l8_sum[1][3:2], l8_sum[0][3:2]};
+    assign xb_carry = {l8_carry[1][3:2], l8_carry[0][3:2]};
+    assign xb_pass  = {l8_pass[1][3:2], l8_pass[0][3:2]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -722,8 +711,8 @@ module ipr_xform_net16
       s8_sub      <= 1'b0;
       s8_col      <= s7_col;
       s8_tag      <= s7_tag;
-      s8_cross[0] <= cross_round(xa, s7_adst, 1'b0);
-      s8_cross[1] <= cross_round(xb, s7_adst, 1'b1);
+      s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, s7_adst, 1'b0);
+      s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, s7_adst, 1'b1);
     end
 
   end else begin : g_cross_fold
@@ -741,9 +730,11 @@ module ipr_xform_net16
     logic             s8_held_col;
     logic [TW-1:0]    s8_held_tag;
 
-    logic        first_half;
-    lctl_t [4:0] s7_lfold;
-    cross_t      x;
+    logic             first_half;
+    lctl_t [4:0]      s7_lfold;
+    logic [3:0][29:0] x_sum;
+    logic [3:0][29:0] x_carry;
+    logic [3:0][15:0] x_pass;
 
     assign first_half = s7_valid & s7_half;
 
@@ -760,15 +751,15 @@ module ipr_xform_net16
         logic fb;
         fa = !s7_lfold[k].idle && s7_lfold[k].ctl[0];
         fb = !s7_lfold[k+2].idle && s7_lfold[k+2].ctl[0];
-        x.sum[k]     = fa ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
-        x.carry[k]   = fa ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
-        x.sum[k+2]   = fb ? l8_sum[0][k] : s8_held_b_sum[k];
-        x.carry[k+2] = fb ? l8_carry[0][k] : s8_held_b_carry[k];
+        x_sum[k]     = fa ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
+        x_carry[k]   = fa ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
+        x_sum[k+2]   = fb ? l8_sum[0][k] : s8_held_b_sum[k];
+        x_carry[k+2] = fb ? l8_carry[0][k] : s8_held_b_carry[k];
       end
       if (!s7_lfold[4].idle && s7_lfold[4].ctl[0]) begin
-        x.pass = {l8_pass[0][1], l8_pass[0][0], s8_held_a_pass[1], s8_held_a_pass[0]};
+        x_pass = {l8_pass[0][1], l8_pass[0][0], s8_held_a_pass[1], s8_held_a_pass[0]};
       end else begin
-        x.pass = {s8_held_b_pass[1], s8_held_b_pass[0], s8_held_a_pass[3], s8_held_a_pass[2]};
+        x_pass = {s8_held_b_pass[1], s8_held_b_pass[0], s8_held_a_pass[3], s8_held_a_pass[2]};
       end
     end
 
@@ -800,7 +791,7 @@ module ipr_xform_net16
       s8_sub      <= ~first_half;
       s8_col      <= first_half ? s7_col : s8_held_col;
       s8_tag      <= first_half ? s7_tag : s8_held_tag;
-      s8_cross[0] <= cross_round(x, first_half ? s7_adst : s8_held_adst, ~first_half);
+      s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, first_half ? s7_adst : s8_held_adst, ~first_half);
     end
 
   end
@@ -834,9 +825,7 @@ module ipr_xform_net16
     for (int c = 0; c < G; c++) begin
       logic sub;
       sub = (G == 2) ? 1'(c) : s8_sub;
-      for (int i = 0; i < 8; i++) begin
-        s9_lane[c][i] <= lane_sum(s8_cross[c][i]);
-      end
+      s9_lane[c] <= cross_sum(s8_cross[c]);
       s9_sel0[c] <= (s8_adst && !sub) ? 2'b10 : 2'b01;
       s9_sel1[c] <= (s8_adst && sub) ? 2'b10 : 2'b01;
     end
@@ -924,7 +913,7 @@ module ipr_xform_net16
 
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        l11_rnd[k] = rounded(l11_cs[k][0], l11_cs[k][1]);
+        l11_rnd[k] = rounded(l11_cs[k]);
       end
     end
 
@@ -946,7 +935,7 @@ module ipr_xform_net16
         l11_val[k] = l11_rnd[k];
       end
       for (int j = 0; j < 4; j++) begin
-        l11_val[4+j] = '{hs: s10_pass[j], hc: 16'd0, cr: 2'd0};
+        l11_val[4+j] = plain(s10_pass[j]);
       end
     end
 
@@ -967,15 +956,15 @@ module ipr_xform_net16
     // Stage 12 logic: results in the lane order of the receivers. The 32-point
     // DCT adds its even half: lane k is even[p] + odd, lane 8 + k is
     // even[p] - odd, for p the k-th position of this half.
-    localparam logic [7:0][3:0] POS_A = {4'd15, 4'd12, 4'd11, 4'd8, 4'd7, 4'd4, 4'd3, 4'd0};
-    localparam logic [7:0][3:0] POS_B = {4'd14, 4'd13, 4'd10, 4'd9, 4'd6, 4'd5, 4'd2, 4'd1};
+    localparam logic [31:0] POS_A = {4'd15, 4'd12, 4'd11, 4'd8, 4'd7, 4'd4, 4'd3, 4'd0};
+    localparam logic [31:0] POS_B = {4'd14, 4'd13, 4'd10, 4'd9, 4'd6, 4'd5, 4'd2, 4'd1};
 
     logic [15:0][15:0] l12_out;
 
     always_comb begin
       for (int k = 0; k < 8; k++) begin
         rnd_t e;
-        e = '{hs: s11_half ? even16[POS_B[k]] : even16[POS_A[k]], hc: 16'd0, cr: 2'd0};
+        e = plain(s11_half ? even16[POS_B[4*k +: 4]] : even16[POS_A[4*k +: 4]]);
         if (s11_odd) begin
           l12_out[k]   = butterfly(s11_op[k], s11_round[k], 1'b0, '0, 1'b0, 1'b0, 1'b0);
           l12_out[8+k] = 16'd0;

@@ -31,10 +31,11 @@ module ipr_xform_net8
   output logic [15:0][15:0] even16
 );
 
-  localparam cpa_t OWN   = '{neg1: 1'b0, use2: 1'b0, neg2: 1'b0, down: 1'b0};
-  localparam cpa_t SUM   = '{neg1: 1'b0, use2: 1'b1, neg2: 1'b0, down: 1'b0};
-  localparam cpa_t SUM_N = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b1, down: 1'b1};
-  localparam cpa_t DIF   = '{neg1: 1'b1, use2: 1'b1, neg2: 1'b0, down: 1'b0};
+  // {neg1, use2, neg2, down}
+  localparam cpa_t OWN   = 4'b0000;
+  localparam cpa_t SUM   = 4'b0100;
+  localparam cpa_t SUM_N = 4'b1111;
+  localparam cpa_t DIF   = 4'b1100;
 
   function automatic hop_t h(input int a, input int sa, input int b, input int sb);
     hop_t op;
@@ -76,7 +77,11 @@ module ipr_xform_net8
   function automatic lmode_t lane_mode(input logic valid, input n8_mode_t mode, input int o);
     lmode_t m;
     m.idle = !valid;
-    m.mode = valid ? mode : n8_mode_t'(o);
+    if (valid) begin
+      m.mode = mode;
+    end else begin
+      m.mode = n8_mode_t'(o);
+    end
     return m;
   endfunction
 
@@ -84,20 +89,12 @@ module ipr_xform_net8
   // Stage 1: first rotations, first levels of their trees
   // ==========================================================================
 
-  localparam int L1_RU0 [12] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
-                                 rot(30, 0), rot(30, 1), rot(30, 2), rot(30, 3),
-                                 5283, 15212, 9929, -5283};
-  localparam int L1_RU1 [12] = '{rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3),
-                                 rot(14, 0), rot(14, 1), rot(14, 2), rot(14, 3),
-                                 13377, 9929, 13377, -15212};
-  localparam int L1_RU2 [12] = '{rot(28, 0), rot(28, 1), rot(28, 2), rot(28, 3),
-                                 rot(22, 0), rot(22, 1), rot(22, 2), rot(22, 3),
-                                 15212, 9929, 0, 0};
-  localparam int L1_RU3 [12] = '{rot(12, 0), rot(12, 1), rot(12, 2), rot(12, 3),
-                                 rot(6, 0), rot(6, 1), rot(6, 2), rot(6, 3),
-                                 -13377, -5283, 0, 0};
-  localparam int L1_V [4]    = '{13377, 0, 0, 0};
-  localparam int C1          = CUT_FIRST;
+  localparam logic [191:0] L1_RU0 = {rot_set(16), rot_set(30), coef_set(5283, 15212, 9929, -5283)};
+  localparam logic [191:0] L1_RU1 = {rot_set(24), rot_set(14), coef_set(13377, 9929, 13377, -15212)};
+  localparam logic [191:0] L1_RU2 = {rot_set(28), rot_set(22), coef_set(15212, 9929, 0, 0)};
+  localparam logic [191:0] L1_RU3 = {rot_set(12), rot_set(6), coef_set(-13377, -5283, 0, 0)};
+  localparam logic [63:0]  L1_V   = coef_set(13377, 0, 0, 0);
+  localparam int           C1     = CUT_FIRST;
 
   logic [2:0]                  l1_sel;
   logic [3:0][C1-1:0][29:0]    l1_prow;
@@ -189,20 +186,26 @@ module ipr_xform_net8
   always_comb begin
     l2_cpa = s1_cpa;
     for (int k = 0; k < 9; k++) begin
-      l2_rnd[k] = rounded(l2_cs[k][0], l2_cs[k][1]);
+      l2_rnd[k] = rounded(l2_cs[k]);
     end
     for (int k = 0; k < 8; k++) begin
-      l2_plo[k] = pair_low(l2_cs[k][0][13:0], l2_cs[k][1][13:0], l2_cs[k^2][0][13:0],
-                           l2_cs[k^2][1][13:0], l2_cpa[k]);
+      l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], l2_cpa[k]);
     end
   end
 
-  localparam hop_t L3_DCT [8]   = '{h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
-                                   h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
-  localparam hop_t L3_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
-                                   h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
-  localparam hop_t L3_ADST8 [8] = '{p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
-  localparam hop_t L3_ADST4 [8] = '{p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
+  // Add of stage 3 lane o for its mode, that of the DCT for an idle lane
+  function automatic hop_t l3_hop(input lmode_t lm, input int o);
+    hop_t [0:7] t;
+    case (lm.idle ? N8_DCT8 : lm.mode)
+      N8_ODD8:  t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
+                     h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
+      N8_ADST8: t = {p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
+      N8_ADST4: t = {p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
+      default:  t = {h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
+                     h(0, 1, 2, -1), h(1, 1, 3, -1), h(4, 1, 6, 1), h(7, 1, 5, 1)};
+    endcase
+    return t[o];
+  endfunction
 
   // Operands of each stage 3 lane: one rounded sum of two products (8-
   // and 4-point ADST) or a butterfly of two separately rounded products.
@@ -215,12 +218,7 @@ module ipr_xform_net8
       logic     zcol;
       n8_mode_t m;
       m = s1_lmode[o].mode;
-      case (s1_lmode[o].idle ? N8_DCT8 : m)
-        N8_ODD8:  op = L3_ODD8[o];
-        N8_ADST8: op = L3_ADST8[o];
-        N8_ADST4: op = L3_ADST4[o];
-        default:  op = L3_DCT[o];
-      endcase
+      op = l3_hop(s1_lmode[o], o);
       zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col;
       if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
         l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
@@ -313,11 +311,9 @@ module ipr_xform_net8
   // Stage 4: second rotations, first levels
   // ==========================================================================
 
-  localparam int L4_RU0 [8] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3),
-                                rot(24, 0), rot(24, 1), rot(24, 2), rot(24, 3)};
-  localparam int L4_RU1 [8] = '{rot(56, 0), rot(56, 1), rot(56, 2), rot(56, 3),
-                                rot(8, 0), rot(8, 1), rot(8, 2), rot(8, 3)};
-  localparam int C2         = CUT_LATER;
+  localparam logic [127:0] L4_RU0 = {rot_set(16), rot_set(24)};
+  localparam logic [127:0] L4_RU1 = {rot_set(56), rot_set(8)};
+  localparam int           C2     = CUT_LATER;
 
   logic [1:0]               l4_sel0;
   logic [1:0]               l4_sel1;
@@ -387,38 +383,40 @@ module ipr_xform_net8
   always_comb begin
     l5_cpa = s4_cpa;
     for (int k = 0; k < 4; k++) begin
-      l5_rnd[k] = rounded(l5_cs[k][0], l5_cs[k][1]);
-      l5_plo[k] = pair_low(l5_cs[k][0][13:0], l5_cs[k][1][13:0], l5_cs[k^3][0][13:0],
-                           l5_cs[k^3][1][13:0], l5_cpa[k]);
+      l5_rnd[k] = rounded(l5_cs[k]);
+      l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], l5_cpa[k]);
     end
   end
 
-  localparam hop_t L6_DCT [8]   = '{h(4, 1, 9, 1), h(5, 1, 1, 1), h(6, 1, 0, 1), h(7, 1, 8, 1),
-                                   h(7, 1, 8, -1), h(6, 1, 0, -1), h(5, 1, 1, -1), h(4, 1, 9, -1)};
-  localparam hop_t L6_ODD8 [8]  = '{h(1, 1, 3, -1), h(0, 1, 2, -1), h(9, 1, 8, -1), h(6, 1, 7, -1),
-                                   h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(8, 1, 9, 1)};
-  localparam hop_t L6_ADST8 [8] = '{h(6, 1, 8, -1), h(9, 1, 7, -1), p(2), p(3),
-                                   h(6, 1, 8, 1), h(7, 1, 9, 1), p(1), p(0)};
+  // Add of stage 6 lane o for its mode, that of the DCT for an idle lane
+  function automatic hop_t l6_hop(input lmode_t lm, input int o);
+    hop_t [0:7] t;
+    case (lm.idle ? N8_DCT8 : lm.mode)
+      N8_ODD8:  t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(9, 1, 8, -1), h(6, 1, 7, -1),
+                     h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(8, 1, 9, 1)};
+      N8_ADST8: t = {h(6, 1, 8, -1), h(9, 1, 7, -1), p(2), p(3),
+                     h(6, 1, 8, 1), h(7, 1, 9, 1), p(1), p(0)};
+      default:  t = {h(4, 1, 9, 1), h(5, 1, 1, 1), h(6, 1, 0, 1), h(7, 1, 8, 1),
+                     h(7, 1, 8, -1), h(6, 1, 0, -1), h(5, 1, 1, -1), h(4, 1, 9, -1)};
+    endcase
+    return t[o];
+  endfunction
 
   // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes 4
   // to 9
-  hop_t        l5_hop [8];
+  hop_t [7:0]  l5_hop;
   rnd_t [9:0]  l5_val;
   lane_t [7:0] l5_ops;
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      case (s4_lmode[o].idle ? N8_DCT8 : s4_lmode[o].mode)
-        N8_ODD8:  l5_hop[o] = L6_ODD8[o];
-        N8_ADST8: l5_hop[o] = L6_ADST8[o];
-        default:  l5_hop[o] = L6_DCT[o];
-      endcase
+      l5_hop[o] = l6_hop(s4_lmode[o], o);
     end
     for (int k = 0; k < 4; k++) begin
       l5_val[k] = l5_rnd[k];
     end
     for (int j = 0; j < 6; j++) begin
-      l5_val[4+j] = '{hs: s4_pass[j], hc: 16'd0, cr: 2'd0};
+      l5_val[4+j] = plain(s4_pass[j]);
     end
     for (int o = 0; o < 8; o++) begin
       hop_t op;
@@ -496,7 +494,7 @@ module ipr_xform_net8
   // Stage 7: third rotations, first levels
   // ==========================================================================
 
-  localparam int L7_RU [4] = '{rot(16, 0), rot(16, 1), rot(16, 2), rot(16, 3)};
+  localparam logic [63:0] L7_RU = rot_set(16);
 
   logic [1:0][C2-1:0][29:0] l7_prow;
   logic [1:0][C2-1:0][29:0] l7_qrow;
@@ -552,7 +550,7 @@ module ipr_xform_net8
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      l8_rnd[k] = rounded(l8_cs[k][0], l8_cs[k][1]);
+      l8_rnd[k] = rounded(l8_cs[k]);
     end
   end
 
@@ -567,10 +565,10 @@ module ipr_xform_net8
 
   // Operand of each output lane of stage 9: rounded products 0 to 3, pass
   // lanes 4 to 11, and its sign
-  localparam logic [7:0][3:0] P8_ADST8     = {4'd9, 4'd11, 4'd2, 4'd0, 4'd1, 4'd3, 4'd10, 4'd8};
-  localparam logic [7:0]      N8_ADST8_NEG = 8'b0010_1000;
-  localparam logic [7:0][3:0] P8_ODD8      = {4'd8, 4'd9, 4'd0, 4'd2, 4'd3, 4'd1, 4'd10, 4'd11};
-  localparam logic [7:0][3:0] P8_DCT8      = {4'd11, 4'd10, 4'd9, 4'd8, 4'd7, 4'd6, 4'd5, 4'd4};
+  localparam logic [31:0] P8_ADST8     = {4'd9, 4'd11, 4'd2, 4'd0, 4'd1, 4'd3, 4'd10, 4'd8};
+  localparam logic [7:0]  N8_ADST8_NEG = 8'b0010_1000;
+  localparam logic [31:0] P8_ODD8      = {4'd8, 4'd9, 4'd0, 4'd2, 4'd3, 4'd1, 4'd10, 4'd11};
+  localparam logic [31:0] P8_DCT8      = {4'd11, 4'd10, 4'd9, 4'd8, 4'd7, 4'd6, 4'd5, 4'd4};
 
   logic [7:0][3:0]  l8_pick;
   logic [7:0]       l8_neg;
@@ -580,15 +578,15 @@ module ipr_xform_net8
     for (int i = 0; i < 8; i++) begin
       case (s7_lmode[i].idle ? N8_DCT8 : s7_lmode[i].mode)
         N8_ADST8: begin
-          l8_pick[i] = P8_ADST8[i];
+          l8_pick[i] = P8_ADST8[4*i +: 4];
           l8_neg[i]  = N8_ADST8_NEG[i];
         end
         N8_ODD8: begin
-          l8_pick[i] = P8_ODD8[i];
+          l8_pick[i] = P8_ODD8[4*i +: 4];
           l8_neg[i]  = 1'b0;
         end
         default: begin
-          l8_pick[i] = P8_DCT8[i];
+          l8_pick[i] = P8_DCT8[4*i +: 4];
           l8_neg[i]  = 1'b0;
         end
       endcase
@@ -597,7 +595,7 @@ module ipr_xform_net8
       l8_val[k] = l8_rnd[k];
     end
     for (int j = 0; j < 8; j++) begin
-      l8_val[4+j] = '{hs: s7_pass[j], hc: 16'd0, cr: 2'd0};
+      l8_val[4+j] = plain(s7_pass[j]);
     end
   end
 
@@ -633,7 +631,7 @@ module ipr_xform_net8
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       rnd_t e;
-      e = '{hs: s9_even8[i], hc: 16'd0, cr: 2'd0};
+      e = plain(s9_even8[i]);
       l9_eight[i]   = butterfly(s8_op[i], s8_round[i], s8_neg[i], '0, 1'b0, 1'b0, 1'b0);
       l9_wide[i]    = butterfly(e, 1'b0, 1'b0, s8_op[i], s8_round[i], s8_neg[i], 1'b1);
       l9_wide[15-i] = butterfly(e, 1'b0, 1'b0, s8_op[i], s8_round[i], ~s8_neg[i], 1'b1);

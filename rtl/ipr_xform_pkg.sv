@@ -9,18 +9,18 @@ package ipr_xform_pkg;
   // --------------------------------------------------------------------------
 
   function automatic int cos64(input int angle);
-    int lookup [33];
+    logic [0:32][15:0] lookup;
     int a;
-    lookup = '{16384, 16364, 16305, 16207, 16069, 15893, 15679, 15426,
-               15137, 14811, 14449, 14053, 13623, 13160, 12665, 12140,
-               11585, 11003, 10394,  9760,  9102,  8423,  7723,  7005,
-                6270,  5520,  4756,  3981,  3196,  2404,  1606,   804,
-                   0};
+    lookup = {16'd16384, 16'd16364, 16'd16305, 16'd16207, 16'd16069, 16'd15893, 16'd15679, 16'd15426,
+              16'd15137, 16'd14811, 16'd14449, 16'd14053, 16'd13623, 16'd13160, 16'd12665, 16'd12140,
+              16'd11585, 16'd11003, 16'd10394, 16'd9760,  16'd9102,  16'd8423,  16'd7723,  16'd7005,
+              16'd6270,  16'd5520,  16'd4756,  16'd3981,  16'd3196,  16'd2404,  16'd1606,  16'd804,
+              16'd0};
     a = angle & 127;
-    if (a <= 32) return lookup[a];
-    if (a <= 64) return -lookup[64 - a];
-    if (a <= 96) return -lookup[a - 64];
-    return lookup[128 - a];
+    if (a <= 32) return int'(lookup[a]);
+    if (a <= 64) return -int'(lookup[64 - a]);
+    if (a <= 96) return -int'(lookup[a - 64]);
+    return int'(lookup[128 - a]);
   endfunction
 
   function automatic int sin64(input int angle);
@@ -35,6 +35,16 @@ package ipr_xform_pkg;
       2:       return sin64(angle);
       default: return cos64(angle);
     endcase
+  endfunction
+
+  // One set of four 16-bit constants, c1 in the top bits. The sets of a
+  // rotation unit are joined with set 0 in the top bits.
+  function automatic logic [63:0] rot_set(input int angle);
+    return {16'(rot(angle, 0)), 16'(rot(angle, 1)), 16'(rot(angle, 2)), 16'(rot(angle, 3))};
+  endfunction
+
+  function automatic logic [63:0] coef_set(input int c1, input int c2, input int c3, input int c4);
+    return {16'(c1), 16'(c2), 16'(c3), 16'(c4)};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -124,18 +134,28 @@ package ipr_xform_pkg;
   endfunction
 
   // Upper half of a rotation output and its rounding carry: Round2(s + c, 14)
-  // wrapped to 16 bits is hi_s + hi_c + carry.
+  // wrapped to 16 bits is hi_s + hi_c + carry. A carry-save pair holds s in
+  // row 0 and c in row 1.
   typedef struct packed {
     logic [15:0] hs;
     logic [15:0] hc;
     logic [1:0]  cr;
   } rnd_t;
 
-  function automatic rnd_t rounded(input logic [29:0] s, input logic [29:0] c);
+  function automatic rnd_t rounded(input logic [1:0][29:0] cs);
     rnd_t r;
-    r.hs = s[29:14];
-    r.hc = c[29:14];
-    r.cr = low_carry(s[13:0], c[13:0], 14'd8192);
+    r.hs = cs[0][29:14];
+    r.hc = cs[1][29:14];
+    r.cr = low_carry(cs[0][13:0], cs[1][13:0], 14'd8192);
+    return r;
+  endfunction
+
+  // A 16-bit value as a butterfly operand: no second half, no carry
+  function automatic rnd_t plain(input logic [15:0] v);
+    rnd_t r;
+    r.hs = v;
+    r.hc = 16'd0;
+    r.cr = 2'd0;
     return r;
   endfunction
 
@@ -164,9 +184,12 @@ package ipr_xform_pkg;
   // 4): ctl negates the first product, adds the second and negates it; down
   // rounds with 8191 for a negated result. Formed in the stage before the
   // butterflies.
-  function automatic logic [2:0] pair_low(input logic [13:0] s1, input logic [13:0] c1,
-                                          input logic [13:0] s2, input logic [13:0] c2,
+  function automatic logic [2:0] pair_low(input logic [1:0][29:0] cs1, input logic [1:0][29:0] cs2,
                                           input cpa_t ctl);
+    logic [13:0] s1;
+    logic [13:0] c1;
+    logic [13:0] s2;
+    logic [13:0] c2;
     logic [16:0] r1;
     logic [16:0] r2;
     logic [16:0] r3;
@@ -179,6 +202,10 @@ package ipr_xform_pkg;
     logic [16:0] x3;
     logic [16:0] y3;
     logic [16:0] t;
+    s1 = cs1[0][13:0];
+    c1 = cs1[1][13:0];
+    s2 = cs2[0][13:0];
+    c2 = cs2[1][13:0];
     r1 = {3'd0, ctl.neg1 ? ~s1 : s1};
     r2 = {3'd0, ctl.neg1 ? ~c1 : c1};
     r3 = ctl.use2 ? {3'd0, ctl.neg2 ? ~s2 : s2} : 17'd0;

@@ -3,9 +3,9 @@
 // ============================================================================
 
 module ipr_xform_rot #(
-  parameter int NSET          = 1,
-  parameter int COEF [4*NSET] = '{default: 0},
-  parameter int CUT           = 4
+  parameter int                 NSET = 1,
+  parameter logic [64*NSET-1:0] COEF = '0,
+  parameter int                 CUT  = 4
 ) (
   input  logic [NSET-1:0]          sel,
   input  logic [15:0]              a,
@@ -17,6 +17,14 @@ module ipr_xform_rot #(
   // --------------------------------------------------------------------------
   // Canonical signed digits of the constants
   // --------------------------------------------------------------------------
+
+  // COEF holds four signed 16-bit constants a set, set 0 and its c1 in the
+  // top bits. It is a flat vector because Icarus takes no array parameters.
+  function automatic int coef(input int k);
+    logic signed [15:0] c;
+    c = COEF[16*(4*NSET-1-k) +: 16];
+    return int'(c);
+  endfunction
 
   // Digit r of c, lowest first: bit 5 is the sign, bits 4:0 the shift, and
   // 6'h3F marks a missing digit.
@@ -59,7 +67,7 @@ module ipr_xform_rot #(
     int n;
     n = 0;
     for (int m = 0; m < NSET; m++) begin
-      if (csd_count(COEF[4*m+k]) > n) n = csd_count(COEF[4*m+k]);
+      if (csd_count(coef(4*m+k)) > n) n = csd_count(coef(4*m+k));
     end
     return n;
   endfunction
@@ -87,33 +95,40 @@ module ipr_xform_rot #(
   localparam int NP = N0 + N1 + 1;
   localparam int NQ = N2 + N3 + 1;
 
-  // Digit tables and corrections, fixed at elaboration
-  typedef logic [NSET-1:0][3:0][7:0][5:0] digits_t;
-  typedef logic [NSET-1:0][1:0][29:0]     offsets_t;
-
-  function automatic digits_t digit_table();
-    digits_t t;
+  // Digit tables and corrections, fixed at elaboration. Digit r of constant
+  // k of set m starts at bit 6*(32*m + 8*k + r), correction k of set m at
+  // bit 30*(2*m + k).
+  function automatic logic [192*NSET-1:0] digit_table();
+    logic [192*NSET-1:0] t;
     for (int m = 0; m < NSET; m++) begin
       for (int k = 0; k < 4; k++) begin
         for (int r = 0; r < 8; r++) begin
-          t[m][k][r] = csd_digit(COEF[4*m+k], r);
+          t[6*(32*m+8*k+r) +: 6] = csd_digit(coef(4*m+k), r);
         end
       end
     end
     return t;
   endfunction
 
-  function automatic offsets_t offset_table();
-    offsets_t t;
+  function automatic logic [60*NSET-1:0] offset_table();
+    logic [60*NSET-1:0] t;
     for (int m = 0; m < NSET; m++) begin
-      t[m][0] = correction(COEF[4*m]) + correction(COEF[4*m+1]);
-      t[m][1] = correction(COEF[4*m+2]) + correction(COEF[4*m+3]);
+      t[60*m +: 30]    = correction(coef(4*m)) + correction(coef(4*m+1));
+      t[60*m+30 +: 30] = correction(coef(4*m+2)) + correction(coef(4*m+3));
     end
     return t;
   endfunction
 
-  localparam digits_t  DIGIT  = digit_table();
-  localparam offsets_t OFFSET = offset_table();
+  localparam logic [192*NSET-1:0] DIGIT  = digit_table();
+  localparam logic [60*NSET-1:0]  OFFSET = offset_table();
+
+  function automatic logic [5:0] digit(input int m, input int k, input int r);
+    return DIGIT[6*(32*m+8*k+r) +: 6];
+  endfunction
+
+  function automatic logic [29:0] offset(input int m, input int k);
+    return OFFSET[30*(2*m+k) +: 30];
+  endfunction
 
   // --------------------------------------------------------------------------
   // Partial products
@@ -145,12 +160,12 @@ module ipr_xform_rot #(
     q_all = '0;
     for (int m = 0; m < NSET; m++) begin
       if (sel[m]) begin
-        for (int r = 0; r < N0; r++) p_all[r]    = p_all[r]    | term(a_bias, DIGIT[m][0][r]);
-        for (int r = 0; r < N1; r++) p_all[N0+r] = p_all[N0+r] | term(b_bias, DIGIT[m][1][r]);
-        for (int r = 0; r < N2; r++) q_all[r]    = q_all[r]    | term(a_bias, DIGIT[m][2][r]);
-        for (int r = 0; r < N3; r++) q_all[N2+r] = q_all[N2+r] | term(b_bias, DIGIT[m][3][r]);
-        p_all[NP-1] = p_all[NP-1] | OFFSET[m][0];
-        q_all[NQ-1] = q_all[NQ-1] | OFFSET[m][1];
+        for (int r = 0; r < N0; r++) p_all[r]    = p_all[r]    | term(a_bias, digit(m, 0, r));
+        for (int r = 0; r < N1; r++) p_all[N0+r] = p_all[N0+r] | term(b_bias, digit(m, 1, r));
+        for (int r = 0; r < N2; r++) q_all[r]    = q_all[r]    | term(a_bias, digit(m, 2, r));
+        for (int r = 0; r < N3; r++) q_all[N2+r] = q_all[N2+r] | term(b_bias, digit(m, 3, r));
+        p_all[NP-1] = p_all[NP-1] | offset(m, 0);
+        q_all[NQ-1] = q_all[NQ-1] | offset(m, 1);
       end
     end
   end
