@@ -8,9 +8,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # out while the design is far from its period, to keep the run to hours.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# A global route left with overflow still goes on to detailed routing, so
+# that a pass to GDS is made and the overflow is judged from its report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+	-allow_congestion -verbose
+
 # Detailed route. A run that has not converged by then is judged from its
 # markers, not run on.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
