@@ -101,10 +101,12 @@ report_worst_slack -min -digits 1
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-# Setup repair is bounded in iterations while the design is far from its
-# period; the first tree's unbounded pass was still gaining 4 ps every ten
-# iterations after 270. Hold is repaired in full, with its margin.
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+# Hold is repaired with its margin. Setup repair is left to the flow's
+# switch: with the design 400 ps from its period it took 23 minutes and
+# ended at -390 ps, and is not worth its time until the RTL closes the gap.
+if {$::env(CTS_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
