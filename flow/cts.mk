@@ -14,10 +14,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 
-# The func constraints, with scan_en held at 0. With it free (flow.sdc),
-# 10,494 scan-path endpoints missed hold by up to 119 ps, and their repair
-# went at about 1 ns of TNS a minute. Shift-mode hold is then open.
+# The func constraints, with scan_en held at 0. Hold at the SI pins is
+# left out of repair while CTS_SCAN_HOLD is 0: over 10,000 scan-path
+# endpoints missed hold by up to 119 ps, and their repair went at about
+# 1 ns of TNS a minute. Those misses stay open in both modes.
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_SCAN_HOLD          = 0
 
 # Setup repair after the tree, on the worst tenth of the violating
 # endpoints; off while the design is far from its period (see the hook)
