@@ -13,9 +13,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
 	-allow_congestion -verbose
 
-# Detailed route. A run that has not converged by then is judged from its
-# markers, not run on.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed route, three iterations for this first pass. A run that has not
+# converged by then is judged from its markers, not run on.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
