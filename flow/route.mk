@@ -10,7 +10,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # A global route left with overflow still goes on to detailed routing, so
 # that a pass to GDS is made and the overflow is judged from its report.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+# The first global route of this netlist ended without overflow after three
+# rip-up rounds, so three are allowed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
 	-allow_congestion -verbose
 
 # Detailed route, three iterations for this first pass. A run that has not
