@@ -222,15 +222,15 @@ figures are from run r02 in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png: the channel between met
-      the transpose SRAMs is at about 60% density; global-route
-      overflow not yet measured (no global route)
-R2    per-stage slack table: not meaningful yet, the first engine      open
-      stage misses by 867 ps (r03)
-R3    cells by unit at first synthesis (r01): 175,243 against 51,500;  open
-      hold buffers not yet inserted
+R1    placement density map in runs/img/place.png (r04): the channel met
+      between the transpose SRAMs is at 60% to 80% density; the
+      global-route overflow is in run r05
+R2    per-stage slack table (r04): spread 1,448 ps at placement        open
+      before repair, stage 1 at -1,179 ps
+R3    cells by unit at RTL freeze (r04): 168,581 against 51,500;       open
+      hold buffers are inserted after the tree (r05)
 R4    test=latency and the whole bench: latency4_cycles 16             met
-R5    placed timing at SS: WNS -867 ps (r03)                           open
+R5    timing at SS after the tree and repair: WNS -390.6 ps (r05)      open
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met

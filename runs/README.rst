@@ -22,7 +22,14 @@ Run Stage reached            WNS (ps)   TNS (ns)   Hold (ps)    Overflow Area (u
 r01 synthesis                --         --         --           --       21,214       175,243    --         r01
 r02 detailed placement       -955       -1,473     -14.4        19.3%    23,869       see r02    --         r02
 r03 detailed placement       -867       -1,296     -14.1        16.4%    22,341       157,891    --         r03
+r04 detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
+r05 global route             -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
+
+(1) Hold after repair at every endpoint but the SI pins of the scan chains,
+which miss by up to 107 ps at 10,601 endpoints (r05). From r05 on, timing is
+with the clock tree propagated, the overflow is the global router's, and the
+area and cells are standard cells without taps after the hold repair.
 
 2. Records
 ==========
@@ -32,3 +39,5 @@ The records are kept beside this table, one file a run:
 - r01_first_synthesis.rst: first synthesis, cells by unit, the LANES decision
 - r02_first_placement.rst: first placement at 943 ps, worst path, diagnosis
 - r03_landed_placement.rst: clean-checkout run of the landed RTL
+- r04_freeze_placement.rst: retimed engine at RTL freeze, through placement
+- r05_clock_route.rst: clock tree, hold repair and routing of the r04 netlist

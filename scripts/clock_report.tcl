@@ -12,6 +12,6 @@ foreach scene {slow fast} {
     puts "clock latency, $scene corner"
     report_clock_latency -clocks {clk cfg_clk} -scenes $scene -digits 1
     puts "clock skew, $scene corner"
-    report_clock_skew -setup -clocks {clk cfg_clk} -scenes $scene -digits 1
-    report_clock_skew -hold -clocks {clk cfg_clk} -scenes $scene -digits 1
+    report_clock_skew -setup -scenes $scene -digits 1
+    report_clock_skew -hold -scenes $scene -digits 1
 }

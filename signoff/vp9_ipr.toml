@@ -2,8 +2,12 @@
 # vp9_ipr.toml : vp9_ipr sign-off configuration
 # ============================================================================
 
-include = "signoff/vp9_ipr.limits.toml"
-design  = "design.json"
+include  = "signoff/vp9_ipr.limits.toml"
+design   = "design.json"
+
+# About 170,000 cells with four macros: every tool gets three times its
+# default time-out.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/vp9_ipr/base/1_2_yosys.v"
