@@ -592,10 +592,12 @@ issues up to two cycles ahead. A 4x4 coefficient beat holds two rows, and the
 two rows go to the two networks in the same cycle.
 
 Every rotation is a carry-save tree of the canonical signed digits of its
-constants (ipr_xform_rot), with the constant set chosen per slot, and the
-final add, Round2 and butterfly follow in the next stage. The stage registers
-of the networks carry the prefixes s1 to s4 in their names, which the
-per-stage slack table groups by.
+constants (ipr_xform_rot), with the constant set chosen per slot. The tree
+is split over two stages, with the rounding carries in the second, and the
+final add, Round2 and butterfly follow in the next. Gathered vectors are
+registered ahead of the networks (s0), and every lane has its own copy of
+the mode registers. The stage registers carry the prefixes s0 to s11 in
+their names, which the per-stage slack table groups by.
 
 Coefficient beats enter a two-row input buffer and a four-entry block queue,
 which holds a block from its first coefficient beat until its last residual
@@ -616,13 +618,14 @@ Property                                     Value
 Back-to-back inter 32x32 blocks              256 cycles a block
 4x4 block, first beat to last pixel          at most 16 cycles over the bench
 Interval of consecutive 4x4 blocks           6 cycles at least
-Cells at first synthesis (run r01)           140,079, of which 31,857 transpose
+Cells at RTL freeze (run r04)                133,356, of which 16,840 transpose
 ============================================ ==================================
 
 The selectable constant sets make each rotation a small general multiplier,
-which is the main cause of the engine's size, and the first stage holds the
-gather multiplexers, a ripple-carry pre-add and the first compressor tree
-(run r02). Both are open.
+which is the main cause of the engine's size. A 4x4 beat enters stage 1 of
+both networks in the cycle it is taken, with its mode decoded from the
+coefficient buffer in that cycle and broadcast to every lane, which is the
+worst path of the design (run r04). Both are open.
 
 11. Intra predictor
 ===================
