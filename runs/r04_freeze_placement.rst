@@ -68,8 +68,13 @@ buffered it as a chain of eighteen buffers (about 800 ps)::
     u_xform/u_net8/s1_qrow[207]$_DFF_P_/D      2070.9   slack -1179.1
 
 The timing repair after the clock tree rebuffers such nets. The cause stays
-in the RTL: the mode of a 4x4 beat is decoded from the coefficient buffer's
-state in the same cycle and broadcast to every lane of both networks.
+in the RTL: stage 1 of each network selects its rotation constants from the
+incoming slot's mode, and for a 4x4 beat that mode, and the filler value
+that an idle lane's mode copy takes to keep the copies apart, depend on the
+engine's take decision (quad_go), which is decoded from the coefficient
+buffer's state in the same cycle. The planned fix keeps the constant select
+on registered state only: the 4x4 mode registered when the block's command
+is taken, and idle lanes no longer keyed to the valid.
 
 4. Not checked
 ==============
