@@ -23,13 +23,16 @@ r01 synthesis                --         --         --           --       21,214 
 r02 detailed placement       -955       -1,473     -14.4        19.3%    23,869       see r02    --         r02
 r03 detailed placement       -867       -1,296     -14.1        16.4%    22,341       157,891    --         r03
 r04 detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
-r05 global route             -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
+r05 global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
 which miss by up to 107 ps at 10,601 endpoints (r05). From r05 on, timing is
 with the clock tree propagated, the overflow is the global router's, and the
 area and cells are standard cells without taps after the hold repair.
+
+(2) Detailed routing was started and stopped at half of its first iteration
+(23,262 markers, 41.8 GB), before the machine's memory ran out.
 
 2. Records
 ==========

@@ -9,11 +9,13 @@ r05 Clock tree, repair and routing of r04
 1. Run
 ======
 
-The placed database of r04 (commit e5d7f83) through the clock tree, repair,
-global and detailed route, finish and GDS, with the flow of commits 4c2ff46
-to the one that records this run, ten to fourteen threads. Four attempts at
-the clock-tree stage were stopped before the one that went on; each is
-given below with what it showed.
+The placed database of r04 (commit e5d7f83) through the clock tree, hold
+repair and global route, with the flow of commits 4c2ff46 to the one that
+records this run, ten to fourteen threads. Detailed routing was started and
+stopped at half of its first iteration (section 5), so finish, GDS and a
+whole sign-off run were not reached. Four attempts at the clock-tree stage
+were stopped before the one that went on; each is given below with what it
+showed.
 
 2. Clock tree
 =============
@@ -122,4 +124,37 @@ tool's congestion report::
 
 The placer's estimate of 17.7% overflowed tiles (r04) did not show in the
 router. M6 and M7 are lightly used.
+
+5. Detailed route
+=================
+
+Detailed routing ran with fourteen threads. Its own pin access took 12
+minutes, and the first iteration then went as follows::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:04:21, memory = 22990.34 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:07:17, memory = 34490.35 (MB).
+        Completing 30% with 11968 violations.
+        elapsed time = 00:11:34, memory = 37832.39 (MB).
+        Completing 40% with 11968 violations.
+        elapsed time = 00:21:54, memory = 39367.16 (MB).
+        Completing 50% with 23262 violations.
+        elapsed time = 00:25:48, memory = 41754.18 (MB).
+
+The run was stopped at half of the first iteration, with 44 of the
+machine's 47 GB in use, before the memory ran out. At that rate the first
+iteration alone would have needed more memory than the machine has and
+about an hour. The next pass runs detailed routing with fewer threads and
+measures whether the memory follows the thread count or the design.
+
+6. Not checked
+==============
+
+Detailed routing, finish, GDS, extraction, the routed own checks (floorplan
+check on the final database, stage slack on extracted parasitics, scan shift
+simulation of the final netlist) and a whole ``signoff run`` were not
+reached. The clock figures above rest on placement parasitics. The SRAM
+timing rests on typical-only Liberty and is an estimate.
 

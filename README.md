@@ -79,8 +79,10 @@ Open, each listed in signoff/pending:
   endpoints in both modes, and the scan enable tree and the clock gates' SE
   pins break the slew and capacitance limits (r05). Both are left to the
   next pass of the flow.
-- The first pass ends before the finished routed database: detailed routing,
-  finish, GDS and a whole `signoff run` are still to be made.
+- The first pass ends after global routing without overflow: detailed
+  routing was stopped at half of its first iteration with 41.8 GB in use
+  (the machine has 47 GB), so finish, GDS and a whole `signoff run` are
+  still to be made (r05).
 - After a core reset, a frame whose first inter beat was taken before the
   reset while its frame start was not waits for inter beats (R22, reverse
   skew).
