@@ -56,11 +56,11 @@ $(RESULTS)/1_2_yosys.v: $(call stamp,synth,$(VERILOG_FILES) $(COMMON) flow/synth
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # A change of constraints alone restarts from the netlist. Placement runs on
-# the func constraints, with scan_en held at 0: with it free, the placer's
-# timing-driven repair spent over half an hour on its first pass without
-# finishing. The flow's SDC with scan_en free is read from the clock tree on.
+# the flow's SDC, with scan_en free, so that the resizing step repairs the
+# scan enable tree. The repair after the clock tree runs on the func
+# constraints (flow/cts.mk).
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(call stamp,constraints,$(CONSTRAINTS))
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,flow/floorplan.mk \
@@ -70,7 +70,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,flow/f
 # Global placement ends with the chains stitched. The placed checks must
 # pass before detailed placement starts.
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call stamp,global_place,flow/place.mk \
-		flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl)
+		flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_trace.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(REPORTS)/3_3_check_placed.pass: $(RESULTS)/3_3_place_gp.odb \
@@ -82,14 +82,20 @@ $(RESULTS)/3_place.odb: $(REPORTS)/3_3_check_placed.pass $(call stamp,detail_pla
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,flow/cts.mk flow/cts_pre.tcl \
-		flow/cts_post.tcl $(CONSTRAINTS))
+		flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_trace.tcl $(CONSTRAINTS))
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/route.mk flow/grt_pre.tcl)
 	$(ORFS) do-5_1_grt
 
+# The detailed router holds every worker of a batch (1,024 regions of 7 by 7
+# routing cells, about a quarter of this die) until the batch ends. Its peak
+# reached 43.5 GB here, so the machine needs swap beside its 47 GB, and
+# jemalloc, where installed, hands the memory back between batches.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)
 	$(ORFS) do-finish

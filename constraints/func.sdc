@@ -10,8 +10,7 @@ create_clock -name clk     -period 943   [found ports clk]
 create_clock -name cfg_clk -period 10000 [found ports cfg_clk]
 
 # Functional mode holds scan shift off at every flip-flop and clock gate.
-# The flow's own SDC leaves scan_en free instead, so that its tree is
-# buffered and the shift paths get hold repair.
+# The flow places with scan_en free instead, so that its tree is repaired.
 if {![info exists ::scan_enable_free]} {
     set_case_analysis 0 [found ports scan_en]
 }

@@ -14,12 +14,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 
-# The func constraints, with scan_en held at 0. Hold at the SI pins is
-# left out of repair while CTS_SCAN_HOLD is 0: over 10,000 scan-path
-# endpoints missed hold by up to 119 ps, and their repair went at about
-# 1 ns of TNS a minute. Those misses stay open in both modes.
+# The func constraints, with scan_en held at 0, so that hold repair leaves
+# the SE pins alone. The SI pins' hold checks do not depend on SE and are
+# repaired with the rest, after the chains are reordered by clock arrival.
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/func.sdc
-export CTS_SCAN_HOLD          = 0
 
 # Setup repair after the tree, on the worst tenth of the violating
 # endpoints; off while the design is far from its period (see the hook)

@@ -91,6 +91,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Scan chains in clock arrival order
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 puts "cts_post.tcl: before repair"
 report_clock_skew -setup -digits 1
 report_wns -digits 1
@@ -100,15 +107,6 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
-
-# The SI pins' hold checks hold in both modes, since the scan flip-flop's
-# Liberty does not make them depend on SE. Between chain stages the clock
-# skew exceeds a bare QN to SI wire at over 10,000 endpoints, and repairing
-# them one buffer at a time took hours. While CTS_SCAN_HOLD is 0 they are
-# left out of this repair and stay open.
-if {!$::env(CTS_SCAN_HOLD)} {
-    set_false_path -hold -to [get_pins -hierarchical */SI]
-}
 
 # Hold is repaired with its margin. Setup repair is left to the flow's
 # switch: with the design 400 ps from its period it took 23 minutes and

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/scan_enable_tree.tcl
 
 # Port and repair buffers from this stage join the supply nets.
 global_connect
