@@ -1005,15 +1005,21 @@ pixel pins lie between the line SRAMs, under the predictor.
 13.3 Scan chains
 ----------------
 
-Every flip-flop is the scan flip-flop SDFH, swapped in after the floorplan
-with SE on scan_en through two levels of buffers (184 leaf buffers of up
-to 128 SE pins each, in instance-name order, under 12 trunk buffers). SDFH
-has only QN, so each stage inverts the shifted value. The chains are
-stitched after global placement in bands of 10 um, west to east and back,
-as the following table gives. The stages of a
-synchronizer stay adjacent in stage order, and no chain ends on a first
-stage (sync_meta). The order of each chain is written to
-``scan_chains.txt`` in the reports of the run.
+Every flip-flop is the scan flip-flop SDFH, swapped in after the floorplan.
+SDFH has only QN, so each stage inverts the shifted value. Until global
+placement, the SE pins hang on two levels of buffers in instance-name order
+(184 leaf buffers of up to 128 pins under 12 trunk buffers), which keeps
+the placer's routability passes short. The chains are stitched after global
+placement in bands of 10 um, west to east and back, as the following table
+gives. The stages of a synchronizer stay adjacent in stage order, and no
+chain ends on a first stage (sync_meta). The order of each chain is written
+to ``scan_chains.txt`` in the reports of the run.
+
+The scan enable tree is then rebuilt from the cells' locations. Each 12 um
+tile of SE pins gets a BUFx4f leaf buffer for up to 48 pins, and each
+48 um tile of leaves a BUFx8 trunk buffer on the output of the port's
+buffer. The SE pins of the clock gates join the same leaves. The resizing
+step, which runs with scan_en free, sizes the tree and buffers its root.
 
 ===== ========== ========== =========== ====================
 Chain Clock      scan_in    scan_out    Flip-flops
@@ -1039,8 +1045,16 @@ build the tree as follows:
   flip-flops. The tree builder would otherwise put the macros on a tree of
   their own, balanced apart from the registers that read and write them.
 - The SDC is read again with ``clock_tree_built`` set, so that the port
-  budgets count from the propagated arrival, and setup and hold are then
-  repaired at both corners with a hold margin of 10 ps.
+  budgets count from the propagated arrival.
+- Each scan chain keeps its flip-flops and is put in order of falling clock
+  arrival at the fast corner. The clock leaves are taken latest first, in
+  10 ps steps of arrival, and in band order within a step, and the
+  flip-flops of one leaf stay together. A QN to SI link then never
+  launches more than one step before it captures, which the bare link's
+  clock-to-output delay covers at most links. The new order is written to
+  ``scan_chains_reordered.txt``.
+- Setup and hold are then repaired at both corners with a hold margin of
+  10 ps.
 
 The clock gates of the stream buffers, the transpose staging and the
 corner store sit on the clk tree like flip-flops. Insertion delay and skew
@@ -1089,11 +1103,13 @@ func  943 ps     10,000 ps      0, by case analysis
 shift 10,000 ps  10,000 ps      1, by case analysis
 ===== ========== ============== ==================================
 
-The flow builds one netlist for both modes. It places with the func file,
-and from the clock tree on it reads ``constraints/flow.sdc``, which is the
-func file with scan_en left free, so that the enable's tree is repaired and
-the shift paths between chain stages get hold repair. Sign-off times each
-mode with its own file.
+The flow builds one netlist for both modes. It places with
+``constraints/flow.sdc``, which is the func file with scan_en left free, so
+that the resizing step repairs the enable's tree. After the clock tree it
+repairs with the func file, where scan_en is 0, so that hold repair leaves
+the SE pins alone. The SI pins' hold checks do not depend on SE, so the
+shift paths between chain stages are repaired in the same pass. Sign-off
+times each mode with its own file.
 
 Both modes carry 28 ps of setup and 8 ps of hold uncertainty, and 5%
 early and late derates on cell and net delays. The SRAM Liberty is a typical

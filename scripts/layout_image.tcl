@@ -2,9 +2,10 @@
 # layout_image.tcl : PNG picture of a placed or routed database
 # =============================================================================
 
-# Usage: DB=... PNG=... openroad -no_init scripts/layout_image.tcl
+# Usage: DB=... PNG=... [WIRES=1] openroad -no_init scripts/layout_image.tcl
 # (QT_QPA_PLATFORM=offscreen for a session without a display). PNG must be
-# an absolute path.
+# an absolute path. WIRES=1 draws the signal routing in place of the
+# density map.
 
 read_db $::env(DB)
 
@@ -27,8 +28,12 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    gui::set_display_controls "Heat Maps/Placement Density" visible true
-    gui::set_heatmap Placement ShowLegend 1
+}
+if {[info exists ::env(WIRES)] && $::env(WIRES)} {
+    append view "gui::set_display_controls \"Shape Types/Routing/*\" visible true\n"
+} else {
+    append view "gui::set_display_controls \"Heat Maps/Placement Density\" visible true\n"
+    append view "gui::set_heatmap Placement ShowLegend 1\n"
 }
 append view "save_image -resolution $resolution $::env(PNG)\n"
 append view "exit\n"
