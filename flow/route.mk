@@ -15,9 +15,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
 	-allow_congestion -verbose
 
-# Detailed route, three iterations for this first pass. A run that has not
-# converged by then is judged from its markers, not run on.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed route, the first iteration only for this first pass. Iterations
+# 1 and 2 rip up every net again, as the first does, and each would take
+# about as long (over an hour here). The markers left are judged from the
+# report, not run on.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
