@@ -98,6 +98,12 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 estimate_parasitics -placement
 
+# The reordered chains join flip-flops by clock arrival, not by distance,
+# and some SI wires grew past the slew limit, so the nets are repaired
+# again before hold.
+repair_design
+estimate_parasitics -placement
+
 puts "cts_post.tcl: before repair"
 report_clock_skew -setup -digits 1
 report_wns -digits 1
