@@ -26,7 +26,10 @@ The RTL is frozen at the retimed transform engine (commit e5d7f83, with the
 engine's parameters rewritten for Icarus Verilog and proven equivalent
 after it). The outline of section 13 was fixed from that synthesis. From
 the freeze on, an RTL change needs a reason from a report, a design review
-finding or a failing test, and names it in its commit.
+finding or a failing test, and names it in its commit. One such change has
+been made: the engine's control registers were copied per lane group
+(run r08), because the worst setup paths of runs r04 and r07 were single
+control registers and the take decision broadcast to both networks.
 
 2. Units
 ========
@@ -596,8 +599,12 @@ constants (ipr_xform_rot), with the constant set chosen per slot. The tree
 is split over two stages, with the rounding carries in the second, and the
 final add, Round2 and butterfly follow in the next. Gathered vectors are
 registered ahead of the networks (s0), and every lane has its own copy of
-the mode registers. The stage registers carry the prefixes s0 to s11 in
-their names, which the per-stage slack table groups by.
+the mode registers. Control that steers many gates is held in register
+copies of a few dozen loads each: the source, tile column and pattern of a
+gather by group of rows or by lane, the constant select of each stage 1
+rotation unit, loaded a cycle ahead, and the rounding controls of each lane.
+The stage registers carry the prefixes s0 to s11 in their names, which the
+per-stage slack table groups by.
 
 Coefficient beats enter a two-row input buffer and a four-entry block queue,
 which holds a block from its first coefficient beat until its last residual
@@ -622,10 +629,12 @@ Cells at RTL freeze (run r04)                133,356, of which 16,840 transpose
 ============================================ ==================================
 
 The selectable constant sets make each rotation a small general multiplier,
-which is the main cause of the engine's size. A 4x4 beat enters stage 1 of
-both networks in the cycle it is taken, with its mode decoded from the
-coefficient buffer in that cycle and broadcast to every lane, which is the
-worst path of the design (run r04). Both are open.
+which is the main cause of the engine's size (open). A 4x4 beat enters stage
+1 of both networks in the cycle it is taken. Its constant sets come from
+registers alone: the select copies hold a port code for it, and the row type
+that the coefficient buffer holds over the block (xf_row_adst) picks the set.
+In run r04 the mode was decoded from the coefficient buffer's beat count in
+that cycle and broadcast to every lane, the worst path of the design.
 
 11. Intra predictor
 ===================

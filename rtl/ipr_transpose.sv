@@ -39,10 +39,11 @@ module ipr_transpose #(
   output logic                      fill_busy,
   output logic                      fill_done,
 
-  // Column sources of the gathers
-  input  logic [1:0]                c8_col,
+  // Column sources of the gathers, a one-hot column for each group of four
+  // rows
+  input  logic [7:0][3:0]           c8_col,
   output logic [31:0][15:0]         c8_src,
-  input  logic [1:0]                c16_col,
+  input  logic [7:0][3:0]           c16_col,
   output logic [31:0][15:0]         c16_src,
   output logic [3:0][3:0][15:0]     quad_tile
 );
@@ -377,8 +378,25 @@ module ipr_transpose #(
   // Column sources
   // ==========================================================================
 
-  assign c8_src    = rdx_value[c8_col];
-  assign c16_src   = rdx_value[c16_col];
+  function automatic logic [15:0] column_row(input logic [3:0][31:0][15:0] value,
+                                             input logic [3:0] hot, input int e);
+    logic [15:0] v;
+    v = '0;
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0][15:0] column;
+      column = value[c];
+      v      = v | (column[e] & {16{hot[c]}});
+    end
+    return v;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      c8_src[e]  = column_row(rdx_value, c8_col[e/4], e);
+      c16_src[e] = column_row(rdx_value, c16_col[e/4], e);
+    end
+  end
+
   assign quad_tile = quad_value;
 
 endmodule

@@ -58,7 +58,6 @@ module ipr_xform
     logic          valid;
     logic [1:0]    src;
     logic [2:0]    gather;
-    logic [1:0]    offset;
     logic          quad;
     logic          adst;
     logic          half;
@@ -80,15 +79,14 @@ module ipr_xform
   endfunction
 
   function automatic slot_t slot(input logic [1:0] src, input logic [2:0] gather,
-                                 input logic [1:0] offset, input n8_mode_t mode,
-                                 input n8_final_t fin, input logic adst, input logic half,
+                                 input n8_mode_t mode, input n8_final_t fin,
+                                 input logic adst, input logic half,
                                  input logic col, input logic [TW-1:0] tag,
                                  input logic ib, input logic [1:0] column);
     slot_t s;
     s.valid  = 1'b1;
     s.src    = src;
     s.gather = gather;
-    s.offset = offset;
     s.quad   = (mode == N8_DCT4) || (mode == N8_ADST4);
     s.adst   = adst;
     s.half   = half;
@@ -368,7 +366,7 @@ module ipr_xform
     end
 
     // Direct beat: one 8-point row
-    dir_n8[0] = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8, 2'd0,
+    dir_n8[0] = slot(SRC_XF, cur_adst ? GA_ADST8 : GA_DCT8,
                      n8_mode_t'(cur_adst ? N8_ADST8 : N8_DCT8),
                      F8_OUT, 1'b0, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
     dir_r = 5'(R_EIGHT);
@@ -384,7 +382,7 @@ module ipr_xform
         col_r1 = 5'(R_QUAD - 1);
       end
       2'd1: begin
-        col_n8[0] = slot(SRC_COL, adst ? GA_ADST8 : GA_DCT8, 2'd0,
+        col_n8[0] = slot(SRC_COL, adst ? GA_ADST8 : GA_DCT8,
                          n8_mode_t'(adst ? N8_ADST8 : N8_DCT8),
                          F8_OUT, 1'b0, 1'b0, 1'b1, tag, 1'b0, cc);
         col_r0 = 5'(R_EIGHT);
@@ -392,7 +390,7 @@ module ipr_xform
       end
       2'd2: begin
         if (adst) begin
-          col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b1, 1'b0, 1'b1, tag,
+          col_n16[0] = slot(SRC_COL, GA_WIDE, N8_DCT8, F8_OUT, 1'b1, 1'b0, 1'b1, tag,
                             1'b0, cc);
           if (G == 1) begin
             col_n16[1] = col_n16[0];
@@ -401,24 +399,24 @@ module ipr_xform
           col_r0 = 5'(R_WIDE0);
           col_r1 = 5'(R_WIDE1);
         end else begin
-          col_n8[0] = slot(SRC_COL, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
+          col_n8[0] = slot(SRC_COL, GA_E16, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
-          col_n8[1] = slot(SRC_COL, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b1, tag,
+          col_n8[1] = slot(SRC_COL, GA_O16, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
           col_r0 = 5'(R_D16);
           col_r1 = 5'(R_D16);
         end
       end
       default: begin
-        col_n16[0] = slot(SRC_COL, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, 1'b0, 1'b0, 1'b1, tag,
+        col_n16[0] = slot(SRC_COL, GA_WIDE, N8_DCT8, F8_OUT, 1'b0, 1'b0, 1'b1, tag,
                           1'b0, cc);
         if (G == 1) begin
           col_n16[1] = col_n16[0];
           col_n16[1].half = 1'b1;
         end
-        col_n8[3-G] = slot(SRC_COL, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
+        col_n8[3-G] = slot(SRC_COL, GA_E32, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
-        col_n8[4-G] = slot(SRC_COL, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b1, tag,
+        col_n8[4-G] = slot(SRC_COL, GA_O32, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b1, tag,
                            1'b0, cc);
         col_r0 = 5'(R_WIDE0);
         col_r1 = 5'(R_WIDE1);
@@ -429,20 +427,20 @@ module ipr_xform
     tag  = {ib_q[ib_r], ib_row[ib_r]};
     adst = ib_adst[ib_r];
     if (ib_size[ib_r] == 2'd2 && !adst) begin
-      row_n8[0] = slot(SRC_IB, GA_E16, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
-      row_n8[1] = slot(SRC_IB, GA_O16, 2'd0, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+      row_n8[0] = slot(SRC_IB, GA_E16, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+      row_n8[1] = slot(SRC_IB, GA_O16, N8_ODD8, F8_OUT16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
       row_r0 = 5'(R_D16);
       row_r1 = 5'(R_D16);
     end else begin
-      row_n16[0] = slot(SRC_IB, GA_WIDE, 2'd0, N8_DCT8, F8_OUT, ib_size[ib_r] == 2'd2, 1'b0,
+      row_n16[0] = slot(SRC_IB, GA_WIDE, N8_DCT8, F8_OUT, ib_size[ib_r] == 2'd2, 1'b0,
                         1'b0, tag, ib_r, 2'd0);
       if (G == 1) begin
         row_n16[1] = row_n16[0];
         row_n16[1].half = 1'b1;
       end
       if (ib_size[ib_r] == 2'd3) begin
-        row_n8[3-G] = slot(SRC_IB, GA_E32, 2'd0, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
-        row_n8[4-G] = slot(SRC_IB, GA_O32, 2'd0, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+        row_n8[3-G] = slot(SRC_IB, GA_E32, N8_DCT8, F8_E8, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
+        row_n8[4-G] = slot(SRC_IB, GA_O32, N8_ODD8, F8_E16, 1'b0, 1'b0, 1'b0, tag, ib_r, 2'd0);
       end
       row_r0 = 5'(R_WIDE0);
       row_r1 = 5'(R_WIDE1);
@@ -585,7 +583,6 @@ module ipr_xform
 
   // A 4x4 column pair enters the networks in the next cycle.
   logic [TW-1:0] qc_tag;
-  logic [1:0]    qc_column;
   logic          qc_adst;
 
   always_ff @(posedge clk) begin
@@ -598,9 +595,8 @@ module ipr_xform
 
   always_ff @(posedge clk) begin
     if (col_go) begin
-      qc_tag    <= {q_cols, c_index};
-      qc_column <= c_index[1:0];
-      qc_adst   <= cq_adst;
+      qc_tag  <= {q_cols, c_index};
+      qc_adst <= cq_adst;
     end
   end
 
@@ -890,8 +886,6 @@ module ipr_xform
   slot_t                  n16_now;
   logic [7:0][15:0]       n8_lanes;
   logic [LANES-1:0][15:0] n16_lanes;
-  logic [31:0][15:0]      tile8;
-  logic [31:0][15:0]      tile16;
 
   // An 8-point beat waits one cycle for its gather.
   always_ff @(posedge clk) begin
@@ -903,18 +897,95 @@ module ipr_xform
   assign beat_src = {384'd0, pl_beat};
   assign xf_src   = {384'd0, xf_data};
 
-  // Lanes of the slots planned for this cycle
+  // --------------------------------------------------------------------------
+  // Gather controls
+  // --------------------------------------------------------------------------
+
+  // The fields of slot 0 that steer the gathers load with the plan into
+  // copies: source and tile column of each group of four rows, both one-hot,
+  // and the pattern of each lane. They reset with the plan to an empty slot.
+  function automatic logic [3:0] source_hot(input slot_t head);
+    case (head.src)
+      SRC_XF:  return 4'b0001;
+      SRC_IB:  return head.ib ? 4'b0100 : 4'b0010;
+      default: return 4'b1000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] source_row(input logic [3:0] hot, input logic [31:0][15:0] beat,
+                                             input logic [31:0][15:0] ib0,
+                                             input logic [31:0][15:0] ib1,
+                                             input logic [31:0][15:0] column, input int e);
+    return ({16{hot[0]}} & beat[e]) | ({16{hot[1]}} & ib0[e]) | ({16{hot[2]}} & ib1[e])
+           | ({16{hot[3]}} & column[e]);
+  endfunction
+
+  slot_t            head8_next;
+  slot_t            head16_next;
+  logic [7:0][3:0]  pl_n8_source;
+  logic [7:0][3:0]  pl_n16_source;
+  logic [7:0][3:0]  c8_col;
+  logic [7:0][3:0]  c16_col;
+  logic [7:0][2:0]  pl_n8_gather;
+  logic [LANES-1:0] pl_n16_adst;
+  logic [LANES-1:0] pl_n16_half;
+
+  assign head8_next  = rst ? '0 : plan8_next[0];
+  assign head16_next = rst ? '0 : plan16_next[0];
+
+  for (genvar j = 0; j < 8; j++) begin : g_rows
+    logic [3:0] pl_n8_source_copy;
+    logic [3:0] pl_n16_source_copy;
+    logic [3:0] pl_n8_column_copy;
+    logic [3:0] pl_n16_column_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pl_n8_source_copy  <= source_hot(head8_next);
+      pl_n16_source_copy <= source_hot(head16_next);
+      pl_n8_column_copy  <= 4'b0001 << head8_next.column;
+      pl_n16_column_copy <= 4'b0001 << head16_next.column;
+    end
+
+    assign pl_n8_source[j]  = pl_n8_source_copy;
+    assign pl_n16_source[j] = pl_n16_source_copy;
+    assign c8_col[j]        = pl_n8_column_copy;
+    assign c16_col[j]       = pl_n16_column_copy;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_gather8
+    logic [2:0] pl_n8_gather_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pl_n8_gather_copy <= head8_next.gather;
+    end
+
+    assign pl_n8_gather[i] = pl_n8_gather_copy;
+  end
+
+  // At 16 lanes each half of Net16 has a fixed half of the pattern.
+  for (genvar i = 0; i < LANES; i++) begin : g_gather16
+    logic [1:0] pl_n16_type_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pl_n16_type_copy <= {head16_next.adst, (G == 1) && head16_next.half};
+    end
+
+    assign pl_n16_adst[i] = pl_n16_type_copy[1];
+    assign pl_n16_half[i] = (G == 2) ? 1'(i / 8) : pl_n16_type_copy[0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Gathers of the slots planned for this cycle
+  // --------------------------------------------------------------------------
+
   always_comb begin
-    case (pl_n8_plan[0].src)
-      SRC_XF:  n8_src = beat_src;
-      SRC_IB:  n8_src = ib_value[pl_n8_plan[0].ib];
-      default: n8_src = c8_src;
-    endcase
-    case (pl_n16_plan[0].src)
-      SRC_XF:  n16_src = beat_src;
-      SRC_IB:  n16_src = ib_value[pl_n16_plan[0].ib];
-      default: n16_src = c16_src;
-    endcase
+    for (int e = 0; e < 32; e++) begin
+      n8_src[e]  = source_row(pl_n8_source[e/4], beat_src, ib_value[0], ib_value[1], c8_src, e);
+      n16_src[e] = source_row(pl_n16_source[e/4], beat_src, ib_value[0], ib_value[1], c16_src, e);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -928,59 +999,144 @@ module ipr_xform
   end
 
   always_ff @(posedge clk) begin
-    s0_lanes8 <= gather8(n8_src, pl_n8_plan[0].gather, pl_n8_plan[0].offset);
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0][15:0] lanes;
+      lanes        = gather8(n8_src, pl_n8_gather[i], 2'd0);
+      s0_lanes8[i] <= lanes[i];
+    end
   end
 
-  for (genvar g = 0; g < G; g++) begin : g_lanes16
-    always_ff @(posedge clk) begin
-      s0_lanes16[8*g +: 8] <= gather16(n16_src, pl_n16_plan[0].adst, (G == 2) ? 1'(g) : pl_n16_plan[0].half);
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [7:0][15:0] lanes;
+      lanes         = gather16(n16_src, pl_n16_adst[i], pl_n16_half[i]);
+      s0_lanes16[i] <= lanes[i % 8];
     end
   end
 
   assign s0_busy8  = s0_slot8.valid;
   assign s0_busy16 = s0_slot16.valid;
 
-  // Network inputs: a gathered vector, else a 4x4 column pair from the tile,
-  // else the rows of a 4x4 beat straight from the port.
+  // --------------------------------------------------------------------------
+  // Network inputs
+  // --------------------------------------------------------------------------
+
+  // A gathered vector, else a 4x4 column pair from the tile, else the rows
+  // of a 4x4 beat straight from the port. The choice loads a cycle ahead
+  // into one copy for each lane, and the pair's tile column into one copy
+  // for each tile row; a pair takes columns c and c + 1, c even.
+  logic            tile_next;
+  logic [7:0][1:0] s0_pick8;
+  logic [7:0][1:0] s0_pick16;
+  logic [3:0][1:0] qc_column;
+
+  assign tile_next = col_go && (cq_size == 2'd0);
+
+  for (genvar i = 0; i < 8; i++) begin : g_pick
+    logic [1:0] s0_pick8_copy;
+    logic [1:0] s0_pick16_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s0_pick8_copy  <= '0;
+        s0_pick16_copy <= '0;
+      end else begin
+        s0_pick8_copy  <= {pl_n8_plan[0].valid, tile_next};
+        s0_pick16_copy <= {pl_n16_plan[0].valid, tile_next};
+      end
+    end
+
+    assign s0_pick8[i]  = s0_pick8_copy;
+    assign s0_pick16[i] = s0_pick16_copy;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_tile_row
+    logic [1:0] qc_column_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (col_go) begin
+        qc_column_copy <= c_index[1:0];
+      end
+    end
+
+    assign qc_column[r] = qc_column_copy;
+  end
+
   always_comb begin
+    logic [31:0][15:0] tile8;
+    logic [31:0][15:0] tile16;
+    logic [7:0][15:0]  quad8;
+    logic [7:0][15:0]  quad16;
+    logic [7:0][15:0]  port8;
+    logic [7:0][15:0]  port16;
     tile8  = '0;
     tile16 = '0;
     for (int r = 0; r < 4; r++) begin
       logic [3:0][15:0] tile_row;
       tile_row  = quad_tile[r];
-      tile8[r]  = tile_row[qc_column];
-      tile16[r] = tile_row[qc_column | 2'd1];
+      tile8[r]  = tile_row[qc_column[r]];
+      tile16[r] = tile_row[qc_column[r] | 2'd1];
     end
+    quad8     = gather8(tile8, GA_QUAD, 2'd0);
+    quad16    = gather8(tile16, GA_QUAD, 2'd0);
+    port8     = gather8(xf_src, GA_QUAD, 2'd0);
+    port16    = gather8(xf_src, GA_QUAD, 2'd1);
     n8_lanes  = s0_lanes8;
     n16_lanes = s0_lanes16;
-    if (!s0_slot8.valid) begin
-      n8_lanes = qc_valid ? gather8(tile8, GA_QUAD, 2'd0) : gather8(xf_src, GA_QUAD, 2'd0);
-    end
-    if (!s0_slot16.valid) begin
-      n16_lanes[7:0] = qc_valid ? gather8(tile16, GA_QUAD, 2'd0) : gather8(xf_src, GA_QUAD, 2'd1);
+    for (int i = 0; i < 8; i++) begin
+      logic [1:0] pick8;
+      logic [1:0] pick16;
+      pick8  = s0_pick8[i];
+      pick16 = s0_pick16[i];
+      if (!pick8[1]) begin
+        n8_lanes[i] = pick8[0] ? quad8[i] : port8[i];
+      end
+      if (!pick16[1]) begin
+        n16_lanes[i] = pick16[0] ? quad16[i] : port16[i];
+      end
     end
     // The operation codes follow the same choice; only the valid bit of
-    // the port's rows depends on the beat being taken.
+    // the port's rows depends on the beat being taken. The rows of a 4x4
+    // beat take their type from xf_row_adst, which holds over the block.
     if (s0_slot8.valid) begin
       n8_now = s0_slot8;
     end else if (qc_valid) begin
-      n8_now = slot(SRC_COL, GA_QUAD, 2'd0, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
-                    qc_adst, 1'b0, 1'b1, qc_tag, 1'b0, qc_column);
+      n8_now = slot(SRC_COL, GA_QUAD, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                    qc_adst, 1'b0, 1'b1, qc_tag, 1'b0, 2'd0);
     end else begin
-      n8_now       = slot(SRC_XF, GA_QUAD, 2'd0, n8_mode_t'(cur_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
-                          cur_adst, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
+      n8_now       = slot(SRC_XF, GA_QUAD, n8_mode_t'(xf_row_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                          xf_row_adst, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
       n8_now.valid = quad_go;
     end
     if (s0_slot16.valid) begin
       n16_now = s0_slot16;
     end else if (qc_valid) begin
-      n16_now = slot(SRC_COL, GA_QUAD, 2'd0, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
-                     qc_adst, 1'b0, 1'b1, qc_tag | TW'(1), 1'b0, qc_column | 2'd1);
+      n16_now = slot(SRC_COL, GA_QUAD, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                     qc_adst, 1'b0, 1'b1, qc_tag | TW'(1), 1'b0, 2'd0);
     end else begin
-      n16_now       = slot(SRC_XF, GA_QUAD, 2'd1, n8_mode_t'(cur_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
-                           cur_adst, 1'b0, 1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
+      n16_now       = slot(SRC_XF, GA_QUAD, n8_mode_t'(xf_row_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+                           xf_row_adst, 1'b0, 1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
       n16_now.valid = quad_go;
     end
+  end
+
+  // Kind of the vector that enters each network in the next cycle, for the
+  // copies of the stage 1 constant selects
+  logic     next8_port;
+  n8_mode_t next8_mode;
+  logic     next16_port;
+  logic     next16_quad;
+  logic     next16_adst;
+
+  always_comb begin
+    next8_port  = !pl_n8_plan[0].valid && !tile_next;
+    next8_mode  = n8_mode_t'(pl_n8_plan[0].valid ? pl_n8_plan[0].mode
+                                                 : (cq_adst ? N8_ADST4 : N8_DCT4));
+    next16_port = !pl_n16_plan[0].valid && !tile_next;
+    next16_quad = pl_n16_plan[0].valid ? pl_n16_plan[0].quad : 1'b1;
+    next16_adst = pl_n16_plan[0].valid ? pl_n16_plan[0].adst : cq_adst;
   end
 
   // ==========================================================================
@@ -992,6 +1148,9 @@ module ipr_xform
   ) u_net8 (
     .clk        (clk),
     .rst        (rst),
+    .next_port  (next8_port),
+    .next_mode  (next8_mode),
+    .port_adst  (xf_row_adst),
     .in_valid   (n8_now.valid),
     .in_mode    (n8_now.mode),
     .in_final   (n8_now.fin),
@@ -1016,6 +1175,11 @@ module ipr_xform
   ) u_net16 (
     .clk        (clk),
     .rst        (rst),
+    .next_port  (next16_port),
+    .next_quad  (next16_quad),
+    .next_adst  (next16_adst),
+    .next_half  (pl_n16_plan[0].half),
+    .port_adst  (xf_row_adst),
     .in_valid   (n16_now.valid),
     .in_quad    (n16_now.quad),
     .in_adst    (n16_now.adst),
@@ -1115,9 +1279,9 @@ module ipr_xform
     .fill_size   (fq_size),
     .fill_busy   (fill_busy),
     .fill_done   (fill_done),
-    .c8_col      (pl_n8_plan[0].column),
+    .c8_col      (c8_col),
     .c8_src      (c8_src),
-    .c16_col     (pl_n16_plan[0].column),
+    .c16_col     (c16_col),
     .c16_src     (c16_src),
     .quad_tile   (quad_tile)
   );

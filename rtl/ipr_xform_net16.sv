@@ -11,6 +11,12 @@ module ipr_xform_net16
   input  logic                      clk,
   input  logic                      rst,
 
+  input  logic                      next_port,
+  input  logic                      next_quad,
+  input  logic                      next_adst,
+  input  logic                      next_half,
+  input  logic                      port_adst,
+
   input  logic                      in_valid,
   input  logic                      in_quad,
   input  logic                      in_adst,
@@ -144,20 +150,12 @@ module ipr_xform_net16
   localparam int C1 = CUT_FIRST;
   localparam int C2 = CUT_LATER;
 
-  // One copy of a stage's type bits for each lane, so that no control
-  // register drives every lane. An empty stage holds a value of its own in
-  // each copy, which keeps the copies apart in synthesis.
-  typedef struct packed {
-    logic       idle;
-    logic [2:0] ctl;
-  } lctl_t;
-
-  function automatic lctl_t lane_ctl(input logic valid, input logic [1:0] ctl, input int o);
-    lctl_t m;
-    m.idle = !valid;
-    m.ctl  = valid ? {1'b0, ctl} : 3'(o);
-    return m;
-  endfunction
+  // Control that steers many gates is held in register copies, SC of them
+  // for a rotation unit's set select and one for each lane otherwise, so
+  // that no control register drives a whole stage. The copies carry keep,
+  // which stops synthesis from merging them again, and load whether or not
+  // a vector enters.
+  localparam int SC = 12;
 
   // ==========================================================================
   // Control of stages 1 to 7, one copy for both halves
@@ -262,11 +260,9 @@ module ipr_xform_net16
 
   for (genvar g = 0; g < G; g++) begin : g_half
 
-    logic half_in;
     logic half_s4;
 
     // A second half is fixed at 16 lanes and follows the slot at 8 lanes.
-    assign half_in = (G == 2) ? 1'(g) : in_half;
     assign half_s4 = (G == 2) ? 1'(g) : s4_half;
 
     // ------------------------------------------------------------------------
@@ -279,34 +275,52 @@ module ipr_xform_net16
 
     if (g == 0) begin : g_quad
 
-      logic [3:0]  l1_sel4;
-      logic [2:0]  l1_sel3;
-      logic [15:0] l1_v;
+      logic [1:0][SC-1:0][3:0] l1_sel4;
+      logic [1:0][SC-1:0][2:0] l1_sel3;
+      logic [15:0]             l1_v;
 
-      always_comb begin
-        if (in_quad) begin
-          l1_sel4 = in_adst ? 4'b1000 : 4'b0100;
-          l1_sel3 = 3'b100;
-        end else begin
-          l1_sel4 = half_in ? 4'b0010 : 4'b0001;
-          l1_sel3 = half_in ? 3'b010 : 3'b001;
+      // Each unit has SC copies of its set select, loaded a cycle ahead from
+      // the kind of the next vector: {port, 4-point ADST, 4-point DCT, B, A}.
+      // A 4x4 beat from the port is only known to be taken in its own cycle,
+      // so its copies hold the port code and port_adst, the row type that
+      // the coefficient buffer holds over the block, picks the set.
+      for (genvar u = 0; u < 2; u++) begin : g_l1_unit
+        for (genvar c = 0; c < SC; c++) begin : g_copy
+          logic [4:0] s0_set;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (rst || next_port) begin
+              s0_set <= 5'b10000;
+            end else if (next_quad) begin
+              s0_set <= next_adst ? 5'b01000 : 5'b00100;
+            end else begin
+              s0_set <= (G == 1 && next_half) ? 5'b00010 : 5'b00001;
+            end
+          end
+
+          assign l1_sel4[u][c] = {s0_set[3] | (s0_set[4] & port_adst),
+                                  s0_set[2] | (s0_set[4] & ~port_adst),
+                                  s0_set[1],
+                                  s0_set[0]};
+          assign l1_sel3[u][c] = {s0_set[4] | s0_set[3] | s0_set[2], s0_set[1], s0_set[0]};
         end
       end
 
-      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU0), .CUT(C1)) u_l1_ru0 (
-        .sel (l1_sel4), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
+      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU0), .CUT(C1), .COPIES(SC)) u_l1_ru0 (
+        .sel (l1_sel4[0]), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
       );
 
-      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU1), .CUT(C1)) u_l1_ru1 (
-        .sel (l1_sel4), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
+      ipr_xform_rot #(.NSET(4), .COEF(Q1_RU1), .CUT(C1), .COPIES(SC)) u_l1_ru1 (
+        .sel (l1_sel4[1]), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
       );
 
-      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU2), .CUT(C1)) u_l1_ru2 (
-        .sel (l1_sel3), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
+      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU2), .CUT(C1), .COPIES(SC)) u_l1_ru2 (
+        .sel (l1_sel3[0]), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
       );
 
-      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU3), .CUT(C1)) u_l1_ru3 (
-        .sel (l1_sel3), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
+      ipr_xform_rot #(.NSET(3), .COEF(Q1_RU3), .CUT(C1), .COPIES(SC)) u_l1_ru3 (
+        .sel (l1_sel3[1]), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
       );
 
       // x0 - x2 + x3 of the 4-point ADST, wrapped before its product
@@ -318,9 +332,10 @@ module ipr_xform_net16
 
     end else begin : g_pair
 
+      // The second half at 16 lanes always takes set B.
       logic [1:0] l1_sel;
 
-      assign l1_sel  = half_in ? 2'b10 : 2'b01;
+      assign l1_sel  = 2'b10;
       assign l1_vrow = '0;
 
       ipr_xform_rot #(.NSET(2), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
@@ -344,20 +359,25 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] s1_prow;
     logic [3:0][C1-1:0][29:0] s1_qrow;
     logic [C1-1:0][29:0]      s1_vrow;
-    cpa_t [7:0]               l1_cpa;
-    cpa_t [7:0]               s1_cpa;
-    lctl_t [7:0]              s1_lctl;
-
-    assign l1_cpa = l1_cpa_of(in_quad && g == 0, in_adst);
+    logic [7:0][1:0]          s1_ltype;
 
     always_ff @(posedge clk) begin
       s1_prow <= l1_prow;
       s1_qrow <= l1_qrow;
       s1_vrow <= l1_vrow;
-      for (int k = 0; k < 8; k++) begin
-        s1_cpa[k]  <= l1_cpa[k];
-        s1_lctl[k] <= lane_ctl(in_valid, {in_quad && (g == 0), in_adst}, k);
+    end
+
+    // Type copies {quad, adst} of the lanes, kept clear of the take decision
+    // of a 4x4 beat
+    for (genvar o = 0; o < 8; o++) begin : g_s1_lane
+      logic [1:0] s1_type_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s1_type_copy <= {in_quad && (g == 0), in_adst};
       end
+
+      assign s1_ltype[o] = s1_type_copy;
     end
 
     // ------------------------------------------------------------------------
@@ -365,7 +385,6 @@ module ipr_xform_net16
     // ------------------------------------------------------------------------
 
     logic [8:0][1:0][29:0] l2_cs;
-    cpa_t [7:0]            l2_cpa;
     rnd_t [8:0]            l2_rnd;
     logic [7:0][2:0]       l2_plo;
 
@@ -376,15 +395,17 @@ module ipr_xform_net16
 
     ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
 
+    // The pair sum of product k follows the type copy of lane k.
     always_comb begin
-      for (int k = 0; k < 8; k++) begin
-        l2_cpa[k] = s1_cpa[k];
-      end
       for (int k = 0; k < 9; k++) begin
         l2_rnd[k] = rounded(l2_cs[k]);
       end
       for (int k = 0; k < 8; k++) begin
-        l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], l2_cpa[k]);
+        logic [1:0] t;
+        cpa_t [7:0] cpa;
+        t         = s1_ltype[k];
+        cpa       = l1_cpa_of(t[1], t[0]);
+        l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], cpa[k]);
       end
     end
 
@@ -394,20 +415,21 @@ module ipr_xform_net16
 
     always_comb begin
       for (int o = 0; o < 8; o++) begin
-        hop_t op;
-        logic quad;
-        logic adst;
-        logic zcol;
-        quad = !s1_lctl[o].idle && s1_lctl[o].ctl[1];
-        adst = !s1_lctl[o].idle && s1_lctl[o].ctl[0];
-        op = h2_hop(quad, adst, o);
+        hop_t       op;
+        cpa_t [7:0] cpa;
+        logic       quad;
+        logic       adst;
+        logic       zcol;
+        {quad, adst} = s1_ltype[o];
+        op   = h2_hop(quad, adst, o);
+        cpa  = l1_cpa_of(quad, adst);
         zcol = quad && s1_col;
-        if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
+        if (op.a < 8 && cpa[op.a[2:0]].use2) begin
           l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
-                                l2_cpa[op.a[2:0]], zcol);
+                                cpa[op.a[2:0]], zcol);
         end else begin
-          l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && l2_cpa[op.a[2:0]].neg1),
-                              l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && l2_cpa[op.b[2:0]].neg1),
+          l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
+                              l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1),
                               op.useb, zcol);
         end
       end
@@ -446,49 +468,68 @@ module ipr_xform_net16
       end
     end
 
-    logic [7:0][15:0] s3_lane;
-    logic [1:0]       s3_sel0;
-    logic [3:0]       s3_sel1;
+    logic [7:0][15:0]   s3_lane;
+    logic [SC-1:0][1:0] s3_sel0;
+    logic [SC-1:0][3:0] s3_sel1;
 
     always_ff @(posedge clk) begin
       s3_lane <= l3_out;
-      s3_sel0 <= s2_sel0;
-      s3_sel1 <= s2_sel1;
+    end
+
+    for (genvar c = 0; c < SC; c++) begin : g_s3_sel
+      logic [1:0] s3_sel0_copy;
+      logic [3:0] s3_sel1_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s3_sel0_copy <= s2_sel0;
+        s3_sel1_copy <= s2_sel1;
+      end
+
+      assign s3_sel0[c] = s3_sel0_copy;
+      assign s3_sel1[c] = s3_sel1_copy;
     end
 
     // ------------------------------------------------------------------------
     // Stage 4: second rotations, first levels
     // ------------------------------------------------------------------------
 
-    logic [1:0]               l4_sel0;
-    logic [3:0]               l4_sel1;
+    logic [SC-1:0][1:0]       l4_sel0;
+    logic [SC-1:0][3:0]       l4_sel1;
     logic [1:0][C2-1:0][29:0] l4_prow;
     logic [1:0][C2-1:0][29:0] l4_qrow;
 
     assign l4_sel0 = s3_sel0;
     assign l4_sel1 = s3_sel1;
 
-    ipr_xform_rot #(.NSET(2), .COEF(L3_RU0), .CUT(C2)) u_l4_ru0 (
+    ipr_xform_rot #(.NSET(2), .COEF(L3_RU0), .CUT(C2), .COPIES(SC)) u_l4_ru0 (
       .sel (l4_sel0), .a (s3_lane[0]), .b (s3_lane[1]), .p_rows (l4_prow[0]), .q_rows (l4_qrow[0])
     );
 
-    ipr_xform_rot #(.NSET(4), .COEF(L3_RU1), .CUT(C2)) u_l4_ru1 (
+    ipr_xform_rot #(.NSET(4), .COEF(L3_RU1), .CUT(C2), .COPIES(SC)) u_l4_ru1 (
       .sel (l4_sel1), .a (s3_lane[2]), .b (s3_lane[3]), .p_rows (l4_prow[1]), .q_rows (l4_qrow[1])
     );
 
     logic [1:0][C2-1:0][29:0] s4_prow;
     logic [1:0][C2-1:0][29:0] s4_qrow;
     logic [3:0][15:0]         s4_pass;
-    cpa_t [3:0]               s4_cpa;
-    lctl_t [7:0]              s4_lctl;
+    logic [7:0][1:0]          s4_ltype;
+
+    // Type copies {adst, second half} of the lanes
+    for (genvar o = 0; o < 8; o++) begin : g_s4_lane
+      logic [1:0] s4_type_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s4_type_copy <= {s3_adst, (G == 2) ? 1'(g) : s3_half};
+      end
+
+      assign s4_ltype[o] = s4_type_copy;
+    end
 
     always_ff @(posedge clk) begin
       s4_prow <= l4_prow;
       s4_qrow <= l4_qrow;
-      s4_cpa <= pair_cpa(s3_adst, 1'b0);
-      for (int o = 0; o < 8; o++) begin
-        s4_lctl[o] <= lane_ctl(s3_valid, {s3_adst, (G == 2) ? 1'(g) : s3_half}, o);
-      end
       for (int j = 0; j < 4; j++) begin
         s4_pass[j] <= s3_lane[4+j];
       end
@@ -499,7 +540,6 @@ module ipr_xform_net16
     // ------------------------------------------------------------------------
 
     logic [3:0][1:0][29:0] l5_cs;
-    cpa_t [3:0]            l5_cpa;
     rnd_t [3:0]            l5_rnd;
     logic [3:0][2:0]       l5_plo;
 
@@ -508,13 +548,15 @@ module ipr_xform_net16
       ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
     end
 
+    // The pair sum of product k follows the type copy of lane k.
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        l5_cpa[k] = s4_cpa[k];
-      end
-      for (int k = 0; k < 4; k++) begin
+        logic [1:0] t;
+        cpa_t [3:0] cpa;
+        t         = s4_ltype[k];
+        cpa       = pair_cpa(t[1], 1'b0);
         l5_rnd[k] = rounded(l5_cs[k]);
-        l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], l5_cpa[k]);
+        l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], cpa[k]);
       end
     end
 
@@ -526,7 +568,7 @@ module ipr_xform_net16
 
     always_comb begin
       for (int o = 0; o < 8; o++) begin
-        l5_hop[o] = h4_hop(s4_lctl[o].idle ? 2'b00 : s4_lctl[o].ctl[1:0], o);
+        l5_hop[o] = h4_hop(s4_ltype[o], o);
       end
       for (int k = 0; k < 4; k++) begin
         l5_val[k] = l5_rnd[k];
@@ -535,14 +577,18 @@ module ipr_xform_net16
         l5_val[4+j] = plain(s4_pass[j]);
       end
       for (int o = 0; o < 8; o++) begin
-        hop_t op;
-        op = l5_hop[o];
-        if (op.a < 4 && l5_cpa[op.a[1:0]].use2) begin
+        hop_t       op;
+        logic [1:0] t;
+        cpa_t [3:0] cpa;
+        op  = l5_hop[o];
+        t   = s4_ltype[o];
+        cpa = pair_cpa(t[1], 1'b0);
+        if (op.a < 4 && cpa[op.a[1:0]].use2) begin
           l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
-                                l5_cpa[op.a[1:0]], 1'b0);
+                                cpa[op.a[1:0]], 1'b0);
         end else begin
-          l5_ops[o] = prep_bf(l5_val[op.a[2:0]], op.a < 4, op.nega ^ (op.a < 4 && l5_cpa[op.a[1:0]].neg1),
-                              l5_val[op.b[2:0]], op.b < 4, op.negb ^ (op.b < 4 && l5_cpa[op.b[1:0]].neg1),
+          l5_ops[o] = prep_bf(l5_val[op.a[2:0]], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
+                              l5_val[op.b[2:0]], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1),
                               op.useb, 1'b0);
         end
       end
@@ -568,29 +614,39 @@ module ipr_xform_net16
       end
     end
 
-    logic [7:0][15:0] s6_lane;
-    logic [2:0]       s6_sel;
+    logic [7:0][15:0]   s6_lane;
+    logic [SC-1:0][2:0] s6_sel;
 
     always_ff @(posedge clk) begin
       s6_lane <= l6_out;
-      s6_sel  <= s5_sel;
+    end
+
+    for (genvar c = 0; c < SC; c++) begin : g_s6_sel
+      logic [2:0] s6_sel_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s6_sel_copy <= s5_sel;
+      end
+
+      assign s6_sel[c] = s6_sel_copy;
     end
 
     // ------------------------------------------------------------------------
     // Stage 7: third rotations, first levels
     // ------------------------------------------------------------------------
 
-    logic [2:0]               l7_sel;
+    logic [SC-1:0][2:0]       l7_sel;
     logic [1:0][C2-1:0][29:0] l7_prow;
     logic [1:0][C2-1:0][29:0] l7_qrow;
 
     assign l7_sel = s6_sel;
 
-    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2)) u_l7_ru0 (
+    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2), .COPIES(SC)) u_l7_ru0 (
       .sel (l7_sel), .a (s6_lane[0]), .b (s6_lane[1]), .p_rows (l7_prow[0]), .q_rows (l7_qrow[0])
     );
 
-    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2)) u_l7_ru1 (
+    ipr_xform_rot #(.NSET(3), .COEF(L5_RU), .CUT(C2), .COPIES(SC)) u_l7_ru1 (
       .sel (l7_sel), .a (s6_lane[2]), .b (s6_lane[3]), .p_rows (l7_prow[1]), .q_rows (l7_qrow[1])
     );
 
@@ -628,25 +684,23 @@ module ipr_xform_net16
   typedef lane_t [7:0] crossr_t;
 
   // One cross half from the carry-save products of rotation k of each half
-  // and two pass values of each half
+  // and two pass values of each half. Lane i takes its type {adst, second
+  // cross half} from its own copy, and so does the pair sum of product i.
   function automatic crossr_t cross_round(input logic [3:0][29:0] sum, input logic [3:0][29:0] carry,
-                                          input logic [3:0][15:0] pass, input logic adst,
-                                          input logic sub);
+                                          input logic [3:0][15:0] pass, input logic [7:0][1:0] ltype);
     logic [3:0][1:0][29:0] cs;
-    cpa_t [3:0]            c;
-    hop_t [7:0]            o;
     rnd_t [3:0]            r;
     logic [3:0][2:0]       lo;
     rnd_t [7:0]            v;
     crossr_t               ops;
-    c = pair_cpa(adst, sub);
-    for (int i = 0; i < 8; i++) begin
-      o[i] = h6_hop({adst, sub}, i);
-    end
     for (int k = 0; k < 4; k++) begin
       cs[k] = {carry[k], sum[k]};
     end
     for (int k = 0; k < 4; k++) begin
+      logic [1:0] t;
+      cpa_t [3:0] c;
+      t     = ltype[k];
+      c     = pair_cpa(t[1], t[0]);
       r[k]  = rounded(cs[k]);
       lo[k] = pair_low(cs[k], cs[k^3], c[k]);
       v[k]  = r[k];
@@ -655,12 +709,18 @@ module ipr_xform_net16
       v[4+j] = plain(pass[j]);
     end
     for (int i = 0; i < 8; i++) begin
-      if (o[i].a < 4 && c[o[i].a[1:0]].use2) begin
-        ops[i] = prep_pair(r[o[i].a[1:0]], r[o[i].a[1:0] ^ 2'd3], lo[o[i].a[1:0]], c[o[i].a[1:0]], 1'b0);
+      logic [1:0] t;
+      cpa_t [3:0] c;
+      hop_t       o;
+      t = ltype[i];
+      c = pair_cpa(t[1], t[0]);
+      o = h6_hop(t, i);
+      if (o.a < 4 && c[o.a[1:0]].use2) begin
+        ops[i] = prep_pair(r[o.a[1:0]], r[o.a[1:0] ^ 2'd3], lo[o.a[1:0]], c[o.a[1:0]], 1'b0);
       end else begin
-        ops[i] = prep_bf(v[o[i].a[2:0]], o[i].a < 4, o[i].nega ^ (o[i].a < 4 && c[o[i].a[1:0]].neg1),
-                         v[o[i].b[2:0]], o[i].b < 4, o[i].negb ^ (o[i].b < 4 && c[o[i].b[1:0]].neg1),
-                         o[i].useb, 1'b0);
+        ops[i] = prep_bf(v[o.a[2:0]], o.a < 4, o.nega ^ (o.a < 4 && c[o.a[1:0]].neg1),
+                         v[o.b[2:0]], o.b < 4, o.negb ^ (o.b < 4 && c[o.b[1:0]].neg1),
+                         o.useb, 1'b0);
       end
     end
     return ops;
@@ -711,8 +771,8 @@ module ipr_xform_net16
       s8_sub      <= 1'b0;
       s8_col      <= s7_col;
       s8_tag      <= s7_tag;
-      s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, s7_adst, 1'b0);
-      s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, s7_adst, 1'b1);
+      s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, {8{s7_adst, 1'b0}});
+      s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, {8{s7_adst, 1'b1}});
     end
 
   end else begin : g_cross_fold
@@ -731,32 +791,82 @@ module ipr_xform_net16
     logic [TW-1:0]    s8_held_tag;
 
     logic             first_half;
-    lctl_t [4:0]      s7_lfold;
+    logic             next_first;
+    logic [4:0]       s7_lfold;
+    logic [7:0][1:0]  s7_ltype;
+    logic [4:0]       s7_load_a;
+    logic [2:0]       s7_load_b;
     logic [3:0][29:0] x_sum;
     logic [3:0][29:0] x_carry;
     logic [3:0][15:0] x_pass;
 
     assign first_half = s7_valid & s7_half;
+    assign next_first = s6_valid & s6_half;
 
-    // Copies of the half bit for the operand choice, one per product pair
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 5; k++) begin
-        s7_lfold[k] <= lane_ctl(s6_valid, {1'b0, s6_half}, k);
+    // Type {adst, second cross half} of the cross half formed in stage 8,
+    // one copy for each lane: the slot's type for the first cross half, the
+    // held one for the second
+    for (genvar i = 0; i < 8; i++) begin : g_type
+      logic [1:0] s7_type_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (next_first) begin
+          s7_type_copy <= {s6_adst, 1'b0};
+        end else begin
+          s7_type_copy <= {first_half ? s7_adst : s8_held_adst, 1'b1};
+        end
       end
+
+      assign s7_ltype[i] = s7_type_copy;
+    end
+
+    // Loads of the held halves, one copy for each held product pair and one
+    // for the pass values: products 0 to 3 and the pass values of half A,
+    // products 2 and 3 and the pass values of half B
+    for (genvar k = 0; k < 5; k++) begin : g_load_a
+      logic s7_load_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s7_load_copy <= !rst && s6_valid && !s6_half;
+      end
+
+      assign s7_load_a[k] = s7_load_copy;
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_load_b
+      logic s7_load_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s7_load_copy <= !rst && next_first;
+      end
+
+      assign s7_load_b[k] = s7_load_copy;
+    end
+
+    // Copies of the first-half bit for the operand choice, one per product
+    // pair and one for the pass values
+    for (genvar k = 0; k < 5; k++) begin : g_fold
+      logic s7_fold_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s7_fold_copy <= next_first;
+      end
+
+      assign s7_lfold[k] = s7_fold_copy;
     end
 
     always_comb begin
       for (int k = 0; k < 2; k++) begin
-        logic fa;
-        logic fb;
-        fa = !s7_lfold[k].idle && s7_lfold[k].ctl[0];
-        fb = !s7_lfold[k+2].idle && s7_lfold[k+2].ctl[0];
-        x_sum[k]     = fa ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
-        x_carry[k]   = fa ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
-        x_sum[k+2]   = fb ? l8_sum[0][k] : s8_held_b_sum[k];
-        x_carry[k+2] = fb ? l8_carry[0][k] : s8_held_b_carry[k];
+        x_sum[k]     = s7_lfold[k] ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
+        x_carry[k]   = s7_lfold[k] ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
+        x_sum[k+2]   = s7_lfold[k+2] ? l8_sum[0][k] : s8_held_b_sum[k];
+        x_carry[k+2] = s7_lfold[k+2] ? l8_carry[0][k] : s8_held_b_carry[k];
       end
-      if (!s7_lfold[4].idle && s7_lfold[4].ctl[0]) begin
+      if (s7_lfold[4]) begin
         x_pass = {l8_pass[0][1], l8_pass[0][0], s8_held_a_pass[1], s8_held_a_pass[0]};
       end else begin
         x_pass = {s8_held_b_pass[1], s8_held_b_pass[0], s8_held_a_pass[3], s8_held_a_pass[2]};
@@ -774,24 +884,34 @@ module ipr_xform_net16
     end
 
     always_ff @(posedge clk) begin
-      if (s7_valid && !s7_half) begin
-        s8_held_a_sum   <= l8_sum[0];
-        s8_held_a_carry <= l8_carry[0];
-        s8_held_a_pass  <= l8_pass[0];
+      for (int k = 0; k < 4; k++) begin
+        if (s7_load_a[k]) begin
+          s8_held_a_sum[k]   <= l8_sum[0][k];
+          s8_held_a_carry[k] <= l8_carry[0][k];
+        end
+      end
+      if (s7_load_a[4]) begin
+        s8_held_a_pass <= l8_pass[0];
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (s7_load_b[k]) begin
+          s8_held_b_sum[k]   <= l8_sum[0][k+2];
+          s8_held_b_carry[k] <= l8_carry[0][k+2];
+        end
+      end
+      if (s7_load_b[2]) begin
+        s8_held_b_pass <= l8_pass[0][3:2];
       end
       if (first_half) begin
-        s8_held_b_sum   <= l8_sum[0][3:2];
-        s8_held_b_carry <= l8_carry[0][3:2];
-        s8_held_b_pass  <= l8_pass[0][3:2];
-        s8_held_adst    <= s7_adst;
-        s8_held_col     <= s7_col;
-        s8_held_tag     <= s7_tag;
+        s8_held_adst <= s7_adst;
+        s8_held_col  <= s7_col;
+        s8_held_tag  <= s7_tag;
       end
       s8_adst     <= first_half ? s7_adst : s8_held_adst;
       s8_sub      <= ~first_half;
       s8_col      <= first_half ? s7_col : s8_held_col;
       s8_tag      <= first_half ? s7_tag : s8_held_tag;
-      s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, first_half ? s7_adst : s8_held_adst, ~first_half);
+      s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, s7_ltype);
     end
 
   end
@@ -800,14 +920,14 @@ module ipr_xform_net16
   // Stage 9: butterflies across the halves
   // ==========================================================================
 
-  logic                    s9_valid;
-  logic                    s9_adst;
-  logic                    s9_sub;
-  logic                    s9_col;
-  logic [TW-1:0]           s9_tag;
-  logic [G-1:0][7:0][15:0] s9_lane;
-  logic [G-1:0][1:0]       s9_sel0;
-  logic [G-1:0][1:0]       s9_sel1;
+  logic                      s9_valid;
+  logic                      s9_adst;
+  logic                      s9_sub;
+  logic                      s9_col;
+  logic [TW-1:0]             s9_tag;
+  logic [G-1:0][7:0][15:0]   s9_lane;
+  logic [G-1:0][SC-1:0][1:0] s9_sel0;
+  logic [G-1:0][SC-1:0][1:0] s9_sel1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -823,11 +943,27 @@ module ipr_xform_net16
     s9_col  <= s8_col;
     s9_tag  <= s8_tag;
     for (int c = 0; c < G; c++) begin
-      logic sub;
-      sub = (G == 2) ? 1'(c) : s8_sub;
       s9_lane[c] <= cross_sum(s8_cross[c]);
-      s9_sel0[c] <= (s8_adst && !sub) ? 2'b10 : 2'b01;
-      s9_sel1[c] <= (s8_adst && sub) ? 2'b10 : 2'b01;
+    end
+  end
+
+  for (genvar c = 0; c < G; c++) begin : g_s9_sel
+    logic sub;
+
+    assign sub = (G == 2) ? 1'(c) : s8_sub;
+
+    for (genvar k = 0; k < SC; k++) begin : g_copy
+      logic [1:0] s9_sel0_copy;
+      logic [1:0] s9_sel1_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s9_sel0_copy <= (s8_adst && !sub) ? 2'b10 : 2'b01;
+        s9_sel1_copy <= (s8_adst && sub) ? 2'b10 : 2'b01;
+      end
+
+      assign s9_sel0[c][k] = s9_sel0_copy;
+      assign s9_sel1[c][k] = s9_sel1_copy;
     end
   end
 
@@ -876,19 +1012,19 @@ module ipr_xform_net16
   for (genvar c = 0; c < G; c++) begin : g_last
 
     // Stage 10: rotations, first levels
-    logic [1:0]               l10_sel0;
-    logic [1:0]               l10_sel1;
+    logic [SC-1:0][1:0]       l10_sel0;
+    logic [SC-1:0][1:0]       l10_sel1;
     logic [1:0][C2-1:0][29:0] l10_prow;
     logic [1:0][C2-1:0][29:0] l10_qrow;
 
     assign l10_sel0 = s9_sel0[c];
     assign l10_sel1 = s9_sel1[c];
 
-    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2)) u_l10_ru0 (
+    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2), .COPIES(SC)) u_l10_ru0 (
       .sel (l10_sel0), .a (s9_lane[c][0]), .b (s9_lane[c][1]), .p_rows (l10_prow[0]), .q_rows (l10_qrow[0])
     );
 
-    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2)) u_l10_ru1 (
+    ipr_xform_rot #(.NSET(2), .COEF(L7_RU), .CUT(C2), .COPIES(SC)) u_l10_ru1 (
       .sel (l10_sel1), .a (s9_lane[c][2]), .b (s9_lane[c][3]), .p_rows (l10_prow[1]), .q_rows (l10_qrow[1])
     );
 
@@ -941,16 +1077,27 @@ module ipr_xform_net16
 
     rnd_t [7:0]       s11_op;
     logic [7:0]       s11_round;
-    logic             s11_odd;
-    logic             s11_half;
+    logic [7:0]       s11_odd;
+    logic [7:0]       s11_half;
 
     always_ff @(posedge clk) begin
       for (int k = 0; k < 8; k++) begin
         s11_op[k]    <= l11_val[l11_pick[k]];
         s11_round[k] <= (l11_pick[k] < 4);
       end
-      s11_odd  <= s10_adst;
-      s11_half <= sub_s10;
+    end
+
+    // Type copies of the output lanes
+    for (genvar k = 0; k < 8; k++) begin : g_s11_lane
+      logic [1:0] s11_type_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s11_type_copy <= {s10_adst, sub_s10};
+      end
+
+      assign s11_odd[k]  = s11_type_copy[1];
+      assign s11_half[k] = s11_type_copy[0];
     end
 
     // Stage 12 logic: results in the lane order of the receivers. The 32-point
@@ -964,8 +1111,8 @@ module ipr_xform_net16
     always_comb begin
       for (int k = 0; k < 8; k++) begin
         rnd_t e;
-        e = plain(s11_half ? even16[POS_B[4*k +: 4]] : even16[POS_A[4*k +: 4]]);
-        if (s11_odd) begin
+        e = plain(s11_half[k] ? even16[POS_B[4*k +: 4]] : even16[POS_A[4*k +: 4]]);
+        if (s11_odd[k]) begin
           l12_out[k]   = butterfly(s11_op[k], s11_round[k], 1'b0, '0, 1'b0, 1'b0, 1'b0);
           l12_out[8+k] = 16'd0;
         end else begin

@@ -10,6 +10,10 @@ module ipr_xform_net8
   input  logic              clk,
   input  logic              rst,
 
+  input  logic              next_port,
+  input  n8_mode_t          next_mode,
+  input  logic              port_adst,
+
   input  logic              in_valid,
   input  n8_mode_t          in_mode,
   input  n8_final_t         in_final,
@@ -66,24 +70,12 @@ module ipr_xform_net8
     endcase
   endfunction
 
-  // One copy of the mode for each lane of a stage, so that no mode register
-  // drives every lane. An empty stage holds a value of its own in each copy,
-  // which keeps the copies apart in synthesis.
-  typedef struct packed {
-    logic     idle;
-    n8_mode_t mode;
-  } lmode_t;
-
-  function automatic lmode_t lane_mode(input logic valid, input n8_mode_t mode, input int o);
-    lmode_t m;
-    m.idle = !valid;
-    if (valid) begin
-      m.mode = mode;
-    end else begin
-      m.mode = n8_mode_t'(o);
-    end
-    return m;
-  endfunction
+  // Control that steers many gates is held in register copies, SC of them
+  // for a rotation unit's set select and one for each lane otherwise, so
+  // that no control register drives a whole stage. The copies carry keep,
+  // which stops synthesis from merging them again, and load whether or not
+  // a vector enters.
+  localparam int SC = 8;
 
   // ==========================================================================
   // Stage 1: first rotations, first levels of their trees
@@ -96,34 +88,62 @@ module ipr_xform_net8
   localparam logic [63:0]  L1_V   = coef_set(13377, 0, 0, 0);
   localparam int           C1     = CUT_FIRST;
 
-  logic [2:0]                  l1_sel;
+  // Constant sets of a mode: {port, set 2, set 1, set 0}
+  function automatic logic [3:0] l1_set_of(input logic port, input n8_mode_t mode);
+    if (port) begin
+      return 4'b1000;
+    end
+    case (mode)
+      N8_ODD8, N8_ADST8: return 4'b0010;
+      N8_ADST4:          return 4'b0100;
+      default:           return 4'b0001;
+    endcase
+  endfunction
+
+  logic [3:0][SC-1:0][2:0]     l1_sel;
   logic [3:0][C1-1:0][29:0]    l1_prow;
   logic [3:0][C1-1:0][29:0]    l1_qrow;
   logic [15:0]                 l1_v;
   logic [C1-1:0][29:0]         l1_vrow;
 
-  always_comb begin
-    case (in_mode)
-      N8_ODD8, N8_ADST8: l1_sel = 3'b010;
-      N8_ADST4:          l1_sel = 3'b100;
-      default:           l1_sel = 3'b001;
-    endcase
+  // Each unit has SC copies of its set select, loaded a cycle ahead from the
+  // kind of the next vector, so that the select comes from registers alone.
+  // A 4x4 beat from the port is only known to be taken in its own cycle: its
+  // copies hold the port code, and port_adst, the row type that the
+  // coefficient buffer holds over the block, picks the set.
+  for (genvar u = 0; u < 4; u++) begin : g_l1_unit
+    for (genvar c = 0; c < SC; c++) begin : g_copy
+      logic [3:0] s0_set;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          s0_set <= 4'b1000;
+        end else begin
+          s0_set <= l1_set_of(next_port, next_mode);
+        end
+      end
+
+      assign l1_sel[u][c] = {s0_set[2] | (s0_set[3] & port_adst),
+                             s0_set[1],
+                             s0_set[0] | (s0_set[3] & ~port_adst)};
+    end
   end
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
-    .sel (l1_sel), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU0), .CUT(C1), .COPIES(SC)) u_l1_ru0 (
+    .sel (l1_sel[0]), .a (in_lanes[0]), .b (in_lanes[1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU1), .CUT(C1)) u_l1_ru1 (
-    .sel (l1_sel), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU1), .CUT(C1), .COPIES(SC)) u_l1_ru1 (
+    .sel (l1_sel[1]), .a (in_lanes[2]), .b (in_lanes[3]), .p_rows (l1_prow[1]), .q_rows (l1_qrow[1])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU2), .CUT(C1)) u_l1_ru2 (
-    .sel (l1_sel), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU2), .CUT(C1), .COPIES(SC)) u_l1_ru2 (
+    .sel (l1_sel[2]), .a (in_lanes[4]), .b (in_lanes[5]), .p_rows (l1_prow[2]), .q_rows (l1_qrow[2])
   );
 
-  ipr_xform_rot #(.NSET(3), .COEF(L1_RU3), .CUT(C1)) u_l1_ru3 (
-    .sel (l1_sel), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
+  ipr_xform_rot #(.NSET(3), .COEF(L1_RU3), .CUT(C1), .COPIES(SC)) u_l1_ru3 (
+    .sel (l1_sel[3]), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
   );
 
   // The 4-point ADST scales x0 - x2 + x3 after wrapping it, so that sum
@@ -142,8 +162,7 @@ module ipr_xform_net8
   logic [3:0][C1-1:0][29:0] s1_prow;
   logic [3:0][C1-1:0][29:0] s1_qrow;
   logic [C1-1:0][29:0]      s1_vrow;
-  cpa_t [7:0]               s1_cpa;
-  lmode_t [7:0]             s1_lmode;
+  n8_mode_t [7:0]           s1_lmode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,10 +180,18 @@ module ipr_xform_net8
     s1_prow  <= l1_prow;
     s1_qrow  <= l1_qrow;
     s1_vrow  <= l1_vrow;
-    s1_cpa   <= l1_cpa_of(in_mode);
-    for (int o = 0; o < 8; o++) begin
-      s1_lmode[o] <= lane_mode(in_valid, in_mode, o);
+  end
+
+  // Mode copies of the lanes, kept clear of the take decision of a 4x4 beat
+  for (genvar o = 0; o < 8; o++) begin : g_s1_lane
+    n8_mode_t s1_mode_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s1_mode_copy <= in_mode;
     end
+
+    assign s1_lmode[o] = s1_mode_copy;
   end
 
   // ==========================================================================
@@ -174,7 +201,6 @@ module ipr_xform_net8
   logic [8:0][1:0][29:0] l2_cs;
   rnd_t [8:0]            l2_rnd;
   logic [7:0][2:0]       l2_plo;
-  cpa_t [7:0]            l2_cpa;
 
   for (genvar r = 0; r < 4; r++) begin : g_l2
     ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_p (.rows (s1_prow[r]), .out (l2_cs[2*r]));
@@ -183,20 +209,22 @@ module ipr_xform_net8
 
   ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
 
+  // The pair sum of product k follows the mode copy of lane k.
   always_comb begin
-    l2_cpa = s1_cpa;
     for (int k = 0; k < 9; k++) begin
       l2_rnd[k] = rounded(l2_cs[k]);
     end
     for (int k = 0; k < 8; k++) begin
-      l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], l2_cpa[k]);
+      cpa_t [7:0] cpa;
+      cpa       = l1_cpa_of(n8_mode_t'(s1_lmode[k]));
+      l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], cpa[k]);
     end
   end
 
-  // Add of stage 3 lane o for its mode, that of the DCT for an idle lane
-  function automatic hop_t l3_hop(input lmode_t lm, input int o);
+  // Add of stage 3 lane o for its mode
+  function automatic hop_t l3_hop(input n8_mode_t mode, input int o);
     hop_t [0:7] t;
-    case (lm.idle ? N8_DCT8 : lm.mode)
+    case (mode)
       N8_ODD8:  t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
                      h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
       N8_ADST8: t = {p(3), p(2), p(6), p(7), p(1), p(0), p(5), p(4)};
@@ -214,18 +242,20 @@ module ipr_xform_net8
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      hop_t     op;
-      logic     zcol;
-      n8_mode_t m;
-      m = s1_lmode[o].mode;
-      op = l3_hop(s1_lmode[o], o);
+      hop_t       op;
+      cpa_t [7:0] cpa;
+      logic       zcol;
+      n8_mode_t   m;
+      m    = n8_mode_t'(s1_lmode[o]);
+      op   = l3_hop(m, o);
+      cpa  = l1_cpa_of(m);
       zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col;
-      if (op.a < 8 && l2_cpa[op.a[2:0]].use2) begin
+      if (op.a < 8 && cpa[op.a[2:0]].use2) begin
         l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
-                              l2_cpa[op.a[2:0]], zcol);
+                              cpa[op.a[2:0]], zcol);
       end else begin
-        l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && l2_cpa[op.a[2:0]].neg1),
-                            l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && l2_cpa[op.b[2:0]].neg1),
+        l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
+                            l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1),
                             op.useb, zcol);
       end
     end
@@ -285,9 +315,9 @@ module ipr_xform_net8
   n8_final_t        s3_final;
   logic             s3_col;
   logic [TW-1:0]    s3_tag;
-  logic [7:0][15:0] s3_lane;
-  logic [1:0]       s3_sel0;
-  logic [1:0]       s3_sel1;
+  logic [7:0][15:0]       s3_lane;
+  logic [SC-1:0][1:0]     s3_sel0;
+  logic [SC-1:0][1:0]     s3_sel1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,8 +333,20 @@ module ipr_xform_net8
     s3_col   <= s2_col;
     s3_tag   <= s2_tag;
     s3_lane  <= l3_out;
-    s3_sel0  <= s2_sel0;
-    s3_sel1  <= s2_sel1;
+  end
+
+  for (genvar c = 0; c < SC; c++) begin : g_s3_sel
+    logic [1:0] s3_sel0_copy;
+    logic [1:0] s3_sel1_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_sel0_copy <= s2_sel0;
+      s3_sel1_copy <= s2_sel1;
+    end
+
+    assign s3_sel0[c] = s3_sel0_copy;
+    assign s3_sel1[c] = s3_sel1_copy;
   end
 
   // ==========================================================================
@@ -315,19 +357,19 @@ module ipr_xform_net8
   localparam logic [127:0] L4_RU1 = {rot_set(56), rot_set(8)};
   localparam int           C2     = CUT_LATER;
 
-  logic [1:0]               l4_sel0;
-  logic [1:0]               l4_sel1;
+  logic [SC-1:0][1:0]       l4_sel0;
+  logic [SC-1:0][1:0]       l4_sel1;
   logic [1:0][C2-1:0][29:0] l4_prow;
   logic [1:0][C2-1:0][29:0] l4_qrow;
 
   assign l4_sel0 = s3_sel0;
   assign l4_sel1 = s3_sel1;
 
-  ipr_xform_rot #(.NSET(2), .COEF(L4_RU0), .CUT(C2)) u_l4_ru0 (
+  ipr_xform_rot #(.NSET(2), .COEF(L4_RU0), .CUT(C2), .COPIES(SC)) u_l4_ru0 (
     .sel (l4_sel0), .a (s3_lane[0]), .b (s3_lane[1]), .p_rows (l4_prow[0]), .q_rows (l4_qrow[0])
   );
 
-  ipr_xform_rot #(.NSET(2), .COEF(L4_RU1), .CUT(C2)) u_l4_ru1 (
+  ipr_xform_rot #(.NSET(2), .COEF(L4_RU1), .CUT(C2), .COPIES(SC)) u_l4_ru1 (
     .sel (l4_sel1), .a (s3_lane[2]), .b (s3_lane[3]), .p_rows (l4_prow[1]), .q_rows (l4_qrow[1])
   );
 
@@ -339,8 +381,7 @@ module ipr_xform_net8
   logic [1:0][C2-1:0][29:0] s4_prow;
   logic [1:0][C2-1:0][29:0] s4_qrow;
   logic [5:0][15:0]         s4_pass;
-  cpa_t [3:0]               s4_cpa;
-  lmode_t [7:0]             s4_lmode;
+  n8_mode_t [7:0]           s4_lmode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,13 +398,20 @@ module ipr_xform_net8
     s4_tag   <= s3_tag;
     s4_prow  <= l4_prow;
     s4_qrow  <= l4_qrow;
-    s4_cpa   <= l2_cpa_of(s3_mode);
-    for (int o = 0; o < 8; o++) begin
-      s4_lmode[o] <= lane_mode(s3_valid, s3_mode, o);
-    end
     for (int j = 0; j < 6; j++) begin
       s4_pass[j] <= s3_lane[2+j];
     end
+  end
+
+  for (genvar o = 0; o < 8; o++) begin : g_s4_lane
+    n8_mode_t s4_mode_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s4_mode_copy <= s3_mode;
+    end
+
+    assign s4_lmode[o] = s4_mode_copy;
   end
 
   // ==========================================================================
@@ -373,25 +421,26 @@ module ipr_xform_net8
   logic [3:0][1:0][29:0] l5_cs;
   rnd_t [3:0]            l5_rnd;
   logic [3:0][2:0]       l5_plo;
-  cpa_t [3:0]            l5_cpa;
 
   for (genvar r = 0; r < 2; r++) begin : g_l5
     ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_p (.rows (s4_prow[r]), .out (l5_cs[2*r]));
     ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
   end
 
+  // The pair sum of product k follows the mode copy of lane k.
   always_comb begin
-    l5_cpa = s4_cpa;
     for (int k = 0; k < 4; k++) begin
+      cpa_t [3:0] cpa;
+      cpa       = l2_cpa_of(n8_mode_t'(s4_lmode[k]));
       l5_rnd[k] = rounded(l5_cs[k]);
-      l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], l5_cpa[k]);
+      l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], cpa[k]);
     end
   end
 
-  // Add of stage 6 lane o for its mode, that of the DCT for an idle lane
-  function automatic hop_t l6_hop(input lmode_t lm, input int o);
+  // Add of stage 6 lane o for its mode
+  function automatic hop_t l6_hop(input n8_mode_t mode, input int o);
     hop_t [0:7] t;
-    case (lm.idle ? N8_DCT8 : lm.mode)
+    case (mode)
       N8_ODD8:  t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(9, 1, 8, -1), h(6, 1, 7, -1),
                      h(6, 1, 7, 1), h(0, 1, 2, 1), h(3, 1, 1, 1), h(8, 1, 9, 1)};
       N8_ADST8: t = {h(6, 1, 8, -1), h(9, 1, 7, -1), p(2), p(3),
@@ -410,7 +459,7 @@ module ipr_xform_net8
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      l5_hop[o] = l6_hop(s4_lmode[o], o);
+      l5_hop[o] = l6_hop(n8_mode_t'(s4_lmode[o]), o);
     end
     for (int k = 0; k < 4; k++) begin
       l5_val[k] = l5_rnd[k];
@@ -419,14 +468,16 @@ module ipr_xform_net8
       l5_val[4+j] = plain(s4_pass[j]);
     end
     for (int o = 0; o < 8; o++) begin
-      hop_t op;
-      op = l5_hop[o];
-      if (op.a < 4 && l5_cpa[op.a[1:0]].use2) begin
+      hop_t       op;
+      cpa_t [3:0] cpa;
+      op  = l5_hop[o];
+      cpa = l2_cpa_of(n8_mode_t'(s4_lmode[o]));
+      if (op.a < 4 && cpa[op.a[1:0]].use2) begin
         l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
-                              l5_cpa[op.a[1:0]], 1'b0);
+                              cpa[op.a[1:0]], 1'b0);
       end else begin
-        l5_ops[o] = prep_bf(l5_val[op.a], op.a < 4, op.nega ^ (op.a < 4 && l5_cpa[op.a[1:0]].neg1),
-                            l5_val[op.b], op.b < 4, op.negb ^ (op.b < 4 && l5_cpa[op.b[1:0]].neg1),
+        l5_ops[o] = prep_bf(l5_val[op.a], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
+                            l5_val[op.b], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1),
                             op.useb, 1'b0);
       end
     end
@@ -514,7 +565,7 @@ module ipr_xform_net8
   logic [1:0][C2-1:0][29:0] s7_prow;
   logic [1:0][C2-1:0][29:0] s7_qrow;
   logic [7:0][15:0]         s7_pass;
-  lmode_t [7:0]             s7_lmode;
+  n8_mode_t [7:0]           s7_lmode;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -531,9 +582,17 @@ module ipr_xform_net8
     s7_prow  <= l7_prow;
     s7_qrow  <= l7_qrow;
     s7_pass  <= s6_lane;
-    for (int o = 0; o < 8; o++) begin
-      s7_lmode[o] <= lane_mode(s6_valid, s6_mode, o);
+  end
+
+  for (genvar o = 0; o < 8; o++) begin : g_s7_lane
+    n8_mode_t s7_mode_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s7_mode_copy <= s6_mode;
     end
+
+    assign s7_lmode[o] = s7_mode_copy;
   end
 
   // ==========================================================================
@@ -561,7 +620,9 @@ module ipr_xform_net8
   rnd_t [7:0]       s8_op;
   logic [7:0]       s8_round;
   logic [7:0]       s8_neg;
-  logic             s8_wide;
+  logic [15:0]      s8_wide;
+  logic [7:0]       s8_keep8;
+  logic [15:0]      s8_keep16;
 
   // Operand of each output lane of stage 9: rounded products 0 to 3, pass
   // lanes 4 to 11, and its sign
@@ -576,7 +637,7 @@ module ipr_xform_net8
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      case (s7_lmode[i].idle ? N8_DCT8 : s7_lmode[i].mode)
+      case (s7_lmode[i])
         N8_ADST8: begin
           l8_pick[i] = P8_ADST8[4*i +: 4];
           l8_neg[i]  = N8_ADST8_NEG[i];
@@ -616,7 +677,33 @@ module ipr_xform_net8
       s8_op[i]    <= l8_val[l8_pick[i]];
       s8_round[i] <= (l8_pick[i] < 4);
     end
-    s8_wide  <= (s7_final == F8_OUT16);
+  end
+
+  // Copies by output lane: the 16-point choice of the result, and the loads
+  // of the even halves kept for the next vector
+  for (genvar i = 0; i < 16; i++) begin : g_s8_lane
+    logic s8_wide_copy;
+    logic s8_keep16_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s8_wide_copy   <= (s7_final == F8_OUT16);
+      s8_keep16_copy <= !rst && s7_valid && (s7_final == F8_E16);
+    end
+
+    assign s8_wide[i]   = s8_wide_copy;
+    assign s8_keep16[i] = s8_keep16_copy;
+
+    if (i < 8) begin : g_keep8
+      logic s8_keep8_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s8_keep8_copy <= !rst && s7_valid && (s7_final == F8_E8);
+      end
+
+      assign s8_keep8[i] = s8_keep8_copy;
+    end
   end
 
   // ==========================================================================
@@ -639,11 +726,15 @@ module ipr_xform_net8
   end
 
   always_ff @(posedge clk) begin
-    if (s8_valid && s8_final == F8_E8) begin
-      s9_even8 <= l9_eight;
+    for (int i = 0; i < 8; i++) begin
+      if (s8_keep8[i]) begin
+        s9_even8[i] <= l9_eight[i];
+      end
     end
-    if (s8_valid && s8_final == F8_E16) begin
-      s9_even16 <= l9_wide;
+    for (int i = 0; i < 16; i++) begin
+      if (s8_keep16[i]) begin
+        s9_even16[i] <= l9_wide[i];
+      end
     end
   end
 
@@ -655,7 +746,7 @@ module ipr_xform_net8
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      out_data[i] = s8_wide ? l9_wide[i] : ((i < 8) ? l9_eight[i & 7] : 16'd0);
+      out_data[i] = s8_wide[i] ? l9_wide[i] : ((i < 8) ? l9_eight[i & 7] : 16'd0);
     end
   end
 

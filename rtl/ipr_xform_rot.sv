@@ -3,15 +3,16 @@
 // ============================================================================
 
 module ipr_xform_rot #(
-  parameter int                 NSET = 1,
-  parameter logic [64*NSET-1:0] COEF = '0,
-  parameter int                 CUT  = 4
+  parameter int                 NSET   = 1,
+  parameter logic [64*NSET-1:0] COEF   = '0,
+  parameter int                 CUT    = 4,
+  parameter int                 COPIES = 1
 ) (
-  input  logic [NSET-1:0]          sel,
-  input  logic [15:0]              a,
-  input  logic [15:0]              b,
-  output logic [CUT-1:0][29:0]     p_rows,
-  output logic [CUT-1:0][29:0]     q_rows
+  input  logic [COPIES-1:0][NSET-1:0] sel,
+  input  logic [15:0]                 a,
+  input  logic [15:0]                 b,
+  output logic [CUT-1:0][29:0]        p_rows,
+  output logic [CUT-1:0][29:0]        q_rows
 );
 
   // --------------------------------------------------------------------------
@@ -94,6 +95,7 @@ module ipr_xform_rot #(
   localparam int N3 = max_count(3);
   localparam int NP = N0 + N1 + 1;
   localparam int NQ = N2 + N3 + 1;
+  localparam int NR = NP + NQ;
 
   // Digit tables and corrections, fixed at elaboration. Digit r of constant
   // k of set m starts at bit 6*(32*m + 8*k + r), correction k of set m at
@@ -131,6 +133,53 @@ module ipr_xform_rot #(
   endfunction
 
   // --------------------------------------------------------------------------
+  // Select copies
+  // --------------------------------------------------------------------------
+
+  // Rows 0 to NP - 1 are the P rows (digits of constants 0 and 1, then the
+  // P correction), rows NP to NR - 1 the Q rows in the same order.
+  function automatic logic has_term(input int m, input int r);
+    if (r < N0)      return digit(m, 0, r) != 6'h3F;
+    if (r < NP - 1)  return digit(m, 1, r - N0) != 6'h3F;
+    if (r == NP - 1) return offset(m, 0) != '0;
+    if (r < NP + N2) return digit(m, 2, r - NP) != 6'h3F;
+    if (r < NR - 1)  return digit(m, 3, r - NP - N2) != 6'h3F;
+    return offset(m, 1) != '0;
+  endfunction
+
+  // The rows that set m uses are dealt out evenly over the copies of its
+  // select, so that each copy drives about the same number of gates. Copy
+  // of set m and row r at bit 8*(NR*m + r).
+  function automatic logic [8*NR*NSET-1:0] copy_table();
+    logic [8*NR*NSET-1:0] t;
+    int used;
+    int i;
+    t = '0;
+    for (int m = 0; m < NSET; m++) begin
+      used = 0;
+      for (int r = 0; r < NR; r++) begin
+        if (has_term(m, r)) used++;
+      end
+      i = 0;
+      for (int r = 0; r < NR; r++) begin
+        if (has_term(m, r)) begin
+          t[8*(NR*m+r) +: 8] = 8'(i * COPIES / used);
+          i++;
+        end
+      end
+    end
+    return t;
+  endfunction
+
+  localparam logic [8*NR*NSET-1:0] COPY = copy_table();
+
+  function automatic logic take(input logic [COPIES-1:0][NSET-1:0] s, input int m, input int r);
+    logic [NSET-1:0] one;
+    one = s[COPY[8*(NR*m+r) +: 8]];
+    return one[m];
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Partial products
   // --------------------------------------------------------------------------
 
@@ -159,14 +208,20 @@ module ipr_xform_rot #(
     p_all = '0;
     q_all = '0;
     for (int m = 0; m < NSET; m++) begin
-      if (sel[m]) begin
-        for (int r = 0; r < N0; r++) p_all[r]    = p_all[r]    | term(a_bias, digit(m, 0, r));
-        for (int r = 0; r < N1; r++) p_all[N0+r] = p_all[N0+r] | term(b_bias, digit(m, 1, r));
-        for (int r = 0; r < N2; r++) q_all[r]    = q_all[r]    | term(a_bias, digit(m, 2, r));
-        for (int r = 0; r < N3; r++) q_all[N2+r] = q_all[N2+r] | term(b_bias, digit(m, 3, r));
-        p_all[NP-1] = p_all[NP-1] | offset(m, 0);
-        q_all[NQ-1] = q_all[NQ-1] | offset(m, 1);
+      for (int r = 0; r < N0; r++) begin
+        if (take(sel, m, r)) p_all[r] = p_all[r] | term(a_bias, digit(m, 0, r));
       end
+      for (int r = 0; r < N1; r++) begin
+        if (take(sel, m, N0 + r)) p_all[N0+r] = p_all[N0+r] | term(b_bias, digit(m, 1, r));
+      end
+      for (int r = 0; r < N2; r++) begin
+        if (take(sel, m, NP + r)) q_all[r] = q_all[r] | term(a_bias, digit(m, 2, r));
+      end
+      for (int r = 0; r < N3; r++) begin
+        if (take(sel, m, NP + N2 + r)) q_all[N2+r] = q_all[N2+r] | term(b_bias, digit(m, 3, r));
+      end
+      if (take(sel, m, NP - 1)) p_all[NP-1] = p_all[NP-1] | offset(m, 0);
+      if (take(sel, m, NR - 1)) q_all[NQ-1] = q_all[NQ-1] | offset(m, 1);
     end
   end
 
