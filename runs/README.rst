@@ -24,6 +24,8 @@ r02 detailed placement       -955       -1,473     -14.4        19.3%    23,869 
 r03 detailed placement       -867       -1,296     -14.1        16.4%    22,341       157,891    --         r03
 r04 detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
 r05 global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
+r06 detailed route (3)       --         --         --           --       --           --         --         r06
+r08 detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -33,6 +35,9 @@ area and cells are standard cells without taps after the hold repair.
 
 (2) Detailed routing was started and stopped at half of its first iteration
 (23,262 markers, 41.8 GB), before the machine's memory ran out.
+
+(3) Three attempts at detailed routing of the r05 database, to measure its
+memory; none finished the first iteration.
 
 2. Records
 ==========
@@ -44,3 +49,6 @@ The records are kept beside this table, one file a run:
 - r03_landed_placement.rst: clean-checkout run of the landed RTL
 - r04_freeze_placement.rst: retimed engine at RTL freeze, through placement
 - r05_clock_route.rst: clock tree, hold repair and routing of the r04 netlist
+- r06_route_memory.rst: detailed-route memory of the r05 database
+- r07_first_pass.rst: first pass to GDS and the whole sign-off run
+- r08_engine_copies.rst: engine control copies, synthesis to placement
