@@ -15,10 +15,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
 	-allow_congestion -verbose
 
-# Detailed route, the first iteration only for this first pass. Iterations
-# 1 and 2 rip up every net again, as the first does, and each would take
-# about as long (over an hour here). The markers left are judged from the
-# report, not run on.
+# Detailed route, iterations 0 and 1 (the router runs up to and including
+# the one named). Iterations 1 and 2 rip up every net again, as the first
+# does, and each takes about as long (75 minutes here), so the pass stops
+# after the second. The markers left are judged from the report.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # ASAP7's technology LEF has no antenna rules.
