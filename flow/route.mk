@@ -15,11 +15,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
 	-allow_congestion -verbose
 
-# Detailed route, iterations 0 and 1 (the router runs up to and including
-# the one named). Iterations 1 and 2 rip up every net again, as the first
-# does, and each takes about as long (75 minutes here), so the pass stops
-# after the second. The markers left are judged from the report.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed route, iteration 0 only (the router runs up to and including
+# the iteration named). It took 75 minutes here; iteration 1 rips up every
+# net again and went at a third of that pace, so a pass stops after the
+# first. The markers left are judged from the report.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
