@@ -11,10 +11,10 @@ r08 Engine control copies, through placement
 
 Synthesis, floorplan, global and detailed placement (``make place``, three
 threads) of the transform engine with its control registers copied per lane
-group, with the flow of commit 1a43653. The RTL change is the one that the
-worst paths of r04 and r07 call for: each of them ends in a select that a
-single register, or the engine's same-cycle take decision, drives across
-both networks.
+group, with the flow of commit 6bcfc37, whose placement scripts are those
+of the later commits. The RTL change is the one that the worst paths of r04
+and r07 call for: each of them ends in a select that a single register, or
+the engine's same-cycle take decision, drives across both networks.
 
 2. Change
 =========
