@@ -1448,7 +1448,45 @@ dropped after a core reset up to the next frame start set no error bit, so
 ERROR is 0 at the end of test=reset_core. A status word is taken as at most
 64 cfg_clk cycles old.
 
-18.5 Four-state simulation
+18.5 Surviving mutants
+----------------------
+
+The sign-off mutant check catches 27 of its 30 mutants over all modules and
+19 of its 20 in control logic, with five more proved equivalent by the tool
+(run of commit 1773257). The four survivors are listed in the following
+table with what was found for each. None is answered by a test in the
+bench.
+
+============================== ===============================================================
+Survivor                       Finding
+============================== ===============================================================
+Corner store, plane compare    Equivalent. The stuck bit only moves a luma capture between
+of entry 61                    slots 0 to 31 and 32 to 47, and entry 61 is in neither, so its
+                               hit function is unchanged. A SAT miter of the two hit
+                               functions (Yosys) found no difference.
+Block count, carry into bits   Caught by the end-of-case BLOCK_COUNT check after 65,536
+23 to 16                       transform blocks. A stream of 67,584 skip 4x4 inter blocks
+                               passed on the RTL and failed on the mutant (BLOCK_COUNT read
+                               00000800, expected 00010800), but it takes 16 to 20 s of
+                               simulation and would put the runs over 40 s, so it is not a
+                               bench run.
+Edge arrival after an inter    No effect at the ports found. The mutant keeps the edge
+line read                      loader busy two more cycles after an inter block's line
+                               read, and every such cycle falls where the next start is
+                               already blocked by the block two back. Over the twelve runs
+                               and extra inter-then-intra cases, start cycles and pixel
+                               traces were identical. This is a simulation finding, not a
+                               proof.
+Reset term of an 8-point even  Equivalent at the ports. The mutant reloads one lane's even
+half copy                      half once at the first reset edge. Every valid use of that
+                               register follows a fresh load one slot earlier, since the
+                               planner issues the even half ahead of its consumer and the
+                               stages never stall. Three core resets forced at that moment
+                               changed the register and left all 36,720 pixel beats
+                               unchanged.
+============================== ===============================================================
+
+18.6 Four-state simulation
 --------------------------
 
 ``tests/xcheck/run.sh`` simulates the RTL and the SRAM models with Icarus
