@@ -51,27 +51,39 @@ proc ::chain_flops {chain} {
     }
 }
 
-# The pin on a flip-flop's QN net whose path leads to the scan_out port
-proc ::tail_load {flop chain} {
-    set net [[$flop findITerm QN] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-            return $bterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_scan_flop $inst] || [[$inst getMaster] isBlock]} continue
-        set outputs [signal_iterms $inst output]
-        if {[llength $outputs] != 1} continue
-        foreach load [scan_loads [[lindex $outputs 0] getNet]] {
-            if {[string match "*dbBTerm*" $load] && [$load getName] eq "scan_out\[$chain\]"} {
-                return $iterm
+# The pin to move when a chain gets a new last flip-flop: the scan_out port,
+# or the input of the first cell on the path to it that drives nothing
+# else. A cell on the way that also drives functional logic stays where it
+# is, since moving its input would hand that logic to another flip-flop.
+proc ::tail_load {chain} {
+    set block [ord::get_db_block]
+    set load [$block findBTerm "scan_out\[$chain\]"]
+    set net [$load getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set sinks [llength [$net getBTerms]]
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            } elseif {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
             }
         }
+        if {[llength $drivers] != 1} {
+            error "scan_reorder.tcl: scan_out\[$chain\] path has [llength $drivers] drivers"
+        }
+        set inst [[lindex $drivers 0] getInst]
+        if {$sinks != 1 || [is_scan_flop $inst]} {
+            return $load
+        }
+        set inputs [signal_iterms $inst input]
+        if {[llength $inputs] != 1 || [llength [signal_iterms $inst output]] != 1} {
+            return $load
+        }
+        set load [lindex $inputs 0]
+        set net [$load getNet]
     }
-    error "scan_reorder.tcl: no path from [$flop getName] to scan_out\[$chain\]"
+    error "scan_reorder.tcl: path to scan_out\[$chain\] passes more than 8 cells"
 }
 
 # Removes a buffer or inverter that drives nothing any more, and those
@@ -189,7 +201,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Relink: SI pins first, then the path to scan_out
-    set tail [tail_load $old_last $chain]
+    set tail [tail_load $chain]
     set old_nets {}
     set net $head
     foreach flop $order {
