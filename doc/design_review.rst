@@ -216,21 +216,24 @@ run on the current design.
 ===============
 
 The state of each cover on the landed design is given in the following table.
-Bench runs are those of ``make function`` (all twelve pass), and placement
-figures are from run r02 in runs/.
+Bench runs are those of ``make function`` (all twelve pass), and the runs
+named are recorded in runs/.
 
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
 R1    placement density map in runs/img/place.png (r04): the channel met
-      between the transpose SRAMs is at 60% to 80% density; the
-      global-route overflow is in run r05
-R2    per-stage slack table (r04): spread 1,448 ps at placement        open
-      before repair, stage 1 at -1,179 ps
-R3    cells by unit at RTL freeze (r04): 168,581 against 51,500;       open
-      hold buffers are inserted after the tree (r05)
+      between the transpose SRAMs is at 60% to 80% density; global
+      route without overflow (r05, r07), routed picture in
+      runs/img/route.png (r07)
+R2    per-stage slack table (r08): spread 838 ps at placement          open
+      before repair, stage 1 at -631 ps
+R3    cells by unit (r08): 165,299 against 51,500; hold buffers are    open
+      inserted after the tree (r05, r07)
 R4    test=latency and the whole bench: latency4_cycles 16             met
-R5    timing at SS after the tree and repair: WNS -390.6 ps (r05)      open
+R5    timing at SS routed and extracted, without setup repair: WNS     open
+      -1,454 ps (r07); placed with the engine's control copies: -631 ps
+      (r08)
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met
