@@ -25,6 +25,7 @@ r03 detailed placement       -867       -1,296     -14.1        16.4%    22,341 
 r04 detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
 r05 global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
 r06 detailed route (3)       --         --         --           --       --           --         --         r06
+r07 GDS, sign-off (4)        -1,454     -3,333     -9.9         0        24,813       165,288    58,300     r07
 r08 detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
@@ -38,6 +39,11 @@ area and cells are standard cells without taps after the hold repair.
 
 (3) Three attempts at detailed routing of the r05 database, to measure its
 memory; none finished the first iteration.
+
+(4) Timing from the whole sign-off run, with extracted parasitics and no
+setup repair; hold at FF misses at 9 endpoints. DRC is the detailed
+router's marker count after its one iteration; the DRC deck found 20 rules
+broken. The final netlist differs from synthesis at 98 registers (r07).
 
 2. Records
 ==========
