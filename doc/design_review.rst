@@ -222,9 +222,9 @@ named are recorded in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png (r04): the channel met
-      between the transpose SRAMs is at 60% to 80% density; global
-      route without overflow (r05, r07), routed picture in
+R1    placement density map in runs/img/place.png (r04): the          met
+      channel between the transpose SRAMs is at 60% to 80% density;
+      global route without overflow (r05, r07), routed picture in
       runs/img/route.png (r07)
 R2    per-stage slack table (r08): spread 838 ps at placement          open
       before repair, stage 1 at -631 ps
