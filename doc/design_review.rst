@@ -222,7 +222,7 @@ named are recorded in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png (r04): the          met
+R1    placement density map in runs/img/place.png (r04): the           met
       channel between the transpose SRAMs is at 60% to 80% density;
       global route without overflow (r05, r07), routed picture in
       runs/img/route.png (r07)
@@ -232,8 +232,8 @@ R3    cells by unit (r08): 165,299 against 51,500; hold buffers are    open
       inserted after the tree (r05, r07)
 R4    test=latency and the whole bench: latency4_cycles 16             met
 R5    timing at SS routed and extracted, without setup repair: WNS     open
-      -1,454 ps (r07); placed with the engine's control copies: -631 ps
-      (r08)
+      -1,454 ps (r07); placed with the engine's control copies:
+      -631 ps (r08)
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met
