@@ -1061,9 +1061,14 @@ build the tree as follows:
   flip-flops of one leaf stay together. A QN to SI link then never
   launches more than one step before it captures, which the bare link's
   clock-to-output delay covers at most links. The new order is written to
-  ``scan_chains_reordered.txt``.
-- Setup and hold are then repaired at both corners with a hold margin of
-  10 ps.
+  ``scan_chains_reordered.txt``. When a chain gets a new last flip-flop,
+  the path to scan_out is moved at the port or at the first cell that
+  drives nothing else, so no functional cell changes its driver.
+- The nets are repaired again for slew and capacitance, since the reorder
+  joins flip-flops by arrival and not by distance.
+- Hold is then repaired at both corners with a hold margin of 10 ps. Setup
+  repair after the tree is switched off while the design is far from its
+  period.
 
 The clock gates of the stream buffers, the transpose staging and the
 corner store sit on the clk tree like flip-flops. Insertion delay and skew
