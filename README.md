@@ -79,12 +79,17 @@ Open, each listed in signoff/pending:
   puts the block at 3.3 times the planned size and over the 100,000-cell
   ceiling (r08). Its rotations select among constant sets and both networks
   are built in full.
-- Setup misses 943 ps. With the engine's control copies the placed WNS is
-  -631 ps (r08), the third RTL attempt at the long paths; the worst path now
-  starts at the coefficient buffer's output valid register, which selects
-  the 128 data bits behind four buffers. On the RTL of the freeze, routed
+- Setup misses 943 ps. The placed target (WNS no worse than -47 ps) has
+  been missed by three RTL attempts: the first fixes of r03 (-867 ps), the
+  retimed engine of r04 (-1,179 ps with the 4x4 admission fix) and the
+  engine's control copies of r08 (-631 ps, the best). It stays open with
+  that figure. What limits it now is the coefficient buffer's output valid
+  register, which selects the 128 data bits of a beat behind four buffers
+  on the way into stage 1, and control copies of about 64 loads in the RTL
+  that still map to 130 to 150 gate pins. On the RTL of the freeze, routed
   and extracted without setup repair, the WNS is -1,454 ps (r07). The
-  stage-balance target is open too.
+  stage-balance target (838 ps against 141 ps, r08) is open for the same
+  paths.
 - The final netlist of r07 differs from synthesis at 98 registers: the
   chain reorder moved a functional inverter at the last flip-flops of five
   chains. The reorder is fixed (commit 1496156) but not yet rerun, so the
