@@ -80,7 +80,7 @@ Open, each listed in signoff/pending:
   ceiling (r08). Its rotations select among constant sets and both networks
   are built in full.
 - Setup misses 943 ps. The placed target (WNS no worse than -47 ps) has
-  been missed by three RTL attempts: the first fixes of r03 (-867 ps), the
+  been missed by three RTL attempts: the reworked engine of r03 (-867 ps), the
   retimed engine of r04 (-1,179 ps with the 4x4 admission fix) and the
   engine's control copies of r08 (-631 ps, the best). It stays open with
   that figure. What limits it now is the coefficient buffer's output valid
