@@ -20,7 +20,15 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/func.sdc
 
 # Setup repair after the tree, on the worst tenth of the violating
-# endpoints; off while the design is far from its period (see the hook)
-export CTS_SETUP_REPAIR   = 0
+# endpoints. It was off while placed slack was -1.2 ns (runs r05 to r07;
+# in run r05 it took 23 minutes for -390 ps); with the engine's control
+# copied per lane group the placed slack is -631 ps (run r08), and the
+# repair is on.
+export CTS_SETUP_REPAIR   = 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 10
+
+# Hold margin of the repair after the tree. With 10 ps (run r07) the routed
+# design missed hold by up to 10 ps at FF inside the chains and 23 ps at SS
+# from unbuffered scan ports: routing took up to 20 ps from the estimate.
+export CTS_HOLD_MARGIN = 25

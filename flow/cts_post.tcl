@@ -96,6 +96,75 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+
+# The flow buffers ports before global placement, while the scan ports are
+# still unconnected, so the chains are stitched and reordered straight onto
+# the ports. Each scan port gets a buffer of its own, beside its pin, unless
+# its only other connection is already a buffer. Hold repair can then delay
+# a port's path without loading the port.
+set ::scan_port_cell BUFx2_ASAP7_75t_R
+
+proc ::only_buffer {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    return [string match BUF* [$master getName]]
+}
+
+proc ::place_beside_port {inst bterm} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set box   [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set lib_cell [[ord::get_db] findMaster $::scan_port_cell]
+if {$lib_cell eq "NULL"} {
+    error "cts_post.tcl: no cell $::scan_port_cell"
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        error "cts_post.tcl: $name is unconnected"
+    }
+    if {[::only_buffer $net]} continue
+    set buffer [odb::dbInst_create $block $lib_cell "scan_${direction}_${chain}_port_buf"]
+    set inner  [odb::dbNet_create $block "scan_${direction}_${chain}_port"]
+    if {$direction eq "in"} {
+        # The port keeps its net; the loads move to the buffer's output.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        # The port moves to the buffer's output; the chain's last QN keeps
+        # its net and its functional loads.
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    ::place_beside_port $buffer $bterm
+    incr buffered
+}
+puts "cts_post.tcl: $buffered scan ports buffered"
 estimate_parasitics -placement
 
 # The reordered chains join flip-flops by clock arrival, not by distance,
@@ -114,13 +183,12 @@ report_worst_slack -min -digits 1
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-# Hold is repaired with its margin. Setup repair is left to the flow's
-# switch: with the design 400 ps from its period it took 23 minutes and
-# ended at -390 ps, and is not worth its time until the RTL closes the gap.
+# Setup first, on the worst share of the violating endpoints, then hold
+# with the tree's own margin (flow/cts.mk gives both and their reasons).
 if {$::env(CTS_SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 detailed_placement
 global_connect
 estimate_parasitics -placement
