@@ -1064,15 +1064,45 @@ build the tree as follows:
   ``scan_chains_reordered.txt``. When a chain gets a new last flip-flop,
   the path to scan_out is moved at the port or at the first cell that
   drives nothing else, so no functional cell changes its driver.
+- Each scan port gets a BUFx2 beside its pin, unless its only other
+  connection is already a buffer. The flow buffers ports before global
+  placement, when the scan ports are still unconnected, so without this
+  the chains would meet the ports directly.
 - The nets are repaired again for slew and capacitance, since the reorder
   joins flip-flops by arrival and not by distance.
-- Hold is then repaired at both corners with a hold margin of 10 ps. Setup
-  repair after the tree is switched off while the design is far from its
-  period.
+- Setup is then repaired at both corners on the worst tenth of the
+  violating endpoints, and hold at both corners with a hold margin of
+  25 ps, which covers the up to 20 ps that routing took from the placed
+  estimate in the first pass.
 
 The clock gates of the stream buffers, the transpose staging and the
 corner store sit on the clk tree like flip-flops. Insertion delay and skew
 are measured on the routed database by ``scripts/clock_report.tcl``.
+
+13.5 Routing
+------------
+
+Signals route on M2 to M7. The global route holds back part of each
+layer's tracks for the detailed router, as the following table gives. M2
+and M3 are held back more than the platform's 25%, since the first pass
+crowded them (43% and 48% of their tracks against at most 22% above) and
+its detailed route left most of its markers there.
+
+======== ============
+Layer    Held back
+======== ============
+M2       50%
+M3       40%
+M4       25%
+M5 to M7 15%
+======== ============
+
+A global route left with overflow still goes on to detailed routing, so
+that a pass reaches GDS, and the overflow is judged from its report.
+Detailed routing runs its
+first iteration only, since each further iteration rips up every net again
+and takes over an hour on this die; the markers left are reported by the
+run and judged by sign-off.
 
 14. Power grid
 ==============
