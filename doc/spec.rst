@@ -1352,19 +1352,26 @@ test=edges          width4096, height2160            4,096-wide frame, 2160-line
 test=latency        back_to_back                     4x4 blocks right after 32x32 and 64x64 blocks
                                                      (R4, R23)
 test=errors         frame_reject, beat_count,        every error bit, then injected beats (R8, R15)
-                    commands, resets frames 0 and 1
+                    commands, resets frame 0
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
-test=reset_cfg      workload, frames 0 and 1         configuration reset with traffic (R7, R9)
-test=stalls +seed=7 back_to_back, split_4x4          random gaps on both sources and random
-                                                     pix_ready stalls (R6)
+test=reset_cfg      workload, frame 0                configuration reset with traffic (R7, R9)
+test=stalls +seed=7 back_to_back, frame 0            random gaps on both sources and random
+                                                     pix_ready stalls (R6), the last beat
+                                                     held, idle inputs of the coefficient
+                                                     stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
                                                      under traffic (R11)
 =================== ================================ ==================================================
 
-In test=stalls each source leaves out a beat in 30% of cycles, and pix_ready
-is low in 30% of cycles, in 0% or in 90%, chosen for each period of 256
-cycles. The seed sets all three patterns.
+test=stalls plays the first frame of back_to_back with each source leaving
+out a beat in 30% of cycles, and with pix_ready low in 30% of cycles, in 0%
+or in 90%, chosen for each period of 256 cycles. The seed sets all three
+patterns. The last pixel beat is held with pix_ready low until STATUS has
+been read, and BUSY must be 1. The frame is then played twice more with the
+same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
+and coef_data at zero in the idle cycles and then with a command and random
+data there. coef_ready must be the same in every cycle of the two passes.
 
 The injected beats of test=errors and test=control go in front of a command
 beat, where a command is due, so the block drops them and the pixel stream
@@ -1404,13 +1411,13 @@ Registers at the end of a case               ERROR as the model gives it, STATUS
                                              accepted frame starts and BLOCK_COUNT equal to
                                              the last beats seen since the last core reset
 Counters read under traffic                  each value equal to the bench's own count at
-                                             some cfg_clk edge of the 64 before the read,
+                                             some cfg_clk edge of the 40 before the read,
                                              never one from before a core reset, never
                                              lower than the previous read, and FRAME_COUNT
                                              covering the frame of the last counted block
 Progress                                     a transfer on some stream or the control port at
-                                             least every 40,000 cycles, and a time limit of
-                                             3 ms
+                                             least every 5,000 cycles, and a time limit of
+                                             250 us
 ============================================ ==================================================
 
 After a core reset, or at the start of a case, no pixel beat is expected
@@ -1478,10 +1485,11 @@ that both input streams keep transferring while cfg_rst_n is low, and reads
 FRAME_COUNT at S4, which must be 0. The pixel stream stays bit-exact
 throughout.
 
-The bench takes two readings where the interface document is silent. Beats
-dropped after a core reset up to the next frame start set no error bit, so
-ERROR is 0 at the end of test=reset_core. A status word is taken as at most
-64 cfg_clk cycles old.
+The bench takes two readings of the interface document. It is silent on
+beats dropped after a core reset up to the next frame start, and the bench
+expects them to set no error bit, so ERROR is 0 at the end of
+test=reset_core. It gives a status word as at most about 40 cfg_clk cycles
+old (section 7.2), and the bench takes 40 as the bound.
 
 18.5 Surviving mutants
 ----------------------

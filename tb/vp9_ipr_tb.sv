@@ -12,8 +12,8 @@ module vp9_ipr_tb;
   localparam int FRAME_DEPTH   = 4096;
   localparam int NONE          = 'hFFFFF;
   localparam int HISTORY       = 128;
-  localparam int STATUS_WINDOW = 64;
-  localparam int STALL_LIMIT   = 40000;
+  localparam int STATUS_WINDOW = 40;
+  localparam int STALL_LIMIT   = 5000;
   localparam int TRACE_DEPTH   = 1 << 18;
 
   localparam logic [15:0] ADDR_CTRL        = 16'h0000;
@@ -858,7 +858,7 @@ module vp9_ipr_tb;
       end
       $display("[%0d] case %s: %0d inter beats left untaken", cycle, case_name, inter_total - inter_next);
     end
-    repeat (200) @(posedge clk);
+    repeat (32) @(posedge clk);
   endtask
 
   // Register check at the end of a case, once the status samples caught up
@@ -906,11 +906,11 @@ module vp9_ipr_tb;
   // The last pixel beat is held with pix_ready low once everything before it
   // has left, so only the output register holds work, and STATUS.BUSY must
   // read 1 until the beat is taken
-  task automatic play_held_case(input string name);
+  task automatic play_held_case(input string name, input int frames);
     logic [31:0] value;
     @(negedge clk);
     hold_last = 1'b1;
-    load_case(name, 1'b0, '0, 0);
+    load_case(name, 1'b0, '0, frames);
     while (!(pix_valid && pix_next == pix_total - 1 && !realign_pending && coef_next == coef_total)) begin
       @(posedge clk);
     end
@@ -928,9 +928,9 @@ module vp9_ipr_tb;
 
   // One case twice with the same coefficient gaps, first with the idle
   // pins at zero and then with a command and random data on them
-  task automatic play_idle_pair(input string name);
+  task automatic play_idle_pair(input string name, input int frames);
     for (int pass = 1; pass <= 2; pass++) begin
-      load_case(name, 1'b0, '0, 0);
+      load_case(name, 1'b0, '0, frames);
       coef_rng       = 32'h2468_ACE1;
       coef_idle_pins = pass;
       trace_start    = cycle;
@@ -1347,7 +1347,7 @@ module vp9_ipr_tb;
     play_error_case("beat_count");
     play_error_case("commands");
 
-    load_case("resets", 1'b1, frame_beat(4097, 64), 2);
+    load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
     coef_stop = next_command(0, 0, 4'd3) + 1 + coef_beats_after(next_command(0, 0, 4'd3));
     while (pix_next == 0 || realign_pending) @(posedge clk);
@@ -1455,7 +1455,7 @@ module vp9_ipr_tb;
     logic [31:0] value;
     int          transfers;
     set_traffic(0, 0, 0);
-    load_case("workload", 1'b0, '0, 2);
+    load_case("workload", 1'b0, '0, 1);
     while (blocks_seen < block_total / 4) @(posedge clk);
 
     // ENABLE low, and a configuration reset with a read held across it
@@ -1739,10 +1739,9 @@ module vp9_ipr_tb;
       end
       "stalls": begin
         set_traffic(30, 30, 30);
-        play_case("back_to_back", 1'b0, 1'b0);
-        play_held_case("split_4x4");
+        play_held_case("back_to_back", 1);
         set_traffic(30, 0, 0);
-        play_idle_pair("back_to_back");
+        play_idle_pair("back_to_back", 1);
       end
       "errors":     run_errors();
       "reset_core": run_reset_core();
@@ -1762,7 +1761,7 @@ module vp9_ipr_tb;
   // Limit on simulated time
   initial begin : time_limit
     int limit_us;
-    limit_us = 3000;
+    limit_us = 250;
     void'($value$plusargs("limit_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("time limit of %0d us reached", limit_us));

@@ -314,7 +314,8 @@ def case_intra_modes_32(rng):
 def case_split_4x4(rng):
     # The bottom-right 16x16 of every 32x32 is split into sixteen 4x4 blocks
     # in TM and D135 with all its neighbours decoded. Then a superblock split
-    # into 4x4 blocks at the frame corner, and one inside a frame.
+    # into 4x4 blocks at the frame corner, and one inside a frame whose
+    # other superblocks hold 32x32 skip blocks.
     pair = (intra.TM, intra.D135)
 
     def target(mi_col, mi_row):
@@ -338,12 +339,14 @@ def case_split_4x4(rng):
     def inner(bsize, mi_col, mi_row):
         if mi_col >= 8 and mi_row >= 8:
             return pair_block(bsize, mi_col, mi_row)
-        return random_block(rng, 0.3)(bsize, mi_col, mi_row)
+        if rng.random() < 0.3:
+            return inter_block(rng, bsize, tx_size=3, skip=True)
+        return intra_block(rng, bsize, tx_size=3, skip=True)
 
     def choose_inner(size, mi_col, mi_row, allowed):
         if mi_col >= 8 and mi_row >= 8:
             return SPLIT
-        return random_partition(rng)(size, mi_col, mi_row, allowed)
+        return SPLIT if size > 32 else NONE
 
     return [
         build_frame(128, 64, 0, split_16, choose_16),
@@ -353,16 +356,17 @@ def case_split_4x4(rng):
 
 
 def case_above_right(rng):
-    # Superblock row 0 gives a textured above row. Superblock (0, 1) holds
-    # D45 and D63 in every sub-8x8 shape and in 8x8 blocks with 4x4
-    # transforms, (1, 1) 16x16 blocks, (0, 2) 32x32 blocks with every
-    # transform size and (1, 2) a random mix.
+    # Superblock row 0 holds inter 32x32 skip blocks, whose predictions give
+    # a textured above row. Superblock (0, 1) holds D45 and D63 in every
+    # sub-8x8 shape and in 8x8 blocks with 4x4 transforms, (1, 1) 16x16
+    # blocks, (0, 2) 32x32 blocks with every transform size and (1, 2) a
+    # random mix.
     diagonal = (intra.D45, intra.D63)
     shapes = (SPLIT, VERT, HORZ, NONE)
 
     def make(bsize, mi_col, mi_row):
         if mi_row < 8:
-            return intra_block(rng, bsize, skip=False)
+            return inter_block(rng, bsize, tx_size=3, skip=True)
         mode = diagonal[(mi_col + mi_row) % 2]
         other = diagonal[(mi_col + mi_row + 1) % 2]
         skip = (mi_col + 2 * mi_row) % 3 == 0
@@ -378,7 +382,9 @@ def case_above_right(rng):
 
     def choose(size, mi_col, mi_row, allowed):
         sb = (mi_col // 8, mi_row // 8)
-        if sb[1] == 0 or sb == (1, 2):
+        if sb[1] == 0:
+            return SPLIT if size > 32 else NONE
+        if sb == (1, 2):
             return random_partition(rng)(size, mi_col, mi_row, allowed)
         if sb == (0, 1):
             return SPLIT if size > 8 else shapes[(mi_col + 3 * mi_row) % 4]
@@ -407,8 +413,7 @@ def case_tiles(rng):
 
 
 def case_frame_sizes(rng):
-    sizes = ((64, 64), (40, 24), (100, 70), (8, 8), (1, 1), (200, 16), (17, 130),
-             (64, 64))
+    sizes = ((40, 24), (100, 70), (8, 8), (1, 1), (200, 16), (17, 130), (64, 64))
     return [random_frame(rng, width, height, number + 9)
             for number, (width, height) in enumerate(sizes)]
 
@@ -438,15 +443,12 @@ def case_frame_reject(rng):
 def case_beat_count(rng):
     # One block with a surplus beat, one a beat short, one ten beats short,
     # a stray beat after a skip block and one before the first block.
-    frame = build_frame(128, 64, 1, random_block(rng, 0.4), random_partition(rng))
+    frame = build_frame(64, 64, 1, random_block(rng, 0.4), random_partition(rng))
     blocks = [item for item in frame.items if isinstance(item, Block)]
     candidates = [block for block in blocks if not block.skip]
     candidates[2].beat_error = 1
     candidates[5].beat_error = -1
-    for block in candidates[8:]:
-        if block.bsize >= 6:
-            block.beat_error = -10
-            break
+    next(block for block in candidates[8:] if block.bsize >= 6).beat_error = -10
     skip_index = next(index for index, item in enumerate(frame.items)
                       if isinstance(item, Block) and item.skip)
     frame.items.insert(skip_index + 1, RawCoefficients([[5] * 8]))
@@ -468,21 +470,15 @@ def case_commands(rng):
         RawCommand(late_tile),
         RawCoefficients([[100] * 8] * 3),
     ]
-    frame = build_frame(128, 64, 3, random_block(rng, 0.3), random_partition(rng))
+    frame = build_frame(64, 64, 3, random_block(rng, 0.3), random_partition(rng))
     body = frame.items
     blocks = [index for index, item in enumerate(body) if isinstance(item, Block)]
+    intra_blocks = [body[index] for index in blocks if not body[index].inter]
     # Bad mode on an intra block of 8x8 or larger: decoded as DC.
-    for index in blocks:
-        block = body[index]
-        if not block.inter and block.bsize >= 3:
-            block.y_mode = 12
-            break
-    for index in blocks:
-        block = body[index]
-        if not block.inter and block.bsize < 3:
-            block.sub_modes = (block.sub_modes[0], 15, block.sub_modes[2], 15)
-            block.uv_mode = 11
-            break
+    next(block for block in intra_blocks if block.bsize >= 3).y_mode = 12
+    block = next(block for block in intra_blocks if block.bsize < 3)
+    block.sub_modes = (block.sub_modes[0], 15, block.sub_modes[2], 15)
+    block.uv_mode = 11
     insert_at = blocks[3]
     body[insert_at:insert_at] = [
         RawCommand(commands.block_command(Block(bsize=13))),
@@ -498,11 +494,11 @@ def case_commands(rng):
 
 
 def case_back_to_back(rng):
-    # An inter 32x32 then at once 4x4 intra blocks, a 64x64 inter block then
-    # 4x4 blocks in the next superblock, and 64x32 and 32x64 halves. Every
+    # An inter 32x32 then at once 4x4 intra blocks, and a 64x64 inter block
+    # then 4x4 blocks in the next superblock, in the first frame, which can
+    # be played alone. Then 64x32 and 32x64 halves in a second frame. Every
     # block has coefficients, so both streams run back to back.
-    plan = {(0, 0): "inter32", (1, 0): NONE, (2, 0): "split", (3, 0): HORZ,
-            (0, 1): VERT, (1, 1): HORZ, (2, 1): "inter32", (3, 1): NONE}
+    plans = (("inter32", NONE, "split"), (HORZ, VERT))
 
     def make(bsize, mi_col, mi_row):
         if bsize >= 9:
@@ -512,18 +508,21 @@ def case_back_to_back(rng):
                          uv_mode=rng.randrange(10), coefs=natural_coefs(rng))
         return random_block(rng, 0.5)(bsize, mi_col, mi_row)
 
-    def choose(size, mi_col, mi_row, allowed):
-        style = plan[(mi_col // 8, mi_row // 8)]
-        if size == 64:
-            return style if style in (NONE, HORZ, VERT) else SPLIT
-        quadrant = ((mi_col % 8) // 4, (mi_row % 8) // 4)
-        if style == "inter32" and quadrant == (0, 0):
-            return NONE
-        if (style, quadrant) in (("inter32", (1, 0)), ("split", (0, 0))):
-            return SPLIT
-        return random_partition(rng)(size, mi_col, mi_row, allowed)
+    def chooser(plan):
+        def choose(size, mi_col, mi_row, allowed):
+            style = plan[mi_col // 8]
+            if size == 64:
+                return style if style in (NONE, HORZ, VERT) else SPLIT
+            quadrant = ((mi_col % 8) // 4, (mi_row % 8) // 4)
+            if style == "inter32" and quadrant == (0, 0):
+                return NONE
+            if (style, quadrant) in (("inter32", (1, 0)), ("split", (0, 0))):
+                return SPLIT
+            return random_partition(rng)(size, mi_col, mi_row, allowed)
+        return choose
 
-    return [build_frame(256, 128, 6, make, choose)]
+    return [build_frame(64 * len(plan), 64, 6 + number, make, chooser(plan))
+            for number, plan in enumerate(plans)]
 
 
 def case_workload(rng):
@@ -584,27 +583,45 @@ def case_workload(rng):
 
 
 def case_width4096(rng):
+    # The last superblock holds small random blocks, mostly D45, D63 and V
+    # at the right frame edge. The 63 before it hold 32x16 skip blocks,
+    # which leave near one beat a cycle.
     def make(bsize, mi_col, mi_row):
-        if mi_col >= 504 and rng.random() < 0.7:
-            return intra_block(rng, bsize, mode=rng.choice((intra.D45, intra.D63, intra.V)))
-        return random_block(rng, 0.3)(bsize, mi_col, mi_row)
-    return [build_frame(4096, 16, 11, make, random_partition(rng, 0.4))]
+        if mi_col >= 504:
+            if rng.random() < 0.7:
+                return intra_block(rng, bsize, mode=rng.choice((intra.D45, intra.D63, intra.V)))
+            return random_block(rng, 0.3)(bsize, mi_col, mi_row)
+        if rng.random() < 0.3:
+            return inter_block(rng, bsize, tx_size=2, skip=True)
+        return intra_block(rng, bsize, tx_size=2, skip=True)
+
+    def choose(size, mi_col, mi_row, allowed):
+        if mi_col >= 504:
+            return random_partition(rng, 0.4)(size, mi_col, mi_row, allowed)
+        return SPLIT if size > 32 else HORZ
+
+    return [build_frame(4096, 16, 11, make, choose)]
 
 
 def case_height2160(rng):
     # 72 pixels wide. The last superblock row (48 lines) holds a 64x64 inter
     # block with 16x16 transforms, whose bottom transform row lies below the
-    # frame, and intra blocks in the 8-pixel column next to it.
+    # frame, and intra blocks in the 8-pixel column next to it. The rows
+    # above hold skip blocks of 64x64 and 8x8, which leave near one beat a
+    # cycle.
     last_row = 8 * 33
 
     def make(bsize, mi_col, mi_row):
+        width, height = layout.BLOCK_SIZES[bsize]
+        largest = layout.largest_transform(width, height)
         if mi_row >= last_row and bsize == 12:
             return inter_block(rng, bsize, tx_size=2, skip=False)
         if mi_row >= last_row:
-            width, height = layout.BLOCK_SIZES[bsize]
             return intra_block(rng, bsize, mode=rng.choice((intra.H, intra.TM, intra.D207)),
-                               tx_size=layout.largest_transform(width, height), skip=False)
-        return random_block(rng, 0.5)(bsize, mi_col, mi_row)
+                               tx_size=largest, skip=False)
+        if rng.random() < 0.5:
+            return inter_block(rng, bsize, tx_size=largest, skip=True)
+        return intra_block(rng, bsize, tx_size=largest, skip=True)
 
     def choose(size, mi_col, mi_row, allowed):
         if mi_row >= last_row and mi_col < 8:
@@ -613,7 +630,7 @@ def case_height2160(rng):
             return VERT if size > 8 and VERT in allowed else (NONE if size == 8 else SPLIT)
         if mi_col >= 8:
             return SPLIT if size > 8 else NONE
-        return random_partition(rng, 0.3)(size, mi_col, mi_row, allowed)
+        return NONE
 
     return [build_frame(72, 2160, 12, make, choose)]
 

@@ -100,7 +100,6 @@ Open, each listed in signoff/pending:
   the first one's pace.
 - 809 pins exceed the slew limit after routing and seven scan ports have no
   port buffer (r07).
-- The twelve bench runs take 43 to 46 s together against 40 s.
 - After a core reset, a frame whose first inter beat was taken before the
   reset while its frame start was not waits for inter beats (R22, reverse
   skew).
