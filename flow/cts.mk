@@ -29,6 +29,9 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 10
 
 # Hold margin of the repair after the tree. With 10 ps (run r07) the routed
-# design missed hold by up to 10 ps at FF inside the chains and 23 ps at SS
-# from unbuffered scan ports: routing took up to 20 ps from the estimate.
-export CTS_HOLD_MARGIN = 25
+# design missed hold at 4 to 9 endpoints, by up to 10 ps at FF inside the
+# chains and 23 ps at SS from unbuffered scan ports. A margin of 25 ps put
+# 24,384 endpoints under repair, nearly all SI links with 0 to 25 ps of
+# slack, at about 1.4 buffers each. The few endpoints that routing takes
+# further are left to the repair on the routed database.
+export CTS_HOLD_MARGIN = 15
