@@ -143,23 +143,21 @@ foreach bterm [$block getBTerms] {
         error "cts_post.tcl: $name is unconnected"
     }
     if {[::only_buffer $net]} continue
+    # The port keeps its net, and with it the net's name, which the netlist
+    # writer takes for the port. Everything else on the net moves to a new
+    # net on the chain's side of the buffer.
     set buffer [odb::dbInst_create $block $lib_cell "scan_${direction}_${chain}_port_buf"]
-    set inner  [odb::dbNet_create $block "scan_${direction}_${chain}_port"]
+    set inner  [odb::dbNet_create $block "scan_${direction}_${chain}_chain"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {$direction eq "in"} {
-        # The port keeps its net; the loads move to the buffer's output.
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        # The port moves to the buffer's output; the chain's last QN keeps
-        # its net and its functional loads.
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     ::place_beside_port $buffer $bterm
     incr buffered
