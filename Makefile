@@ -94,8 +94,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/rout
 # jemalloc, where installed, hands the memory back between batches.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair on the routed database with extracted parasitics, then the changed
+# nets routed again (flow/eco.tcl). It writes 5_route.odb, which the
+# finishing stage reads.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(call stamp,eco,flow/eco.tcl)
+	CLOCK_TREE_BUILT=1 $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(call run,flow/eco.tcl,$<,5_4_eco)
+	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)
 	$(ORFS) do-finish
