@@ -1067,7 +1067,9 @@ build the tree as follows:
 - Each scan port gets a BUFx2 beside its pin, unless its only other
   connection is already a buffer. The flow buffers ports before global
   placement, when the scan ports are still unconnected, so without this
-  the chains would meet the ports directly.
+  the chains would meet the ports directly. The port keeps its net, whose
+  name the netlist writer gives the port, and the chain moves to a new net
+  on the other side of the buffer.
 - The nets are repaired again for slew and capacitance, since the reorder
   joins flip-flops by arrival and not by distance.
 - Setup is then repaired at both corners on the worst tenth of the
@@ -1101,8 +1103,18 @@ A global route left with overflow still goes on to detailed routing, so
 that a pass reaches GDS, and the overflow is judged from its report.
 Detailed routing runs its
 first iteration only, since each further iteration rips up every net again
-and takes over an hour on this die; the markers left are reported by the
+and takes over an hour on this die. The markers left are reported by the
 run and judged by sign-off.
+
+A repair stage then runs on the routed and filled database, with
+parasitics extracted from its wires. It repairs slew and capacitance, and
+hold at both corners with a margin of 10 ps, legalizes the new and resized
+cells around the locked rest, removes the wires of the nets on their pins,
+and routes those nets again, globally and in detail, before the fill is
+placed again. Up to its detailed route, it has been run once on the routed
+database of run r09, where it repaired 53 nets for slew and 111
+hold endpoints with 216 new or resized cells. Its detailed route has not
+yet been run.
 
 14. Power grid
 ==============
