@@ -163,6 +163,20 @@ foreach bterm [$block getBTerms] {
     incr buffered
 }
 puts "cts_post.tcl: $buffered scan ports buffered"
+
+# A net that carries a port's name must be that port's net, since the
+# netlist writer joins the two by name. The chain reorder can move a port
+# off the net that the resizing step named after it.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set name  [$bterm getName]
+    set named [$block findNet $name]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+        $named rename "[string map {\[ _ \] {}} $name]_net"
+        incr renamed
+    }
+}
+puts "cts_post.tcl: $renamed nets named after a port renamed"
 estimate_parasitics -placement
 
 # The reordered chains join flip-flops by clock arrival, not by distance,
