@@ -27,6 +27,7 @@ r05 global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723 
 r06 detailed route (3)       --         --         --           --       --           --         --         r06
 r07 GDS, sign-off (4)        -1,454     -3,333     -9.9         0        24,813       165,288    58,300     r07
 r08 detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
+r09 GDS, sign-off (5)        -201       -128       -5.7         0        24,799       164,940    48,238     r09
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -45,6 +46,14 @@ setup repair; hold at FF misses at 9 endpoints. DRC is the detailed
 router's marker count after its one iteration; the DRC deck found 20 rules
 broken. The final netlist differs from synthesis at 98 registers (r07).
 
+(5) Timing from the whole sign-off run, with extracted parasitics, after
+setup repair at the clock tree (-124 ps on estimated parasitics there);
+setup at TT and FF is met. Hold at SS misses by 30.2 ps at 2 endpoints. The
+final netlist differs from synthesis at four functional nets joined to
+scan_out ports (r09); r09b measured gatesim, power and IR drop on a copy
+with those nets renamed, and r09c the repair stage on the routed database
+up to its global route.
+
 2. Records
 ==========
 
@@ -58,3 +67,5 @@ The records are kept beside this table, one file a run:
 - r06_route_memory.rst: detailed-route memory of the r05 database
 - r07_first_pass.rst: first pass to GDS and the whole sign-off run
 - r08_engine_copies.rst: engine control copies, synthesis to placement
+- r09_second_pass.rst: second pass to GDS and the whole sign-off run, with
+  the probes r09b and r09c
