@@ -199,8 +199,9 @@ model-test:
 
 # lock, design and the bench on the RTL; OPEN passes while every miss is
 # listed in signoff/pending
+# Coverage joins the bench from RTL freeze on.
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/function
 	$(SIGNOFF) --only mutants -j 8 --out build/signoff/mutants
 
 xcheck:

@@ -154,11 +154,11 @@ Make `build/` a link to a folder outside the checkout first, for example
 |---------------------|---------------------------------------------------------------|
 | `make ci`           | the test command (below)                                      |
 | `make model-test`   | reference model self-test and the test-case staleness check   |
-| `make function`     | `signoff run --only lock,design,bench`, then the mutant check |
+| `make function`     | `signoff run --only lock,design,bench,coverage`, then mutants |
 | `make xcheck`       | four-state simulation in Icarus Verilog                       |
 | `make place`        | synthesis, floorplan, global and detailed placement           |
 | `make checks`       | floorplan check, early sign-off, placed timing, stage slacks  |
-| `make gds`          | clock tree, global and detailed route, finish and GDS         |
+| `make gds`          | clock tree, route, repair on the routed database, GDS         |
 | `make scan-sim`     | scan shift simulation of the final netlist (or `NETLIST=...`) |
 | `make signoff`      | everything to GDS, `signoff run` whole, then the own checks   |
 
@@ -166,8 +166,9 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the model self-test, `signoff run --only lock,design,bench`, the
-mutant check, the four-state run, and the flow through detailed placement
+It runs the model self-test, `signoff run --only
+lock,design,bench,coverage`, the mutant check, the four-state run, and the
+flow through detailed placement
 with the floorplan check, the early sign-off run, placed timing and the
 stage slack table. On this design it takes well over the 20 minutes aimed
 at, about an hour and a quarter on eight cores, most of it in synthesis and
