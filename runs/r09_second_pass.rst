@@ -129,8 +129,9 @@ The end-of-line keep-out rule on M2 still gives a third of them.
 
 The flow's final report gave a vectorless drop of 13.6% on VDD at an
 estimated 0.487 W (slow corner). The whole ``signoff run`` then judged every
-check in func and shift at the slow, typical and fast corners. Its results
-are given in the following table.
+check in func and shift at the slow, typical and fast corners, in 84
+minutes, and ended with SIGNOFF FAIL, since structure and routing had no
+pending row. Its results are given in the following table.
 
 =========== ========== ====================================================
 Check       Result     Figure or cause
@@ -167,7 +168,12 @@ slack       open       setup -200.7 ps at SS in func (2,469 endpoints, TNS
                        2 endpoints and -5.7 ps at FF at 14
 clocks      open       port-register skew 69 ps at SS (131 of 246 over
                        47 ps); clock slew 68 ps at TT at 10 pins
-@@ROUTING@@
+routing     fail       30,732 rule violations and 3,863 shorts, no open
+                       net (no pending row yet)
+goals       pass
+levels      n/a        no hardened block
+faults      n/a        no fault is listed
+record      open       runs/signoff.csv not yet written
 =========== ========== ====================================================
 
 The structure, gatesim and equiv failures have one cause. On four chains
@@ -216,6 +222,29 @@ two words of four bits and names the flip-flops by the wider words, so
 t_size[0][2] and [0][3] have no partner in the RTL and t_size[1][0] and
 [1][1] pair with the wrong bits. The remaining differences of that check
 have not been traced.
+
+The project's own checks on the routed database then gave the following
+results.
+
+=========================== ========== ===================================
+Script                      Result     Figure
+=========================== ========== ===================================
+SLVT share                  pass       25.6% of 164,940 cells
+Clock report, SS            --         clk insertion 354 to 561 ps, skew
+                                       208 ps; cfg_clk 77 to 96 ps
+Clock report, FF            --         clk insertion 204 to 348 ps, skew
+                                       144 ps
+Stage slack table           fail       spread 372.5 ps against 141 ps
+                                       (s2 -160.6 ps to s7 +211.9 ps)
+Floorplan check             fail       stopped after four passing items
+                                       at a wire bounding box that this
+                                       OpenROAD returns as an optional
+                                       value, which Tcl cannot read
+Scan shift simulation       fail       chains fork at the four nets
+                                       joined to scan_out ports (see
+                                       above)
+Four-state run              pass
+=========================== ========== ===================================
 
 6. Repair on the routed database
 ================================

@@ -50,11 +50,11 @@ timing and power rest on typical-only Liberty and are estimates.
 | 32x32 block | 256 cycles | 256 | bench, 24a1d48 | met |
 | Dependent 4x4 interval | 8 cycles | 8 | bench, 24a1d48 | met |
 | Bench time | twelve runs under 40 s | 24.2 s | bench, 24a1d48 | met |
-| Stage balance of the engine | spread <= 141 ps | 838 ps at placement before repair | r09 | open |
+| Stage balance of the engine | spread <= 141 ps | 838 ps at placement before repair, 372.5 ps routed after repair | r09 | open |
 | Cells | about 50,000, ceiling 100,000 | 164,940 standard cells routed at LANES = 8 (150,970 logic cells at synthesis) | r09 | open |
-| SLVT share | <= 35% of cells | 24.2% of 165,288 cells, final database | r07 | met |
+| SLVT share | <= 35% of cells | 25.6% of 164,940 cells, final database | r09 | met |
 | Outline | L, notch 40% x 50% in the north-east, nothing in it | 236.4 x 280.8 um box, L of 51,997 um2, notch empty | r09 | met |
-| Utilization | 54% at start | 54% at synthesis, 57.0% placed, over the L | r09 | met |
+| Utilization | 54% at start | 54% at synthesis, 57.0% placed and 59.0% routed, over the L | r09 | met |
 | Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r09 | met |
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r09 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r09 | met |
@@ -63,7 +63,7 @@ timing and power rest on typical-only Liberty and are estimates.
 | Final netlist | equal to synthesis and RTL | 5 registers and 2 SRAM inputs differ, behind four nets joined to scan_out ports (flow fixed, not rerun) | r09 | open |
 | Power | measured on the workload | 93.2 mW at TT (30.0 mW in the SRAMs), on a copy with the four nets renamed; not measured on the final netlist | r09b | open |
 | Static IR drop | <= 3% a rail | 5.39% on VSS and 5.14% on VDD at transpose SRAM 0, on the same copy | r09b | open |
-| Sign-off | SIGNOFF PASS | whole run of r09: lock, design, bench, coverage, mutants, crossings, grid, placement, macros, parasitics, corners, sdc, constrained and exceptions pass; structure fails; size, gatesim, power, ir, equiv, rtl, lvs, drc, electrical, slack and clocks open | r09 | open |
+| Sign-off | SIGNOFF PASS | whole run of r09: lock, design, bench, coverage, mutants, crossings, grid, placement, macros, parasitics, corners, sdc, constrained and exceptions pass; structure and routing fail; size, gatesim, power, ir, equiv, rtl, lvs, drc, electrical, slack and clocks open | r09 | open |
 
 ## What is closed and what is open
 
@@ -94,7 +94,8 @@ Open, each listed in signoff/pending:
   valid register, which selects the 128 data bits of a beat behind four
   buffers on the way into stage 1, and control copies of about 64 loads in
   the RTL that still map to 130 to 150 gate pins. The stage-balance target
-  (838 ps against 141 ps) is open for the same paths.
+  (838 ps placed and 372.5 ps routed, against 141 ps) is open for the same
+  paths.
 - The final netlist of r09 joins four functional nets to scan_out ports:
   the resizing step had named them after the ports, and the chain reorder
   and the new port buffers moved the ports off them. gatesim, equiv, rtl
