@@ -1069,13 +1069,16 @@ build the tree as follows:
   placement, when the scan ports are still unconnected, so without this
   the chains would meet the ports directly. The port keeps its net, whose
   name the netlist writer gives the port, and the chain moves to a new net
-  on the other side of the buffer.
+  on the other side of the buffer. A net that carries a port's name but is
+  not on that port is renamed, since the writer would join the two.
 - The nets are repaired again for slew and capacitance, since the reorder
   joins flip-flops by arrival and not by distance.
 - Setup is then repaired at both corners on the worst tenth of the
   violating endpoints, and hold at both corners with a hold margin of
-  25 ps, which covers the up to 20 ps that routing took from the placed
-  estimate in the first pass.
+  15 ps. A margin of 25 ps, which would cover all that routing took in the
+  first pass, put 24,384 endpoints under repair (run r09), nearly all SI
+  links with 0 to 25 ps of slack, so the last hold misses are left to the
+  repair on the routed database.
 
 The clock gates of the stream buffers, the transpose staging and the
 corner store sit on the clk tree like flip-flops. Insertion delay and skew
