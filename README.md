@@ -20,7 +20,7 @@ with `make signoff` on a clean checkout, and a whole `signoff run` was made
 on each in both modes. The second pass (run r09, commit fcd3202) has the
 engine's control copies, setup repair after the clock tree, buffered scan
 ports and more track capacity held back on M2 and M3. Its setup slack
-after routing is -201 ps at SS and met at TT and FF, and fourteen checks
+after routing is -201 ps at SS and met at TT and FF, and fifteen checks
 pass. Four functional nets were joined to scan_out ports in its final
 netlist, a fault of the chain reorder and the new port buffers, so the
 bench fails on that netlist and power and IR drop were measured on a copy
@@ -63,7 +63,7 @@ timing and power rest on typical-only Liberty and are estimates.
 | Final netlist | equal to synthesis and RTL | 5 registers and 2 SRAM inputs differ, behind four nets joined to scan_out ports (flow fixed, not rerun) | r09 | open |
 | Power | measured on the workload | 93.2 mW at TT (30.0 mW in the SRAMs), on a copy with the four nets renamed; not measured on the final netlist | r09b | open |
 | Static IR drop | <= 3% a rail | 5.39% on VSS and 5.14% on VDD at transpose SRAM 0, on the same copy | r09b | open |
-| Sign-off | SIGNOFF PASS | whole run of r09: lock, design, bench, coverage, mutants, crossings, grid, placement, macros, parasitics, corners, sdc, constrained and exceptions pass; structure and routing fail; size, gatesim, power, ir, equiv, rtl, lvs, drc, electrical, slack and clocks open | r09 | open |
+| Sign-off | SIGNOFF PASS | whole run of r09: lock, design, bench, coverage, mutants, crossings, grid, placement, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; structure and routing fail; size, gatesim, power, ir, equiv, rtl, lvs, drc, electrical, slack and clocks open | r09 | open |
 
 ## What is closed and what is open
 
