@@ -99,9 +99,12 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # Repair on the routed database with extracted parasitics, then the changed
 # nets routed again (flow/eco.tcl). It writes 5_route.odb, which the
-# finishing stage reads.
+# finishing stage reads. This stage runs without jemalloc: with it, the
+# detailed router stopped on signal 11 while reading the repaired design
+# (in dbWireDecoder::next), though every wire of that design decoded in a
+# session of its own; with the system allocator the same script read it.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(call stamp,eco,flow/eco.tcl)
-	CLOCK_TREE_BUILT=1 $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(call run,flow/eco.tcl,$<,5_4_eco)
+	CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco)
 	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)
@@ -136,6 +139,14 @@ stage-slack: $(RESULTS)/3_place.odb
 
 unit-cells: $(RESULTS)/1_synth.odb
 	$(call run,flow/unit_cells.tcl,$(RESULTS)/1_synth.odb,1_synth_unit_cells)
+
+# Static drop of the grid on the placed database, with a fixed power map: an
+# estimate for choosing the grid (PDN_VARIANT=FILE tries another grid
+# script), not a sign-off figure
+.PHONY: ir-probe
+ir-probe: $(RESULTS)/3_place.odb
+	mkdir -p $(REPORTS)/ir_probe
+	OUT=$(CURDIR)/$(REPORTS)/ir_probe $(call run,scripts/ir_probe.tcl,$(RESULTS)/3_place.odb,3_place_ir_probe)
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed database

@@ -30,6 +30,51 @@ proc ::overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# Whether a routed wire runs into a box, segment by segment, from its path
+# encoding. dbWire's own getBBox returns an optional value, which this
+# OpenROAD's Tcl interface cannot read, and a bounding box would take a net
+# that runs round the notch for one inside it. Each point and each segment
+# between consecutive points is judged; a wire without points fails.
+proc ::wire_overlaps {wire x0 y0 x1 y1} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points 0
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set previous {}
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT
+                  || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set previous [$decoder getPoint]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            incr points
+            if {[llength $previous]} {
+                lassign $previous px py
+            } else {
+                set px $x
+                set py $y
+            }
+            set lx [expr {min($x, $px)}]
+            set hx [expr {max($x, $px)}]
+            set ly [expr {min($y, $py)}]
+            set hy [expr {max($y, $py)}]
+            if {$lx < $x1 && $hx > $x0 && $ly < $y1 && $hy > $y0} {
+                $decoder -delete
+                return 1
+            }
+            set previous [list $x $y]
+        }
+    }
+    $decoder -delete
+    if {!$points} {
+        error "check_floorplan.tcl: wire of [[$wire getNet] getName] has no points"
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -115,7 +160,7 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $notch_x0 $notch_y0 $notch_x1 $notch_y1]} {
+    if {$wire ne "NULL" && [wire_overlaps $wire $notch_x0 $notch_y0 $notch_x1 $notch_y1]} {
         lappend in_notch "wire of [$net getName]"
     }
 }
