@@ -43,10 +43,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 bars across the macro, crossed here by M5
-# straps that join the core grid's M6.
+# straps that join the core grid's M6 and, by stacks through M6 and M7 at
+# the core grid's cut pitch, its M8 straps above the macro. Without the
+# stacks the core grid's stacks stop at the macro's halo, so that a macro's
+# current ran sideways on M6 to its edges: the static drop of run r09 was
+# 5.39% at transpose SRAM 0, against 2.2% at any standard cell. The grid
+# probe on the placed database of run r09 (scripts/ir_probe.tcl, same power
+# map) read 5.29% on VSS with the old grid and 0.84% with the stacks.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {fakeram7_64x256 fakeram_256x128} -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078

@@ -17,10 +17,13 @@ proc ::is_scan_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# Clock port of a flip-flop, back through clock gates and buffers
+# Clock port of a flip-flop, back through clock gates and buffers. After the
+# tree, a gated register's clock passes up to 17 cells (run r09: two tree
+# levels under the gate, then the tree builder's delay buffers that balance
+# the gates against the register tree), so the trace allows 64.
 proc ::clock_port {inst} {
     set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             error "scan_trace.tcl: [$inst getName] has an open clock pin"
