@@ -174,6 +174,12 @@ stage-slack-final: $(FINAL)
 	$(call routed,scripts/xform_stage_slack.tcl,6_final_stage_slack) \
 		|| $(call spread_missed,6_final_stage_slack)
 
+# Clock arrival at the port registers by port, a diagnostic for the
+# port-register skew that sign-off's clocks check judges
+.PHONY: port-arrival
+port-arrival: $(FINAL)
+	$(call routed,scripts/port_arrival.tcl,6_final_port_arrival)
+
 # Any netlist with the chains can be given; the flow runs only without one.
 NETLIST ?= $(RESULTS)/6_final.v
 scan-sim: $(if $(filter file,$(origin NETLIST)),$(FINAL))

@@ -83,7 +83,9 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VSS VDD} {
     set file [file join $::env(OUT) $net.voltage.csv]
     analyze_power_grid -net $net -source_type FULL -voltage_file $file
-    # Drop at each SRAM, from the voltage file (instance, pin, layer, x, y, V)
+    # Worst drop at each SRAM, from the voltage file (instance, pin, layer,
+    # x, y, volts), which lists a macro once for each of its nodes
+    set worst [dict create]
     set handle [open $file]
     gets $handle
     while {[gets $handle line] >= 0} {
@@ -91,8 +93,16 @@ foreach net {VSS VDD} {
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
             set drop [expr {$net eq "VDD" ? 0.7 - $volts : $volts}]
-            puts [format "ir_probe.tcl: %s %s drop %.2f%%" $net $name [expr {100.0 * $drop / 0.7}]]
+            if {![dict exists $worst $name] || $drop > [dict get $worst $name]} {
+                dict set worst $name $drop
+            }
         }
     }
     close $handle
+    if {[dict size $worst] != 4} {
+        error "ir_probe.tcl: [dict size $worst] SRAMs in $file, expected 4"
+    }
+    dict for {name drop} $worst {
+        puts [format "ir_probe.tcl: %s %s drop %.2f%%" $net $name [expr {100.0 * $drop / 0.7}]]
+    }
 }
