@@ -98,13 +98,25 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics, then the changed
-# nets routed again (flow/eco.tcl). It writes 5_route.odb, which the
-# finishing stage reads. This stage runs without jemalloc: with it, the
+# nets routed again (flow/eco.tcl), with ROUTED_REPAIR=1. It writes
+# 5_route.odb, which the finishing stage reads. In run r10 its detailed
+# router stopped in its first iteration on an SI pin with no access point
+# (DRT-1231), an untouched pin of a routed database that still holds the
+# first iteration's markers; taking the wires of the neighbouring cells'
+# nets off, or a free site beside each new cell, did not move it. So the
+# stage is off by default, and the finishing stage takes the routed and
+# filled database as it is. The stage runs without jemalloc: with it, the
 # detailed router stopped on signal 11 while reading the repaired design
 # (in dbWireDecoder::next), though every wire of that design decoded in a
 # session of its own; with the system allocator the same script read it.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(call stamp,eco,flow/eco.tcl)
+ROUTED_REPAIR ?= 0
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl)
+ifeq ($(ROUTED_REPAIR),1)
 	CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco)
+else
+	cp $< $@
+endif
 	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)

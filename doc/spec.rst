@@ -1109,15 +1109,27 @@ first iteration only, since each further iteration rips up every net again
 and takes over an hour on this die. The markers left are reported by the
 run and judged by sign-off.
 
-A repair stage then runs on the routed and filled database, with
-parasitics extracted from its wires. It repairs slew and capacitance, and
+A repair stage can then run on the routed and filled database
+(``ROUTED_REPAIR=1``), with parasitics extracted from its wires. It repairs slew and capacitance, and
 hold at both corners with a margin of 10 ps, legalizes the new and resized
 cells around the locked rest, removes the wires of the nets on their pins,
 and routes those nets again, globally and in detail, before the fill is
 placed again. Up to its detailed route, it has been run once on the routed
 database of run r09, where it repaired 53 nets for slew and 111
-hold endpoints with 216 new or resized cells. Its detailed route has not
-yet been run.
+hold endpoints with 216 new or resized cells. The stage runs with the
+system's memory allocator: under jemalloc, which the first detailed route
+uses to hand memory back between batches, its detailed router stopped on
+signal 11 while reading the repaired design, although every wire of that
+design decoded in a session of its own. In run r10 the stage repaired 46
+nets for slew and 74 hold endpoints, and its detailed router then stopped
+in its first iteration on an untouched SI pin with no access point
+(DRT-1231); taking off the wires of the nets on every cell within 1 um of a
+new cell, or keeping a free site beside each new cell, left the same pin
+without access. The routed database still holds the first iteration's
+markers, and the pin's access points are taken to be blocked by them. The
+stage is therefore off by default, and the finishing stage takes the routed
+and filled database as it is; a repair at global route, before the only
+detailed route, is the next step.
 
 14. Power grid
 ==============
@@ -1143,7 +1155,14 @@ between two M6 pairs and joins the M5 straps by stacks through M6 and M7.
 The cut pitch of those stacks is 0.078 um, which keeps the kit's V6 spacing
 of 45 nm, and the M8 to M9 vias use 0.114 um. Each SRAM has a grid of its
 own, with M5 straps at 5.4 um that cross the macro's M4 supply bars and join
-the core grid's M6. Every supply pin is connected by global connection after
+the core grid's M6 and, by stacks at the same cut pitch, the M8 straps above
+the macro. Without those stacks, the core grid's own stacks stop at the
+macro's halo and the macro's current runs sideways on M6 to its edges: the
+static drop of run r09 was 5.39% at transpose SRAM 0 against at most 2.2% at
+a standard cell. The grid probe (``make ir-probe``, an estimate on the placed
+database with a fixed power map of 93 mW, not a sign-off figure) read 5.29%
+on VSS and 4.96% on VDD there with the old grid, and 0.84% and 0.88% with the stacks,
+on the placed database of run r09 (commit 7890612). Every supply pin is connected by global connection after
 each step that adds cells. No strap or via lies in the notch, since the grid
 follows the L-shaped core.
 

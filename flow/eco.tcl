@@ -75,44 +75,9 @@ foreach inst $locked {
 check_placement
 
 # Wires of every net that touches a new, resized or moved cell go, so that
-# the router joins their pins afresh, and so do those of the cells beside
-# them. In run r10 the router stopped on a pin of an untouched neighbour
-# (DRT-1231, an SI pin with no access point next to a new hold buffer),
-# its net's old wire still ending on that pin.
-set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set bucket [expr {5 * $margin}]
-set grid [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-            dict lappend grid "$bx,$by" $inst
-        }
-    }
-}
-set touched [dict create]
-foreach inst $moved {
-    dict set touched [$inst getName] $inst
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-            if {![dict exists $grid "$bx,$by"]} continue
-            foreach other [dict get $grid "$bx,$by"] {
-                set obox [$other getBBox]
-                if {[$obox xMin] < $x1 && [$obox xMax] > $x0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
-                    dict set touched [$other getName] $other
-                }
-            }
-        }
-    }
-}
-puts "eco.tcl: [dict size $touched] cells new, resized or beside them"
+# the router joins their pins afresh.
 set torn 0
-foreach inst [dict values $touched] {
+foreach inst $moved {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
