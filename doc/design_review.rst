@@ -224,16 +224,16 @@ Id    Cover as run                                                     Status
 ===== ================================================================ ============
 R1    placement density map in runs/img/place.png (r04): the           met
       channel between the transpose SRAMs is at 60% to 80% density;
-      global route without overflow (r05, r07, r09), routed picture
-      in runs/img/route.png (r09)
+      global route without overflow (r05, r07, r09, r10), routed
+      picture in runs/img/route.png (r10)
 R2    per-stage slack table (r08): spread 838 ps at placement          open
       before repair, stage 1 at -631 ps
 R3    cells by unit (r08): 165,299 against 51,500; hold buffers are    open
-      inserted after the tree (r05, r07, r09)
+      inserted after the tree (r05, r07, r09, r10)
 R4    test=latency and the whole bench: latency4_cycles 16             met
 R5    timing at SS routed and extracted, with setup repair after the   open
-      tree: WNS -200.7 ps (r09); placed with the engine's control
-      copies, before repair: -631 ps (r08, r09)
+      tree: WNS -195.9 ps (r10), -200.7 ps (r09); placed with the
+      engine's control copies, before repair: -631 ps (r08, r09)
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met

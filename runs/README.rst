@@ -28,6 +28,7 @@ r06 detailed route (3)       --         --         --           --       --     
 r07 GDS, sign-off (4)        -1,454     -3,333     -9.9         0        24,813       165,288    58,300     r07
 r08 detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
 r09 GDS, sign-off (5)        -201       -128       -5.7         0        24,799       164,940    48,238     r09
+r10 GDS, sign-off (6)        -196       -135       -6.6         0        24,799       164,940    48,488     r10
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -54,6 +55,12 @@ scan_out ports (r09); r09b measured gatesim, power and IR drop on a copy
 with those nets renamed, and r09c the repair stage on the routed database
 up to its global route.
 
+(6) The placement and tree of r09 with the scan-port fault fixed; timing
+from the whole sign-off run, extracted. Hold at SS misses by 32.4 ps at 3
+endpoints. The repair stage on the routed database stopped in its detailed
+route (DRT-1231), so the finishing stage took the routed database
+unrepaired. The final netlist passes structure, equiv and gatesim.
+
 2. Records
 ==========
 
@@ -69,3 +76,6 @@ The records are kept beside this table, one file a run:
 - r08_engine_copies.rst: engine control copies, synthesis to placement
 - r09_second_pass.rst: second pass to GDS and the whole sign-off run, with
   the probes r09b and r09c
+- r10_third_pass.rst: third pass to GDS with the scan-port fault fixed, the
+  repair stage's first detailed route, the whole sign-off run with
+  --record, and the grid and port-arrival probes
