@@ -133,8 +133,9 @@ Floorplan check           stopped after 17 items: its clock trace allowed 16 cel
 SLVT share                25.6% of 164,940 cells (limit 35%)
 Clock report              clk insertion 350.9 to 556.0 ps at SS, skew 205.1 ps
 Stage slack, routed       spread 379.6 ps against 141 ps (listed miss)
-Scan shift simulation     SCAN-SIM
-Four-state run            XCHECK
+Scan shift simulation     SCAN PASS: eight chains (112 and 7 x 3,442 flip-flops), no wrong
+                          or unknown bit; it failed on the r09 netlist
+Four-state run            XCHECK PASS
 ========================= ============================================================
 
 The notch item of the floorplan check took each net's wire bounding box
