@@ -1143,8 +1143,13 @@ parasitics with a margin of 20% and 10%, and hold at both corners with the
 tree's margin of 15 ps, and the changed nets are routed again
 incrementally. In run r10, whose last repair used placement parasitics,
 extraction found 612 pins over the slew limit at SS, by up to 14%, and
-hold misses at 14 endpoints. Setup is not repaired there yet, since its
-repair after the tree took about half an hour at this size.
+hold misses at 14 endpoints. The margins are set by the transpose region,
+which has no routing room for more buffers: with a slew margin of 30% (run
+r15), or with setup repaired there as well (run r14), the incremental
+global route after the repair stopped on congestion among the transpose's
+staging clocks. The setup repair of r14 took TNS from -45.2 to -6.1 ns but
+left WNS at -79.9 ps on a path that the RTL sets, so setup is not repaired
+there.
 
 A global route left with overflow still goes on to detailed routing, so
 that a pass reaches GDS, and the overflow is judged from its report.

@@ -30,7 +30,10 @@ r08 detailed placement       -631       -824       -3.6         --       see r08
 r09 GDS, sign-off (5)        -201       -128       -5.7         0        24,799       164,940    48,238     r09
 r10 GDS, sign-off (6)        -196       -135       -6.6         0        24,799       164,940    48,488     r10
 r11 global route (7)         -294       -412       -19.3        0        see r11      see r11    --         r11
-r12 GDS, sign-off (8)        -92        -18        +0.8         0        25,068       167,178    48,634     README
+r12 GDS, sign-off (8)        -92        -18        +0.8         0        25,068       167,178    48,634     r12
+r13 GDS, sign-off (9)        -92        -18        +0.8         0        25,068       167,178    48,634     r13
+r14 global route (10)        -80        -6         --           --       --           --         --         r14
+r15 global route (10)        --         --         --           --       --           --         --         r14
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -73,8 +76,15 @@ down.
 (8) Commit 83603e2: the rtl fix, the registered head selects and the
 clock tree of r11 with the gate buffers off, and repair at global route.
 Timing from the whole sign-off run with --record; rtl, ir and clocks pass.
-Its record is the README's fourth-pass paragraph until its own file is
-written.
+
+(9) Commit c637711, the flow and RTL of r12, from an empty build folder on
+a new build machine: every figure repeats r12's. The record also holds the
+setup groups after the tree's repair.
+
+(10) Trials on the tree of r13, global route and its repair only: r14 with
+a 30% slew margin and setup repair (WNS and TNS after that repair), r15
+with the margin alone. Both stopped on congestion in the incremental
+global route after the repair (GRT-0232).
 
 2. Records
 ==========
@@ -96,3 +106,8 @@ The records are kept beside this table, one file a run:
   --record, and the grid and port-arrival probes
 - r11_clock_trial.rst: clock tree changes for the clocks and electrical
   misses, through global route; the cost of the clock gate buffers
+- r12_fourth_pass.rst: fourth pass to GDS and the whole sign-off run
+- r13_repeat_pass.rst: the fourth pass repeated from an empty build folder,
+  and the setup groups after the tree's repair
+- r14_grt_repair_trial.rst: runs r14 and r15, the slew margin and setup
+  repair at global route
