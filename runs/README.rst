@@ -34,6 +34,7 @@ r12 GDS, sign-off (8)        -92        -18        +0.8         0        25,068 
 r13 GDS, sign-off (9)        -92        -18        +0.8         0        25,068       167,178    48,634     r13
 r14 global route (10)        -80        -6         --           --       --           --         --         r14
 r15 global route (10)        --         --         --           --       --           --         --         r14
+r16 detailed placement (11)  -537       --         --           --       27,572 (12)  162,242    --         r16
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -86,6 +87,11 @@ a 30% slew margin and setup repair (WNS and TNS after that repair), r15
 with the margin alone. Both stopped on congestion in the incremental
 global route after the repair (GRT-0232).
 
+(11) A trial RTL, not committed, with net8's and net16's stage-2 controls
+decoded in stage 1; placement with four threads, timed before repair.
+
+(12) Cell area and cells after synthesis, as the flow counts them.
+
 2. Records
 ==========
 
@@ -111,3 +117,5 @@ The records are kept beside this table, one file a run:
   and the setup groups after the tree's repair
 - r14_grt_repair_trial.rst: runs r14 and r15, the slew margin and setup
   repair at global route
+- r16_decode_trial.rst: stage-2 controls of net8 and net16 decoded in
+  stage 1, through placement

@@ -93,3 +93,46 @@ residual's saturation and the select between the FIFO and the bypass in
 one cycle, with about 90 ps of wire between net8 and the residual register.
 The setup repair stops on it at -79.8 ps, on the same endpoint
 (u_xform/rs_data[7]) in this run and in the trials r14 and r15.
+
+3. Sign-off
+===========
+
+The sign-off run of ``make signoff`` ended::
+
+    SIGNOFF OPEN vp9_ipr (not signed off): 23 passed; open: size, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every open check gives r12's figure: setup -91.5 ps at SS in func (867 of
+48,962 endpoints, TNS -18.45 ns, from s1_mode_copy to s2_ops), 9 pins over
+the slew limit at SS and TT and 24 at FF, 151,480 logic cells against the
+check's bound of 150,000, 23 of 26 DRC rule items and 40 of 44 routing
+items failing, and 2,088 LVS shorts. The record check passes against
+runs/signoff.csv as written by r12. The static drop is 1.14% on VDD and 1.09% on VSS.
+
+The slew misses all lie on one net of the transpose's read path, which a
+BUFx24 slew buffer of the repair drives to 55 loads spread over about 50 um
+across the transpose channel::
+
+    fail slew/func/SS: 9 pins over; worst u_xform/u_transpose/_19307_/A1 0.3249 ns (at most 0.32)
+    fail slew/func/FF: 24 pins over; worst u_xform/u_transpose/_19307_/A1 0.3541 ns (at most 0.32)
+
+Neither Liberty nor the SDC limits fanout, so the repair keeps the net
+whole. A fanout limit for the repair would split it.
+
+4. Own checks
+=============
+
+The own checks of ``make signoff`` gave the following results on the final
+database.
+
+=========================== ==========================================================
+Check                       Result
+=========================== ==========================================================
+Floorplan check             20 of 20 items; utilization over the L 59.5%
+SLVT share                  25.2% of 167,178 cells (limit 35%)
+Stage slack, routed         spread 438.9 ps against 141 ps (listed miss)
+Clock report, SS            clk insertion 356.6 to 537.2 ps, skew 180.7 ps
+Clock report, FF            clk insertion 207.7 to 321.0 ps, skew 113.4 ps
+Scan shift simulation       SCAN PASS: eight chains (112 and 7 x 3,443 or 3,444
+                            flip-flops), no wrong or unknown bit
+Four-state run              XCHECK PASS
+=========================== ==========================================================

@@ -26,8 +26,9 @@ SIGNOFF OPEN with 22 checks passing, rtl, ir and clocks among them; open
 are setup (-91.5 ps at SS, 867 endpoints; hold is met), 9 pins over the
 slew limit at SS, the size (151,480 cells against the ceiling of 100,000)
 and routing, drc and lvs, since detailed routing runs only its first
-iteration. Run r13 repeats r12 from a clean build folder at commit c637711
-(the same flow and RTL) on a new build machine. What is open is listed
+iteration. Run r13 repeated r12 from an empty build folder at commit
+c637711 (the same flow and RTL) on a new build machine, and gave the same
+figures at every stage and in every sign-off check. What is open is listed
 below and in signoff/pending.
 
 ## Targets and measured results
@@ -88,7 +89,9 @@ Open, each listed in signoff/pending:
 
 - The transform engine is about 130,000 cells, about five times its
   estimate, and puts the block at 3.0 times the planned size and over the
-  100,000-cell ceiling (151,480 logic cells in r12). Its rotations select
+  100,000-cell ceiling (151,480 logic cells in r12 and r13). The sign-off
+  size check reads the specification's 100,000 cells as the planned size
+  and allows 1.5 times it, so its bound is 150,000. Its rotations select
   among constant sets and both networks are built in full. Its size also
   sets the detailed router's time and memory (below).
 - Setup misses 943 ps at SS by 91.5 ps after routing (r12), with setup
@@ -101,18 +104,24 @@ Open, each listed in signoff/pending:
   decode fans out behind four buffers), the gather copies into s0_lanes8,
   the coefficient buffer's command word into the sequencer, and the
   predictor's block register into its left column. The placed target
-  (WNS no worse than -47 ps before repair) has been missed by three RTL
-  attempts (r03 -867 ps, r04 -1,179 ps, r08 -631 ps, the best) and stays
-  open with that figure. The stage-balance target (438.9 ps routed in r12,
+  (WNS no worse than -47 ps before repair) has been missed by four RTL
+  attempts (r03 -867 ps, r04 -1,179 ps, r08 -631 ps, the best, and r16
+  -537 ps on a placement whose r13 twin read -471 ps) and stays open with
+  the figure of r08. The trial of r16 moved the stage-2 decode of net8 and
+  net16 into stage 1: it removed the decode groups, but slowed the rows'
+  data path into stage 2 by about 87 ps, and was not taken. The stage-balance target (438.9 ps routed in r12,
   against 141 ps) is open for the same paths.
-- Detailed routing runs one iteration (about 30 minutes and 41 GB in r13)
+- Detailed routing runs one iteration (42 minutes and 45.4 GB in r13)
   and leaves about 48,600 markers, which show as 23 broken DRC rule items,
   40 failing routing items and 2,088 LVS shorts (r12). The next
   iterations rip up every net again and went at a third of the first
   one's pace in r07.
 - 9 pins exceed the slew limit at SS and TT after routing, by up to 1.5%,
-  and 24 at FF (r12), on the transpose's read path; repair at global route
-  held slew 20% under the limit.
+  and 24 at FF (r12, r13), all on one net of the transpose's read path that
+  a BUFx24 slew buffer drives to 55 loads over about 50 um. Neither Liberty
+  nor the SDC limits fanout, so the repair keeps the net whole. A slew
+  margin of 30% at global route, in place of 20%, overflowed the
+  transpose region (r14, r15).
 - After a core reset, a frame whose first inter beat was taken before the
   reset while its frame start was not waits for inter beats (R22, reverse
   skew).
