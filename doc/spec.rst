@@ -1145,9 +1145,9 @@ incrementally. In run r10, whose last repair used placement parasitics,
 extraction found 612 pins over the slew limit at SS, by up to 14%, and
 hold misses at 14 endpoints. The margins are set by the transpose region,
 which has no routing room for more buffers: with a slew margin of 30% (run
-r15), or with setup repaired there as well (run r14), the incremental
-global route after the repair stopped on congestion among the transpose's
-staging clocks. The setup repair of r14 took TNS from -45.2 to -6.1 ns but
+r15), with setup repaired there as well (run r14), or with a fanout limit
+of 40 for the slew repair (run r17), the incremental global route of the
+repair stopped on congestion among the transpose's staging clocks. The setup repair of r14 took TNS from -45.2 to -6.1 ns but
 left WNS at -79.9 ps on a path that the RTL sets, so setup is not repaired
 there.
 

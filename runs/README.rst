@@ -35,6 +35,7 @@ r13 GDS, sign-off (9)        -92        -18        +0.8         0        25,068 
 r14 global route (10)        -80        -6         --           --       --           --         --         r14
 r15 global route (10)        --         --         --           --       --           --         --         r14
 r16 detailed placement (11)  -537       --         --           --       27,572 (12)  162,242    --         r16
+r17 global route (10)        --         --         --           --       --           --         --         r14
 === ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -84,8 +85,9 @@ setup groups after the tree's repair.
 
 (10) Trials on the tree of r13, global route and its repair only: r14 with
 a 30% slew margin and setup repair (WNS and TNS after that repair), r15
-with the margin alone. Both stopped on congestion in the incremental
-global route after the repair (GRT-0232).
+with the margin alone, r17 with a fanout limit of 40 for the slew repair.
+All three stopped on congestion in an incremental global route of the
+repair (GRT-0232).
 
 (11) A trial RTL, not committed, with net8's and net16's stage-2 controls
 decoded in stage 1; placement with four threads, timed before repair.
@@ -115,7 +117,7 @@ The records are kept beside this table, one file a run:
 - r12_fourth_pass.rst: fourth pass to GDS and the whole sign-off run
 - r13_repeat_pass.rst: the fourth pass repeated from an empty build folder,
   and the setup groups after the tree's repair
-- r14_grt_repair_trial.rst: runs r14 and r15, the slew margin and setup
-  repair at global route
+- r14_grt_repair_trial.rst: runs r14, r15 and r17, the slew margin, setup
+  repair and a fanout limit at global route
 - r16_decode_trial.rst: stage-2 controls of net8 and net16 decoded in
   stage 1, through placement

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r14_grt_repair_trial.rst : runs r14 and r15, repair margins at global route
+.. r14_grt_repair_trial.rst : runs r14, r15 and r17, repair at global route
 .. ===========================================================================
 
-==============================================
-Runs r14 and r15: repair at global route
-==============================================
+==================================================
+Runs r14, r15 and r17: repair at global route
+==================================================
 
 1. Runs
 =======
@@ -18,11 +18,16 @@ the hook's settings, aimed at two sign-off misses of run r12:
   repaired on global-route parasitics (10% of the failing endpoints), since
   the global route read -86.8 ps and TNS -45.2 ns in r13 against -82.5 ps
   and -13.4 ns on placement parasitics after the tree's repair;
-- r15: the slew margin of 30% alone.
+- r15: the slew margin of 30% alone;
+- r17: the committed margins, with a fanout limit of 40 set ahead of the
+  slew repair, so that the BUFx24 slew buffer that drives 55 transpose read
+  loads across the channel in r12 and r13 would be split.
 
-Neither change was committed. Both runs stopped in the hook's incremental
+None of the changes was committed. All three runs stopped in the hook's incremental
 global route after the repair, on congestion among the transpose's staging
-clock nets, whose non-default rules the router had already dropped::
+clock nets, whose non-default rules the router had already dropped (r17
+stopped inside the slew repair, after 163 buffers on 88 nets, when the
+repair's own incremental route overflowed)::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_xform\/u_transpose\/g_stg_row\[2\].g_stg_col\[8\].stg_clk
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
@@ -57,7 +62,10 @@ RTL (section 2 of the r13 record).
 =============
 
 The transpose region has no room for the 240 more slew buffers of a 30%
-margin, so the margin stays at 20% and the 9 slew pins stay open. A setup
+margin, nor for the buffers that split its high-fanout nets, so the margin
+stays at 20%, no fanout limit is set, and the 9 slew pins stay open. The
+region's routing room has to come from the floorplan or from fewer cells
+in the transpose and the engine. A setup
 repair at global route gains TNS but not WNS, and stays off until the
 paths of the r13 record are shortened in the RTL. The trials did not reach
 detailed routing, and no sign-off check ran on them.

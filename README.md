@@ -120,8 +120,9 @@ Open, each listed in signoff/pending:
   and 24 at FF (r12, r13), all on one net of the transpose's read path that
   a BUFx24 slew buffer drives to 55 loads over about 50 um. Neither Liberty
   nor the SDC limits fanout, so the repair keeps the net whole. A slew
-  margin of 30% at global route, in place of 20%, overflowed the
-  transpose region (r14, r15).
+  margin of 30% at global route, in place of 20%, and a fanout limit of 40
+  for that repair both overflowed the transpose region (r14, r15, r17),
+  which has no routing room for more buffers.
 - After a core reset, a frame whose first inter beat was taken before the
   reset while its frame start was not waits for inter beats (R22, reverse
   skew).
