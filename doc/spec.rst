@@ -1139,17 +1139,20 @@ M5 to M7 15%
 ======== ============
 
 After the global route, slew and capacitance are repaired on global-route
-parasitics with a margin of 20% and 10%, and hold at both corners with the
-tree's margin of 15 ps, and the changed nets are routed again
-incrementally. In run r10, whose last repair used placement parasitics,
-extraction found 612 pins over the slew limit at SS, by up to 14%, and
-hold misses at 14 endpoints. The margins are set by the transpose region,
-which has no routing room for more buffers: with a slew margin of 30% (run
-r15), with setup repaired there as well (run r14), or with a fanout limit
-of 40 for the slew repair (run r17), the incremental global route of the
-repair stopped on congestion among the transpose's staging clocks. The setup repair of r14 took TNS from -45.2 to -6.1 ns but
-left WNS at -79.9 ps on a path that the RTL sets, so setup is not repaired
-there.
+parasitics with a margin of 30% and 10%, setup on the worst tenth of the
+failing endpoints, and hold at both corners with the tree's margin of
+15 ps, and the changed nets are routed again incrementally. In run r10,
+whose last repair used placement parasitics, extraction found 612 pins over
+the slew limit at SS, by up to 14%, and hold misses at 14 endpoints; with a
+20% margin (runs r12, r13) 9 pins on one transpose net still missed it by
+up to 1.5%. The router's allow-congestion setting is turned on before these
+repairs, since the flow's own incremental route just before them clears
+it, and without it the first tile over capacity stopped the repairs
+(GRT-0232, runs r14, r15 and r17). The repairs leave a few tiles of the
+transpose region one to four tracks over capacity, so the whole design is
+then routed again with the first route's arguments, which cleared that
+overflow in trial r18a. A fanout limit of 40 for the slew repair cost
+385 ps of setup (trial r18c) and is not set.
 
 A global route left with overflow still goes on to detailed routing, so
 that a pass reaches GDS, and the overflow is judged from its report.

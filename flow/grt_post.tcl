@@ -6,7 +6,7 @@
 # run r10, and extraction after routing read -195.9 ps, 612 slew misses
 # and 14 hold misses. Global-route parasitics follow the routed layers, so
 # slew, setup and hold are repaired again on them before detailed routing.
-foreach name {GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_REPAIR GRT_SETUP_MARGIN GRT_TNS_PERCENT GRT_HOLD_MARGIN} {
+foreach name {GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT GRT_SETUP_REPAIR GRT_SETUP_MARGIN GRT_TNS_PERCENT GRT_HOLD_MARGIN} {
     if {![info exists ::env($name)]} {
         error "grt_post.tcl: $name is not set (flow/route.mk)"
     }
@@ -23,14 +23,24 @@ proc ::grt_report {label} {
 proc ::reroute_changed {label} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental \
+    global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
     estimate_parasitics -global_routing
 }
 
+# The flow's last incremental route, after its power recovery, runs without
+# -allow_congestion and so clears the router's setting. The repairs below
+# route incrementally too (inside repair_design, and in reroute_changed),
+# and stopped on the first overflow with GRT-0232 (runs r14, r15, r17).
+# Overflow is judged from the reports instead.
+grt::set_allow_congestion 1
+
 estimate_parasitics -global_routing
 ::grt_report "before repair"
 
+if {$::env(GRT_MAX_FANOUT) > 0} {
+    set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -verbose
 ::reroute_changed repair_design
 
@@ -42,3 +52,14 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 
 global_connect
 ::grt_report "after repair"
+
+# The incremental routes keep every other route as it was, and after the
+# repairs above they left a few tiles of the transpose region one or two
+# tracks over capacity (trial r18a). The whole design is routed again with
+# the flow's own arguments, whose rip-up rounds cleared the first route's
+# overflow, so that detailed routing starts from a route without overflow.
+# In r18a this took 40 s and ended without overflow.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+estimate_parasitics -global_routing
+::grt_report "after the final route"

@@ -5,15 +5,19 @@
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # Repair at global route is an own hook in place of the flow's, with its
-# own margins. Slew is held 20% under the limit, since routed nets of run
-# r10 missed it by up to 14%. Setup repair there is off for now, since
-# after the tree it took about half an hour at this size.
+# own margins. Slew is held 30% under the limit: routed nets of run r13
+# still missed it by up to 1.5% at SS with 20%, on one transpose net that a
+# BUFx24 drove to 55 loads. Setup is repaired there on the worst tenth of
+# the failing endpoints: in trial r18b it took TNS from -45.2 to -5.9 ns.
+# GRT_MAX_FANOUT sets a fanout limit for the slew repair (0: none); a limit
+# of 40 cost 385 ps of setup in trial r18c.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_post.tcl
-export GRT_SLEW_MARGIN  = 20
+export GRT_SLEW_MARGIN  = 30
 export GRT_CAP_MARGIN   = 10
-export GRT_SETUP_REPAIR = 0
+export GRT_SETUP_REPAIR = 1
 export GRT_SETUP_MARGIN = 0
+export GRT_MAX_FANOUT   = 0
 export GRT_TNS_PERCENT  = 10
 export GRT_HOLD_MARGIN  = $(CTS_HOLD_MARGIN)
 

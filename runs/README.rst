@@ -16,27 +16,30 @@ is the placer's routing estimate. Cells include buffers, taps and scan
 flip-flops. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
-=== ======================== ========== ========== ============ ======== ============ ========== ========== =======
-Run Stage reached            WNS (ps)   TNS (ns)   Hold (ps)    Overflow Area (um2)   Cells      DRC        Record
-=== ======================== ========== ========== ============ ======== ============ ========== ========== =======
-r01 synthesis                --         --         --           --       21,214       175,243    --         r01
-r02 detailed placement       -955       -1,473     -14.4        19.3%    23,869       see r02    --         r02
-r03 detailed placement       -867       -1,296     -14.1        16.4%    22,341       157,891    --         r03
-r04 detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
-r05 global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
-r06 detailed route (3)       --         --         --           --       --           --         --         r06
-r07 GDS, sign-off (4)        -1,454     -3,333     -9.9         0        24,813       165,288    58,300     r07
-r08 detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
-r09 GDS, sign-off (5)        -201       -128       -5.7         0        24,799       164,940    48,238     r09
-r10 GDS, sign-off (6)        -196       -135       -6.6         0        24,799       164,940    48,488     r10
-r11 global route (7)         -294       -412       -19.3        0        see r11      see r11    --         r11
-r12 GDS, sign-off (8)        -92        -18        +0.8         0        25,068       167,178    48,634     r12
-r13 GDS, sign-off (9)        -92        -18        +0.8         0        25,068       167,178    48,634     r13
-r14 global route (10)        -80        -6         --           --       --           --         --         r14
-r15 global route (10)        --         --         --           --       --           --         --         r14
-r16 detailed placement (11)  -537       --         --           --       27,572 (12)  162,242    --         r16
-r17 global route (10)        --         --         --           --       --           --         --         r14
-=== ======================== ========== ========== ============ ======== ============ ========== ========== =======
+==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
+Run  Stage reached            WNS (ps)   TNS (ns)   Hold (ps)    Overflow Area (um2)   Cells      DRC        Record
+==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
+r01  synthesis                --         --         --           --       21,214       175,243    --         r01
+r02  detailed placement       -955       -1,473     -14.4        19.3%    23,869       see r02    --         r02
+r03  detailed placement       -867       -1,296     -14.1        16.4%    22,341       157,891    --         r03
+r04  detailed placement       -1,179     -2,011     -5.8         17.7%    23,821       168,581    --         r04
+r05  global route (2)         -1,210     -2,465     +10.0 (1)    0        24,723       164,241    --         r05
+r06  detailed route (3)       --         --         --           --       --           --         --         r06
+r07  GDS, sign-off (4)        -1,454     -3,333     -9.9         0        24,813       165,288    58,300     r07
+r08  detailed placement       -631       -824       -3.6         --       see r08      165,299    --         r08
+r09  GDS, sign-off (5)        -201       -128       -5.7         0        24,799       164,940    48,238     r09
+r10  GDS, sign-off (6)        -196       -135       -6.6         0        24,799       164,940    48,488     r10
+r11  global route (7)         -294       -412       -19.3        0        see r11      see r11    --         r11
+r12  GDS, sign-off (8)        -92        -18        +0.8         0        25,068       167,178    48,634     r12
+r13  GDS, sign-off (9)        -92        -18        +0.8         0        25,068       167,178    48,634     r13
+r14  global route (10)        -80        -6         --           --       --           --         --         r14
+r15  global route (10)        --         --         --           --       --           --         --         r14
+r16  detailed placement (11)  -537       --         --           --       27,572 (12)  162,242    --         r16
+r17  global route (10)        --         --         --           --       --           --         --         r14
+r18a global route (13)        -86        -32        +11.1        6 tiles  --           --         --         r18
+r18b global route (13)        -81        -6         +11.1        8 tiles  --           --         --         r18
+r18c global route (13)        -471       -372       +11.1        6 tiles  --           --         --         r18
+==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
 which miss by up to 107 ps at 10,601 endpoints (r05). From r05 on, timing is
@@ -94,6 +97,12 @@ decoded in stage 1; placement with four threads, timed before repair.
 
 (12) Cell area and cells after synthesis, as the flow counts them.
 
+(13) Trials on the tree of r13, global route and its repair only, with the
+router's allow-congestion setting kept on through the repair: r18a with a
+30% slew margin, r18b with that margin and setup repair, r18c with a
+fanout limit of 40. Figures after the repair, before a whole route again;
+overflow is the count of tiles over capacity.
+
 2. Records
 ==========
 
@@ -121,3 +130,5 @@ The records are kept beside this table, one file a run:
   repair and a fanout limit at global route
 - r16_decode_trial.rst: stage-2 controls of net8 and net16 decoded in
   stage 1, through placement
+- r18_grt_trials.rst: the cause of the global-route stops of r14, r15 and
+  r17, and trials r18a to r18c of the repair at global route

@@ -108,7 +108,8 @@ check's bound of 150,000, 23 of 26 DRC rule items and 40 of 44 routing
 items failing, and 2,088 LVS shorts. The record check passes against
 runs/signoff.csv as written by r12. The static drop is 1.14% on VDD and 1.09% on VSS.
 
-The slew misses all lie on one net of the transpose's read path, which a
+The slew misses at SS all lie on one net of the transpose's write path (the
+inverted drain start, traced in the r18 record), which a
 BUFx24 slew buffer of the repair drives to 55 loads spread over about 50 um
 across the transpose channel::
 

@@ -69,3 +69,14 @@ in the transpose and the engine. A setup
 repair at global route gains TNS but not WNS, and stays off until the
 paths of the r13 record are shortened in the RTL. The trials did not reach
 detailed routing, and no sign-off check ran on them.
+
+4. Later finding
+================
+
+Run r18 found the cause of the three stops: the hook's incremental routes
+ran with the router's allow-congestion setting off, since the flow's own
+incremental route just before the hook clears it, so the first tile over
+capacity stopped the run. With the setting on, the repairs of r14, r15 and
+r17 ended with six to eight tiles one to four tracks over capacity, which a
+whole route afterwards cleared (the r18 record). The conclusion of section
+3 on the transpose region's room is withdrawn.

@@ -117,12 +117,12 @@ Open, each listed in signoff/pending:
   iterations rip up every net again and went at a third of the first
   one's pace in r07.
 - 9 pins exceed the slew limit at SS and TT after routing, by up to 1.5%,
-  and 24 at FF (r12, r13), all on one net of the transpose's read path that
-  a BUFx24 slew buffer drives to 55 loads over about 50 um. Neither Liberty
-  nor the SDC limits fanout, so the repair keeps the net whole. A slew
-  margin of 30% at global route, in place of 20%, and a fanout limit of 40
-  for that repair both overflowed the transpose region (r14, r15, r17),
-  which has no routing room for more buffers.
+  and 24 at FF (r12, r13), at SS all on one net of the transpose's write
+  path (the inverted drain start) that a BUFx24 slew buffer drives to 55
+  loads over about 50 um. The repair at global route now holds slew 30%
+  under the limit (trial r18a); its earlier stops on congestion (r14, r15,
+  r17) came from the router's allow-congestion setting, which the flow
+  clears just before the repair (r18).
 - After a core reset, a frame whose first inter beat was taken before the
   reset while its frame start was not waits for inter beats (R22, reverse
   skew).
