@@ -111,12 +111,19 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # session of its own; with the system allocator the same script read it.
 ROUTED_REPAIR ?= 0
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl)
+# Either way, the clock tree's cells then get back the tree's LVT flavour
+# (flow/clock_vt.tcl), since the setup repair at global route can swap them.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb \
+		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/clock_vt.tcl)
+	rm -f $@ $(RESULTS)/5_4_routed.odb
 ifeq ($(ROUTED_REPAIR),1)
 	CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco)
+	mv $@ $(RESULTS)/5_4_routed.odb
 else
-	cp $< $@
+	cp $< $(RESULTS)/5_4_routed.odb
 endif
+	OUT_ODB=$(CURDIR)/$@ $(call run,flow/clock_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_clock_vt)
+	test -f $@
 	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)
