@@ -1151,8 +1151,11 @@ it, and without it the first tile over capacity stopped the repairs
 (GRT-0232, runs r14, r15 and r17). The repairs leave a few tiles of the
 transpose region one to four tracks over capacity, so the whole design is
 then routed again with the first route's arguments, which cleared that
-overflow in trial r18a. A fanout limit of 40 for the slew repair cost
-385 ps of setup (trial r18c) and is not set.
+overflow in trial r18a. In run r19, with setup repair on, that whole route
+left 13 tracks over capacity in four tiles of the transpose channel after
+its three rip-up rounds; a probe with 30 rounds cleared them. A fanout
+limit of 40 for the slew repair cost 385 ps of setup (trial r18c) and is
+not set.
 
 A global route left with overflow still goes on to detailed routing, so
 that a pass reaches GDS, and the overflow is judged from its report.
@@ -1181,6 +1184,16 @@ without access. The routed database still holds the first iteration's
 markers, and the pin's access points are taken to be blocked by them. The
 stage is therefore off by default, and the finishing stage takes the routed
 and filled database as it is, after the repair at global route.
+
+Whether or not that repair runs, the stage that writes the routed database
+for finishing sets every buffer and inverter of the clk and cfg_clk trees
+back to the tree's LVT flavour (flow/clock_vt.tcl). The tree is built of
+LVT buffers only (section 13.4), but the setup repair at global route of
+run r19 swapped four buffers at the top of one root branch to SLVT, which
+moved that half of the tree about 30 ps earlier and took the port-register
+skew at SS from 46.7 to 68.8 ps. The flavours share footprint and pins, so
+the swap needs no new wires; the tree's dummy loads, which drive nothing,
+keep the flavour that the tree builder chose.
 
 14. Power grid
 ==============

@@ -39,6 +39,8 @@ r17  global route (10)        --         --         --           --       --    
 r18a global route (13)        -86        -32        +11.1        6 tiles  --           --         --         r18
 r18b global route (13)        -81        -6         +11.1        8 tiles  --           --         --         r18
 r18c global route (13)        -471       -372       +11.1        6 tiles  --           --         --         r18
+r19  GDS, sign-off (14)       -60        -1.1       -2.5         13       25,132       167,889    47,860     r19
+r20  GDS, sign-off (15)       -60        -1.0       -6.7         13       25,132       167,889    47,860     r20
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -103,6 +105,17 @@ router's allow-congestion setting kept on through the repair: r18a with a
 fanout limit of 40. Figures after the repair, before a whole route again;
 overflow is the count of tiles over capacity.
 
+(14) Commit ed975b0: the tree of r13 with the repair at global route of
+trial r18b and a final whole route, which left 13 tracks of overflow in
+four tiles. Timing from the whole sign-off run, extracted; hold misses at
+SS at one endpoint, and the port-register skew fails clocks, both from
+four clock buffers that the repair had swapped to SLVT.
+
+(15) Commit b9b5fad: the routed database of r19 with the clock trees'
+buffers set back to LVT (flow/clock_vt.tcl), then finish, GDS and the
+whole sign-off run with --record. Hold misses at FF at two scan-in
+endpoints.
+
 2. Records
 ==========
 
@@ -132,3 +145,7 @@ The records are kept beside this table, one file a run:
   stage 1, through placement
 - r18_grt_trials.rst: the cause of the global-route stops of r14, r15 and
   r17, and trials r18a to r18c of the repair at global route
+- r19_fifth_pass.rst: fifth pass to GDS with the repair at global route,
+  the whole sign-off run, and the clock buffers that the repair swapped
+- r20_clock_vt.rst: the clock trees set back to LVT on r19's routed
+  database, and the whole sign-off run with --record
