@@ -89,13 +89,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/rout
 	$(ORFS) do-5_1_grt
 
 # The detailed router holds every worker of a batch (1,024 regions of 7 by 7
-# routing cells, about a quarter of this die) until the batch ends. Its peak
-# reached 43.5 GB here, so the machine needs swap beside its 47 GB, and
-# jemalloc, where installed, hands the memory back between batches.
-JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+# routing cells, about a quarter of this die) until the batch ends, so the
+# machine needs swap beside its 47 GiB, and jemalloc to hand the memory back
+# between batches. flow/router_host.sh provides both or stops.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
-	$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS) do-5_2_route do-5_3_fillcell
+	sh flow/router_host.sh
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics, then the changed
 # nets routed again (flow/eco.tcl), with ROUTED_REPAIR=1. It writes
@@ -244,5 +245,19 @@ xcheck:
 	tests/xcheck/run.sh
 
 # The test command: function and the four-state run first, then the flow
-# through placement with its checks. A failing step stops the run.
-ci: model-test function xcheck place checks
+# through global placement, whose own check stops on an unconstrained
+# endpoint, and the floorplan check and the early sign-off run on that
+# database. The cells are legalized first, with no repair, since the
+# floorplan check reads rows, taps and the empty notch. A failing step
+# stops the run.
+LEGALIZED := $(RESULTS)/3_3_place_legal.odb
+
+$(LEGALIZED): $(REPORTS)/3_3_check_placed.pass flow/legalize.tcl
+	OUT_ODB=$(CURDIR)/$@ $(call run,flow/legalize.tcl,$(RESULTS)/3_3_place_gp.odb,3_3_legalize)
+
+.PHONY: ci-place-checks
+ci-place-checks: $(LEGALIZED)
+	$(call run,scripts/check_floorplan.tcl,$(LEGALIZED),3_3_check_floorplan)
+	signoff run signoff/vp9_ipr.toml --early $(LEGALIZED)
+
+ci: model-test function xcheck global-place ci-place-checks
