@@ -82,10 +82,10 @@ $(RESULTS)/3_place.odb: $(REPORTS)/3_3_check_placed.pass $(call stamp,detail_pla
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,flow/cts.mk flow/cts_pre.tcl \
-		flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/port_registers.tcl $(CONSTRAINTS))
+		flow/cts_post.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/port_registers.tcl $(CONSTRAINTS))
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_tree.tcl)
 	$(ORFS) do-5_1_grt
 
 # The detailed router holds every worker of a batch (1,024 regions of 7 by 7
@@ -112,10 +112,9 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # session of its own; with the system allocator the same script read it.
 ROUTED_REPAIR ?= 0
 
-# Either way, the clock tree's cells then get back the tree's LVT flavour
-# (flow/clock_vt.tcl), since the setup repair at global route can swap them.
+# Either way, the clock tree's cells must still be LVT (flow/clock_vt.tcl).
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb \
-		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/clock_vt.tcl)
+		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/clock_vt.tcl flow/clock_tree.tcl)
 	rm -f $@ $(RESULTS)/5_4_routed.odb
 ifeq ($(ROUTED_REPAIR),1)
 	CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco)
@@ -123,8 +122,8 @@ ifeq ($(ROUTED_REPAIR),1)
 else
 	cp $< $(RESULTS)/5_4_routed.odb
 endif
-	OUT_ODB=$(CURDIR)/$@ $(call run,flow/clock_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_clock_vt)
-	test -f $@
+	$(call run,flow/clock_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_clock_vt)
+	cp $(RESULTS)/5_4_routed.odb $@
 	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,finish,flow/final_pre.tcl)

@@ -1,100 +1,31 @@
 # ============================================================================
-# clock_vt.tcl : clock tree cells back to the tree's Vt, on the routed database
+# clock_vt.tcl : clock tree cells still of the tree's Vt
 # ============================================================================
 
 # The tree is built of LVT buffers only (flow/cts.mk), so that it keeps one
-# Vt at every corner. The setup repair at global route may still swap a
-# tree buffer to a faster Vt: in run r19 it took four buffers of one root
-# branch (clkbuf_0_clk down to clkbuf_leaf_0_clk) to SLVT, which moved that
-# half of the tree about 30 ps earlier, and sign-off's port-register skew
-# at SS rose from 46.7 to 68.8 ps, over its 47.15 ps. Vt flavours of a cell
-# share footprint and pins, so the swap back needs no new wires.
-#
-# Every buffer and inverter that drives a net reached from the clk and
-# cfg_clk ports through buffers, inverters and clock gates is set to the
-# LVT flavour of its master. The database is read from ODB and written to OUT_ODB.
-
-foreach name {ODB OUT_ODB} {
-    if {![info exists ::env($name)]} {
-        error "clock_vt.tcl: $name is not set"
-    }
+# Vt at every corner, and every repair after it holds the tree dont-touch
+# (flow/clock_tree.tcl). In run r19, before that, the setup repair at global
+# route took four root buffers to SLVT and the port-register skew at SS rose
+# from 46.7 to 68.8 ps. This check fails the routed database if any tree
+# buffer or inverter is not LVT.
+if {![info exists ::env(ODB)]} {
+    error "clock_vt.tcl: ODB is not set"
 }
-
 read_db $::env(ODB)
-set db [ord::get_db]
-set block [ord::get_db_block]
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
-# Clock tree buffers and inverters, found from the clock ports
-set queue {}
-foreach port {clk cfg_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "clock_vt.tcl: no net on port $port"
-    }
-    lappend queue [$bterm getNet]
-}
-
-set seen [dict create]
-set tree {}
-set gates 0
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            continue
-        }
-        set inst [$pin getInst]
-        set master [[$inst getMaster] getName]
-        set out {}
-        if {[string match "ICG*" $master]} {
-            if {[[$pin getMTerm] getName] ne "CLK"} {
-                continue
-            }
-            incr gates
-            set out [$inst findITerm GCLK]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set out [$inst findITerm Y]
-            # The tree builder's dummy loads (clkload*) drive nothing and
-            # keep the Vt that the builder chose.
-            if {$out eq "NULL" || [$out getNet] eq "NULL"
-                || [llength [[$out getNet] getITerms]] < 2} {
-                continue
-            }
-            lappend tree $inst
-        } else {
-            continue
-        }
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-        }
-    }
-}
-if {[llength $tree] == 0} {
-    error "clock_vt.tcl: no buffer found on the clock trees"
-}
-
-set swapped 0
+set tree [::clock_tree_cells]
+set other {}
 foreach inst $tree {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t)_(R|SL)$} $master -> base vt]} {
-        continue
+    if {![string match "*_ASAP7_75t_L" $master]} {
+        lappend other "[$inst getName] $master"
     }
-    set lvt [$db findMaster ${base}_L]
-    if {$lvt eq "NULL"} {
-        error "clock_vt.tcl: no LVT master ${base}_L for [$inst getName]"
-    }
-    puts "clock_vt.tcl: [$inst getName] $master -> ${base}_L"
-    if {![$inst swapMaster $lvt]} {
-        error "clock_vt.tcl: swap of [$inst getName] to ${base}_L failed"
-    }
-    incr swapped
 }
-puts "clock_vt.tcl: [llength $tree] tree buffers and inverters behind\
-    $gates clock gate pins, $swapped set back to LVT"
-
-write_db $::env(OUT_ODB)
+puts "clock_vt.tcl: [llength $tree] clock tree buffers and inverters, [llength $other] not LVT"
+foreach line [lrange $other 0 9] {
+    puts "    $line"
+}
+if {[llength $other]} {
+    error "clock_vt.tcl: [llength $other] clock tree cells are not LVT"
+}

@@ -321,6 +321,8 @@ report_worst_slack -min -digits 1
 
 # Setup first, on the worst share of the violating endpoints, then hold
 # with the tree's own margin (flow/cts.mk gives both and their reasons).
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+::hold_clock_tree "after the tree"
 if {$::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 }

@@ -6,7 +6,8 @@
 # run r10, and extraction after routing read -195.9 ps, 612 slew misses
 # and 14 hold misses. Global-route parasitics follow the routed layers, so
 # slew, setup and hold are repaired again on them before detailed routing.
-foreach name {GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT GRT_SETUP_REPAIR GRT_SETUP_MARGIN GRT_TNS_PERCENT GRT_HOLD_MARGIN} {
+foreach name {GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT GRT_SETUP_REPAIR GRT_SETUP_MARGIN GRT_TNS_PERCENT GRT_HOLD_MARGIN
+              GRT_FINAL_ITERATIONS} {
     if {![info exists ::env($name)]} {
         error "grt_post.tcl: $name is not set (flow/route.mk)"
     }
@@ -35,6 +36,9 @@ proc ::reroute_changed {label} {
 # Overflow is judged from the reports instead.
 grt::set_allow_congestion 1
 
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+::hold_clock_tree "global route"
+
 estimate_parasitics -global_routing
 ::grt_report "before repair"
 
@@ -46,20 +50,23 @@ repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MA
 
 if {$::env(GRT_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_PERCENT) -verbose
+    ::reroute_changed repair_setup
 }
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-::reroute_changed repair_timing
-
-global_connect
-::grt_report "after repair"
+::grt_report "after slew and setup repair"
 
 # The incremental routes keep every other route as it was, and after the
-# repairs above they left a few tiles of the transpose region one or two
-# tracks over capacity (trial r18a). The whole design is routed again with
-# the flow's own arguments, whose rip-up rounds cleared the first route's
-# overflow, so that detailed routing starts from a route without overflow.
-# In r18a this took 40 s and ended without overflow.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+# repairs above they left a few tiles of the transpose region over
+# capacity (trial r18a; 13 tracks in four tiles in run r19, after three
+# rip-up rounds). The whole design is routed again with more rip-up rounds
+# (30 cleared r19's overflow in 151 s in a probe), and hold is repaired
+# after that route, on its parasitics, since the route changes them.
+global_route -congestion_iterations $::env(GRT_FINAL_ITERATIONS) -congestion_report_iter_step 5 \
+    -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 ::grt_report "after the final route"
+
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+::reroute_changed repair_hold
+
+global_connect
+::grt_report "after hold repair"

@@ -20,6 +20,8 @@ export GRT_SETUP_MARGIN = 0
 export GRT_MAX_FANOUT   = 0
 export GRT_TNS_PERCENT  = 10
 export GRT_HOLD_MARGIN  = $(CTS_HOLD_MARGIN)
+# Rip-up rounds of the whole route that ends the repair
+export GRT_FINAL_ITERATIONS = 30
 
 # A global route left with overflow still goes on to detailed routing, so
 # that a pass to GDS is made and the overflow is judged from its report.
