@@ -12,7 +12,7 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and saw only the requirements and the plan. Each finding is a concrete case
 worked through the plan. Findings R1 to R20 come from that review, and R21 to
-R24 from a second reading of the plan and the requirements. The findings,
+R25 from a second reading of the plan and the requirements. The findings,
 their fixes and the test or run that covers each are listed in the following
 table. Bench runs are named by their plusargs, as the specification's
 verification section lists them, and section 2 says which covers have been
@@ -191,9 +191,13 @@ run on the current design.
        N+2 while the inter stream realigned to frame N+1, with nothing in
        either stream to show it.
      - A frame number in the frame-start command and on inter_frame beside
-       inter_first. Inter beats of an earlier frame are dropped, and those
-       of a later frame wait.
-     - Bench run test=reset_core at both skews.
+       inter_first. Inter beats of an earlier frame are dropped. A beat of
+       a later frame at the head while the current frame needs one sets
+       INTER_FRAME and stays for its own frame, and the current frame's
+       remaining inter beats are predicted from 128, so the reverse skew
+       ends in an error and realignment instead of a stall.
+     - Bench run test=reset_core at both skews, and test=errors on a stream
+       that lacks one frame's inter_first beat.
    * - R23
      - serious
      - With a registered coef_ready, the hold before a 4x4 block's first beat
@@ -211,6 +215,19 @@ run on the current design.
      - Transform blocks that start at or beyond the decoded area are absent
        from all three streams. Blocks that start inside are sent whole.
      - Bench run test=edges: a 2160-line frame with that block.
+   * - R25
+     - serious
+     - The interface declared lossless frames unsupported, but a profile 0
+       stream may hold them, and the block is to reconstruct every
+       transform block of such a stream. A lossless frame's 4x4 blocks
+       use the Walsh-Hadamard transform with no final rounding, so every
+       residual of that frame was wrong.
+     - A lossless bit in the frame-start command. In a lossless frame
+       every transform block is 4x4 and uses the 4-point inverse WHT, rows
+       with a shift of 2 and columns with none, within the 4x4 latency
+       and interval bounds.
+     - Model self-test (WHT vectors and round trip), bench run
+       test=transforms on the lossless case with the 4x4 latency check.
 
 2. Cover status
 ===============
@@ -222,18 +239,22 @@ named are recorded in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png (r04): the           met
+R1    placement density map in runs/img/place.png (r04): the           open
       channel between the transpose SRAMs is at 60% to 80% density;
-      global route without overflow (r05, r07, r09, r10), routed
-      picture in runs/img/route.png (r10)
-R2    per-stage slack table (r08): spread 838 ps at placement          open
-      before repair, stage 1 at -631 ps
-R3    cells by unit (r08): 165,299 against 51,500; hold buffers are    open
-      inserted after the tree (r05, r07, r09, r10)
+      routed picture in runs/img/route.png (r20); the final global
+      route of r19 kept 13 tracks over capacity in four tiles of the
+      channel, and the detailed router's markers gather there (r21)
+R2    per-stage slack table: spread 838 ps at placement before repair  open
+      (r08), 368.1 ps routed and extracted after repair (r20)
+R3    cells by unit (r08): 165,299 against the plan's 51,500, and      met
+      151,475 logic cells (r13 netlist) against the corrected planned
+      size of 150,000 (specification section 16); hold buffers are
+      inserted after the tree and at global route (r19)
 R4    test=latency and the whole bench: latency4_cycles 16             met
 R5    timing at SS routed and extracted, with setup repair after the   open
-      tree: WNS -195.9 ps (r10), -200.7 ps (r09); placed with the
-      engine's control copies, before repair: -631 ps (r08, r09)
+      tree and at global route: WNS -60.2 ps, TNS -0.99 ns (r20);
+      placed with the engine's control copies, before repair: -631 ps
+      (r08)
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met
@@ -250,10 +271,12 @@ R18   test=split                                                       met
 R19   intra32_chain_cycles 265, against 260 in the plan                open
 R20   adder_busy_pct 87 on the Y 32x32 and U/V 16x16 mix               met
 R21   model self-test, test=transforms                                 met
-R22   test=reset_core, at the skew where frame N+1's frame start is    partly met
-      not yet sent. The reverse skew, where frame N+1's first inter
-      beat is taken before the reset and lost while its frame start
-      is not, leaves the frame waiting for inter beats: open
+R22   test=reset_core at both skews: the reverse skew ends with        met
+      INTER_FRAME and frames N+2 on bit-exact; test=errors on the
+      inter_lost case compares the 128 prediction with the model
 R23   test=latency: latency4_cycles 16                                 met
 R24   test=edges: 2160-line frame with a 64x64 inter block             met
+R25   model self-test; test=transforms on the lossless case, 904        met
+      lossless 4x4 blocks within 16 cycles each; the 8-cycle dependent
+      interval was measured on a probe build, not in the bench
 ===== ================================================================ ============

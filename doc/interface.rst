@@ -66,8 +66,8 @@ dequantized values of the VP9 specification (*VP9 Bitstream and Decoding
 Process Specification*, version 0.6, section 8.6.2, dequantization), and the
 inverse transform, the intra prediction and the reconstruction follow its
 sections 8.7.1 and 8.7.2 (inverse transform) and 8.5.1 (intra prediction).
-Lossless frames (Walsh-Hadamard transform) are not supported. A frame-start
-command cannot mark a frame lossless, so such frames must not be sent.
+A frame that the frame-start command marks lossless uses the 4-point inverse
+Walsh-Hadamard transform (WHT) of the same sections instead (section 2.2).
 
 Every butterfly output, every sum or difference (the input sum of the 4-point
 ADST included) and every stored intermediate is wrapped to 16 bits in two's
@@ -136,6 +136,28 @@ TM           ADST                 ADST
 For a luma block smaller than 8x8, the mode of each 4x4 transform block is
 its own sub-block mode.
 
+In a lossless frame every transform block is 4x4 and uses the inverse WHT in
+both directions, in luma and chroma, in intra and inter blocks and in skip
+blocks, whatever the mode. The tx_size field of the block command is
+ignored and taken as 0, as VP9 does for the transform mode ONLY_4X4, so a
+size larger than the block sets no error. Beat counts, coefficient and pixel
+order and the timing of section 3.4 are those of any 4x4 block. Each row of
+the block (coefficients 4i to 4i+3) is transformed with a shift of 2, then
+each column of the row results with a shift of 0. The column results are
+the residual. The final Round2 by 4 of the other 4x4 blocks is not applied.
+The 1-D transform of T0 to T3 with shift s is the following, with
+arithmetic shifts and every sum and difference wrapped to 16 bits, a - d
+before it is shifted. Its outputs are a, b, c and d. ::
+
+    a = T0 >> s    c = T1 >> s    d = T2 >> s    b = T3 >> s
+    a = a + c
+    d = d - b
+    e = (a - d) >> 1
+    b = e - b
+    c = e - c
+    a = a - b
+    d = d + c
+
 2.3 Edge availability
 ---------------------
 
@@ -178,6 +200,7 @@ opcode       3:0        1
 width        19:4       luma width in pixels, 1 to 4,096
 height       35:20      luma height in pixels, 1 to 4,096
 frame        39:36      frame number, modulo 16
+lossless     40         1 for a lossless frame (section 2.2)
 ============ ========== ==========================================
 
 A frame-start command with a width or height of 0 or over 4,096 is rejected.
@@ -290,6 +313,19 @@ and a beat of a later frame waits. After rst_n, and until the first inter
 beat with inter_first high, every inter beat is dropped. A frame whose
 frame-start command was rejected therefore has its inter beats dropped too.
 
+A beat of a later frame (``(F - beat frame) mod 16`` in 9 to 15) at the head
+of the stream when frame F needs an inter beat is not taken, and the error
+bit INTER_FRAME is set. From then until the next accepted frame-start
+command, every inter beat that frame F needs is replaced by four predicted
+pixels of 128, without taking or waiting for an inter beat, and each
+replaced beat sets INTER_FRAME again. The later
+frame's beats stay in the stream for their own frame. The pixel stream keeps
+its order and BLOCK_COUNT counts these blocks as usual. A frame whose
+inter_first beat is missing from the stream is handled by the same rule. Its
+other beats count as the previous frame's and are dropped, and once the
+next frame's inter_first beat is at the head, the frame's remaining inter
+blocks are predicted from 128.
+
 inter_ready is low while the core is in reset and while CTRL.ENABLE is 0.
 
 5. Pixel stream
@@ -334,11 +370,13 @@ take place at S4. pix_valid is low until the first pixel beat is ready.
 
 After the core reset, beats on the coefficient stream are dropped up to the
 next frame-start command, and inter beats up to the next inter_first beat
-(section 4.2). One case is not recovered: if the first inter beat of the
-frame whose frame-start command comes first after the reset was transferred
-before R4, the rest of that frame's inter beats are dropped, and its first
-inter block waits until rst_n is asserted again. The sources must then
-restart both streams at a frame boundary. The counters and error bits of the clk domain return to zero.
+(section 4.2). If the first inter beat of the frame whose frame-start
+command comes first after the reset was transferred before R4, the rest of
+that frame's inter beats are dropped, since no inter_first beat has been
+seen. The inter_first beat of the next frame with inter blocks then stands
+at the head of the inter stream, so INTER_FRAME is set and the frame's
+inter blocks are reconstructed from a prediction of 128. The frames after it are
+decoded normally. The counters and error bits of the clk domain return to zero.
 The control port keeps working, and STATUS.CORE_RESET is 1 from the third
 cfg_clk edge after rst_n falls until the third cfg_clk edge after it rises.
 
@@ -408,6 +446,8 @@ Bit Name         Cause
 0   BEAT_COUNT   coefficient beat count does not match the block command
 1   COMMAND      unknown opcode, bad tile, bad block command or mode
 2   FRAME_SIZE   frame width or height of 0 or over 4,096
+3   INTER_FRAME  inter beat of a later frame at the head of the inter stream
+                 when the current frame needs one (section 4.2)
 === ============ ==============================================================
 
 8. Order of requests on shared resources

@@ -1354,7 +1354,8 @@ rules of the interface document. The same model writes the test cases in
 =============== ==============================================================
 Module          Contents
 =============== ==============================================================
-transform.py    inverse DCT of 4 to 32 points and ADST of 4 to 16 points
+transform.py    inverse DCT of 4 to 32 points, ADST of 4 to 16 points and the
+                4-point WHT in both directions
 intra.py        edge preparation and the ten intra modes
 layout.py       frame geometry, superblock walk, transform block list
 commands.py     command words and beat packing
@@ -1380,6 +1381,17 @@ sum 5 x 1606 + 2 x 10394 = 28818, and Round2(28818, 14) = 2, where rounding
 each product first would give 1. The whole transform gives (2, 4, 1, 1, 4,
 7, 6, 3).
 
+A lossless frame takes the inverse WHT of the interface document (section
+2.2) for every transform block, with no final rounding. Every sum and
+difference is wrapped, but since the network is otherwise modulo 2^16, only
+the wrap of a - d ahead of its shift can change an output. For example, the
+1-D transform of (32767, 0, -32768, 0) with shift 0 gives (-32768, -1, -1,
+32767), and (0, 32767, 32767, -1) without that wrap. The encoder makes the
+coefficients of a lossless frame as four times the forward WHT of the
+residual (libvpx vp9_fwht4x4 without its own factor of 4), since the
+dequantizer step at qindex 0 is 4. In ``python3 -m model.selftest`` the
+inverse gives back the residual exactly for 5,003 blocks of -255 to 255.
+
 17.2 Functions for unit checks
 ------------------------------
 
@@ -1392,6 +1404,9 @@ pass gives its values before the final rounding. ::
     transform.inverse_rows(coefs, size, row_adst)
     transform.inverse_columns(rows, size, col_adst)
     transform.inverse_2d(coefs, size, row_adst, col_adst)
+    transform.iwht4(values, shift)                   # 1-D inverse WHT
+    transform.inverse_wht_2d(coefs)                  # lossless 4x4 residual
+    transform.forward_wht_2d(residual)               # coefficients / 4
     intra.edges(plane, x, y, size, have_above, have_left, have_right,
                 max_x, max_y)                        # above, left, above_left
     intra.predict(mode, size, above, left, above_left, have_above, have_left)
@@ -1444,7 +1459,7 @@ Run                 Cases                            Contents
 =================== ================================ ==================================================
 test=workload       workload                         sustained run for power and the figures of
                                                      section 18.3
-test=transforms     transforms                       every transform size and type, extreme
+test=transforms     transforms, lossless             every transform size and type, extreme
                                                      coefficients (R12)
 test=intra          intra_modes, intra_modes_32      every mode and size at every kind of edge
 test=split          split_4x4, above_right           corner store and above-right rule (R16, R18)
@@ -1454,7 +1469,8 @@ test=edges          width4096, height2160            4,096-wide frame, 2160-line
 test=latency        back_to_back                     4x4 blocks right after 32x32 and 64x64 blocks
                                                      (R4, R23)
 test=errors         frame_reject, beat_count,        every error bit, then injected beats (R8, R15)
-                    commands, resets frame 0
+                    commands, inter_lost, resets
+                    frame 0
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic (R7, R9)
@@ -1520,6 +1536,9 @@ Counters read under traffic                  each value equal to the bench's own
 Progress                                     a transfer on some stream or the control port at
                                              least every 5,000 cycles, and a time limit of
                                              250 us
+Pixel stall                                  pix_valid not low for 1,000 cycles without an
+                                             input transfer while pixel beats are due and
+                                             neither source is held back
 ============================================ ==================================================
 
 After a core reset, or at the start of a case, no pixel beat is expected
@@ -1561,12 +1580,13 @@ test=latency prints latency4_cycles for its own case as well.
 18.4 Resets
 -----------
 
-test=reset_core resets the core three times in the resets case. Each
+test=reset_core resets the core four times in the resets case, the fourth
+on a second pass of the case. Each
 stream is held back at a chosen beat until the logic is in reset and then
 released, so its next beat is offered during the reset and can transfer at
 S4. STATUS is read while rst_n is low (CORE_RESET must be 1), and the
 counters are read after the block resumes (no count from before the reset).
-The three resets are listed in the following table.
+The four resets are listed in the following table.
 
 ================================== ========================================= ================
 Reset                              Streams at the reset                      Output resumes
@@ -1578,7 +1598,18 @@ Inter stream a frame ahead         frame start of frame N+1 not sent, frame  fra
                                    beat of frame N+2 offered
 Mid-block                          coefficient stream inside a block,        frame N+1
                                    inter stream at the end of frame N
+Reverse skew (R22)                 first inter beat of frame N+1 transferred frame N+1, with
+                                   and lost, its frame start not sent; the   INTER_FRAME
+                                   inter stream resumes at its second beat
 ================================== ========================================= ================
+
+After the reverse skew, the beats of frame N+1 from its first inter block
+on are checked for position, plane and pix_last only, since its inter
+blocks are predicted from 128 (interface section 4.2), and every beat of
+the frames after it is compared with the model. Frame N+1 of the resets
+case holds inter blocks only, so the 128 prediction itself is compared in
+test=errors on the inter_lost case, whose frame with a lost inter_first
+beat starts with intra blocks.
 
 test=reset_cfg writes ENABLE to 0, resets the configuration side with a
 read of ID held across the reset (taken at S4, ENABLE back at 1 and the
@@ -1589,8 +1620,8 @@ throughout.
 
 The bench takes two readings of the interface document. It is silent on
 beats dropped after a core reset up to the next frame start, and the bench
-expects them to set no error bit, so ERROR is 0 at the end of
-test=reset_core. It gives a status word as at most about 40 cfg_clk cycles
+expects them to set no error bit, so ERROR is 0 after the first three
+resets of test=reset_core and INTER_FRAME alone after the fourth. It gives a status word as at most about 40 cfg_clk cycles
 old (section 7.2), and the bench takes 40 as the bound.
 
 18.5 Surviving mutants

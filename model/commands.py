@@ -11,6 +11,7 @@ BLOCK = 3
 BEAT_COUNT = 1
 COMMAND = 2
 FRAME_SIZE = 4
+INTER_FRAME = 8
 
 
 @dataclass
@@ -33,8 +34,9 @@ class Block:
 # Command words
 # -----------------------------------------------------------------------------
 
-def frame_start(width, height, number):
-    return FRAME_START | (width & 0xFFFF) << 4 | (height & 0xFFFF) << 20 | (number & 0xF) << 36
+def frame_start(width, height, number, lossless=0):
+    return (FRAME_START | (width & 0xFFFF) << 4 | (height & 0xFFFF) << 20
+            | (number & 0xF) << 36 | (int(lossless) & 1) << 40)
 
 
 def tile_start(sb_col_start, sb_col_end, sb_row_start, sb_row_end):

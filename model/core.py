@@ -6,12 +6,14 @@
 # interface document, reconstruction the *VP9 Bitstream and Decoding Process
 # Specification*.
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
 from . import commands, intra, layout, transform
-from .commands import BEAT_COUNT, COMMAND, FRAME_SIZE
+from .commands import BEAT_COUNT, COMMAND, FRAME_SIZE, INTER_FRAME
+
+SUBSTITUTE_PIXEL = 128
 
 
 class StreamError(Exception):
@@ -36,6 +38,8 @@ class FrameState:
     geometry: layout.Geometry
     number: int
     planes: list
+    lossless: bool = False
+    substitute: bool = False    # inter beats replaced by 128 until the frame ends
 
 
 @dataclass
@@ -69,6 +73,7 @@ class InterSource:
         self.frame = None
 
     def take(self, number):
+        """The next beat of frame number, or None if a later frame's is at the head."""
         while self.position < len(self.beats):
             first, frame, data = self.beats[self.position]
             if first:
@@ -78,7 +83,7 @@ class InterSource:
                 self.position += 1
                 return data
             if distance is not None and distance > 8:
-                raise StreamError(f"inter beat of a later frame waits for frame {number}")
+                return None
             self.position += 1
         raise StreamError(f"inter stream ran out in frame {number}")
 
@@ -158,7 +163,8 @@ class Core:
             self.dropping = "frame"
             return
         geometry = layout.Geometry(width, height)
-        self.frame = FrameState(geometry, (data >> 36) & 0xF, _new_planes(geometry))
+        self.frame = FrameState(geometry, (data >> 36) & 0xF, _new_planes(geometry),
+                                lossless=bool((data >> 40) & 1))
         self.dropping = None
 
     def tile_start(self, data):
@@ -190,6 +196,11 @@ class Core:
 
     def block(self, data):
         fields = commands.decode_block(data)
+
+        # tx_size ignored in a lossless frame, ahead of every check
+        if self.frame.lossless:
+            fields = replace(fields, tx_size=0)
+
         if self._block_is_bad(fields):
             self.errors |= COMMAND
             self.dropping = "block"
@@ -225,7 +236,9 @@ class Core:
         else:
             prediction = self.intra_prediction(block)
         residual = 0
-        if coefs is not None:
+        if coefs is not None and self.frame.lossless:
+            residual = transform.inverse_wht_2d(coefs)
+        elif coefs is not None:
             residual = transform.inverse_2d(coefs, block.size, block.row_adst,
                                             block.col_adst)
         pixels = np.clip(prediction + residual, 0, 255)
@@ -234,12 +247,24 @@ class Core:
         self.emit(block, pixels)
 
     def inter_prediction(self, block):
-        pixels = np.zeros((block.size, block.size), dtype=np.int64)
+        pixels = np.full((block.size, block.size), SUBSTITUTE_PIXEL, dtype=np.int64)
         for column in range(block.size):
             for row in range(0, block.size, 4):
-                word = self.inter.take(self.frame.number)
-                pixels[row:row + 4, column] = commands.unpack_pixels(word)
+                word = self.inter_beat()
+                if word is not None:
+                    pixels[row:row + 4, column] = commands.unpack_pixels(word)
         return pixels
+
+    def inter_beat(self):
+        # A later frame's beat at the head is left for its own frame, and
+        # every inter beat of this frame becomes 128 from then on.
+        if self.frame.substitute:
+            return None
+        word = self.inter.take(self.frame.number)
+        if word is None:
+            self.errors |= INTER_FRAME
+            self.frame.substitute = True
+        return word
 
     def intra_prediction(self, block):
         geometry = self.frame.geometry

@@ -2,11 +2,14 @@
 # encoder.py : frames to coefficient and inter-sample beats
 # =============================================================================
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from . import commands, layout
+from . import commands, layout, transform
+
+# Dequantizer step of every coefficient at qindex 0
+LOSSLESS_STEP = 4
 
 
 @dataclass
@@ -36,6 +39,8 @@ class Frame:
     number: int
     items: list = field(default_factory=list)
     stray_inter: list = field(default_factory=list)  # inter words of a rejected frame
+    lossless: bool = False
+    lose_inter_first: bool = False   # leaves the inter_first beat out of the stream
 
 
 @dataclass
@@ -59,7 +64,11 @@ class Encoder:
         self._number = frame.number
         self._geometry = layout.Geometry(frame.width, frame.height)
         self._walk = None
-        self._command(commands.frame_start(frame.width, frame.height, frame.number))
+        self._lossless = frame.lossless
+        self._inter_first = True
+        self._lose_inter_first = frame.lose_inter_first
+        self._command(commands.frame_start(frame.width, frame.height, frame.number,
+                                           frame.lossless))
         for word in frame.stray_inter:
             self._inter(word)
         for item in frame.items:
@@ -86,7 +95,9 @@ class Encoder:
         self.beats.coef.append((1, word))
 
     def _inter(self, word):
-        first = self._frame[1] is None
+        first, self._inter_first = self._inter_first, False
+        if first and self._lose_inter_first:
+            return
         if first:
             self._frame[1] = len(self.beats.inter)
         self.beats.inter.append((int(first), self._number, word))
@@ -100,7 +111,8 @@ class Encoder:
         position = self._walk.place(block.bsize)
         if position is None:
             raise ValueError("block placed past the end of its tile")
-        transforms = layout.transform_blocks(block, self._geometry, *position)
+        shape = replace(block, tx_size=0) if self._lossless else block
+        transforms = layout.transform_blocks(shape, self._geometry, *position)
 
         data = []
         for transform in transforms:
@@ -132,6 +144,13 @@ class Encoder:
         pixels = np.asarray(block.prediction(transform), dtype=np.int64)
         for _, _, column in commands.column_beats(pixels):
             self._inter(commands.pack_pixels(column))
+
+
+def lossless_coefs(residual):
+    """Coefficients of a lossless frame that rebuild residual(transform block)."""
+    def coefs(block):
+        return LOSSLESS_STEP * transform.forward_wht_2d(residual(block))
+    return coefs
 
 
 def encode(frames):

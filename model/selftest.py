@@ -4,8 +4,10 @@
 #
 # Run as: python3 -m model.selftest
 # Every expected figure below is worked out by hand from the formulas of the
-# *VP9 Bitstream and Decoding Process Specification*, sections 8.5.1 and 8.7.
+# *VP9 Bitstream and Decoding Process Specification*, sections 8.5.1 and 8.7,
+# or from the rules of the vp9_ipr interface document.
 
+import random
 import sys
 import traceback
 
@@ -102,6 +104,51 @@ def check_adst_orthogonal():
         error = float(np.abs(gram - np.eye(size) * size / 2).max())
         if error > 0.02:
             raise AssertionError(f"ADST{size} not orthogonal, off by {error:.4f}")
+
+
+def check_wht_vectors():
+    # Shift 2: (16, 2, -3, 1), a = 18, d = -4, e = 11, b = 10, c = 9, a = 8,
+    # d = 5.
+    expect(transform.iwht4([64, 8, -12, 4], 2), [8, 10, 9, 5], "WHT of (64, 8, -12, 4)")
+    # e = 3 >> 1 = 1, but -3 >> 1 = -2 and -5 >> 2 = -2: shifts round down.
+    expect(transform.iwht4([3, 0, 0, 0], 0), [2, 1, 1, 1], "WHT of (3, 0, 0, 0)")
+    expect(transform.iwht4([-3, 0, 0, 0], 0), [-1, -2, -2, -2], "WHT of (-3, 0, 0, 0)")
+    expect(transform.iwht4([-5, 0, 0, 0], 2), [-1, -1, -1, -1], "WHT of (-5, 0, 0, 0) >> 2")
+    # a + c = 65534 wraps to -2, then e = -1, b = -1, c = -32768, a = -1,
+    # d = -32768.
+    expect(transform.iwht4([32767, 32767, 0, 0], 0), [-1, -1, -32768, -32768],
+           "WHT of (32767, 32767, 0, 0)")
+    # The wrap ahead of the shift is the one that shows at the outputs:
+    # a - d = 65535 wraps to -1, so e = b = c = -1, a = 32768 wraps to
+    # -32768 and d = -32769 to 32767.
+    expect(transform.iwht4([32767, 0, -32768, 0], 0), [-32768, -1, -1, 32767],
+           "WHT of (32767, 0, -32768, 0)")
+
+
+def check_wht_2d():
+    # DC 64: row 0 gives (8, 8, 8, 8), every column (4, 4, 4, 4), with no
+    # final shift. DC 12: row 0 gives (2, 1, 1, 1), as in check_wht_vectors,
+    # then column 0 (1, 1, 1, 1) and the others (1, 0, 0, 0).
+    coefs = np.zeros((4, 4), dtype=np.int64)
+    coefs[0, 0] = 64
+    expect(transform.inverse_wht_2d(coefs), [[4] * 4] * 4, "WHT block of DC 64")
+    coefs[0, 0] = 12
+    expect(transform.inverse_wht_2d(coefs), [[1, 1, 1, 1]] + [[1, 0, 0, 0]] * 3,
+           "WHT block of DC 12")
+
+
+def check_wht_round_trip():
+    # Four times the forward transform is the dequantized coefficient at
+    # qindex 0, and the inverse must give the residual back exactly.
+    rng = random.Random(4)
+    residuals = [np.full((4, 4), 255), np.full((4, 4), -255),
+                 255 * (1 - 2 * (np.indices((4, 4)).sum(axis=0) % 2))]
+    residuals += [np.array([[rng.randint(-255, 255) for _ in range(4)] for _ in range(4)])
+                  for _ in range(5000)]
+    for residual in residuals:
+        coefs = encoder.LOSSLESS_STEP * transform.forward_wht_2d(residual)
+        expect(transform.inverse_wht_2d(coefs), residual.tolist(),
+               f"WHT round trip of {residual.tolist()}")
 
 
 # -----------------------------------------------------------------------------
@@ -215,6 +262,47 @@ def check_rejected_frame():
     expect(len(result.pixels), 16 + 4 + 4, "pixel beats of the good frame")
 
 
+def check_stream_lossless():
+    # 8x8 DC block at the frame corner with tx_size 3, which is ignored:
+    # four luma and two chroma 4x4 blocks, each with residual 10 * row - column
+    # on a prediction of 128. Column 0 is 128, 138, 148 and 158.
+    ramp = np.array([[10 * row - column for column in range(4)] for row in range(4)])
+    block = Block(bsize=3, tx_size=3, coefs=encoder.lossless_coefs(lambda t: ramp))
+    frame = _one_block_frame(block)
+    frame.lossless = True
+    beats = encoder.encode([frame])
+    expect(beats.coef[0][1] >> 40, 1, "lossless bit")
+    expect(len(beats.coef), 3 + 6 * 2, "coefficient beats")
+    result = core.run(beats)
+    expect(result.errors, 0, "ERROR")
+    expect(len(result.pixels), 6 * 4, "pixel beats")
+    expect(result.pixels[0].data, 0x9E948A80, "first luma beat")
+    expect(result.pixels[3].data, 0x9B91877D, "last beat of the first 4x4")
+    expect([p.last for p in result.pixels].count(True), 6, "last flags")
+
+
+def _inter_frame(number, value, lose=False):
+    block = Block(bsize=3, inter=True, skip=True,
+                  prediction=lambda t: np.full((t.size, t.size), value))
+    frame = _one_block_frame(block)
+    frame.number = number
+    frame.lose_inter_first = lose
+    return frame
+
+
+def check_inter_frame():
+    # Frame 4 loses its inter_first beat, so its 23 other beats count as
+    # frame 3's and are dropped. Frame 5's first beat then heads the stream,
+    # and frame 4 is predicted from 128.
+    frames = [_inter_frame(3, 50), _inter_frame(4, 60, lose=True), _inter_frame(5, 70)]
+    beats = encoder.encode(frames)
+    expect(len(beats.inter), 3 * 24 - 1, "inter beats")
+    result = core.run(beats)
+    expect(result.errors, commands.INTER_FRAME, "ERROR")
+    expect([p.data for p in result.pixels],
+           [0x32323232] * 24 + [0x80808080] * 24 + [0x46464646] * 24, "pixels")
+
+
 CHECKS = [
     check_round2,
     check_adst8_full_precision_sum,
@@ -223,12 +311,17 @@ CHECKS = [
     check_constants,
     check_dct_against_cosines,
     check_adst_orthogonal,
+    check_wht_vectors,
+    check_wht_2d,
+    check_wht_round_trip,
     check_missing_edges,
     check_above_right,
     check_stream_dc_block,
     check_tile_left_edge,
     check_beat_count_errors,
     check_rejected_frame,
+    check_stream_lossless,
+    check_inter_frame,
 ]
 
 

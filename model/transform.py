@@ -1,5 +1,5 @@
 # =============================================================================
-# transform.py : VP9 inverse DCT and ADST, bit-exact
+# transform.py : VP9 inverse DCT, ADST and WHT, bit-exact
 # =============================================================================
 #
 # Follows the *VP9 Bitstream and Decoding Process Specification*, sections
@@ -360,6 +360,54 @@ def iadst16(v):
 
 
 ADST = {4: iadst4, 8: iadst8, 16: iadst16}
+
+
+# -----------------------------------------------------------------------------
+# Walsh-Hadamard transform of lossless frames
+# -----------------------------------------------------------------------------
+
+WHT_ROW_SHIFT = 2
+
+
+def iwht4(v, shift):
+    a, c, d, b = (value >> shift for value in v)
+    a = add(a, c)
+    d = sub(d, b)
+    e = sub(a, d) >> 1
+    b = sub(e, b)
+    c = sub(e, c)
+    a = sub(a, b)
+    d = add(d, c)
+    return [a, b, c, d]
+
+
+def fwht4(v):
+    # The encoder's side (libvpx vp9_fwht4x4 without its factor of 4). The
+    # inputs are residuals, so nothing here can leave 16 bits.
+    a, b, c, d = v
+    a = a + b
+    d = d - c
+    e = (a - d) >> 1
+    b = e - b
+    c = e - c
+    a = a - c
+    d = d + b
+    return [a, c, d, b]
+
+
+def inverse_wht_2d(coefs):
+    """Residual of one lossless 4x4 block, coefs in raster order."""
+    # The column outputs are the residual. There is no final Round2.
+    block = np.asarray(coefs, dtype=np.int64).reshape(4, 4)
+    rows = np.stack(iwht4([block[:, k] for k in range(4)], WHT_ROW_SHIFT), axis=1)
+    return np.stack(iwht4([rows[k, :] for k in range(4)], 0), axis=0)
+
+
+def forward_wht_2d(residual):
+    """Columns, then rows. Four times the result gives the coefficients."""
+    block = np.asarray(residual, dtype=np.int64).reshape(4, 4)
+    columns = np.stack(fwht4([block[k, :] for k in range(4)]), axis=0)
+    return np.stack(fwht4([columns[:, k] for k in range(4)]), axis=1)
 
 
 # -----------------------------------------------------------------------------

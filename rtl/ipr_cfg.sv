@@ -15,7 +15,7 @@ module ipr_cfg (
 
   input  logic        rst_n,
   output logic        core_reset,
-  input  logic [67:0] status,
+  input  logic [68:0] status,
 
   input  logic        clk,
   input  logic        rst,
@@ -69,7 +69,7 @@ module ipr_cfg (
   end
 
   logic        busy;
-  logic [2:0]  error;
+  logic [3:0]  error;
   logic [31:0] frame_count;
   logic [31:0] block_count;
   logic [31:0] read_word;
@@ -80,7 +80,7 @@ module ipr_cfg (
     case (cfg_addr)
       ADDR_CTRL:        read_word = {30'b0, error_clear, enable};
       ADDR_STATUS:      read_word = {29'b0, |error, busy, core_reset};
-      ADDR_ERROR:       read_word = {29'b0, error};
+      ADDR_ERROR:       read_word = {28'b0, error};
       ADDR_FRAME_COUNT: read_word = frame_count;
       ADDR_BLOCK_COUNT: read_word = block_count;
       ADDR_ID:          read_word = BLOCK_ID;

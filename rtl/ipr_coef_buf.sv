@@ -16,15 +16,17 @@ module ipr_coef_buf (
 
   output logic         cmd_valid,
   input  logic         cmd_ready,
-  output logic [39:0]  cmd_data,
+  output logic [40:0]  cmd_data,
 
   input  logic         tag_push,
   output logic         tag_room,
   input  logic [1:0]   tag_size,
   input  logic         tag_row_adst,
   input  logic         tag_col_adst,
+  input  logic         tag_lossless,
   input  logic         tags_pending,
   input  logic         drop_silent,
+  input  logic         frame_lossless,
   input  logic         rc_beat,
 
   output logic         xf_valid,
@@ -35,6 +37,7 @@ module ipr_coef_buf (
   output logic [1:0]   xf_size,
   output logic         xf_row_adst,
   output logic         xf_col_adst,
+  output logic         xf_lossless,
 
   output logic         err_beat_count,
   output logic         busy
@@ -74,6 +77,7 @@ module ipr_coef_buf (
   logic [TAGS-1:0][1:0] t_size;
   logic        t_row  [TAGS];
   logic        t_col  [TAGS];
+  logic        t_wht  [TAGS];
   logic [2:0]  t_count;
   logic [6:0]  beat;
   logic        tag_add;
@@ -115,6 +119,7 @@ module ipr_coef_buf (
   assign xf_size     = t_size[0];
   assign xf_row_adst = t_row[0];
   assign xf_col_adst = t_col[0];
+  assign xf_lossless = t_wht[0];
 
   assign cmd_valid = head_valid & head_cmd & ~t0_valid & ~tags_pending;
 
@@ -371,8 +376,10 @@ module ipr_coef_buf (
   assign t0n_last     = last_beat(t0n_size);
 
   // A block command handed over now starts with a luma transform block.
-  // Its first 4x4 beat waits for the tag, two cycles later.
-  assign cmd_tx4 = (cmd_data[3:0] == 4'd3) & (cmd_data[11:10] == 2'd0) & ~cmd_data[9];
+  // Its first 4x4 beat waits for the tag, two cycles later. Every block of a
+  // lossless frame starts with a 4x4.
+  assign cmd_tx4 = (cmd_data[3:0] == 4'd3) & ((cmd_data[11:10] == 2'd0) | frame_lossless)
+                 & ~cmd_data[9];
 
   // Next coefficient beat arrives into an empty buffer
   always_comb begin
@@ -497,7 +504,7 @@ module ipr_coef_buf (
   // Head selects
   // --------------------------------------------------------------------------
 
-  // The head's selects load a cycle ahead into copies of 32 or 20 loads
+  // The head's selects load a cycle ahead into copies of 32, 20 or 21 loads
   // each, so that every output bit is one and-or of two entry registers.
   // Both xf selects are low for a command at the head, which gives the zero
   // beat. The copies carry keep, which stops synthesis from merging them.
@@ -523,6 +530,9 @@ module ipr_coef_buf (
   end
 
   for (genvar g = 0; g < 2; g++) begin : g_cmd_part
+    localparam int LOW  = 20 * g;
+    localparam int BITS = 20 + g;
+
     logic cmd_take_copy;
 
     (* keep *)
@@ -530,7 +540,7 @@ module ipr_coef_buf (
       cmd_take_copy <= s_valid_d;
     end
 
-    assign cmd_data[20*g +: 20] = cmd_take_copy ? s_data[20*g +: 20] : p_data[20*g +: 20];
+    assign cmd_data[LOW +: BITS] = cmd_take_copy ? s_data[LOW +: BITS] : p_data[LOW +: BITS];
   end
 
   // --------------------------------------------------------------------------
@@ -547,10 +557,12 @@ module ipr_coef_buf (
         t_size[k] <= tag_size;
         t_row[k]  <= tag_row_adst;
         t_col[k]  <= tag_col_adst;
+        t_wht[k]  <= tag_lossless;
       end else if (tag_pop && k < TAGS - 1) begin
         t_size[k] <= t_size[k+1];
         t_row[k]  <= t_row[k+1];
         t_col[k]  <= t_col[k+1];
+        t_wht[k]  <= t_wht[k+1];
       end
     end
   end

@@ -18,7 +18,10 @@ module ipr_inter_buf (
   output logic        ib_valid,
   input  logic        ib_ready,
   output logic [31:0] ib_data,
-  input  logic [3:0]  ib_frame
+  output logic        ib_fill,
+  input  logic [3:0]  ib_frame,
+
+  output logic        err_inter_frame
 );
 
   // --------------------------------------------------------------------------
@@ -59,15 +62,30 @@ module ipr_inter_buf (
   logic [3:0] frame_tag;
   logic [3:0] beat_frame;
   logic [3:0] behind;
+  logic       known;
+  logic       current;
   logic       stale;
+  logic       later;
+  logic       take;
   logic       drop;
 
   assign beat_frame = head_first ? head_frame : frame_tag;
   assign behind     = ib_frame - beat_frame;
-  assign stale      = (behind != 4'd0) & (behind <= 4'd8);
-  assign ib_valid   = head_valid & (aligned | head_first) & (behind == 4'd0);
-  assign drop       = head_valid & ((~aligned & ~head_first) | (stale & ib_ready));
-  assign pop        = (ib_valid & ib_ready) | drop;
+  assign known      = head_valid & (aligned | head_first);
+  assign current    = (behind == 4'd0);
+  assign stale      = ~current & (behind <= 4'd8);
+  assign later      = (behind > 4'd8);
+
+  // A beat of a later frame is left at the head for its own frame, and the
+  // adder fills its beat with 128 instead. Nothing is popped, so the rest
+  // of the current frame's inter beats are filled the same way.
+  assign ib_valid        = known & ~stale;
+  assign ib_fill         = known & later;
+  assign err_inter_frame = ib_fill & ib_ready;
+
+  assign take = known & current & ib_ready;
+  assign drop = head_valid & ((~aligned & ~head_first) | (stale & ib_ready));
+  assign pop  = take | drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin

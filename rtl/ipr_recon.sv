@@ -32,6 +32,7 @@ module ipr_recon (
   input  logic         ib_valid,
   output logic         ib_ready,
   input  logic [31:0]  ib_data,
+  input  logic         ib_fill,
   output logic [3:0]   ib_frame,
 
   // Above-line reads of the predictor
@@ -84,6 +85,15 @@ module ipr_recon (
 
   function automatic logic [7:0] word_of(input logic [1:0] plane, input logic [11:0] x);
     return (plane == 2'd0) ? x[11:4] : {plane[1], x[10:4]};
+  endfunction
+
+  function automatic logic [7:0] clip(input logic [9:0] value);
+    if (value[9]) begin
+      return 8'd0;
+    end else if (value[8]) begin
+      return 8'd255;
+    end
+    return value[7:0];
   endfunction
 
   // ==========================================================================
@@ -226,24 +236,25 @@ module ipr_recon (
 
   logic [31:0] base_word;
   logic [31:0] sum_word;
+  logic        fill;
 
   assign base_word = job_head.inter ? ib_data : pred_word;
+  assign fill      = job_head.inter & ib_fill;
 
   logic [9:0] residual [4];
   logic [9:0] total    [4];
+  logic [9:0] filled   [4];
 
-  // Residuals are saturated to -256..255, so a 10-bit sum cannot wrap
+  // Residuals are saturated to -256..255, so a 10-bit sum cannot wrap. A
+  // filled beat's sum needs only the residual, so it is formed beside the
+  // adder and selected last, which keeps the inter buffer's frame compare
+  // off the adder path.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      residual[k] = job_head.residual ? {rs_data[9*k + 8], rs_data[9*k +: 9]} : 10'd0;
-      total[k]    = {2'b00, base_word[8*k +: 8]} + residual[k];
-      if (total[k][9]) begin
-        sum_word[8*k +: 8] = 8'd0;
-      end else if (total[k][8]) begin
-        sum_word[8*k +: 8] = 8'd255;
-      end else begin
-        sum_word[8*k +: 8] = total[k][7:0];
-      end
+      residual[k]        = job_head.residual ? {rs_data[9*k + 8], rs_data[9*k +: 9]} : 10'd0;
+      total[k]           = {2'b00, base_word[8*k +: 8]} + residual[k];
+      filled[k]          = 10'd128 + residual[k];
+      sum_word[8*k +: 8] = fill ? clip(filled[k]) : clip(total[k]);
     end
   end
 

@@ -32,6 +32,7 @@ module ipr_recon_top (
   input  logic         ib_valid,
   output logic         ib_ready,
   input  logic [31:0]  ib_data,
+  input  logic         ib_fill,
   output logic [3:0]   ib_frame,
 
   output logic         pix_valid,
@@ -175,6 +176,7 @@ module ipr_recon_top (
     .ib_valid      (ib_valid),
     .ib_ready      (ib_ready),
     .ib_data       (ib_data),
+    .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .read_req      (read_req),
     .read_chroma   (read_chroma),

@@ -8,15 +8,17 @@ module ipr_seq (
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
-  input  logic [39:0] cmd_data,
+  input  logic [40:0] cmd_data,
 
   output logic        tag_push,
   input  logic        tag_room,
   output logic [1:0]  tag_size,
   output logic        tag_row_adst,
   output logic        tag_col_adst,
+  output logic        tag_lossless,
   output logic        tags_pending,
   output logic        drop_silent,
+  output logic        frame_lossless,
 
   output logic        tk_valid,
   input  logic        tk_ready,
@@ -35,11 +37,12 @@ module ipr_seq (
   output logic [3:0]  tk_frame,
 
   input  logic        err_beat_count,
+  input  logic        err_inter_frame,
   input  logic        error_clear,
   input  logic        buf_busy,
   input  logic        rc_block,
   input  logic        rc_busy,
-  output logic [67:0] status
+  output logic [68:0] status
 );
 
   localparam logic [1:0] DROP_NONE  = 2'd0;
@@ -123,6 +126,7 @@ module ipr_seq (
   logic        blk_inter;
   logic        blk_skip;
   logic [1:0]  blk_tx;
+  logic [1:0]  tx_used;
   logic [3:0]  blk_y_mode;
   logic [15:0] blk_sub_mode;
   logic [3:0]  blk_uv_mode;
@@ -164,9 +168,12 @@ module ipr_seq (
   end
 
   assign short_log = (width_log < height_log) ? width_log : height_log;
+  // A lossless frame takes every transform block as 4x4 and ignores tx_size.
+  assign tx_used   = frame_lossless ? 2'd0 : blk_tx;
   assign block_ok  = tile_open && (bsize <= 4'd12)
-                  && (sub8 ? (blk_tx == 2'd0) : ({1'b0, blk_tx} <= {1'b0, short_log} + 3'd1));
-  assign uv_tx     = sub8 ? 2'd0 : ((blk_tx < short_log) ? blk_tx : short_log);
+                  && (frame_lossless
+                      || (sub8 ? (blk_tx == 2'd0) : ({1'b0, blk_tx} <= {1'b0, short_log} + 3'd1)));
+  assign uv_tx     = sub8 ? 2'd0 : ((tx_used < short_log) ? tx_used : short_log);
 
   // Intra modes over 9 are taken as DC; modes of inter blocks are not used
   always_comb begin
@@ -248,6 +255,14 @@ module ipr_seq (
   end
 
   assign drop_silent = (drop_state != DROP_NONE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_lossless <= 1'b0;
+    end else if (take_frame) begin
+      frame_lossless <= cmd_data[40];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take_frame) begin
@@ -408,7 +423,7 @@ module ipr_seq (
     .width_log     (width_log),
     .height_log    (height_log),
     .sub8          (sub8),
-    .tx_size       (blk_tx),
+    .tx_size       (tx_used),
     .uv_tx_size    (uv_tx),
     .inter         (blk_inter),
     .skip          (blk_skip),
@@ -421,6 +436,7 @@ module ipr_seq (
     .chroma_y_max  (chroma_y_max[11:2]),
     .tile_left     ({tile_col_start, 6'b000000}),
     .frame         (frame),
+    .lossless      (frame_lossless),
     .active        (walk_active),
     .tags_pending  (tags_pending),
     .tag_push      (tag_push),
@@ -428,6 +444,7 @@ module ipr_seq (
     .tag_size      (tag_size),
     .tag_row_adst  (tag_row_adst),
     .tag_col_adst  (tag_col_adst),
+    .tag_lossless  (tag_lossless),
     .tk_valid      (tk_valid),
     .tk_ready      (tk_ready),
     .tk_plane      (tk_plane),
@@ -450,16 +467,17 @@ module ipr_seq (
   // --------------------------------------------------------------------------
 
   ipr_seq_status u_status (
-    .clk            (clk),
-    .rst            (rst),
-    .err_beat_count (err_beat_count),
-    .err_command    (err_command),
-    .err_frame_size (err_frame_size),
-    .error_clear    (error_clear),
-    .frame_started  (frame_started),
-    .block_done     (rc_block),
-    .busy_in        (buf_busy | walk_active | tk_valid | rc_busy),
-    .status         (status)
+    .clk             (clk),
+    .rst             (rst),
+    .err_beat_count  (err_beat_count),
+    .err_command     (err_command),
+    .err_frame_size  (err_frame_size),
+    .err_inter_frame (err_inter_frame),
+    .error_clear     (error_clear),
+    .frame_started   (frame_started),
+    .block_done      (rc_block),
+    .busy_in         (buf_busy | walk_active | tk_valid | rc_busy),
+    .status          (status)
   );
 
 endmodule

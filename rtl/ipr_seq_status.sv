@@ -8,15 +8,16 @@ module ipr_seq_status (
   input  logic        err_beat_count,
   input  logic        err_command,
   input  logic        err_frame_size,
+  input  logic        err_inter_frame,
   input  logic        error_clear,
   input  logic        frame_started,
   input  logic        block_done,
   input  logic        busy_in,
-  output logic [67:0] status
+  output logic [68:0] status
 );
 
   logic        busy;
-  logic [2:0]  error;
+  logic [3:0]  error;
   logic [31:0] frame_count;
   logic [31:0] block_count;
   logic        frame_seen;
@@ -52,7 +53,7 @@ module ipr_seq_status (
       if (error_clear) begin
         error <= '0;
       end else begin
-        error <= error | {err_frame_size, err_command, err_beat_count};
+        error <= error | {err_inter_frame, err_frame_size, err_command, err_beat_count};
       end
     end
   end

@@ -26,6 +26,7 @@ module ipr_seq_walk (
   input  logic [11:2] chroma_y_max,
   input  logic [11:0] tile_left,
   input  logic [3:0]  frame,
+  input  logic        lossless,
 
   output logic        active,
   output logic        tags_pending,
@@ -35,6 +36,7 @@ module ipr_seq_walk (
   output logic [1:0]  tag_size,
   output logic        tag_row_adst,
   output logic        tag_col_adst,
+  output logic        tag_lossless,
 
   output logic        tk_valid,
   input  logic        tk_ready,
@@ -63,6 +65,7 @@ module ipr_seq_walk (
   logic [1:0]  blk_uv_tx;
   logic        blk_inter;
   logic        blk_skip;
+  logic        blk_lossless;
   logic [3:0]  blk_y_mode;
   logic [15:0] blk_sub_mode;
   logic [3:0]  blk_uv_mode;
@@ -162,6 +165,7 @@ module ipr_seq_walk (
       blk_uv_tx    <= uv_tx_size;
       blk_inter    <= inter;
       blk_skip     <= skip;
+      blk_lossless <= lossless;
       blk_y_mode   <= y_mode;
       blk_sub_mode <= sub_mode;
       blk_uv_mode  <= uv_mode;
@@ -234,11 +238,12 @@ module ipr_seq_walk (
   // block, on the top row too, as in the specification's decoding process
   assign have_right = (size == 2'd0) & (next_x <= {1'b0, x_end, 2'b11});
 
-  // Luma intra transforms below 32x32 take their type from the mode
+  // Luma intra transforms below 32x32 take their type from the mode, and
+  // lossless ones are WHT in both directions.
   always_comb begin
     row_adst = 1'b0;
     col_adst = 1'b0;
-    if (plane == 2'd0 && !blk_inter && size != 2'd3) begin
+    if (plane == 2'd0 && !blk_inter && size != 2'd3 && !blk_lossless) begin
       case (mode)
         4'd1:    col_adst = 1'b1;
         4'd2:    row_adst = 1'b1;
@@ -294,5 +299,6 @@ module ipr_seq_walk (
   assign tag_size     = size;
   assign tag_row_adst = row_adst;
   assign tag_col_adst = col_adst;
+  assign tag_lossless = blk_lossless;
 
 endmodule

@@ -5,12 +5,12 @@
 module ipr_status_xfer (
   input  logic        clk,
   input  logic        rst,
-  input  logic [67:0] word_in,
+  input  logic [68:0] word_in,
 
   input  logic        cfg_clk,
   input  logic        cfg_rst,
   input  logic        core_reset,
-  output logic [67:0] word_out
+  output logic [68:0] word_out
 );
 
   // --------------------------------------------------------------------------
@@ -24,7 +24,7 @@ module ipr_status_xfer (
   logic        req;
   logic        req_core;
   logic        ack;
-  logic [67:0] held;
+  logic [68:0] held;
   logic [5:0]  guard;
   logic        guard_done;
 

@@ -24,8 +24,9 @@ module ipr_transpose #(
   input  logic [3:0][15:0]          wq0_data,
   input  logic [3:0][15:0]          wq1_data,
 
-  // Four staged rows to the SRAM, one tile a cycle
-  input  logic                      drain_start,
+  // Four staged rows to the SRAM, one tile a cycle, from the cycle after
+  // drain_next
+  input  logic                      drain_next,
   input  logic                      drain_page,
   input  logic [5:0]                drain_addr,
   input  logic [1:0]                drain_size,
@@ -185,47 +186,48 @@ module ipr_transpose #(
   // Drain
   // --------------------------------------------------------------------------
 
+  // drain_first marks the first tile of a drain. The tile and its one-hot
+  // select are registers that hold the tile being written, 0 in that first
+  // cycle, so no select of the write word passes a mux.
+  logic       drain_first;
   logic       drain_on;
+  logic       drain_go;
   logic       drain_page_q;
   logic [5:0] drain_addr_q;
   logic [1:0] drain_size_q;
   logic [2:0] drain_tile;
   logic [2:1] drain_last;
-  logic       drain_go;
-  logic [7:0] drain_hot;
-  logic [7:0] hot_now;
-  logic [2:0] tile_now;
   logic       page_now;
   logic [5:0] write_addr;
 
-  assign drain_go   = drain_start | drain_on;
-  assign tile_now   = drain_start ? 3'd0 : drain_tile;
-  assign page_now   = drain_start ? drain_page : drain_page_q;
-  assign write_addr = (drain_start ? drain_addr : drain_addr_q)
-                      + column_step(drain_start ? drain_size : drain_size_q, tile_now);
-
-  // The tile of the write word, also one-hot
-  assign hot_now = drain_start ? 8'd1 : drain_hot;
+  assign drain_go   = drain_first | drain_on;
+  assign page_now   = drain_first ? drain_page : drain_page_q;
+  assign write_addr = (drain_first ? drain_addr : drain_addr_q)
+                      + column_step(drain_first ? drain_size : drain_size_q, drain_tile);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_on   <= 1'b0;
-      drain_tile <= '0;
-      drain_hot  <= '0;
-    end else if (drain_start) begin
-      drain_on   <= 1'b1;
-      drain_tile <= 3'd1;
-      drain_hot  <= 8'd2;
-    end else if (drain_on) begin
-      drain_on   <= (drain_tile != {drain_last, 1'b1});
-      drain_tile <= drain_tile + 3'd1;
-      drain_hot  <= {drain_hot[6:0], 1'b0};
+      drain_first <= 1'b0;
+      drain_on    <= 1'b0;
+      drain_tile  <= '0;
+    end else begin
+      drain_first <= drain_next;
+      if (drain_first) begin
+        drain_on <= 1'b1;
+      end else if (drain_on) begin
+        drain_on <= (drain_tile != {drain_last, 1'b1});
+      end
+      if (drain_next) begin
+        drain_tile <= '0;
+      end else if (drain_go) begin
+        drain_tile <= drain_tile + 3'd1;
+      end
     end
   end
 
   // Every last tile is odd, so bit 0 of drain_last and fill_last is not stored
   always_ff @(posedge clk) begin
-    if (drain_start) begin
+    if (drain_first) begin
       drain_page_q <= drain_page;
       drain_addr_q <= drain_addr;
       drain_size_q <= drain_size;
@@ -234,6 +236,35 @@ module ipr_transpose #(
   end
 
   assign drain_busy = drain_on;
+
+  // Select copies of the write word, one for each tile row of 64 bits: the
+  // one-hot tile and the load of the row
+  logic [3:0][7:0] tile_hot;
+  logic [3:0]      tile_go;
+
+  for (genvar r = 0; r < 4; r++) begin : g_tile_sel
+    logic [7:0] tile_hot_copy;
+    logic       tile_go_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tile_hot_copy <= '0;
+        tile_go_copy  <= 1'b0;
+      end else begin
+        if (drain_next) begin
+          tile_hot_copy <= 8'd1;
+        end else if (drain_go) begin
+          tile_hot_copy <= {tile_hot_copy[6:0], 1'b0};
+        end
+        tile_go_copy <= drain_next | drain_first
+                        | (drain_on & (drain_tile != {drain_last, 1'b1}));
+      end
+    end
+
+    assign tile_hot[r] = tile_hot_copy;
+    assign tile_go[r]  = tile_go_copy;
+  end
 
   // --------------------------------------------------------------------------
   // Fill
@@ -301,15 +332,17 @@ module ipr_transpose #(
         ram_addr[i] <= read_addr;
       end
     end
-    if (drain_go) begin
-      for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 4; r++) begin
+      if (tile_go[r]) begin
         for (int c = 0; c < 4; c++) begin
           logic [31:0][15:0] row;
+          logic [7:0]        hot;
           logic [15:0]       v;
           row = stg_value[r];
+          hot = tile_hot[r];
           v   = '0;
           for (int t = 0; t < 8; t++) begin
-            v = v | (row[4*t+c] & {16{hot_now[t]}});
+            v = v | (row[4*t+c] & {16{hot[t]}});
           end
           ram_wdata[16*(4*r+c) +: 16] <= v;
         end

@@ -19,6 +19,7 @@ module ipr_xform
   input  logic [1:0]   xf_size,
   input  logic         xf_row_adst,
   input  logic         xf_col_adst,
+  input  logic         xf_lossless,
 
   output logic         rs_valid,
   input  logic         rs_ready,
@@ -69,6 +70,12 @@ module ipr_xform
     logic [1:0]    column;
   } slot_t;
 
+  function automatic n8_mode_t quad_mode(input logic lossless, input logic adst);
+    if (lossless) return N8_WHT4;
+    if (adst) return N8_ADST4;
+    return N8_DCT4;
+  endfunction
+
   function automatic logic [4:0] last_index(input logic [1:0] size);
     case (size)
       2'd0:    return 5'd3;
@@ -87,7 +94,7 @@ module ipr_xform
     s.valid  = 1'b1;
     s.src    = src;
     s.gather = gather;
-    s.quad   = (mode == N8_DCT4) || (mode == N8_ADST4);
+    s.quad   = (mode == N8_DCT4) || (mode == N8_ADST4) || (mode == N8_WHT4);
     s.adst   = adst;
     s.half   = half;
     s.mode   = mode;
@@ -109,6 +116,7 @@ module ipr_xform
   logic [3:0]      q_valid;
   logic [3:0][1:0] q_size;
   logic [3:0]      q_col_adst;
+  logic [3:0]      q_wht;
   logic [3:0]      q_page;
   logic [3:0][5:0] q_base;
   logic [3:0]      q_rows_done;
@@ -166,6 +174,8 @@ module ipr_xform
   logic              n8q_col;
   logic [TW-1:0]     n8q_tag;
   logic [3:0][15:0]  n8q_data;
+  logic              n8q_wht;
+  logic [3:0][8:0]   n8q_res;
   logic              n16q_valid;
   logic              n16q_col;
   logic [TW-1:0]     n16q_tag;
@@ -584,6 +594,7 @@ module ipr_xform
   // A 4x4 column pair enters the networks in the next cycle.
   logic [TW-1:0] qc_tag;
   logic          qc_adst;
+  logic          qc_wht;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -597,6 +608,7 @@ module ipr_xform
     if (col_go) begin
       qc_tag  <= {q_cols, c_index};
       qc_adst <= cq_adst;
+      qc_wht  <= q_wht[q_cols];
     end
   end
 
@@ -651,6 +663,7 @@ module ipr_xform
     if (new_block) begin
       q_size[q_in]     <= xf_size;
       q_col_adst[q_in] <= xf_col_adst && (xf_size != 2'd3);
+      q_wht[q_in]      <= xf_lossless && (xf_size == 2'd0);
       q_page[q_in]     <= new_page;
       q_base[q_in]     <= new_base;
     end
@@ -1099,24 +1112,25 @@ module ipr_xform
     end
     // The operation codes follow the same choice; only the valid bit of
     // the port's rows depends on the beat being taken. The rows of a 4x4
-    // beat take their type from xf_row_adst, which holds over the block.
+    // beat take their type from xf_row_adst and xf_lossless, which hold
+    // over the block.
     if (s0_slot8.valid) begin
       n8_now = s0_slot8;
     end else if (qc_valid) begin
-      n8_now = slot(SRC_COL, GA_QUAD, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+      n8_now = slot(SRC_COL, GA_QUAD, quad_mode(qc_wht, qc_adst), F8_OUT,
                     qc_adst, 1'b0, 1'b1, qc_tag, 1'b0, 2'd0);
     end else begin
-      n8_now       = slot(SRC_XF, GA_QUAD, n8_mode_t'(xf_row_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+      n8_now       = slot(SRC_XF, GA_QUAD, quad_mode(xf_lossless, xf_row_adst), F8_OUT,
                           xf_row_adst, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
       n8_now.valid = quad_go;
     end
     if (s0_slot16.valid) begin
       n16_now = s0_slot16;
     end else if (qc_valid) begin
-      n16_now = slot(SRC_COL, GA_QUAD, n8_mode_t'(qc_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+      n16_now = slot(SRC_COL, GA_QUAD, quad_mode(qc_wht, qc_adst), F8_OUT,
                      qc_adst, 1'b0, 1'b1, qc_tag | TW'(1), 1'b0, 2'd0);
     end else begin
-      n16_now       = slot(SRC_XF, GA_QUAD, n8_mode_t'(xf_row_adst ? N8_ADST4 : N8_DCT4), F8_OUT,
+      n16_now       = slot(SRC_XF, GA_QUAD, quad_mode(xf_lossless, xf_row_adst), F8_OUT,
                            xf_row_adst, 1'b0, 1'b0, {cur_q, cur_row | 5'd1}, 1'b0, 2'd0);
       n16_now.valid = quad_go;
     end
@@ -1161,6 +1175,8 @@ module ipr_xform
     .quad_col   (n8q_col),
     .quad_tag   (n8q_tag),
     .quad_data  (n8q_data),
+    .quad_wht   (n8q_wht),
+    .quad_res   (n8q_res),
     .out_valid  (n8o_valid),
     .out_col    (n8o_col),
     .out_wide   (n8o_wide),
@@ -1182,6 +1198,7 @@ module ipr_xform
     .port_adst  (xf_row_adst),
     .in_valid   (n16_now.valid),
     .in_quad    (n16_now.quad),
+    .in_wht     (n16_now.mode == N8_WHT4),
     .in_adst    (n16_now.adst),
     .in_half    (n16_now.half),
     .in_col     (n16_now.col),
@@ -1268,7 +1285,7 @@ module ipr_xform
     .wq_row      (n8q_tag[1:0]),
     .wq0_data    (n8q_data),
     .wq1_data    (n16q_data),
-    .drain_start (drain_start),
+    .drain_next  (group_done),
     .drain_page  (drain_page),
     .drain_addr  (drain_addr),
     .drain_size  (drain_size),
@@ -1470,7 +1487,7 @@ module ipr_xform
     end
     if (cq_land) begin
       fifo_beats[fifo_wp] <= 3'd1;
-      fifo_shift[fifo_wp] <= 3'd4;
+      fifo_shift[fifo_wp] <= n8q_wht ? 3'd0 : 3'd4;
       fifo_last[fifo_wp]  <= (n16q_tag[4:0] == 5'd3);
     end
   end
@@ -1513,19 +1530,19 @@ module ipr_xform
     end
   end
 
-  // Entries of 4x4 columns hold wrap16(x + 8).
+  // Entries of 4x4 DCT and ADST columns hold wrap16(x + 8), lossless ones
+  // x. A bypassed column comes with its residual from net8, so the bypass
+  // takes the last select ahead of the register.
   always_ff @(posedge clk) begin
-    if (rs_load) begin
+    if (rs_bypass) begin
+      rs_data_q <= n8q_res;
+      rs_last_q <= 1'b0;
+    end else if (rs_load) begin
       for (int r = 0; r < 4; r++) begin
         rs_data_q[9*r +: 9] <= (pick_shift == 3'd4) ? residual_z(pick_value[r])
                                                      : residual(pick_value[r], pick_shift);
       end
       rs_last_q <= fifo_last[fifo_rp] && (fifo_beat == fifo_beats[fifo_rp]);
-    end else if (rs_bypass) begin
-      for (int r = 0; r < 4; r++) begin
-        rs_data_q[9*r +: 9] <= residual_z(n8q_data[r]);
-      end
-      rs_last_q <= 1'b0;
     end
   end
 

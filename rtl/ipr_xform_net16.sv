@@ -19,6 +19,7 @@ module ipr_xform_net16
 
   input  logic                      in_valid,
   input  logic                      in_quad,
+  input  logic                      in_wht,
   input  logic                      in_adst,
   input  logic                      in_half,
   input  logic                      in_col,
@@ -83,9 +84,17 @@ module ipr_xform_net16
     return h(a, 1, 0, 0);
   endfunction
 
-  // Add of stage 3 lane o, quad for the 4-point transforms
-  function automatic hop_t h2_hop(input logic quad, input logic adst, input int o);
+  // Add of stage 3 lane o, quad for the 4-point transforms. The lossless
+  // lanes 2 to 5 take operands 9 to 13, the WHT terms P, Q, e, t1 and t3;
+  // its other lanes are unused and follow the 4-point DCT.
+  function automatic hop_t h2_hop(input logic wht, input logic quad, input logic adst, input int o);
     hop_t [0:7] t;
+    hop_t [0:7] w;
+    w = {p(0), p(0), h(9, 1, 11, -1), h(11, 1, 13, -1), h(11, 1, 12, -1), h(10, 1, 11, 1),
+         p(0), p(0)};
+    if (wht && o >= 2 && o < 6) begin
+      return w[o];
+    end
     case ({quad, adst})
       2'b11:   t = {p(0), p(0), p(0), p(1), p(8), p(4), p(0), p(0)};
       2'b10:   t = {h(5, 1, 7, -1), h(4, 1, 6, -1), h(1, 1, 3, 1), h(0, 1, 2, 1),
@@ -272,6 +281,7 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] l1_prow;
     logic [3:0][C1-1:0][29:0] l1_qrow;
     logic [C1-1:0][29:0]      l1_vrow;
+    logic [3:0][15:0]         l1_wht;
 
     if (g == 0) begin : g_quad
 
@@ -330,6 +340,8 @@ module ipr_xform_net16
         .sel (1'b1), .a (l1_v), .b (16'd0), .p_rows (l1_vrow), .q_rows ()
       );
 
+      assign l1_wht = wht_inputs(in_lanes[3:0], in_col);
+
     end else begin : g_pair
 
       // The second half at 16 lanes always takes set B.
@@ -337,6 +349,7 @@ module ipr_xform_net16
 
       assign l1_sel  = 2'b10;
       assign l1_vrow = '0;
+      assign l1_wht  = '0;
 
       ipr_xform_rot #(.NSET(2), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
         .sel (l1_sel), .a (in_lanes[8*g+0]), .b (in_lanes[8*g+1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
@@ -359,22 +372,26 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] s1_prow;
     logic [3:0][C1-1:0][29:0] s1_qrow;
     logic [C1-1:0][29:0]      s1_vrow;
-    logic [7:0][1:0]          s1_ltype;
+    logic [3:0][15:0]         s1_wht;
+    logic [31:0]              s1_wht_pair;
+    logic [7:0][2:0]          s1_ltype;
 
     always_ff @(posedge clk) begin
-      s1_prow <= l1_prow;
-      s1_qrow <= l1_qrow;
-      s1_vrow <= l1_vrow;
+      s1_prow     <= l1_prow;
+      s1_qrow     <= l1_qrow;
+      s1_vrow     <= l1_vrow;
+      s1_wht      <= l1_wht;
+      s1_wht_pair <= wht_pair(l1_wht);
     end
 
-    // Type copies {quad, adst} of the lanes, kept clear of the take decision
-    // of a 4x4 beat
+    // Type copies {lossless, quad, adst} of the lanes, kept clear of the
+    // take decision of a 4x4 beat
     for (genvar o = 0; o < 8; o++) begin : g_s1_lane
-      logic [1:0] s1_type_copy;
+      logic [2:0] s1_type_copy;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        s1_type_copy <= {in_quad && (g == 0), in_adst};
+        s1_type_copy <= {in_wht && (g == 0), in_quad && (g == 0), in_adst && !in_wht};
       end
 
       assign s1_ltype[o] = s1_type_copy;
@@ -385,7 +402,7 @@ module ipr_xform_net16
     // ------------------------------------------------------------------------
 
     logic [8:0][1:0][29:0] l2_cs;
-    rnd_t [8:0]            l2_rnd;
+    rnd_t [13:0]           l2_rnd;
     logic [7:0][2:0]       l2_plo;
 
     for (genvar r = 0; r < 4; r++) begin : g_l2
@@ -400,8 +417,9 @@ module ipr_xform_net16
       for (int k = 0; k < 9; k++) begin
         l2_rnd[k] = rounded(l2_cs[k]);
       end
+      l2_rnd[13:9] = wht_terms(s1_wht, s1_wht_pair);
       for (int k = 0; k < 8; k++) begin
-        logic [1:0] t;
+        logic [2:0] t;
         cpa_t [7:0] cpa;
         t         = s1_ltype[k];
         cpa       = l1_cpa_of(t[1], t[0]);
@@ -417,13 +435,14 @@ module ipr_xform_net16
       for (int o = 0; o < 8; o++) begin
         hop_t       op;
         cpa_t [7:0] cpa;
+        logic       wht;
         logic       quad;
         logic       adst;
         logic       zcol;
-        {quad, adst} = s1_ltype[o];
-        op   = h2_hop(quad, adst, o);
+        {wht, quad, adst} = s1_ltype[o];
+        op   = h2_hop(wht, quad, adst, o);
         cpa  = l1_cpa_of(quad, adst);
-        zcol = quad && s1_col;
+        zcol = quad && !wht && s1_col && o >= 2 && o < 6;
         if (op.a < 8 && cpa[op.a[2:0]].use2) begin
           l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
                                 cpa[op.a[2:0]], zcol);

@@ -25,6 +25,8 @@ module ipr_xform_net8
   output logic              quad_col,
   output logic [TW-1:0]     quad_tag,
   output logic [3:0][15:0]  quad_data,
+  output logic              quad_wht,
+  output logic [3:0][8:0]   quad_res,
 
   output logic              out_valid,
   output logic              out_col,
@@ -162,7 +164,13 @@ module ipr_xform_net8
   logic [3:0][C1-1:0][29:0] s1_prow;
   logic [3:0][C1-1:0][29:0] s1_qrow;
   logic [C1-1:0][29:0]      s1_vrow;
+  logic [3:0][15:0]         l1_wht;
+  logic [3:0][15:0]         s1_wht;
+  logic [31:0]              s1_wht_pair;
   n8_mode_t [7:0]           s1_lmode;
+
+  // Lossless inputs and the pair of their halved sum
+  assign l1_wht = wht_inputs(in_lanes[3:0], in_col);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,13 +181,15 @@ module ipr_xform_net8
   end
 
   always_ff @(posedge clk) begin
-    s1_mode  <= in_mode;
-    s1_final <= in_final;
-    s1_col   <= in_col;
-    s1_tag   <= in_tag;
-    s1_prow  <= l1_prow;
-    s1_qrow  <= l1_qrow;
-    s1_vrow  <= l1_vrow;
+    s1_mode     <= in_mode;
+    s1_final    <= in_final;
+    s1_col      <= in_col;
+    s1_tag      <= in_tag;
+    s1_prow     <= l1_prow;
+    s1_qrow     <= l1_qrow;
+    s1_vrow     <= l1_vrow;
+    s1_wht      <= l1_wht;
+    s1_wht_pair <= wht_pair(l1_wht);
   end
 
   // Mode copies of the lanes, kept clear of the take decision of a 4x4 beat
@@ -199,7 +209,7 @@ module ipr_xform_net8
   // ==========================================================================
 
   logic [8:0][1:0][29:0] l2_cs;
-  rnd_t [8:0]            l2_rnd;
+  rnd_t [13:0]           l2_rnd;
   logic [7:0][2:0]       l2_plo;
 
   for (genvar r = 0; r < 4; r++) begin : g_l2
@@ -214,6 +224,7 @@ module ipr_xform_net8
     for (int k = 0; k < 9; k++) begin
       l2_rnd[k] = rounded(l2_cs[k]);
     end
+    l2_rnd[13:9] = wht_terms(s1_wht, s1_wht_pair);
     for (int k = 0; k < 8; k++) begin
       cpa_t [7:0] cpa;
       cpa       = l1_cpa_of(n8_mode_t'(s1_lmode[k]));
@@ -221,9 +232,17 @@ module ipr_xform_net8
     end
   end
 
-  // Add of stage 3 lane o for its mode
+  // Add of stage 3 lane o for its mode. The lossless lanes 2 to 5 take
+  // operands 9 to 13, the WHT terms P, Q, e, t1 and t3; its other lanes
+  // are unused and follow the DCT, so that their decode stays as it was.
   function automatic hop_t l3_hop(input n8_mode_t mode, input int o);
     hop_t [0:7] t;
+    hop_t [0:7] w;
+    w = {p(0), p(0), h(9, 1, 11, -1), h(11, 1, 13, -1), h(11, 1, 12, -1), h(10, 1, 11, 1),
+         p(0), p(0)};
+    if (mode == N8_WHT4 && o >= 2 && o < 6) begin
+      return w[o];
+    end
     case (mode)
       N8_ODD8:  t = {h(1, 1, 3, -1), h(0, 1, 2, -1), h(7, 1, 5, -1), h(6, 1, 4, -1),
                      h(0, 1, 2, 1), h(4, 1, 6, 1), h(7, 1, 5, 1), h(3, 1, 1, 1)};
@@ -237,7 +256,10 @@ module ipr_xform_net8
 
   // Operands of each stage 3 lane: one rounded sum of two products (8-
   // and 4-point ADST) or a butterfly of two separately rounded products.
-  // 4x4 columns leave as wrap16(x + 8), ready for Round2 by 4.
+  // 4x4 columns leave as wrap16(x + 8), ready for Round2 by 4. The 4x4
+  // lanes 2 to 5 fold three of their rows here, which the rows can afford
+  // beside the rounding carries, so that stage 3 has one compressor level
+  // less ahead of the residual register.
   lane_t [7:0] l2_ops;
 
   always_comb begin
@@ -249,7 +271,7 @@ module ipr_xform_net8
       m    = n8_mode_t'(s1_lmode[o]);
       op   = l3_hop(m, o);
       cpa  = l1_cpa_of(m);
-      zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col;
+      zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col && o >= 2 && o < 6;
       if (op.a < 8 && cpa[op.a[2:0]].use2) begin
         l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
                               cpa[op.a[2:0]], zcol);
@@ -257,6 +279,9 @@ module ipr_xform_net8
         l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
                             l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1),
                             op.useb, zcol);
+      end
+      if (o >= 2 && o < 6) begin
+        l2_ops[o] = lane_fold(l2_ops[o]);
       end
     end
   end
@@ -292,17 +317,42 @@ module ipr_xform_net8
   // Stage 3: first butterflies, 4-point results
   // ==========================================================================
 
+  // The 4x4 lanes 2 to 5 also give the residual of a column, its range
+  // decided from the adder's carries. Each lane has its own lossless copy.
   logic [7:0][15:0] l3_out;
+  logic [3:0]       s2_wht;
+
+  for (genvar i = 0; i < 4; i++) begin : g_s2_wht
+    logic s2_wht_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s2_wht_copy <= (s1_lmode[2+i] == N8_WHT4);
+    end
+
+    assign s2_wht[i] = s2_wht_copy;
+  end
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      l3_out[o] = lane_sum(s2_ops[o]);
+      logic [31:0] pair;
+      logic [16:0] carry;
+      if (o >= 2 && o < 6) begin
+        pair          = folded_pair(s2_ops[o]);
+        carry         = carry16(pair[31:16], pair[15:0], 1'b0);
+        l3_out[o]     = pair[31:16] ^ pair[15:0] ^ carry[15:0];
+        quad_res[o-2] = quad_residual(pair[31:16], pair[15:0], carry[15:0], s2_wht[o-2]);
+      end else begin
+        l3_out[o] = lane_sum(s2_ops[o]);
+      end
     end
   end
 
-  assign quad_valid = s2_valid & ((s2_mode == N8_DCT4) | (s2_mode == N8_ADST4));
+  assign quad_valid = s2_valid & ((s2_mode == N8_DCT4) | (s2_mode == N8_ADST4)
+                                  | (s2_mode == N8_WHT4));
   assign quad_col   = s2_col;
   assign quad_tag   = s2_tag;
+  assign quad_wht   = (s2_mode == N8_WHT4);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin

@@ -57,7 +57,8 @@ package ipr_xform_pkg;
     N8_ODD8  = 3'd1,
     N8_ADST8 = 3'd2,
     N8_DCT4  = 3'd3,
-    N8_ADST4 = 3'd4
+    N8_ADST4 = 3'd4,
+    N8_WHT4  = 3'd5
   } n8_mode_t;
 
   // What the last Net8 stage does with a vector
@@ -90,8 +91,9 @@ package ipr_xform_pkg;
   // Arithmetic
   // --------------------------------------------------------------------------
 
-  // Sklansky prefix adder, so that the depth stays logarithmic after mapping
-  function automatic logic [15:0] add16(input logic [15:0] x, input logic [15:0] y, input logic cin);
+  // Sklansky prefix adder, so that the depth stays logarithmic after mapping.
+  // carry16 gives the carry into every bit and out of bit 15.
+  function automatic logic [16:0] carry16(input logic [15:0] x, input logic [15:0] y, input logic cin);
     logic [15:0] g;
     logic [15:0] p;
     logic [15:0] gg;
@@ -119,7 +121,13 @@ package ipr_xform_pkg;
     for (int i = 0; i < 16; i++) begin
       c[i+1] = gg[i] | (pp[i] & cin);
     end
-    return p ^ c[15:0];
+    return c;
+  endfunction
+
+  function automatic logic [15:0] add16(input logic [15:0] x, input logic [15:0] y, input logic cin);
+    logic [16:0] c;
+    c = carry16(x, y, cin);
+    return x ^ y ^ c[15:0];
   endfunction
 
   // Carry out of the low 14 bits of s + c + k into bit 14 (0 to 2)
@@ -163,15 +171,20 @@ package ipr_xform_pkg;
     return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
 
-  // Four 16-bit rows and a small correction (0 to 15) that enters in the
-  // third compressor level, then the prefix adder
-  function automatic logic [15:0] sum4(input logic [3:0][15:0] row, input logic [3:0] corr);
+  // Four 16-bit rows and a small correction (0 to 15) down to a carry-save
+  // pair, the correction in the third compressor level
+  function automatic logic [31:0] sum4_pair(input logic [3:0][15:0] row, input logic [3:0] corr);
     logic [31:0] l1;
     logic [31:0] l2;
-    logic [31:0] l3;
     l1 = csa(row[0], row[1], row[2]);
     l2 = csa(l1[31:16], l1[15:0], row[3]);
-    l3 = csa(l2[31:16], l2[15:0], {12'd0, corr});
+    return csa(l2[31:16], l2[15:0], {12'd0, corr});
+  endfunction
+
+  // The same pair through the prefix adder
+  function automatic logic [15:0] sum4(input logic [3:0][15:0] row, input logic [3:0] corr);
+    logic [31:0] l3;
+    l3 = sum4_pair(row, corr);
     return add16(l3[31:16], l3[15:0], 1'b0);
   endfunction
 
@@ -264,6 +277,26 @@ package ipr_xform_pkg;
     return sum4(l.row, l.corr);
   endfunction
 
+  // A lane with its first three rows folded into a carry-save pair, the
+  // fourth row moved up and row 3 zero, and its carry-save sum
+  function automatic lane_t lane_fold(input lane_t l);
+    lane_t       f;
+    logic [31:0] t;
+    t        = csa(l.row[0], l.row[1], l.row[2]);
+    f.row[0] = t[31:16];
+    f.row[1] = t[15:0];
+    f.row[2] = l.row[3];
+    f.row[3] = '0;
+    f.corr   = l.corr;
+    return f;
+  endfunction
+
+  function automatic logic [31:0] folded_pair(input lane_t f);
+    logic [31:0] t;
+    t = csa(f.row[0], f.row[1], f.row[2]);
+    return csa(t[31:16], t[15:0], {12'd0, f.corr});
+  endfunction
+
   // The same in one stage
   function automatic logic [15:0] butterfly(input rnd_t a, input logic a_round, input logic a_neg,
                                             input rnd_t b, input logic b_round, input logic b_neg,
@@ -271,11 +304,12 @@ package ipr_xform_pkg;
     return lane_sum(prep_bf(a, a_round, a_neg, b, b_round, b_neg, b_use, 1'b0));
   endfunction
 
-  // Round2 by shift, then saturate to -256..255
+  // Round2 by shift, then saturate to -256..255. Shift 0 (lossless
+  // columns) saturates only.
   function automatic logic [8:0] residual(input logic [15:0] x, input logic [2:0] shift);
     logic signed [16:0] t;
     logic signed [16:0] r;
-    t = 17'($signed(x)) + (17'sd1 <<< (shift - 3'd1));
+    t = 17'($signed(x)) + ((shift == 3'd0) ? 17'sd0 : (17'sd1 <<< (shift - 3'd1)));
     r = t >>> shift;
     if (r > 17'sd255) return 9'h0FF;
     if (r < -17'sd256) return 9'h100;
@@ -291,6 +325,140 @@ package ipr_xform_pkg;
     if (r > 12'sd255) return 9'h0FF;
     if (r < -12'sd256) return 9'h100;
     return r[8:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // 4x4 residuals from a carry-save pair
+  // --------------------------------------------------------------------------
+
+  // Residual of z = s + c (carries k from carry16), saturated to -256 to
+  // 255. DCT and ADST columns hold z = wrap16(x + 8) and give z[12:4],
+  // lossless columns hold x and give x[8:0]. The range is decided beside the
+  // prefix adder for both values of the carry into the field's lowest bit
+  // (bit 12, or bit 8 for lossless), and that carry picks the result last.
+  // A field is all zeros (ones) when each bit matches the carry that the bit
+  // below gives as a zero (one). z from 0x8000 to 0x8007 comes from a large
+  // positive x whose x + 8 wrapped, and gives 255.
+  function automatic logic [8:0] quad_residual(input logic [15:0] s, input logic [15:0] c,
+                                               input logic [15:0] k, input logic lossless);
+    logic [15:0]     p;
+    logic [15:0]     g;
+    logic [15:0]     z;
+    logic [15:0]     zero;
+    logic [15:0]     ones;
+    logic            dct_zero;
+    logic            dct_ones;
+    logic            wht_zero;
+    logic            wht_ones;
+    logic            wrap;
+    logic            dct_gen;
+    logic            dct_prop;
+    logic            wht_gen;
+    logic            wht_prop;
+    logic [1:0]      dct_sign;
+    logic [1:0]      wht_sign;
+    logic [1:0][8:0] r;
+    logic            pick;
+    p = s ^ c;
+    g = s & c;
+    z = p ^ k;
+    zero[0] = 1'b0;
+    ones[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      zero[i] = ~(p[i] ^ (s[i-1] | c[i-1]));
+      ones[i] = p[i] ^ g[i-1];
+    end
+    dct_zero = &zero[15:13];
+    dct_ones = &ones[15:13];
+    wht_zero = &zero[15:9];
+    wht_ones = &ones[15:9];
+    wrap     = ~zero[15] & (&zero[14:4]) & ~z[3];
+
+    // Sign bit for each carry into the field, from the field's generate and
+    // propagate terms up to bit 14
+    dct_gen  = g[14] | (p[14] & g[13]) | (p[14] & p[13] & g[12]);
+    dct_prop = &p[14:12];
+    wht_gen  = dct_gen | (dct_prop & (g[11] | (p[11] & g[10]) | (p[11] & p[10] & g[9])
+                                      | (p[11] & p[10] & p[9] & g[8])));
+    wht_prop = &p[14:8];
+    dct_sign = {p[15] ^ (dct_gen | dct_prop), p[15] ^ dct_gen};
+    wht_sign = {p[15] ^ (wht_gen | wht_prop), p[15] ^ wht_gen};
+
+    // Result for each carry
+    for (int cin = 0; cin < 2; cin++) begin
+      logic low_dct;
+      logic low_wht;
+      logic take_dct;
+      logic take_wht;
+      logic high;
+      logic low;
+      logic [8:0] v;
+      low_dct  = p[12] ^ (cin == 1);
+      low_wht  = p[8] ^ (cin == 1);
+      take_dct = ~lossless & (low_dct ? dct_ones : dct_zero);
+      take_wht = lossless & (low_wht ? wht_ones : wht_zero);
+      high     = ~take_dct & ~take_wht
+               & (lossless ? ~wht_sign[cin] : (~dct_sign[cin] | wrap));
+      low      = ~take_dct & ~take_wht & ~high;
+      for (int b = 0; b < 8; b++) begin
+        v[b] = (take_dct & z[b+4]) | (take_wht & z[b]) | high;
+      end
+      v[8]   = (take_dct & low_dct) | (take_wht & low_wht) | low;
+      r[cin] = v;
+    end
+
+    pick = lossless ? k[8] : k[12];
+    return pick ? r[1] : r[0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Inverse WHT
+  // --------------------------------------------------------------------------
+
+  // Carry-save pair of t0 + t1 - t2 + t3 - 1 of a 4-point inverse WHT of t
+  // (inputs already shifted), formed a stage ahead of its adder
+  function automatic logic [31:0] wht_pair(input logic [3:0][15:0] t);
+    logic [31:0] sum_w;
+    sum_w = csa(t[0], t[1], ~t[2]);
+    return csa(sum_w[31:16], sum_w[15:0], t[3]);
+  endfunction
+
+  // Terms of the last adds of the inverse WHT: P = t0 + t1 + t3 and
+  // Q = t2 - t3 - t1 as carry-save values, e = (t0 + t1 - t2 + t3) >> 1 from
+  // the pair above, t1 and t3. The outputs are P - e, e - t3, e - t1 and
+  // Q + e, every value wrapped to 16 bits.
+  function automatic rnd_t [4:0] wht_terms(input logic [3:0][15:0] t, input logic [31:0] pair);
+    logic [31:0] sum_p;
+    logic [31:0] sum_q;
+    logic [15:0] w;
+    rnd_t [4:0]  r;
+    sum_p   = csa(t[0], t[1], t[3]);
+    sum_q   = csa(t[2], ~t[3], ~t[1]);
+    w       = add16(pair[31:16], pair[15:0], 1'b1);
+    r[0].hs = sum_p[31:16];
+    r[0].hc = sum_p[15:0];
+    r[0].cr = 2'd0;
+    r[1].hs = sum_q[31:16];
+    r[1].hc = sum_q[15:0];
+    r[1].cr = 2'd2;
+    r[2]    = plain({w[15], w[15:1]});
+    r[3]    = plain(t[1]);
+    r[4]    = plain(t[3]);
+    return r;
+  endfunction
+
+  // Inputs from lanes in the 4x4 gather order (x0, x2, x1, x3). Row inputs of
+  // a lossless block are shifted right by 2, column inputs not.
+  function automatic logic [3:0][15:0] wht_inputs(input logic [3:0][15:0] lanes, input logic col);
+    logic [3:0][15:0] t;
+    logic [3:0][15:0] r;
+    t = {lanes[3], lanes[1], lanes[2], lanes[0]};
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] v;
+      v    = t[i];
+      r[i] = col ? v : {v[15], v[15], v[15:2]};
+    end
+    return r;
   endfunction
 
 endpackage

@@ -58,6 +58,7 @@ module vp9_ipr #(
   logic [1:0]   xf_size;
   logic         xf_row_adst;
   logic         xf_col_adst;
+  logic         xf_lossless;
 
   logic         rs_valid;
   logic         rs_ready;
@@ -83,6 +84,7 @@ module vp9_ipr #(
   logic         ib_valid;
   logic         ib_ready;
   logic [31:0]  ib_data;
+  logic         ib_fill;
   logic [3:0]   ib_frame;
 
   logic         rc_beat;
@@ -91,23 +93,26 @@ module vp9_ipr #(
 
   logic         cmd_valid;
   logic         cmd_ready;
-  logic [39:0]  cmd_data;
+  logic [40:0]  cmd_data;
 
   logic         tag_push;
   logic         tag_room;
   logic [1:0]   tag_size;
   logic         tag_row_adst;
   logic         tag_col_adst;
+  logic         tag_lossless;
   logic         tags_pending;
   logic         drop_silent;
+  logic         frame_lossless;
 
   logic         err_beat_count;
+  logic         err_inter_frame;
   logic         buf_busy;
   logic         ctrl_enable;
   logic         ctrl_error_clear;
 
-  logic [67:0]  status_core;
-  logic [67:0]  status_cfg;
+  logic [68:0]  status_core;
+  logic [68:0]  status_cfg;
   logic         core_reset_cfg;
 
   // Scan chains are stitched after placement
@@ -153,8 +158,10 @@ module vp9_ipr #(
     .tag_size       (tag_size),
     .tag_row_adst   (tag_row_adst),
     .tag_col_adst   (tag_col_adst),
+    .tag_lossless   (tag_lossless),
     .tags_pending   (tags_pending),
     .drop_silent    (drop_silent),
+    .frame_lossless (frame_lossless),
     .rc_beat        (rc_beat),
     .xf_valid       (xf_valid),
     .xf_ready       (xf_ready),
@@ -164,6 +171,7 @@ module vp9_ipr #(
     .xf_size        (xf_size),
     .xf_row_adst    (xf_row_adst),
     .xf_col_adst    (xf_col_adst),
+    .xf_lossless    (xf_lossless),
     .err_beat_count (err_beat_count),
     .busy           (buf_busy)
   );
@@ -179,8 +187,10 @@ module vp9_ipr #(
     .tag_size       (tag_size),
     .tag_row_adst   (tag_row_adst),
     .tag_col_adst   (tag_col_adst),
+    .tag_lossless   (tag_lossless),
     .tags_pending   (tags_pending),
     .drop_silent    (drop_silent),
+    .frame_lossless (frame_lossless),
     .tk_valid       (tk_valid),
     .tk_ready       (tk_ready),
     .tk_plane       (tk_plane),
@@ -197,6 +207,7 @@ module vp9_ipr #(
     .tk_have_right  (tk_have_right),
     .tk_frame       (tk_frame),
     .err_beat_count (err_beat_count),
+    .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
     .buf_busy       (buf_busy),
     .rc_block       (rc_block),
@@ -209,20 +220,22 @@ module vp9_ipr #(
   // --------------------------------------------------------------------------
 
   ipr_inter_buf u_inter_buf (
-    .clk         (clk),
-    .rst         (rst),
-    .rst_port    (rst_port),
-    .scan_en     (scan_en),
-    .enable      (ctrl_enable),
-    .inter_valid (inter_valid),
-    .inter_ready (inter_ready),
-    .inter_first (inter_first),
-    .inter_frame (inter_frame),
-    .inter_data  (inter_data),
-    .ib_valid    (ib_valid),
-    .ib_ready    (ib_ready),
-    .ib_data     (ib_data),
-    .ib_frame    (ib_frame)
+    .clk             (clk),
+    .rst             (rst),
+    .rst_port        (rst_port),
+    .scan_en         (scan_en),
+    .enable          (ctrl_enable),
+    .inter_valid     (inter_valid),
+    .inter_ready     (inter_ready),
+    .inter_first     (inter_first),
+    .inter_frame     (inter_frame),
+    .inter_data      (inter_data),
+    .ib_valid        (ib_valid),
+    .ib_ready        (ib_ready),
+    .ib_data         (ib_data),
+    .ib_fill         (ib_fill),
+    .ib_frame        (ib_frame),
+    .err_inter_frame (err_inter_frame)
   );
 
   // --------------------------------------------------------------------------
@@ -276,6 +289,7 @@ module vp9_ipr #(
     .xf_size     (xf_size),
     .xf_row_adst (xf_row_adst),
     .xf_col_adst (xf_col_adst),
+    .xf_lossless (xf_lossless),
     .rs_valid    (rs_valid),
     .rs_ready    (rs_ready),
     .rs_data     (rs_data),
@@ -313,6 +327,7 @@ module vp9_ipr #(
     .ib_valid      (ib_valid),
     .ib_ready      (ib_ready),
     .ib_data       (ib_data),
+    .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),

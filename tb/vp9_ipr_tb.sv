@@ -14,6 +14,7 @@ module vp9_ipr_tb;
   localparam int HISTORY       = 128;
   localparam int STATUS_WINDOW = 40;
   localparam int STALL_LIMIT   = 5000;
+  localparam int PIXEL_LIMIT   = 1000;
   localparam int TRACE_DEPTH   = 1 << 18;
 
   localparam logic [15:0] ADDR_CTRL        = 16'h0000;
@@ -24,9 +25,11 @@ module vp9_ipr_tb;
   localparam logic [15:0] ADDR_ID          = 16'h0014;
   localparam logic [31:0] ID_VALUE         = 32'h5650_3949;
 
-  localparam logic [2:0] ERR_BEAT_COUNT = 3'b001;
-  localparam logic [2:0] ERR_COMMAND    = 3'b010;
-  localparam logic [2:0] ERR_FRAME_SIZE = 3'b100;
+  localparam logic [3:0] ERR_NONE        = 4'b0000;
+  localparam logic [3:0] ERR_BEAT_COUNT  = 4'b0001;
+  localparam logic [3:0] ERR_COMMAND     = 4'b0010;
+  localparam logic [3:0] ERR_FRAME_SIZE  = 4'b0100;
+  localparam logic [3:0] ERR_INTER_FRAME = 4'b1000;
 
   // ==========================================================================
   // Design under test
@@ -117,7 +120,7 @@ module vp9_ipr_tb;
   int           inter_total;
   int           pix_total;
   int           frame_total;
-  logic [2:0]   meta_error;
+  logic [3:0]   meta_error;
   string        case_files [5] = '{"coef.hex", "inter.hex", "pix.hex", "frames.hex", "meta.hex"};
 
   // Transfer edges of each beat, for the figures
@@ -182,6 +185,14 @@ module vp9_ipr_tb;
   logic [58:0] pix_held_beat;
   logic        enable_off;
   logic        hold_last;
+  int          pix_wait;
+  int          pix_wait_longest;
+
+  // Pixel beats checked for position only, from unchecked_from up to
+  // unchecked_to
+  int          unchecked_from;
+  int          unchecked_to;
+  int          unchecked_beats;
 
   // Frame alignment and the counters that the registers must match
   logic realign_pending;
@@ -563,6 +574,8 @@ module vp9_ipr_tb;
     logic [58:0] beat;
     logic [63:0] expected;
     logic [31:0] r;
+    logic        unchecked;
+    logic        due;
     beat = {pix_last, pix_plane, pix_y, pix_x, pix_data};
 
     // Every beat in order against the model, once the first reset acted
@@ -575,14 +588,18 @@ module vp9_ipr_tb;
         fail($sformatf("surplus pixel beat (%0d,%0d) plane %0d after all %0d expected beats of case %s",
                        pix_x, pix_y, pix_plane, pix_total, case_name));
       end else begin
-        expected = pix_mem[pix_next + 1];
-        if (beat != expected[58:0]) begin
+        expected  = pix_mem[pix_next + 1];
+        unchecked = pix_next >= unchecked_from && pix_next < unchecked_to;
+        if (beat[58:32] != expected[58:32] || (!unchecked && beat[31:0] != expected[31:0])) begin
           fail($sformatf("pixel beat %0d of case %s: got data %08h x %0d y %0d plane %0d last %0b, expected data %08h x %0d y %0d plane %0d last %0b",
                          pix_next, case_name, pix_data, pix_x, pix_y, pix_plane, pix_last,
                          expected[31:0], expected[43:32], expected[55:44], expected[57:56], expected[58]));
         end
         pix_edge[pix_next] <= cycle;
         pix_next <= pix_next + 1;
+        if (unchecked) begin
+          unchecked_beats <= unchecked_beats + 1;
+        end
       end
       if (pix_last) begin
         blocks_seen <= blocks_seen + 1;
@@ -620,6 +637,25 @@ module vp9_ipr_tb;
     if (cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("watchdog: no transfer for %0d cycles (coefficient %0d/%0d, inter %0d/%0d, pixel %0d/%0d)",
                      STALL_LIMIT, coef_next, coef_total, inter_next, inter_total, pix_next, pix_total));
+    end
+
+    // Pixel stall. Beats are due while the sources hold nothing back, and
+    // an input transfer restarts the count because the block may be
+    // dropping beats after a reset or a rejected frame.
+    due = core_settled() && !realign_pending && !enable_off && pix_next < pix_total
+          && (coef_stop >= coef_total || coef_next < coef_stop)
+          && (inter_stop >= inter_total || inter_next < inter_stop);
+    if (pix_valid || !due || (coef_valid && coef_ready) || (inter_valid && inter_ready)) begin
+      pix_wait <= 0;
+    end else begin
+      if (pix_wait >= PIXEL_LIMIT) begin
+        fail($sformatf("pix_valid low for %0d cycles without an input transfer, pixel beat %0d of case %s due (coefficient %0d/%0d, inter %0d/%0d)",
+                       PIXEL_LIMIT, pix_next, case_name, coef_next, coef_total, inter_next, inter_total));
+      end
+      pix_wait <= pix_wait + 1;
+      if (pix_wait + 1 > pix_wait_longest) begin
+        pix_wait_longest <= pix_wait + 1;
+      end
     end
   end
 
@@ -794,7 +830,7 @@ module vp9_ipr_tb;
     inter_total = int'(inter_mem[0]);
     pix_total   = int'(pix_mem[0]);
     frame_total = int'(frame_mem[0]);
-    meta_error  = meta_mem[1][2:0];
+    meta_error  = meta_mem[1][3:0];
     if (coef_total > DEPTH || inter_total > DEPTH || pix_total > DEPTH || frame_total > FRAME_DEPTH) begin
       fail($sformatf("case %s is larger than the bench's memories", name));
     end
@@ -862,10 +898,10 @@ module vp9_ipr_tb;
   endtask
 
   // Register check at the end of a case, once the status samples caught up
-  task automatic check_registers(input logic [2:0] error_expected, input string what);
+  task automatic check_registers(input logic [3:0] error_expected, input string what);
     cfg_wait(STATUS_WINDOW);
-    cfg_expect(ADDR_ERROR, {29'h0, error_expected}, {what, ", ERROR"});
-    cfg_expect(ADDR_STATUS, {29'h0, error_expected != 3'b000, 2'b00}, {what, ", STATUS"});
+    cfg_expect(ADDR_ERROR, {28'h0, error_expected}, {what, ", ERROR"});
+    cfg_expect(ADDR_STATUS, {29'h0, error_expected != ERR_NONE, 2'b00}, {what, ", STATUS"});
     cfg_expect(ADDR_FRAME_COUNT, frames_seen, {what, ", FRAME_COUNT"});
     cfg_expect(ADDR_BLOCK_COUNT, blocks_seen, {what, ", BLOCK_COUNT"});
   endtask
@@ -898,7 +934,7 @@ module vp9_ipr_tb;
       measure_figures();
     end
     check_registers(meta_error, {"case ", name});
-    if (meta_error != 3'b000) begin
+    if (meta_error != ERR_NONE) begin
       clear_errors();
     end
   endtask
@@ -1346,6 +1382,7 @@ module vp9_ipr_tb;
     play_error_case("frame_reject");
     play_error_case("beat_count");
     play_error_case("commands");
+    play_error_case("inter_lost");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -1376,24 +1413,27 @@ module vp9_ipr_tb;
       @(negedge clk);
       inter_total = inter_next + 1;
       core_reset_pulse({"reset after case ", name});
-    end else if (meta_error != 3'b000) begin
+    end else if (meta_error != ERR_NONE) begin
       clear_errors();
     end
   endtask
 
-  task automatic check_error_bits(input logic [2:0] expected, input string what);
+  task automatic check_error_bits(input logic [3:0] expected, input string what);
     cfg_wait(STATUS_WINDOW);
-    cfg_expect(ADDR_ERROR, {29'h0, expected}, what);
+    cfg_expect(ADDR_ERROR, {28'h0, expected}, what);
   endtask
 
   // Core reset with the coefficient stream a frame ahead, with the inter
-  // stream a frame ahead, and in mid-block. Each stream is held back at
+  // stream a frame ahead, and in mid-block, then on a second pass with the
+  // inter stream a beat into the next frame. Each stream is held back at
   // the chosen beat until the logic is in reset, and released so that its
   // next beat can transfer at S4.
   task automatic run_reset_core();
     int a;
     int b;
     int m;
+    int r;
+    int t;
     int at;
     set_traffic(0, 0, 0);
     load_case("resets", 1'b0, '0, 0);
@@ -1439,7 +1479,37 @@ module vp9_ipr_tb;
     check_after_core_reset("after the reset in mid-block");
 
     wait_drained(1'b1);
-    check_registers(3'b000, "after the core resets");
+    check_registers(ERR_NONE, "after the core resets");
+
+    // Frame R+1's first inter beat taken, its frame start not sent: resume
+    // at R+1 with INTER_FRAME set. From R+1's first inter block to its end
+    // the pixels rest on the substitute prediction of 128, so those beats
+    // are checked for position only.
+    load_case("resets", 1'b0, '0, 0);
+    r = 0;
+    while (r + 2 < frame_total && (frame_inter(r + 1) == NONE || frame_inter(r + 2) == NONE)) r++;
+    if (r + 2 >= frame_total) begin
+      fail("case resets lacks two frames in a row with inter beats");
+    end
+    map_blocks();
+    t = 0;
+    while (t < tb_count && !(tb_inter[t] && tb_first_pix[t] >= frame_pix(r + 1))) t++;
+
+    @(negedge clk);
+    coef_stop  = frame_coef(r + 1);
+    inter_stop = frame_inter(r + 1) + 1;
+    while (coef_next < coef_stop || inter_next < inter_stop || pix_next < frame_pix(r + 1)) @(posedge clk);
+    repeat (20) @(posedge clk);
+    unchecked_from = tb_first_pix[t];
+    unchecked_to   = frame_pix(r + 2);
+    core_reset_pulse("reset with the inter stream a beat into the next frame");
+    expect_resume(r + 1, "reset with the inter stream a beat into the next frame");
+    check_after_core_reset("after the reset with the inter stream a beat into the next frame");
+
+    wait_drained(1'b1);
+    unchecked_to = 0;
+    check_registers(ERR_INTER_FRAME, "after the reset with the inter stream a beat into the next frame");
+    clear_errors();
   endtask
 
   // First frame from f on that has inter beats
@@ -1509,7 +1579,7 @@ module vp9_ipr_tb;
     read_counters("after the configuration reset");
 
     wait_drained(1'b1);
-    check_registers(3'b000, "after the configuration resets");
+    check_registers(ERR_NONE, "after the configuration resets");
   endtask
 
   // Registers, ENABLE, ERROR_CLEAR and counters under traffic
@@ -1570,11 +1640,11 @@ module vp9_ipr_tb;
       fail($sformatf("STATUS %08h with ERROR set has STATUS.ERROR at 0", value));
     end
     cfg_write(ADDR_CTRL, 32'h3);
-    check_error_bits(3'b000, "ERROR with ERROR_CLEAR set");
+    check_error_bits(ERR_NONE, "ERROR with ERROR_CLEAR set");
     inject_before_block(0, opcode_beat(4'd12));
-    check_error_bits(3'b000, "ERROR held at zero while ERROR_CLEAR is 1");
+    check_error_bits(ERR_NONE, "ERROR held at zero while ERROR_CLEAR is 1");
     cfg_write(ADDR_CTRL, 32'h1);
-    check_error_bits(3'b000, "ERROR after ERROR_CLEAR returns to 0");
+    check_error_bits(ERR_NONE, "ERROR after ERROR_CLEAR returns to 0");
     inject_before_block(0, opcode_beat(4'd7));
     release_source();
 
@@ -1651,6 +1721,11 @@ module vp9_ipr_tb;
     pix_held             = 1'b0;
     pix_held_beat        = '0;
     enable_off           = 1'b0;
+    pix_wait             = 0;
+    pix_wait_longest     = 0;
+    unchecked_from       = 0;
+    unchecked_to         = 0;
+    unchecked_beats      = 0;
     realign_pending      = 1'b1;
     resumed_frame        = -1;
     frames_seen          = 0;
@@ -1716,6 +1791,7 @@ module vp9_ipr_tb;
       "transforms": begin
         set_traffic(0, 0, 0);
         play_case("transforms", 1'b1, 1'b0);
+        play_case("lossless", 1'b1, 1'b0);
       end
       "intra": begin
         set_traffic(0, 0, 0);
@@ -1752,6 +1828,8 @@ module vp9_ipr_tb;
 
     $display("[%0d] run %s: %0d coefficient, %0d inter and %0d pixel transfers checked", cycle, test_name,
              coef_transfers, inter_transfers, pix_next);
+    $display("[%0d] run %s: longest pixel stall %0d cycles, %0d beats checked without data",
+             cycle, test_name, pix_wait_longest, unchecked_beats);
     if (failures == 0) begin
       $display("BENCH PASS");
     end

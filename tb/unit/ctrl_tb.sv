@@ -107,11 +107,11 @@ module ctrl_tb;
   // a 4x4, [128] command
   logic [163:0] coef_q   [$];
   logic [79:0]  tk_exp   [$];
-  logic [133:0] xf_exp   [$];
+  logic [134:0] xf_exp   [$];
   logic [36:0]  inter_q  [$];
   logic [31:0]  ib_exp   [$];
   logic [163:0] blk_coef [$];
-  logic [133:0] blk_xf   [$];
+  logic [134:0] blk_xf   [$];
 
   // Transform blocks in decode order, for the latency and interval figures
   typedef struct packed {
@@ -141,6 +141,8 @@ module ctrl_tb;
   int          mi_rows;
   int          tile_left_mi;
   int          frame_num;
+  bit          lossless;
+  bit          next_lossless;
   int          cum_beats;
   int          tokens_since_reset;
   int          frames_since_reset;
@@ -232,13 +234,15 @@ module ctrl_tb;
     return cmd;
   endfunction
 
-  function automatic logic [127:0] frame_command(input int width, input int height, input int frame);
+  function automatic logic [127:0] frame_command(input int width, input int height, input int frame,
+                                                 input bit wht = 1'b0);
     logic [127:0] cmd;
     cmd        = '0;
     cmd[3:0]   = 4'd1;
     cmd[19:4]  = 16'(width);
     cmd[35:20] = 16'(height);
     cmd[39:36] = 4'(frame);
+    cmd[40]    = wht;
     return cmd;
   endfunction
 
@@ -289,7 +293,8 @@ module ctrl_tb;
     logic [15:0] sub_mode;
     logic [127:0] data;
     logic [163:0] entry;
-    logic [133:0] beat;
+    logic [134:0] beat;
+    int           cmd_tx;
     logic [31:0]  sample;
 
     block_calls++;
@@ -327,6 +332,14 @@ module ctrl_tb;
       after_big = (bsize == 12 || bsize == 9);
     end
 
+    // A lossless frame ignores tx_size and takes every transform as 4x4
+    cmd_tx = tx;
+    if (lossless) begin
+      cmd_tx = $urandom_range(3);
+      tx     = 0;
+      uv_tx  = 0;
+    end
+
     // Error plan: rejected commands around real blocks of the superblock
     if (error_plan != 0 && !ghost) begin
       case (block_calls)
@@ -359,7 +372,7 @@ module ctrl_tb;
       endcase
     end
 
-    entry      = coef_entry(1'b1, block_command(bsize, inter, skip, tx, y_mode, sub_mode, uv_mode));
+    entry      = coef_entry(1'b1, block_command(bsize, inter, skip, cmd_tx, y_mode, sub_mode, uv_mode));
     entry[163] = hold;
     coef_q.push_back(entry);
     if (uv_mode > 9) begin
@@ -400,7 +413,7 @@ module ctrl_tb;
               mode = y_mode;
             end
             right     = (n == 4) && (x + 4 < ox + pw);
-            type_bits = (p == 0 && !inter && size != 3) ? adst(mode) : 2'b00;
+            type_bits = (p == 0 && !inter && size != 3 && !lossless) ? adst(mode) : 2'b00;
             tk_exp.push_back(token(p, size, x, y, x_max, y_max, inter, !skip, mode,
                                    y != 0, x != left_edge, right, frame_num));
             tokens_since_reset++;
@@ -424,7 +437,7 @@ module ctrl_tb;
                 end
                 entry[162:131] = 32'(cum_beats);
                 blk_coef.push_back(entry);
-                blk_xf.push_back({k == 0, k == n * n / 8 - 1, 2'(size), type_bits, data});
+                blk_xf.push_back({lossless, k == 0, k == n * n / 8 - 1, 2'(size), type_bits, data});
               end
             end
             if (inter) begin
@@ -448,7 +461,7 @@ module ctrl_tb;
         xf_exp.push_back(blk_xf[k]);
       end else begin
         beat = blk_xf[k];
-        xf_exp.push_back({beat[133:128], 128'd0});
+        xf_exp.push_back({beat[134:128], 128'd0});
       end
     end
     if (surplus) begin
@@ -546,7 +559,8 @@ module ctrl_tb;
   endtask
 
   task automatic gen_frame(input int width, input int height, input int frame);
-    coef_q.push_back(coef_entry(1'b1, frame_command(width, height, frame)));
+    coef_q.push_back(coef_entry(1'b1, frame_command(width, height, frame, next_lossless)));
+    lossless      = next_lossless;
     mi_cols       = (width + 7) / 8;
     mi_rows       = (height + 7) / 8;
     frame_num     = frame;
@@ -598,8 +612,8 @@ module ctrl_tb;
   int           post_frame;
   logic [163:0] entry;
   logic [79:0]  got_token;
-  logic [133:0] got_xf;
-  logic [133:0] expected_xf;
+  logic [134:0] got_xf;
+  logic [134:0] expected_xf;
   logic [36:0]  inter_entry;
   logic [95:0]  entry_estimate;
   int           last_end;
@@ -929,12 +943,13 @@ module ctrl_tb;
       end
       if (dut.xf_valid && dut.xf_ready) begin
         n_xf++;
-        got_xf = {dut.xf_first, dut.xf_last, dut.xf_size, dut.xf_row_adst, dut.xf_col_adst, dut.xf_data};
+        got_xf = {dut.xf_lossless, dut.xf_first, dut.xf_last, dut.xf_size, dut.xf_row_adst,
+                  dut.xf_col_adst, dut.xf_data};
         if (xf_exp.size() == 0) begin
           fail("unexpected coefficient beat on xf");
         end else if (got_xf != xf_exp[0]) begin
           expected_xf = xf_exp.pop_front();
-          fail($sformatf("xf beat %h, expected %h", got_xf[133:128], expected_xf[133:128]));
+          fail($sformatf("xf beat %h, expected %h", got_xf[134:128], expected_xf[134:128]));
         end else begin
           got_xf = xf_exp.pop_front();
         end
@@ -1197,6 +1212,16 @@ module ctrl_tb;
     gen_frame(512, 128, 13);
     policy = 0;
     run_to_end("frame 512x128, 4x4 after 32x32");
+
+    // ---- lossless frame, every transform 4x4, then a frame without the bit ----
+    @(negedge clk);
+    next_lossless = 1'b1;
+    one_tile(200, 136);
+    gen_frame(200, 136, 14);
+    next_lossless = 1'b0;
+    one_tile(136, 72);
+    gen_frame(136, 72, 15);
+    run_to_end("lossless frame 200x136, then frame 136x72");
     check_counts("after the timed frames", 3'b000);
 
     // ---- four tile columns, two tile rows, back pressure everywhere ----
@@ -1232,8 +1257,10 @@ module ctrl_tb;
     @(negedge clk);
     one_tile(1, 1);
     gen_frame(1, 1, 1);
+    next_lossless = 1'b1;
     one_tile(9, 17);
     gen_frame(9, 17, 2);
+    next_lossless = 1'b0;
     one_tile(72, 8);
     gen_frame(72, 8, 3);
     run_to_end("small frames");

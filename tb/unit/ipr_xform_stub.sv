@@ -22,6 +22,7 @@ module ipr_xform #(
   input  logic [1:0]   xf_size,
   input  logic         xf_row_adst,
   input  logic         xf_col_adst,
+  input  logic         xf_lossless,
   output logic         rs_valid,
   input  logic         rs_ready,
   output logic [35:0]  rs_data,

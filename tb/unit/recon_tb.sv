@@ -1,5 +1,5 @@
 // ============================================================================
-// recon_tb.sv : predictor, adder and pixel buffer testbench
+// recon_tb.sv : inter buffer, predictor, adder and pixel buffer testbench
 // ============================================================================
 
 module recon_tb;
@@ -36,10 +36,18 @@ module recon_tb;
   logic         rs_ready;
   logic [35:0]  rs_data;
 
+  logic         inter_valid;
+  logic         inter_ready;
+  logic         inter_first;
+  logic [3:0]   inter_frame;
+  logic [31:0]  inter_data;
+
   logic         ib_valid;
   logic         ib_ready;
   logic [31:0]  ib_data;
+  logic         ib_fill;
   logic [3:0]   ib_frame;
+  logic         err_inter_frame;
 
   logic         pix_valid;
   logic         pix_ready;
@@ -52,6 +60,25 @@ module recon_tb;
   logic         rc_beat;
   logic         rc_block;
   logic         rc_busy;
+
+  ipr_inter_buf u_inter_buf (
+    .clk             (clk),
+    .rst             (rst),
+    .rst_port        (rst_port),
+    .scan_en         (1'b0),
+    .enable          (1'b1),
+    .inter_valid     (inter_valid),
+    .inter_ready     (inter_ready),
+    .inter_first     (inter_first),
+    .inter_frame     (inter_frame),
+    .inter_data      (inter_data),
+    .ib_valid        (ib_valid),
+    .ib_ready        (ib_ready),
+    .ib_data         (ib_data),
+    .ib_fill         (ib_fill),
+    .ib_frame        (ib_frame),
+    .err_inter_frame (err_inter_frame)
+  );
 
   ipr_recon_top dut (
     .clk           (clk),
@@ -80,6 +107,7 @@ module recon_tb;
     .ib_valid      (ib_valid),
     .ib_ready      (ib_ready),
     .ib_data       (ib_data),
+    .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
@@ -99,8 +127,8 @@ module recon_tb;
 
   logic [79:0] token_mem [TOKENS];
   logic [35:0] resid_mem [DEPTH];
-  logic [31:0] inter_mem [DEPTH];
-  logic [58:0] pix_mem   [DEPTH];
+  logic [37:0] inter_mem [DEPTH];
+  logic [59:0] pix_mem   [DEPTH];
 
   string folder;
   int    stall;
@@ -109,6 +137,8 @@ module recon_tb;
   int    token_count;
   int    resid_count;
   int    inter_count;
+  int    used_count;
+  int    fill_count;
   int    pix_count;
   bit    figures;
   int    errors;
@@ -118,8 +148,10 @@ module recon_tb;
   int pix_first   [TOKENS];
   int resid_first [TOKENS];
   int resid_owner [DEPTH];
-  int inter_owner [DEPTH];
   int pix_owner   [DEPTH];
+
+  // Inter beats that the adder takes, in stream order
+  int used_index  [DEPTH];
 
   // Per token: measured edges
   int first_resid_edge [TOKENS];
@@ -171,9 +203,20 @@ module recon_tb;
       int r;
       int n;
       int p;
-      r = 0;
-      n = 0;
-      p = 0;
+      r          = 0;
+      n          = 0;
+      p          = 0;
+      used_count = 0;
+      fill_count = 0;
+      for (int i = 0; i < inter_count; i++) begin
+        if (inter_mem[i + 1][37]) begin
+          used_index[used_count] = i;
+          used_count++;
+        end
+      end
+      for (int i = 0; i < pix_count; i++) begin
+        if (pix_mem[i + 1][59]) fill_count++;
+      end
       for (int k = 0; k < token_count; k++) begin
         beats[k]            = (16 << (2 * int'(token_mem[k + 1][3:2]))) / 4;
         pix_first[k]        = p;
@@ -189,14 +232,13 @@ module recon_tb;
             r++;
           end
           if (token_mem[k + 1][52]) begin
-            inter_owner[n] = k;
             n++;
           end
         end
       end
-      if (p != pix_count || r != resid_count || n != inter_count) begin
-        $fatal(1, "recon_tb: stream lengths disagree (%0d/%0d pixels, %0d/%0d residuals, %0d/%0d inter)",
-               p, pix_count, r, resid_count, n, inter_count);
+      if (p != pix_count || r != resid_count || n != used_count + fill_count) begin
+        $fatal(1, "recon_tb: stream lengths disagree (%0d/%0d pixels, %0d/%0d residuals, %0d/%0d+%0d inter)",
+               p, pix_count, r, resid_count, n, used_count, fill_count);
       end
     end
   end
@@ -322,27 +364,68 @@ module recon_tb;
   // ==========================================================================
 
   int inter_sent;
+  int inter_taken;
+  int beats_fired;
+  int fills_seen;
 
   always @(posedge clk) begin
     if (rst) begin
-      ib_valid   <= 1'b0;
-      inter_sent = 0;
+      inter_valid <= 1'b0;
+      inter_sent  = 0;
     end else begin
-      if (ib_valid && ib_ready) begin
-        if (ib_frame !== token_mem[inter_owner[inter_sent] + 1][64:61]) begin
-          $display("ERROR recon_tb: ib_frame %0d for a beat of frame %0d", ib_frame,
-                 token_mem[inter_owner[inter_sent] + 1][64:61]);
-          errors++;
-        end
+      if (inter_valid && inter_ready) begin
         inter_sent = inter_sent + 1;
       end
-      if (!ib_valid || ib_ready) begin
+      if (!inter_valid || inter_ready) begin
         if (inter_sent < inter_count && $urandom_range(99) >= gap) begin
-          ib_valid <= 1'b1;
-          ib_data  <= inter_mem[inter_sent + 1];
+          inter_valid <= 1'b1;
+          inter_first <= inter_mem[inter_sent + 1][36];
+          inter_frame <= inter_mem[inter_sent + 1][35:32];
+          inter_data  <= inter_mem[inter_sent + 1][31:0];
         end else begin
-          ib_valid <= 1'b0;
+          inter_valid <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Beats taken by the adder, in stream order with their frame
+  always @(posedge clk) begin
+    if (rst) begin
+      inter_taken = 0;
+    end else if (ib_valid && ib_ready && !ib_fill) begin
+      if (inter_taken >= used_count) begin
+        $display("ERROR recon_tb: surplus inter beat %h taken for frame %0d", ib_data, ib_frame);
+        errors++;
+      end else if (ib_data !== inter_mem[used_index[inter_taken] + 1][31:0]
+                   || ib_frame !== inter_mem[used_index[inter_taken] + 1][35:32]) begin
+        $display("ERROR recon_tb: inter beat %0d taken as %h for frame %0d, expected %h of frame %0d",
+               used_index[inter_taken], ib_data, ib_frame, inter_mem[used_index[inter_taken] + 1][31:0],
+               inter_mem[used_index[inter_taken] + 1][35:32]);
+        errors++;
+      end
+      inter_taken = inter_taken + 1;
+    end
+  end
+
+  // err_inter_frame on every filled beat and on no other
+  always @(posedge clk) begin
+    if (rst) begin
+      beats_fired = 0;
+      fills_seen  = 0;
+    end else begin
+      if (err_inter_frame && !rc_beat) begin
+        $display("ERROR recon_tb: err_inter_frame without an adder beat at edge %0d", edge_count);
+        errors++;
+      end
+      if (rc_beat) begin
+        if (beats_fired < pix_count && err_inter_frame !== pix_mem[beats_fired + 1][59]) begin
+          $display("ERROR recon_tb: beat %0d entered the adder with err_inter_frame %b, expected %b",
+                 beats_fired, err_inter_frame, pix_mem[beats_fired + 1][59]);
+          errors++;
+        end
+        fills_seen  = fills_seen + int'(err_inter_frame);
+        beats_fired = beats_fired + 1;
       end
     end
   end
@@ -379,7 +462,7 @@ module recon_tb;
         logic [58:0] wanted;
         int          k;
         seen   = {pix_last, pix_plane, pix_y, pix_x, pix_data};
-        wanted = pix_mem[pix_done + 1];
+        wanted = pix_mem[pix_done + 1][58:0];
         k      = pix_owner[pix_done];
         if (pix_done >= pix_count) begin
           $display("ERROR recon_tb: surplus pixel beat %h", seen);
@@ -430,6 +513,11 @@ module recon_tb;
     end
     if (blocks_done != token_count) begin
       $display("ERROR recon_tb: rc_block counted %0d blocks of %0d", blocks_done, token_count);
+      errors++;
+    end
+    if (inter_sent != inter_count || inter_taken != used_count || fills_seen != fill_count) begin
+      $display("ERROR recon_tb: inter beats %0d of %0d sent, %0d of %0d taken, %0d of %0d filled",
+               inter_sent, inter_count, inter_taken, used_count, fills_seen, fill_count);
       errors++;
     end
     if (figures) begin

@@ -9,6 +9,7 @@
 
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -37,6 +38,18 @@ SQUARE = {8: 3, 16: 6, 32: 9, 64: 12}
 HORZ_HALF = {8: 2, 16: 5, 32: 8, 64: 11}
 VERT_HALF = {8: 1, 16: 4, 32: 7, 64: 10}
 
+# Predicted pixel of an inter beat that a later frame's beat stands in for
+FILL_PIXEL = 128
+
+
+@dataclass
+class InterPlan:
+    """How a frame's inter beats reach the inter stream."""
+    cut: int = None           # beats sent before the stream moves on to the next frame
+    lose_first: bool = False  # first beat lost ahead of a core reset, the rest sent unaligned
+    surplus: int = 0          # beats of this frame sent after its last one
+    stray: int = None         # frame number of a lone inter_first beat after this frame's beats
+
 
 # -----------------------------------------------------------------------------
 # Frame decoding in the walk's order
@@ -45,10 +58,11 @@ VERT_HALF = {8: 1, 16: 4, 32: 7, 64: 10}
 class Frame:
     """One frame: its planes, the tokens sent and the expected pixel beats."""
 
-    def __init__(self, width, height, number, case):
+    def __init__(self, width, height, number, case, plan=None):
         self.geometry = layout.Geometry(width, height)
         self.number = number
         self.case = case
+        self.plan = plan or InterPlan()
         shapes = [(64 * self.geometry.sb_rows, 64 * self.geometry.sb_cols)]
         shapes += [(32 * self.geometry.sb_rows, 32 * self.geometry.sb_cols)] * 2
         self.planes = [np.full(shape, -1, dtype=np.int64) for shape in shapes]
@@ -60,12 +74,14 @@ class Frame:
         return [(bounds[i], bounds[i + 1]) for i in range(columns) if bounds[i] < bounds[i + 1]]
 
     def run(self, tile_columns, chooser):
+        self.case.start_frame(self.number, self.plan)
         for col_start, col_end in self.tiles(tile_columns):
             walk = layout.TileWalk(self.geometry, col_start, col_end, 0, self.geometry.sb_rows)
             for sb_row in range(self.geometry.sb_rows):
                 for sb_col in range(col_start, col_end):
                     self.superblock(walk, 8 * sb_col, 8 * sb_row, 64, chooser)
             assert walk.is_complete()
+        self.case.end_frame()
 
     def superblock(self, walk, mi_col, mi_row, size, chooser):
         geometry = self.geometry
@@ -131,6 +147,7 @@ class Frame:
 
         if fields.inter:
             prediction = np.array(chooser.pixels(size), dtype=np.int64)
+            self.case.inter_block(prediction)
         else:
             above, left, corner = intra.edges(plane, block.x, block.y, size, have_above,
                                               have_left, block.have_right, max_x, max_y)
@@ -161,6 +178,51 @@ class Case:
         self.inter = []
         self.pix = []
         self.previous = None
+        self.number = None
+        self.plan = None
+        self.count = 0
+        self.sent = 0
+        self.fills = []
+        self.spare = random.Random(1)
+
+    def start_frame(self, number, plan):
+        self.number = number
+        self.plan = plan
+        self.count = 0
+        self.sent = 0
+
+    def end_frame(self):
+        plan = self.plan
+        if plan.cut is not None:
+            assert self.sent == plan.cut, "frame has no inter beat past its cut"
+        if plan.lose_first:
+            assert self.count > 1, "frame has no inter beat after its first"
+        for _ in range(plan.surplus):
+            self.inter.append(pack_inter(self.spare.getrandbits(32), self.number, False, False))
+        if plan.stray is not None:
+            self.inter.append(pack_inter(self.spare.getrandbits(32), plan.stray, True, False))
+
+    def inter_block(self, prediction):
+        """Sends each beat of an inter transform block or, where the plan
+        holds it back, sets its pixels to FILL_PIXEL in place."""
+        plan = self.plan
+        self.fills = []
+        for column, row, values in commands.column_beats(prediction):
+            word = commands.pack_pixels(values)
+            if plan.lose_first:
+                if self.count > 0:
+                    self.inter.append(pack_inter(word, self.number, False, False))
+                fill = True
+            elif plan.cut is not None and self.sent >= plan.cut:
+                fill = True
+            else:
+                self.inter.append(pack_inter(word, self.number, self.sent == 0, True))
+                self.sent += 1
+                fill = False
+            if fill:
+                prediction[row:row + 4, column] = FILL_PIXEL
+            self.fills.append(fill)
+            self.count += 1
 
     def add(self, token, block, prediction, residual, pixels, chooser):
         dependent = False
@@ -172,24 +234,22 @@ class Case:
         self.previous = token
 
         size = block.size
-        for column, row, values in commands.column_beats(pixels):
+        fills = self.fills if token["inter"] else [False] * (size * size // 4)
+        for index, (column, row, values) in enumerate(commands.column_beats(pixels)):
             last = column == size - 1 and row == size - 4
             word = commands.pack_pixels(values)
             word |= (block.x + column) << 32 | (block.y + row) << 44
-            word |= block.plane << 56 | int(last) << 58
+            word |= block.plane << 56 | int(last) << 58 | int(fills[index]) << 59
             self.pix.append(word)
             if residual is not None:
                 self.resid.append(pack_residuals([residual[row + k][column] for k in range(4)]))
-            if token["inter"]:
-                self.inter.append(commands.pack_pixels(
-                    [prediction[row + k][column] for k in range(4)]))
 
     def write(self, folder):
         folder = Path(folder)
         folder.mkdir(parents=True, exist_ok=True)
         casefile.write_words(folder / "tokens.hex", self.tokens, 20, GENERATOR)
         casefile.write_words(folder / "resid.hex", self.resid, 9, GENERATOR)
-        casefile.write_words(folder / "inter.hex", self.inter, 8, GENERATOR)
+        casefile.write_words(folder / "inter.hex", self.inter, 10, GENERATOR)
         casefile.write_words(folder / "pix.hex", self.pix, 15, GENERATOR)
 
 
@@ -210,6 +270,11 @@ def pack_token(t):
     word |= t["mode"] << 54 | t["have_above"] << 58 | t["have_left"] << 59
     word |= t["have_right"] << 60 | t["frame"] << 61
     return word
+
+
+def pack_inter(data, frame, first, used):
+    """Inter beat with its pins and whether the adder takes it."""
+    return data | (frame & 0xF) << 32 | int(first) << 36 | int(used) << 37
 
 
 def pack_residuals(values):
@@ -470,6 +535,49 @@ def case_block32(seed):
     return case
 
 
+def case_inter_cut(seed):
+    """Frame B's inter stream stops partway, so frame C's first beat stands
+    at the head while B still needs beats. B's remaining inter beats are
+    filled, and C takes its own. Frame A's surplus beats are dropped."""
+    case = Case()
+    rng = random.Random(seed)
+    number = seed % 16
+    Frame(128, 64, number, case, InterPlan(surplus=3)).run(
+        1, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(136, 72, (number + 1) % 16, case, InterPlan(cut=700)).run(
+        2, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(128, 64, (number + 2) % 16, case).run(1, Random(rng.randrange(1 << 30), inter=0.5))
+    return case
+
+
+def case_inter_skew(seed):
+    """Reverse skew after a core reset: frame B's first inter beat went
+    before the reset, its other beats arrive unaligned and are dropped, and
+    frame C's first beat waits at the head while B's inter blocks are filled."""
+    case = Case()
+    rng = random.Random(seed)
+    number = seed % 16
+    Frame(128, 64, number, case, InterPlan(lose_first=True)).run(
+        1, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(128, 64, (number + 1) % 16, case).run(1, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(72, 40, (number + 2) % 16, case).run(1, Random(rng.randrange(1 << 30), inter=0.5))
+    return case
+
+
+def case_inter_edge(seed):
+    """Frame distances at the edges of the rule. A lone first beat 8 frames
+    on is dropped as an earlier frame's, and the next frame, 7 on, counts
+    as a later one."""
+    case = Case()
+    rng = random.Random(seed)
+    number = seed % 16
+    Frame(64, 64, number, case).run(1, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(128, 64, (number + 1) % 16, case, InterPlan(cut=300, stray=(number + 9) % 16)).run(
+        1, Random(rng.randrange(1 << 30), inter=0.5))
+    Frame(64, 64, (number + 8) % 16, case).run(1, Random(rng.randrange(1 << 30), inter=0.5))
+    return case
+
+
 CASES = {
     "random_a": lambda: case_random(11, 6),
     "random_b": lambda: case_random(23, 6),
@@ -485,6 +593,9 @@ CASES = {
     "latency": lambda: case_latency(17),
     "chain32": lambda: case_chain32(31),
     "block32": lambda: case_block32(19),
+    "inter_cut": lambda: case_inter_cut(43),
+    "inter_skew": lambda: case_inter_skew(47),
+    "inter_edge": lambda: case_inter_edge(59),
 }
 
 

@@ -23,6 +23,7 @@ module xform_tb;
   localparam int DEPENDENT   = 3;
   localparam int LUMA_CHROMA = 4;
   localparam int RANDOM      = 5;
+  localparam int LIMITS      = 6;
 
   // Latest edge, counted from the edge before the first beat, at which each
   // residual column of a 4x4 block is registered on rs_*
@@ -42,6 +43,7 @@ module xform_tb;
   logic [1:0]   xf_size;
   logic         xf_row_adst;
   logic         xf_col_adst;
+  logic         xf_lossless;
   logic         rs_valid;
   logic         rs_ready;
   logic [35:0]  rs_data;
@@ -61,6 +63,7 @@ module xform_tb;
     .xf_size     (xf_size),
     .xf_row_adst (xf_row_adst),
     .xf_col_adst (xf_col_adst),
+    .xf_lossless (xf_lossless),
     .rs_valid    (rs_valid),
     .rs_ready    (rs_ready),
     .rs_data     (rs_data),
@@ -92,6 +95,10 @@ module xform_tb;
 
   function automatic int phase_of(input int b);
     return int'(blocks[b+1][3:0]);
+  endfunction
+
+  function automatic bit lossless_of(input int b);
+    return blocks[b+1][10];
   endfunction
 
   // ==========================================================================
@@ -172,6 +179,7 @@ module xform_tb;
       xf_size     = blocks[b+1][5:4];
       xf_row_adst = blocks[b+1][8];
       xf_col_adst = blocks[b+1][9];
+      xf_lossless = lossless_of(b);
       #0.05;
       if (expect_ready && !xf_ready) begin
         errors = errors + 1;
@@ -197,8 +205,11 @@ module xform_tb;
   int luma_chroma_beats;
   int latency_worst [4];
   int dependent_start;
+  int lossless_blocks;
+  int lossless_timed;
 
   task automatic check_quad(input int b);
+    if (lossless_of(b)) lossless_timed = lossless_timed + 1;
     for (int k = 0; k < 4; k++) begin
       int registered;
       registered = quad_edge[block_res[b] + k] - block_start[b];
@@ -227,8 +238,52 @@ module xform_tb;
     rs_valid_seen = rs_valid;
   end
 
+  // ==========================================================================
+  // 4x4 residual from a carry-save pair
+  // ==========================================================================
+
+  // The range of a bypassed 4x4 column is decided from the adder's carries,
+  // so the function is compared with Round2 and saturation of the sum over
+  // every sum with random splits and over random pairs.
+  int pairs_checked;
+
+  task automatic check_pair(input logic [15:0] s, input logic [15:0] c);
+    logic [16:0] carry;
+    logic [15:0] z;
+    logic [8:0]  got;
+    logic [8:0]  want;
+    carry = ipr_xform_pkg::carry16(s, c, 1'b0);
+    z     = s + c;
+    for (int lossless = 0; lossless < 2; lossless++) begin
+      got  = ipr_xform_pkg::quad_residual(s, c, carry[15:0], 1'(lossless));
+      want = (lossless != 0) ? ipr_xform_pkg::residual(z, 3'd0) : ipr_xform_pkg::residual_z(z);
+      if (got !== want) begin
+        errors = errors + 1;
+        if (errors <= 10) begin
+          $display("ERROR 4x4 residual of %h + %h (lossless %0d): got %h, expected %h",
+                   s, c, lossless, got, want);
+        end
+      end
+    end
+    pairs_checked = pairs_checked + 1;
+  endtask
+
+  task automatic check_pairs();
+    logic [15:0] c;
+    for (int z = 0; z < 65536; z++) begin
+      for (int k = 0; k < 4; k++) begin
+        c = (k == 0) ? 16'd0 : 16'($urandom);
+        check_pair(16'(z) - c, c);
+      end
+    end
+    for (int k = 0; k < 1000000; k++) begin
+      check_pair(16'($urandom), 16'($urandom));
+    end
+  endtask
+
   initial begin
     errors        = 0;
+    pairs_checked = 0;
     res_done      = 0;
     block_done    = 0;
     edge_count    = 0;
@@ -237,6 +292,8 @@ module xform_tb;
     random_stalls = 1'b0;
     registered_beats = 0;
     rs_valid_seen = 1'b0;
+    lossless_blocks  = 0;
+    lossless_timed   = 0;
     for (int k = 0; k < 4; k++) latency_worst[k] = 0;
     xf_valid    = 1'b0;
     xf_data     = '0;
@@ -245,6 +302,7 @@ module xform_tb;
     xf_size     = '0;
     xf_row_adst = 1'b0;
     xf_col_adst = 1'b0;
+    xf_lossless = 1'b0;
     rs_ready    = 1'b1;
 
     if (!$value$plusargs("vec=%s", folder)) begin
@@ -259,9 +317,13 @@ module xform_tb;
     end
     res_total = 0;
     for (int b = 0; b < n_blocks; b++) begin
-      block_res[b] = res_total;
-      res_total    = res_total + size_of(b) * size_of(b) / 4;
+      block_res[b]    = res_total;
+      res_total       = res_total + size_of(b) * size_of(b) / 4;
+      lossless_blocks = lossless_blocks + int'(lossless_of(b));
     end
+
+    check_pairs();
+    $display("4x4 residual function checked on %0d carry-save pairs", pairs_checked);
 
     rst = 1'b1;
     wait_edges(5);
@@ -366,6 +428,8 @@ module xform_tb;
       $display("FIGURE xform_quad_column%0d_edge %0d", k, latency_worst[k]);
     end
     $display("FIGURE xform_residual_beats %0d", res_done);
+    $display("FIGURE xform_lossless_blocks %0d", lossless_blocks);
+    $display("FIGURE xform_lossless_timed %0d", lossless_timed);
     if (errors != 0) begin
       $fatal(1, "XFORM_TB FAIL %0d errors", errors);
     end

@@ -18,7 +18,8 @@ sys.path.insert(0, str(HERE.parents[1]))
 
 from model import casefile, commands, core, encoder, intra, layout  # noqa: E402
 from model.commands import Block  # noqa: E402
-from model.encoder import Frame, RawCoefficients, RawCommand, TileStart  # noqa: E402
+from model.encoder import (Frame, RawCoefficients, RawCommand, TileStart,  # noqa: E402
+                           lossless_coefs)
 
 GENERATOR = "tests/cases/gen_cases.py"
 
@@ -651,6 +652,56 @@ def case_resets(rng):
     return frames
 
 
+def case_lossless(rng):
+    # Lossless frames of 96x64 and 64x64 around a normal frame of small
+    # blocks. The block commands of the lossless frames carry tx_size 1 to 3,
+    # or 0 in some sub-8x8 blocks, and some of them a size larger than the
+    # block. The residuals go up to 255 in magnitude.
+    def residual(block):
+        limit = rng.choice((2, 10, 60, 255))
+        return np.array([[rng.randint(-limit, limit) for _ in range(4)] for _ in range(4)])
+
+    def make(bsize, mi_col, mi_row):
+        width, height = layout.BLOCK_SIZES[bsize]
+        largest = layout.largest_transform(width, height)
+        if largest == 0:
+            tx_size = rng.randint(0, 3)
+        elif largest < 3 and rng.random() < 0.15:
+            tx_size = rng.randint(largest + 1, 3)
+        else:
+            tx_size = rng.randint(1, largest)
+        coefs = lossless_coefs(residual)
+        if rng.random() < 0.35:
+            return inter_block(rng, bsize, tx_size=tx_size, coefs=coefs)
+        return intra_block(rng, bsize, tx_size=tx_size, coefs=coefs)
+
+    def choose_mixed(size, mi_col, mi_row, allowed):
+        # 32x32, two 32x16, a random quadrant and 16x16 blocks
+        quadrant = ((mi_col % 8) // 4, (mi_row % 8) // 4)
+        if size == 64:
+            return SPLIT
+        if quadrant == (0, 1):
+            return random_partition(rng, 0.7)(size, mi_col, mi_row, allowed)
+        if size == 32:
+            return {(0, 0): NONE, (1, 0): HORZ, (1, 1): SPLIT}[quadrant]
+        return NONE
+
+    frames = [build_frame(96, 64, 8, make, random_partition(rng, 0.7)),
+              build_frame(64, 64, 9, random_block(rng), random_partition(rng, 0.7)),
+              build_frame(64, 64, 10, make, choose_mixed)]
+    frames[0].lossless = frames[2].lossless = True
+    return frames
+
+
+def case_inter_lost(rng):
+    # Frame 6 loses its inter_first beat, so its other inter beats count as
+    # frame 5's and are dropped. Frame 7's first inter beat then reaches the
+    # head and sets INTER_FRAME, and frame 6's inter blocks take 128.
+    frames = [random_frame(rng, 64, 64, number, inter_share=0.5) for number in (5, 6, 7)]
+    frames[1].lose_inter_first = True
+    return frames
+
+
 CASES = {
     "transforms": (case_transforms, 0),
     "intra_modes": (case_intra_modes, 0),
@@ -667,6 +718,8 @@ CASES = {
     "width4096": (case_width4096, 0),
     "height2160": (case_height2160, 0),
     "resets": (case_resets, 0),
+    "lossless": (case_lossless, 0),
+    "inter_lost": (case_inter_lost, commands.INTER_FRAME),
 }
 
 

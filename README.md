@@ -44,7 +44,7 @@ Liberty and are estimates.
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -60.2 ps routed and extracted at SS (62 of 48,962 endpoints, TNS -0.99 ns); -631 ps placed before repair | r20, r08 | open |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | met at SS; -6.7 ps at FF and -1.5 ps at TT at scan-in endpoints (2 at FF) | r20 | open |
-| Config clock | 10 ns | cfg_clk setup slack +4.58 ns at SS after routing, extracted | r07 | met |
+| Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r20 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes, port-register skew 43.3 ps at SS (68.8 ps in r19, before the clock buffers were set back to LVT) | r20 | met |
 | Slew, capacitance, fanout | Liberty limits | 13 pins over the slew limit at SS and TT, 17 at FF, worst 328.5 ps against 320 ps | r20 | open |
@@ -160,10 +160,13 @@ The project needs these tools on the PATH, as installed on the build
 machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the
 block off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with
 its ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13,
-Python 3 with NumPy, GNU make. `make signoff` also needs Debian's
-libjemalloc2, under which the detailed router hands back the memory of each
-batch of workers, and about 40 GB of swap beside 47 GB of memory: the router
-peaked at 47.5 GB in run r09 (48.6 GB for the whole step).
+Python 3 with NumPy, GNU make. The detailed router needs Debian's
+libjemalloc2, under which it hands back the memory of each batch of
+workers, and at least 64 GiB of memory and swap together: it peaked at
+46.5 GiB in its first iteration in run r19. Before detailed routing,
+flow/router_host.sh installs libjemalloc2 and adds a swap file
+(/var/swapfile) when run as root, and otherwise stops with a message that
+names what is missing.
 
 ## Use
 
@@ -173,6 +176,7 @@ Make `build/` a link to a folder outside the checkout first, for example
 | Command             | What it does                                                  |
 |---------------------|---------------------------------------------------------------|
 | `make ci`           | the test command (below)                                      |
+| `make ci-place-checks` | floorplan check and early sign-off on the legalized global placement |
 | `make model-test`   | reference model self-test and the test-case staleness check   |
 | `make function`     | `signoff run --only lock,design,bench,coverage`, then mutants |
 | `make xcheck`       | four-state simulation in Icarus Verilog                       |
@@ -190,8 +194,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the model self-test, `signoff run --only
 lock,design,bench,coverage`, the mutant check, the four-state run, and the
-flow through detailed placement
-with the floorplan check, the early sign-off run, placed timing and the
-stage slack table. On this design it takes well over the 20 minutes aimed
-at, about an hour and a quarter on eight cores, most of it in synthesis and
-placement of some 170,000 cells; it shrinks with the transform engine.
+flow through global placement with its own check (unconstrained endpoints,
+unmatched constraints, macros and supplies), then legalizes a copy of that
+database without repair and runs the floorplan check and the early sign-off
+run on it. Placed timing and the stage slack table (`make checks`) are no
+longer part of it.
