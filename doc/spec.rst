@@ -26,10 +26,17 @@ The RTL is frozen at the retimed transform engine (commit e5d7f83, with the
 engine's parameters rewritten for Icarus Verilog and proven equivalent
 after it). The outline of section 13 was fixed from that synthesis. From
 the freeze on, an RTL change needs a reason from a report, a design review
-finding or a failing test, and names it in its commit. One such change has
-been made: the engine's control registers were copied per lane group
+finding or a failing test, and names it in its commit. Two such changes
+have been made. The engine's control registers were copied per lane group
 (run r08), because the worst setup paths of runs r04 and r07 were single
-control registers and the take decision broadcast to both networks.
+control registers and the take decision broadcast to both networks. The
+revision of commit ab473e2 gave the transpose its own tile-select
+registers (the slew misses of runs r19 and r20), cut net8's 4x4 residual
+path (the worst setup path of runs r13 to r20), added lossless frames
+(finding R25) and the INTER_FRAME outcome of the reverse reset skew
+(finding R22). The RTL is frozen again at that commit, whose model
+self-test, bench, coverage, mutant check and four-state run pass (run
+r22). No change aimed at the stage balance of section 10 is part of it.
 
 2. Units
 ========
@@ -67,8 +74,9 @@ the ports. The links are listed in the following tables.
 ---------------------------------------------
 
 One beat of eight coefficients of a transform block that has coefficients,
-in the raster order of the coefficient stream. The size and type are held
-constant over the transform block.
+in the raster order of the coefficient stream. The size, the type and
+xf_lossless are held constant over the transform block. A lossless block
+has xf_size 0 and both ADST bits 0.
 
 =============== ===== ============================================
 Signal          Width Meaning
@@ -81,6 +89,7 @@ xf_last         1     last beat of a transform block
 xf_size         2     0 4x4, 1 8x8, 2 16x16, 3 32x32
 xf_row_adst     1     rows use ADST (horizontal transform)
 xf_col_adst     1     columns use ADST (vertical transform)
+xf_lossless     1     4x4 block of a lossless frame, inverse WHT both ways
 =============== ===== ============================================
 
 3.2 Residual beats to the adder
@@ -103,7 +112,8 @@ rs_last         1     last beat of a transform block
 -----------------------------------------------------
 
 One token for every present transform block, in decode order, for intra and
-inter blocks alike.
+inter blocks alike. In a lossless frame every token has tk_size 0, chroma
+included.
 
 =============== ===== ============================================================
 Signal          Width Meaning
@@ -134,8 +144,11 @@ Signal          Width Meaning
 ib_valid        1     beat valid, frame alignment done
 ib_ready        1     beat taken by the adder
 ib_data         32    four predicted pixels, top one in bits 7:0
+ib_fill         1     head beat of a later frame: predict 128, beat kept
 ib_frame        4     frame number that the adder needs (input)
 =============== ===== ============================================
+
+ib_valid is also high while ib_fill is, and ib_data is then not used.
 
 3.5 Adder progress
 ------------------
@@ -174,6 +187,9 @@ Column 3 transferred                            13
 This leaves three edges of margin against the bound of 16. Behind a larger
 block, the coefficient buffer holds the 4x4 block's first beat until at most
 four earlier pixel beats are left before the adder, so the same budget holds.
+A lossless 4x4 block takes the same edges and the same stages, with the
+inverse WHT in place of the 4-point DCT and ADST (section 10). Column 0 of
+a 4x4 pair reaches rs_data with its residual straight from net8's stage 3.
 The engine takes a new 4x4 block no sooner than 6 cycles after the one
 before, because the next block's rows may enter the networks only after the
 two column pairs of the block before have read the 4x4 tile. Two idle cycles
@@ -310,8 +326,9 @@ Each token takes the fields listed in the following table.
 =============== ==============================================================
 Field           Value
 =============== ==============================================================
-tk_size         luma: tx_size of the command. Chroma: 0 for blocks smaller
-                than 8x8, otherwise the smaller of tx_size and the log2 of
+tk_size         luma: tx_size of the command, 0 in a lossless frame.
+                Chroma: 0 for blocks smaller than 8x8 and in a lossless
+                frame, otherwise the smaller of tx_size and the log2 of
                 the shorter side of the block in 8x8 units
 tk_mode         luma: y_mode, or for a block smaller than 8x8 the sub_mode
                 nibble of the 4x4 at its position in the 8x8 area. Chroma:
@@ -330,7 +347,10 @@ pixels belong to the block above.
 The tag carries the transform type of the coefficient beats. Luma transform
 blocks of intra blocks smaller than 32x32 take their type from tk_mode by
 the table of the interface document, section 2.2. Every other transform
-block uses DCT in both directions.
+block uses DCT in both directions. In a lossless frame the tag marks every
+block lossless, with both ADST bits 0. The sequencer holds the frame's
+lossless bit from its frame-start command, and the tx_size check of the
+block command is skipped in such a frame.
 
 7.3 Command timing
 ------------------
@@ -382,7 +402,9 @@ due sets BEAT_COUNT.
 
 An ERROR bit is set at the edge at which the beat that causes it leaves the
 head of the coefficient buffer, and the bits are held at zero while the
-synchronized ERROR_CLEAR is 1. FRAME_COUNT counts good frame starts and
+synchronized ERROR_CLEAR is 1. INTER_FRAME is set instead at each edge at
+which a filled inter beat (section 8.3) enters the adder's output register,
+where ib_fill and ib_ready are both high. FRAME_COUNT counts good frame starts and
 BLOCK_COUNT counts rc_block pulses, two edges after the event, with a
 byte-wise carry. STATUS.BUSY is 1 while the coefficient buffer holds a beat
 or a tag, the walk is active, a token is waiting, or rc_busy is 1.
@@ -421,7 +443,8 @@ coef_valid  coef_cmd  coef_ready  Next coef_ready
 =========== ========= =========== ============================================
 
 A beat may be admitted unless it is the first coefficient beat of a 4x4
-transform block that is held. Where the next beat could be such a beat but
+transform block that is held. Every block command of a lossless frame
+starts with a 4x4 transform block. Where the next beat could be such a beat but
 its tag is not yet known, or a command is waiting in the buffer, coef_ready
 stays low. During the last cycle of a reset (edge S3) coef_ready takes
 CTRL.ENABLE, so the first transfer can take place at S4.
@@ -535,7 +558,12 @@ dropped when its frame is 1 to 8 behind ib_frame and ib_ready is high, so a
 stale ib_frame while the adder asks for nothing never drops a beat of a
 coming frame. The adder must therefore raise ib_ready only when it needs an
 inter beat of frame ib_frame. Until the first beat with inter_first high
-after rst_n, every head beat is dropped.
+after rst_n, every head beat is dropped. A head beat 9 to 15 frames ahead
+of ib_frame is not popped, and the buffer raises ib_fill with ib_valid, so
+the adder predicts that beat from 128 and the later frame's beat stays at
+the head. Every further inter beat of the frame is then filled the same
+way, until a block of another frame reaches the adder. The input registers
+and inter_ready are unchanged.
 
 9. Control port and crossings
 =============================
@@ -549,7 +577,7 @@ FRAME_COUNT and BLOCK_COUNT return the copy held in ipr_status_xfer.
 9.1 Status transfer
 -------------------
 
-The status word is 68 bits, {BUSY, ERROR[2:0], FRAME_COUNT, BLOCK_COUNT},
+The status word is 69 bits, {BUSY, ERROR[3:0], FRAME_COUNT, BLOCK_COUNT},
 STATUS.ERROR being the OR of ERROR. The configuration side raises a request,
 the core side sees it through a synchronizer, loads the word into a holding
 register and raises an acknowledge, and the configuration side copies the
@@ -642,6 +670,30 @@ registers alone: the select copies hold a port code for it, and the row type
 that the coefficient buffer holds over the block (xf_row_adst) picks the set.
 In run r04 the mode was decoded from the coefficient buffer's beat count in
 that cycle and broadcast to every lane, the worst path of the design.
+
+A lossless 4x4 block (xf_lossless) runs as net8 mode N8_WHT4 through the
+three stages of the 4x4 path. Stage 1 registers the four inputs, shifted by
+2 in the row pass and not in the column pass, and the carry-save pair of
+t0 + t1 - t2 + t3. Stage 2 forms e and the terms of the four outputs as
+further choices of the lane select of lanes 2 to 5, and stage 3 gives the
+outputs. Lossless columns get no rounding bias, and their output buffer
+entries are saturated with a shift of 0.
+
+The 4x4 residual path is cut so that its last cycle holds one add. Stage 2
+of net8's 4x4 lanes folds three of their four operand rows into a
+carry-save pair, with the +8 of Round2 already among the operands, and
+stage 3 decides the saturation from that pair and the adder's carries
+beside the carry-propagate add, for both values of the carry into the
+field's lowest bit, which picks the result last. The first column of a
+4x4 pair takes this result into rs_data through one select. Before this,
+the path from net8's stage 2 into rs_data was the worst of the design after
+routing (-60.2 ps at SS, run r20).
+
+The transpose holds its own tile-select and write-word load registers, one
+copy for each 64-bit tile row, loaded from group-done a cycle ahead. In
+run r20 the engine's drain start drove the select of all 256 write-word
+bits 110 um from its register, and its buffer tree held every slew miss of
+the design.
 
 11. Intra predictor
 ===================
@@ -844,7 +896,10 @@ merge base, the base in the read register. rs_ready and ib_ready do not
 depend on rs_valid and ib_valid. ib_frame is the frame of the current
 block, and of the last block while the queue is empty. Each pixel is the
 predicted or inter pixel plus the residual, clipped to 0 to 255, and the
-result goes to the adder output register with its position and flags.
+result goes to the adder output register with its position and flags. A
+filled inter beat (ib_fill) takes 128 plus the residual, formed beside the
+adder and chosen by the last select, so that the inter buffer's frame
+compare stays off the adder path.
 
 12.2 Pixel buffer and progress
 ------------------------------
@@ -1628,10 +1683,10 @@ old (section 7.2), and the bench takes 40 as the bound.
 ----------------------
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
-19 of its 20 in control logic, with five more proved equivalent by the tool
-(run of commit 1773257). The four survivors are listed in the following
-table with what was found for each. None is answered by a test in the
-bench.
+18 of its 20 in control logic, with five more proved equivalent by the tool
+(run r22 at commit ab473e2; 19 of 20 in control logic at commit 1773257).
+The survivors are listed in the following table with what was found for
+each. None is answered by a test in the bench.
 
 ============================== ===============================================================
 Survivor                       Finding
