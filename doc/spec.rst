@@ -1715,6 +1715,19 @@ half copy                      half once at the first reset edge. Every valid us
                                stages never stall. Three core resets forced at that moment
                                changed the register and left all 36,720 pixel beats
                                unchanged.
+Coefficient buffer, size term  No effect on a documented rule or figure. The mutant holds
+of the 4x4 hold at a command   coef_ready low after the sequencer takes any block command with
+take (cmd_tx4)                 coefficients, as it does for a 4x4 block, so the first beat of
+                               an 8x8 or larger transform block is accepted at edge h + 4 or
+                               later (section 7.3) instead of h + 1. 4x4 blocks, skip blocks
+                               and lossless frames are unchanged. In the twelve bench runs on
+                               a copy with the mutant, the first beats of 584 such blocks were
+                               accepted 1 to 69 cycles later, the pixel stream was unchanged
+                               apart from its timing, the runs took up to 223 cycles more
+                               (test=transforms) and every figure of section 18.3 was the
+                               same. The interface document bounds coef_ready only before a
+                               4x4 block, and edge h is not visible at the ports, so no bench
+                               check follows from either document.
 ============================== ===============================================================
 
 18.6 Four-state simulation
