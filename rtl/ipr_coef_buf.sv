@@ -454,8 +454,10 @@ module ipr_coef_buf (
   // --------------------------------------------------------------------------
 
   logic p_keep;
+  logic p_cmd_d;
 
-  assign p_keep = p_valid & ~(pop & ~s_valid);
+  assign p_keep  = p_valid & ~(pop & ~s_valid);
+  assign p_cmd_d = ready_q ? coef_cmd : p_cmd;
   assign s_load = ready_q & p_keep;
 
   ipr_icg u_icg_pin (
@@ -482,9 +484,34 @@ module ipr_coef_buf (
     s_data <= p_data;
   end
 
-  logic s_valid_d;
+  // The entries' next state is formed for both values of xf_ready, which
+  // then picks one. xf_ready comes late from the engine's acceptance, and
+  // the head selects below load from the same choice.
+  logic       pop_other;
+  logic       pop_taken;
+  logic [2:0] head_taken;
+  logic [2:0] head_held;
+  logic       s_valid_d;
 
-  assign s_valid_d = ~rst & (s_load | (s_valid & ~pop));
+  // Every input is an argument, so that a continuous assignment of the
+  // call follows each of them in simulation.
+  function automatic logic [2:0] head_next(input logic popped, input logic p_cmd_next,
+                                           input logic reset, input logic p_full, input logic s_full,
+                                           input logic loading, input logic p_is_cmd, input logic s_is_cmd);
+    logic keep_p;
+    logic load_s;
+    logic valid_s;
+    keep_p  = p_full & ~(popped & ~s_full);
+    load_s  = loading & keep_p;
+    valid_s = ~reset & (load_s | (s_full & ~popped));
+    return {valid_s, valid_s & ~(load_s ? p_is_cmd : s_is_cmd), ~valid_s & ~p_cmd_next};
+  endfunction
+
+  assign pop_other  = drop | cmd_fire;
+  assign pop_taken  = (xf_valid & ~head_cmd) | pop_other;
+  assign head_taken = head_next(pop_taken, p_cmd_d, rst, p_valid, s_valid, ready_q, p_cmd, s_cmd);
+  assign head_held  = head_next(pop_other, p_cmd_d, rst, p_valid, s_valid, ready_q, p_cmd, s_cmd);
+  assign s_valid_d  = xf_ready ? head_taken[2] : head_held[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -511,18 +538,13 @@ module ipr_coef_buf (
   //
   // The copies follow the clock gates' enables but not scan_en, which is 0
   // whenever the entries hold beats.
-  logic s_cmd_d;
-  logic p_cmd_d;
-
-  assign s_cmd_d = s_load ? p_cmd : s_cmd;
-  assign p_cmd_d = ready_q ? coef_cmd : p_cmd;
 
   for (genvar g = 0; g < 4; g++) begin : g_xf_part
     logic [1:0] xf_take_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      xf_take_copy <= {s_valid_d & ~s_cmd_d, ~s_valid_d & ~p_cmd_d};
+      xf_take_copy <= xf_ready ? head_taken[1:0] : head_held[1:0];
     end
 
     assign xf_data[32*g +: 32] = ({32{xf_take_copy[1]}} & s_data[32*g +: 32])

@@ -60,27 +60,66 @@ module ipr_inter_buf (
   // beat, so that a stale ib_frame never discards beats of a coming frame.
   logic       aligned;
   logic [3:0] frame_tag;
-  logic [3:0] beat_frame;
-  logic [3:0] behind;
   logic       known;
   logic       current;
   logic       stale;
-  logic       later;
   logic       take;
   logic       drop;
 
-  assign beat_frame = head_first ? head_frame : frame_tag;
-  assign behind     = ib_frame - beat_frame;
-  assign known      = head_valid & (aligned | head_first);
-  assign current    = (behind == 4'd0);
-  assign stale      = ~current & (behind <= 4'd8);
-  assign later      = (behind > 4'd8);
+  // Frame classes: current, stale (1 to 8 behind) and later (9 to 15). One
+  // less than the distance is below 8 exactly for a stale beat, so its top
+  // bit alone decides, and a current beat wraps to 15.
+  function automatic logic [2:0] frame_class(input logic [3:0] want, input logic [3:0] have);
+    logic [3:0] short;
+    logic       same;
+    short = want + ~have;
+    same  = (want == have);
+    return {same, ~short[3], short[3] & ~same};
+  endfunction
+
+  // Each entry and the frame tag are compared with ib_frame on their own,
+  // and the head's valid picks the result last. s_valid drives the 32 data
+  // selects, so the pick uses its own copy of the register to keep that
+  // fanout off the adder's firing path.
+  logic       s_pick;
+  logic [2:0] tag_class;
+  logic [2:0] s_class;
+  logic [2:0] p_class;
+  logic [2:0] s_head_class;
+  logic [2:0] p_head_class;
+  logic [2:0] head_class;
+  logic       s_known;
+  logic       p_known;
+
+  assign tag_class    = frame_class(ib_frame, frame_tag);
+  assign s_class      = frame_class(ib_frame, s_frame);
+  assign p_class      = frame_class(ib_frame, p_frame);
+  assign s_head_class = s_first ? s_class : tag_class;
+  assign p_head_class = p_first ? p_class : tag_class;
+  assign s_known      = aligned | s_first;
+  assign p_known      = p_valid & (aligned | p_first);
+
+  assign head_class = s_pick ? s_head_class : p_head_class;
+  assign known      = s_pick ? s_known : p_known;
+  assign current    = head_class[2];
+  assign stale      = head_class[1];
 
   // A beat of a later frame is left at the head for its own frame, and the
   // adder fills its beat with 128 instead. Nothing is popped, so the rest
   // of the current frame's inter beats are filled the same way.
-  assign ib_valid        = known & ~stale;
-  assign ib_fill         = known & later;
+  // The verdicts of both entries carry keep, so that synthesis leaves the
+  // pick as the last gate.
+  (* keep *) logic s_offer;
+  (* keep *) logic p_offer;
+  (* keep *) logic s_fill;
+  (* keep *) logic p_fill;
+
+  assign s_offer         = s_known & ~s_head_class[1];
+  assign p_offer         = p_known & ~p_head_class[1];
+  assign s_fill          = s_known & s_head_class[0];
+  assign p_fill          = p_known & p_head_class[0];
+  assign ib_valid        = s_pick ? s_offer : p_offer;
+  assign ib_fill         = s_pick ? s_fill : p_fill;
   assign err_inter_frame = ib_fill & ib_ready;
 
   assign take = known & current & ib_ready;
@@ -161,6 +200,16 @@ module ipr_inter_buf (
     end else begin
       p_valid <= p_keep;
       s_valid <= s_valid & ~pop;
+    end
+  end
+
+  // Copy of s_valid for the frame pick, kept apart from the data selects
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_pick <= 1'b0;
+    end else begin
+      s_pick <= s_load | (s_valid & ~pop);
     end
   end
 

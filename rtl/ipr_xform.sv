@@ -292,8 +292,44 @@ module ipr_xform
     quad_ok = !s0_busy8 && !s0_busy16 && !qc_valid && !ib_used[0] && !ib_used[1];
   end
 
-  assign xf_ready = (!xf_first || start_ok)
-                    && ((cur_size == 2'd0) ? quad_ok : (cur_size == 2'd1) ? dir_ok : ib_ok);
+  // The acceptance of a first beat is formed for every size and that of a
+  // later beat for the held size, so that xf_size and xf_first only select
+  // at the end. Both come from the coefficient buffer's registers and would
+  // otherwise start a long path back into its own take copies.
+  logic       queue_room;
+  logic       page_free;
+  logic [3:1] page_fits;
+  logic [3:0] first_ok;
+  logic       first_pick;
+  logic       more_ok;
+
+  always_comb begin
+    queue_room   = (q_count < 3'd4);
+    page_free    = !pg_lock[pg_w] && !(fill_next_valid && q_page[q_fill] == pg_w);
+    page_fits[1] = page_free && ({1'b0, fill_w} + 8'd4 <= 8'd64);
+    page_fits[2] = page_free && ({1'b0, fill_w} + 8'd16 <= 8'd64);
+    page_fits[3] = page_free && ({1'b0, fill_w} + 8'd64 <= 8'd64);
+    first_ok[0]  = queue_room && !tile_busy && quad_ok;
+    first_ok[1]  = queue_room && (page_fits[1] || use_other) && dir_ok;
+    first_ok[2]  = queue_room && (page_fits[2] || use_other) && !ib_used[ib_w];
+    first_ok[3]  = queue_room && (page_fits[3] || use_other) && !ib_used[ib_w];
+    case (in_size)
+      2'd0:    more_ok = quad_ok;
+      2'd1:    more_ok = dir_ok;
+      default: more_ok = !ib_used[ib_w] || (ib_beats[ib_w] != ((ib_size[ib_w] == 2'd3) ? 3'd4 : 3'd2));
+    endcase
+
+    // xf_size has no reset while the tag queue is empty, so the pick is a
+    // case with a default, which keeps the four-state run defined.
+    case (xf_size)
+      2'd0:    first_pick = first_ok[0];
+      2'd1:    first_pick = first_ok[1];
+      2'd2:    first_pick = first_ok[2];
+      default: first_pick = first_ok[3];
+    endcase
+  end
+
+  assign xf_ready = xf_first ? first_pick : more_ok;
   assign xf_fire  = xf_valid & xf_ready;
   assign dir_go   = xf_valid && (cur_size == 2'd1) && (!xf_first || start_ok) && dir_ok;
   assign quad_go  = xf_valid && (cur_size == 2'd0) && (!xf_first || start_ok) && quad_ok;
@@ -1379,26 +1415,34 @@ module ipr_xform
   assign land_free = land_done && (land_index == last_index(q_size[land_q]));
 
   // Head entry and beat of the next cycle, and their one-hot copy that
-  // selects the values of the residual register
+  // selects the values of the residual register. The position after a take
+  // is formed from registers alone, and rs_take, which carries rs_ready from
+  // the adder, only chooses between it and the held position.
   logic [1:0]  rp_next;
   logic [2:0]  beat_next;
   logic [31:0] rs_pick;
+  logic [1:0]  rp_moved;
+  logic [2:0]  beat_moved;
+  logic [31:0] pick_moved;
 
   always_comb begin
-    rp_next   = fifo_rp;
-    beat_next = fifo_beat;
-    if (rs_load) begin
-      if (fifo_pop) begin
-        rp_next   = fifo_rp + 2'd1;
-        beat_next = 3'd0;
+    rp_moved   = fifo_rp;
+    beat_moved = fifo_beat;
+    if (fifo_ready[fifo_rp]) begin
+      if (fifo_beat == fifo_beats[fifo_rp]) begin
+        rp_moved   = fifo_rp + 2'd1;
+        beat_moved = 3'd0;
       end else begin
-        beat_next = fifo_beat + 3'd1;
+        beat_moved = fifo_beat + 3'd1;
       end
+    end else if (cq_land) begin
+      beat_moved = 3'd1;
     end
-    if (rs_bypass) begin
-      beat_next = 3'd1;
-    end
+    pick_moved = 32'd1 << {rp_moved, beat_moved};
   end
+
+  assign rp_next   = rs_take ? rp_moved : fifo_rp;
+  assign beat_next = rs_take ? beat_moved : fifo_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1417,7 +1461,7 @@ module ipr_xform
       end
       fifo_rp   <= rp_next;
       fifo_beat <= beat_next;
-      rs_pick   <= 32'd1 << {rp_next, beat_next};
+      rs_pick   <= rs_take ? pick_moved : rs_pick;
     end
   end
 

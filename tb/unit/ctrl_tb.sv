@@ -1090,6 +1090,58 @@ module ctrl_tb;
   endtask
 
   // ==========================================================================
+  // Coefficient buffer next state
+  // ==========================================================================
+
+  // The skid valid and the take copies, formed for both values of xf_ready,
+  // must equal the plain next state from pop in every cycle.
+  logic       ref_p_keep;
+  logic       ref_s_load;
+  logic       ref_s_valid;
+  logic [1:0] ref_take;
+
+  always_comb begin
+    ref_p_keep  = dut.u_coef_buf.p_valid & ~(dut.u_coef_buf.pop & ~dut.u_coef_buf.s_valid);
+    ref_s_load  = dut.u_coef_buf.ready_q & ref_p_keep;
+    ref_s_valid = ~dut.u_coef_buf.rst & (ref_s_load | (dut.u_coef_buf.s_valid & ~dut.u_coef_buf.pop));
+    ref_take    = {ref_s_valid & ~(ref_s_load ? dut.u_coef_buf.p_cmd : dut.u_coef_buf.s_cmd),
+                   ~ref_s_valid & ~dut.u_coef_buf.p_cmd_d};
+  end
+
+  always @(negedge clk) begin
+    if (dut.u_coef_buf.s_valid_d !== ref_s_valid
+        || (dut.u_coef_buf.xf_ready ? dut.u_coef_buf.head_taken[1:0] : dut.u_coef_buf.head_held[1:0]) !== ref_take) begin
+      fail($sformatf("coefficient buffer next state: s_valid %b/%b, take %b/%b", dut.u_coef_buf.s_valid_d,
+                     ref_s_valid, dut.u_coef_buf.xf_ready ? dut.u_coef_buf.head_taken[1:0]
+                     : dut.u_coef_buf.head_held[1:0], ref_take));
+    end
+  end
+
+  // The inter buffer's frame pick must equal the plain compare of the head
+  // beat's frame with ib_frame, and its copy of s_valid must equal s_valid.
+  logic       ref_first;
+  logic [3:0] ref_frame;
+  logic [3:0] ref_behind;
+  logic       ref_known;
+
+  always_comb begin
+    ref_first  = dut.u_inter_buf.s_valid ? dut.u_inter_buf.s_first : dut.u_inter_buf.p_first;
+    ref_frame  = ref_first ? (dut.u_inter_buf.s_valid ? dut.u_inter_buf.s_frame : dut.u_inter_buf.p_frame)
+                           : dut.u_inter_buf.frame_tag;
+    ref_behind = dut.u_inter_buf.ib_frame - ref_frame;
+    ref_known  = (dut.u_inter_buf.s_valid | dut.u_inter_buf.p_valid) & (dut.u_inter_buf.aligned | ref_first);
+  end
+
+  always @(negedge clk) begin
+    if (!dut.u_inter_buf.rst
+        && (dut.u_inter_buf.s_pick !== dut.u_inter_buf.s_valid
+            || dut.u_inter_buf.ib_valid !== (ref_known & ~((ref_behind != 4'd0) & (ref_behind <= 4'd8)))
+            || dut.u_inter_buf.ib_fill !== (ref_known & (ref_behind > 4'd8)))) begin
+      fail("inter buffer frame pick unlike the plain compare");
+    end
+  end
+
+  // ==========================================================================
   // Sequence helpers
   // ==========================================================================
 

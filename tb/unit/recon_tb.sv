@@ -244,6 +244,40 @@ module recon_tb;
   end
 
   // ==========================================================================
+  // Inter buffer frame pick
+  // ==========================================================================
+
+  // The pick of the inter buffer must equal the plain compare of the head
+  // beat's frame with ib_frame in every cycle, and its copy of s_valid must
+  // equal s_valid.
+  logic       ref_first;
+  logic [3:0] ref_frame;
+  logic [3:0] ref_behind;
+  logic       ref_known;
+  logic       ref_valid;
+  logic       ref_fill;
+
+  always_comb begin
+    ref_first  = u_inter_buf.s_valid ? u_inter_buf.s_first : u_inter_buf.p_first;
+    ref_frame  = ref_first ? (u_inter_buf.s_valid ? u_inter_buf.s_frame : u_inter_buf.p_frame)
+                           : u_inter_buf.frame_tag;
+    ref_behind = ib_frame - ref_frame;
+    ref_known  = (u_inter_buf.s_valid | u_inter_buf.p_valid) & (u_inter_buf.aligned | ref_first);
+    ref_valid  = ref_known & ~((ref_behind != 4'd0) & (ref_behind <= 4'd8));
+    ref_fill   = ref_known & (ref_behind > 4'd8);
+  end
+
+  always @(negedge clk) begin
+    if (!rst && (u_inter_buf.s_pick !== u_inter_buf.s_valid || ib_valid !== ref_valid
+                 || ib_fill !== ref_fill)) begin
+      $display("ERROR recon_tb: inter pick at edge %0d: s_pick %b s_valid %b, ib_valid %b/%b, ib_fill %b/%b",
+               edge_count, u_inter_buf.s_pick, u_inter_buf.s_valid, ib_valid, ref_valid,
+               ib_fill, ref_fill);
+      errors++;
+    end
+  end
+
+  // ==========================================================================
   // Clock and reset
   // ==========================================================================
 

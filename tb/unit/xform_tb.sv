@@ -102,6 +102,30 @@ module xform_tb;
   endfunction
 
   // ==========================================================================
+  // Acceptance and residual pick
+  // ==========================================================================
+
+  // xf_ready must equal the plain rule on the current size in every cycle,
+  // and the registered one-hot pick must equal the head entry and beat.
+  logic ref_ready;
+  int   copy_errors = 0;
+
+  always_comb begin
+    ref_ready = (!xf_first || dut.start_ok)
+                && ((dut.cur_size == 2'd0) ? dut.quad_ok : (dut.cur_size == 2'd1) ? dut.dir_ok : dut.ib_ok);
+  end
+
+  always @(negedge clk) begin
+    if (!rst && (xf_ready !== ref_ready || dut.rs_pick !== (32'd1 << {dut.fifo_rp, dut.fifo_beat}))) begin
+      copy_errors = copy_errors + 1;
+      if (copy_errors <= 10) begin
+        $display("XFORM_TB ERROR %0t: xf_ready %b, plain rule %b, rs_pick %h at entry %0d beat %0d",
+                 $time, xf_ready, ref_ready, dut.rs_pick, dut.fifo_rp, dut.fifo_beat);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Monitor
   // ==========================================================================
 
@@ -430,6 +454,9 @@ module xform_tb;
     $display("FIGURE xform_residual_beats %0d", res_done);
     $display("FIGURE xform_lossless_blocks %0d", lossless_blocks);
     $display("FIGURE xform_lossless_timed %0d", lossless_timed);
+    if (copy_errors != 0) begin
+      $fatal(1, "XFORM_TB FAIL %0d cycles of acceptance or pick unlike the plain rule", copy_errors);
+    end
     if (errors != 0) begin
       $fatal(1, "XFORM_TB FAIL %0d errors", errors);
     end
