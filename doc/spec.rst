@@ -449,6 +449,12 @@ its tag is not yet known, or a command is waiting in the buffer, coef_ready
 stays low. During the last cycle of a reset (edge S3) coef_ready takes
 CTRL.ENABLE, so the first transfer can take place at S4.
 
+xf_ready comes late, from the engine's acceptance of the head beat. The
+engine forms the acceptance of a first beat for each of the four sizes
+and that of a later beat for the held size, and xf_first and xf_size select
+last. The buffer forms the entries' next state and its take copies for
+both values of xf_ready, which picks between them.
+
 The head of the buffer is routed as the following table lists.
 
 =================== ============= ===============================================
@@ -563,7 +569,11 @@ of ib_frame is not popped, and the buffer raises ib_fill with ib_valid, so
 the adder predicts that beat from 128 and the later frame's beat stays at
 the head. Every further inter beat of the frame is then filled the same
 way, until a block of another frame reaches the adder. The input registers
-and inter_ready are unchanged.
+and inter_ready are unchanged. Each entry's frame and the frame tag are
+compared with ib_frame apart, and a copy of s_valid picks the head's
+verdict last, so that neither the compare nor the data selects' fanout
+lies ahead of the adder's fire (run r22 placed that path 145 ps worse than
+r13).
 
 9. Control port and crossings
 =============================
