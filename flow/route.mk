@@ -30,11 +30,11 @@ export GRT_FINAL_ITERATIONS = 30
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
 	-allow_congestion -verbose
 
-# Detailed route, iteration 0 only (the router runs up to and including
-# the iteration named). It took 75 minutes here; iteration 1 rips up every
-# net again and went at a third of that pace, so a pass stops after the
-# first. The markers left are judged from the report.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Detailed route with no iteration limit. In run r21 it converged at its
+# ninth iteration with no marker, in 2 h 55 min at 12 threads, and the
+# first two iterations took 73 minutes of it. A report of the markers is
+# written after every iteration.
+export DETAILED_ROUTE_ARGS = -or_seed $(OR_SEED) -verbose 1 -drc_report_iter_step 1
 
 # ASAP7's technology LEF has no antenna rules.
 export SKIP_ANTENNA_REPAIR          = 1
