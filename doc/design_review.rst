@@ -239,22 +239,23 @@ named are recorded in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png (r04): the           open
+R1    placement density map in runs/img/place.png (r04): the           met
       channel between the transpose SRAMs is at 60% to 80% density;
-      routed picture in runs/img/route.png (r20); the final global
-      route of r19 kept 13 tracks over capacity in four tiles of the
-      channel, and the detailed router's markers gather there (r21)
+      the final global route of r19 kept 13 tracks over capacity in
+      four tiles of the channel, and the detailed router's markers
+      gathered there, but its route converged with no marker and
+      routing and lvs pass (r21, routed picture in runs/img/route.png)
 R2    per-stage slack table: spread 838 ps at placement before repair  open
-      (r08), 368.1 ps routed and extracted after repair (r20)
+      (r08), 775.9 ps for the revised RTL (r23), 370.3 ps routed and
+      extracted after repair (r21)
 R3    cells by unit (r08): 165,299 against the plan's 51,500, and      met
       151,475 logic cells (r13 netlist) against the corrected planned
       size of 150,000 (specification section 16); hold buffers are
       inserted after the tree and at global route (r19)
 R4    test=latency and the whole bench: latency4_cycles 16             met
 R5    timing at SS routed and extracted, with setup repair after the   open
-      tree and at global route: WNS -60.2 ps, TNS -0.99 ns (r20);
-      placed with the engine's control copies, before repair: -631 ps
-      (r08)
+      tree and at global route: WNS -58.8 ps, TNS -1.10 ns (r21);
+      placed before repair: -432.1 ps for the revised RTL (r23)
 R6    test=workload one beat a cycle, test=stalls                      met
 R7    test=reset_core and test=reset_cfg with a first-cycle access     met
 R8    test=reset_core, test=errors                                     met

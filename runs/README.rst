@@ -41,6 +41,9 @@ r18b global route (13)        -81        -6         +11.1        8 tiles  --    
 r18c global route (13)        -471       -372       +11.1        6 tiles  --           --         --         r18
 r19  GDS, sign-off (14)       -60        -1.1       -2.5         13       25,132       167,889    47,860     r19
 r20  GDS, sign-off (15)       -60        -1.0       -6.7         13       25,132       167,889    47,860     r20
+r21  GDS, sign-off (16)       -59        -1.1       -8.7         13       25,132       167,889    0          r21
+r22  detailed placement (17)  -552       -593       -8.7         --       27,986 (12)  166,904    --         r22
+r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -116,6 +119,19 @@ buffers set back to LVT (flow/clock_vt.tcl), then finish, GDS and the
 whole sign-off run with --record. Hold misses at FF at two scan-in
 endpoints.
 
+(16) r19's global route routed in detail with no iteration limit: nine
+iterations, 2 h 55 min, no marker left; then the clock trees set back to
+LVT, finish, GDS and the whole sign-off run (no --record) in a checkout of
+commit 8840983. DRC is the router's count; the deck still finds two rule
+items in the supply's via stacks. Routing and LVS pass.
+
+(17) Commit ab473e2, the RTL revision (lossless frames, INTER_FRAME,
+transpose tile-select registers, the 4x4 residual path), placed from a
+clean checkout on three cores, timed before repair with ideal clocks.
+
+(18) Commit dc61292, the frame compare and the coefficient acceptance of
+r22 reworked, placed and timed as r22.
+
 2. Records
 ==========
 
@@ -149,3 +165,9 @@ The records are kept beside this table, one file a run:
   the whole sign-off run, and the clock buffers that the repair swapped
 - r20_clock_vt.rst: the clock trees set back to LVT on r19's routed
   database, and the whole sign-off run with --record
+- r21_full_route.rst: detailed routing to convergence, markers by rule,
+  layer and tile for each iteration, the time of a whole pass, and the
+  sign-off run on the converged route
+- r22_revision_place.rst: the RTL revision of ab473e2, its function checks
+  and its placement from a clean checkout
+- r23_timing_place.rst: the two regressions of r22 reworked and placed

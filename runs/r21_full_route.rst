@@ -122,8 +122,53 @@ A ``make signoff`` from an empty build folder so takes about 5.9 hours,
 inside the six that a session allows for a release run only if nothing
 else runs and no stage is repeated. Detailed routing is half of it.
 
-4. Results on the routed database
-=================================
+4. Sign-off of the converged route
+==================================
 
-See section 5, written after the finish, GDS and sign-off run on this
-database.
+The routed database was filled, its clock trees were set back to LVT by
+the stage of commit b9b5fad (the four root buffers that r19's repair had
+swapped), and finish and GDS followed, all as in r20. The whole
+``signoff run`` (no --record) then ran in a checkout of commit 8840983,
+the RTL and bench of that netlist, with the corrected limits copied in.
+It ended::
+
+    SIGNOFF FAIL vp9_ipr (not signed off): 22 passed; failed: equiv, routing, lvs; open: drc, slack, electrical
+
+Routing and lvs fail only because their pending rows name misses that are
+gone: both pass on the converged route. Equiv failed on a probe fault. The
+build folder's synthesis netlist had been rewritten earlier in the session
+from RTL that was being edited, and 233 registers differed from it, with
+u_seq.u_status.error[3] unpartnered. Equiv is given in section 5 after the
+netlist of 8840983 was synthesized again. The checks against r20 are
+given in the following table.
+
+=========== =============================================== ======================================
+Check       r21 (converged route)                           r20 (first iteration only)
+=========== =============================================== ======================================
+routing     pass (6 of 7, the 7th the stale pending row)    39 of 43 items fail
+lvs         pass (7 of 8, the 8th the stale pending row)    2,014 shorts
+drc         2 rule items fail: M6.W.2 (249 in the sampled    21 of 24 rule items fail
+            windows) and V7.M7.EN.1 (28)
+slack       setup -58.8 ps at SS, 71 endpoints, TNS         -60.2 ps, 62 endpoints, -0.99 ns;
+            -1.10 ns; hold -8.7 ps at FF (8 endpoints)       hold -6.7 ps at FF
+            and -2.0 ps at TT, scan_in[6] to an SI pin
+electrical  18 slew pins at SS and TT, 32 at FF, worst      13, 13 and 17, worst 328.5 ps
+            355.1 ps at SS against 320 ps
+clocks      pass                                            pass (port skew 43.3 ps)
+power, ir   pass (93.6 mW at TT)                            pass (93.6 mW, 1.14%)
+=========== =============================================== ======================================
+
+Both DRC items lie in the supply's M5 to M8 via stacks. Where an M5 strap
+crosses an M8 strap, the stack's arrays fill the whole 1.6 um of the M8
+strap, so each M6 landing is 1.536 um tall against the 640 nm that M6.W.2
+allows (at 60.78, 263.03 um: a VSS M6 box of 60.753 to 60.807 by 262.261
+to 263.797 um), and the end cuts of V7 lack M7 enclosure on two opposite
+sides (at 93.37, 251.45 um, the lower edge of a VDD M8 strap). The
+platform's stock grid ends at M6 and has neither. A connection with fewer
+rows, so that the landing stays under 640 nm, is the next grid change; it
+needs a new pass from the floorplan.
+
+The own checks on this database: floorplan 20 of 20, SLVT 25.7% of
+167,889 cells, SCAN PASS, XCHECK PASS, clock skew 194.0 ps at SS
+(insertion 350.9 to 545.0 ps), and the stage spread 370.3 ps against 141
+ps (a listed miss). The routed picture in runs/img/route.png is this run's.
