@@ -168,6 +168,18 @@ platform's stock grid ends at M6 and has neither. A connection with fewer
 rows, so that the landing stays under 640 nm, is the next grid change; it
 needs a new pass from the floorplan.
 
+5. Equivalence
+==============
+
+The netlist of commit 8840983 was synthesized again into the build folder.
+It came out byte-identical to the one of runs r13 to r20 (SHA-256
+5fc302f3...), and ``signoff run --only equiv,size`` then passed both
+checks on r21's final netlist, so the equivalence failure of section 4 was
+the probe's alone.
+
+6. Own checks
+=============
+
 The own checks on this database: floorplan 20 of 20, SLVT 25.7% of
 167,889 cells, SCAN PASS, XCHECK PASS, clock skew 194.0 ps at SS
 (insertion 350.9 to 545.0 ps), and the stage spread 370.3 ps against 141

@@ -60,11 +60,16 @@ the path that the change left on coef_ready. The stage table reads s0
 -69.3, s1 -432.1, s2 -165.8, s3 +68.8, s4 +153.5, s5 -28.6, s6 +226.6, s7
 +219.6, s8 -20.8, s9 +147.8, s10 +343.8 and s11 +116.6 ps.
 
-The CI steps on this checkout, the legalized copy of the global placement
-with the floorplan check and the early sign-off run, are recorded in
-section 3.
-
 3. CI steps
 ===========
 
-See the figures added below once the early run ends.
+The CI steps that follow global placement ran on this checkout with
+``make ci-place-checks``: the legalized copy of the global placement
+(154,479 cells moved, 0.3 um on average, HPWL up 5%), the floorplan check
+on it (20 of 20), and the early sign-off run on it, which passed
+placement, constrained, exceptions and sdc in 2 minutes. Its lock check
+was not applicable, since this checkout lay outside the project's usual
+folder. These are the first CI steps of the new test command to run on a
+committed RTL; an earlier try in the session's main checkout had
+synthesized RTL that was being edited at the time, so its figures are not
+used.

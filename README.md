@@ -68,7 +68,7 @@ typical-only Liberty and are estimates.
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | 13 tracks over capacity in four tiles of the transpose channel after the final whole route of r19 (three rip-up rounds); the flow now ends with 30 rounds, which cleared them in a probe, not yet in a pass | r19 | open |
 | Detailed route, DRC, LVS | clean | router converged with no marker; routing and lvs pass; drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks | r21 | open |
-| Final netlist | equal to synthesis and RTL | equiv and rtl pass in r20; rtl passes in r21, and equiv of r21 is in its record | r20, r21 | met |
+| Final netlist | equal to synthesis and RTL | equiv and rtl pass (equiv after the probe's netlist was synthesized again) | r21 | met |
 | Power | measured on the workload | 93.6 mW at TT on the final netlist; power passes | r21 | met |
 | Static IR drop | <= 3% a rail | ir passes (1.14% in r20) | r21 | met |
 | Sign-off | SIGNOFF PASS | whole run of r21: 22 checks pass; drc, slack and electrical open | r21 | open |
@@ -88,8 +88,8 @@ plan, power grid, scan swap, eight stitched chains reordered by clock
 arrival, a scan enable tree by location, setup, slew and hold repair after
 the tree and again at global route with the clock trees held dont-touch,
 and detailed routing to convergence. On the routed database of r21 the
-sign-off checks structure, rtl, gatesim (24 bench runs), routing, lvs,
-power, clocks and ir pass.
+sign-off checks structure, equiv, rtl, gatesim (24 bench runs), routing,
+lvs, power, clocks and ir pass.
 
 Open, each listed in signoff/pending:
 
@@ -194,4 +194,19 @@ flow through global placement with its own check (unconstrained endpoints,
 unmatched constraints, macros and supplies), then legalizes a copy of that
 database without repair and runs the floorplan check and the early sign-off
 run on it. Placed timing and the stage slack table (`make checks`) are no
-longer part of it.
+longer part of it. The steps took the times of the following table in the
+clean checkouts of runs r22 and r23, on three cores beside other work
+(legalizing and the early run on eight).
+
+| Step | Time |
+|---|---|
+| model self-test and case check | 1 min |
+| lock, design, bench, coverage | 2.3 min |
+| mutants (`-j 8`) | 12 to 18 min |
+| four-state run | 1 min |
+| synthesis | 6.3 min |
+| floorplan | 1.3 min |
+| global placement and its check | 3 min |
+| legalized copy, floorplan check | 2.8 min |
+| early sign-off run | 2 min |
+| total | about 32 to 38 min |
