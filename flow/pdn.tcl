@@ -35,7 +35,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Seven rows of cuts in each M5 to M8 stack keep its M6 landing at 0.522
+# um, under M6's 640 nm width limit (M6.W.2). With rows across the whole
+# 1.6 um M8 strap, every landing stood 1.536 um tall and V7's end cuts
+# lacked M7 enclosure (V7.M7.EN.1), the two rules that failed in run r21.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -56,4 +60,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
