@@ -96,8 +96,9 @@ Open, each listed in signoff/pending:
 - DRC fails two rule items in the supply grid (r21): M6.W.2, since each
   via stack from an M5 strap to an M8 strap fills the whole 1.6 um of the
   M8 strap and leaves an M6 landing 1.536 um tall against 640 nm, and
-  V7.M7.EN.1 at the end cuts of the same stacks. A connection with fewer
-  rows is the next grid change; it needs a pass from the floorplan.
+  V7.M7.EN.1 at the end cuts of the same stacks. The grid now gives each
+  stack seven rows of cuts, which leaves 0.522 um landings on the
+  floorplan; it has not yet been routed or checked by the deck.
 - Setup misses 943 ps at SS by 58.8 ps after the converged route (r21;
   60.2 ps in r20), on the path from net8's stage-2 operands into the 4x4
   residual register rs_data. The revised RTL cuts that path from about 18
