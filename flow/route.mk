@@ -25,9 +25,11 @@ export GRT_FINAL_ITERATIONS = 30
 
 # A global route left with overflow still goes on to detailed routing, so
 # that a pass to GDS is made and the overflow is judged from its report.
-# The first global route of this netlist ended without overflow after three
-# rip-up rounds, so three are allowed.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 \
+# The first route needs none left, since the flow's own incremental route
+# after its power recovery runs without -allow_congestion: with three
+# rip-up rounds the netlist of dc61292 kept 6 tracks over capacity and that
+# route stopped with GRT-0116 (run r24). 30 rounds cleared r19's overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
 	-allow_congestion -verbose
 
 # Detailed route with no iteration limit. In run r21 it converged at its
