@@ -44,6 +44,7 @@ r20  GDS, sign-off (15)       -60        -1.0       -6.7         13       25,132
 r21  GDS, sign-off (16)       -59        -1.1       -8.7         13       25,132       167,889    0          r21
 r22  detailed placement (17)  -552       -593       -8.7         --       27,986 (12)  166,904    --         r22
 r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
+r24  clock tree (19)          -29        -2.4       +13.0        6        --           --         --         r24
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -132,6 +133,11 @@ clean checkout on three cores, timed before repair with ideal clocks.
 (18) Commit dc61292, the frame compare and the coefficient acceptance of
 r22 reworked, placed and timed as r22.
 
+(19) The placement of r23 through the clock tree and its repair with the
+trees dont-touch, timed on placement parasitics. The global route that
+followed stopped on 6 tracks of overflow (GRT-0116) in the flow's own
+incremental route.
+
 2. Records
 ==========
 
@@ -171,3 +177,5 @@ The records are kept beside this table, one file a run:
 - r22_revision_place.rst: the RTL revision of ab473e2, its function checks
   and its placement from a clean checkout
 - r23_timing_place.rst: the two regressions of r22 reworked and placed
+- r24_revision_tree.rst: the revised RTL through the clock tree, and the
+  first global route's stop on overflow

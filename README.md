@@ -32,8 +32,9 @@ tile-select registers for the slew misses, and a shorter 4x4 residual path
 for the worst setup path. The revision passes the bench, coverage, the
 mutant check and the four-state run, and its placement from a clean
 checkout (run r23) reads -432.1 ps before repair, against -470.8 ps for
-r13's RTL. It has not yet been taken through the clock tree and routing,
-so the routed figures below are still those of r13's netlist. What is
+r13's RTL, and after the clock tree and its repair -28.9 ps (TNS -2.38
+ns, run r24; -82.5 ps for r13's). It has not yet been routed, so the
+routed figures below are still those of r13's netlist. What is
 open is listed below and in signoff/pending.
 
 ## Targets and measured results
