@@ -44,7 +44,7 @@ r20  GDS, sign-off (15)       -60        -1.0       -6.7         13       25,132
 r21  GDS, sign-off (16)       -59        -1.1       -8.7         13       25,132       167,889    0          r21
 r22  detailed placement (17)  -552       -593       -8.7         --       27,986 (12)  166,904    --         r22
 r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
-r24  clock tree (19)          -29        -2.4       +13.0        6        --           --         --         r24
+r24  global route (19)        -37        -0.4       +14.6        0        --           --         --         r24
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -134,9 +134,9 @@ clean checkout on three cores, timed before repair with ideal clocks.
 r22 reworked, placed and timed as r22.
 
 (19) The placement of r23 through the clock tree and its repair with the
-trees dont-touch, timed on placement parasitics. The global route that
-followed stopped on 6 tracks of overflow (GRT-0116) in the flow's own
-incremental route.
+trees dont-touch, and the global route with its repair after the first
+route's 30 rip-up rounds (a first try with three stopped on 6 tracks of
+overflow, GRT-0116). Timing on global-route parasitics.
 
 2. Records
 ==========

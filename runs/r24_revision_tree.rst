@@ -61,4 +61,21 @@ before the session did.
 4. Global route again
 =====================
 
-Not finished when this record was written.
+With 30 rip-up rounds the first route ended without overflow, and the
+stage ran to its end in 34 minutes on twelve threads. The repair at global
+route gave the figures of the following table, on global-route parasitics
+at SS for setup and FF for hold. The final whole route also ended without
+overflow.
+
+============================== =========== =========== ===========
+Point                          WNS         TNS         Hold
+============================== =========== =========== ===========
+before repair                  -100.3 ps   -31.44 ns   -1.7 ps
+after slew and setup repair    -14.5 ps    -0.08 ns    -4.2 ps
+after the final whole route    -36.8 ps    -0.33 ns    -4.6 ps
+after hold repair (927 ends)   -36.8 ps    -0.43 ns    +14.6 ps
+============================== =========== =========== ===========
+
+r19 read -60.2 ps after routing from a global route at about the same
+setup figure as r13's. Detailed routing, finish and sign-off of this
+database were not run in this session.

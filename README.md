@@ -33,7 +33,8 @@ for the worst setup path. The revision passes the bench, coverage, the
 mutant check and the four-state run, and its placement from a clean
 checkout (run r23) reads -432.1 ps before repair, against -470.8 ps for
 r13's RTL, and after the clock tree and its repair -28.9 ps (TNS -2.38
-ns, run r24; -82.5 ps for r13's). It has not yet been routed, so the
+ns, run r24; -82.5 ps for r13's), and -36.8 ps after the repair at global
+route with no overflow. It has not yet been routed in detail, so the
 routed figures below are still those of r13's netlist. What is
 open is listed below and in signoff/pending.
 
