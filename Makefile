@@ -192,6 +192,7 @@ clock-report: $(FINAL)
 stage-slack-final: $(FINAL)
 	$(call routed,scripts/xform_stage_slack.tcl,6_final_stage_slack) \
 		|| $(call spread_missed,6_final_stage_slack)
+	python3 scripts/stage_slack_rst.py $(LOGS)/6_final_stage_slack.log $(FINAL) doc/stage_slack.rst
 
 # Clock arrival at the port registers by port, a diagnostic for the
 # port-register skew that sign-off's clocks check judges

@@ -12,6 +12,7 @@ create_clock -name cfg_clk -period 10000 [found ports cfg_clk]
 # Functional mode holds scan shift off at every flip-flop and clock gate.
 # The flow places with scan_en free instead, so that its tree is repaired.
 if {![info exists ::scan_enable_free]} {
+    # The chip holds scan_en at 0 whenever the block runs.
     set_case_analysis 0 [found ports scan_en]
 }
 

@@ -705,6 +705,15 @@ run r20 the engine's drain start drove the select of all 256 write-word
 bits 110 um from its register, and its buffer tree held every slew miss of
 the design.
 
+The stages are balanced when the worst setup slacks of s0 to s11 lie within
+141 ps of each other, 15% of the period. ``make stage-slack-final`` times
+the routed database with extracted parasitics and writes the following
+table, here from run r21 on the RTL of commit 8840983. Each slack is the
+worst of the stage's register inputs over the SS and FF corners. The spread
+is open.
+
+.. include:: stage_slack.rst
+
 11. Intra predictor
 ===================
 
@@ -1361,19 +1370,55 @@ period check.
 15.2 Exceptions
 ---------------
 
-Each exception carries its reason in a comment above it. There is no false
-path without -hold and no clock group. The exceptions are given in the
-following table.
+Every exception carries its reason in a comment beside it. There is no
+false path without -hold, no multicycle path, no minimum delay, no disabled
+arc and no clock group. The flow adds no exception of its own: it places
+with scan_en free and holds the clock trees dont-touch in its repairs, and
+neither reaches sign-off, which reads the two mode files alone. Sign-off
+counted 10 exceptions covering 304 endpoints in run r21. They are given in
+the following table, for both modes unless one is named. The last column
+gives the check behind each exception whose paths lie inside one clock, and
+the structure check behind each crossing.
 
-======================================= ================================= =====================================================
-Exception                               Paths                             Reason
-======================================= ================================= =====================================================
-set_case_analysis on scan_en            every SE pin and clock gate       selects the mode
-set_max_delay 943 -ignore_clock_latency cfg_clk to clk and clk to cfg_clk asynchronous clocks, data kept within one core period
-set_false_path -hold                    cfg_clk to clk and clk to cfg_clk asynchronous clocks
-set_max_delay 943 -ignore_clock_latency from rst_n and from cfg_rst_n     asynchronous resets into their synchronizers
-set_false_path -hold                    from rst_n and from cfg_rst_n     asynchronous inputs
-======================================= ================================= =====================================================
+======================================= ========================== ============================== ========================================
+Exception                               Paths                      Reason                         Support
+======================================= ========================== ============================== ========================================
+set_case_analysis 0 (func)              scan_en to every SE pin    Functional operation holds     Testbench assertion: every run fails
+                                        and clock gate test        scan_en at 0 (interface        at a clk edge with scan_en other than 0.
+                                        enable, on clk             document, section 1).          With scan_en driven to 1, all 16 runs
+                                                                                                  failed on it. equiv and rtl compare
+                                                                                                  with scan_en at 0.
+set_case_analysis 1 (shift)             The same pins, on clk and  Shift mode: every flip-flop    Scan shift simulation of the final
+                                        cfg_clk                    takes SI and every clock gate  netlist (``make scan-sim``): all eight
+                                                                   passes the clock.              chains shift with random functional
+                                                                                                  inputs and either reset held, SCAN PASS
+                                                                                                  in run r21.
+set_max_delay 943 -ignore_clock_latency cfg_clk to clk             CTRL.ENABLE, CTRL.ERROR_CLEAR  Between clocks. Crossings check,
+                                                                   and the status request enter   synchroniser scheme, 3 crossings (r21).
+                                                                   two-flip-flop synchronizers.
+set_false_path -hold                    cfg_clk to clk             Asynchronous clocks.           As above.
+set_max_delay 943 -ignore_clock_latency clk to cfg_clk             The status word is held from   Between clocks. Crossings check,
+                                                                   the rise of the acknowledge,   qualified scheme for the word (68
+                                                                   which enters a two-flip-flop   crossings) and synchroniser scheme for
+                                                                   synchronizer, and is copied    the acknowledge (r21).
+                                                                   after it.
+set_false_path -hold                    clk to cfg_clk             Asynchronous clocks.           As above.
+set_max_delay 943 -ignore_clock_latency rst_n to u_rst_core (clk)  Asynchronous reset into its    Crossings check, reset scheme: rst_n
+                                        and                        synchronizers.                 reaches the first stage of these two
+                                        u_cfg/u_sync_core_reset                                   synchronizers and nothing else, 2
+                                        (cfg_clk)                                                 crossings (r21). The testbench checks in
+                                                                                                  every run that no stream transfer takes
+                                                                                                  place from R4 to S3.
+set_false_path -hold                    From rst_n                 Asynchronous input.            As above.
+set_max_delay 943 -ignore_clock_latency cfg_rst_n to u_rst_cfg     Asynchronous reset into its    Crossings check, reset scheme, 1
+                                        (cfg_clk)                  synchronizer.                  crossing (r21). The testbench checks
+                                                                                                  that cfg_ack is low from R3 and that a
+                                                                                                  request is taken at S4.
+set_false_path -hold                    From cfg_rst_n             Asynchronous input.            As above.
+======================================= ========================== ============================== ========================================
+
+The assertion covers the testbench only. In the chip, scan_en must be held
+at 0 by the test controller whenever the block runs.
 
 16. Cell estimate
 =================

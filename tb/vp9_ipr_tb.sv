@@ -617,6 +617,11 @@ module vp9_ipr_tb;
       fail($sformatf("coef_ready %0b inter_ready %0b while CTRL.ENABLE is 0", coef_ready, inter_ready));
     end
 
+    // The func constraints hold scan_en at 0 by case analysis.
+    if (scan_en !== 1'b0) begin
+      fail($sformatf("scan_en %b in functional mode", scan_en));
+    end
+
     // Back-pressure in phases of 256 cycles, each with its own stall rate
     r = xorshift(pix_rng);
     pix_rng <= r;

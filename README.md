@@ -140,7 +140,7 @@ Open, each listed in signoff/pending:
 
 | Folder         | Contents                                                         |
 |----------------|------------------------------------------------------------------|
-| doc/           | specification, interface, design review (reStructuredText)      |
+| doc/           | specification, interface, design review, integration notes (reStructuredText) |
 | rtl/           | SystemVerilog RTL, one module per file                           |
 | tb/            | top-level testbench, unit benches, SRAM simulation models        |
 | model/         | bit-exact reference model (Python)                               |
