@@ -214,6 +214,7 @@ scan-sim: $(if $(filter file,$(origin NETLIST)),$(FINAL))
 # Every check runs, and the target fails if any of them fails.
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/vp9_ipr.toml --out build/signoff/full || status=1; \
 	$(MAKE) -k final-checks xcheck || status=1; \
 	exit $$status
@@ -261,3 +262,75 @@ ci-place-checks: $(LEGALIZED)
 	signoff run signoff/vp9_ipr.toml --early $(LEGALIZED)
 
 ci: model-test function xcheck global-place ci-place-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the final routed database for the chip, in build/handoff. The
+# LEF and the two Liberty files are also committed in views/, and sign-off
+# holds them equal to the ones built here. HANDOFF_FROM names another
+# results folder that holds a 6_final database.
+HANDOFF_FROM     ?= $(RESULTS)
+HANDOFF          := build/handoff
+HANDOFF_ODB      := $(HANDOFF_FROM)/6_final.odb
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+handoff_run = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SPEF=$(abspath $(HANDOFF))/vp9_ipr_ss.spef \
+	ODB=$(abspath $(HANDOFF_ODB)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: handoff check-views
+
+handoff: $(HANDOFF)/vp9_ipr.gds $(HANDOFF)/vp9_ipr.v $(HANDOFF)/vp9_ipr.lef \
+		$(HANDOFF)/vp9_ipr_ss.spef $(HANDOFF)/vp9_ipr_ff.spef \
+		$(HANDOFF)/vp9_ipr_ss.lib $(HANDOFF)/vp9_ipr_ff.lib \
+		$(HANDOFF)/vp9_ipr_func.sdc $(HANDOFF)/vp9_ipr_shift.sdc
+	$(MAKE) --no-print-directory check-views
+
+$(HANDOFF)/vp9_ipr.gds: $(HANDOFF_FROM)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/vp9_ipr.v: $(HANDOFF_FROM)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The kit has one set of extraction rules, so the parasitics are the same
+# at SS and FF: the FF file is a link to the SS one.
+$(HANDOFF)/vp9_ipr.lef $(HANDOFF)/vp9_ipr_ss.spef &: $(HANDOFF_ODB) \
+		scripts/handoff_layout.tcl scripts/handoff_lef.py
+	mkdir -p $(HANDOFF)
+	$(call handoff_run,scripts/handoff_layout.tcl,handoff_layout)
+
+$(HANDOFF)/vp9_ipr_ff.spef: $(HANDOFF)/vp9_ipr_ss.spef
+	ln -f $< $@
+
+# One session for each corner and mode, each a few GB
+HANDOFF_TIMING := $(HANDOFF)/vp9_ipr_ss.spef scripts/handoff_timing.tcl $(CONSTRAINTS)
+
+$(HANDOFF)/vp9_ipr_ss.lib $(HANDOFF)/vp9_ipr_func.sdc &: $(HANDOFF_TIMING)
+	HANDOFF_CORNER=slow HANDOFF_MODE=func $(call handoff_run,scripts/handoff_timing.tcl,handoff_func_slow)
+
+$(HANDOFF)/vp9_ipr_ff.lib: $(HANDOFF_TIMING)
+	HANDOFF_CORNER=fast HANDOFF_MODE=func $(call handoff_run,scripts/handoff_timing.tcl,handoff_func_fast)
+
+$(HANDOFF)/vp9_ipr_shift.sdc: $(HANDOFF_TIMING)
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(call handoff_run,scripts/handoff_timing.tcl,handoff_shift_slow)
+
+# Ports against the netlist and arcs against the port budgets of the
+# specification, then faults put into copies of the views, each of which
+# must be caught
+VIEW_CHECK = python3 scripts/check_views.py --netlist $(HANDOFF)/vp9_ipr.v --lef $(HANDOFF)/vp9_ipr.lef \
+	--liberty $(HANDOFF)/vp9_ipr_ss.lib $(HANDOFF)/vp9_ipr_ff.lib --spec doc/spec.rst \
+	--sdc $(HANDOFF)/vp9_ipr_func.sdc --tech-lef $(HANDOFF_TECH_LEF)
+
+check-views:
+	$(VIEW_CHECK) > $(HANDOFF)/check_views.txt || { cat $(HANDOFF)/check_views.txt; exit 1; }
+	cat $(HANDOFF)/check_views.txt
+	$(VIEW_CHECK) --selftest
+
+# Committed copies of the small views, from the last build
+.PHONY: views
+views:
+	mkdir -p views
+	cp $(HANDOFF)/vp9_ipr.lef $(HANDOFF)/vp9_ipr_ss.lib $(HANDOFF)/vp9_ipr_ff.lib views/

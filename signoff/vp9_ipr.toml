@@ -131,3 +131,17 @@ reason = "request and acknowledge of the four-phase status handshake, each throu
 scheme = "qualified"
 from   = ["u_status_xfer.held"]
 reason = "status word held in the clk domain while the handshake request is high, and taken on cfg_clk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing views at SS and FF are committed; make handoff
+# builds them again from the final database.
+[[rebuilt]]
+committed = "views/vp9_ipr.lef"
+built     = "build/handoff/vp9_ipr.lef"
+
+[[rebuilt]]
+committed = "views/vp9_ipr_*.lib"
+built     = "build/handoff/vp9_ipr_*.lib"
