@@ -476,3 +476,50 @@ Notch                       motion compensation, at the inter-sample pins
                             within the 360 ps budget
 SRAM layouts                a layout of each macro matching the kit's abstract
 =========================== ==================================================
+
+11. Hand-off views
+==================
+
+``make handoff`` writes the views of the final routed database into
+``build/handoff``. The LEF abstract and the two Liberty files are small
+and are also kept in ``views/``, where sign-off holds them equal to the
+ones just built. The views are given in the following table.
+
+======================= ===========================================================
+File                    Contents
+======================= ===========================================================
+vp9_ipr.gds             layout, with the SRAMs as empty cells (section 8)
+vp9_ipr.v               final netlist, scan chains included
+vp9_ipr.lef             abstract: the bounding box, the L as a polygon obstruction
+                        on every layer the block draws, the notch obstructed on
+                        every routing and cut layer, the 335 signal pins on M4
+                        and M5, and VDD and VSS as 13 M8 and 11 M9 straps each
+vp9_ipr_ss.lib          timing model at SS, func mode
+vp9_ipr_ff.lib          timing model at FF, func mode
+vp9_ipr_ss.spef         extracted parasitics
+vp9_ipr_ff.spef         the same parasitics, since the kit has one set of
+                        extraction rules
+vp9_ipr_func.sdc        func constraints, written flat
+vp9_ipr_shift.sdc       shift constraints, written flat
+======================= ===========================================================
+
+Each Liberty file is written in an OpenROAD session of its own with only
+its corner loaded, from constraints without a driving cell, so that the
+FF view keeps the fast clock-to-output. The models hold setup, hold and
+clock-to-output arcs against clk and cfg_clk. They leave out the 5%
+derates and the clock uncertainty of section 5.2. At the inputs they
+therefore read 46 to 72 ps better than sign-off's port slacks on the same
+database, while the outputs agree within 5 ps (run r21). The chip must
+time the block's ports with its own derates and uncertainty, or flat.
+
+``make check-views`` compares the LEF pins and the Liberty ports with the
+netlist's ports and each port arc with its budget in the specification's
+port budget table, and its self-test plants five faults, each of which
+must be caught.
+
+The LEF cannot show the L in another way, since the kit's technology LEF
+has no overlap layer. Because the notch is obstructed on every layer, a
+chip router that reads only the abstract cannot reach the inter-sample
+pins on the two notch edges from motion compensation. Until the views
+offer another outline, the chip must open the notch's obstruction in its
+own copy of the abstract, or route those pins from the block's DEF.
