@@ -186,6 +186,17 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make ir-probe`     | grid drop estimate on the placed database (`PDN_VARIANT=...`) |
 | `make port-arrival` | clock arrival at the port registers of the final database     |
 | `make signoff`      | everything to GDS, `signoff run` whole, then the own checks   |
+| `make handoff`      | hand-off views of the final database into build/handoff, and their check |
+| `make check-views`  | the views' own check and its self-test                        |
+| `make views`        | copy the built LEF and Liberty into views/ for committing     |
+
+`make signoff` builds the hand-off views before its `signoff run`, since
+sign-off's rebuilt check holds the committed views in views/ equal to the
+ones just built. The views are listed in the integration notes, section 11.
+Views of a new database differ from the committed ones, so a release
+follows `make signoff` with `make views`, a commit of views/, and a second
+`signoff run signoff/vp9_ipr.toml --out build/signoff/full` on the same
+build, whose other inputs the commit leaves unchanged.
 
 The test command, which `.ci/run` calls on a clean checkout:
 
