@@ -44,8 +44,9 @@ SS (TNS -1.10 ns), with the worst path inside the transform engine, and
 hold misses by 8.7 ps at FF at scan-in endpoints, the worst from the
 scan_in[6] pin. The slew limit is exceeded at 18 pins at SS, and the DRC
 deck finds two rule items in the supply's M5 to M8 via stacks. The supply
-grid has been changed since for those two rules, and the change has not
-yet been checked by the deck.
+grid has been changed since for those two rules. On its floorplan the
+platform's deck finds none of the first (run r25), and sign-off's deck has
+not yet run on it.
 
 2. Outline and notch
 ====================

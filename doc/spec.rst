@@ -1294,8 +1294,9 @@ The cut pitch of those stacks is 0.078 um, which keeps the kit's V6 spacing
 of 45 nm, and the M8 to M9 vias use 0.114 um. Each stack has seven rows of
 cuts, so that its M6 landing is 0.522 um tall, under M6's width limit of
 640 nm. With cuts across the whole M8 strap, the landings stood 1.536 um
-tall and broke that rule and V7's enclosure by M7 (run r21); the DRC deck
-has not yet run on the grid with seven rows. Each SRAM has a grid of its
+tall and broke that rule and V7's enclosure by M7 (run r21). On the
+floorplan of the grid with seven rows, the platform's deck finds no
+M6.W.2 marker (run r25), and sign-off's deck has not yet run on it. Each SRAM has a grid of its
 own, with M5 straps at 5.4 um that cross the macro's M4 supply bars and join
 the core grid's M6 and, by stacks at the same cut pitch, the M8 straps above
 the macro. Without those stacks, the core grid's own stacks stop at the

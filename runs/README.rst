@@ -45,6 +45,7 @@ r21  GDS, sign-off (16)       -59        -1.1       -8.7         13       25,132
 r22  detailed placement (17)  -552       -593       -8.7         --       27,986 (12)  166,904    --         r22
 r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
 r24  global route (19)        -37        -0.4       +14.6        0        --           --         --         r24
+r25  detailed route (20)      --         --         --           0        --           --         16 (20)    r25
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -138,6 +139,12 @@ trees dont-touch, and the global route with its repair after the first
 route's 30 rip-up rounds (a first try with three stopped on 6 tracks of
 overflow, GRT-0116). Timing on global-route parasitics.
 
+(20) r24's global route routed in detail with no iteration limit, stopped
+after 4 h 49 min in iteration 9 with the router's 16 markers of iteration
+8 left, so that the session could land; no routed database was written.
+The same record gives the platform deck's check of the seven-row supply
+grid on a floorplan, and the hand-off views built on r21's database.
+
 2. Records
 ==========
 
@@ -179,3 +186,5 @@ The records are kept beside this table, one file a run:
 - r23_timing_place.rst: the two regressions of r22 reworked and placed
 - r24_revision_tree.rst: the revised RTL through the clock tree, and the
   first global route's stop on overflow
+- r25_revision_route.rst: the detailed route of the revised RTL, stopped
+  unconverged, the grid probe and the hand-off views

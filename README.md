@@ -34,9 +34,11 @@ mutant check and the four-state run, and its placement from a clean
 checkout (run r23) reads -432.1 ps before repair, against -470.8 ps for
 r13's RTL, and after the clock tree and its repair -28.9 ps (TNS -2.38
 ns, run r24; -82.5 ps for r13's), and -36.8 ps after the repair at global
-route with no overflow. It has not yet been routed in detail, so the
-routed figures below are still those of r13's netlist. What is
-open is listed below and in signoff/pending.
+route with no overflow. Its detailed route (run r25, no iteration limit,
+12 threads) had not converged after 4 h 49 min, with 16 markers left in the
+transpose channel, and was stopped, so the routed figures below are still
+those of r13's netlist. What is open is listed below and in
+signoff/pending.
 
 ## Targets and measured results
 
@@ -68,8 +70,8 @@ typical-only Liberty and are estimates.
 | Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r21 | met |
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r21 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
-| Global route | no overflow | 13 tracks over capacity in four tiles of the transpose channel after the final whole route of r19 (three rip-up rounds); the flow now ends with 30 rounds, which cleared them in a probe, not yet in a pass | r19 | open |
-| Detailed route, DRC, LVS | clean | router converged with no marker; routing and lvs pass; drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks | r21 | open |
+| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL (r19 kept 13 tracks with three rounds) | r24 | met |
+| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
 | Final netlist | equal to synthesis and RTL | equiv and rtl pass (equiv after the probe's netlist was synthesized again) | r21 | met |
 | Power | measured on the workload | 93.6 mW at TT on the final netlist; power passes | r21 | met |
 | Static IR drop | <= 3% a rail | ir passes (1.14% in r20) | r21 | met |
@@ -100,7 +102,7 @@ Open, each listed in signoff/pending:
   M8 strap and leaves an M6 landing 1.536 um tall against 640 nm, and
   V7.M7.EN.1 at the end cuts of the same stacks. The grid now gives each
   stack seven rows of cuts, which leaves 0.522 um landings on the
-  floorplan; it has not yet been routed or checked by the deck.
+  floorplan; it has not yet been routed or checked by sign-off.
 - Setup misses 943 ps at SS by 58.8 ps after the converged route (r21;
   60.2 ps in r20), on the path from net8's stage-2 operands into the 4x4
   residual register rs_data. The revised RTL cuts that path from about 18
@@ -126,9 +128,17 @@ Open, each listed in signoff/pending:
   r23, against 141 ps) is open. No change aimed at it has been made: the
   back stages s6, s7 and s10 have 220 to 345 ps of placed slack while s1
   and s2 miss, which calls for moving logic out of stages 1 and 2.
-- A `make signoff` from an empty build folder takes about 5.9 hours on
-  this machine (runs/r21_full_route.rst), half of it in detailed routing,
-  which is at the edge of what a session allows.
+- A `make signoff` from an empty build folder took about 5.9 hours with
+  r13's netlist (runs/r21_full_route.rst), half of it in detailed routing.
+  With the revised RTL the detailed route alone ran 4 h 49 min without
+  converging (run r25): its first three iterations took 112 minutes, as
+  r21's did, but the last regions in the transpose channel are routed on
+  one or two cores, 31.5 minutes for iteration 6 and 69 for iteration 7. A
+  whole pass therefore does not fit in six hours until that pin edge
+  routes faster.
+- The platform's DRC deck finds no M6.W.2 marker on the floorplan of the
+  grid with seven rows (run r25), against 890 on r21's layout. Sign-off's
+  deck has not run on that grid.
 - The global route of r19 kept 13 tracks of overflow in four tiles; the
   detailed router cleared the area, and the flow's final whole route now
   has 30 rip-up rounds.
