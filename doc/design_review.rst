@@ -239,12 +239,15 @@ named are recorded in runs/.
 ===== ================================================================ ============
 Id    Cover as run                                                     Status
 ===== ================================================================ ============
-R1    placement density map in runs/img/place.png (r04): the           met
+R1    placement density map in runs/img/place.png (r04): the           open
       channel between the transpose SRAMs is at 60% to 80% density;
       the final global route of r19 kept 13 tracks over capacity in
       four tiles of the channel, and the detailed router's markers
-      gathered there, but its route converged with no marker and
-      routing and lvs pass (r21, routed picture in runs/img/route.png)
+      gathered there, but its route converged with no marker, and
+      routing and lvs pass (r21, picture in runs/img/route.png); the
+      revised RTL's route had no global overflow (r24) but was
+      stopped after 4 h 49 min with 16 markers left in the channel
+      (r25)
 R2    per-stage slack table: spread 838 ps at placement before repair  open
       (r08), 775.9 ps for the revised RTL (r23), 370.3 ps routed and
       extracted after repair (r21)
