@@ -117,8 +117,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb \
 		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/clock_vt.tcl flow/clock_tree.tcl)
 	rm -f $@ $(RESULTS)/5_4_routed.odb
 ifeq ($(ROUTED_REPAIR),1)
-	CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco)
-	mv $@ $(RESULTS)/5_4_routed.odb
+	ECO_STEP=extract $(call run,flow/eco.tcl,$<,5_4_eco_extract)
+	ECO_STEP=repair CLOCK_TREE_BUILT=1 $(call run,flow/eco.tcl,$<,5_4_eco_repair)
+	sh flow/router_host.sh
+	attempt=1; until test -f $(RESULTS)/5_4_routed.odb; do \
+		ECO_STEP=route ECO_ATTEMPT=$$attempt CLOCK_TREE_BUILT=1 LD_PRELOAD=$(JEMALLOC) \
+			$(call run,flow/eco.tcl,$(RESULTS)/5_4_eco_placed.odb,5_4_eco_route_$$attempt) || exit 1; \
+		attempt=$$((attempt + 1)); \
+	done
 else
 	cp $< $(RESULTS)/5_4_routed.odb
 endif
