@@ -19,6 +19,10 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Depth of the placement blockage in front of each transpose SRAM's pin
+# edge (flow/macros.tcl), in um from the pin edge; 0 leaves only the row halo
+export TRANSPOSE_PIN_KEEPOUT = 10
+
 export MACRO_PLACE_HALO   = 10 10
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -64,6 +64,32 @@ set ram1 [find_macro u_transpose_ram1]
 lassign [macro_size $ram1] width height
 put_macro $ram1 [expr {$notch_x - $width}] [on_track [expr {$core_y1 - $height}] down] R0
 
+# Each transpose SRAM brings 256 write and 256 read nets out of its pin
+# edge, a pin on every other M4 track. In runs r21 and r25 the detailed
+# router's last markers all lay within 30 um of ram1's pin edge, and from
+# iteration 4 on r25 spent 2 h 49 min there on one or two cores. A hard
+# placement blockage as tall as the macro and TRANSPOSE_PIN_KEEPOUT um
+# wide (measured from the pin edge, the 2 um row halo included) in front
+# of each pin edge leaves the pin escapes free of cell pins.
+proc ::pin_edge_keepout {inst depth} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set d [expr {round($depth * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [$box xMax]
+        set x1 [expr {$x0 + $d}]
+    } else {
+        set x1 [$box xMin]
+        set x0 [expr {$x1 - $d}]
+    }
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+}
+if {$::env(TRANSPOSE_PIN_KEEPOUT) > 0} {
+    pin_edge_keepout $ram0 $::env(TRANSPOSE_PIN_KEEPOUT)
+    pin_edge_keepout $ram1 $::env(TRANSPOSE_PIN_KEEPOUT)
+}
+
 # ----------------------------------------------------------------------------
 # Line SRAMs, south edge of the bottom arm
 # ----------------------------------------------------------------------------
