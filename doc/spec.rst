@@ -642,14 +642,21 @@ two rows go to the two networks in the same cycle.
 Every rotation is a carry-save tree of the canonical signed digits of its
 constants (ipr_xform_rot), with the constant set chosen per slot. The tree
 is split over two stages, with the rounding carries in the second, and the
-final add, Round2 and butterfly follow in the next. Gathered vectors are
-registered ahead of the networks (s0), and every lane has its own copy of
-the mode registers. Control that steers many gates is held in register
-copies of a few dozen loads each: the source, tile column and pattern of a
-gather by group of rows or by lane, the constant select of each stage 1
-rotation unit, loaded a cycle ahead, and the rounding controls of each lane.
-The stage registers carry the prefixes s0 to s11 in their names, which the
-per-stage slack table groups by.
+final add, Round2 and butterfly follow in the next. The first rotations
+(stage 1) take one level of 3:2 compressors ahead of the register and keep
+nine rows, because their inputs arrive late through the lane selects. The
+later rotations (stages 4, 7 and 10) compress to a carry-save pair ahead of
+theirs, so that stages 5, 8 and 11 start with the rounding carries.
+Gathered vectors are registered ahead of the networks (s0). Control that
+steers many gates is held in register copies of a few dozen loads each: the
+source and tile half of a gather by group of rows, its pattern by byte of
+each lane, the constant select of each stage 1 rotation unit, loaded a cycle
+ahead, and the mode of each lane in two copies (operand rows 0 and 1 with
+the correction, rows 2 and 3). The pair sum controls of stages 2, 5 and 8
+are decoded a stage ahead, into two copies for each product (bits 0 to 6
+with the rounding constant, bits 7 to 13), because they start the pair
+sums' adds. The stage registers carry the prefixes s0 to s11 in their
+names, which the per-stage slack table groups by.
 
 Coefficient beats enter a two-row input buffer and a four-entry block queue,
 which holds a block from its first coefficient beat until its last residual
@@ -676,10 +683,21 @@ Cells at RTL freeze (run r04)                133,356, of which 16,840 transpose
 The selectable constant sets make each rotation a small general multiplier,
 which is the main cause of the engine's size (open). A 4x4 beat enters stage
 1 of both networks in the cycle it is taken. Its constant sets come from
-registers alone: the select copies hold a port code for it, and the row type
+registers alone: the select copies hold a 4x4 code for it, and the row type
 that the coefficient buffer holds over the block (xf_row_adst) picks the set.
-In run r04 the mode was decoded from the coefficient buffer's beat count in
-that cycle and broadcast to every lane, the worst path of the design.
+A 4x4 column pair from the tile takes the same code, and its column type,
+registered with the column decision in one copy for each rotation unit,
+picks the set. In run r04 the mode was decoded from the coefficient buffer's
+beat count in that cycle and broadcast to every lane, the worst path of the
+design.
+
+The 4-point ADST scales x0 - x2 + x3, wrapped to 16 bits, by 13377. No
+carry-propagate add of that sum comes ahead of stage 1: the rows of the
+three inputs' products join one tree, and a carry-save copy of the sum is
+registered beside them. Stage 2 adds the sum from that copy and puts the
+wrap back in the free row 2 of output lane 4, as 12028 for a sum above 32767
+and 53508 for one below -32768, since taking 65536 off the sum takes exactly
+53508 off the rounded product.
 
 A lossless 4x4 block (xf_lossless) runs as net8 mode N8_WHT4 through the
 three stages of the 4x4 path. Stage 1 registers the four inputs, shifted by

@@ -952,7 +952,8 @@ module ipr_xform
 
   // The fields of slot 0 that steer the gathers load with the plan into
   // copies: source and tile column of each group of four rows, both one-hot,
-  // and the pattern of each lane. They reset with the plan to an empty slot.
+  // and the pattern of each byte of each lane. They reset with the plan to
+  // an empty slot.
   function automatic logic [3:0] source_hot(input slot_t head);
     case (head.src)
       SRC_XF:  return 4'b0001;
@@ -975,9 +976,9 @@ module ipr_xform
   logic [7:0][3:0]  pl_n16_source;
   logic [7:0][3:0]  c8_col;
   logic [7:0][3:0]  c16_col;
-  logic [7:0][2:0]  pl_n8_gather;
-  logic [LANES-1:0] pl_n16_adst;
-  logic [LANES-1:0] pl_n16_half;
+  logic [7:0][1:0][2:0]  pl_n8_gather;
+  logic [LANES-1:0][1:0] pl_n16_adst;
+  logic [LANES-1:0][1:0] pl_n16_half;
 
   assign head8_next  = rst ? '0 : plan8_next[0];
   assign head16_next = rst ? '0 : plan16_next[0];
@@ -1003,27 +1004,31 @@ module ipr_xform
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_gather8
-    logic [2:0] pl_n8_gather_copy;
+    for (genvar h = 0; h < 2; h++) begin : g_byte
+      logic [2:0] pl_n8_gather_copy;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      pl_n8_gather_copy <= head8_next.gather;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        pl_n8_gather_copy <= head8_next.gather;
+      end
+
+      assign pl_n8_gather[i][h] = pl_n8_gather_copy;
     end
-
-    assign pl_n8_gather[i] = pl_n8_gather_copy;
   end
 
   // At 16 lanes each half of Net16 has a fixed half of the pattern.
   for (genvar i = 0; i < LANES; i++) begin : g_gather16
-    logic [1:0] pl_n16_type_copy;
+    for (genvar h = 0; h < 2; h++) begin : g_byte
+      logic [1:0] pl_n16_type_copy;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      pl_n16_type_copy <= {head16_next.adst, (G == 1) && head16_next.half};
+      (* keep *)
+      always_ff @(posedge clk) begin
+        pl_n16_type_copy <= {head16_next.adst, (G == 1) && head16_next.half};
+      end
+
+      assign pl_n16_adst[i][h] = pl_n16_type_copy[1];
+      assign pl_n16_half[i][h] = (G == 2) ? 1'(i / 8) : pl_n16_type_copy[0];
     end
-
-    assign pl_n16_adst[i] = pl_n16_type_copy[1];
-    assign pl_n16_half[i] = (G == 2) ? 1'(i / 8) : pl_n16_type_copy[0];
   end
 
   // --------------------------------------------------------------------------
@@ -1049,17 +1054,35 @@ module ipr_xform
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      logic [7:0][15:0] lanes;
-      lanes        = gather8(n8_src, pl_n8_gather[i], 2'd0);
-      s0_lanes8[i] <= lanes[i];
+      logic [1:0][2:0]  code;
+      logic [7:0][15:0] low;
+      logic [7:0][15:0] high;
+      logic [15:0]      lane_low;
+      logic [15:0]      lane_high;
+      code         = pl_n8_gather[i];
+      low          = gather8(n8_src, code[0], 2'd0);
+      high         = gather8(n8_src, code[1], 2'd0);
+      lane_low     = low[i];
+      lane_high    = high[i];
+      s0_lanes8[i] <= {lane_high[15:8], lane_low[7:0]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      logic [7:0][15:0] lanes;
-      lanes         = gather16(n16_src, pl_n16_adst[i], pl_n16_half[i]);
-      s0_lanes16[i] <= lanes[i % 8];
+      logic [1:0]       adst;
+      logic [1:0]       half;
+      logic [7:0][15:0] low;
+      logic [7:0][15:0] high;
+      logic [15:0]      lane_low;
+      logic [15:0]      lane_high;
+      adst          = pl_n16_adst[i];
+      half          = pl_n16_half[i];
+      low           = gather16(n16_src, adst[0], half[0]);
+      high          = gather16(n16_src, adst[1], half[1]);
+      lane_low      = low[i % 8];
+      lane_high     = high[i % 8];
+      s0_lanes16[i] <= {lane_high[15:8], lane_low[7:0]};
     end
   end
 
@@ -1072,12 +1095,15 @@ module ipr_xform
 
   // A gathered vector, else a 4x4 column pair from the tile, else the rows
   // of a 4x4 beat straight from the port. The choice loads a cycle ahead
-  // into one copy for each lane, and the pair's tile column into one copy
-  // for each tile row; a pair takes columns c and c + 1, c even.
+  // into one copy for each lane. A pair takes columns 0 and 1 or 2 and 3,
+  // so its half of the tile loads into one copy for each tile row and
+  // network. The pick copies follow registers that reset and have no reset
+  // of their own, which keeps the reset tree off their inputs.
   logic            tile_next;
   logic [7:0][1:0] s0_pick8;
   logic [7:0][1:0] s0_pick16;
-  logic [3:0][1:0] qc_column;
+  logic [3:0]      qc_half8;
+  logic [3:0]      qc_half16;
 
   assign tile_next = col_go && (cq_size == 2'd0);
 
@@ -1087,13 +1113,8 @@ module ipr_xform
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
-        s0_pick8_copy  <= '0;
-        s0_pick16_copy <= '0;
-      end else begin
-        s0_pick8_copy  <= {pl_n8_plan[0].valid, tile_next};
-        s0_pick16_copy <= {pl_n16_plan[0].valid, tile_next};
-      end
+      s0_pick8_copy  <= {pl_n8_plan[0].valid, tile_next};
+      s0_pick16_copy <= {pl_n16_plan[0].valid, tile_next};
     end
 
     assign s0_pick8[i]  = s0_pick8_copy;
@@ -1101,16 +1122,19 @@ module ipr_xform
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_tile_row
-    logic [1:0] qc_column_copy;
+    logic qc_half8_copy;
+    logic qc_half16_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (col_go) begin
-        qc_column_copy <= c_index[1:0];
+        qc_half8_copy  <= c_index[1];
+        qc_half16_copy <= c_index[1];
       end
     end
 
-    assign qc_column[r] = qc_column_copy;
+    assign qc_half8[r]  = qc_half8_copy;
+    assign qc_half16[r] = qc_half16_copy;
   end
 
   always_comb begin
@@ -1125,8 +1149,8 @@ module ipr_xform
     for (int r = 0; r < 4; r++) begin
       logic [3:0][15:0] tile_row;
       tile_row  = quad_tile[r];
-      tile8[r]  = tile_row[qc_column[r]];
-      tile16[r] = tile_row[qc_column[r] | 2'd1];
+      tile8[r]  = qc_half8[r] ? tile_row[2] : tile_row[0];
+      tile16[r] = qc_half16[r] ? tile_row[3] : tile_row[1];
     end
     quad8     = gather8(tile8, GA_QUAD, 2'd0);
     quad16    = gather8(tile16, GA_QUAD, 2'd0);
@@ -1173,20 +1197,19 @@ module ipr_xform
   end
 
   // Kind of the vector that enters each network in the next cycle, for the
-  // copies of the stage 1 constant selects
+  // copies of the stage 1 constant selects: a gathered vector's slot, or
+  // else a 4x4 pair from the port or the tile. Loaded from the column
+  // decision as well, the copies ended the worst stage 0 path in run r27;
+  // now only a pair's tile flag and column type are, into one copy for each
+  // rotation unit.
   logic     next8_port;
   n8_mode_t next8_mode;
   logic     next16_port;
-  logic     next16_quad;
-  logic     next16_adst;
 
   always_comb begin
-    next8_port  = !pl_n8_plan[0].valid && !tile_next;
-    next8_mode  = n8_mode_t'(pl_n8_plan[0].valid ? pl_n8_plan[0].mode
-                                                 : (cq_adst ? N8_ADST4 : N8_DCT4));
-    next16_port = !pl_n16_plan[0].valid && !tile_next;
-    next16_quad = pl_n16_plan[0].valid ? pl_n16_plan[0].quad : 1'b1;
-    next16_adst = pl_n16_plan[0].valid ? pl_n16_plan[0].adst : cq_adst;
+    next8_port  = !pl_n8_plan[0].valid;
+    next8_mode  = pl_n8_plan[0].mode;
+    next16_port = !pl_n16_plan[0].valid;
   end
 
   // ==========================================================================
@@ -1200,6 +1223,8 @@ module ipr_xform
     .rst        (rst),
     .next_port  (next8_port),
     .next_mode  (next8_mode),
+    .next_tile  (tile_next),
+    .tile_adst  (cq_adst),
     .port_adst  (xf_row_adst),
     .in_valid   (n8_now.valid),
     .in_mode    (n8_now.mode),
@@ -1228,9 +1253,9 @@ module ipr_xform
     .clk        (clk),
     .rst        (rst),
     .next_port  (next16_port),
-    .next_quad  (next16_quad),
-    .next_adst  (next16_adst),
     .next_half  (pl_n16_plan[0].half),
+    .next_tile  (tile_next),
+    .tile_adst  (cq_adst),
     .port_adst  (xf_row_adst),
     .in_valid   (n16_now.valid),
     .in_quad    (n16_now.quad),

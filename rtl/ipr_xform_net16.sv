@@ -12,9 +12,9 @@ module ipr_xform_net16
   input  logic                      rst,
 
   input  logic                      next_port,
-  input  logic                      next_quad,
-  input  logic                      next_adst,
   input  logic                      next_half,
+  input  logic                      next_tile,
+  input  logic                      tile_adst,
   input  logic                      port_adst,
 
   input  logic                      in_valid,
@@ -138,6 +138,47 @@ module ipr_xform_net16
     return t[o];
   endfunction
 
+  // A lane's operands from two copies of its type: rows 0 and 1 and the
+  // correction from lo, rows 2 and 3 from hi
+  function automatic lane_t lane_join(input lane_t lo, input lane_t hi);
+    lane_t l;
+    l        = lo;
+    l.row[2] = hi.row[2];
+    l.row[3] = hi.row[3];
+    return l;
+  endfunction
+
+  // Operands of stage 3 lane o for type t = {lossless, quad, adst}: one
+  // rounded sum of two products or a butterfly of two separately rounded
+  // products
+  function automatic lane_t l2_lane(input logic [2:0] t, input int o, input rnd_t [13:0] rnd,
+                                    input logic [7:0][2:0] plo);
+    hop_t       op;
+    cpa_t [7:0] cpa;
+    op  = h2_hop(t[2], t[1], t[0], o);
+    cpa = l1_cpa_of(t[1], t[0]);
+    if (op.a < 8 && cpa[op.a[2:0]].use2) begin
+      return prep_pair(rnd[op.a[2:0]], rnd[op.a[2:0] ^ 3'd2], plo[op.a[2:0]], cpa[op.a[2:0]], 1'b0);
+    end
+    return prep_bf(rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
+                   rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1), op.useb, 1'b0);
+  endfunction
+
+  // Operands of stage 6 lane o for type t = {adst, second half}: rounded
+  // products 0 to 3, pass lanes 4 to 7
+  function automatic lane_t l5_lane(input logic [1:0] t, input int o, input rnd_t [7:0] val,
+                                    input logic [3:0][2:0] plo);
+    hop_t       op;
+    cpa_t [3:0] cpa;
+    op  = h4_hop(t, o);
+    cpa = pair_cpa(t[1], 1'b0);
+    if (op.a < 4 && cpa[op.a[1:0]].use2) begin
+      return prep_pair(val[op.a[1:0]], val[op.a[1:0] ^ 2'd3], plo[op.a[1:0]], cpa[op.a[1:0]], 1'b0);
+    end
+    return prep_bf(val[op.a[2:0]], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
+                   val[op.b[2:0]], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1), op.useb, 1'b0);
+  endfunction
+
   localparam logic [127:0] L1_RU0 = {rot_set(31), rot_set(27)};
   localparam logic [127:0] L1_RU1 = {rot_set(15), rot_set(11)};
   localparam logic [127:0] L1_RU2 = {rot_set(23), rot_set(19)};
@@ -149,7 +190,9 @@ module ipr_xform_net16
                                      coef_set(13377, 9929, 13377, -15212)};
   localparam logic [191:0] Q1_RU2 = {rot_set(23), rot_set(19), coef_set(15212, 9929, 0, 0)};
   localparam logic [191:0] Q1_RU3 = {rot_set(7), rot_set(3), coef_set(-13377, -5283, 0, 0)};
-  localparam logic [63:0]  Q1_V   = coef_set(13377, 0, 0, 0);
+  localparam logic [63:0]  Q1_V   = coef_set(SINPI_3_9, SINPI_3_9, 0, 0);
+  localparam logic [63:0]  Q1_W   = coef_set(-SINPI_3_9, 0, 0, 0);
+  localparam int           VW     = csd_weight(SINPI_3_9);
 
   localparam logic [127:0] L3_RU0 = {rot_set(28), rot_set(12)};
   localparam logic [255:0] L3_RU1 = {rot_set(60), rot_set(44), rot_set(4), rot_set(20)};
@@ -281,39 +324,51 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] l1_prow;
     logic [3:0][C1-1:0][29:0] l1_qrow;
     logic [C1-1:0][29:0]      l1_vrow;
+    logic [31:0]              l1_vpair;
     logic [3:0][15:0]         l1_wht;
 
     if (g == 0) begin : g_quad
 
       logic [1:0][SC-1:0][3:0] l1_sel4;
       logic [1:0][SC-1:0][2:0] l1_sel3;
-      logic [15:0]             l1_v;
+      logic [2*VW:0][29:0]     l1_vrow_a;
+      logic [VW:0][29:0]       l1_vrow_b;
 
       // Each unit has SC copies of its set select, loaded a cycle ahead from
-      // the kind of the next vector: {port, 4-point ADST, 4-point DCT, B, A}.
-      // A 4x4 beat from the port is only known to be taken in its own cycle,
-      // so its copies hold the port code and port_adst, the row type that
-      // the coefficient buffer holds over the block, picks the set.
+      // the kind of the next vector: {4x4, B, A}. A gathered vector is never
+      // a 4x4 one. A 4x4 row pair from the port or column pair from the tile
+      // gets the 4x4 code, and the unit's own copy of the tile flag and the
+      // pair's column type, or else port_adst, the row type that the
+      // coefficient buffer holds over the block, picks the 4-point ADST or
+      // DCT set.
       for (genvar u = 0; u < 2; u++) begin : g_l1_unit
+        logic [1:0] s0_tile;
+        logic       quad_adst;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          s0_tile <= {next_tile, tile_adst};
+        end
+
+        assign quad_adst = s0_tile[1] ? s0_tile[0] : port_adst;
+
         for (genvar c = 0; c < SC; c++) begin : g_copy
-          logic [4:0] s0_set;
+          logic [2:0] s0_set;
 
           (* keep *)
           always_ff @(posedge clk) begin
-            if (rst || next_port) begin
-              s0_set <= 5'b10000;
-            end else if (next_quad) begin
-              s0_set <= next_adst ? 5'b01000 : 5'b00100;
+            if (next_port) begin
+              s0_set <= 3'b100;
             end else begin
-              s0_set <= (G == 1 && next_half) ? 5'b00010 : 5'b00001;
+              s0_set <= (G == 1 && next_half) ? 3'b010 : 3'b001;
             end
           end
 
-          assign l1_sel4[u][c] = {s0_set[3] | (s0_set[4] & port_adst),
-                                  s0_set[2] | (s0_set[4] & ~port_adst),
+          assign l1_sel4[u][c] = {s0_set[2] & quad_adst,
+                                  s0_set[2] & ~quad_adst,
                                   s0_set[1],
                                   s0_set[0]};
-          assign l1_sel3[u][c] = {s0_set[4] | s0_set[3] | s0_set[2], s0_set[1], s0_set[0]};
+          assign l1_sel3[u][c] = s0_set;
         end
       end
 
@@ -333,12 +388,21 @@ module ipr_xform_net16
         .sel (l1_sel3[1]), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
       );
 
-      // x0 - x2 + x3 of the 4-point ADST, wrapped before its product
-      assign l1_v = in_lanes[0] - in_lanes[1] + in_lanes[3];
-
-      ipr_xform_rot #(.NSET(1), .COEF(Q1_V), .CUT(C1)) u_l1_v (
-        .sel (1'b1), .a (l1_v), .b (16'd0), .p_rows (l1_vrow), .q_rows ()
+      // Product of the 4-point ADST's x0 - x2 + x3: the rows of all three
+      // inputs in one tree, its wrap put back in stage 2
+      ipr_xform_rot #(.NSET(1), .COEF(Q1_V), .CUT(2*VW+1)) u_l1_v (
+        .sel (1'b1), .a (in_lanes[0]), .b (in_lanes[3]), .p_rows (l1_vrow_a), .q_rows ()
       );
+
+      ipr_xform_rot #(.NSET(1), .COEF(Q1_W), .CUT(VW+1)) u_l1_w (
+        .sel (1'b1), .a (in_lanes[1]), .b (16'd0), .p_rows (l1_vrow_b), .q_rows ()
+      );
+
+      ipr_xform_csa #(.ROWS (3*VW+2), .OUT (C1), .WIDTH (30)) u_l1_vtree (
+        .rows ({l1_vrow_b, l1_vrow_a}), .out (l1_vrow)
+      );
+
+      assign l1_vpair = adst4_pair(in_lanes[0], in_lanes[1], in_lanes[3]);
 
       assign l1_wht = wht_inputs(in_lanes[3:0], in_col);
 
@@ -347,9 +411,10 @@ module ipr_xform_net16
       // The second half at 16 lanes always takes set B.
       logic [1:0] l1_sel;
 
-      assign l1_sel  = 2'b10;
-      assign l1_vrow = '0;
-      assign l1_wht  = '0;
+      assign l1_sel   = 2'b10;
+      assign l1_vrow  = '0;
+      assign l1_vpair = '0;
+      assign l1_wht   = '0;
 
       ipr_xform_rot #(.NSET(2), .COEF(L1_RU0), .CUT(C1)) u_l1_ru0 (
         .sel (l1_sel), .a (in_lanes[8*g+0]), .b (in_lanes[8*g+1]), .p_rows (l1_prow[0]), .q_rows (l1_qrow[0])
@@ -372,29 +437,50 @@ module ipr_xform_net16
     logic [3:0][C1-1:0][29:0] s1_prow;
     logic [3:0][C1-1:0][29:0] s1_qrow;
     logic [C1-1:0][29:0]      s1_vrow;
+    logic [31:0]              s1_vpair;
     logic [3:0][15:0]         s1_wht;
     logic [31:0]              s1_wht_pair;
-    logic [7:0][2:0]          s1_ltype;
+    logic [7:0][2:0]          s1_ltype_lo;
+    logic [7:0][2:0]          s1_ltype_hi;
+    cpa_t [7:0]               s1_lcpa;
+    cpa_t [7:0]               s1_lcpa_hi;
+    logic                     s1_zcol;
 
     always_ff @(posedge clk) begin
       s1_prow     <= l1_prow;
       s1_qrow     <= l1_qrow;
       s1_vrow     <= l1_vrow;
+      s1_vpair    <= l1_vpair;
       s1_wht      <= l1_wht;
       s1_wht_pair <= wht_pair(l1_wht);
+      s1_zcol     <= in_quad && !in_wht && in_col && (g == 0);
     end
 
-    // Type copies {lossless, quad, adst} of the lanes, kept clear of the
-    // take decision of a 4x4 beat
+    // Two type copies {lossless, quad, adst} for each lane, kept clear of
+    // the take decision of a 4x4 beat, and the pair sum control of each
+    // product decoded here, as in net8
     for (genvar o = 0; o < 8; o++) begin : g_s1_lane
-      logic [2:0] s1_type_copy;
+      logic [2:0] s1_type_lo_copy;
+      logic [2:0] s1_type_hi_copy;
+      cpa_t       s1_cpa_lo_copy;
+      cpa_t       s1_cpa_hi_copy;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        s1_type_copy <= {in_wht && (g == 0), in_quad && (g == 0), in_adst && !in_wht};
+        logic [2:0] t;
+        cpa_t [7:0] cpa;
+        t   = {in_wht && (g == 0), in_quad && (g == 0), in_adst && !in_wht};
+        cpa = l1_cpa_of(t[1], t[0]);
+        s1_type_lo_copy <= t;
+        s1_type_hi_copy <= t;
+        s1_cpa_lo_copy  <= cpa[o];
+        s1_cpa_hi_copy  <= cpa[o];
       end
 
-      assign s1_ltype[o] = s1_type_copy;
+      assign s1_ltype_lo[o] = s1_type_lo_copy;
+      assign s1_ltype_hi[o] = s1_type_hi_copy;
+      assign s1_lcpa[o]     = s1_cpa_lo_copy;
+      assign s1_lcpa_hi[o]  = s1_cpa_hi_copy;
     end
 
     // ------------------------------------------------------------------------
@@ -404,6 +490,7 @@ module ipr_xform_net16
     logic [8:0][1:0][29:0] l2_cs;
     rnd_t [13:0]           l2_rnd;
     logic [7:0][2:0]       l2_plo;
+    logic [15:0]           l2_vwrap;
 
     for (genvar r = 0; r < 4; r++) begin : g_l2
       ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_p (.rows (s1_prow[r]), .out (l2_cs[2*r]));
@@ -412,45 +499,36 @@ module ipr_xform_net16
 
     ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
 
-    // The pair sum of product k follows the type copy of lane k.
     always_comb begin
       for (int k = 0; k < 9; k++) begin
         l2_rnd[k] = rounded(l2_cs[k]);
       end
       l2_rnd[13:9] = wht_terms(s1_wht, s1_wht_pair);
       for (int k = 0; k < 8; k++) begin
-        logic [2:0] t;
-        cpa_t [7:0] cpa;
-        t         = s1_ltype[k];
-        cpa       = l1_cpa_of(t[1], t[0]);
-        l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], cpa[k]);
+        l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], s1_lcpa[k], s1_lcpa_hi[k]);
       end
+      l2_vwrap = adst4_wrap(s1_vpair);
     end
 
     // Operands of each stage 3 lane. 4x4 columns leave as wrap16(x + 8),
-    // ready for Round2 by 4.
+    // ready for Round2 by 4, with the 8 in the correction. The 4-point
+    // ADST's lane 4 takes the wrap of its sum in its free row 2.
     lane_t [7:0] l2_ops;
 
     always_comb begin
       for (int o = 0; o < 8; o++) begin
-        hop_t       op;
-        cpa_t [7:0] cpa;
-        logic       wht;
-        logic       quad;
-        logic       adst;
-        logic       zcol;
-        {wht, quad, adst} = s1_ltype[o];
-        op   = h2_hop(wht, quad, adst, o);
-        cpa  = l1_cpa_of(quad, adst);
-        zcol = quad && !wht && s1_col && o >= 2 && o < 6;
-        if (op.a < 8 && cpa[op.a[2:0]].use2) begin
-          l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
-                                cpa[op.a[2:0]], zcol);
-        end else begin
-          l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
-                              l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1),
-                              op.useb, zcol);
+        lane_t ops;
+        lane_t ops_hi;
+        ops    = l2_lane(s1_ltype_lo[o], o, l2_rnd, l2_plo);
+        ops_hi = l2_lane(s1_ltype_hi[o], o, l2_rnd, l2_plo);
+        if (o == 4 && s1_ltype_hi[o] == 3'b011) begin
+          ops_hi.row[2] = l2_vwrap;
         end
+        ops = lane_join(ops, ops_hi);
+        if (o >= 2 && o < 6) begin
+          ops.corr[3] = s1_zcol;
+        end
+        l2_ops[o] = ops;
       end
     end
 
@@ -532,18 +610,41 @@ module ipr_xform_net16
     logic [1:0][C2-1:0][29:0] s4_prow;
     logic [1:0][C2-1:0][29:0] s4_qrow;
     logic [3:0][15:0]         s4_pass;
-    logic [7:0][1:0]          s4_ltype;
+    logic [7:0][1:0]          s4_ltype_lo;
+    logic [7:0][1:0]          s4_ltype_hi;
+    cpa_t [3:0]               s4_lcpa;
+    cpa_t [3:0]               s4_lcpa_hi;
 
-    // Type copies {adst, second half} of the lanes
+    // Type copies {adst, second half} and pair sum controls for stage 5, as
+    // for stage 2
     for (genvar o = 0; o < 8; o++) begin : g_s4_lane
-      logic [1:0] s4_type_copy;
+      logic [1:0] s4_type_lo_copy;
+      logic [1:0] s4_type_hi_copy;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        s4_type_copy <= {s3_adst, (G == 2) ? 1'(g) : s3_half};
+        s4_type_lo_copy <= {s3_adst, (G == 2) ? 1'(g) : s3_half};
+        s4_type_hi_copy <= {s3_adst, (G == 2) ? 1'(g) : s3_half};
       end
 
-      assign s4_ltype[o] = s4_type_copy;
+      assign s4_ltype_lo[o] = s4_type_lo_copy;
+      assign s4_ltype_hi[o] = s4_type_hi_copy;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_s4_pair
+      cpa_t s4_cpa_lo_copy;
+      cpa_t s4_cpa_hi_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        cpa_t [3:0] cpa;
+        cpa = pair_cpa(s3_adst, 1'b0);
+        s4_cpa_lo_copy <= cpa[k];
+        s4_cpa_hi_copy <= cpa[k];
+      end
+
+      assign s4_lcpa[k]    = s4_cpa_lo_copy;
+      assign s4_lcpa_hi[k] = s4_cpa_hi_copy;
     end
 
     always_ff @(posedge clk) begin
@@ -567,28 +668,19 @@ module ipr_xform_net16
       ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
     end
 
-    // The pair sum of product k follows the type copy of lane k.
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        logic [1:0] t;
-        cpa_t [3:0] cpa;
-        t         = s4_ltype[k];
-        cpa       = pair_cpa(t[1], 1'b0);
         l5_rnd[k] = rounded(l5_cs[k]);
-        l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], cpa[k]);
+        l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], s4_lcpa[k], s4_lcpa_hi[k]);
       end
     end
 
     // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes
     // 4 to 7
-    hop_t [7:0]  l5_hop;
     rnd_t [7:0]  l5_val;
     lane_t [7:0] l5_ops;
 
     always_comb begin
-      for (int o = 0; o < 8; o++) begin
-        l5_hop[o] = h4_hop(s4_ltype[o], o);
-      end
       for (int k = 0; k < 4; k++) begin
         l5_val[k] = l5_rnd[k];
       end
@@ -596,20 +688,8 @@ module ipr_xform_net16
         l5_val[4+j] = plain(s4_pass[j]);
       end
       for (int o = 0; o < 8; o++) begin
-        hop_t       op;
-        logic [1:0] t;
-        cpa_t [3:0] cpa;
-        op  = l5_hop[o];
-        t   = s4_ltype[o];
-        cpa = pair_cpa(t[1], 1'b0);
-        if (op.a < 4 && cpa[op.a[1:0]].use2) begin
-          l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
-                                cpa[op.a[1:0]], 1'b0);
-        end else begin
-          l5_ops[o] = prep_bf(l5_val[op.a[2:0]], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
-                              l5_val[op.b[2:0]], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1),
-                              op.useb, 1'b0);
-        end
+        l5_ops[o] = lane_join(l5_lane(s4_ltype_lo[o], o, l5_val, l5_plo),
+                              l5_lane(s4_ltype_hi[o], o, l5_val, l5_plo));
       end
     end
 
@@ -702,13 +782,30 @@ module ipr_xform_net16
   // Operands of the eight lanes of one cross half, as kept in stage 8
   typedef lane_t [7:0] crossr_t;
 
+  // Lane i of a cross half for type t = {adst, second cross half}
+  function automatic lane_t cross_lane(input logic [1:0] t, input int i, input rnd_t [7:0] v,
+                                       input logic [3:0][2:0] lo);
+    cpa_t [3:0] c;
+    hop_t       o;
+    c = pair_cpa(t[1], t[0]);
+    o = h6_hop(t, i);
+    if (o.a < 4 && c[o.a[1:0]].use2) begin
+      return prep_pair(v[o.a[1:0]], v[o.a[1:0] ^ 2'd3], lo[o.a[1:0]], c[o.a[1:0]], 1'b0);
+    end
+    return prep_bf(v[o.a[2:0]], o.a < 4, o.nega ^ (o.a < 4 && c[o.a[1:0]].neg1),
+                   v[o.b[2:0]], o.b < 4, o.negb ^ (o.b < 4 && c[o.b[1:0]].neg1), o.useb, 1'b0);
+  endfunction
+
   // One cross half from the carry-save products of rotation k of each half
   // and two pass values of each half. Lane i takes its type {adst, second
-  // cross half} from its own copy, and so does the pair sum of product i.
+  // cross half} from its own two copies, and the pair sum of product k its
+  // control from its own two.
   function automatic crossr_t cross_round(input logic [3:0][29:0] sum, input logic [3:0][29:0] carry,
-                                          input logic [3:0][15:0] pass, input logic [7:0][1:0] ltype);
+                                          input logic [3:0][15:0] pass,
+                                          input logic [7:0][1:0] type_lo,
+                                          input logic [7:0][1:0] type_hi, input cpa_t [3:0] cpa,
+                                          input cpa_t [3:0] cpa_hi);
     logic [3:0][1:0][29:0] cs;
-    rnd_t [3:0]            r;
     logic [3:0][2:0]       lo;
     rnd_t [7:0]            v;
     crossr_t               ops;
@@ -716,33 +813,20 @@ module ipr_xform_net16
       cs[k] = {carry[k], sum[k]};
     end
     for (int k = 0; k < 4; k++) begin
-      logic [1:0] t;
-      cpa_t [3:0] c;
-      t     = ltype[k];
-      c     = pair_cpa(t[1], t[0]);
-      r[k]  = rounded(cs[k]);
-      lo[k] = pair_low(cs[k], cs[k^3], c[k]);
-      v[k]  = r[k];
+      v[k]  = rounded(cs[k]);
+      lo[k] = pair_low(cs[k], cs[k^3], cpa[k], cpa_hi[k]);
     end
     for (int j = 0; j < 4; j++) begin
       v[4+j] = plain(pass[j]);
     end
     for (int i = 0; i < 8; i++) begin
-      logic [1:0] t;
-      cpa_t [3:0] c;
-      hop_t       o;
-      t = ltype[i];
-      c = pair_cpa(t[1], t[0]);
-      o = h6_hop(t, i);
-      if (o.a < 4 && c[o.a[1:0]].use2) begin
-        ops[i] = prep_pair(r[o.a[1:0]], r[o.a[1:0] ^ 2'd3], lo[o.a[1:0]], c[o.a[1:0]], 1'b0);
-      end else begin
-        ops[i] = prep_bf(v[o.a[2:0]], o.a < 4, o.nega ^ (o.a < 4 && c[o.a[1:0]].neg1),
-                         v[o.b[2:0]], o.b < 4, o.negb ^ (o.b < 4 && c[o.b[1:0]].neg1),
-                         o.useb, 1'b0);
-      end
+      ops[i] = lane_join(cross_lane(type_lo[i], i, v, lo), cross_lane(type_hi[i], i, v, lo));
     end
     return ops;
+  endfunction
+
+  function automatic cpa_t [3:0] cross_cpa(input logic [1:0] t);
+    return pair_cpa(t[1], t[0]);
   endfunction
 
   function automatic logic [7:0][15:0] cross_sum(input crossr_t ops);
@@ -790,8 +874,10 @@ module ipr_xform_net16
       s8_sub      <= 1'b0;
       s8_col      <= s7_col;
       s8_tag      <= s7_tag;
-      s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, {8{s7_adst, 1'b0}});
-      s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, {8{s7_adst, 1'b1}});
+      s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, {8{s7_adst, 1'b0}}, {8{s7_adst, 1'b0}},
+                                 cross_cpa({s7_adst, 1'b0}), cross_cpa({s7_adst, 1'b0}));
+      s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, {8{s7_adst, 1'b1}}, {8{s7_adst, 1'b1}},
+                                 cross_cpa({s7_adst, 1'b1}), cross_cpa({s7_adst, 1'b1}));
     end
 
   end else begin : g_cross_fold
@@ -809,35 +895,57 @@ module ipr_xform_net16
     logic             s8_held_col;
     logic [TW-1:0]    s8_held_tag;
 
-    logic             first_half;
-    logic             next_first;
-    logic [4:0]       s7_lfold;
-    logic [7:0][1:0]  s7_ltype;
-    logic [4:0]       s7_load_a;
-    logic [2:0]       s7_load_b;
-    logic [3:0][29:0] x_sum;
-    logic [3:0][29:0] x_carry;
-    logic [3:0][15:0] x_pass;
+    logic                first_half;
+    logic                next_first;
+    logic [9:0]          s7_lfold;
+    logic [1:0]          next_type;
+    logic [7:0][1:0]     s7_ltype_lo;
+    logic [7:0][1:0]     s7_ltype_hi;
+    cpa_t [3:0]          s7_lcpa;
+    cpa_t [3:0]          s7_lcpa_hi;
+    logic [4:0]          s7_load_a;
+    logic [2:0]          s7_load_b;
+    logic [3:0][29:0]    x_sum;
+    logic [3:0][29:0]    x_carry;
+    logic [3:0][15:0]    x_pass;
 
     assign first_half = s7_valid & s7_half;
     assign next_first = s6_valid & s6_half;
 
-    // Type {adst, second cross half} of the cross half formed in stage 8,
-    // one copy for each lane: the slot's type for the first cross half, the
-    // held one for the second
+    // Type {adst, second cross half} of the cross half formed in stage 8:
+    // the slot's type for the first cross half, the held one for the
+    // second. It loads into two copies for each lane, and its pair sum
+    // controls into one for each product.
+    assign next_type = next_first ? {s6_adst, 1'b0} : {first_half ? s7_adst : s8_held_adst, 1'b1};
+
     for (genvar i = 0; i < 8; i++) begin : g_type
-      logic [1:0] s7_type_copy;
+      logic [1:0] s7_type_lo_copy;
+      logic [1:0] s7_type_hi_copy;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        if (next_first) begin
-          s7_type_copy <= {s6_adst, 1'b0};
-        end else begin
-          s7_type_copy <= {first_half ? s7_adst : s8_held_adst, 1'b1};
-        end
+        s7_type_lo_copy <= next_type;
+        s7_type_hi_copy <= next_type;
       end
 
-      assign s7_ltype[i] = s7_type_copy;
+      assign s7_ltype_lo[i] = s7_type_lo_copy;
+      assign s7_ltype_hi[i] = s7_type_hi_copy;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_pair
+      cpa_t s7_cpa_lo_copy;
+      cpa_t s7_cpa_hi_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        cpa_t [3:0] cpa;
+        cpa = cross_cpa(next_type);
+        s7_cpa_lo_copy <= cpa[k];
+        s7_cpa_hi_copy <= cpa[k];
+      end
+
+      assign s7_lcpa[k]    = s7_cpa_lo_copy;
+      assign s7_lcpa_hi[k] = s7_cpa_hi_copy;
     end
 
     // Loads of the held halves, one copy for each held product pair and one
@@ -865,9 +973,9 @@ module ipr_xform_net16
       assign s7_load_b[k] = s7_load_copy;
     end
 
-    // Copies of the first-half bit for the operand choice, one per product
-    // pair and one for the pass values
-    for (genvar k = 0; k < 5; k++) begin : g_fold
+    // Copies of the first-half bit for the operand choice: for the sum and
+    // for the carry of each product, and for each pair of pass values
+    for (genvar k = 0; k < 10; k++) begin : g_fold
       logic s7_fold_copy;
 
       (* keep *)
@@ -880,16 +988,13 @@ module ipr_xform_net16
 
     always_comb begin
       for (int k = 0; k < 2; k++) begin
-        x_sum[k]     = s7_lfold[k] ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
-        x_carry[k]   = s7_lfold[k] ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
-        x_sum[k+2]   = s7_lfold[k+2] ? l8_sum[0][k] : s8_held_b_sum[k];
-        x_carry[k+2] = s7_lfold[k+2] ? l8_carry[0][k] : s8_held_b_carry[k];
+        x_sum[k]     = s7_lfold[2*k] ? s8_held_a_sum[k] : s8_held_a_sum[k+2];
+        x_carry[k]   = s7_lfold[2*k+1] ? s8_held_a_carry[k] : s8_held_a_carry[k+2];
+        x_sum[k+2]   = s7_lfold[2*k+4] ? l8_sum[0][k] : s8_held_b_sum[k];
+        x_carry[k+2] = s7_lfold[2*k+5] ? l8_carry[0][k] : s8_held_b_carry[k];
       end
-      if (s7_lfold[4]) begin
-        x_pass = {l8_pass[0][1], l8_pass[0][0], s8_held_a_pass[1], s8_held_a_pass[0]};
-      end else begin
-        x_pass = {s8_held_b_pass[1], s8_held_b_pass[0], s8_held_a_pass[3], s8_held_a_pass[2]};
-      end
+      x_pass[1:0] = s7_lfold[8] ? s8_held_a_pass[1:0] : s8_held_a_pass[3:2];
+      x_pass[3:2] = s7_lfold[9] ? l8_pass[0][1:0] : s8_held_b_pass[1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -930,7 +1035,8 @@ module ipr_xform_net16
       s8_sub      <= ~first_half;
       s8_col      <= first_half ? s7_col : s8_held_col;
       s8_tag      <= first_half ? s7_tag : s8_held_tag;
-      s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, s7_ltype);
+      s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, s7_ltype_lo, s7_ltype_hi, s7_lcpa,
+                                 s7_lcpa_hi);
     end
 
   end

@@ -12,6 +12,8 @@ module ipr_xform_net8
 
   input  logic              next_port,
   input  n8_mode_t          next_mode,
+  input  logic              next_tile,
+  input  logic              tile_adst,
   input  logic              port_adst,
 
   input  logic              in_valid,
@@ -72,6 +74,16 @@ module ipr_xform_net8
     endcase
   endfunction
 
+  // A lane's operands from two copies of its mode: rows 0 and 1 and the
+  // correction from lo, rows 2 and 3 from hi
+  function automatic lane_t lane_join(input lane_t lo, input lane_t hi);
+    lane_t l;
+    l        = lo;
+    l.row[2] = hi.row[2];
+    l.row[3] = hi.row[3];
+    return l;
+  endfunction
+
   // Control that steers many gates is held in register copies, SC of them
   // for a rotation unit's set select and one for each lane otherwise, so
   // that no control register drives a whole stage. The copies carry keep,
@@ -87,48 +99,60 @@ module ipr_xform_net8
   localparam logic [191:0] L1_RU1 = {rot_set(24), rot_set(14), coef_set(13377, 9929, 13377, -15212)};
   localparam logic [191:0] L1_RU2 = {rot_set(28), rot_set(22), coef_set(15212, 9929, 0, 0)};
   localparam logic [191:0] L1_RU3 = {rot_set(12), rot_set(6), coef_set(-13377, -5283, 0, 0)};
-  localparam logic [63:0]  L1_V   = coef_set(13377, 0, 0, 0);
+  localparam logic [63:0]  L1_V   = coef_set(SINPI_3_9, SINPI_3_9, 0, 0);
+  localparam logic [63:0]  L1_W   = coef_set(-SINPI_3_9, 0, 0, 0);
+  localparam int           VW     = csd_weight(SINPI_3_9);
   localparam int           C1     = CUT_FIRST;
 
-  // Constant sets of a mode: {port, set 2, set 1, set 0}
-  function automatic logic [3:0] l1_set_of(input logic port, input n8_mode_t mode);
+  // Code of the next vector: {4x4 pair, set 1, set 0}. A gathered vector is
+  // never a 4x4 one; a 4x4 pair takes set 2 (ADST) or set 0 (DCT).
+  function automatic logic [2:0] l1_set_of(input logic port, input n8_mode_t mode);
     if (port) begin
-      return 4'b1000;
+      return 3'b100;
     end
     case (mode)
-      N8_ODD8, N8_ADST8: return 4'b0010;
-      N8_ADST4:          return 4'b0100;
-      default:           return 4'b0001;
+      N8_ODD8, N8_ADST8: return 3'b010;
+      default:           return 3'b001;
     endcase
   endfunction
 
   logic [3:0][SC-1:0][2:0]     l1_sel;
   logic [3:0][C1-1:0][29:0]    l1_prow;
   logic [3:0][C1-1:0][29:0]    l1_qrow;
-  logic [15:0]                 l1_v;
+  logic [2*VW:0][29:0]         l1_vrow_a;
+  logic [VW:0][29:0]           l1_vrow_b;
   logic [C1-1:0][29:0]         l1_vrow;
 
   // Each unit has SC copies of its set select, loaded a cycle ahead from the
   // kind of the next vector, so that the select comes from registers alone.
-  // A 4x4 beat from the port is only known to be taken in its own cycle: its
-  // copies hold the port code, and port_adst, the row type that the
-  // coefficient buffer holds over the block, picks the set.
+  // A 4x4 row pair from the port is only known to be taken in its own cycle,
+  // and a 4x4 column pair from the tile is decided in the cycle before it
+  // enters: the copies hold the 4x4 code for both. The unit's own copy of
+  // the tile flag and the pair's column type, or else port_adst, the row
+  // type that the coefficient buffer holds over the block, picks the set.
+  // The copies follow the planner's slot registers, which reset.
   for (genvar u = 0; u < 4; u++) begin : g_l1_unit
+    logic [1:0] s0_tile;
+    logic       quad_adst;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s0_tile <= {next_tile, tile_adst};
+    end
+
+    assign quad_adst = s0_tile[1] ? s0_tile[0] : port_adst;
+
     for (genvar c = 0; c < SC; c++) begin : g_copy
-      logic [3:0] s0_set;
+      logic [2:0] s0_set;
 
       (* keep *)
       always_ff @(posedge clk) begin
-        if (rst) begin
-          s0_set <= 4'b1000;
-        end else begin
-          s0_set <= l1_set_of(next_port, next_mode);
-        end
+        s0_set <= l1_set_of(next_port, next_mode);
       end
 
-      assign l1_sel[u][c] = {s0_set[2] | (s0_set[3] & port_adst),
+      assign l1_sel[u][c] = {s0_set[2] & quad_adst,
                              s0_set[1],
-                             s0_set[0] | (s0_set[3] & ~port_adst)};
+                             s0_set[0] | (s0_set[2] & ~quad_adst)};
     end
   end
 
@@ -148,12 +172,18 @@ module ipr_xform_net8
     .sel (l1_sel[3]), .a (in_lanes[6]), .b (in_lanes[7]), .p_rows (l1_prow[3]), .q_rows (l1_qrow[3])
   );
 
-  // The 4-point ADST scales x0 - x2 + x3 after wrapping it, so that sum
-  // gets its own product instead of one per input.
-  assign l1_v = in_lanes[0] - in_lanes[1] + in_lanes[3];
+  // Product of the 4-point ADST's x0 - x2 + x3: the rows of all three
+  // inputs in one tree, its wrap put back in stage 2
+  ipr_xform_rot #(.NSET(1), .COEF(L1_V), .CUT(2*VW+1)) u_l1_v (
+    .sel (1'b1), .a (in_lanes[0]), .b (in_lanes[3]), .p_rows (l1_vrow_a), .q_rows ()
+  );
 
-  ipr_xform_rot #(.NSET(1), .COEF(L1_V), .CUT(C1)) u_l1_v (
-    .sel (1'b1), .a (l1_v), .b (16'd0), .p_rows (l1_vrow), .q_rows ()
+  ipr_xform_rot #(.NSET(1), .COEF(L1_W), .CUT(VW+1)) u_l1_w (
+    .sel (1'b1), .a (in_lanes[1]), .b (16'd0), .p_rows (l1_vrow_b), .q_rows ()
+  );
+
+  ipr_xform_csa #(.ROWS (3*VW+2), .OUT (C1), .WIDTH (30)) u_l1_vtree (
+    .rows ({l1_vrow_b, l1_vrow_a}), .out (l1_vrow)
   );
 
   logic                     s1_valid;
@@ -164,10 +194,15 @@ module ipr_xform_net8
   logic [3:0][C1-1:0][29:0] s1_prow;
   logic [3:0][C1-1:0][29:0] s1_qrow;
   logic [C1-1:0][29:0]      s1_vrow;
+  logic [31:0]              s1_vpair;
   logic [3:0][15:0]         l1_wht;
   logic [3:0][15:0]         s1_wht;
   logic [31:0]              s1_wht_pair;
-  n8_mode_t [7:0]           s1_lmode;
+  n8_mode_t [7:0]           s1_lmode_lo;
+  n8_mode_t [7:0]           s1_lmode_hi;
+  cpa_t [7:0]               s1_lcpa;
+  cpa_t [7:0]               s1_lcpa_hi;
+  logic                     s1_zcol;
 
   // Lossless inputs and the pair of their halved sum
   assign l1_wht = wht_inputs(in_lanes[3:0], in_col);
@@ -188,20 +223,36 @@ module ipr_xform_net8
     s1_prow     <= l1_prow;
     s1_qrow     <= l1_qrow;
     s1_vrow     <= l1_vrow;
+    s1_vpair    <= adst4_pair(in_lanes[0], in_lanes[1], in_lanes[3]);
     s1_wht      <= l1_wht;
     s1_wht_pair <= wht_pair(l1_wht);
+    s1_zcol     <= ((in_mode == N8_DCT4) || (in_mode == N8_ADST4)) && in_col;
   end
 
-  // Mode copies of the lanes, kept clear of the take decision of a 4x4 beat
+  // Two mode copies for each lane, kept clear of the take decision of a 4x4
+  // beat, and two copies of the pair sum control of each product, decoded
+  // here because the pair sums' adds start from them. Decoded in stage 2
+  // from the mode copies, they started its worst paths in run r27.
   for (genvar o = 0; o < 8; o++) begin : g_s1_lane
-    n8_mode_t s1_mode_copy;
+    n8_mode_t s1_mode_lo_copy;
+    n8_mode_t s1_mode_hi_copy;
+    cpa_t     s1_cpa_lo_copy;
+    cpa_t     s1_cpa_hi_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      s1_mode_copy <= in_mode;
+      cpa_t [7:0] cpa;
+      cpa = l1_cpa_of(in_mode);
+      s1_mode_lo_copy <= in_mode;
+      s1_mode_hi_copy <= in_mode;
+      s1_cpa_lo_copy  <= cpa[o];
+      s1_cpa_hi_copy  <= cpa[o];
     end
 
-    assign s1_lmode[o] = s1_mode_copy;
+    assign s1_lmode_lo[o] = s1_mode_lo_copy;
+    assign s1_lmode_hi[o] = s1_mode_hi_copy;
+    assign s1_lcpa[o]     = s1_cpa_lo_copy;
+    assign s1_lcpa_hi[o]  = s1_cpa_hi_copy;
   end
 
   // ==========================================================================
@@ -211,6 +262,7 @@ module ipr_xform_net8
   logic [8:0][1:0][29:0] l2_cs;
   rnd_t [13:0]           l2_rnd;
   logic [7:0][2:0]       l2_plo;
+  logic [15:0]           l2_vwrap;
 
   for (genvar r = 0; r < 4; r++) begin : g_l2
     ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_p (.rows (s1_prow[r]), .out (l2_cs[2*r]));
@@ -219,17 +271,15 @@ module ipr_xform_net8
 
   ipr_xform_csa #(.ROWS (C1), .OUT (2), .WIDTH (30)) u_l2_v (.rows (s1_vrow), .out (l2_cs[8]));
 
-  // The pair sum of product k follows the mode copy of lane k.
   always_comb begin
     for (int k = 0; k < 9; k++) begin
       l2_rnd[k] = rounded(l2_cs[k]);
     end
     l2_rnd[13:9] = wht_terms(s1_wht, s1_wht_pair);
     for (int k = 0; k < 8; k++) begin
-      cpa_t [7:0] cpa;
-      cpa       = l1_cpa_of(n8_mode_t'(s1_lmode[k]));
-      l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], cpa[k]);
+      l2_plo[k] = pair_low(l2_cs[k], l2_cs[k^2], s1_lcpa[k], s1_lcpa_hi[k]);
     end
+    l2_vwrap = adst4_wrap(s1_vpair);
   end
 
   // Add of stage 3 lane o for its mode. The lossless lanes 2 to 5 take
@@ -254,35 +304,43 @@ module ipr_xform_net8
     return t[o];
   endfunction
 
-  // Operands of each stage 3 lane: one rounded sum of two products (8-
-  // and 4-point ADST) or a butterfly of two separately rounded products.
-  // 4x4 columns leave as wrap16(x + 8), ready for Round2 by 4. The 4x4
-  // lanes 2 to 5 fold three of their rows here, which the rows can afford
-  // beside the rounding carries, so that stage 3 has one compressor level
-  // less ahead of the residual register.
+  // Operands of stage 3 lane o for a mode: one rounded sum of two products
+  // (8- and 4-point ADST) or a butterfly of two separately rounded products
+  function automatic lane_t l2_lane(input n8_mode_t mode, input int o, input rnd_t [13:0] rnd,
+                                    input logic [7:0][2:0] plo);
+    hop_t       op;
+    cpa_t [7:0] cpa;
+    op  = l3_hop(mode, o);
+    cpa = l1_cpa_of(mode);
+    if (op.a < 8 && cpa[op.a[2:0]].use2) begin
+      return prep_pair(rnd[op.a[2:0]], rnd[op.a[2:0] ^ 3'd2], plo[op.a[2:0]], cpa[op.a[2:0]], 1'b0);
+    end
+    return prep_bf(rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
+                   rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1), op.useb, 1'b0);
+  endfunction
+
+  // 4x4 columns leave as wrap16(x + 8), ready for Round2 by 4, with the 8
+  // in the correction. The 4-point ADST's lane 4 takes the wrap of its sum
+  // in its free row 2. The 4x4 lanes 2 to 5 fold three of their rows here,
+  // which the rows can afford beside the rounding carries, so that stage 3
+  // has one compressor level less ahead of the residual register.
   lane_t [7:0] l2_ops;
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      hop_t       op;
-      cpa_t [7:0] cpa;
-      logic       zcol;
-      n8_mode_t   m;
-      m    = n8_mode_t'(s1_lmode[o]);
-      op   = l3_hop(m, o);
-      cpa  = l1_cpa_of(m);
-      zcol = ((m == N8_DCT4) || (m == N8_ADST4)) && s1_col && o >= 2 && o < 6;
-      if (op.a < 8 && cpa[op.a[2:0]].use2) begin
-        l2_ops[o] = prep_pair(l2_rnd[op.a[2:0]], l2_rnd[op.a[2:0] ^ 3'd2], l2_plo[op.a[2:0]],
-                              cpa[op.a[2:0]], zcol);
-      end else begin
-        l2_ops[o] = prep_bf(l2_rnd[op.a], 1'b1, op.nega ^ (op.a < 8 && cpa[op.a[2:0]].neg1),
-                            l2_rnd[op.b], 1'b1, op.negb ^ (op.b < 8 && cpa[op.b[2:0]].neg1),
-                            op.useb, zcol);
+      lane_t ops;
+      lane_t ops_hi;
+      ops    = l2_lane(n8_mode_t'(s1_lmode_lo[o]), o, l2_rnd, l2_plo);
+      ops_hi = l2_lane(n8_mode_t'(s1_lmode_hi[o]), o, l2_rnd, l2_plo);
+      if (o == 4 && s1_lmode_hi[o] == N8_ADST4) begin
+        ops_hi.row[2] = l2_vwrap;
       end
+      ops = lane_join(ops, ops_hi);
       if (o >= 2 && o < 6) begin
-        l2_ops[o] = lane_fold(l2_ops[o]);
+        ops.corr[3] = s1_zcol;
+        ops         = lane_fold(ops);
       end
+      l2_ops[o] = ops;
     end
   end
 
@@ -327,7 +385,7 @@ module ipr_xform_net8
 
     (* keep *)
     always_ff @(posedge clk) begin
-      s2_wht_copy <= (s1_lmode[2+i] == N8_WHT4);
+      s2_wht_copy <= (s1_lmode_lo[2+i] == N8_WHT4);
     end
 
     assign s2_wht[i] = s2_wht_copy;
@@ -431,7 +489,10 @@ module ipr_xform_net8
   logic [1:0][C2-1:0][29:0] s4_prow;
   logic [1:0][C2-1:0][29:0] s4_qrow;
   logic [5:0][15:0]         s4_pass;
-  n8_mode_t [7:0]           s4_lmode;
+  n8_mode_t [7:0]           s4_lmode_lo;
+  n8_mode_t [7:0]           s4_lmode_hi;
+  cpa_t [3:0]               s4_lcpa;
+  cpa_t [3:0]               s4_lcpa_hi;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -453,15 +514,35 @@ module ipr_xform_net8
     end
   end
 
+  // Mode copies and pair sum controls for stage 5, as for stage 2
   for (genvar o = 0; o < 8; o++) begin : g_s4_lane
-    n8_mode_t s4_mode_copy;
+    n8_mode_t s4_mode_lo_copy;
+    n8_mode_t s4_mode_hi_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      s4_mode_copy <= s3_mode;
+      s4_mode_lo_copy <= s3_mode;
+      s4_mode_hi_copy <= s3_mode;
     end
 
-    assign s4_lmode[o] = s4_mode_copy;
+    assign s4_lmode_lo[o] = s4_mode_lo_copy;
+    assign s4_lmode_hi[o] = s4_mode_hi_copy;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_s4_pair
+    cpa_t s4_cpa_lo_copy;
+    cpa_t s4_cpa_hi_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      cpa_t [3:0] cpa;
+      cpa = l2_cpa_of(s3_mode);
+      s4_cpa_lo_copy <= cpa[k];
+      s4_cpa_hi_copy <= cpa[k];
+    end
+
+    assign s4_lcpa[k]    = s4_cpa_lo_copy;
+    assign s4_lcpa_hi[k] = s4_cpa_hi_copy;
   end
 
   // ==========================================================================
@@ -477,13 +558,10 @@ module ipr_xform_net8
     ipr_xform_csa #(.ROWS (C2), .OUT (2), .WIDTH (30)) u_q (.rows (s4_qrow[r]), .out (l5_cs[2*r+1]));
   end
 
-  // The pair sum of product k follows the mode copy of lane k.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cpa_t [3:0] cpa;
-      cpa       = l2_cpa_of(n8_mode_t'(s4_lmode[k]));
       l5_rnd[k] = rounded(l5_cs[k]);
-      l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], cpa[k]);
+      l5_plo[k] = pair_low(l5_cs[k], l5_cs[k^3], s4_lcpa[k], s4_lcpa_hi[k]);
     end
   end
 
@@ -501,16 +579,25 @@ module ipr_xform_net8
     return t[o];
   endfunction
 
-  // Operands of each stage 6 lane: rounded products 0 to 3, pass lanes 4
-  // to 9
-  hop_t [7:0]  l5_hop;
+  // Operands of stage 6 lane o for a mode: rounded products 0 to 3, pass
+  // lanes 4 to 9
+  function automatic lane_t l5_lane(input n8_mode_t mode, input int o, input rnd_t [9:0] val,
+                                    input logic [3:0][2:0] plo);
+    hop_t       op;
+    cpa_t [3:0] cpa;
+    op  = l6_hop(mode, o);
+    cpa = l2_cpa_of(mode);
+    if (op.a < 4 && cpa[op.a[1:0]].use2) begin
+      return prep_pair(val[op.a[1:0]], val[op.a[1:0] ^ 2'd3], plo[op.a[1:0]], cpa[op.a[1:0]], 1'b0);
+    end
+    return prep_bf(val[op.a], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
+                   val[op.b], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1), op.useb, 1'b0);
+  endfunction
+
   rnd_t [9:0]  l5_val;
   lane_t [7:0] l5_ops;
 
   always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      l5_hop[o] = l6_hop(n8_mode_t'(s4_lmode[o]), o);
-    end
     for (int k = 0; k < 4; k++) begin
       l5_val[k] = l5_rnd[k];
     end
@@ -518,18 +605,8 @@ module ipr_xform_net8
       l5_val[4+j] = plain(s4_pass[j]);
     end
     for (int o = 0; o < 8; o++) begin
-      hop_t       op;
-      cpa_t [3:0] cpa;
-      op  = l5_hop[o];
-      cpa = l2_cpa_of(n8_mode_t'(s4_lmode[o]));
-      if (op.a < 4 && cpa[op.a[1:0]].use2) begin
-        l5_ops[o] = prep_pair(l5_rnd[op.a[1:0]], l5_rnd[op.a[1:0] ^ 2'd3], l5_plo[op.a[1:0]],
-                              cpa[op.a[1:0]], 1'b0);
-      end else begin
-        l5_ops[o] = prep_bf(l5_val[op.a], op.a < 4, op.nega ^ (op.a < 4 && cpa[op.a[1:0]].neg1),
-                            l5_val[op.b], op.b < 4, op.negb ^ (op.b < 4 && cpa[op.b[1:0]].neg1),
-                            op.useb, 1'b0);
-      end
+      l5_ops[o] = lane_join(l5_lane(n8_mode_t'(s4_lmode_lo[o]), o, l5_val, l5_plo),
+                            l5_lane(n8_mode_t'(s4_lmode_hi[o]), o, l5_val, l5_plo));
     end
   end
 

@@ -189,16 +189,21 @@ package ipr_xform_pkg;
   endfunction
 
   // A rotation's compressor tree is cut after its first levels: rows kept
-  // in the register between the two halves of the tree.
-  localparam int CUT_FIRST = 6;
-  localparam int CUT_LATER = 4;
+  // in the register between the two halves of the tree. The first
+  // rotations take one level of 3:2 compressors ahead of the cut, since
+  // their inputs arrive late through the lane selects. The later ones
+  // compress to a carry-save pair ahead of the cut, so that the stage after
+  // it starts with the rounding carries.
+  localparam int CUT_FIRST = 9;
+  localparam int CUT_LATER = 2;
 
   // Carry into bit 14 of the low halves of a full-precision pair sum (0 to
   // 4): ctl negates the first product, adds the second and negates it; down
   // rounds with 8191 for a negated result. Formed in the stage before the
-  // butterflies.
+  // butterflies, from two register copies of ctl, one for bits 0 to 6 and
+  // the rounding constant and one for bits 7 to 13.
   function automatic logic [2:0] pair_low(input logic [1:0][29:0] cs1, input logic [1:0][29:0] cs2,
-                                          input cpa_t ctl);
+                                          input cpa_t ctl, input cpa_t ctl_hi);
     logic [13:0] s1;
     logic [13:0] c1;
     logic [13:0] s2;
@@ -219,10 +224,12 @@ package ipr_xform_pkg;
     c1 = cs1[1][13:0];
     s2 = cs2[0][13:0];
     c2 = cs2[1][13:0];
-    r1 = {3'd0, ctl.neg1 ? ~s1 : s1};
-    r2 = {3'd0, ctl.neg1 ? ~c1 : c1};
-    r3 = ctl.use2 ? {3'd0, ctl.neg2 ? ~s2 : s2} : 17'd0;
-    r4 = ctl.use2 ? {3'd0, ctl.neg2 ? ~c2 : c2} : 17'd0;
+    r1 = {3'd0, ctl_hi.neg1 ? ~s1[13:7] : s1[13:7], ctl.neg1 ? ~s1[6:0] : s1[6:0]};
+    r2 = {3'd0, ctl_hi.neg1 ? ~c1[13:7] : c1[13:7], ctl.neg1 ? ~c1[6:0] : c1[6:0]};
+    r3 = {3'd0, ctl_hi.use2 ? (ctl_hi.neg2 ? ~s2[13:7] : s2[13:7]) : 7'd0,
+          ctl.use2 ? (ctl.neg2 ? ~s2[6:0] : s2[6:0]) : 7'd0};
+    r4 = {3'd0, ctl_hi.use2 ? (ctl_hi.neg2 ? ~c2[13:7] : c2[13:7]) : 7'd0,
+          ctl.use2 ? (ctl.neg2 ? ~c2[6:0] : c2[6:0]) : 7'd0};
     k  = (ctl.down ? 17'd8191 : 17'd8192)
        + (ctl.neg1 ? 17'd2 : 17'd0)
        + ((ctl.use2 && ctl.neg2) ? 17'd2 : 17'd0);
@@ -409,6 +416,56 @@ package ipr_xform_pkg;
 
     pick = lossless ? k[8] : k[12];
     return pick ? r[1] : r[0];
+  endfunction
+
+  // Nonzero digits of c in canonical signed-digit form, as ipr_xform_rot
+  // deals them out
+  function automatic int csd_weight(input int c);
+    int v;
+    int n;
+    v = c;
+    n = 0;
+    while (v != 0) begin
+      if (v % 2 != 0) begin
+        v = (((v % 4) + 4) % 4 == 1) ? v - 1 : v + 1;
+        n++;
+      end
+      v = v / 2;
+    end
+    return n;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // 4-point ADST input sum
+  // --------------------------------------------------------------------------
+
+  // sinpi(3/9) scales x0 - x2 + x3 wrapped to 16 bits. The networks add the
+  // products of the three inputs in one tree instead, and put the wrap back
+  // after rounding: taking k * 65536 off the sum takes exactly 53508 * k off
+  // Round2 of its product by 13377.
+  localparam int SINPI_3_9 = 13377;
+
+  // Carry-save pair {s, m} of x0 + ~x2 + x3, m unshifted, so that
+  // x0 - x2 + x3 = s + 2m + 1
+  function automatic logic [31:0] adst4_pair(input logic [15:0] x0, input logic [15:0] x2,
+                                             input logic [15:0] x3);
+    logic [15:0] n2;
+    n2 = ~x2;
+    return {x0 ^ n2 ^ x3, (x0 & n2) | (x0 & x3) | (n2 & x3)};
+  endfunction
+
+  // Term that puts the wrap back, -53508 * k wrapped to 16 bits, for
+  // k = +1 above 32767 and k = -1 below -32768
+  function automatic logic [15:0] adst4_wrap(input logic [31:0] pair);
+    logic [17:0] s;
+    logic [17:0] c;
+    logic [17:0] v;
+    s = {{2{pair[31]}}, pair[31:16]};
+    c = {pair[15], pair[15:0], 1'b0};
+    v = s + c + 18'd1;
+    if (!v[17] && v[16:15] != 2'b00) return 16'd12028;
+    if (v[17] && v[16:15] != 2'b11) return 16'd53508;
+    return 16'd0;
   endfunction
 
   // --------------------------------------------------------------------------
