@@ -643,10 +643,9 @@ Every rotation is a carry-save tree of the canonical signed digits of its
 constants (ipr_xform_rot), with the constant set chosen per slot. The tree
 is split over two stages, with the rounding carries in the second, and the
 final add, Round2 and butterfly follow in the next. The first rotations
-(stage 1) take one level of 3:2 compressors ahead of the register and keep
-nine rows, because their inputs arrive late through the lane selects. The
-later rotations (stages 4, 7 and 10) compress to a carry-save pair ahead of
-theirs, so that stages 5, 8 and 11 start with the rounding carries.
+(stage 1) keep six rows in their register. The later rotations (stages 4, 7
+and 10) compress to a carry-save pair ahead of theirs, so that stages 5, 8
+and 11 start with the rounding carries.
 Gathered vectors are registered ahead of the networks (s0). Control that
 steers many gates is held in register copies of a few dozen loads each: the
 source and tile half of a gather by group of rows, its pattern by byte of

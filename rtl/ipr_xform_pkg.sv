@@ -189,12 +189,10 @@ package ipr_xform_pkg;
   endfunction
 
   // A rotation's compressor tree is cut after its first levels: rows kept
-  // in the register between the two halves of the tree. The first
-  // rotations take one level of 3:2 compressors ahead of the cut, since
-  // their inputs arrive late through the lane selects. The later ones
+  // in the register between the two halves of the tree. The later ones
   // compress to a carry-save pair ahead of the cut, so that the stage after
   // it starts with the rounding carries.
-  localparam int CUT_FIRST = 9;
+  localparam int CUT_FIRST = 6;
   localparam int CUT_LATER = 2;
 
   // Carry into bit 14 of the low halves of a full-precision pair sum (0 to
