@@ -46,6 +46,7 @@ r22  detailed placement (17)  -552       -593       -8.7         --       27,986
 r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
 r24  global route (19)        -37        -0.4       +14.6        0        --           --         --         r24
 r25  detailed route (20)      --         --         --           0        --           --         16 (20)    r25
+r27  detailed placement (21)  -374       -305       -1.0         --       28,315 (21)  171,021    --         r27
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -145,6 +146,12 @@ after 4 h 49 min in iteration 9 with the router's 16 markers of iteration
 The same record gives the platform deck's check of the seven-row supply
 grid on a floorplan, and the hand-off views built on r21's database.
 
+(21) Commit a9e5a3e, the transform engine's stages rebalanced, placed on
+three cores on the floorplan of 911eaca and timed before repair with ideal
+clocks. Area and cells are the floorplan step's count of the synthesized
+netlist (28,003 um2 and 164,919 cells for 04cc460). The engine's stage
+spread is 393.4 ps.
+
 2. Records
 ==========
 
@@ -188,3 +195,5 @@ The records are kept beside this table, one file a run:
   first global route's stop on overflow
 - r25_revision_route.rst: the detailed route of the revised RTL, stopped
   unconverged, the grid probe and the hand-off views
+- r27_stage_balance.rst: the transform engine's stages rebalanced, the
+  paths read, a trial and two commits, placed
