@@ -440,6 +440,8 @@ L, core                         M8, M9        the block's supply straps and pins
 L, core margin of 1.08 um       M4, M5        signal pins, no rows
 Macro halo of 2 um              rows          no standard cell within 2 um of a macro, and
                                               the SRAM grid keeps the same 2 um
+Transpose SRAM pin edges        cells         no standard cell within 10 um of either
+                                              transpose SRAM's pin edge
 =============================== ============= ================================================
 
 The chip must place nothing in the L and route nothing over it on M1 to

@@ -1064,7 +1064,10 @@ The transpose SRAMs face each other across a channel of 73.2 um (at least
 The line SRAMs face each other across the predictor, 61.6 um apart. Every
 pin edge has at least 10 um of free channel in front of it. The rows stop
 2 um from every macro edge, which is the macros' halo, and the SRAM grid
-keeps the same 2 um.
+keeps the same 2 um. In front of each transpose SRAM's pin edge a hard
+placement blockage, as tall as the macro, keeps cells 10 um away, so that
+the 512 data nets of each macro leave its pins without meeting cell pins.
+The detailed router's last markers lay there in runs r21 and r25.
 
 13.2 Pins
 ---------
