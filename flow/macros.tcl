@@ -68,20 +68,23 @@ put_macro $ram1 [expr {$notch_x - $width}] [on_track [expr {$core_y1 - $height}]
 # edge, a pin on every other M4 track. In runs r21 and r25 the detailed
 # router's last markers all lay within 30 um of ram1's pin edge, and from
 # iteration 4 on r25 spent 2 h 49 min there on one or two cores. A hard
-# placement blockage as tall as the macro and TRANSPOSE_PIN_KEEPOUT um
-# wide (measured from the pin edge, the 2 um row halo included) in front
-# of each pin edge leaves the pin escapes free of cell pins.
+# placement blockage as tall as the macro, reaching TRANSPOSE_PIN_KEEPOUT
+# um from the pin edge, leaves the pin escapes free of cell pins. It starts
+# 0.5 um past the row halo, clear of the endcaps that tapcell puts at the
+# row ends: an endcap under a hard blockage fails the placer's row check
+# (DPL-0004, 348 endcaps in the first try of run r26).
 proc ::pin_edge_keepout {inst depth} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    set d [expr {round($depth * $dbu)}]
+    set near [expr {round(($::env(MACRO_ROWS_HALO_X) + 0.5) * $dbu)}]
+    set far  [expr {round($depth * $dbu)}]
     if {[$inst getOrient] eq "MY"} {
-        set x0 [$box xMax]
-        set x1 [expr {$x0 + $d}]
+        set x0 [expr {[$box xMax] + $near}]
+        set x1 [expr {[$box xMax] + $far}]
     } else {
-        set x1 [$box xMin]
-        set x0 [expr {$x1 - $d}]
+        set x0 [expr {[$box xMin] - $far}]
+        set x1 [expr {[$box xMin] - $near}]
     }
     odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
 }
