@@ -250,7 +250,10 @@ R1    placement density map in runs/img/place.png (r04): the           open
       (r25)
 R2    per-stage slack table: spread 838 ps at placement before repair  open
       (r08), 775.9 ps for the revised RTL (r23), 370.3 ps routed and
-      extracted after repair (r21)
+      extracted after repair (r21); the rebalanced engine of commit
+      a9e5a3e reads 393.4 ps at placement before repair against 761.7
+      ps for the RTL before it on the same floorplan (r27), not yet
+      routed
 R3    cells by unit (r08): 165,299 against the plan's 51,500, and      met
       151,475 logic cells (r13 netlist) against the corrected planned
       size of 150,000 (specification section 16); hold buffers are

@@ -34,9 +34,14 @@ revision of commit ab473e2 gave the transpose its own tile-select
 registers (the slew misses of runs r19 and r20), cut net8's 4x4 residual
 path (the worst setup path of runs r13 to r20), added lossless frames
 (finding R25) and the INTER_FRAME outcome of the reverse reset skew
-(finding R22). The RTL is frozen again at that commit, whose model
+(finding R22). The RTL was frozen again at that commit, whose model
 self-test, bench, coverage, mutant check and four-state run pass (run
-r22). No change aimed at the stage balance of section 10 is part of it.
+r22). The third change rebalanced the engine's stages for the stage
+balance of section 10 (commit a9e5a3e, run r27), because the per-stage
+slack table of runs r21 and r23 put stages 1 and 2 several hundred
+picoseconds behind stages 4, 7 and 10. The RTL is frozen again at that
+commit, whose model self-test, bench, coverage, mutant check and
+four-state run pass (run r27).
 
 2. Units
 ========
