@@ -247,12 +247,16 @@ R1    placement density map in runs/img/place.png (r04): the           open
       routing and lvs pass (r21, picture in runs/img/route.png); the
       revised RTL's route had no global overflow (r24) but was
       stopped after 4 h 49 min with 16 markers left in the channel
-      (r25)
+      (r25); with a 10 um keep-out at the pin edges the tail ran
+      faster, but the channel's middle stood at 80% to 100% density
+      and 11 markers were left there when the route was stopped after
+      3 h 31 min (r26)
 R2    per-stage slack table: spread 838 ps at placement before repair  open
       (r08), 775.9 ps for the revised RTL (r23), 370.3 ps routed and
       extracted after repair (r21); the rebalanced engine of commit
       a9e5a3e reads 393.4 ps at placement before repair against 761.7
-      ps for the RTL before it on the same floorplan (r27), not yet
+      ps for the RTL before it on the same floorplan (r27), and 245.2
+      ps after the tree's repair against 380.2 ps (r28), not yet
       routed
 R3    cells by unit (r08): 165,299 against the plan's 51,500, and      met
       151,475 logic cells (r13 netlist) against the corrected planned

@@ -46,7 +46,9 @@ r22  detailed placement (17)  -552       -593       -8.7         --       27,986
 r23  detailed placement (18)  -432       -372       -5.9         --       --           --         --         r23
 r24  global route (19)        -37        -0.4       +14.6        0        --           --         --         r24
 r25  detailed route (20)      --         --         --           0        --           --         16 (20)    r25
-r27  detailed placement (21)  -374       -305       -1.0         --       28,315 (21)  171,021    --         r27
+r26  detailed route (21)      -30        -0.5       +14.7        0        --           --         11 (21)    r26
+r27  detailed placement (22)  -374       -305       -1.0         --       28,315 (22)  171,021    --         r27
+r28  clock tree (23)          -58        -13.4      +13.5        --       --           --         --         r27
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -146,11 +148,23 @@ after 4 h 49 min in iteration 9 with the router's 16 markers of iteration
 The same record gives the platform deck's check of the seven-row supply
 grid on a floorplan, and the hand-off views built on r21's database.
 
-(21) Commit a9e5a3e, the transform engine's stages rebalanced, placed on
+(21) Commit dca1362, the RTL of r24 with a 10 um cell keep-out in front
+of each transpose SRAM's pin edge, from an empty build folder. Timing is
+after the repair at global route; DRC is the router's markers after its
+last iteration, 11 after iteration 9, when the run was stopped 3 h 31 min into the
+detailed route so that the session could land; no routed database was
+written.
+
+(22) Commit a9e5a3e, the transform engine's stages rebalanced, placed on
 three cores on the floorplan of 911eaca and timed before repair with ideal
 clocks. Area and cells are the floorplan step's count of the synthesized
 netlist (28,003 um2 and 164,919 cells for 04cc460). The engine's stage
 spread is 393.4 ps.
+(23) The rebalanced engine (commit dad7607, RTL of a9e5a3e) through the
+clock tree and its repair on ten threads; timing after that repair on
+placement parasitics. The engine's stage spread there is 245.2 ps, against
+380.2 ps for r26 at the same stage (record r27, section 7).
+
 
 2. Records
 ==========
@@ -195,5 +209,7 @@ The records are kept beside this table, one file a run:
   first global route's stop on overflow
 - r25_revision_route.rst: the detailed route of the revised RTL, stopped
   unconverged, the grid probe and the hand-off views
+- r26_keepout_pass.rst: whole pass with the transpose pin-edge keep-out,
+  its detailed route and the channel's density
 - r27_stage_balance.rst: the transform engine's stages rebalanced, the
   paths read, a trial and two commits, placed

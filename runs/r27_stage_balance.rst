@@ -195,7 +195,7 @@ Check                         Result
 ============================= ==================================================
 model self-test               18 passed
 cases                         17 checked, 0 stale files
-lock                          not applicable, no ../shared/lock outside the
+lock                          not applicable: the worktree lay outside the
                               project's usual folder
 design                        pass, 14 of 14
 bench                         16 of 16 items, twelve runs; block32 256, intra4
@@ -213,9 +213,36 @@ engine unit bench             XFORM_TB PASS at LANES = 8 and 16
 The unit bench failed with the wrap term of the 4-point ADST held at zero
 (34 errors), so its limit blocks reach the new term.
 
-7. Not run
+7. Through the tree (run r28)
+=============================
+
+``make cts NUM_CORES=10`` took the revision (commit dad7607, the RTL of
+a9e5a3e) from synthesis through the clock tree and its repair, beside the
+detailed route of run r26. The stage slack script then read its database
+with the tree built and placement parasitics, as it read r26's database at
+the same stage. The figures are given in the following table.
+
+============================== ================ ================
+Figure after the tree's repair r26 (04cc460)    r28 (a9e5a3e)
+============================== ================ ================
+Stage spread                   380.2 ps         245.2 ps
+Lowest stage                   s1 -72.1 ps      s2 -56.1 ps
+Highest stage                  s10 +308.2 ps    s9 +189.2 ps
+Design WNS                     -30.2 ps         -57.6 ps
+Design TNS                     -3.70 ns         -13.42 ns
+Hold                           +11.6 ps         +13.5 ps
+Hold buffers                   4,306            4,299
+============================== ================ ================
+
+The stages of r28 read s0 -44.5, s1 -46.7, s2 -56.1, s3 +65.2, s4 -2.5,
+s5 +8.5, s6 +125.9, s7 -0.8, s8 -36.5, s9 +189.2, s10 +136.0 and s11
++86.0 ps. The spread is 135 ps smaller after the repair, but the design's
+worst slack is 27 ps worse and its TNS 9.7 ns worse, and the worst path
+was not read in the time left. The revision is therefore a gain for the
+stage balance and not yet for setup.
+
+8. Not run
 ==========
 
-No clock tree, repair, route or sign-off timing was run on the revision,
-so its setup after repair and after routing is not known. The stage spread
+No route or sign-off timing was run on the revision. The stage spread
 misses its target of 141 ps, and the listed miss stands.

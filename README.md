@@ -36,9 +36,19 @@ r13's RTL, and after the clock tree and its repair -28.9 ps (TNS -2.38
 ns, run r24; -82.5 ps for r13's), and -36.8 ps after the repair at global
 route with no overflow. Its detailed route (run r25, no iteration limit,
 12 threads) had not converged after 4 h 49 min, with 16 markers left in the
-transpose channel, and was stopped, so the routed figures below are still
-those of r13's netlist. What is open is listed below and in
-signoff/pending.
+transpose channel, and was stopped. A second pass of the same RTL (run
+r26, commit dca1362), with a 10 um cell keep-out in front of each
+transpose SRAM's pin edge, reached the global route with no overflow and
+-30.4 ps, and its detailed route was stopped after 3 h 31 min with 11 markers left
+after nine iterations, so that the session could land. The routed figures below are
+therefore still those of r13's netlist.
+
+The engine's stages were then rebalanced (commit a9e5a3e, run r27). On the
+same floorplan, its placement before repair reads a stage spread of 393.4
+ps against 761.7 ps and a worst slack of -374.2 ps against -422.8 ps. The
+rebalanced RTL passes the bench, coverage, the mutant check and the
+four-state run, and has not been routed. What is open is listed below and
+in signoff/pending.
 
 ## Targets and measured results
 
@@ -51,7 +61,7 @@ typical-only Liberty and are estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -58.8 ps routed and extracted at SS (71 of 48,962 endpoints, TNS -1.10 ns); -432.1 ps placed before repair for the revised RTL (-470.8 ps for r13's) | r21, r23 | open |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -58.8 ps routed and extracted at SS (71 of 48,962 endpoints, TNS -1.10 ns); -374.2 ps placed before repair for the rebalanced RTL (-422.8 ps for the RTL before it on the same floorplan, -470.8 ps for r13's) | r21, r27 | open |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | met at SS; -8.7 ps at FF (8 endpoints) and -2.0 ps at TT at scan-in endpoints | r21 | open |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r21 | met |
@@ -62,7 +72,7 @@ typical-only Liberty and are estimates.
 | 32x32 block | 256 cycles | 256 | dc61292 | met |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
 | Bench time | twelve runs under 40 s | 18.6 s of simulation on a quiet core, 24.7 s beside other runs | ab473e2 | met |
-| Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 775.9 ps placed before repair for the revised RTL | r21, r23 | open |
+| Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
 | SLVT share | <= 35% of cells | 25.7% of 167,889 cells, final database | r21 | met |
 | Outline | L, notch 40% x 50% in the north-east, nothing in it, box at most 66,400 um2 | 236.4 x 280.8 um box (66,384 um2), L of 51,997 um2, notch empty (floorplan check, 20 items, on the routed database) | r21 | met |
@@ -70,8 +80,8 @@ typical-only Liberty and are estimates.
 | Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r21 | met |
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r21 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
-| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL (r19 kept 13 tracks with three rounds) | r24 | met |
-| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
+| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL (r19 kept 13 tracks with three rounds) | r24, r26 | met |
+| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25), and 11 markers left after nine iterations, 3 h 31 min, stopped with the pin-edge keep-out (r26); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
 | Final netlist | equal to synthesis and RTL | equiv and rtl pass (equiv after the probe's netlist was synthesized again) | r21 | met |
 | Power | measured on the workload | 93.6 mW at TT on the final netlist; power passes | r21 | met |
 | Static IR drop | <= 3% a rail | ir passes (1.14% in r20) | r21 | met |
@@ -124,18 +134,29 @@ Open, each listed in signoff/pending:
   word for all 256 bits, 110 um away. The revised RTL gives the transpose
   its own tile-select registers, one per 64-bit tile row; it is not yet
   routed.
-- The stage-balance target (370.3 ps routed in r21, 775.9 ps placed in
-  r23, against 141 ps) is open. No change aimed at it has been made: the
-  back stages s6, s7 and s10 have 220 to 345 ps of placed slack while s1
-  and s2 miss, which calls for moving logic out of stages 1 and 2.
+- The stage-balance target (370.3 ps routed in r21, against 141 ps) is
+  open. The first attempt at it (commit a9e5a3e, run r27) moved the
+  4-point ADST's sum out of stage 1, decoded the pair-sum controls a stage
+  ahead and moved two compressor levels from stages 5, 8 and 11 into 4, 7
+  and 10. At placement before repair the spread fell from 761.7 to 393.4
+  ps, with stage 2 now the lowest at -212.6 ps. After the clock tree and
+  its repair (run r28) the spread is 245.2 ps against r26's 380.2 ps, but
+  the design's worst slack is -57.6 ps against -30.2 ps (TNS -13.4 against
+  -3.7 ns). It has not been routed.
 - A `make signoff` from an empty build folder took about 5.9 hours with
   r13's netlist (runs/r21_full_route.rst), half of it in detailed routing.
   With the revised RTL the detailed route alone ran 4 h 49 min without
   converging (run r25): its first three iterations took 112 minutes, as
   r21's did, but the last regions in the transpose channel are routed on
-  one or two cores, 31.5 minutes for iteration 6 and 69 for iteration 7. A
-  whole pass therefore does not fit in six hours until that pin edge
-  routes faster.
+  one or two cores, 31.5 minutes for iteration 6 and 69 for iteration 7.
+  The keep-out in front of the transpose pin edges (run r26) left the
+  first iterations as they were and made the tail faster (iterations 6 to 9
+  in 53 minutes against 121 for 6 to 8 in r25), but 11 markers were left
+  after iteration 9. The placement shows why: the
+  cells that the keep-out moved went to the middle of the channel, at 80%
+  to 100% density (runs/img/place_r26.png), where the markers now gather.
+  A whole pass therefore does not fit in six hours until the channel's
+  density comes down.
 - The platform's DRC deck finds no M6.W.2 marker on the floorplan of the
   grid with seven rows (run r25), against 890 on r21's layout. Sign-off's
   deck has not run on that grid.
@@ -234,3 +255,6 @@ clean checkouts of runs r22 and r23, on three cores beside other work
 | legalized copy, floorplan check | 2.8 min |
 | early sign-off run | 2 min |
 | total | about 32 to 38 min |
+
+A whole `.ci/run` of commit 652b87e (the rebalanced engine) on a clean
+clone, with an empty HOME and pinned to three cores, passed in 39 min.
