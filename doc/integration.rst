@@ -225,7 +225,9 @@ scan_out[7:1]  7     out   west (M4)    clk       490 / 5,000
 Both clocks come from the chip. They are asynchronous to each other, and
 every signal between the domains crosses through a synchronizer or the
 status handshake (the specification, section 9.2), so the chip can take
-them from unrelated sources. The clocks are given in the following table.
+them from unrelated sources. Either clock may stop while the other domain
+runs. While clk is stopped, a status read returns the last sample taken.
+The clocks are given in the following table.
 
 ========= ============================= =========== ============
 Clock     Pin                           func        shift

@@ -224,6 +224,9 @@ A tile-start command whose start is not below its end, or whose end lies
 beyond the frame's superblocks, sets the error bit COMMAND and every beat up
 to the next tile-start or frame-start command is dropped.
 
+A frame-start or tile-start command may come at any block boundary. The rest
+of the current tile is then given up without an error.
+
 Block, opcode 3:
 
 ============ ========== ==========================================================
@@ -274,12 +277,16 @@ feed the next value of coef_ready.
 
 Before the first coefficient beat of each 4x4 transform block, coef_ready
 is held low until the block can be reconstructed in time. The pixel stream
-then delivers that block's last beat within 16 cycles of the edge at which
-its first coefficient beat was accepted, provided that pix_ready is held
-high, the second coefficient beat is offered in the cycle after the first,
-and the inter stream is not empty when an inter beat is due. coef_ready is
-high for that second beat. The bound holds whatever the size of the
-transform blocks before, and with or without their coefficients.
+then delivers that block's last beat within 16 cycles of edge t, the edge at
+which its first coefficient beat was accepted, provided that pix_ready is
+high from edge t - 3 until the last pixel beat, the second coefficient beat
+is offered in the cycle after the first, and the block's own inter beats are
+at the head of the inter stream when due. coef_ready is high for that second
+beat. The bound holds whatever the size of the transform blocks before, and
+with or without their coefficients.
+
+The pixel beats of a transform block of 8x8 or larger can wait while the
+coefficient beats of a later transform block are still due.
 
 A chain of 4x4 intra blocks in which each block holds edge pixels of the
 next completes one block every 8 cycles, when the coefficient beats are
@@ -424,14 +431,19 @@ Address Name           Type  Reset        Contents
 0x0014  ID             ro    0x5650_3949  block identifier
 ======= ============== ===== ============ ========================================
 
+cfg_addr is decoded in all 16 bits, so every address not in the table is
+unused, the byte addresses inside a register (0x0001 to 0x0003, 0x0005 and
+so on) included.
+
 ENABLE and ERROR_CLEAR cross to clk as levels through two-stage
 synchronizers, so they act on clk three to four clk cycles after the write.
 While ERROR_CLEAR is 1 the error bits are held at zero.
 
 STATUS.BUSY, STATUS.ERROR, ERROR, FRAME_COUNT and BLOCK_COUNT are sampled in
 the clk domain and copied to cfg_clk by a four-phase handshake, so a read
-returns one consistent sample of all of them. A sample is at most about 40
-cfg_clk cycles old. Counters wrap at 2^32 and never decrease except at rst_n.
+returns one consistent sample of all of them. A sample is at most ten
+cfg_clk cycles old while clk runs. Counters wrap at 2^32 and never decrease
+except at rst_n.
 STATUS.CORE_RESET comes from rst_n through a synchronizer on cfg_clk.
 
 7.3 Error bits

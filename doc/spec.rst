@@ -1758,11 +1758,13 @@ that both input streams keep transferring while cfg_rst_n is low, and reads
 FRAME_COUNT at S4, which must be 0. The pixel stream stays bit-exact
 throughout.
 
-The bench takes two readings of the interface document. It is silent on
-beats dropped after a core reset up to the next frame start, and the bench
-expects them to set no error bit, so ERROR is 0 after the first three
-resets of test=reset_core and INTER_FRAME alone after the fourth. It gives a status word as at most about 40 cfg_clk cycles
-old (section 7.2), and the bench takes 40 as the bound.
+The interface document is silent on beats dropped after a core reset up to
+the next frame start, and the bench expects them to set no error bit, so
+ERROR is 0 after the first three resets of test=reset_core and INTER_FRAME
+alone after the fourth. The interface document gives a status sample as at
+most ten cfg_clk cycles old while clk runs (section 7.2). The bench checks
+the counters it reads under traffic against a window of 40 cfg_clk cycles
+(section 18.2), so it does not check the ten-cycle bound.
 
 18.5 Surviving mutants
 ----------------------
