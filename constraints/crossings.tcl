@@ -6,18 +6,18 @@
 # clk through two-flip-flop synchronizers. The clocks are asynchronous, so
 # only a bound of one core period is kept on the launch-to-first-stage wire,
 # and hold is not checked across.
-set_max_delay 943 -ignore_clock_latency -from [found clocks cfg_clk] -to [found clocks clk]
+set_max_delay 943 -ignore_clock_latency -from $config_launch -to [found clocks clk]
 # Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [found clocks cfg_clk] -to [found clocks clk]
+set_false_path -hold -from $config_launch -to [found clocks clk]
 
 # The status word crosses from clk to cfg_clk under a four-phase handshake.
 # It is loaded at the edge at which the acknowledge rises and then held, the
 # acknowledge reaches cfg_clk through a two-flip-flop synchronizer, and the
 # word is copied only after it. The bound keeps the word's skew and the
 # acknowledge's first stage within one core period.
-set_max_delay 943 -ignore_clock_latency -from [found clocks clk] -to [found clocks cfg_clk]
+set_max_delay 943 -ignore_clock_latency -from $core_launch -to [found clocks cfg_clk]
 # Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [found clocks clk] -to [found clocks cfg_clk]
+set_false_path -hold -from $core_launch -to [found clocks cfg_clk]
 
 # rst_n is asynchronous and enters the core reset synchronizer and the
 # CORE_RESET status synchronizer only, so it keeps a one-period bound. The

@@ -4,6 +4,6 @@
 
 # Read by placement. The flow builds one netlist for both modes. With
 # scan_en free, the resizing step repairs the scan enable tree, which
-# sign-off then times in shift mode with scan_en held at 1.
+# sign-off then times in shift mode.
 set ::scan_enable_free 1
 source constraints/func.sdc

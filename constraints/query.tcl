@@ -19,3 +19,11 @@ proc ::inputs {pattern} {
 proc ::outputs {pattern} {
     return [::found ports -filter "direction == output" $pattern]
 }
+
+proc ::registers {clock} {
+    set objects [all_registers -clock [::found clocks $clock]]
+    if {[llength $objects] == 0} {
+        error "SDC: all_registers -clock $clock matches nothing"
+    }
+    return $objects
+}

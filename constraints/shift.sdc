@@ -9,9 +9,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk     -period 10000 [found ports clk]
 create_clock -name cfg_clk -period 10000 [found ports cfg_clk]
 
-# Shift mode holds scan_en at 1, so every flip-flop takes SI and every
-# clock gate passes the clock.
-set_case_analysis 1 [found ports scan_en]
+# scan_en is left free. It is 1 while the chains shift and 0 for each
+# capture, so its edges into and out of capture are timed at the shift rate
+# to every SE pin and clock gate test enable, from its budget below.
 
 source constraints/margins.tcl
 source constraints/boundary.tcl
@@ -41,4 +41,11 @@ set_input_delay  {*}$core -min 0    [inputs [concat scan_en $scan_core_in]]
 set_output_delay {*}$core -max 5000 [outputs $scan_core_out]
 set_output_delay {*}$core -min 0    [outputs $scan_core_out]
 
+# The tester drives both clocks at one period and phase, so scan_en, timed on
+# clk, is timed into chain 0's SE pins on cfg_clk as an ordinary path. The
+# crossing bounds therefore start at the registers, since from the whole
+# clock they would hold scan_en to 943 ps with its budget of 5,000 ps
+# outside.
+set core_launch   [registers clk]
+set config_launch [registers cfg_clk]
 source constraints/crossings.tcl

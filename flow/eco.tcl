@@ -230,7 +230,9 @@ if {$step eq "repair"} {
         }
     }
 
-    # Sign-off times hold in shift mode too, where scan_en is 1.
+    # Sign-off times hold in shift mode too, where scan_en is free. A second
+    # read_sdc adds to the first, so the func case analysis is taken off.
+    unset_case_analysis [get_ports scan_en]
     read_sdc constraints/shift.sdc
     puts "eco.tcl: shift mode, worst hold slack [::worst_hold slow] ps at slow, [::worst_hold fast] ps at fast"
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -465,6 +467,7 @@ write_db $routed_odb
 ::extract $after_spef
 ::load_extracted $after_spef
 ::report_state "after repair and routing, func"
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/shift.sdc
 ::load_parasitics
 ::report_state "after repair and routing, shift"

@@ -30,9 +30,9 @@ sdc  = ["constraints/shift.sdc"]
 # Port budgets in the modes that the specification's limits leave open
 # ----------------------------------------------------------------------------
 
-# Scan ports are timed in func as well (R13 of the design review): chain 0 on
-# cfg_clk at 5 ns, chains 1 to 7 and scan_en on clk at the coefficient
-# stream's 490 ps.
+# The chains are timed in func as well (R13 of the design review): chain 0
+# on cfg_clk at 5 ns, chains 1 to 7 on clk at the coefficient stream's
+# 490 ps. scan_en is held at 0 in func and has no budget there.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -105,16 +105,18 @@ reason = "CTRL is the only writable register and holds bits 0 (ENABLE) and 1 (ER
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
+# Both modes: shift mode leaves scan_en free, and the search takes it as 0,
+# so the reset pins reach their synchronizers there as in func.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "core reset pin, asynchronous, feeds only the three-stage core reset synchronizer and the CORE_RESET status synchronizer on cfg_clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "configuration reset pin, asynchronous, feeds only the three-stage configuration reset synchronizer"
 
 [[crossing]]
