@@ -660,7 +660,8 @@ the correction, rows 2 and 3). The pair sum controls of stages 2, 5 and 8
 are decoded a stage ahead, into two copies for each product (bits 0 to 6
 with the rounding constant, bits 7 to 13), because they start the pair
 sums' adds. The stage registers carry the prefixes s0 to s11 in their
-names, which the per-stage slack table groups by.
+names, and the per-stage slack table below groups the engine's registers by
+the stage that each ends.
 
 Coefficient beats enter a two-row input buffer and a four-entry block queue,
 which holds a block from its first coefficient beat until its last residual
@@ -727,12 +728,44 @@ run r20 the engine's drain start drove the select of all 256 write-word
 bits 110 um from its register, and its buffer tree held every slew miss of
 the design.
 
-The stages are balanced when the worst setup slacks of s0 to s11 lie within
+The per-stage slack table groups every datapath register of the engine by
+the stage that it ends, as the following table gives. Registers named for
+a stage (s1\_, or l8\_ where synthesis named them after the stage's logic)
+end that stage. The staging, the output buffer and rs_data end more than
+one stage, and synthesis renames some network registers after a port
+(even16, out_tag) or leaves them anonymous, so each of these takes the stage
+after that of the register that starts its worst path. The engine's other
+registers (the planner and its copies, the block queue, the buffers' state
+and the transpose's drain, fill and SRAM port registers) are control, and
+a register that matches neither fails the table.
+
+============ ===================================== ===========================================
+Row          Registers                             Stage ended
+============ ===================================== ===========================================
+intake       ib_value, pl_beat                     coefficient beats held for the gathers
+s0 to s11    s0\_ to s11\_ and l2\_ to l11\_ of    stage of the name
+             both networks, and the engine's s0\_
+s3           u_transpose/quad_tile                 4x4 row results, stage 3 of the 4x4 path
+s9, s12      u_transpose/stg_value                 net8's stage 9 or net16's stage 12, by
+                                                   the worst path
+s3, s9, s12  fifo_value                            the 4x4 stage 3 of either network, net8's
+                                                   stage 9 or net16's stage 12, likewise
+s3, output   rs_data                               net8's 4x4 stage 3 (the bypass), or else
+                                                   the read of the output buffer
+write        u_transpose/ram_wdata                 write word from the staging
+read         u_transpose/rd_word                   read register after the SRAM
+column       u_transpose/rdx_value                 column buffer
+============ ===================================== ===========================================
+
+The stages are balanced when the worst setup slacks of every row lie within
 141 ps of each other, 15% of the period. ``make stage-slack-final`` times
-the routed database with extracted parasitics and writes the following
-table, here from run r21 on the RTL of commit 8840983. Each slack is the
-worst of the stage's register inputs over the SS and FF corners. The spread
-is open.
+the routed database with extracted parasitics and writes the table that
+follows, here from run r21 on the RTL of commit 8840983. That run grouped
+only the registers named s0\_ to s11\_. Its worst setup endpoint,
+u_xform/rs_data[4] at -58.8 ps, lies outside the table, so the spread of
+that layout over every stage is at least 416.2 ps. Each slack is the worst
+of the stage's register inputs over the SS and FF corners. The spread is
+open.
 
 .. include:: stage_slack.rst
 

@@ -9,10 +9,14 @@ import os
 import re
 import sys
 
-STAGES = 12
+# Rows in pipeline order, as scripts/xform_stage_slack.tcl prints them. All
+# but the last must be there.
+ROWS = ["intake"] + [f"s{stage}" for stage in range(13)] + ["write", "read", "column", "output"]
+REQUIRED = ROWS[:-1]
 
 HEADER = re.compile(r"stage\s+endpoints\s+slack \(ps\)\s+worst endpoint")
-ROW = re.compile(r"s(\d+)\s+(\d+)\s+(-?\d+\.\d)\s+(\S+)")
+ROW = re.compile(r"(\w+)\s+(\d+)\s+(-?\d+\.\d)\s+(\S+)")
+CONTROL = re.compile(r"(\d+) control registers of the engine, left out")
 TIED = re.compile(r"(\d+) stage registers with a tied D pin, left out")
 SPREAD = re.compile(r"spread (\d+\.\d) ps, target (\d+\.\d) ps")
 PARASITICS = re.compile(r"parasitics: (\S+)")
@@ -39,15 +43,18 @@ def parse(lines):
     number = headers[0] + 1
     while number < len(lines) and ROW.fullmatch(lines[number]):
         stage, endpoints, slack, endpoint = ROW.fullmatch(lines[number]).groups()
-        rows.append((int(stage), int(endpoints), float(slack), endpoint))
+        rows.append((stage, int(endpoints), float(slack), endpoint))
         number += 1
 
-    tied = TIED.fullmatch(lines[number]) if number < len(lines) else None
+    control = CONTROL.fullmatch(lines[number]) if number < len(lines) else None
+    if not control:
+        raise LogError(f"line {number + 1}: not a stage row or the control count: {lines[number:number + 1]}")
+    tied = TIED.fullmatch(lines[number + 1]) if number + 1 < len(lines) else None
     if not tied:
-        raise LogError(f"line {number + 1}: not a stage row or the tied count: {lines[number:number + 1]}")
-    spread = SPREAD.fullmatch(lines[number + 1]) if number + 1 < len(lines) else None
+        raise LogError(f"line {number + 2}: not the tied count: {lines[number + 1:number + 2]}")
+    spread = SPREAD.fullmatch(lines[number + 2]) if number + 2 < len(lines) else None
     if not spread:
-        raise LogError(f"line {number + 2}: not the spread line: {lines[number + 1:number + 2]}")
+        raise LogError(f"line {number + 3}: not the spread line: {lines[number + 2:number + 3]}")
 
     # Errors other than the missed spread mean the table is not the whole story
     for index, line in enumerate(lines):
@@ -55,21 +62,21 @@ def parse(lines):
             raise LogError(f"line {index + 1}: {line}")
 
     stages = [row[0] for row in rows]
-    if stages != list(range(STAGES)):
-        raise LogError(f"stages {stages}, expected s0 to s{STAGES - 1} in order")
+    if stages != [stage for stage in ROWS if stage in stages] or not set(REQUIRED) <= set(stages):
+        raise LogError(f"stages {stages}, expected {', '.join(REQUIRED)} in order, then perhaps output")
 
     slacks = [row[2] for row in rows]
     spread_ps = float(spread.group(1))
     if abs(max(slacks) - min(slacks) - spread_ps) > 0.15:
         raise LogError(f"spread {spread_ps} ps does not match the rows ({max(slacks) - min(slacks):.1f} ps)")
 
-    return rows, int(tied.group(1)), spread_ps, float(spread.group(2))
+    return rows, int(control.group(1)), int(tied.group(1)), spread_ps, float(spread.group(2))
 
 
 def table(rows):
     cells = [("Stage", "Endpoints", "Worst setup slack (ps)", "Worst endpoint")]
     for stage, endpoints, slack, endpoint in rows:
-        cells.append((f"s{stage}", f"{endpoints:,}", f"{slack:+.1f}", f"``{endpoint}``"))
+        cells.append((stage, f"{endpoints:,}", f"{slack:+.1f}", f"``{endpoint}``"))
     widths = [max(len(row[column]) for row in cells) for column in range(4)]
     rule = " ".join("=" * width for width in widths)
 
@@ -99,7 +106,7 @@ def main():
     try:
         with open(args.log) as log:
             lines = [line.rstrip() for line in log]
-        rows, tied, spread, target = parse(lines)
+        rows, control, tied, spread, target = parse(lines)
         sha = digest(args.database)
     except (OSError, LogError) as error:
         sys.exit(f"stage_slack_rst.py: {args.log}: {error}")
@@ -121,7 +128,7 @@ def main():
         "",
         f"The spread of the stages' worst slacks is {spread:.1f} ps against a target",
         f"of {target:.1f} ps. {tied:,} stage registers with a tied D pin have no setup",
-        "check and are left out.",
+        f"check and are left out, as are the engine's {control:,} control registers.",
     ]
     with open(args.out, "w") as out:
         out.write("\n".join(text) + "\n")

@@ -72,7 +72,7 @@ typical-only Liberty and are estimates.
 | 32x32 block | 256 cycles | 256 | dc61292 | met |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
 | Bench time | twelve runs under 40 s | 18.6 s of simulation on a quiet core, 24.7 s beside other runs | ab473e2 | met |
-| Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
+| Stage balance of the engine | spread <= 141 ps | 370.3 ps over s0 to s11 routed after repair, and at least 416.2 ps over every stage, since rs_data[4] (-58.8 ps) lies outside s0 to s11 (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
 | SLVT share | <= 35% of cells | 25.7% of 167,889 cells, final database | r21 | met |
 | Outline | L, notch 40% x 50% in the north-east, nothing in it, box at most 66,400 um2 | 236.4 x 280.8 um box (66,384 um2), L of 51,997 um2, notch empty (floorplan check, 20 items, on the routed database) | r21 | met |
@@ -134,8 +134,8 @@ Open, each listed in signoff/pending:
   word for all 256 bits, 110 um away. The revised RTL gives the transpose
   its own tile-select registers, one per 64-bit tile row; it is not yet
   routed.
-- The stage-balance target (370.3 ps routed in r21, against 141 ps) is
-  open. The first attempt at it (commit a9e5a3e, run r27) moved the
+- The stage-balance target (at least 416.2 ps routed in r21 over every
+  stage, 370.3 ps over s0 to s11, against 141 ps) is open. The first attempt at it (commit a9e5a3e, run r27) moved the
   4-point ADST's sum out of stage 1, decoded the pair-sum controls a stage
   ahead and moved two compressor levels from stages 5, 8 and 11 into 4, 7
   and 10. At placement before repair the spread fell from 761.7 to 393.4
