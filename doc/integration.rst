@@ -209,12 +209,18 @@ the shift budget. The chains are described in section 7.
 ============== ===== ===== ============ ========= =======================
 Port           Width Dir   Edge (layer) Clock     Budget func/shift (ps)
 ============== ===== ===== ============ ========= =======================
-scan_en        1     in    west (M4)    clk       490 / 5,000
+scan_en        1     in    west (M4)    clk       held at 0 / 5,000
 scan_in[0]     1     in    west (M4)    cfg_clk   5,000 / 5,000
 scan_in[7:1]   7     in    west (M4)    clk       490 / 5,000
 scan_out[0]    1     out   west (M4)    cfg_clk   5,000 / 5,000
 scan_out[7:1]  7     out   west (M4)    clk       490 / 5,000
 ============== ===== ===== ============ ========= =======================
+
+scan_en has no functional budget, since it must be held at 0 whenever the
+block runs. In shift mode it is 1 while the chains shift and 0 for each
+capture, and both edges are timed at 10 ns to every SE pin and clock gate
+test enable, chain 0's registers on cfg_clk included. This assumes that the
+tester drives both clocks at one period and phase (section 10).
 
 4. Clocks and resets
 ====================
@@ -381,17 +387,19 @@ Chain  Clock      scan_in       scan_out       Flip-flops
 1 to 7 clk        scan_in[i]    scan_out[i]    3,443 or 3,444
 ====== ========== ============= ============== ================
 
-scan_en at 1 selects shift at every flip-flop and opens every clock gate.
-The tester shifts chain 0 on cfg_clk and chains 1 to 7 on clk, and the
-shift mode is timed with both clocks at 10 ns. SDFH has only an inverting
+scan_en at 1 selects shift at every flip-flop and opens every clock gate,
+and scan_en at 0 captures. The tester shifts chain 0 on cfg_clk and chains
+1 to 7 on clk. The shift mode is timed with both clocks at 10 ns and
+scan_en free, so it covers shift, capture and the scan_en edges between
+them. SDFH has only an inverting
 output, so every stage inverts the shifted value. The patterns must
 therefore follow the chain order of the final database, which the flow
 writes to ``scan_chains_reordered.txt`` among the reports of the run. The
 shift simulation of the final netlist passes on all eight chains with no
 wrong or unknown bit (run r20), and passes again in run r21.
 
-In the functional mode scan_en must be held at 0. Only shift is
-constrained, and no capture mode is defined.
+In the functional mode scan_en must be held at 0. Capture is timed only at
+the shift rate, and no at-speed capture is constrained.
 
 8. SRAM macros
 ==============
@@ -460,15 +468,17 @@ clk                         943 ps clock at the clk pin, with its jitter
                             inside the 28 ps of setup and 8 ps of hold
                             uncertainty of section 5.2
 cfg_clk                     10 ns clock at the cfg_clk pin, asynchronous to clk
-Shift clocks                both clocks at 10 ns or slower while scan_en
-                            is 1
+Test clocks                 both clocks at one period of 10 ns or slower,
+                            and at one phase, throughout scan test
 Neighbour clocking          registers on the far side of every port clocked
                             at the block's mean arrival (section 5.1)
 Resets                      rst_n and cfg_rst_n low at power-up, with both
                             clocks running until edge R4 of each domain
 Stream neighbours           reset with the block, or restarted at a frame
                             boundary after a core reset alone (section 4.2)
-scan_en                     held at 0 in the functional mode
+scan_en                     held at 0 in the functional mode, and in scan
+                            test changed only in the 5,000 ps after a
+                            rising edge of the clocks (section 3.7)
 Drivers                     every input driven as by BUFx2_ASAP7_75t_R or
                             stronger, clocks and resets included
 Loads                       at most 4 fF on every output

@@ -1379,16 +1379,25 @@ run when it matches nothing. The modes are given in the following table.
 Mode  clk        cfg_clk        scan_en
 ===== ========== ============== ==================================
 func  943 ps     10,000 ps      0, by case analysis
-shift 10,000 ps  10,000 ps      1, by case analysis
+shift 10,000 ps  10,000 ps      free, timed on clk
 ===== ========== ============== ==================================
 
+The shift mode covers shift and capture at the tester's rate. scan_en is 1
+while the chains shift and 0 for each capture, and its edges are timed to
+every SE pin and clock gate test enable. Both tester clocks run at one
+period and phase, so scan_en, timed on clk, also reaches chain 0's
+registers on cfg_clk as an ordinary path. The crossing bounds of that mode
+start at the registers for this reason, while those of func start at the
+whole clock.
+
 The flow builds one netlist for both modes. It places with
-``constraints/flow.sdc``, which is the func file with scan_en left free, so
-that the resizing step repairs the enable's tree. After the clock tree it
-repairs with the func file, where scan_en is 0, so that hold repair leaves
-the SE pins alone. The SI pins' hold checks do not depend on SE, so the
-shift paths between chain stages are repaired in the same pass. Sign-off
-times each mode with its own file.
+``constraints/flow.sdc``, which is the func file with scan_en left free at
+an input delay of 490 ps, so that the resizing step repairs the enable's
+tree at the functional period. After the clock tree it repairs with the func
+file, where scan_en is 0, so that hold repair leaves the SE pins alone,
+although sign-off times their hold in shift mode. The SI pins' hold checks
+do not depend on SE, so the shift paths between chain stages are repaired
+in the same pass. Sign-off times each mode with its own file.
 
 Both modes carry 28 ps of setup and 8 ps of hold uncertainty, and 5%
 early and late derates on cell and net delays. The SRAM Liberty is a typical
@@ -1413,18 +1422,25 @@ inter_*                                                  clk     360            
 pix_*                                                    clk     425             425
 cfg_req, cfg_we, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata cfg_clk 5,000           5,000
 scan_in[0], scan_out[0]                                  cfg_clk 5,000           5,000
-scan_en, scan_in[7:1], scan_out[7:1]                     clk     490             5,000
+scan_in[7:1], scan_out[7:1]                              clk     490             5,000
+scan_en                                                  clk     held at 0       5,000
 rst_n                                                    clk     0, bound of 943 0, bound of 943
 cfg_rst_n                                                cfg_clk 0, bound of 943 0, bound of 943
 ======================================================== ======= =============== ===============
 
-The scan ports are also timed in func, where scan_en is 0 and scan_in only
-reaches an SI pin that is not captured, so that no endpoint is left
-unconstrained. Chains 1 to 7 take the budget of the coefficient stream on
-the same edge, and chain 0 its shift budget on cfg_clk. The stream and
-control ports keep their functional budgets in shift. The resets take an
-input delay of 0 only to name their clock, and their bound replaces the
-period check.
+scan_en has no functional budget, since it is held at 0 in func. In shift
+it is timed from its budget on clk to every SE pin and clock gate test
+enable, the SE pins of chain 0's registers on cfg_clk included, so that no
+endpoint is left unconstrained in either mode. On the placed database of
+commit 604c29b, before the clock tree and with ideal clocks, the worst of
+its 23,674 endpoints had +4,282.6 ps of setup slack at SS and +95.9 ps of
+hold slack at FF. It has not yet been timed on a routed layout, where the
+clock tree's skew enters its hold. The chains are also timed in func, where
+scan_in only reaches an SI pin that is not captured. Chains 1 to 7 take the
+budget of the coefficient stream on the same edge, and chain 0 its shift
+budget on cfg_clk. The stream and control ports keep their functional
+budgets in shift. The resets take an input delay of 0 only to name their
+clock, and their bound replaces the period check.
 
 15.2 Exceptions
 ---------------
@@ -1433,11 +1449,12 @@ Every exception carries its reason in a comment beside it. There is no
 false path without -hold, no multicycle path, no minimum delay, no disabled
 arc and no clock group. The flow adds no exception of its own: it places
 with scan_en free and holds the clock trees dont-touch in its repairs, and
-neither reaches sign-off, which reads the two mode files alone. Sign-off
-counted 10 exceptions covering 304 endpoints in run r21. They are given in
-the following table, for both modes unless one is named. The last column
-gives the check behind each exception whose paths lie inside one clock, and
-the structure check behind each crossing.
+neither reaches sign-off, which reads the two mode files alone. An early
+sign-off run on the placed database of commit 604c29b counted nine
+exceptions covering 306 endpoints. They are given in the following table,
+for both modes unless one is named. The last column gives the check behind
+each exception whose paths lie inside one clock, and the structure check
+behind each crossing.
 
 ======================================= ========================== ============================== ========================================
 Exception                               Paths                      Reason                         Support
@@ -1447,21 +1464,16 @@ set_case_analysis 0 (func)              scan_en to every SE pin    Functional op
                                         enable, on clk             document, section 1).          With scan_en driven to 1, all 16 runs
                                                                                                   failed on it. equiv and rtl compare
                                                                                                   with scan_en at 0.
-set_case_analysis 1 (shift)             The same pins, on clk and  Shift mode: every flip-flop    Scan shift simulation of the final
-                                        cfg_clk                    takes SI and every clock gate  netlist (``make scan-sim``): all eight
-                                                                   passes the clock.              chains shift with random functional
-                                                                                                  inputs and either reset held, SCAN PASS
-                                                                                                  in run r21.
-set_max_delay 943 -ignore_clock_latency cfg_clk to clk             CTRL.ENABLE, CTRL.ERROR_CLEAR  Between clocks. Crossings check,
-                                                                   and the status request enter   synchroniser scheme, 3 crossings (r21).
+set_max_delay 943 -ignore_clock_latency cfg_clk to clk, from the   CTRL.ENABLE, CTRL.ERROR_CLEAR  Between clocks. Crossings check,
+                                        registers alone in shift   and the status request enter   synchroniser scheme, 3 crossings (r21).
                                                                    two-flip-flop synchronizers.
-set_false_path -hold                    cfg_clk to clk             Asynchronous clocks.           As above.
-set_max_delay 943 -ignore_clock_latency clk to cfg_clk             The status word is held from   Between clocks. Crossings check,
-                                                                   the rise of the acknowledge,   qualified scheme for the word (68
+set_false_path -hold                    cfg_clk to clk, likewise   Asynchronous clocks.           As above.
+set_max_delay 943 -ignore_clock_latency clk to cfg_clk, from the   The status word is held from   Between clocks. Crossings check,
+                                        registers alone in shift   the rise of the acknowledge,   qualified scheme for the word (68
                                                                    which enters a two-flip-flop   crossings) and synchroniser scheme for
                                                                    synchronizer, and is copied    the acknowledge (r21).
                                                                    after it.
-set_false_path -hold                    clk to cfg_clk             Asynchronous clocks.           As above.
+set_false_path -hold                    clk to cfg_clk, likewise   Asynchronous clocks.           As above.
 set_max_delay 943 -ignore_clock_latency rst_n to u_rst_core (clk)  Asynchronous reset into its    Crossings check, reset scheme: rst_n
                                         and                        synchronizers.                 reaches the first stage of these two
                                         u_cfg/u_sync_core_reset                                   synchronizers and nothing else, 2
