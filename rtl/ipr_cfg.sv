@@ -18,7 +18,6 @@ module ipr_cfg (
   input  logic [68:0] status,
 
   input  logic        clk,
-  input  logic        rst,
   output logic        ctrl_enable,
   output logic        ctrl_error_clear
 );
@@ -100,35 +99,28 @@ module ipr_cfg (
   // Crossings
   // --------------------------------------------------------------------------
 
+  // Each synchronizer and the CORE_RESET register follow the other side's
+  // level through a reset of their own side, so they take no reset.
   logic core_reset_sync;
 
   ipr_sync u_sync_core_reset (
     .clk (cfg_clk),
-    .rst (cfg_rst),
     .d   (~rst_n),
     .q   (core_reset_sync)
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      core_reset <= 1'b0;
-    end else begin
-      core_reset <= core_reset_sync;
-    end
+    core_reset <= core_reset_sync;
   end
 
-  ipr_sync #(
-    .RESET_VALUE (64'd1)
-  ) u_sync_enable (
+  ipr_sync u_sync_enable (
     .clk (clk),
-    .rst (rst),
     .d   (enable),
     .q   (ctrl_enable)
   );
 
   ipr_sync u_sync_error_clear (
     .clk (clk),
-    .rst (rst),
     .d   (error_clear),
     .q   (ctrl_error_clear)
   );

@@ -30,7 +30,6 @@ module ipr_status_xfer (
 
   ipr_sync u_sync_req (
     .clk (clk),
-    .rst (rst),
     .d   (req),
     .q   (req_core)
   );
@@ -71,7 +70,6 @@ module ipr_status_xfer (
 
   ipr_sync u_sync_ack (
     .clk (cfg_clk),
-    .rst (cfg_rst),
     .d   (ack),
     .q   (ack_cfg)
   );

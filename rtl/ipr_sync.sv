@@ -2,12 +2,12 @@
 // ipr_sync.sv : two-flip-flop level synchronizer
 // ============================================================================
 
+// No reset: the level comes from the other domain, whose own reset sets it,
+// so a reset of this side must not replace it with a value of its own.
 module ipr_sync #(
-  parameter int          WIDTH      = 1,
-  parameter logic [63:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -16,13 +16,8 @@ module ipr_sync #(
   logic [WIDTH-1:0] sync_out;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sync_meta <= RESET_VALUE[WIDTH-1:0];
-      sync_out  <= RESET_VALUE[WIDTH-1:0];
-    end else begin
-      sync_meta <= d;
-      sync_out  <= sync_meta;
-    end
+    sync_meta <= d;
+    sync_out  <= sync_meta;
   end
 
   assign q = sync_out;

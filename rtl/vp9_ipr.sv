@@ -256,7 +256,6 @@ module vp9_ipr #(
     .core_reset       (core_reset_cfg),
     .status           (status_cfg),
     .clk              (clk),
-    .rst              (rst),
     .ctrl_enable      (ctrl_enable),
     .ctrl_error_clear (ctrl_error_clear)
   );
