@@ -28,6 +28,7 @@ module ipr_coef_buf (
   input  logic         drop_silent,
   input  logic         frame_lossless,
   input  logic         rc_beat,
+  input  logic         rc_hold,
 
   output logic         xf_valid,
   input  logic         xf_ready,
@@ -141,9 +142,10 @@ module ipr_coef_buf (
   // zero beat standing in for it leaves the head), and a block without
   // coefficients when its token is issued. The countdown gives the cycles
   // until every counted block has left the adder, from the pipeline's fixed
-  // latencies. The outstanding count gives their beats that the adder has
-  // not passed yet, which covers any slower progress. The estimate is the
-  // larger of the two.
+  // latencies, and stands still in every cycle in which the adder holds a
+  // beat for room at its output or for an inter beat. The outstanding count
+  // gives their beats that the adder has not passed yet. The estimate is
+  // the larger of the two.
   localparam int          WIDTH       = 12;
 
   // Event to first beat at the adder with nothing ahead: engine for a 4x4
@@ -161,7 +163,9 @@ module ipr_coef_buf (
   logic             block_inter;
   logic             ready_prev;
   logic             beat_seen;
+  logic             hold_seen;
   logic [WIDTH-1:0] countdown;
+  logic [WIDTH-1:0] countdown_held;
   logic [WIDTH-1:0] outstanding;
   logic             late_valid;
   logic             late_skip;
@@ -245,7 +249,9 @@ module ipr_coef_buf (
   // Countdown and outstanding beats. A counted block leaves its last beat
   // at the adder start + beats cycles after its event, or loop + beats after
   // the blocks before it have left, whichever is later; one cycle of that
-  // has passed when the event is taken in.
+  // has passed when the event is taken in. A hold of the adder reaches the
+  // countdown one edge late, so it is added back wherever the countdown is
+  // read.
   logic [8:0]        event_beats;
   logic [8:0]        event_start;
   logic [8:0]        event_loop;
@@ -266,16 +272,18 @@ module ipr_coef_buf (
   assign loop_last    = event_loop + event_beats - 9'd1;
   assign start_excess = signed'({1'b0, event_start}) - signed'({1'b0, event_loop});
 
+  assign countdown_held = countdown + WIDTH'(hold_seen);
+
   // The sums and comparisons run side by side, so the choice comes last
-  assign countdown_ahead    = (countdown > outstanding);
-  assign behind_countdown   = countdown + WIDTH'(loop_last);
+  assign countdown_ahead    = (countdown_held > outstanding);
+  assign behind_countdown   = countdown_held + WIDTH'(loop_last);
   assign behind_outstanding = outstanding + WIDTH'(loop_last);
   assign behind_later       = (start_excess < 10'sd0)
-                            | (countdown > WIDTH'(start_excess)) | (outstanding > WIDTH'(start_excess));
+                            | (countdown_held > WIDTH'(start_excess)) | (outstanding > WIDTH'(start_excess));
 
   always_comb begin
     if (!event_any) begin
-      countdown_next = (countdown != '0) ? countdown - 1'b1 : '0;
+      countdown_next = (countdown_held != '0) ? countdown_held - 1'b1 : '0;
     end else if (!behind_later) begin
       countdown_next = WIDTH'(start_last);
     end else if (countdown_ahead) begin
@@ -291,11 +299,13 @@ module ipr_coef_buf (
     if (rst) begin
       ready_prev  <= 1'b0;
       beat_seen   <= 1'b0;
+      hold_seen   <= 1'b0;
       countdown   <= '0;
       outstanding <= '0;
     end else begin
       ready_prev  <= ready_q;
       beat_seen   <= rc_beat;
+      hold_seen   <= rc_hold;
       countdown   <= countdown_next;
       outstanding <= event_any ? outstanding_left + WIDTH'(event_beats) : outstanding_left;
     end
@@ -309,10 +319,11 @@ module ipr_coef_buf (
 
   // A 4x4 first beat accepted at edge t needs estimate(t) + loop <= 11, so
   // that column 0 reaches the adder by t + 11 and the last pixel leaves by
-  // t + 16. The choice made now is for the edge after next, so the estimate
-  // now may be 11 for an inter block and 9 for an intra block. No choice is
-  // made while an event is being counted, so a 4x4 first beat waits at least
-  // two cycles behind the last beat of a block with coefficients.
+  // t + 16. The choice made now is for the edge after next, and the adder
+  // may still be held in both cycles up to t, so the estimate now may be 9
+  // for an inter block and 7 for an intra block. No choice is made while an
+  // event is being counted, so a 4x4 first beat waits at least two cycles
+  // behind the last beat of a block with coefficients.
   //
   // The engine does not pass a larger block's residuals to the adder at one
   // beat a cycle, so its outstanding beats say nothing of the time left. A
@@ -320,8 +331,8 @@ module ipr_coef_buf (
   // the adder.
   logic large_pending;
   logic drained;
+  logic low_7;
   logic low_9;
-  logic low_11;
   logic admit_wait;
 
   always_ff @(posedge clk) begin
@@ -335,9 +346,9 @@ module ipr_coef_buf (
   end
 
   assign drained    = ~large_pending | (outstanding == '0);
-  assign low_9      = (countdown <= WIDTH'(9)) & (outstanding <= WIDTH'(9)) & drained;
-  assign low_11     = (countdown <= WIDTH'(11)) & (outstanding <= WIDTH'(11)) & drained;
-  assign admit_wait = ~event_any & (block_inter ? low_11 : low_9);
+  assign low_7      = (countdown_held <= WIDTH'(7)) & (outstanding <= WIDTH'(7)) & drained;
+  assign low_9      = (countdown_held <= WIDTH'(9)) & (outstanding <= WIDTH'(9)) & drained;
+  assign admit_wait = ~event_any & (block_inter ? low_9 : low_7);
 
   // --------------------------------------------------------------------------
   // Admission for the next beat

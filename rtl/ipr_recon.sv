@@ -69,6 +69,7 @@ module ipr_recon (
   output logic         ao_last,
 
   output logic         rc_beat,
+  output logic         rc_hold,
   output logic         busy
 );
 
@@ -205,6 +206,11 @@ module ipr_recon (
   assign pred_push  = pred_valid & pred_ready;
   assign pred_pop   = fire & ~job_head.inter;
   assign rc_beat    = fire;
+
+  // A beat that waits only for room in the output register or for its
+  // inter beat delays every later block by that cycle. The 4x4 admission
+  // counts these cycles.
+  assign rc_hold = job_valid & residual_ok & base_ok & (job_head.inter | (pred_count != 2'd0)) & ~fire;
 
   // The queue head keeps the last block's frame while the queue is empty
   assign ib_frame = job_head.frame;

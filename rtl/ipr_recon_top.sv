@@ -44,6 +44,7 @@ module ipr_recon_top (
   output logic         pix_last,
 
   output logic         rc_beat,
+  output logic         rc_hold,
   output logic         rc_block,
   output logic         rc_busy
 );
@@ -204,6 +205,7 @@ module ipr_recon_top (
     .ao_right      (ao_right),
     .ao_last       (ao_last),
     .rc_beat       (rc_beat),
+    .rc_hold       (rc_hold),
     .busy          (recon_busy)
   );
 

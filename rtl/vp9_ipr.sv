@@ -88,6 +88,7 @@ module vp9_ipr #(
   logic [3:0]   ib_frame;
 
   logic         rc_beat;
+  logic         rc_hold;
   logic         rc_block;
   logic         rc_busy;
 
@@ -163,6 +164,7 @@ module vp9_ipr #(
     .drop_silent    (drop_silent),
     .frame_lossless (frame_lossless),
     .rc_beat        (rc_beat),
+    .rc_hold        (rc_hold),
     .xf_valid       (xf_valid),
     .xf_ready       (xf_ready),
     .xf_data        (xf_data),
@@ -336,6 +338,7 @@ module vp9_ipr #(
     .pix_plane     (pix_plane),
     .pix_last      (pix_last),
     .rc_beat       (rc_beat),
+    .rc_hold       (rc_hold),
     .rc_block      (rc_block),
     .rc_busy       (rc_busy)
   );

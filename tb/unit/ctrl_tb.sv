@@ -876,8 +876,8 @@ module ctrl_tb;
     if (dut.u_coef_buf.countdown > countdown_max) countdown_max = dut.u_coef_buf.countdown;
     if (dut.u_coef_buf.outstanding > outstanding_max) outstanding_max = dut.u_coef_buf.outstanding;
     if (strict_timing) begin
-      estimate = (dut.u_coef_buf.countdown > dut.u_coef_buf.outstanding)
-               ? dut.u_coef_buf.countdown : dut.u_coef_buf.outstanding;
+      estimate = (dut.u_coef_buf.countdown_held > dut.u_coef_buf.outstanding)
+               ? dut.u_coef_buf.countdown_held : dut.u_coef_buf.outstanding;
       estimate_q.push_back({32'(edge_count - 1), 32'(estimate), 32'(counted)});
     end
     if (dut.u_coef_buf.event_any) begin

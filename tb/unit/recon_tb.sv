@@ -117,6 +117,7 @@ module recon_tb;
     .pix_plane     (pix_plane),
     .pix_last      (pix_last),
     .rc_beat       (rc_beat),
+    .rc_hold       (),
     .rc_block      (rc_block),
     .rc_busy       (rc_busy)
   );
