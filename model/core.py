@@ -65,26 +65,65 @@ def _new_planes(geometry):
 
 
 class InterSource:
-    """Inter beats with the frame alignment of the interface document."""
+    """Inter beats with the frame alignment of the interface document.
+
+    The beats after a first beat belong to its frame, and are dropped once
+    the adder has left that frame or when the first beat itself was not
+    taken. The numbers of the frames that the adder steps over are closed,
+    and a first beat of a closed frame 1 to 8 frames behind the adder is
+    dropped without being asked for. A first beat that leaves the head, or
+    a frame of that number reaching the adder, opens the number again."""
 
     def __init__(self, beats):
         self.beats = beats
         self.position = 0
-        self.frame = None
+        self.adder = None
+        self.tag = None
+        self.tag_live = False
+        self.closed = set()
+
+    def frame_start(self, number):
+        """Every frame-start command, taken or rejected."""
+        if self.adder is None:
+            self.adder = (number - 1) % 16
+
+    def step(self, number):
+        """A transform block of frame number reaches the adder."""
+        if number != self.adder:
+            skipped = (number - self.adder - 1) % 16
+            self.closed.update((self.adder + 1 + k) % 16 for k in range(skipped))
+            self.closed.discard(number)
+            self.tag_live = False
+            self.adder = number
+        self._drop_gone()
+
+    def _drop_gone(self):
+        while self.position < len(self.beats):
+            first, frame, _ = self.beats[self.position]
+            if first and frame in self.closed and 1 <= (self.adder - frame) % 16 <= 8:
+                self.tag = frame
+                self.tag_live = False
+                self.closed.discard(frame)
+            elif first or self.tag_live:
+                return
+            self.position += 1
 
     def take(self, number):
         """The next beat of frame number, or None if a later frame's is at the head."""
+        self._drop_gone()
         while self.position < len(self.beats):
             first, frame, data = self.beats[self.position]
-            if first:
-                self.frame = frame
-            distance = None if self.frame is None else (number - self.frame) % 16
-            if distance == 0:
-                self.position += 1
-                return data
-            if distance is not None and distance > 8:
+            distance = (number - (frame if first else self.tag)) % 16
+            if distance > 8:
                 return None
+            if first:
+                self.tag = frame
+                self.tag_live = distance == 0
+                self.closed.discard(frame)
             self.position += 1
+            if distance == 0:
+                return data
+            self._drop_gone()
         raise StreamError(f"inter stream ran out in frame {number}")
 
 
@@ -154,6 +193,7 @@ class Core:
     def frame_start(self, index, data):
         width = (data >> 4) & 0xFFFF
         height = (data >> 20) & 0xFFFF
+        self.inter.frame_start((data >> 36) & 0xF)
         self.frame_pixels[index] = len(self.pixels)
         self.frame_key = index
         self.walk = None
@@ -231,6 +271,7 @@ class Core:
             self.reconstruct(pending.fields, block, coefs)
 
     def reconstruct(self, fields, block, coefs):
+        self.inter.step(self.frame.number)
         if fields.inter:
             prediction = self.inter_prediction(block)
         else:

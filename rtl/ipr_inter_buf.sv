@@ -20,6 +20,10 @@ module ipr_inter_buf (
   output logic [31:0] ib_data,
   output logic        ib_fill,
   input  logic [3:0]  ib_frame,
+  input  logic        ib_frame_valid,
+
+  input  logic        frame_start,
+  input  logic [3:0]  frame_number,
 
   output logic        err_inter_frame
 );
@@ -56,15 +60,37 @@ module ipr_inter_buf (
   // Frame alignment
   // --------------------------------------------------------------------------
 
-  // A beat of an earlier frame is dropped only while the adder asks for a
-  // beat, so that a stale ib_frame never discards beats of a coming frame.
-  logic       aligned;
-  logic [3:0] frame_tag;
-  logic       known;
-  logic       current;
-  logic       stale;
-  logic       take;
-  logic       drop;
+  // The frames that the adder steps over were never decoded, and their
+  // numbers are closed. A first beat of a closed frame 1 to 8 frames behind
+  // the adder is dropped at once, with the rest of its frame, instead of
+  // when the adder asks.
+  logic        anchored;
+  logic [3:0]  frame_tag;
+  logic        tag_live;
+  logic [15:0] closed;
+  logic [15:0] skipped;
+  logic [3:0]  adder_frame;
+  logic        step;
+  logic [3:0]  step_size;
+
+  assign step      = anchored & ib_frame_valid & (ib_frame != adder_frame);
+  assign step_size = ib_frame - adder_frame;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      skipped[k] = 4'(k) - adder_frame - 4'd1 < step_size - 4'd1;
+    end
+  end
+
+  // Any other beat of an earlier frame is dropped only while the adder asks
+  // for a beat, so that a stale ib_frame never discards beats of a coming
+  // frame.
+  logic known;
+  logic current;
+  logic stale;
+  logic gone;
+  logic take;
+  logic drop;
 
   // Frame classes: current, stale (1 to 8 behind) and later (9 to 15). One
   // less than the distance is below 8 exactly for a stale beat, so its top
@@ -80,8 +106,10 @@ module ipr_inter_buf (
   // Each entry and the frame tag are compared with ib_frame on their own,
   // and the head's valid picks the result last. s_valid drives the 32 data
   // selects, so the pick uses its own copy of the register to keep that
-  // fanout off the adder's firing path.
+  // fanout off the adder's firing path. A beat after the first belongs to
+  // the tag's frame, and is known only while that frame is the adder's.
   logic       s_pick;
+  logic       tag_known;
   logic [2:0] tag_class;
   logic [2:0] s_class;
   logic [2:0] p_class;
@@ -90,17 +118,23 @@ module ipr_inter_buf (
   logic [2:0] head_class;
   logic       s_known;
   logic       p_known;
+  logic       s_gone;
+  logic       p_gone;
 
+  assign tag_known    = tag_live & ~step;
   assign tag_class    = frame_class(ib_frame, frame_tag);
   assign s_class      = frame_class(ib_frame, s_frame);
   assign p_class      = frame_class(ib_frame, p_frame);
   assign s_head_class = s_first ? s_class : tag_class;
   assign p_head_class = p_first ? p_class : tag_class;
-  assign s_known      = aligned | s_first;
-  assign p_known      = p_valid & (aligned | p_first);
+  assign s_known      = s_first | tag_known;
+  assign p_known      = p_valid & (p_first | tag_known);
+  assign s_gone       = s_first & closed[s_frame];
+  assign p_gone       = p_first & closed[p_frame];
 
   assign head_class = s_pick ? s_head_class : p_head_class;
   assign known      = s_pick ? s_known : p_known;
+  assign gone       = s_pick ? s_gone : p_gone;
   assign current    = head_class[2];
   assign stale      = head_class[1];
 
@@ -123,20 +157,57 @@ module ipr_inter_buf (
   assign err_inter_frame = ib_fill & ib_ready;
 
   assign take = known & current & ib_ready;
-  assign drop = head_valid & ((~aligned & ~head_first) | (stale & ib_ready));
+  assign drop = head_valid & (~known | (stale & (ib_ready | gone)));
   assign pop  = take | drop;
+
+  // The first frame-start command after rst_n anchors the adder's frame at
+  // the frame before it, so that the adder's first frame steps over every
+  // frame rejected ahead of it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      anchored <= 1'b0;
+    end else if (frame_start) begin
+      anchored <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start && !anchored) begin
+      adder_frame <= frame_number - 4'd1;
+    end else if (ib_frame_valid) begin
+      adder_frame <= ib_frame;
+    end
+  end
+
+  // A first beat that leaves the head uses up its number's closure, so the
+  // next frame of that number, 16 frames on, keeps its beats.
+  logic [15:0] closed_stepped;
+  logic [15:0] closed_used;
+
+  assign closed_stepped = step ? (closed | skipped) & ~(16'd1 << ib_frame) : closed;
+  assign closed_used    = (pop && head_first) ? 16'd1 << head_frame : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aligned <= 1'b0;
-    end else if (pop && head_first) begin
-      aligned <= 1'b1;
+      closed <= '0;
+    end else begin
+      closed <= closed_stepped & ~closed_used;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop && head_first) begin
       frame_tag <= head_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_live <= 1'b0;
+    end else if (pop && head_first) begin
+      tag_live <= take;
+    end else if (step) begin
+      tag_live <= 1'b0;
     end
   end
 

@@ -34,6 +34,7 @@ module ipr_recon (
   input  logic [31:0]  ib_data,
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
+  output logic         ib_frame_valid,
 
   // Above-line reads of the predictor
   input  logic         read_req,
@@ -213,7 +214,8 @@ module ipr_recon (
   assign rc_hold = job_valid & residual_ok & base_ok & (job_head.inter | (pred_count != 2'd0)) & ~fire;
 
   // The queue head keeps the last block's frame while the queue is empty
-  assign ib_frame = job_head.frame;
+  assign ib_frame       = job_head.frame;
+  assign ib_frame_valid = job_valid;
 
   // Adder input queue for predicted beats. Two entries let the predictor
   // see a registered ready and still deliver a beat every cycle.

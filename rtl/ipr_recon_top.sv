@@ -34,6 +34,7 @@ module ipr_recon_top (
   input  logic [31:0]  ib_data,
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
+  output logic         ib_frame_valid,
 
   output logic         pix_valid,
   input  logic         pix_ready,
@@ -179,6 +180,7 @@ module ipr_recon_top (
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
+    .ib_frame_valid (ib_frame_valid),
     .read_req      (read_req),
     .read_chroma   (read_chroma),
     .read_addr     (read_addr),

@@ -36,6 +36,9 @@ module ipr_seq (
   output logic        tk_have_right,
   output logic [3:0]  tk_frame,
 
+  output logic        frame_cmd,
+  output logic [3:0]  frame_cmd_number,
+
   input  logic        err_beat_count,
   input  logic        err_inter_frame,
   input  logic        error_clear,
@@ -237,6 +240,21 @@ module ipr_seq (
   end
 
   assign frame_started = take_frame;
+
+  // Frame-start commands for the inter buffer, rejected ones included
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_cmd <= 1'b0;
+    end else begin
+      frame_cmd <= accept & is_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && is_frame) begin
+      frame_cmd_number <= cmd_data[39:36];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -86,6 +86,9 @@ module vp9_ipr #(
   logic [31:0]  ib_data;
   logic         ib_fill;
   logic [3:0]   ib_frame;
+  logic         ib_frame_valid;
+  logic         frame_cmd;
+  logic [3:0]   frame_cmd_number;
 
   logic         rc_beat;
   logic         rc_hold;
@@ -208,6 +211,8 @@ module vp9_ipr #(
     .tk_have_left   (tk_have_left),
     .tk_have_right  (tk_have_right),
     .tk_frame       (tk_frame),
+    .frame_cmd      (frame_cmd),
+    .frame_cmd_number (frame_cmd_number),
     .err_beat_count (err_beat_count),
     .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
@@ -237,6 +242,9 @@ module vp9_ipr #(
     .ib_data         (ib_data),
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
+    .ib_frame_valid  (ib_frame_valid),
+    .frame_start     (frame_cmd),
+    .frame_number    (frame_cmd_number),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -330,6 +338,7 @@ module vp9_ipr #(
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
+    .ib_frame_valid (ib_frame_valid),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),

@@ -1129,7 +1129,8 @@ module ctrl_tb;
     ref_frame  = ref_first ? (dut.u_inter_buf.s_valid ? dut.u_inter_buf.s_frame : dut.u_inter_buf.p_frame)
                            : dut.u_inter_buf.frame_tag;
     ref_behind = dut.u_inter_buf.ib_frame - ref_frame;
-    ref_known  = (dut.u_inter_buf.s_valid | dut.u_inter_buf.p_valid) & (dut.u_inter_buf.aligned | ref_first);
+    ref_known  = (dut.u_inter_buf.s_valid | dut.u_inter_buf.p_valid)
+               & ((dut.u_inter_buf.tag_live & ~dut.u_inter_buf.step) | ref_first);
   end
 
   always @(negedge clk) begin

@@ -47,6 +47,8 @@ module recon_tb;
   logic [31:0]  ib_data;
   logic         ib_fill;
   logic [3:0]   ib_frame;
+  logic         ib_frame_valid;
+  logic         frame_start;
   logic         err_inter_frame;
 
   logic         pix_valid;
@@ -77,6 +79,9 @@ module recon_tb;
     .ib_data         (ib_data),
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
+    .ib_frame_valid  (ib_frame_valid),
+    .frame_start     (frame_start),
+    .frame_number    (token_mem[1][64:61]),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -109,6 +114,7 @@ module recon_tb;
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
+    .ib_frame_valid (ib_frame_valid),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -263,7 +269,8 @@ module recon_tb;
     ref_frame  = ref_first ? (u_inter_buf.s_valid ? u_inter_buf.s_frame : u_inter_buf.p_frame)
                            : u_inter_buf.frame_tag;
     ref_behind = ib_frame - ref_frame;
-    ref_known  = (u_inter_buf.s_valid | u_inter_buf.p_valid) & (u_inter_buf.aligned | ref_first);
+    ref_known  = (u_inter_buf.s_valid | u_inter_buf.p_valid)
+               & ((u_inter_buf.tag_live & ~u_inter_buf.step) | ref_first);
     ref_valid  = ref_known & ~((ref_behind != 4'd0) & (ref_behind <= 4'd8));
     ref_fill   = ref_known & (ref_behind > 4'd8);
   end
@@ -311,6 +318,12 @@ module recon_tb;
   // cycle on both edges, and the case then runs again from its start.
   initial begin
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+  end
+
+  // The stream starts with the first token's frame, as if its frame-start
+  // command had been taken in the first cycle after the reset.
+  always @(posedge clk) begin
+    frame_start <= rst;
   end
 
   always @(posedge clk) begin
