@@ -271,13 +271,18 @@ cfg_rst_n alone             The register file and the control port return to
 rst_n and cfg_rst_n         Each domain follows its own row.
 =========================== ====================================================
 
-Every reset in the block is synchronous, the synchronizers included, so
-the clock of a domain must run while its reset is low. The reset pins are
-asynchronous and may be asserted and released at any time. A domain is in
-reset once the clock has reached edge R4 after its reset was first sampled
-low. After power-up, the ready, valid and acknowledge outputs of a domain
-are undefined until edge R3. A pulse of rst_n shorter than one cfg_clk
-period may not show in STATUS.CORE_RESET (the specification, section 9.1).
+Every reset in the block is synchronous, so the clock of a domain must run
+while its reset is low. The synchronizers that carry a level from the other
+domain, and the rst_n copy on cfg_clk, have no reset, so a reset of one
+domain leaves them showing the other domain's level. After power-up,
+cfg_rst_n must therefore have reached its R4 at least two clk cycles before
+the core's S3, so that the core reads a defined CTRL when it leaves reset.
+The reset pins are asynchronous and may be asserted and released at any
+time. A domain is in reset once the clock has reached edge R4 after its
+reset was first sampled low. After power-up, the ready, valid and
+acknowledge outputs of a domain are undefined until edge R3. A pulse of
+rst_n shorter than one cfg_clk period may not show in STATUS.CORE_RESET (the
+specification, section 9.1).
 
 The block resets none of its neighbours. Beats that the neighbours send
 across a core reset alone are dropped as the interface document, section

@@ -275,11 +275,13 @@ feed the next value of coef_ready.
 Before the first coefficient beat of each 4x4 transform block, coef_ready
 is held low until the block can be reconstructed in time. The pixel stream
 then delivers that block's last beat within 16 cycles of the edge at which
-its first coefficient beat was accepted, provided that pix_ready is held
-high, the second coefficient beat is offered in the cycle after the first,
-and the inter stream is not empty when an inter beat is due. coef_ready is
-high for that second beat. The bound holds whatever the size of the
-transform blocks before, and with or without their coefficients.
+its first coefficient beat was accepted, provided that pix_ready is high at
+every edge from that edge to the block's last pixel beat, the second
+coefficient beat is offered in the cycle after the first, and the inter
+stream is not empty in any cycle of that time in which an inter beat is
+due. coef_ready is high for that second beat. The bound holds whatever the
+size of the transform blocks before, with or without their coefficients,
+and however pix_ready and the inter stream behaved before that edge.
 
 A chain of 4x4 intra blocks in which each block holds edge pixels of the
 next completes one block every 8 cycles, when the coefficient beats are
@@ -307,11 +309,30 @@ no beats.
 inter_first is high on the first inter beat of a frame, and inter_frame then
 carries that frame's number, as given in its frame-start command. Every inter
 beat belongs to the frame named by the last inter_first beat before it.
-When the core needs an inter beat for frame F, a beat of an earlier frame
-(``(F - beat frame) mod 16`` in 1 to 8) is dropped, a beat of frame F is used,
-and a beat of a later frame waits. After rst_n, and until the first inter
-beat with inter_first high, every inter beat is dropped. A frame whose
-frame-start command was rejected therefore has its inter beats dropped too.
+Frame numbers count up by one from one frame-start command to the next,
+rejected ones included. When the core needs an inter beat for frame F, a
+beat of an earlier frame (``(F - beat frame) mod 16`` in 1 to 8) is dropped,
+a beat of frame F is used, and a beat of a later frame waits. After rst_n,
+and until the first inter beat with inter_first high, every inter beat is
+dropped.
+
+Some beats are dropped without waiting for a frame to need them, however
+many frames pass before the next inter beat is needed:
+
+* every beat of a frame after its inter_first beat, once the core has moved
+  on from that frame to a later one, or when that inter_first beat was
+  itself dropped,
+* every beat of a frame that the core never decodes (its frame-start
+  command was rejected, or all its blocks were), once the core has moved
+  past it and while it is 1 to 8 frames behind.
+
+A frame whose frame-start command was rejected therefore has its inter
+beats dropped too, and so has every beat that its own frame did not
+consume. An undecoded frame's number stays marked until one inter_first
+beat with that number has been dropped or the core decodes a frame with
+that number, so motion compensation must not send the inter_first beat of
+the frame 16 numbers later while the core is 1 to 8 frames past the
+undecoded one. A lead of at most 7 frames ensures this.
 
 A beat of a later frame (``(F - beat frame) mod 16`` in 9 to 15) at the head
 of the stream when frame F needs an inter beat is not taken, and the error
@@ -378,16 +399,23 @@ at the head of the inter stream, so INTER_FRAME is set and the frame's
 inter blocks are reconstructed from a prediction of 128. The frames after it are
 decoded normally. The counters and error bits of the clk domain return to zero.
 The control port keeps working, and STATUS.CORE_RESET is 1 from the third
-cfg_clk edge after rst_n falls until the third cfg_clk edge after it rises.
+cfg_clk edge after rst_n falls until the third cfg_clk edge after it rises,
+whether or not the configuration side is in reset. A core reset does not
+change CTRL, so coef_ready and inter_ready stay low after it while
+CTRL.ENABLE is 0.
 
 6.2 Configuration reset
 -----------------------
 
 cfg_rst_n is sampled by a three-stage synchronizer on cfg_clk, with edges
-named as in section 6.1. cfg_ack is low from R3 onwards and the register file
-is in its reset state from R4 onwards. The first request can be acknowledged
-at S4. A request that is high at S4 is taken at S4. The core keeps decoding,
-with CTRL at its reset value (ENABLE high).
+named as in section 6.1. cfg_ack is low from R3 onwards and the register
+file is in its reset state from R4 onwards. The first request can be
+acknowledged at S4. A request that is high at S4 is taken at S4, and a read
+of STATUS then returns CORE_RESET as section 6.1 gives it. The core keeps
+decoding, with CTRL at its reset value (ENABLE high). After power-up, the
+configuration side must have reached R4 of cfg_rst_n at least two clk cycles
+before the core's S3, so that the core leaves its reset with CTRL at a
+defined value.
 
 The status handshake between the two domains restarts after either reset,
 so the first read of a status word after a reset returns zero until the first

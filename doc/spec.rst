@@ -26,7 +26,7 @@ The RTL is frozen at the retimed transform engine (commit e5d7f83, with the
 engine's parameters rewritten for Icarus Verilog and proven equivalent
 after it). The outline of section 13 was fixed from that synthesis. From
 the freeze on, an RTL change needs a reason from a report, a design review
-finding or a failing test, and names it in its commit. Two such changes
+finding or a failing test, and names it in its commit. Four such changes
 have been made. The engine's control registers were copied per lane group
 (run r08), because the worst setup paths of runs r04 and r07 were single
 control registers and the take decision broadcast to both networks. The
@@ -39,9 +39,15 @@ self-test, bench, coverage, mutant check and four-state run pass (run
 r22). The third change rebalanced the engine's stages for the stage
 balance of section 10 (commit a9e5a3e, run r27), because the per-stage
 slack table of runs r21 and r23 put stages 1 and 2 several hundred
-picoseconds behind stages 4, 7 and 10. The RTL is frozen again at that
-commit, whose model self-test, bench, coverage, mutant check and
-four-state run pass (run r27).
+picoseconds behind stages 4, 7 and 10. Its model self-test, bench, coverage,
+mutant check and four-state run passed (run r27). The fourth change mended
+three faults at the ports (commits 76cada6, 9f21436 and f7588c5): the level
+synchronizers between the domains lost the other domain's level in a reset
+of their own (section 6), the 4x4 admission let the bound slip after a pixel
+stall or an inter gap (section 8.2), and the inter buffer took a rejected
+frame's beats for a later frame's after nine or more frames (section 8.3).
+The RTL is frozen again at commit f7588c5, whose model self-test, bench,
+coverage and four-state run pass. No layout has been run on it yet.
 
 2. Units
 ========
@@ -53,7 +59,7 @@ Unit                 Module           Function
 ==================== ================ =============================================
 Top                  vp9_ipr          ports, unit instances, clock gates
 Reset                ipr_reset_sync   three-stage reset synchronizer, one per domain
-Synchronizer         ipr_sync         two-flip-flop level synchronizer wrapper
+Synchronizer         ipr_sync         two-flip-flop level synchronizer, no reset
 Clock gate           ipr_icg          ICG cell wrapper, test enable on scan_en
 Coefficient buffer   ipr_coef_buf     skid buffer, command split, 4x4 admission
 Sequencer            ipr_seq          superblock walk, availability, tokens
@@ -151,9 +157,14 @@ ib_ready        1     beat taken by the adder
 ib_data         32    four predicted pixels, top one in bits 7:0
 ib_fill         1     head beat of a later frame: predict 128, beat kept
 ib_frame        4     frame number that the adder needs (input)
+ib_frame_valid  1     a block is at the adder, so ib_frame names a frame
+                      being decoded (input)
 =============== ===== ============================================
 
-ib_valid is also high while ib_fill is, and ib_data is then not used.
+ib_valid is also high while ib_fill is, and ib_data is then not used. The
+sequencer also tells the inter buffer of every frame-start command it
+takes, rejected ones included, with the command's frame number, one edge
+later (section 8.3).
 
 3.5 Adder progress
 ------------------
@@ -162,6 +173,8 @@ ib_valid is also high while ib_fill is, and ib_data is then not used.
 Signal          Width Meaning
 =============== ===== ============================================================
 rc_beat         1     one pixel beat passed the adder in this cycle
+rc_hold         1     the adder holds a beat in this cycle for room in its
+                      output register or for its inter beat
 rc_block        1     the last beat of a transform block left the pixel buffer
 rc_busy         1     a token, residual or pixel beat is still in the pipeline
 =============== ===== ============================================================
@@ -268,12 +281,18 @@ Stage      Register     Drives
 3          sync_logic   rst: every other register of the domain
 ========== ============ ================================================
 
-With the edges of the interface document (section 6), the port registers
-are low from R3, the logic is in its reset state from R4, the logic leaves
-reset at S3 and the first transfer takes place at S4. The synchronized CTRL
-bits reset to their register reset values (ENABLE 1, ERROR_CLEAR 0) with
-the core logic. The entry registers of both stream buffers (P and S) load
-through ipr_icg clock gates, four in all, with the test enable on scan_en.
+With the edges of the interface document (section 6), the port registers are
+low from R3, the logic is in its reset state from R4, the logic leaves reset
+at S3 and the first transfer takes place at S4. The level synchronizers
+between the domains (section 9.2) and the CORE_RESET register have no reset.
+Each carries a level that the other domain holds, or the rst_n pin, which a
+reset of its own domain does not change, so it shows that level through
+either reset, two edges of its own clock after the level changes. At S3
+coef_ready and inter_ready therefore take CTRL.ENABLE as the register file
+holds it, and after power-up the register file must have taken its reset
+(its R4) at least two clk edges before the core's S3. The entry registers of
+both stream buffers (P and S) load through ipr_icg clock gates, four in all,
+with the test enable on scan_en.
 
 7. Sequencer
 ============
@@ -494,10 +513,14 @@ the 2 idle cycles that the engine leaves between two 4x4 blocks (section 4).
 
 The buffer keeps an estimate of E in two 12-bit registers. The countdown
 gives the cycles until every counted block has left the adder, from the
-fixed latencies of the engine and the predictor. The outstanding count
-holds the pixel beats of the counted blocks that have not passed the adder,
-so it covers any slower progress. The estimate is the larger of the two. A
-block is counted at the edge after one of the following events:
+fixed latencies of the engine and the predictor and from the cycles in which
+the adder is held. The adder is held (rc_hold) when its current block has
+its predicted beat or needs an inter beat, has its residual beat and its
+merge base, and still does not fire, because the adder output register is
+full or the inter beat is missing. The outstanding count holds the pixel
+beats of the counted blocks that have not passed the adder. The estimate is
+the larger of the two. A block is counted at the edge after one of the
+following events:
 
 * its last coefficient beat is accepted at the pins,
 * the zero beat that stands in for its missing last beat leaves the head,
@@ -506,8 +529,11 @@ block is counted at the edge after one of the following events:
 At that edge the outstanding count grows by the block's N pixel beats, and
 the countdown takes the larger of S + N - 1 and the estimate plus
 L + N - 1, with S and L as the following table gives. In every other cycle
-the countdown falls by one, down to zero. A beat is taken off the
-outstanding count one edge after it has passed the adder.
+the countdown falls by one, down to zero, except in a cycle in which the
+adder is held. rc_hold is registered, so a hold reaches the countdown one
+edge late, and the registered hold is added to the countdown wherever the
+countdown is read. A beat is taken off the outstanding count one edge
+after it has passed the adder.
 
 =========================================== ============== ==============
 Counted block                               S              L
@@ -526,32 +552,53 @@ coefficients S is the engine's (column 0 at the adder 7 cycles after the
 last beat of a 4x4 block, 10 cycles after the last beat of a larger block),
 and the engine must then deliver a block's residuals at one a cycle. The L
 of an inter 4x4 block with coefficients is the engine's too, and it is
-counted even where the block before had no coefficients. The
-intra figures of the larger sizes include the left column load and the DC
-sums. Every figure must be at least the one of the unit it describes, and
-the unit testbench checks after every edge that the estimate covers the
-time until the counted blocks have left the adder. Counted blocks all have
-their tokens in the token register, the predictor or the adder, at most
-five of them, so neither register exceeds 1,400.
+counted even where the block before had no coefficients. The intra figures
+of the larger sizes include the left column load and the DC sums. Every
+figure must be at least the one of the unit it describes, and the unit
+testbench checks after every edge of its phases without stalls that the
+estimate covers the time until the counted blocks have left the adder.
+Counted blocks all have their tokens in the token register, the predictor or
+the adder, at most five of them, so neither register exceeds 1,400.
+
+The countdown stays an upper bound of E through stalls. Without a hold,
+each counted block passes the adder within the table's figures. Every other
+wait in the pipeline either runs a fixed number of cycles from an event
+(the engine's passes, the predictor's loads, the line SRAM's one-cycle read
+wait) or waits on the adder's progress (the engine's output buffer, the
+predictor's start rules, the adder input queue), so a cycle in which the
+adder is held delays every later step by at most that one cycle, and the
+countdown stands still in it. A count of outstanding beats alone does not
+bound E after a stall, since a dependent intra 4x4 block takes 8 cycles for
+its 4 beats.
 
 coef_ready is a flip-flop, so the choice for edge t is made in the cycle
-before edge t - 1, from the estimate after edge t - 2. The first beat of a
-4x4 block may then be admitted when the estimate is at most 11 for an inter
-block and at most 9 for an intra block. No choice to admit is made in a
-cycle in which a block is being counted, so a 4x4 first beat is accepted at
-least three edges after the last beat of a block with coefficients. Behind
-a larger block, whose residuals the engine does not pass at one a cycle,
-the first beat is held until the outstanding count is zero.
+before edge t - 1, from the estimate after edge t - 2, which holds every
+hold up to edge t - 2. The conditions of the interface document (section
+3.4) cover the edges from t on, so the adder can still be held at edges
+t - 1 and t, by pix_ready low at edge t - 1 or earlier or by an inter beat
+missing up to edge t. From edge t on it is not held: with pix_ready high
+at edge t the skid register of the pixel buffer is empty after it, and an
+inter beat that is due is then in the inter buffer. Two cycles pass and at
+most two holds fall between the choice and edge t, so E(t) is at most the
+estimate, and the first beat of a 4x4 block may be admitted when the
+estimate is at most 9 for an inter block and at most 7 for an intra block.
+No choice to admit is made in a cycle in which a block is being counted,
+so a 4x4 first beat is accepted at least three edges after the last beat
+of a block with coefficients. Behind a larger block, whose residuals the
+engine does not pass at one a cycle, the first beat is held until the
+outstanding count is zero.
 
-From an idle pipeline, a 4x4 intra block accepted at edge a has an
-estimate of 12 at a. The next dependent block is accepted at a + 5, with
-an estimate of 7, and its column 0 reaches the adder at a + 16, four cycles
-after the first block left it. Each later block of the chain is accepted 8
-cycles after the one before, so a chain completes one block every 8 cycles.
-In a chain of inter 4x4 blocks the second block is accepted 4 edges after
-the first at the earliest, and the chain settles at the engine's rate of one
-block every 6 cycles, with the last pixel beat of each block 15 or 16 edges
-after its first coefficient beat.
+From an idle pipeline, the next dependent 4x4 intra block is accepted 7
+edges after the first, and each later block of the chain 8 edges after the
+one before, so a chain completes one block every 8 cycles, with the last
+pixel beat of each block 14 edges after its first coefficient beat. The
+admission is not what sets this rate: with E(t) + L at most 9, column 0 of
+the block could reach the adder 8 edges after t, and the loop of 4 cycles
+sets it at 9. In a chain of inter 4x4 blocks the second block is accepted 5
+edges after the first, and the chain settles at the engine's rate of one
+block every 6 cycles, with the last pixel beat of each block 14 edges after
+its first coefficient beat. These figures are from a simulation of one
+64x64 block of 4x4 transform blocks with pix_ready high.
 The first 4x4 transform block of a block command is admitted once its tag
 is in the queue, so its first beat is accepted at edge h + 4 at the
 earliest.
@@ -562,23 +609,67 @@ earliest.
 ipr_inter_buf holds two 37-bit entries (inter_first, inter_frame,
 inter_data) in the same arrangement. inter_valid is registered before any
 logic, so inter_ready assumes that a beat arrives whenever it is high and
-falls when two entries would be held. The frame of a beat is inter_frame for
-a beat with inter_first high and the frame of the last such beat otherwise.
-The head beat is offered on ib_* when its frame equals ib_frame. It is
-dropped when its frame is 1 to 8 behind ib_frame and ib_ready is high, so a
-stale ib_frame while the adder asks for nothing never drops a beat of a
-coming frame. The adder must therefore raise ib_ready only when it needs an
-inter beat of frame ib_frame. Until the first beat with inter_first high
-after rst_n, every head beat is dropped. A head beat 9 to 15 frames ahead
-of ib_frame is not popped, and the buffer raises ib_fill with ib_valid, so
-the adder predicts that beat from 128 and the later frame's beat stays at
-the head. Every further inter beat of the frame is then filled the same
-way, until a block of another frame reaches the adder. The input registers
-and inter_ready are unchanged. Each entry's frame and the frame tag are
-compared with ib_frame apart, and a copy of s_valid picks the head's
-verdict last, so that neither the compare nor the data selects' fanout
-lies ahead of the adder's fire (run r22 placed that path 145 ps worse than
-r13).
+falls when two entries would be held. A first beat (inter_first high)
+belongs to the frame inter_frame names, and every other beat to the frame
+of the frame tag, which is the frame of the last first beat that left the
+head.
+
+The rules for the head beat are given in the following table, in their
+order. A beat that is offered is popped when the adder takes it.
+
+======================================= ======================================
+Head beat                               Action
+======================================= ======================================
+not a first beat, tag not live          dropped at once
+first beat of a closed frame, 1 to 8    dropped at once
+frames behind ib_frame
+of frame ib_frame                       offered on ib_*
+1 to 8 frames behind ib_frame           dropped when ib_ready is high
+9 to 15 frames behind ib_frame          kept, ib_fill and ib_valid raised
+======================================= ======================================
+
+The tag is live from the edge at which its first beat is taken until the
+adder's frame changes. It is not live after rst_n and when its first beat
+was dropped, so the rest of a frame is dropped with a first beat that is
+not taken, and the beats that a frame has not consumed are dropped once
+the adder has moved on, however many frames later the next inter beat is
+needed.
+
+The buffer follows the frame of the block at the adder (ib_frame while
+ib_frame_valid is high). When that frame changes from a to b, the numbers
+strictly between a and b are those of frames that the core never decodes:
+rejected frames, and frames whose blocks were all rejected. They are
+closed. A number opens again when the adder reaches a frame of that number,
+and when a first beat of that number leaves the head, so that each such
+frame closes the number for one frame's beats. The first frame-start
+command after rst_n, taken or rejected, sets the adder's frame to the
+number before its own, so that the first frame at the adder closes the
+numbers of the frames rejected ahead of it. A first beat of a closed frame
+is dropped without waiting for the adder to ask, so a rejected frame's
+beats leave the buffer one edge after the adder has moved past the frame.
+Any other beat of an earlier frame is dropped only while the adder asks
+for a beat, so that a stale ib_frame while the adder asks for nothing
+never drops a beat of a coming frame. The adder must therefore raise
+ib_ready only when it needs an inter beat of frame ib_frame.
+
+A head beat of a later frame is not popped, and the buffer raises ib_fill
+with ib_valid, so the adder predicts that beat from 128 and the later
+frame's beat stays at the head. Every further inter beat of the frame is
+then filled the same way, until a block of another frame reaches the
+adder. The input registers and inter_ready are unchanged by any of these
+rules, and a frame whose beats arrive in order loses no cycle to them.
+Each entry's frame and the frame tag are compared with ib_frame apart, and
+a copy of s_valid picks the head's verdict last, so that neither the
+compare nor the data selects' fanout lies ahead of the adder's fire (run
+r22 placed that path 145 ps worse than r13). The closed numbers and the
+step of the adder's frame are formed from registers and enter only the
+drop, which is off that path. The rules decide right as long as the frame
+numbers count up by one from one frame-start command to the next and
+motion compensation sends a frame's first beat no more than 7 frames
+ahead of the frame at the adder. A frame 8 to 15 frames ahead whose number
+a skipped frame closed is dropped with its beats, and the first beat of a
+frame that the core never decodes, arriving once the adder is 9 or more
+frames past it, is taken for a later frame's.
 
 9. Control port and crossings
 =============================
@@ -615,6 +706,8 @@ STATUS.CORE_RESET.
 
 Every signal that crosses between the clock domains is listed in the
 following table. The first stage of each synchronizer is named sync_meta.
+The level synchronizers and the register after u_cfg/u_sync_core_reset
+have no reset (section 6).
 
 ==================== ========== ========== ==================================
 Signal               From       To         Synchronizer
@@ -623,7 +716,7 @@ rst_n                pin        clk        u_rst_core (three stages)
 cfg_rst_n            pin        cfg_clk    u_rst_cfg (three stages)
 rst_n                pin        cfg_clk    u_cfg/u_sync_core_reset and one
                                            register (STATUS.CORE_RESET)
-CTRL.ENABLE          cfg_clk    clk        u_cfg/u_sync_enable (reset to 1)
+CTRL.ENABLE          cfg_clk    clk        u_cfg/u_sync_enable
 CTRL.ERROR_CLEAR     cfg_clk    clk        u_cfg/u_sync_error_clear
 status request       cfg_clk    clk        u_status_xfer/u_sync_req
 status acknowledge   clk        cfg_clk    u_status_xfer/u_sync_ack

@@ -109,7 +109,7 @@ reason = "CTRL is the only writable register and holds bits 0 (ENABLE) and 1 (ER
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset pin, asynchronous, feeds only the three-stage core reset synchronizer and the CORE_RESET status synchronizer on cfg_clk"
+reason = "core reset pin, asynchronous, feeds only the three-stage core reset synchronizer and the CORE_RESET status synchronizer on cfg_clk, which has no reset so that it follows the pin through a configuration reset"
 
 [[crossing]]
 scheme = "reset"
@@ -120,12 +120,12 @@ reason = "configuration reset pin, asynchronous, feeds only the three-stage conf
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg.enable", "u_cfg.error_clear"]
-reason = "CTRL.ENABLE and CTRL.ERROR_CLEAR cross to clk as levels through two-flip-flop synchronizers"
+reason = "CTRL.ENABLE and CTRL.ERROR_CLEAR cross to clk as levels through two-flip-flop synchronizers without reset, so a core reset leaves them at the register file's level"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_status_xfer.req", "u_status_xfer.ack"]
-reason = "request and acknowledge of the four-phase status handshake, each through a two-flip-flop synchronizer"
+reason = "request and acknowledge of the four-phase status handshake, each through a two-flip-flop synchronizer without reset, so a reset of the receiving domain leaves it at the sending domain's level"
 
 [[crossing]]
 scheme = "qualified"
