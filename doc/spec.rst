@@ -618,16 +618,15 @@ head.
 The rules for the head beat are given in the following table, in their
 order. A beat that is offered is popped when the adder takes it.
 
-======================================= ======================================
-Head beat                               Action
-======================================= ======================================
-not a first beat, tag not live          dropped at once
-first beat of a closed frame, 1 to 8    dropped at once
-frames behind ib_frame
-of frame ib_frame                       offered on ib_*
-1 to 8 frames behind ib_frame           dropped when ib_ready is high
-9 to 15 frames behind ib_frame          kept, ib_fill and ib_valid raised
-======================================= ======================================
+=============================================================== ===================================
+Head beat                                                       Action
+=============================================================== ===================================
+not a first beat, tag not live                                  dropped at once
+first beat of a closed frame 1 to 8 frames behind ib_frame      dropped at once
+of frame ib_frame                                               offered on ib_*
+1 to 8 frames behind ib_frame                                   dropped when ib_ready is high
+9 to 15 frames behind ib_frame                                  kept, ib_fill and ib_valid raised
+=============================================================== ===================================
 
 The tag is live from the edge at which its first beat is taken until the
 adder's frame changes. It is not live after rst_n and when its first beat
