@@ -86,8 +86,12 @@ module vp9_ipr #(
   logic [31:0]  ib_data;
   logic         ib_fill;
   logic [3:0]   ib_frame;
+  logic         ib_frame_valid;
+  logic         frame_cmd;
+  logic [3:0]   frame_cmd_number;
 
   logic         rc_beat;
+  logic         rc_hold;
   logic         rc_block;
   logic         rc_busy;
 
@@ -163,6 +167,7 @@ module vp9_ipr #(
     .drop_silent    (drop_silent),
     .frame_lossless (frame_lossless),
     .rc_beat        (rc_beat),
+    .rc_hold        (rc_hold),
     .xf_valid       (xf_valid),
     .xf_ready       (xf_ready),
     .xf_data        (xf_data),
@@ -206,6 +211,8 @@ module vp9_ipr #(
     .tk_have_left   (tk_have_left),
     .tk_have_right  (tk_have_right),
     .tk_frame       (tk_frame),
+    .frame_cmd      (frame_cmd),
+    .frame_cmd_number (frame_cmd_number),
     .err_beat_count (err_beat_count),
     .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
@@ -235,6 +242,9 @@ module vp9_ipr #(
     .ib_data         (ib_data),
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
+    .ib_frame_valid  (ib_frame_valid),
+    .frame_start     (frame_cmd),
+    .frame_number    (frame_cmd_number),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -256,7 +266,6 @@ module vp9_ipr #(
     .core_reset       (core_reset_cfg),
     .status           (status_cfg),
     .clk              (clk),
-    .rst              (rst),
     .ctrl_enable      (ctrl_enable),
     .ctrl_error_clear (ctrl_error_clear)
   );
@@ -329,6 +338,7 @@ module vp9_ipr #(
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
+    .ib_frame_valid (ib_frame_valid),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -337,6 +347,7 @@ module vp9_ipr #(
     .pix_plane     (pix_plane),
     .pix_last      (pix_last),
     .rc_beat       (rc_beat),
+    .rc_hold       (rc_hold),
     .rc_block      (rc_block),
     .rc_busy       (rc_busy)
   );

@@ -876,8 +876,8 @@ module ctrl_tb;
     if (dut.u_coef_buf.countdown > countdown_max) countdown_max = dut.u_coef_buf.countdown;
     if (dut.u_coef_buf.outstanding > outstanding_max) outstanding_max = dut.u_coef_buf.outstanding;
     if (strict_timing) begin
-      estimate = (dut.u_coef_buf.countdown > dut.u_coef_buf.outstanding)
-               ? dut.u_coef_buf.countdown : dut.u_coef_buf.outstanding;
+      estimate = (dut.u_coef_buf.countdown_held > dut.u_coef_buf.outstanding)
+               ? dut.u_coef_buf.countdown_held : dut.u_coef_buf.outstanding;
       estimate_q.push_back({32'(edge_count - 1), 32'(estimate), 32'(counted)});
     end
     if (dut.u_coef_buf.event_any) begin
@@ -1129,7 +1129,8 @@ module ctrl_tb;
     ref_frame  = ref_first ? (dut.u_inter_buf.s_valid ? dut.u_inter_buf.s_frame : dut.u_inter_buf.p_frame)
                            : dut.u_inter_buf.frame_tag;
     ref_behind = dut.u_inter_buf.ib_frame - ref_frame;
-    ref_known  = (dut.u_inter_buf.s_valid | dut.u_inter_buf.p_valid) & (dut.u_inter_buf.aligned | ref_first);
+    ref_known  = (dut.u_inter_buf.s_valid | dut.u_inter_buf.p_valid)
+               & ((dut.u_inter_buf.tag_live & ~dut.u_inter_buf.step) | ref_first);
   end
 
   always @(negedge clk) begin
