@@ -65,38 +65,58 @@ def _new_planes(geometry):
 
 
 class InterSource:
-    """Inter beats with the frame alignment of the interface document."""
+    """Inter beats with the frame alignment of the interface document.
 
-    def __init__(self, beats):
+    The beats from an inter_first beat on belong to the next frame start in
+    stream order, after the previous group's, that carries its number and
+    can own inter beats: a rejected frame start, or an accepted one followed
+    by an inter block command. A beat of a frame that started before the
+    current one is dropped, so beats that a rejected frame left behind never
+    pass for a later frame's, however many frames lie between.
+    """
+
+    LATER = float("inf")
+
+    def __init__(self, beats, frame_numbers):
         self.beats = beats
+        self.frame_numbers = frame_numbers
         self.position = 0
-        self.frame = None
+        self.owner = None
+        self.owned = -1     # position of the inter_first beat that set owner
 
-    def take(self, number):
-        """The next beat of frame number, or None if a later frame's is at the head."""
+    def _owner_of(self, number):
+        start = 0 if self.owner is None else self.owner + 1
+        for index in range(start, len(self.frame_numbers)):
+            if self.frame_numbers[index] == number:
+                return index
+        return self.LATER
+
+    def take(self, frame_index):
+        """The next beat of the frame_index-th frame start, or None if a later frame's is at the head."""
         while self.position < len(self.beats):
-            first, frame, data = self.beats[self.position]
-            if first:
-                self.frame = frame
-            distance = None if self.frame is None else (number - self.frame) % 16
-            if distance == 0:
+            first, number, data = self.beats[self.position]
+            if first and self.owned != self.position:
+                self.owner = self._owner_of(number)
+                self.owned = self.position
+            if self.owner == frame_index:
                 self.position += 1
                 return data
-            if distance is not None and distance > 8:
+            if self.owner is not None and self.owner > frame_index:
                 return None
             self.position += 1
-        raise StreamError(f"inter stream ran out in frame {number}")
+        raise StreamError(f"inter stream ran out in frame start {frame_index}")
 
 
 class Core:
-    def __init__(self, inter_beats):
-        self.inter = InterSource(inter_beats)
+    def __init__(self, inter_beats, frame_numbers):
+        self.inter = InterSource(inter_beats, frame_numbers)
         self.errors = 0
         self.pixels = []
         self.frame_pixels = {}
         self.transform_pixels = {}
         self.frame = None
         self.frame_key = None
+        self.frame_index = -1
         self.walk = None
         self.pending = None
         self.dropping = "frame"
@@ -156,6 +176,7 @@ class Core:
         height = (data >> 20) & 0xFFFF
         self.frame_pixels[index] = len(self.pixels)
         self.frame_key = index
+        self.frame_index += 1
         self.walk = None
         if not layout.size_is_valid(width, height):
             self.errors |= FRAME_SIZE
@@ -260,7 +281,7 @@ class Core:
         # every inter beat of this frame becomes 128 from then on.
         if self.frame.substitute:
             return None
-        word = self.inter.take(self.frame.number)
+        word = self.inter.take(self.frame_index)
         if word is None:
             self.errors |= INTER_FRAME
             self.frame.substitute = True
@@ -292,6 +313,23 @@ class Core:
                                          block.plane, last))
 
 
+def frame_numbers(coef_beats):
+    """Number of every frame-start command in stream order, None where the
+    frame can own no inter beat."""
+    numbers = []
+    for cmd, data in coef_beats:
+        if not cmd:
+            continue
+        opcode = data & 0xF
+        if opcode == commands.FRAME_START:
+            width, height = (data >> 4) & 0xFFFF, (data >> 20) & 0xFFFF
+            rejected = not layout.size_is_valid(width, height)
+            numbers.append([(data >> 36) & 0xF, rejected])
+        elif opcode == commands.BLOCK and (data >> 8) & 1 and numbers:
+            numbers[-1][1] = True
+    return [number if owns else None for number, owns in numbers]
+
+
 def run(beats):
     """Expected pixel beats and ERROR register for a pair of input streams."""
-    return Core(beats.inter).run(beats.coef)
+    return Core(beats.inter, frame_numbers(beats.coef)).run(beats.coef)

@@ -303,6 +303,27 @@ def check_inter_frame():
            [0x32323232] * 24 + [0x80808080] * 24 + [0x46464646] * 24, "pixels")
 
 
+def check_rejected_frame_inter():
+    # Frame 2 (width 4097) is rejected with its 24 inter beats of 40 in the
+    # stream. After 9 or 15 frames without inter blocks, the frame of 50
+    # (number 12 or 2) still takes its own beats, not frame 2's, and only
+    # FRAME_SIZE is set.
+    for between in (9, 15):
+        rejected = _inter_frame(2, 40)
+        rejected.width = 4097
+        frames = [rejected]
+        for offset in range(1, between + 1):
+            frame = _one_block_frame(Block(bsize=3, skip=True))
+            frame.number = (2 + offset) % 16
+            frames.append(frame)
+        frames.append(_inter_frame((3 + between) % 16, 50))
+        beats = encoder.encode(frames)
+        expect(len(beats.inter), 2 * 24, "inter beats")
+        result = core.run(beats)
+        expect(result.errors, commands.FRAME_SIZE, "ERROR")
+        expect([p.data for p in result.pixels[-24:]], [0x32323232] * 24, "pixels of the last frame")
+
+
 CHECKS = [
     check_round2,
     check_adst8_full_precision_sum,
@@ -322,6 +343,7 @@ CHECKS = [
     check_rejected_frame,
     check_stream_lossless,
     check_inter_frame,
+    check_rejected_frame_inter,
 ]
 
 
