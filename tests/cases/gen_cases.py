@@ -574,12 +574,22 @@ def case_workload(rng):
             return NONE
         return SPLIT
 
+    # The last frame draws from its own generator, so the frames before it
+    # stay as they were.
+    own = random.Random(2011)
+
+    def intra_32(bsize, mi_col, mi_row):
+        mode = (intra.DC, intra.V, intra.TM)[mi_col // 8]
+        return intra_block(own, bsize, mode=mode, uv_mode=mode, tx_size=3, skip=False,
+                           coefs=natural_coefs(own))
+
     return [
         build_frame(256, 64, 0, inter_64(("block32", 0)), uniform(64)),
         build_frame(128, 64, 1, mix, uniform(32)),
         build_frame(128, 64, 2, chain_4x4, uniform(64)),
         build_frame(128, 64, 3, chain_32, uniform(64)),
         build_frame(192, 64, 4, latency, choose_latency),
+        build_frame(192, 64, 5, intra_32, uniform(64)),
     ]
 
 
@@ -702,6 +712,52 @@ def case_inter_lost(rng):
     return frames
 
 
+def case_stall_chain(rng):
+    # Frame 0: one intra 64x64 TM block of 4x4 transforms. Frame 1: an
+    # inter 32x32 block of 4x4 transforms, then three intra 32x32 TM blocks
+    # of 4x4 transforms. Every transform block has coefficients.
+    def chain(bsize, mi_col, mi_row):
+        if bsize == 9 and (mi_col, mi_row) == (0, 0):
+            return inter_block(rng, bsize, tx_size=0, skip=False)
+        return intra_block(rng, bsize, mode=intra.TM, uv_mode=intra.TM, tx_size=0,
+                           skip=False, coefs=natural_coefs(rng, scale=24))
+
+    return [build_frame(64, 64, 0, chain, uniform(64)),
+            build_frame(64, 64, 1, chain, uniform(32))]
+
+
+def case_inter_stale(rng):
+    # Three rounds of a rejected 16x16 frame A (width 0) that sends its 96
+    # inter beats, 9, 12 or 15 frames of 8x8 without inter blocks, and a
+    # 16x16 inter frame B. B's number lies 10, 13 and 16 on from A's.
+    def rejected(number):
+        items = [RawCommand(commands.tile_start(0, 1, 0, 1)),
+                 RawCommand(commands.block_command(Block(bsize=6, inter=True, tx_size=2))),
+                 RawCoefficients([[rng.randint(-300, 300) for _ in range(8)]
+                                  for _ in range(48)])]
+        prediction = random_prediction(rng)
+        stray = []
+        for transform in layout.transform_blocks(Block(bsize=6, inter=True, tx_size=2),
+                                                 layout.Geometry(16, 16), 0, 0):
+            pixels = prediction(transform)
+            stray += [commands.pack_pixels(column)
+                      for _, _, column in commands.column_beats(pixels)]
+        return Frame(0, 16, number, items, stray_inter=stray)
+
+    def inter_16(bsize, mi_col, mi_row):
+        return inter_block(rng, bsize, tx_size=2, skip=False)
+
+    frames = []
+    number = 9
+    for between in (9, 12, 15):
+        frames.append(rejected(number))
+        for offset in range(1, between + 1):
+            frames.append(random_frame(rng, 8, 8, (number + offset) % 16, inter_share=0.0))
+        frames.append(build_frame(16, 16, (number + between + 1) % 16, inter_16, uniform(16)))
+        number = (number + between + 2) % 16
+    return frames
+
+
 CASES = {
     "transforms": (case_transforms, 0),
     "intra_modes": (case_intra_modes, 0),
@@ -720,6 +776,8 @@ CASES = {
     "resets": (case_resets, 0),
     "lossless": (case_lossless, 0),
     "inter_lost": (case_inter_lost, commands.INTER_FRAME),
+    "stall_chain": (case_stall_chain, 0),
+    "inter_stale": (case_inter_stale, commands.FRAME_SIZE),
 }
 
 
