@@ -66,6 +66,29 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
+# Bench goals that the specification's limits leave open
+# ----------------------------------------------------------------------------
+
+# Intervals between consecutive intra 32x32 transform blocks of the workload:
+# 256 cycles, or 260 where a block reads edge pixels of the one before.
+[[goal]]
+figure = "bench_intra32_cycles"
+max    = 256
+
+[[goal]]
+figure = "bench_intra32_chain_cycles"
+max    = 260
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run ends with stalled traffic for the 4x4 latency checks, so
+# power is taken up to the end of the workload case alone.
+[power]
+to_ns = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -17,6 +17,11 @@ module vp9_ipr_tb;
   localparam int PIXEL_LIMIT   = 1000;
   localparam int TRACE_DEPTH   = 1 << 18;
 
+  // A 4x4 block counts for the latency bound when pix_ready is high from
+  // this many edges before its first coefficient beat until its last pixel
+  // beat (interface document, section 3.4).
+  localparam int READY_LEAD    = 4;
+
   localparam logic [15:0] ADDR_CTRL        = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_ERROR       = 16'h0008;
@@ -30,6 +35,17 @@ module vp9_ipr_tb;
   localparam logic [3:0] ERR_COMMAND     = 4'b0010;
   localparam logic [3:0] ERR_FRAME_SIZE  = 4'b0100;
   localparam logic [3:0] ERR_INTER_FRAME = 4'b1000;
+
+  localparam int MODE_DC   = 0;
+  localparam int MODE_V    = 1;
+  localparam int MODE_H    = 2;
+  localparam int MODE_D45  = 3;
+  localparam int MODE_D135 = 4;
+  localparam int MODE_D117 = 5;
+  localparam int MODE_D153 = 6;
+  localparam int MODE_D207 = 7;
+  localparam int MODE_D63  = 8;
+  localparam int MODE_TM   = 9;
 
   // ==========================================================================
   // Design under test
@@ -127,6 +143,14 @@ module vp9_ipr_tb;
   int coef_edge [0:DEPTH-1];
   int pix_edge  [0:DEPTH-1];
 
+  // Conditions of the 4x4 latency bound: for each edge the last edge up to
+  // it with pix_ready low or the inter stream empty, and for each accepted
+  // coefficient beat whether the next beat was offered at the next edge
+  int   hazard_last   [0:DEPTH-1];
+  logic coef_followed [0:DEPTH-1];
+  logic coef_accepted_last;
+  int   coef_accepted_index;
+
   // Core reset edges
   int core_low_edges;
   int core_high_edges;
@@ -182,6 +206,7 @@ module vp9_ipr_tb;
   int          pix_phase;
   logic [31:0] pix_rng;
   logic        pix_held;
+  int          pix_hold_edges;
   logic [58:0] pix_held_beat;
   logic        enable_off;
   logic        hold_last;
@@ -213,6 +238,7 @@ module vp9_ipr_tb;
   int           tb_first_coef [0:DEPTH/4];
   int           tb_beats      [0:DEPTH/4];
   logic         tb_inter      [0:DEPTH/4];
+  int           tb_mode       [0:DEPTH/4];
   int           block_at_pix  [0:DEPTH];
   logic [63:0]  figure_mem    [0:4096];
 
@@ -222,13 +248,16 @@ module vp9_ipr_tb;
   int     fig_latency4;
   int     fig_recon;
   int     fig_intra32;
+  int     fig_intra32_free;
   longint fig_busy_beats;
   longint fig_busy_cycles;
   int     fig_block32_pairs;
   int     fig_intra4_pairs;
   int     fig_intra32_pairs;
+  int     fig_intra32_free_pairs;
   int     fig_latency_blocks;
   int     fig_latency_after32;
+  int     latency_misses;
 
   // ==========================================================================
   // Failure reporting
@@ -639,6 +668,12 @@ module vp9_ipr_tb;
       pix_ready <= 1'b0;
     end
 
+    // Stall of a set number of edges
+    if (pix_hold_edges > 0) begin
+      pix_ready      <= 1'b0;
+      pix_hold_edges <= pix_hold_edges - 1;
+    end
+
     if (cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("watchdog: no transfer for %0d cycles (coefficient %0d/%0d, inter %0d/%0d, pixel %0d/%0d)",
                      STALL_LIMIT, coef_next, coef_total, inter_next, inter_total, pix_next, pix_total));
@@ -662,6 +697,26 @@ module vp9_ipr_tb;
         pix_wait_longest <= pix_wait + 1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Conditions of the 4x4 latency bound
+  // ==========================================================================
+
+  always @(posedge clk) begin : latency_conditions
+    logic hazard;
+    int   earlier;
+    hazard  = !pix_ready || (!inter_valid && inter_next < inter_total);
+    earlier = (cycle > 0) ? hazard_last[cycle - 1] : -1000;
+    if (cycle < DEPTH) begin
+      hazard_last[cycle] <= hazard ? cycle : earlier;
+    end
+    if (coef_accepted_last) begin
+      coef_followed[coef_accepted_index] <= coef_valid && !coef_offer_injected
+                                            && coef_next == coef_accepted_index + 1;
+    end
+    coef_accepted_last  <= coef_valid && coef_ready && !coef_offer_injected;
+    coef_accepted_index <= coef_next;
   end
 
   // ==========================================================================
@@ -933,10 +988,12 @@ module vp9_ipr_tb;
     wait_drained(1'b1);
     if (measure) begin
       map_blocks();
-      measure_latency();
+      measure_latency(0, pix_total, {"case ", name});
+      check_latency_misses();
     end
     if (figures) begin
       measure_figures();
+      measure_intra32();
     end
     check_registers(meta_error, {"case ", name});
     if (meta_error != ERR_NONE) begin
@@ -964,6 +1021,8 @@ module vp9_ipr_tb;
     @(negedge clk);
     hold_last = 1'b0;
     wait_drained(1'b1);
+    map_blocks();
+    measure_latency(0, pix_total, {"case ", name, " with gaps and stalls"});
     check_registers(meta_error, {"case ", name, " with the last beat held"});
   endtask
 
@@ -980,8 +1039,58 @@ module vp9_ipr_tb;
       @(negedge clk);
       trace_mode     = 0;
       coef_idle_pins = 0;
+      map_blocks();
+      measure_latency(0, pix_total, {"case ", name, " with coefficient gaps"});
       check_registers(meta_error, {"case ", name, pass == 2 ? " with data on idle cycles" : " before"});
     end
+  endtask
+
+  task automatic wait_beat(input int beat);
+    while (pix_next < beat) @(posedge clk);
+  endtask
+
+  // Intra 4x4 chains after pixel stalls and inter gaps (interface document,
+  // section 3.4). Frame 0 has pix_ready low for 7 edges early in its chain,
+  // then stalls of 2 to 12 edges every 30 to 60 cycles from pixel beat 700
+  // on. In frame 1 the inter stream stops for 40 cycles at beat 200 of the
+  // inter 32x32 block ahead of the intra chain and again two beats before
+  // its end.
+  task automatic play_stall_chain();
+    logic [31:0] r;
+    int          second;
+    load_case("stall_chain", 1'b0, '0, 0);
+    inter_stop = 200;
+    second     = frame_pix(1);
+    map_blocks();
+
+    wait_beat(100);
+    @(negedge clk);
+    pix_hold_edges = 7;
+
+    wait_beat(700);
+    r = 32'h5EED_0007;
+    while (pix_next < second - 32) begin
+      r = xorshift(r);
+      repeat (30 + r % 31) @(posedge clk);
+      @(negedge clk);
+      pix_hold_edges = 2 + (r >> 8) % 11;
+      while (pix_hold_edges > 0) @(posedge clk);
+    end
+
+    while (inter_next < 200) @(posedge clk);
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    inter_stop = inter_total - 2;
+    while (inter_next < inter_total - 2) @(posedge clk);
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    inter_stop = inter_total;
+
+    wait_drained(1'b1);
+    measure_latency(0, 700, "case stall_chain, 7-edge pixel stall");
+    measure_latency(700, second, "case stall_chain, pixel stalls of 2 to 12 edges");
+    measure_latency(second, pix_total, "case stall_chain, inter gaps ahead of the intra chain");
+    check_registers(meta_error, "case stall_chain");
   endtask
 
   // ==========================================================================
@@ -1153,6 +1262,7 @@ module vp9_ipr_tb;
       tb_first_coef[tb_count] = skip ? -1 : residual;
       tb_beats[tb_count]      = beats;
       tb_inter[tb_count]      = command[8];
+      tb_mode[tb_count]       = (plane == 0) ? int'(command[15:12]) : int'(command[35:32]);
       block_at_pix[first]     = tb_count;
       if (!skip) begin
         for (int b = residual; b < residual + beats / 2; b++) begin
@@ -1181,19 +1291,110 @@ module vp9_ipr_tb;
     return pix_edge[tb_first_pix[t] + tb_beats[t] - 1];
   endfunction
 
-  // Every 4x4 block with coefficients, with pix_ready high, leaves within
-  // 16 edges of its first coefficient beat
-  task automatic measure_latency();
+  // Every 4x4 block with coefficients whose first pixel beat lies in
+  // [from, to) and whose conditions hold leaves within 16 edges of its
+  // first coefficient beat. The others are counted and left out.
+  task automatic measure_latency(input int from, input int to, input string what);
     int latency;
+    int first;
+    int start;
+    int last;
+    int counted;
+    int left_out;
+    int worst;
+    int over;
+    counted  = 0;
+    left_out = 0;
+    worst    = 0;
+    over     = 0;
     for (int t = 0; t < tb_count; t++) begin
-      if (tb_beats[t] == 4 && tb_first_coef[t] >= 0) begin
-        latency = tb_last_edge(t) - coef_edge[tb_first_coef[t]];
-        fig_latency_blocks++;
-        if (latency > fig_latency4) fig_latency4 = latency;
-        if (latency > 16) begin
-          fail($sformatf("4x4 block at pixel beat %0d of case %s: last beat %0d edges after its first coefficient beat",
-                         tb_first_pix[t], case_name, latency));
+      if (tb_beats[t] == 4 && tb_first_coef[t] >= 0 && tb_first_pix[t] >= from && tb_first_pix[t] < to) begin
+        first   = tb_first_coef[t];
+        start   = coef_edge[first];
+        last    = tb_last_edge(t);
+        latency = last - start;
+        if (coef_followed[first] && coef_edge[first + 1] != start + 1) begin
+          fail($sformatf("4x4 block at pixel beat %0d of case %s: second coefficient beat offered at edge %0d and not taken",
+                         tb_first_pix[t], case_name, start + 1));
         end
+        if (!coef_followed[first] || hazard_last[last] >= start - READY_LEAD) begin
+          left_out++;
+        end else begin
+          counted++;
+          if (latency > worst) worst = latency;
+          if (latency > 16) begin
+            over++;
+            if (over <= 8) begin
+              $display("[%0d] %s: 4x4 block at pixel beat %0d, first coefficient beat at edge %0d, last pixel beat %0d edges later",
+                       cycle, what, tb_first_pix[t], start, latency);
+            end
+          end
+        end
+      end
+    end
+    fig_latency_blocks = fig_latency_blocks + counted;
+    if (worst > fig_latency4) fig_latency4 = worst;
+    $display("[%0d] %s: 4x4 latency over %0d blocks whose conditions hold, worst %0d edges, %0d blocks left out",
+             cycle, what, counted, worst, left_out);
+    if (over > 0) begin
+      latency_misses = latency_misses + over;
+      $display("[%0d] %s: %0d of %0d 4x4 blocks over 16 edges", cycle, what, over, counted);
+    end
+  endtask
+
+  // A run ends with a failure if any 4x4 block missed the bound
+  task automatic check_latency_misses();
+    if (latency_misses > 0) begin
+      fail($sformatf("4x4 latency: %0d blocks over 16 edges, worst %0d", latency_misses, fig_latency4));
+    end
+  endtask
+
+  // Transform block t depends on block previous when the mode of t reads
+  // edge pixels that lie in previous. Both are of one size.
+  function automatic logic depends_on(input int previous, input int t);
+    int   size;
+    int   dx;
+    int   dy;
+    int   mode;
+    logic left;
+    logic above;
+    logic above_right;
+    logic above_left;
+    if (pix_mem[tb_first_pix[previous] + 1][57:56] != pix_mem[tb_first_pix[t] + 1][57:56]) return 1'b0;
+    size = (tb_beats[t] == 4) ? 4 : (tb_beats[t] == 16) ? 8 : (tb_beats[t] == 64) ? 16 : 32;
+    dx   = int'(pix_mem[tb_first_pix[previous] + 1][43:32]) - int'(pix_mem[tb_first_pix[t] + 1][43:32]);
+    dy   = int'(pix_mem[tb_first_pix[previous] + 1][55:44]) - int'(pix_mem[tb_first_pix[t] + 1][55:44]);
+    mode = (tb_mode[t] > MODE_TM) ? MODE_DC : tb_mode[t];
+    left        = mode inside {MODE_DC, MODE_H, MODE_D135, MODE_D117, MODE_D153, MODE_D207, MODE_TM};
+    above       = mode inside {MODE_DC, MODE_V, MODE_D45, MODE_D135, MODE_D117, MODE_D153, MODE_D63, MODE_TM};
+    above_right = mode inside {MODE_D45, MODE_D63};
+    above_left  = mode inside {MODE_D135, MODE_D117, MODE_D153, MODE_TM};
+    return (dx == -size && dy == 0 && left) || (dx == 0 && dy == -size && above)
+           || (dx == size && dy == -size && above_right) || (dx == -size && dy == -size && above_left);
+  endfunction
+
+  // Every interval between the last beats of consecutive intra 32x32
+  // transform blocks of the case, each listed with its target
+  task automatic measure_intra32();
+    int interval;
+    int target;
+    logic dependent;
+    for (int t = 1; t < tb_count; t++) begin
+      if (tb_beats[t] == 256 && tb_beats[t - 1] == 256 && !tb_inter[t] && !tb_inter[t - 1]) begin
+        interval  = tb_last_edge(t) - tb_last_edge(t - 1);
+        dependent = depends_on(t - 1, t);
+        target    = dependent ? 260 : 256;
+        if (dependent) begin
+          fig_intra32_pairs++;
+          if (interval > fig_intra32) fig_intra32 = interval;
+        end else begin
+          fig_intra32_free_pairs++;
+          if (interval > fig_intra32_free) fig_intra32_free = interval;
+        end
+        $display("[%0d] intra 32x32 block at pixel beat %0d, plane %0d (%0d,%0d), mode %0d, %0s: %0d cycles after the one before, target %0d%s",
+                 cycle, tb_first_pix[t], pix_mem[tb_first_pix[t] + 1][57:56], pix_mem[tb_first_pix[t] + 1][43:32],
+                 pix_mem[tb_first_pix[t] + 1][55:44], tb_mode[t], dependent ? "dependent" : "independent",
+                 interval, target, (interval > target) ? ", missed" : "");
       end
     end
   endtask
@@ -1278,8 +1479,7 @@ module vp9_ipr_tb;
           end
           4: begin
             if (tb_inter[t] || tb_inter[prev_t]) fail("figures.hex: an intra32 entry is inter");
-            fig_intra32_pairs++;
-            if (interval > fig_intra32) fig_intra32 = interval;
+            if (!depends_on(prev_t, t)) fail("figures.hex: an intra32 pair whose second block does not depend on the first");
           end
           default: ;
         endcase
@@ -1297,25 +1497,28 @@ module vp9_ipr_tb;
   endtask
 
   // A figure that could not be measured fails the run
-  task automatic print_figures(input logic all_figures);
+  task automatic print_figures();
+    if (fig_latency_after32 == 0) fail("figure latency4_cycles: no 4x4 block right after a 32x32 block");
+    if (fig_block32_pairs == 0) fail("figure block32_cycles: no back-to-back inter 32x32 blocks");
+    if (fig_intra4_pairs == 0) fail("figures intra4_interval_cycles and recon_loop_cycles: no dependent 4x4 intra blocks");
+    if (fig_intra32_pairs == 0) fail("figure intra32_chain_cycles: no dependent intra 32x32 blocks");
+    if (fig_intra32_free_pairs == 0) fail("figure intra32_cycles: no intra 32x32 block after another that it does not depend on");
+    if (fig_busy_cycles == 0) fail("figure adder_busy_pct: no run of 32x32 and 16x16 blocks");
+    $display("FIGURE block32_cycles %0d", fig_block32);
+    $display("FIGURE intra32_cycles %0d", fig_intra32_free);
+    $display("FIGURE intra4_interval_cycles %0d", fig_intra4);
+    $display("FIGURE recon_loop_cycles %0d", fig_recon);
+    $display("FIGURE intra32_chain_cycles %0d", fig_intra32);
+    $display("FIGURE adder_busy_pct %0d", int'((fig_busy_beats * 100) / fig_busy_cycles));
+  endtask
+
+  // The worst 4x4 latency of the run is printed before any miss fails it
+  task automatic print_latency_figure();
     if (fig_latency_blocks == 0) begin
-      fail("figure latency4_cycles: no 4x4 block with coefficient beats");
-    end
-    if (all_figures) begin
-      if (fig_latency_after32 == 0) fail("figure latency4_cycles: no 4x4 block right after a 32x32 block");
-      if (fig_block32_pairs == 0) fail("figure block32_cycles: no back-to-back inter 32x32 blocks");
-      if (fig_intra4_pairs == 0) fail("figures intra4_interval_cycles and recon_loop_cycles: no dependent 4x4 intra blocks");
-      if (fig_intra32_pairs == 0) fail("figure intra32_chain_cycles: no dependent intra 32x32 blocks");
-      if (fig_busy_cycles == 0) fail("figure adder_busy_pct: no run of 32x32 and 16x16 blocks");
-      $display("FIGURE block32_cycles %0d", fig_block32);
-      $display("FIGURE intra4_interval_cycles %0d", fig_intra4);
+      fail("figure latency4_cycles: no 4x4 block with coefficient beats whose conditions hold");
     end
     $display("FIGURE latency4_cycles %0d", fig_latency4);
-    if (all_figures) begin
-      $display("FIGURE recon_loop_cycles %0d", fig_recon);
-      $display("FIGURE intra32_chain_cycles %0d", fig_intra32);
-      $display("FIGURE adder_busy_pct %0d", int'((fig_busy_beats * 100) / fig_busy_cycles));
-    end
+    check_latency_misses();
   endtask
 
   // ==========================================================================
@@ -1388,6 +1591,7 @@ module vp9_ipr_tb;
     play_error_case("beat_count");
     play_error_case("commands");
     play_error_case("inter_lost");
+    play_error_case("inter_stale");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -1585,6 +1789,7 @@ module vp9_ipr_tb;
 
     wait_drained(1'b1);
     check_registers(ERR_NONE, "after the configuration resets");
+    status_across_both_resets();
   endtask
 
   // Registers, ENABLE, ERROR_CLEAR and counters under traffic
@@ -1658,6 +1863,73 @@ module vp9_ipr_tb;
     end
     wait_drained(1'b1);
     check_registers(ERR_COMMAND, "control");
+    reset_with_enable_low();
+  endtask
+
+  // CTRL.ENABLE written 0, then core resets of 4 and 40 cycles with both
+  // streams idle. coef_ready and inter_ready stay low until ENABLE is
+  // written 1 (interface document, sections 3.4 and 4.2).
+  task automatic reset_with_enable_low();
+    int lengths [2] = '{4, 40};
+    cfg_write(ADDR_CTRL, 32'h0);
+    @(negedge clk);
+    enable_off = 1'b1;
+    foreach (lengths[i]) begin
+      repeat (50) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (lengths[i]) @(posedge clk);
+      core_reset_release();
+      repeat (40) @(posedge clk);
+    end
+    cfg_expect(ADDR_CTRL, 32'h0, "CTRL after core resets with ENABLE written 0");
+    check_after_core_reset("after core resets with ENABLE written 0");
+    @(negedge clk);
+    enable_off = 1'b0;
+    cfg_write(ADDR_CTRL, 32'h1);
+    repeat (10) @(posedge clk);
+    if (!coef_ready || !inter_ready) begin
+      fail($sformatf("coef_ready %0b inter_ready %0b with ENABLE written 1 after the core resets",
+                     coef_ready, inter_ready));
+    end
+  endtask
+
+  // STATUS read at S4 of a configuration reset of 1 or 4 cfg_clk edges that
+  // starts 10 cfg_clk cycles into a core reset, and of one that starts
+  // with it. rst_n is held low for 60 cfg_clk cycles, so CORE_RESET must
+  // read 1 (interface document, sections 6.1, 6.2 and 8).
+  task automatic status_across_both_resets();
+    logic [31:0] value;
+    int          lengths [3] = '{1, 4, 4};
+    int          delays  [3] = '{10, 10, 0};
+    foreach (lengths[i]) begin
+      @(negedge cfg_clk);
+      rst_n = 1'b0;
+      if (delays[i] > 0) begin
+        cfg_wait(delays[i]);
+        @(negedge cfg_clk);
+      end
+      cfg_rst_n = 1'b0;
+      fork
+        begin
+          cfg_wait(2);
+          cfg_read(ADDR_STATUS, value);
+        end
+        begin
+          cfg_wait(lengths[i]);
+          @(negedge cfg_clk);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      if (value !== 32'h1) begin
+        fail($sformatf("STATUS read at S4 of a configuration reset of %0d cfg_clk edges, %0d cfg_clk cycles into a core reset, returned %08h, expected CORE_RESET 1",
+                       lengths[i], delays[i], value));
+      end
+      while (cfg_cycle - core_reset_cfg_cycle < 56) @(posedge cfg_clk);
+      core_reset_release();
+      cfg_wait(4);
+      check_after_core_reset($sformatf("after the configuration reset of %0d edges in a core reset", lengths[i]));
+    end
   endtask
 
   // ==========================================================================
@@ -1750,6 +2022,12 @@ module vp9_ipr_tb;
     fig_intra32_pairs    = 0;
     fig_latency_blocks   = 0;
     fig_latency_after32  = 0;
+    latency_misses       = 0;
+    fig_intra32_free     = 0;
+    fig_intra32_free_pairs = 0;
+    pix_hold_edges       = 0;
+    coef_accepted_last   = 1'b0;
+    coef_accepted_index  = 0;
     for (int i = 0; i < HISTORY; i++) begin
       frames_history[i] = 0;
       blocks_history[i] = 0;
@@ -1786,12 +2064,15 @@ module vp9_ipr_tb;
       "workload": begin
         set_traffic(0, 0, 0);
         play_case("workload", 1'b1, 1'b1);
-        print_figures(1'b1);
+        print_figures();
+        $display("FIGURE workload_end_ns %0d", int'($realtime));
+        play_stall_chain();
+        print_latency_figure();
       end
       "latency": begin
         set_traffic(0, 0, 0);
         play_case("back_to_back", 1'b1, 1'b0);
-        print_figures(1'b0);
+        print_latency_figure();
       end
       "transforms": begin
         set_traffic(0, 0, 0);
@@ -1823,6 +2104,7 @@ module vp9_ipr_tb;
         play_held_case("back_to_back", 1);
         set_traffic(30, 0, 0);
         play_idle_pair("back_to_back", 1);
+        print_latency_figure();
       end
       "errors":     run_errors();
       "reset_core": run_reset_core();
