@@ -219,8 +219,9 @@ A non-dependent block's prediction starts when its token arrives, ahead of
 its residuals. A 32x32 block occupies the adder for 256 cycles, and a chain of
 dependent intra 32x32 blocks, each needing its left neighbour's last column,
 adds the 4-cycle loop, so the plan allows 260 cycles a block. The bench
-measures 265, because the predictor loads the eight left quads one a cycle
-after the previous block's last issue (R19, open).
+measures 275 for a dependent block and 270 for one that reads nothing of
+the block before (section 18.3), because the predictor loads the eight left
+quads one a cycle after the previous block's last issue (R19, open).
 
 The bench figures that measure these bounds are defined in section 18.3.
 
@@ -1573,6 +1574,13 @@ Above-right pixels of a 4x4 transform block     real whenever the block is not i
                                                 for blocks smaller than 8x8), also on the
                                                 block's top row, where they lie in the block
                                                 above
+Frame of an inter beat                          the beats from an inter_first beat on belong to
+                                                the next frame start in stream order, after the
+                                                previous inter_first beat's, that carries its
+                                                number and is rejected or followed by an inter
+                                                block command. A beat of a frame started before
+                                                the current one is dropped, however many frames
+                                                lie between
 =============================================== ==================================================
 
 18. Verification
@@ -1597,8 +1605,9 @@ both sources offer a beat in every cycle.
 =================== ================================ ==================================================
 Run                 Cases                            Contents
 =================== ================================ ==================================================
-test=workload       workload                         sustained run for power and the figures of
-                                                     section 18.3
+test=workload       workload, stall_chain            sustained run for power and the figures of
+                                                     section 18.3, then 4x4 latency after pixel
+                                                     stalls and inter gaps
 test=transforms     transforms, lossless             every transform size and type, extreme
                                                      coefficients (R12)
 test=intra          intra_modes, intra_modes_32      every mode and size at every kind of edge
@@ -1608,18 +1617,20 @@ test=tiles          tiles, frame_sizes               four tile columns, frame si
 test=edges          width4096, height2160            4,096-wide frame, 2160-line frame (R24)
 test=latency        back_to_back                     4x4 blocks right after 32x32 and 64x64 blocks
                                                      (R4, R23)
-test=errors         frame_reject, beat_count,        every error bit, then injected beats (R8, R15)
-                    commands, inter_lost, resets
-                    frame 0
+test=errors         frame_reject, beat_count,        every error bit, a rejected frame's inter beats
+                    commands, inter_lost,            9 to 15 frames ahead of an inter frame, then
+                    inter_stale, resets frame 0      injected beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
-test=reset_cfg      workload, frame 0                configuration reset with traffic (R7, R9)
+test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
+                                                     a core reset (R7, R9)
 test=stalls +seed=7 back_to_back, frame 0            random gaps on both sources and random
                                                      pix_ready stalls (R6), the last beat
                                                      held, idle inputs of the coefficient
                                                      stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
-                                                     under traffic (R11)
+                                                     under traffic (R11), core resets with ENABLE
+                                                     written 0
 =================== ================================ ==================================================
 
 test=stalls plays the first frame of back_to_back with each source leaving
@@ -1630,6 +1641,14 @@ been read, and BUSY must be 1. The frame is then played twice more with the
 same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
 and coef_data at zero in the idle cycles and then with a command and random
 data there. coef_ready must be the same in every cycle of the two passes.
+
+test=workload plays stall_chain after the workload case. In its first frame,
+an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
+100 pixel beats have left, then high up to pixel beat 700, and from there
+to the end of the frame it is low for 2 to 12 edges every 30 to 60 cycles.
+In its second frame the inter stream stops for 40 cycles at beat 200 of an
+inter 32x32 block of 4x4 transforms and again two beats before its end,
+ahead of three intra 32x32 blocks of 4x4 transforms.
 
 The injected beats of test=errors and test=control go in front of a command
 beat, where a command is due, so the block drops them and the pixel stream
@@ -1652,8 +1671,11 @@ Pixel stream                                 every beat equal to the model's, in
 Pixel valid                                  pix_valid and the beat held until the transfer
 Command flow control                         coef_ready low in the cycle after a command beat
 4x4 latency                                  last beat within 16 edges of the first
-                                             coefficient beat, in every run with pix_ready
-                                             high and no gaps (interface 3.4)
+                                             coefficient beat, for every 4x4 block whose
+                                             conditions hold, in every run that maps its
+                                             blocks (interface 3.4), and the second beat
+                                             taken at the edge after the first whenever it
+                                             is offered there
 ENABLE                                       coef_ready and inter_ready low while
                                              CTRL.ENABLE is 0
 Core reset                                   no stream transfer and coef_ready, inter_ready
@@ -1681,6 +1703,16 @@ Pixel stall                                  pix_valid not low for 1,000 cycles 
                                              neither source is held back
 ============================================ ==================================================
 
+A 4x4 block with coefficient beats counts for the latency bound when
+pix_ready is high at every edge from the fourth edge before its first
+coefficient beat to its last pixel beat, its second coefficient beat is
+offered at the edge after its first, and at none of those edges is
+inter_valid low while the case has inter beats left to send. The other
+blocks are counted and left out. test=workload, test=latency,
+test=transforms, test=intra, test=split, test=tiles, test=edges and
+test=stalls map their blocks, and each run prints how many blocks counted
+and how many were left out.
+
 After a core reset, or at the start of a case, no pixel beat is expected
 until the block accepts a frame start. The expected stream then resumes at
 the first pixel beat of that frame, as ``frames.hex`` lists it. The bench
@@ -1691,10 +1723,16 @@ later with a width and height of 1 to 4,096.
 ------------
 
 The workload run prints the figures in the following table, measured at the
-ports with pix_ready high. The runs of blocks come from the case's
+ports with pix_ready high on the workload case, and latency4_cycles over
+stall_chain as well. The runs of blocks come from the case's
 ``figures.hex``, and every entry is first checked against the bench's own
-matching of transform blocks to coefficient beats. A figure with no run to
-measure fails the run.
+matching of transform blocks to coefficient beats. An intra 32x32 block
+depends on the one before when both lie in one plane and its mode reads
+edge pixels of that block: left for DC, H, D135, D117, D153, D207 and TM,
+above for DC, V, D45, D135, D117, D153, D63 and TM, above-right for D45 and
+D63, and above-left for D135, D117, D153 and TM. The run lists every
+interval between consecutive intra 32x32 transform blocks with its target. A
+figure with no run to measure fails the run.
 
 ========================= ====== ===========================================================
 Figure                    Goal   Definition
@@ -1702,20 +1740,29 @@ Figure                    Goal   Definition
 block32_cycles            256    largest interval between the last beats of consecutive
                                  inter 32x32 blocks of a back-to-back run, the first
                                  interval of each run left out
+intra32_cycles            256    largest interval between the last beats of consecutive
+                                 intra 32x32 transform blocks, the second not dependent
+                                 on the first
 intra4_interval_cycles    8      largest interval between the last beats of consecutive
                                  dependent 4x4 intra blocks
 latency4_cycles           16     largest interval from the edge that accepts the first
                                  coefficient beat of a 4x4 block to the edge of its last
-                                 pixel beat, over every 4x4 block of the run
+                                 pixel beat, over every 4x4 block of the workload and
+                                 stall_chain cases whose conditions hold (section 18.2)
 recon_loop_cycles         4      largest interval from the last beat of a 4x4 intra block
                                  to the first beat of the dependent block after it, minus 1
-intra32_chain_cycles      --     largest interval between the last beats of dependent
-                                 intra 32x32 blocks, stated as 260 (R19)
+intra32_chain_cycles      260    largest interval between the last beats of consecutive
+                                 intra 32x32 transform blocks, the second dependent on
+                                 the first (R19)
 adder_busy_pct            --     pixel beats over cycles, in percent, in runs of inter
                                  32x32 blocks with 16x16 chroma (R20)
 ========================= ====== ===========================================================
 
-test=latency prints latency4_cycles for its own case as well.
+test=latency and test=stalls print latency4_cycles for their own cases as
+well. The goals of intra32_cycles and intra32_chain_cycles are set in the
+sign-off configuration, since the specification's limits give none. Power
+is taken from the workload run up to the end of the workload case, which
+the run prints as workload_end_ns.
 
 18.4 Resets
 -----------
@@ -1758,11 +1805,26 @@ that both input streams keep transferring while cfg_rst_n is low, and reads
 FRAME_COUNT at S4, which must be 0. The pixel stream stays bit-exact
 throughout.
 
-The bench takes two readings of the interface document. It is silent on
+test=control ends with CTRL written 0 and two core resets, of 4 and 40 clk
+cycles, with both streams idle. coef_ready and inter_ready must stay low
+through both and until ENABLE is written 1. test=reset_cfg ends with three
+core resets of 60 cfg_clk cycles. In the first two, a configuration reset
+of 1 and of 4 cfg_clk edges starts 10 cfg_clk cycles after rst_n falls,
+and in the third both resets fall together, with cfg_rst_n low for 4
+edges. A read of STATUS is requested after edge R2 of the configuration
+reset, is taken at S4 and must return CORE_RESET 1 (interface sections 6.1,
+6.2 and 8).
+
+The bench takes three readings of the interface document. It is silent on
 beats dropped after a core reset up to the next frame start, and the bench
 expects them to set no error bit, so ERROR is 0 after the first three
 resets of test=reset_core and INTER_FRAME alone after the fourth. It gives a status word as at most about 40 cfg_clk cycles
-old (section 7.2), and the bench takes 40 as the bound.
+old (section 7.2), and the bench takes 40 as the bound. It gives the 4x4
+latency bound with pix_ready held high, and the bench takes that from the
+fourth edge before the first coefficient beat (section 18.2). The choice to
+admit a beat is made from the admission estimate two edges before it
+(section 8.2), and a pixel stall reaches that estimate two edges after the
+stall.
 
 18.5 Surviving mutants
 ----------------------

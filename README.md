@@ -29,8 +29,8 @@ at FF at scan-in endpoints, and 18 pins exceed the slew limit at SS.
 The RTL was revised since (commits ab473e2 and dc61292): lossless frames,
 the INTER_FRAME outcome of the reverse reset skew, the transpose's own
 tile-select registers for the slew misses, and a shorter 4x4 residual path
-for the worst setup path. The revision passes the bench, coverage, the
-mutant check and the four-state run, and its placement from a clean
+for the worst setup path. The revision passed the bench of its commit,
+coverage, the mutant check and the four-state run, and its placement from a clean
 checkout (run r23) reads -432.1 ps before repair, against -470.8 ps for
 r13's RTL, and after the clock tree and its repair -28.9 ps (TNS -2.38
 ns, run r24; -82.5 ps for r13's), and -36.8 ps after the repair at global
@@ -46,9 +46,10 @@ therefore still those of r13's netlist.
 The engine's stages were then rebalanced (commit a9e5a3e, run r27). On the
 same floorplan, its placement before repair reads a stage spread of 393.4
 ps against 761.7 ps and a worst slack of -374.2 ps against -422.8 ps. The
-rebalanced RTL passes the bench, coverage, the mutant check and the
-four-state run, and has not been routed. What is open is listed below and
-in signoff/pending.
+rebalanced RTL passed the bench of its commit, coverage, the mutant check
+and the four-state run, and has not been routed. The bench has since gained
+checks that five of its runs fail on that RTL (commit f75927c, below). What
+is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -56,7 +57,8 @@ The targets of the specification against the measured figures are given in
 the following table. Routed figures come from run r21 and its whole
 `signoff run` (runs/r21_full_route.rst); runs/signoff.csv still holds the
 recorded figures of r20. Bench figures come from the function run of
-commit dc61292. Runs are recorded in runs/. SRAM timing and power rest on
+commit dc61292, and those of the 4x4 latency and the intra 32x32 blocks from
+the bench of commit f75927c on the RTL of 3df49c3. Runs are recorded in runs/. SRAM timing and power rest on
 typical-only Liberty and are estimates.
 
 | Target | Goal | Measured | Run | Status |
@@ -67,9 +69,10 @@ typical-only Liberty and are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r21 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes (port-register skew 43.3 ps at SS in r20) | r21 | met |
 | Slew, capacitance, fanout | Liberty limits | 18 pins over the slew limit at SS and TT, 32 at FF, worst 355.1 ps against 320 ps, all on the drain-start tree that the revised RTL replaces | r21 | open |
-| 4x4 latency | <= 16 cycles | 16 | dc61292 | met |
+| 4x4 latency | <= 16 cycles | 24 after pixel stalls and inter gaps (stall_chain), 20 under random stalls, 16 with pix_ready high, over the 4x4 blocks whose conditions hold | f75927c | open |
 | Reconstruction loop | <= 4 cycles | 4 | dc61292 | met |
-| 32x32 block | 256 cycles | 256 | dc61292 | met |
+| 32x32 block, inter | 256 cycles | 256 | dc61292 | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in V, H and TM), and 275 after a block it depends on (DC; 265 in H and TM) | f75927c | open |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
 | Bench time | twelve runs under 40 s | 18.6 s of simulation on a quiet core, 24.7 s beside other runs | ab473e2 | met |
 | Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
@@ -92,9 +95,9 @@ typical-only Liberty and are estimates.
 Closed: the specification and interface (doc/), the design review table
 with 25 findings, the bit-exact reference model and its 17 generated test
 cases, the full RTL at LANES = 8 with lossless frames and the INTER_FRAME
-outcome of a lost inter_first beat, the top-level testbench (twelve runs,
-all passing, with every bench goal met), line and branch coverage (99.92%
-and 99.71%), the mutant check (passing its bars; the survivors are
+outcome of a lost inter_first beat, the top-level testbench (twelve runs),
+line and branch coverage (99.92% and 99.71% at commit a9e5a3e), the mutant
+check (passing its bars; the survivors are
 described in section 18.5 of the specification), the four-state run in
 Icarus Verilog, constraints for func and shift, the scan shift simulation,
 and the flow from synthesis to GDS with the L-shaped outline, macro and pin
@@ -107,6 +110,21 @@ lvs, power, clocks and ir pass.
 
 Open, each listed in signoff/pending:
 
+- Five bench runs fail on the RTL of 3df49c3 (bench of commit f75927c),
+  each on a check of a fault at the ports. In test=workload and
+  test=stalls the 4x4 latency bound misses after pixel stalls and inter
+  gaps (161 of 634 qualifying blocks of stall_chain over 16 edges, worst
+  24). In test=control coef_ready and inter_ready rise at S4 of a core
+  reset while CTRL.ENABLE is 0. In test=reset_cfg STATUS read at S4 of a
+  configuration reset inside a core reset returns CORE_RESET 0. In
+  test=errors the inter beats of a rejected frame are taken for a later
+  frame's after 9 to 15 frames without inter blocks. Coverage and the
+  mutant check need every run to pass, so neither runs until the RTL is
+  revised.
+- Intra 32x32 blocks miss 256 cycles (270 between blocks that read nothing
+  of the block before, in DC) and 260 after a block they depend on (275 in
+  DC). A block starts only when the previous intra block has issued its
+  last beat, and then loads its left column one quad a cycle.
 - DRC fails two rule items in the supply grid (r21): M6.W.2, since each
   via stack from an M5 strap to an M8 strap fills the whole 1.6 um of the
   M8 strap and leaves an M6 landing 1.536 um tall against 640 nm, and
