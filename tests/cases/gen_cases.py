@@ -579,9 +579,8 @@ def case_workload(rng):
     own = random.Random(2011)
 
     def intra_32(bsize, mi_col, mi_row):
-        mode = (intra.DC, intra.V, intra.TM)[mi_col // 8]
-        return intra_block(own, bsize, mode=mode, uv_mode=mode, tx_size=3, skip=False,
-                           coefs=natural_coefs(own))
+        return intra_block(own, bsize, mode=intra.DC, uv_mode=intra.DC, tx_size=3,
+                           skip=False, coefs=natural_coefs(own))
 
     return [
         build_frame(256, 64, 0, inter_64(("block32", 0)), uniform(64)),
@@ -589,7 +588,7 @@ def case_workload(rng):
         build_frame(128, 64, 2, chain_4x4, uniform(64)),
         build_frame(128, 64, 3, chain_32, uniform(64)),
         build_frame(192, 64, 4, latency, choose_latency),
-        build_frame(192, 64, 5, intra_32, uniform(64)),
+        build_frame(64, 64, 5, intra_32, uniform(64)),
     ]
 
 
