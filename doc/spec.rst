@@ -1648,7 +1648,7 @@ an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
 to the end of the frame it is low for 2 to 12 edges every 30 to 60 cycles.
 In its second frame the inter stream stops for 40 cycles at beat 200 of an
 inter 32x32 block of 4x4 transforms and again two beats before its end,
-ahead of three intra 32x32 blocks of 4x4 transforms.
+ahead of an intra 32x32 block of 4x4 transforms.
 
 The injected beats of test=errors and test=control go in front of a command
 beat, where a command is due, so the block drops them and the pixel stream

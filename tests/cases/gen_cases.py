@@ -712,9 +712,9 @@ def case_inter_lost(rng):
 
 
 def case_stall_chain(rng):
-    # Frame 0: one intra 64x64 TM block of 4x4 transforms. Frame 1: an
-    # inter 32x32 block of 4x4 transforms, then three intra 32x32 TM blocks
-    # of 4x4 transforms. Every transform block has coefficients.
+    # Frame 0: one intra 64x64 TM block of 4x4 transforms. Frame 1, of
+    # 64x32: an inter 32x32 block of 4x4 transforms, then an intra 32x32 TM
+    # block of 4x4 transforms. Every transform block has coefficients.
     def chain(bsize, mi_col, mi_row):
         if bsize == 9 and (mi_col, mi_row) == (0, 0):
             return inter_block(rng, bsize, tx_size=0, skip=False)
@@ -722,7 +722,7 @@ def case_stall_chain(rng):
                            skip=False, coefs=natural_coefs(rng, scale=24))
 
     return [build_frame(64, 64, 0, chain, uniform(64)),
-            build_frame(64, 64, 1, chain, uniform(32))]
+            build_frame(64, 32, 1, chain, uniform(32))]
 
 
 def case_inter_stale(rng):

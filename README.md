@@ -72,7 +72,7 @@ typical-only Liberty and are estimates.
 | 4x4 latency | <= 16 cycles | 24 after pixel stalls and inter gaps (stall_chain), 20 under random stalls, 16 with pix_ready high, over the 4x4 blocks whose conditions hold | f75927c | open |
 | Reconstruction loop | <= 4 cycles | 4 | dc61292 | met |
 | 32x32 block, inter | 256 cycles | 256 | dc61292 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in V, H and TM), and 275 after a block it depends on (DC; 265 in H and TM) | f75927c | open |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f75927c | open |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
 | Bench time | twelve runs under 40 s | 18.6 s of simulation on a quiet core, 24.7 s beside other runs | ab473e2 | met |
 | Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
@@ -113,7 +113,7 @@ Open, each listed in signoff/pending:
 - Five bench runs fail on the RTL of 3df49c3 (bench of commit f75927c),
   each on a check of a fault at the ports. In test=workload and
   test=stalls the 4x4 latency bound misses after pixel stalls and inter
-  gaps (161 of 634 qualifying blocks of stall_chain over 16 edges, worst
+  gaps (161 of 442 qualifying blocks of stall_chain over 16 edges, worst
   24). In test=control coef_ready and inter_ready rise at S4 of a core
   reset while CTRL.ENABLE is 0. In test=reset_cfg STATUS read at S4 of a
   configuration reset inside a core reset returns CORE_RESET 0. In
