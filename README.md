@@ -48,7 +48,7 @@ same floorplan, its placement before repair reads a stage spread of 393.4
 ps against 761.7 ps and a worst slack of -374.2 ps against -422.8 ps. The
 rebalanced RTL passed the bench of its commit, coverage, the mutant check
 and the four-state run, and has not been routed. The bench has since gained
-checks that five of its runs fail on that RTL (commit f75927c, below). What
+checks that five of its runs fail on that RTL (commit 9730359, below). What
 is open is listed below and in signoff/pending.
 
 ## Targets and measured results
@@ -58,8 +58,9 @@ the following table. Routed figures come from run r21 and its whole
 `signoff run` (runs/r21_full_route.rst); runs/signoff.csv still holds the
 recorded figures of r20. Bench figures come from the function run of
 commit dc61292, and those of the 4x4 latency and the intra 32x32 blocks from
-the bench of commit f75927c on the RTL of 3df49c3. Runs are recorded in runs/. SRAM timing and power rest on
-typical-only Liberty and are estimates.
+the bench of commit 9730359 on the RTL of 3df49c3. Runs are recorded in
+runs/. SRAM timing and power rest on typical-only Liberty and are
+estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
@@ -69,12 +70,12 @@ typical-only Liberty and are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r21 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes (port-register skew 43.3 ps at SS in r20) | r21 | met |
 | Slew, capacitance, fanout | Liberty limits | 18 pins over the slew limit at SS and TT, 32 at FF, worst 355.1 ps against 320 ps, all on the drain-start tree that the revised RTL replaces | r21 | open |
-| 4x4 latency | <= 16 cycles | 24 after pixel stalls and inter gaps (stall_chain), 20 under random stalls, 16 with pix_ready high, over the 4x4 blocks whose conditions hold | f75927c | open |
+| 4x4 latency | <= 16 cycles | 24 after pixel stalls and inter gaps (stall_chain), 20 under random stalls, 16 with pix_ready high, over the 4x4 blocks whose conditions hold | 9730359 | open |
 | Reconstruction loop | <= 4 cycles | 4 | dc61292 | met |
 | 32x32 block, inter | 256 cycles | 256 | dc61292 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f75927c | open |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 9730359 | open |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
-| Bench time | twelve runs under 40 s | 18.6 s of simulation on a quiet core, 24.7 s beside other runs | ab473e2 | met |
+| Bench time | twelve runs under 40 s | 436 us of simulated time (422 us for the bench of 3df49c3), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 35.4 s of simulation against 36.7 s for the bench of 3df49c3 | 9730359 | met |
 | Stage balance of the engine | spread <= 141 ps | 370.3 ps routed after repair (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
 | SLVT share | <= 35% of cells | 25.7% of 167,889 cells, final database | r21 | met |
@@ -93,7 +94,7 @@ typical-only Liberty and are estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 17 generated test
+with 25 findings, the bit-exact reference model and its 19 generated test
 cases, the full RTL at LANES = 8 with lossless frames and the INTER_FRAME
 outcome of a lost inter_first beat, the top-level testbench (twelve runs),
 line and branch coverage (99.92% and 99.71% at commit a9e5a3e), the mutant
@@ -110,7 +111,7 @@ lvs, power, clocks and ir pass.
 
 Open, each listed in signoff/pending:
 
-- Five bench runs fail on the RTL of 3df49c3 (bench of commit f75927c),
+- Five bench runs fail on the RTL of 3df49c3 (bench of commit 9730359),
   each on a check of a fault at the ports. In test=workload and
   test=stalls the 4x4 latency bound misses after pixel stalls and inter
   gaps (161 of 442 qualifying blocks of stall_chain over 16 edges, worst
