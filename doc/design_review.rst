@@ -262,7 +262,8 @@ R3    cells by unit (r08): 165,299 against the plan's 51,500, and      met
       151,475 logic cells (r13 netlist) against the corrected planned
       size of 150,000 (specification section 16); hold buffers are
       inserted after the tree and at global route (r19)
-R4    test=latency and the whole bench: latency4_cycles 16             met
+R4    test=latency and the whole bench, stall_chain with pixel stalls  met
+      and inter gaps: latency4_cycles 14 (commit 1bd2aab)
 R5    timing at SS routed and extracted, with setup repair after the   open
       tree and at global route: WNS -58.8 ps, TNS -1.10 ns (r21);
       placed before repair: -432.1 ps for the revised RTL (r23)
@@ -279,13 +280,14 @@ R15   test=errors                                                      met
 R16   test=split                                                       met
 R17   test=tiles                                                       met
 R18   test=split                                                       met
-R19   intra32_chain_cycles 265, against 260 in the plan                open
+R19   intra32_chain_cycles 275 against 260, and intra32_cycles 270     open
+      against 256 for blocks that depend on nothing (commit 1bd2aab)
 R20   adder_busy_pct 87 on the Y 32x32 and U/V 16x16 mix               met
 R21   model self-test, test=transforms                                 met
 R22   test=reset_core at both skews: the reverse skew ends with        met
       INTER_FRAME and frames N+2 on bit-exact; test=errors on the
       inter_lost case compares the 128 prediction with the model
-R23   test=latency: latency4_cycles 16                                 met
+R23   test=latency, stall_chain: latency4_cycles 14 (commit 1bd2aab)   met
 R24   test=edges: 2160-line frame with a 64x64 inter block             met
 R25   model self-test; test=transforms on the lossless case, 904        met
       lossless 4x4 blocks within 16 cycles each; the 8-cycle dependent

@@ -47,9 +47,20 @@ The engine's stages were then rebalanced (commit a9e5a3e, run r27). On the
 same floorplan, its placement before repair reads a stage spread of 393.4
 ps against 761.7 ps and a worst slack of -374.2 ps against -422.8 ps. The
 rebalanced RTL passed the bench of its commit, coverage, the mutant check
-and the four-state run, and has not been routed. The bench has since gained
-checks that five of its runs fail on that RTL (commit 9730359, below). What
-is open is listed below and in signoff/pending.
+and the four-state run, and has not been routed.
+
+Three faults at the ports were then mended (commit 1bd2aab): the 4x4
+admission now counts the cycles in which the adder is held, so the 4x4
+bound holds after pixel stalls and inter gaps; the level synchronizers of
+CTRL.ENABLE, ERROR_CLEAR, the status handshake and CORE_RESET have no
+reset, so a reset of one domain no longer forces a level that the other
+domain holds; and the inter buffer drops the beats of frames that it will
+never use, however many frames lie between. The bench checks each fault
+(test=workload and test=stalls with stalled traffic, test=control,
+test=reset_cfg, and test=errors with a rejected frame's stale beats), and
+each of those checks fails on the RTL of 3df49c3. Shift mode now times
+scan_en to every SE pin and clock-gate test enable. The revision has not
+been laid out. What is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -57,8 +68,7 @@ The targets of the specification against the measured figures are given in
 the following table. Routed figures come from run r21 and its whole
 `signoff run` (runs/r21_full_route.rst); runs/signoff.csv still holds the
 recorded figures of r20. Bench figures come from the function run of
-commit dc61292, and those of the 4x4 latency and the intra 32x32 blocks from
-the bench of commit 9730359 on the RTL of 3df49c3. Runs are recorded in
+commit 1bd2aab. Runs are recorded in
 runs/. SRAM timing and power rest on typical-only Liberty and are
 estimates.
 
@@ -70,11 +80,11 @@ estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r21 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes (port-register skew 43.3 ps at SS in r20) | r21 | met |
 | Slew, capacitance, fanout | Liberty limits | 18 pins over the slew limit at SS and TT, 32 at FF, worst 355.1 ps against 320 ps, all on the drain-start tree that the revised RTL replaces | r21 | open |
-| 4x4 latency | <= 16 cycles | 24 after pixel stalls and inter gaps (stall_chain), 20 under random stalls, 16 with pix_ready high, over the 4x4 blocks whose conditions hold | 9730359 | open |
-| Reconstruction loop | <= 4 cycles | 4 | dc61292 | met |
-| 32x32 block, inter | 256 cycles | 256 | dc61292 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 9730359 | open |
-| Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 1bd2aab | met |
+| Reconstruction loop | <= 4 cycles | 4 | 1bd2aab | met |
+| 32x32 block, inter | 256 cycles | 256 | 1bd2aab | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 1bd2aab | open |
+| Dependent 4x4 interval | 8 cycles | 8 | 1bd2aab | met |
 | Bench time | twelve runs under 40 s | 436 us of simulated time (422 us for the bench of 3df49c3), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 35.4 s of simulation against 36.7 s for the bench of 3df49c3 | 9730359 | met |
 | Stage balance of the engine | spread <= 141 ps | 370.3 ps over s0 to s11 routed after repair, and at least 416.2 ps over every stage, since rs_data[4] (-58.8 ps) lies outside s0 to s11 (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
@@ -111,17 +121,6 @@ lvs, power, clocks and ir pass.
 
 Open, each listed in signoff/pending:
 
-- Five bench runs fail on the RTL of 3df49c3 (bench of commit 9730359),
-  each on a check of a fault at the ports. In test=workload and
-  test=stalls the 4x4 latency bound misses after pixel stalls and inter
-  gaps (161 of 442 qualifying blocks of stall_chain over 16 edges, worst
-  24). In test=control coef_ready and inter_ready rise at S4 of a core
-  reset while CTRL.ENABLE is 0. In test=reset_cfg STATUS read at S4 of a
-  configuration reset inside a core reset returns CORE_RESET 0. In
-  test=errors the inter beats of a rejected frame are taken for a later
-  frame's after 9 to 15 frames without inter blocks. Coverage and the
-  mutant check need every run to pass, so neither runs until the RTL is
-  revised.
 - Intra 32x32 blocks miss 256 cycles (270 between blocks that read nothing
   of the block before, in DC) and 260 after a block they depend on (275 in
   DC). A block starts only when the previous intra block has issued its
