@@ -70,7 +70,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan,flow/f
 # Global placement ends with the chains stitched. The placed checks must
 # pass before detailed placement starts.
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call stamp,global_place,flow/place.mk \
-		flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_trace.tcl)
+		flow/channel_screen.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_trace.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(REPORTS)/3_3_check_placed.pass: $(RESULTS)/3_3_place_gp.odb \
