@@ -342,7 +342,7 @@ M9    vertical   1.6   0.8     21.6  5.4
 ===== ========== ===== ======= ===== ======
 
 The straps follow the L, and none lies in the notch. Below M8 the grid has
-rails on M1 and M2, straps on M5 and M6 at 5.4 um, and via stacks through
+rails on M1 and M2, straps on M5 at 10.8 um and on M6 at 5.4 um, and via stacks through
 M6 and M7 from M5 to M8 (the specification, section 14). M7 carries no
 supply strap.
 

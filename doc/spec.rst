@@ -1307,7 +1307,7 @@ Layer Direction  Width Pitch Offset Role
 ===== ========== ===== ===== ====== =====================================
 M1    horizontal 0.018 0.54  0      rails
 M2    horizontal 0.018 0.54  0      rails
-M5    vertical   0.12  5.4   0.300  straps, crossing the SRAM supply bars
+M5    vertical   0.12  10.8  0.300  straps, crossing the SRAM supply bars
 M6    horizontal 0.288 5.4   0.513  straps
 M8    horizontal 1.6   21.6  2.749  top grid and block pins
 M9    vertical   1.6   21.6  5.4    top grid and block pins
@@ -1330,7 +1330,11 @@ static drop of run r09 was 5.39% at transpose SRAM 0 against at most 2.2% at
 a standard cell. The grid probe (``make ir-probe``, an estimate on the placed
 database with a fixed power map of 93 mW, not a sign-off figure) read 5.29%
 on VSS and 4.96% on VDD there with the old grid, and 0.84% and 0.88% with the stacks,
-on the placed database of run r09 (commit 7890612). Every supply pin is connected by global connection after
+on the placed database of run r09 (commit 7890612). The core grid's M5
+straps stand at 10.8 um, twice the platform's pitch, to halve the via
+stacks from the M2 rails that the detailed router has to route around. On
+the placed database of run r29 the probe read 2.18% on VDD and 1.40% on VSS
+with that pitch, against 1.36% with 5.4 um. Every supply pin is connected by global connection after
 each step that adds cells. No strap or via lies in the notch, since the grid
 follows the L-shaped core.
 

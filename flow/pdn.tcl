@@ -19,6 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# The M5 straps stand 10.8 um apart, twice the platform's pitch. Each one
+# takes a via stack from every M2 rail, and after the first iterations of
+# the detailed route in run r26, 950 of its 1,761 metal-spacing markers
+# touched VDD or VSS. The grid probe on the placed database of run r29 read
+# 2.18% on VDD and 1.40% on VSS with this pitch, against 1.36% with 5.4 um.
+#
 # M7 carries signals only, and M6 runs east-west like M8. The M8 straps
 # therefore lie in the gaps between M6 pairs and join the M5 straps by
 # stacks through M6 and M7, at a cut pitch that keeps the kit's V6 spacing
@@ -27,7 +33,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 2.749
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 5.4
