@@ -39,6 +39,7 @@ class Frame:
     number: int
     items: list = field(default_factory=list)
     stray_inter: list = field(default_factory=list)  # inter words of a rejected frame
+    surplus_inter: list = field(default_factory=list)  # inter words after the frame's own
     lossless: bool = False
     lose_inter_first: bool = False   # leaves the inter_first beat out of the stream
 
@@ -73,6 +74,8 @@ class Encoder:
             self._inter(word)
         for item in frame.items:
             self._item(item)
+        for word in frame.surplus_inter:
+            self._inter(word)
 
     def _item(self, item):
         if isinstance(item, TileStart):

@@ -324,6 +324,26 @@ def check_rejected_frame_inter():
         expect([p.data for p in result.pixels[-24:]], [0x32323232] * 24, "pixels of the last frame")
 
 
+def check_surplus_inter():
+    # Frame 6 sends 7 surplus beats of 90 after its own 24. With 9 or 15
+    # frames without inter blocks after it, the frame of 50 (number 0 or 6)
+    # takes its own beats, not the surplus, and no error bit is set.
+    for between in (9, 15):
+        surplus = _inter_frame(6, 40)
+        surplus.surplus_inter = [0x5A5A5A5A] * 7
+        frames = [surplus]
+        for offset in range(1, between + 1):
+            frame = _one_block_frame(Block(bsize=3, skip=True))
+            frame.number = (6 + offset) % 16
+            frames.append(frame)
+        frames.append(_inter_frame((7 + between) % 16, 50))
+        beats = encoder.encode(frames)
+        expect(len(beats.inter), 2 * 24 + 7, "inter beats")
+        result = core.run(beats)
+        expect(result.errors, 0, "ERROR")
+        expect([p.data for p in result.pixels[-24:]], [0x32323232] * 24, "pixels of the last frame")
+
+
 CHECKS = [
     check_round2,
     check_adst8_full_precision_sum,
@@ -344,6 +364,7 @@ CHECKS = [
     check_stream_lossless,
     check_inter_frame,
     check_rejected_frame_inter,
+    check_surplus_inter,
 ]
 
 
