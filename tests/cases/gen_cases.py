@@ -757,6 +757,27 @@ def case_inter_stale(rng):
     return frames
 
 
+def case_inter_surplus(rng):
+    # Two rounds of a 16x16 inter frame A that sends 7 surplus inter beats
+    # after its own, then 9 or 15 frames of 8x8 without inter blocks, and a
+    # 16x16 inter frame B, whose number lies 10 and 16 on from A's.
+    def inter_16(bsize, mi_col, mi_row):
+        return inter_block(rng, bsize, tx_size=2, skip=False)
+
+    frames = []
+    number = 3
+    for between in (9, 15):
+        frame = build_frame(16, 16, number, inter_16, uniform(16))
+        frame.surplus_inter = [commands.pack_pixels([rng.randint(0, 255) for _ in range(4)])
+                               for _ in range(7)]
+        frames.append(frame)
+        for offset in range(1, between + 1):
+            frames.append(random_frame(rng, 8, 8, (number + offset) % 16, inter_share=0.0))
+        number = (number + between + 1) % 16
+    frames.append(build_frame(16, 16, number, inter_16, uniform(16)))
+    return frames
+
+
 CASES = {
     "transforms": (case_transforms, 0),
     "intra_modes": (case_intra_modes, 0),
@@ -777,6 +798,7 @@ CASES = {
     "inter_lost": (case_inter_lost, commands.INTER_FRAME),
     "stall_chain": (case_stall_chain, 0),
     "inter_stale": (case_inter_stale, commands.FRAME_SIZE),
+    "inter_surplus": (case_inter_surplus, 0),
 }
 
 
