@@ -23,6 +23,12 @@ module vp9_ipr_tb;
   // beat (interface document, section 3.4).
   localparam int READY_LEAD    = 0;
 
+  // inter_surplus: beats held back ahead of each inter frame, and the
+  // edges waited before the first of them and after each
+  localparam int SURPLUS_HELD  = 4;
+  localparam int SURPLUS_WAIT  = 64;
+  localparam int SURPLUS_GAP   = 8;
+
   localparam logic [15:0] ADDR_CTRL        = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_ERROR       = 16'h0008;
@@ -1593,6 +1599,7 @@ module vp9_ipr_tb;
     play_error_case("commands");
     play_error_case("inter_lost");
     play_error_case("inter_stale");
+    play_inter_surplus();
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -1626,6 +1633,31 @@ module vp9_ipr_tb;
     end else if (meta_error != ERR_NONE) begin
       clear_errors();
     end
+  endtask
+
+  // The last surplus beats ahead of each inter frame are held back until
+  // that frame's first pixel beat is due, and then sent one at a time with
+  // gaps. Each arrives alone while the block waits for an inter beat of a
+  // frame 10 or 16 numbers on, and must be dropped all the same (interface
+  // document, section 4.2).
+  task automatic play_inter_surplus();
+    load_case("inter_surplus", 1'b0, '0, 0);
+    for (int g = 1; g < frame_total; g++) begin
+      if (frame_inter(g) == NONE) continue;
+      inter_stop = frame_inter(g) - SURPLUS_HELD;
+      while (pix_next < frame_pix(g)) @(posedge clk);
+      repeat (SURPLUS_WAIT) @(posedge clk);
+      while (inter_stop < frame_inter(g)) begin
+        @(negedge clk);
+        inter_stop = inter_stop + 1;
+        while (inter_next < inter_stop) @(posedge clk);
+        repeat (SURPLUS_GAP) @(posedge clk);
+      end
+      @(negedge clk);
+    end
+    inter_stop = inter_total;
+    wait_drained(1'b1);
+    check_registers(meta_error, "case inter_surplus");
   endtask
 
   task automatic check_error_bits(input logic [3:0] expected, input string what);
