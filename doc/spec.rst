@@ -1756,8 +1756,10 @@ test=edges          width4096, height2160            4,096-wide frame, 2160-line
 test=latency        back_to_back                     4x4 blocks right after 32x32 and 64x64 blocks
                                                      (R4, R23)
 test=errors         frame_reject, beat_count,        every error bit, a rejected frame's inter beats
-                    commands, inter_lost,            9 to 15 frames ahead of an inter frame, then
-                    inter_stale, resets frame 0      injected beats (R8, R15)
+                    commands, inter_lost,            9 to 15 frames ahead of an inter frame,
+                    inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
+                    resets frame 0                   frames after their own, then injected beats
+                                                     (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
@@ -1787,6 +1789,14 @@ to the end of the frame it is low for 2 to 12 edges every 30 to 60 cycles.
 In its second frame the inter stream stops for 40 cycles at beat 200 of an
 inter 32x32 block of 4x4 transforms and again two beats before its end,
 ahead of an intra 32x32 block of 4x4 transforms.
+
+test=errors holds back the last 4 of the 7 surplus inter beats ahead of
+each inter frame of inter_surplus until that frame's first pixel beat is
+due, since the block is then waiting for its inter beats. It then waits 64
+edges and sends the 4 beats one at a time, 8 edges apart. Each arrives
+alone, 10 or 16 frame numbers after its own frame, and must be dropped
+(interface section 4.2), so the pixel stream and ERROR stay those of the
+model.
 
 The injected beats of test=errors and test=control go in front of a command
 beat, where a command is due, so the block drops them and the pixel stream
