@@ -1791,8 +1791,8 @@ inter 32x32 block of 4x4 transforms and again two beats before its end,
 ahead of an intra 32x32 block of 4x4 transforms.
 
 test=errors holds back the last 4 of the 7 surplus inter beats ahead of
-each inter frame of inter_surplus until that frame's first pixel beat is
-due, since the block is then waiting for its inter beats. It then waits 64
+the second and third inter frames of inter_surplus until that frame's
+first pixel beat is due, since the block is then waiting for its inter beats. It then waits 64
 edges and sends the 4 beats one at a time, 8 edges apart. Each arrives
 alone, 10 or 16 frame numbers after its own frame, and must be dropped
 (interface section 4.2), so the pixel stream and ERROR stay those of the
