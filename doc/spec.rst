@@ -1977,11 +1977,11 @@ before (section 3.4).
 ----------------------
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
-17 of its 20 in control logic, with five more proved equivalent by the tool
-(commit f7588c5; 18 of 20 in control logic in run r22 at commit ab473e2,
-19 of 20 at commit 1773257). The survivors are listed in the following
-table with what was found for each. None is answered by a test in the
-bench.
+18 of its 20 in control logic, with five more proved equivalent by the tool
+(the bench of commit 4058213 on the RTL of commit f7588c5; 18 of 20 in
+control logic in run r22 at commit ab473e2, 19 of 20 at commit 1773257).
+The survivors are listed in the following table with what was found for
+each. None is answered by a test in the bench.
 
 ============================== ===============================================================
 Survivor                       Finding
@@ -2023,18 +2023,6 @@ take (cmd_tx4)                 coefficients, as it does for a 4x4 block, so the 
                                same. The interface document bounds coef_ready only before a
                                4x4 block, and edge h is not visible at the ports, so no bench
                                check follows from either document.
-Inter buffer, live tag in the  Caught outside the bench. The mutant takes a beat after the
-verdict of entry P             first as known in entry P even when the tag is not live, so
-(tag_known stuck at 1)         such a beat alone at the head is dropped only when the adder
-                               asks, or filled, instead of at once. In the bench both entries
-                               hold beats whenever the inter stream has them, and the verdict
-                               of S decides. In a scratch simulation of a frame's 7 surplus
-                               beats, then 9 frames without inter blocks and a frame with
-                               them, the mutant filled that frame's 96 inter beats with
-                               INTER_FRAME set when the inter stream offered a beat in 1
-                               cycle of 97, and matched the model with one in 37 cycles of
-                               97. A test of surplus or rejected-frame beats sent one at a
-                               time answers it.
 ============================== ===============================================================
 
 18.6 Four-state simulation
