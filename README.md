@@ -75,7 +75,7 @@ estimates.
 | 32x32 block, inter | 256 cycles | 256 | dc61292 | met |
 | 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 9730359 | open |
 | Dependent 4x4 interval | 8 cycles | 8 | dc61292 | met |
-| Bench time | twelve runs under 40 s | 436 us of simulated time (422 us for the bench of 3df49c3), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 35.4 s of simulation against 36.7 s for the bench of 3df49c3 | 9730359 | met |
+| Bench time | twelve runs under 40 s | 439 us of simulated time (436 us for the bench of 1bd2aab), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 43.5 s of simulation against 44.2 s for the bench of 1bd2aab in the same conditions, and 49 s in all as the bench check counts it | 4058213 | open |
 | Stage balance of the engine | spread <= 141 ps | 370.3 ps over s0 to s11 routed after repair, and at least 416.2 ps over every stage, since rs_data[4] (-58.8 ps) lies outside s0 to s11 (r21); 393.4 ps placed before repair for the rebalanced RTL, against 761.7 ps for the RTL before it on the same floorplan | r21, r27 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
 | SLVT share | <= 35% of cells | 25.7% of 167,889 cells, final database | r21 | met |
@@ -94,7 +94,7 @@ estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 19 generated test
+with 25 findings, the bit-exact reference model and its 20 generated test
 cases, the full RTL at LANES = 8 with lossless frames and the INTER_FRAME
 outcome of a lost inter_first beat, the top-level testbench (twelve runs),
 line and branch coverage (99.92% and 99.71% at commit a9e5a3e), the mutant
