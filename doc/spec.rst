@@ -1760,8 +1760,10 @@ test=edges          width4096, height2160            4,096-wide frame, 2160-line
 test=latency        back_to_back                     4x4 blocks right after 32x32 and 64x64 blocks
                                                      (R4, R23)
 test=errors         frame_reject, beat_count,        every error bit, a rejected frame's inter beats
-                    commands, inter_lost,            9 to 15 frames ahead of an inter frame, then
-                    inter_stale, resets frame 0      injected beats (R8, R15)
+                    commands, inter_lost,            9 to 15 frames ahead of an inter frame,
+                    inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
+                    resets frame 0                   frames after their own, then injected beats
+                                                     (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
@@ -1791,6 +1793,14 @@ to the end of the frame it is low for 2 to 12 edges every 30 to 60 cycles.
 In its second frame the inter stream stops for 40 cycles at beat 200 of an
 inter 32x32 block of 4x4 transforms and again two beats before its end,
 ahead of an intra 32x32 block of 4x4 transforms.
+
+test=errors holds back the last 4 of the 7 surplus inter beats ahead of
+the second and third inter frames of inter_surplus until that frame's
+first pixel beat is due, since the block is then waiting for its inter beats. It then waits 64
+edges and sends the 4 beats one at a time, 8 edges apart. Each arrives
+alone, 10 or 16 frame numbers after its own frame, and must be dropped
+(interface section 4.2), so the pixel stream and ERROR stay those of the
+model.
 
 The injected beats of test=errors and test=control go in front of a command
 beat, where a command is due, so the block drops them and the pixel stream
@@ -1971,11 +1981,11 @@ before (section 3.4).
 ----------------------
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
-17 of its 20 in control logic, with five more proved equivalent by the tool
-(commit f7588c5; 18 of 20 in control logic in run r22 at commit ab473e2,
-19 of 20 at commit 1773257). The survivors are listed in the following
-table with what was found for each. None is answered by a test in the
-bench.
+18 of its 20 in control logic, with five more proved equivalent by the tool
+(the bench of commit 4058213 on the RTL of commit f7588c5; 18 of 20 in
+control logic in run r22 at commit ab473e2, 19 of 20 at commit 1773257).
+The survivors are listed in the following table with what was found for
+each. None is answered by a test in the bench.
 
 ============================== ===============================================================
 Survivor                       Finding
@@ -2017,18 +2027,6 @@ take (cmd_tx4)                 coefficients, as it does for a 4x4 block, so the 
                                same. The interface document bounds coef_ready only before a
                                4x4 block, and edge h is not visible at the ports, so no bench
                                check follows from either document.
-Inter buffer, live tag in the  Caught outside the bench. The mutant takes a beat after the
-verdict of entry P             first as known in entry P even when the tag is not live, so
-(tag_known stuck at 1)         such a beat alone at the head is dropped only when the adder
-                               asks, or filled, instead of at once. In the bench both entries
-                               hold beats whenever the inter stream has them, and the verdict
-                               of S decides. In a scratch simulation of a frame's 7 surplus
-                               beats, then 9 frames without inter blocks and a frame with
-                               them, the mutant filled that frame's 96 inter beats with
-                               INTER_FRAME set when the inter stream offered a beat in 1
-                               cycle of 97, and matched the model with one in 37 cycles of
-                               97. A test of surplus or rejected-frame beats sent one at a
-                               time answers it.
 ============================== ===============================================================
 
 18.6 Four-state simulation
