@@ -1340,7 +1340,7 @@ module ctrl_tb;
 
     @(negedge clk);
     error_clear(1'b1);
-    // a status word can be up to about 40 cfg_clk cycles old
+    // well past ERROR_CLEAR's crossing and a status sample's age of ten cfg_clk cycles
     cfg_wait(40);
     cfg_expect(16'h0008, 32'h0000_0000, "ERROR while ERROR_CLEAR");
     // an error while ERROR_CLEAR is 1 is not kept
