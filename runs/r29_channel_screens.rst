@@ -90,6 +90,10 @@ Iteration r29 markers Elapsed    r26 markers Elapsed
 ========= =========== ========== =========== ==========
 0         47,239      29:12      48,276      27:35
 1         6,763       46:03      7,873       41:41
+2         4,376       31:45      5,603       34:06
+3         257         20:41      555         24:33
+4         68          8:36       238         13:20
+5         21          11:46      71          9:51
 ========= =========== ========== =========== ==========
 
 After iteration 1, 496 of the 1,237 metal-spacing markers touched VDD or

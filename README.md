@@ -47,7 +47,11 @@ The engine's stages were then rebalanced (commit a9e5a3e, run r27). On the
 same floorplan, its placement before repair reads a stage spread of 393.4
 ps against 761.7 ps and a worst slack of -374.2 ps against -422.8 ps. The
 rebalanced RTL passed the bench of its commit, coverage, the mutant check
-and the four-state run, and has not been routed.
+and the four-state run. Its pass r29 (commits aeee14e and 3f25b1d) adds
+density screens over the transpose channel in global placement and M5
+straps at 10.8 um. It reached the global route with no overflow and -49.2
+ps, and its detailed route held 21 markers after iteration 5, against 71
+in r26 (runs/r29_channel_screens.rst).
 
 Three faults at the ports were then mended (commit 1bd2aab): the 4x4
 admission now counts the cycles in which the adder is held, so the 4x4
@@ -94,11 +98,11 @@ estimates.
 | Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r21 | met |
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r21 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
-| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL (r19 kept 13 tracks with three rounds) | r24, r26 | met |
-| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25), and 11 markers left after nine iterations, 3 h 31 min, stopped with the pin-edge keep-out (r26); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
+| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL and for the rebalanced RTL with the channel screens (r19 kept 13 tracks with three rounds) | r24, r26, r29 | met |
+| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25), and 11 markers left after nine iterations, 3 h 31 min, stopped with the pin-edge keep-out (r26); rebalanced RTL with channel screens and M5 at 10.8 um: 21 markers after six iterations, 2 h 28 min (r29); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
 | Final netlist | equal to synthesis and RTL | equiv and rtl pass (equiv after the probe's netlist was synthesized again) | r21 | met |
 | Power | measured on the workload | 93.6 mW at TT on the final netlist; power passes | r21 | met |
-| Static IR drop | <= 3% a rail | ir passes (1.14% in r20) | r21 | met |
+| Static IR drop | <= 3% a rail | ir passes (1.14% in r20); with M5 at 10.8 um the grid probe, an estimate, reads 2.18% on VDD on the placed database (1.36% with 5.4 um) | r21, r29 | met |
 | Sign-off | SIGNOFF PASS | whole run of r21: 22 checks pass; drc, slack and electrical open | r21 | open |
 
 ## What is closed and what is open
@@ -172,9 +176,11 @@ Open, each listed in signoff/pending:
   in 53 minutes against 121 for 6 to 8 in r25), but 11 markers were left
   after iteration 9. The placement shows why: the
   cells that the keep-out moved went to the middle of the channel, at 80%
-  to 100% density (runs/img/place_r26.png), where the markers now gather.
-  A whole pass therefore does not fit in six hours until the channel's
-  density comes down.
+  to 100% density (runs/img/place_r26.png), where the markers gathered.
+  With density screens over the channel in global placement (run r29)
+  the channel stands at 20% to 45% (runs/img/place_r29.png), and the
+  first six iterations took 2 h 28 min against 2 h 31 min, ending at 21
+  markers against 71, with the rest south of the screens.
 - The platform's DRC deck finds no M6.W.2 marker on the floorplan of the
   grid with seven rows (run r25), against 890 on r21's layout. Sign-off's
   deck has not run on that grid.
