@@ -49,7 +49,7 @@ r25  detailed route (20)      --         --         --           0        --    
 r26  detailed route (21)      -30        -0.5       +14.7        0        --           --         11 (21)    r26
 r27  detailed placement (22)  -374       -305       -1.0         --       28,315 (22)  171,021    --         r27
 r28  clock tree (23)          -58        -13.4      +13.5        --       --           --         --         r27
-r29  detailed route (24)      -49        -2.2       +14.4        0        --           --         see r29    r29
+r29  detailed route (24)      -49        -2.2       +14.4        0        --           --         0 (24)     r29
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -168,8 +168,10 @@ placement parasitics. The engine's stage spread there is 245.2 ps, against
 
 (24) The rebalanced engine with density screens over the transpose channel
 in global placement and the core grid's M5 straps at 10.8 um (commits
-aeee14e and 3f25b1d). Timing after the repair at global route; the
-detailed route's markers per iteration are in its record.
+aeee14e and 3f25b1d). Timing after the repair at global route. The
+detailed router converged with no marker after iteration 7 (2 h 57 min at
+12 threads); DRC is the router's count, not sign-off's deck, which did not
+run.
 
 
 2. Records

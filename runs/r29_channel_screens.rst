@@ -94,7 +94,21 @@ Iteration r29 markers Elapsed    r26 markers Elapsed
 3         257         20:41      555         24:33
 4         68          8:36       238         13:20
 5         21          11:46      71          9:51
+6         21          7:32       58          14:56
+7         0           21:18      14          17:27
 ========= =========== ========== =========== ==========
+
+The router converged after iteration 7, 2 h 57 min after it started, with
+a peak of 47,685 MB in its own count. Run r26 still held 11 markers after
+iteration 9 and 3 h 31 min, when it was stopped. The last 21 markers lay
+at x 90 to 100 um and y 160 to 200 um, just south of the band, and were
+cleared in iteration 7::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 27:28:52, elapsed time = 02:57:00, memory = 5518.77 (MB), peak = 47684.75 (MB)
+
+The filled and routed database (5_route.odb) was written at 21:23, with
+the clock trees set back to LVT by the flow's own stage.
 
 After iteration 1, 496 of the 1,237 metal-spacing markers touched VDD or
 VSS, against 950 of 1,761 in r26. The markers lay in the following tiles::
@@ -111,3 +125,19 @@ The channel itself holds fewer markers than in r26, whose four worst
 channel tiles held 218, 210, 159 and 144. The crowd has moved south, below
 the band, to x 70 to 100 um and y 160 to 240 um, where the cells that the
 screens moved out of the channel now stand.
+
+5. What was not run, and next
+=============================
+
+The finishing stage was started on the routed database at 21:28. Neither
+the hand-off views nor a `signoff run` nor the own checks of the routed
+database ran before the session had to land, so the run's DRC, LVS,
+extracted timing and drop at sign-off are not known. The RTL of this run
+is that of a9e5a3e, without the revision of commit 1bd2aab at the ports.
+
+Both changes are on the main line for the next whole pass, which lays out
+the revised RTL: the channel screens (flow/channel_screen.tcl, with
+CHANNEL_SCREEN in flow/place.mk) and the M5 pitch. With the stages of this
+run (synthesis to global route about 90 minutes, detailed route 2 h 57 min) and
+r25's estimate of 78 minutes for the finish, views, sign-off run and own
+checks, a whole `make signoff` takes about 5.8 hours.

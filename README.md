@@ -50,8 +50,9 @@ rebalanced RTL passed the bench of its commit, coverage, the mutant check
 and the four-state run. Its pass r29 (commits aeee14e and 3f25b1d) adds
 density screens over the transpose channel in global placement and M5
 straps at 10.8 um. It reached the global route with no overflow and -49.2
-ps, and its detailed route held 21 markers after iteration 5, against 71
-in r26 (runs/r29_channel_screens.rst).
+ps, and its detailed route converged with no marker after iteration 7, in
+2 h 57 min at 12 threads (runs/r29_channel_screens.rst). Its finish,
+sign-off run and own checks did not run this session.
 
 Three faults at the ports were then mended (commit 1bd2aab): the 4x4
 admission now counts the cycles in which the adder is held, so the 4x4
@@ -99,7 +100,7 @@ estimates.
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r21 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds, for the revised RTL and for the rebalanced RTL with the channel screens (r19 kept 13 tracks with three rounds) | r24, r26, r29 | met |
-| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25), and 11 markers left after nine iterations, 3 h 31 min, stopped with the pin-edge keep-out (r26); rebalanced RTL with channel screens and M5 at 10.8 um: 21 markers after six iterations, 2 h 28 min (r29); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25 | open |
+| Detailed route, DRC, LVS | clean | r13's netlist: router converged with no marker, routing and lvs pass, drc fails M6.W.2 and V7.M7.EN.1 in the supply's M5 to M8 via stacks (r21); revised RTL: 16 markers left after 4 h 49 min, stopped (r25), and 11 markers left after nine iterations, 3 h 31 min, stopped with the pin-edge keep-out (r26); rebalanced RTL with channel screens and M5 at 10.8 um: router converged with no marker after iteration 7, 2 h 57 min, sign-off's drc and lvs not run (r29); seven-row grid: no M6.W.2 from the platform's deck on its floorplan (r25) | r21, r25, r29 | open |
 | Final netlist | equal to synthesis and RTL | equiv and rtl pass (equiv after the probe's netlist was synthesized again) | r21 | met |
 | Power | measured on the workload | 93.6 mW at TT on the final netlist; power passes | r21 | met |
 | Static IR drop | <= 3% a rail | ir passes (1.14% in r20); with M5 at 10.8 um the grid probe, an estimate, reads 2.18% on VDD on the placed database (1.36% with 5.4 um) | r21, r29 | met |
@@ -179,8 +180,8 @@ Open, each listed in signoff/pending:
   to 100% density (runs/img/place_r26.png), where the markers gathered.
   With density screens over the channel in global placement (run r29)
   the channel stands at 20% to 45% (runs/img/place_r29.png), and the
-  first six iterations took 2 h 28 min against 2 h 31 min, ending at 21
-  markers against 71, with the rest south of the screens.
+  detailed route converged after iteration 7 in 2 h 57 min, so a whole
+  pass is estimated at about 5.8 hours.
 - The platform's DRC deck finds no M6.W.2 marker on the floorplan of the
   grid with seven rows (run r25), against 890 on r21's layout. Sign-off's
   deck has not run on that grid.
