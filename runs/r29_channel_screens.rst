@@ -109,6 +109,8 @@ cleared in iteration 7::
 
 The filled and routed database (5_route.odb) was written at 21:23, with
 the clock trees set back to LVT by the flow's own stage.
+The routed layout, with its signal wiring, is in runs/img/route_r29.png
+(scripts/layout_image.tcl with WIRES=1).
 
 After iteration 1, 496 of the 1,237 metal-spacing markers touched VDD or
 VSS, against 950 of 1,761 in r26. The markers lay in the following tiles::
