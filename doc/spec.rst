@@ -854,12 +854,12 @@ column       u_transpose/rdx_value                 column buffer
 The stages are balanced when the worst setup slacks of every row lie within
 141 ps of each other, 15% of the period. ``make stage-slack-final`` times
 the routed database with extracted parasitics and writes the table that
-follows, here from run r21 on the RTL of commit 8840983. That run grouped
-only the registers named s0\_ to s11\_. Its worst setup endpoint,
-u_xform/rs_data[4] at -58.8 ps, lies outside the table, so the spread of
-that layout over every stage is at least 416.2 ps. Each slack is the worst
-of the stage's register inputs over the SS and FF corners. The spread is
-open.
+follows, here from run r29 on the rebalanced RTL of commit a9e5a3e, whose
+engine the later revision at the ports leaves unchanged. The flow's own
+extraction gives both corners. Each slack is the worst of the stage's
+register inputs over the SS and FF corners. The spread is 493.7 ps, set by
+the transpose's column registers (+488.0 ps) against the output into
+rs_data (-5.7 ps), and is open. Over s0 to s12 alone it is 189.5 ps.
 
 .. include:: stage_slack.rst
 

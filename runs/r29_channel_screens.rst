@@ -128,13 +128,30 @@ channel tiles held 218, 210, 159 and 144. The crowd has moved south, below
 the band, to x 70 to 100 um and y 160 to 240 um, where the cells that the
 screens moved out of the channel now stand.
 
-5. What was not run, and next
+5. Finish and the routed stage table
+====================================
+
+The finishing stage (``make finish``) wrote 6_final.odb and the flow's
+extraction (6_final.spef) by 21:35. The stage slack table on it, with that
+extraction at both corners (scripts/xform_stage_slack.tcl of commit
+5bd5ff0), is the one in the specification, section 10: a spread of 493.7
+ps, set by the transpose's column registers at +488.0 ps against the
+output into rs_data at -5.7 ps. Over s0 to s12 alone the rows lie between
+-3.2 ps (s9) and +186.3 ps (s6), 189.5 ps.
+
+The flow's final report gives a static drop of 44.90% on VDD at the slow
+corner, with its own vector-less activity (0.587 W) and its own source
+points. The grid probe with the workload's 93 mW gave 2.18% on the placed
+database. Sign-off's ir check, with the workload's activity and the block's
+own sources, decides the grid; it had not finished when the session had to
+land.
+
+6. What was not run, and next
 =============================
 
-The finishing stage was started on the routed database at 21:28. Neither
-the hand-off views nor a `signoff run` nor the own checks of the routed
-database ran before the session had to land, so the run's DRC, LVS,
-extracted timing and drop at sign-off are not known. The RTL of this run
+Neither the hand-off views nor a whole `signoff run` nor the own checks of
+the routed database ran before the session had to land, so the run's DRC,
+LVS, extracted timing and drop at sign-off are not known. The RTL of this run
 is that of a9e5a3e, without the revision of commit 1bd2aab at the ports.
 
 Both changes are on the main line for the next whole pass, which lays out

@@ -91,7 +91,7 @@ estimates.
 | 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 1bd2aab | open |
 | Dependent 4x4 interval | 8 cycles | 8 | 1bd2aab | met |
 | Bench time | twelve runs under 40 s | 439 us of simulated time (436 us for the bench of 1bd2aab), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 43.5 s of simulation against 44.2 s for the bench of 1bd2aab in the same conditions, and 49 s in all as the bench check counts it | 4058213 | open |
-| Stage balance of the engine | spread <= 141 ps | 530.4 ps after the tree's repair over every datapath register of the engine grouped by the stage that it ends (s2 lowest at -52.4 ps, the transpose's column registers highest at +478.0 ps), 881.5 ps placed before repair; 370.3 ps over s0 to s11 routed after repair in r21, at least 416.2 ps over every stage there | r29, r21 | open |
+| Stage balance of the engine | spread <= 141 ps | 493.7 ps routed in r29 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +488.0 ps, the output into rs_data lowest at -5.7 ps; 189.5 ps over s0 to s12 alone), 530.4 ps after the tree's repair, 881.5 ps placed before repair | r29 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 151,475 logic cells at synthesis (r13 netlist), size passes; 166,904 cells at synthesis of the revised RTL as the flow counts them | r21, r22 | met |
 | SLVT share | <= 35% of cells | 25.7% of 167,889 cells, final database | r21 | met |
 | Outline | L, notch 40% x 50% in the north-east, nothing in it, box at most 66,400 um2 | 236.4 x 280.8 um box (66,384 um2), L of 51,997 um2, notch empty (floorplan check, 20 items, on the routed database) | r21 | met |
