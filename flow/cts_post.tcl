@@ -322,6 +322,11 @@ report_worst_slack -min -digits 1
 # Setup first, on the worst share of the violating endpoints, then hold
 # with the tree's own margin (flow/cts.mk gives both and their reasons).
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+
+# The tree's cells join the supply nets before they are made dont-touch,
+# since global_connect skips dont-touch cells (ODB-0383). In run r29 all
+# 2,168 of them reached the final database with no supply connection.
+global_connect
 ::hold_clock_tree "after the tree"
 if {$::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose

@@ -146,6 +146,21 @@ database. Sign-off's ir check, with the workload's activity and the block's
 own sources, decides the grid; it had not finished when the session had to
 land.
 
+The ``signoff run --only ir`` on the final database stopped with an
+error after 605 s::
+
+    ERROR ir           0 of 1 items passed, 605 s
+            error run: the current of clkbuf_leaf_8_u_xform/u_transpose/g_rdx[3].rdx_clk,
+            ... and 2165 more cannot be counted, since their supply pins are on no supply net
+
+All 2,168 clock tree cells had no supply connection. The post-tree hook
+made them dont-touch before its global_connect, which skips dont-touch
+cells (ODB-0383), and every later global_connect skipped them too. On the
+tree's database, global_connect connected every one of them once their
+dont-touch was lifted. flow/cts_post.tcl now connects the supplies before
+the tree is made dont-touch. The flow's 44.90% above is read with the
+same cells unconnected.
+
 6. What was not run, and next
 =============================
 
