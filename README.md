@@ -182,6 +182,11 @@ Open, each listed in signoff/pending:
   the channel stands at 20% to 45% (runs/img/place_r29.png), and the
   detailed route converged after iteration 7 in 2 h 57 min, so a whole
   pass is estimated at about 5.8 hours.
+- In run r29 all 2,168 clock tree cells reached the final database with no
+  supply connection, since the post-tree hook made them dont-touch before
+  its global_connect, which skips dont-touch cells, and sign-off's ir
+  check stopped on them. The hook now connects them first (commit
+  39b6d56); no pass has run with it yet.
 - The platform's DRC deck finds no M6.W.2 marker on the floorplan of the
   grid with seven rows (run r25), against 890 on r21's layout. Sign-off's
   deck has not run on that grid.
