@@ -326,7 +326,9 @@ source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 # The tree's cells join the supply nets before they are made dont-touch,
 # since global_connect skips dont-touch cells (ODB-0383). In run r29 all
 # 2,168 of them reached the final database with no supply connection.
+# The estimate is made again after it, or repair stops (EST-0104).
 global_connect
+estimate_parasitics -placement
 ::hold_clock_tree "after the tree"
 if {$::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
