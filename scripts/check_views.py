@@ -291,11 +291,14 @@ def read_budgets(path, mode):
     for row in rows:
         cell = row[column]
         bound = re.search(r"bound of ([\d,]+)", cell)
+        # A port held at a constant in the mode has no budget and no arc.
+        held = re.fullmatch(r"held at [01]", cell) is not None
         budgets.append({
             "ports": row[0],
             "patterns": [pattern.strip() for pattern in row[0].split(",")],
             "clock": row[1],
-            "budget": picoseconds(cell.split(",")[0]) if bound else picoseconds(cell),
+            "held": held,
+            "budget": None if held else picoseconds(cell.split(",")[0]) if bound else picoseconds(cell),
             "bound": picoseconds(bound.group(1)) if bound else None,
         })
     return periods, budgets
@@ -358,6 +361,10 @@ def check_liberty(path, ports, periods, budgets, boundary, failures, notes):
             continue
         arcs = list(pin.every("timing"))
         found = budget_of(port, budgets)
+        if len(found) == 1 and found[0]["held"]:
+            if arcs:
+                failures.append(f"{name}: {port} is held in this mode, but has {len(arcs)} arcs")
+            continue
         if not arcs:
             if found:
                 unarced.append(port)
@@ -455,6 +462,8 @@ def selftest(args):
         output = re.search(r'(timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)', liberty_text)
         slow_table = ",".join("20000.0" for _ in output.group(2).split(","))
         notch = re.compile(r"^    LAYER V4 ;\n     RECT [^\n]*\n", re.M).search(lef_text, lef_text.index("# notch"))
+        held = [budget for budget in read_budgets(args.spec, args.mode)[1] if budget["held"]]
+        held_pin = re.search(rf'^    pin\("{re.escape(held[0]["patterns"][0])}"\) {{\n.*?capacitance : [\d.]+;\n', liberty_text, re.M | re.S) if held else None
         faults = [
             ("LEF without pin " + pin.group(1), "lef", lef_text[:pin.start()] + lef_text[pin.end():],
              f"netlist port {pin.group(1)} has no pin"),
@@ -468,6 +477,11 @@ def selftest(args):
             ("Liberty with a clock-to-output of 20,000 ps", "liberty",
              liberty_text[:output.start(2)] + slow_table + liberty_text[output.end(2):], "output delay of"),
         ]
+        if held_pin:
+            arc = '      timing() {\n        related_pin : "clk";\n        timing_type : setup_rising;\n' \
+                  '        rise_constraint(scalar) {\n          values("10.0");\n        }\n      }\n'
+            faults.append((f"Liberty with an arc on the held port {held[0]['ports']}", "liberty",
+                           liberty_text[:held_pin.end()] + arc + liberty_text[held_pin.end():], "is held in this mode"))
         missed = 0
         for label, kind, text, expected in faults:
             source = args.lef if kind == "lef" else args.liberty[0]
