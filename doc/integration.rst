@@ -19,10 +19,8 @@ interface document (*vp9_ipr interface*) and its implementation in the
 specification (*vp9_ipr specification*).
 
 Design values in these notes come from the specification. Measured figures
-come from the latest routed database, run r21, unless another run is named.
-That database holds the netlist of run r13. The RTL revised since then
-(commit dc61292) keeps the ports, the pin plan and the constraints of r21
-and has not yet been routed. The main figures of the block are given in the
+come from the latest routed database, run r30 (commit f7183a4), unless
+another run is named. The main figures of the block are given in the
 following table.
 
 =============================== ==============================================
@@ -34,19 +32,18 @@ Configuration clock (cfg_clk)   10 ns, asynchronous to clk
 Bounding box                    236.412 x 280.80 um (66,384 um2)
 Signal pins                     335, on M4 and M5 at the die edge
 Supply pins                     VDD and VSS straps on M8 and M9
-Standard cells                  167,889 cells, 25,132 um2 without taps (r21)
-Utilization over the L          53.8% after synthesis, 59.7% routed (r20)
+Standard cells                  173,456 cells in the final database (r30)
+Utilization over the L          54% at synthesis, 60.5% routed (r30)
 SRAM macros                     four, 5,921 um2
 =============================== ==============================================
 
-The block is not signed off. In run r21 setup misses 943 ps by 58.8 ps at
-SS (TNS -1.10 ns), with the worst path inside the transform engine, and
-hold misses by 8.7 ps at FF at scan-in endpoints, the worst from the
-scan_in[6] pin. The slew limit is exceeded at 18 pins at SS, and the DRC
-deck finds two rule items in the supply's M5 to M8 via stacks. The supply
-grid has been changed since for those two rules. On its floorplan the
-platform's deck finds none of the first (run r25), and sign-off's deck has
-not yet run on it.
+The block is not signed off. In run r30 setup misses 943 ps by 33.1 ps at
+SS in func (97 endpoints, TNS -0.96 ns), on the path into the 4x4
+residual register of the transform engine. Hold is met in func and shift
+at every corner, and the slew, capacitance and fanout limits are met.
+Sign-off's DRC deck finds none of its judged rules broken in the windows
+that it samples, and LVS passes. Sign-off's comparison of the final
+netlist with the RTL fails and is open.
 
 2. Outline and notch
 ====================
@@ -362,16 +359,16 @@ supply strap.
 6.2 Power and static drop
 -------------------------
 
-Power is 93.6 mW at TT on the final netlist with extracted parasitics and
-the testbench's workload at 943 ps (run r21). The figure includes a fixed
-4.0 mW for each transpose SRAM and 5.0 mW for each line SRAM, which the
-block's sign-off configuration adds. That part is an estimate.
+Power is measured at TT on the final netlist with extracted parasitics and
+the testbench's workload at 943 ps, and the power check passes in run
+r30. Sign-off's table of instances sums to 75.2 mW, the four SRAMs at
+their Liberty figures of about 3.0 mW each; that part is an estimate.
 
 The block's limit for the static drop is 3% of the supply on each rail.
-The drop was 1.14% in run r20 (1.14% on VDD and 1.09% on VSS in run r13),
-and the drop check passes in run r21. It is computed with every M9 strap
-held at the supply, so it covers the block's grid from its pins to the
-cells and nothing outside the block.
+The drop is 2.32% on VDD and 2.35% on VSS in run r30, and the drop check
+passes. It is computed with every M9 strap held at the supply, so it
+covers the block's grid from its pins to the cells and nothing outside the
+block.
 
 The share of the chip's drop budget that the block takes is not set in the
 specification. Until it is, the chip must assume that the block uses its

@@ -47,8 +47,8 @@ of their own (section 6), the 4x4 admission let the bound slip after a pixel
 stall or an inter gap (section 8.2), and the inter buffer took a rejected
 frame's beats for a later frame's after nine or more frames (section 8.3).
 The RTL is frozen again at commit f7588c5, whose model self-test, bench,
-coverage, mutant check and four-state run pass. No layout has been run on
-it yet.
+coverage, mutant check and four-state run pass. Run r30 laid it out from an
+empty build folder (commit f7183a4).
 
 2. Units
 ========
@@ -854,12 +854,11 @@ column       u_transpose/rdx_value                 column buffer
 The stages are balanced when the worst setup slacks of every row lie within
 141 ps of each other, 15% of the period. ``make stage-slack-final`` times
 the routed database with extracted parasitics and writes the table that
-follows, here from run r29 on the rebalanced RTL of commit a9e5a3e, whose
-engine the later revision at the ports leaves unchanged. The flow's own
-extraction gives both corners. Each slack is the worst of the stage's
-register inputs over the SS and FF corners. The spread is 493.7 ps, set by
-the transpose's column registers (+488.0 ps) against the output into
-rs_data (-5.7 ps), and is open. Over s0 to s12 alone it is 189.5 ps.
+follows, here from run r30 (commit f7183a4). The flow's own extraction
+gives both corners. Each slack is the worst of the stage's register inputs
+over the SS and FF corners. The spread is 574.9 ps, set by the transpose's
+column registers (+541.8 ps) against the output into rs_data (-33.1 ps),
+and is open. Over s0 to s12 alone it is 203.9 ps.
 
 .. include:: stage_slack.rst
 

@@ -50,6 +50,7 @@ r26  detailed route (21)      -30        -0.5       +14.7        0        --    
 r27  detailed placement (22)  -374       -305       -1.0         --       28,315 (22)  171,021    --         r27
 r28  clock tree (23)          -58        -13.4      +13.5        --       --           --         --         r27
 r29  detailed route (24)      -49        -2.2       +14.4        0        --           --         0 (24)     r29
+r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --           173,456    0 (25)     r30
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -173,6 +174,14 @@ detailed router converged with no marker after iteration 7 (2 h 57 min at
 12 threads); DRC is the router's count, not sign-off's deck, which did not
 run.
 
+(25) Commit f7183a4 from an empty build folder with ``make signoff``: the
+RTL revised at the ports (commit 1bd2aab), the channel screens, the M5
+pitch of r29, shift-mode timing of scan_en, and the clock tree joined to
+the supply. Timing from ``signoff run --only layout,decks,timing,logic`` on
+the final database, extracted; hold is the worst over func and shift at
+SS, TT and FF (+7.9 ps at FF in both modes). DRC is the router's count after
+iteration 8; sign-off's drc is in the record.
+
 
 2. Records
 ==========
@@ -223,3 +232,5 @@ The records are kept beside this table, one file a run:
   paths read, a trial and two commits, placed
 - r29_channel_screens.rst: density screens over the transpose channel and
   the wider M5 pitch, through the detailed route
+- r30_revision_pass.rst: the revision at the ports laid out from an empty
+  build folder, the routed database's sign-off groups and own checks

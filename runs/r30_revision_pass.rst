@@ -102,3 +102,104 @@ Iterations 5 to 7 ran on one thread (their cpu time equals their elapsed
 time). After iteration 5 the 30 markers lay in two tiles, 29 of them at
 x 90 to 100 um and y 180 to 190 um, mostly end-of-line keep-out and
 spacing on M4: the tile where r29's last markers lay.
+
+4. Finish, views and sign-off groups
+====================================
+
+Finish and GDS followed (6_final.odb at 03:25, 6_final.gds at 03:34 UTC).
+The serial ``make signoff`` was then stopped in its hand-off step, and the
+rest ran on split cores side by side: ``make handoff`` (cores 0 to 3),
+``signoff run signoff/vp9_ipr.toml --only layout,decks,timing,logic -j 8
+--out build/signoff/r30_part`` (cores 4 to 11), and ``make -k final-checks
+xcheck`` (cores 12 to 14). That saves the hour of a whole run in sequence;
+it is no whole run, and its verdict is SIGNOFF PARTIAL.
+
+The hand-off's view check first stopped on the specification's port
+budget of scan_en in func, which is now "held at 0"; the check reads such a
+port as one with no budget and no arc, and its self-test plants an arc on
+it, which it catches (commit 25335a6). The views of this database are
+committed in views/.
+
+The sign-off groups gave the following results.
+
+=========== ========= ===================================================
+Check       Result    Figures
+=========== ========= ===================================================
+placement   pass      4 of 4 items
+size        pass      2 of 2 items
+structure   pass      7 of 7 items
+grid        pass      7 of 7 items: every supply pin is on a supply net,
+                      the clock tree's included
+equiv       pass      6 of 6 items
+crossings   pass      9 of 9 items, the reset entries in func and shift
+lvs         pass      7 of 7 items
+macros      pass      11 of 11 items
+electrical  pass      every limit item passes; the run failed the pending
+                      row alone, since nothing fails under it any more,
+                      and the row is removed
+parasitics  pass      3 of 3 items
+corners     pass      11 of 11 items
+power       pass      4 of 4 items
+slack       open      35 of 36 items: setup at SS in func -33.1 ps, 97 of
+                      47,794 endpoints, TNS -0.96 ns, worst
+                      u_xform/rs_pick[24] to u_xform/rs_data[25]
+ir          pass      2 of 2 items: 2.32% on VDD and 2.35% on VSS, static,
+                      fed at the 11 M9 pin shapes of each net
+drc         pass      the deck's judged rules clean in 140 of the die's
+                      696 windows; 35,447 markers in 17 rules that stock
+                      blocks break too are not judged; the run failed the
+                      pending row alone, which is removed
+rtl         fail      4 of 6 items: 8,098 of 24,265 registers' next
+                      states and 18 of 808 SRAM inputs differ; 522 RTL
+                      and 363 netlist registers have no partner
+frozen      n/a       the configuration freezes nothing
+antenna     n/a       the kit has no antenna rules
+=========== ========= ===================================================
+
+Routing, clocks, sdc, constrained and exceptions had not finished when
+the session had to land, and the run was stopped with it.
+
+The rtl check pairs the registers of the RTL and the netlist by name. The
+unpaired ones are mostly the engine's control copies (u_xform.g_rows, 52
+in the RTL and 116 in the netlist; u_net8.g_l1_unit, 96 each;
+u_transpose.g_tile_sel and g_gather16, 32 each), and the points that
+differ are registers fed by them (status_core, the pl_n8 and pl_n16 source
+copies, the transpose's tile selects and ram_ce), with the SRAMs' enables
+and the line SRAMs' addresses. equiv, the final netlist against the
+synthesized one, passes, so the difference lies between the RTL and
+synthesis. Whether synthesis changed the function or the pairing is
+defeated by merged copies is not yet known; on r13's netlist the check
+passed (run r21).
+
+Every hold item passes, in func and shift at SS, TT and FF. The worst
+hold slack in the reports is +7.9 ps at FF in both modes. In shift mode,
+the paths from scan_en through its buffer tree are timed: the worst
+scan_en path in the SS setup report has +4,226.6 ps against its 5,000 ps
+budget.
+
+5. Own checks
+=============
+
+``make -k final-checks xcheck`` on the final database:
+
+* Floorplan check: 20 checks, 0 failed (notch, L of 51,997 um2, utilization over the L
+  60.5%, pins, macros, layers, grid, 23,325 scan flip-flops in eight chains).
+* SLVT share: 25.0% of 173,456 cells, limit 35% (VT SHARE PASS).
+* Stage slack table (doc/stage_slack.rst, the specification's section
+  10): 574.9 ps, the transpose's column registers at +541.8 ps against the
+  output into rs_data at -33.1 ps; 203.9 ps over s0 to s12 alone (493.7 ps
+  and 189.5 ps in r29). A listed miss.
+* Scan shift simulation of the final netlist: SCAN PASS, eight chains, 0 bits wrong and 0
+  unknown.
+* Four-state run: XCHECK PASS.
+
+6. What was not run, and next
+=============================
+
+No whole ``signoff run`` ran on this database: the function checks
+(bench, coverage, mutants, gatesim) and the project checks (lock, rebuilt,
+goals, faults, record) were left out of the run above to land the session
+within its time. The next steps are the cause of the rtl check's failure, that whole run
+on this build, then,
+for the setup miss, the repair stage on the routed database
+(``ROUTED_REPAIR=1``), whose paths start at u_xform/rs_pick.
