@@ -152,11 +152,17 @@ drc         pass      the deck's judged rules clean in 140 of the die's
 rtl         fail      4 of 6 items: 8,098 of 24,265 registers' next
                       states and 18 of 808 SRAM inputs differ; 522 RTL
                       and 363 netlist registers have no partner
+sdc         pass      23 of 23 items
+constrained pass      19 of 19 items
+clocks      fail      15 of 16 items: port-register skew at SS in func
+                      52.6 ps against 47.15 ps, 6 of 250 port registers
+                      over, latest u_recon/u_pix_buf/pix_data[11] at
+                      451.8 ps against a mean of 399.1 ps
 frozen      n/a       the configuration freezes nothing
 antenna     n/a       the kit has no antenna rules
 =========== ========= ===================================================
 
-Routing, clocks, sdc, constrained and exceptions had not finished when
+Routing and exceptions had not finished when
 the session had to land, and the run was stopped with it.
 
 The rtl check pairs the registers of the RTL and the netlist by name. The

@@ -31,8 +31,10 @@ structure, grid, equiv, crossings, lvs, macros, electrical, parasitics,
 corners, power, ir and drc (the deck's judged rules clean in its sampled
 windows); slack is open on setup alone (-33.1 ps at SS in func), and rtl
 fails (8,098 registers' next states differ from the RTL in sign-off's
-comparison, cause not yet found). Routing, clocks, sdc, constrained and
-exceptions had not finished when the session landed. No whole `signoff run` has run on
+comparison, cause not yet found). sdc and constrained pass; clocks fails
+on the port-register skew (52.6 ps against 47.15 ps at SS, 6 of 250
+registers). Routing and exceptions had not finished when the session
+landed. No whole `signoff run` has run on
 it yet.
 
 The RTL of that pass holds the 4x4 bound after pixel stalls and inter
@@ -61,8 +63,8 @@ are estimates.
 | Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -33.1 ps routed and extracted at SS in func (97 of 47,794 endpoints, TNS -0.96 ns), u_xform/rs_pick into the 4x4 residual register rs_data | r30 | open |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | met in func and shift at SS, TT and FF, scan_en to the SE pins included | r30 | met |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
-| Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc, constrained and exceptions not finished on r30 (passed in func and shift on r21) | r30 | open |
-| Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks not finished on r30 (passed on r21, port-register skew 43.3 ps at SS in r20) | r30 | open |
+| Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
+| Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks fails one item: port-register skew 52.6 ps at SS in func, 6 of 250 port registers over 47.15 ps (latest u_recon/u_pix_buf/pix_data[11]); clock slew passes | r30 | open |
 | Slew, capacitance, fanout | Liberty limits | electrical passes | r30 | met |
 | 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 1bd2aab | met |
 | Reconstruction loop | <= 4 cycles | 4 | 1bd2aab | met |
@@ -73,17 +75,17 @@ are estimates.
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
-| Outline | L, notch 40% x 50% in the north-east, nothing in it, box at most 66,400 um2 | 236.4 x 280.8 um box (66,384 um2), L of 51,997 um2, notch empty (floorplan check, 20 items, on the routed database) | r21 | met |
-| Utilization | 54% at start | 54% at synthesis, 59.7% routed, over the L | r21 | met |
-| Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r21 | met |
-| Layers | signals to M7, M8 and M9 for power | floorplan check passes | r21 | met |
+| Outline | L, notch 40% x 50% in the north-east, nothing in it, box at most 66,400 um2 | L of 51,997 um2, notch 40.0% by 50.0%, notch empty (floorplan check, 20 items, on the routed database) | r30 | met |
+| Utilization | 54% at start | 54% at synthesis, 60.5% routed, over the L (floorplan check) | r30 | met |
+| Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r30 | met |
+| Layers | signals to M7, M8 and M9 for power | floorplan check passes | r30 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds | r30 | met |
 | Detailed route, DRC, LVS | clean | router converged with no marker after iteration 8 (2 h 50 min, 12 threads); lvs passes; drc passes, the deck's judged rules clean in its 140 sampled windows of 696; routing not finished | r30 | open |
 | Final netlist | equal to synthesis and RTL | equiv passes; rtl fails, 8,098 of 24,265 registers' next states differ from the RTL in sign-off's comparison, cause not yet found | r30 | open |
 | Power | measured on the workload | power passes; sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r30 | met |
 | Static IR drop | <= 3% a rail | ir passes: 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r30 | met |
-| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl fails, slack open, five checks unfinished | r30 | open |
+| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished | r30 | open |
 
 
 ## What is closed and what is open
@@ -101,8 +103,8 @@ by clock arrival, a scan enable tree by location, setup, slew and hold
 repair after the tree and again at global route with the clock trees held
 dont-touch, and detailed routing to convergence. On r30's final database
 the sign-off checks placement, size, structure, grid, equiv, crossings,
-lvs, macros, electrical, parasitics, corners and power pass, and slack
-passes every item but setup at SS in func.
+lvs, macros, electrical, parasitics, corners, power, ir, drc, sdc and
+constrained pass, and slack passes every item but setup at SS in func.
 
 Open, each listed in signoff/pending:
 
@@ -126,6 +128,10 @@ Open, each listed in signoff/pending:
   The cause, a fault of synthesis or a pairing that merged copies defeat,
   is not yet found. The gate-level bench (gatesim) had not finished when
   the session landed.
+- The port registers of clk lie up to 52.6 ps from the mean clock arrival
+  at SS in func on r30 (6 of 250 over 47.15 ps, the latest
+  u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
+  so clocks fails that item.
 - DRC passes on r30 in sign-off's sampled windows, with the grid of seven
   via rows; its pending row is removed.
 - No whole `signoff run` has run on r30's database: the session that built
