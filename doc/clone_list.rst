@@ -90,7 +90,8 @@ The first routed pass with these copies, run r09, ended its sign-off run at
 The other copies are given in the following table. Slacks marked placed are
 at SS with ideal clocks before repair, read by the same script in runs r13,
 r22 and r23. The copies of commits ab473e2 and dc61292 have been placed
-(r23) and taken through global route (r24), but not yet routed.
+(r23), taken through global route (r24), and routed in run r30, where the
+electrical check passes.
 
 ======================= ================================== ================== ==================== ========================================
 Original                Copies                             Loads before       Loads after          Slack before and after
@@ -112,8 +113,8 @@ u_inter_buf/s_valid     ``s_pick`` for the frame verdict   92 (synthesis of   s_
                                                                               of r23).
 u_xform/drain_start     ``tile_hot_copy`` (8 bits) and     817 (synthesis of  drain_start 3, tile  r21: 18 pins over the slew limit at SS
                         ``tile_go_copy`` for each 64-bit   r13), 284 after    bits 65 or 66, load  on drain_start's tree, worst 355.1 ps
-                        tile row (36 registers), loaded    generic synthesis  bits 128 (synthesis  against 320 ps. After: not recorded,
-                        from group-done a cycle ahead.     (r08).             of r23).             since the revision has not been routed.
+                        tile row (36 registers), loaded    generic synthesis  bits 128 (synthesis  against 320 ps. After: electrical
+                        from group-done a cycle ahead.     (r08).             of r23).             passes in run r30.
                         Commit ab473e2.
 net8 lossless mode      ``s2_wht_copy``, one per 4x4 lane  Not recorded (a    10 to 17 (synthesis  s2_ops into rs_data, placed: -315.4 ps
                         (4 registers). Commit ab473e2.     new mode).         of r23).             (r13), -140.5 ps (r22), -42.4 ps (r23),
