@@ -162,7 +162,9 @@ frozen      n/a       the configuration freezes nothing
 antenna     n/a       the kit has no antenna rules
 =========== ========= ===================================================
 
-Routing and exceptions had not finished when
+A separate ``signoff run --only gatesim -j 7 --out
+build/signoff/r30_gatesim`` passed 24 of 24 bench runs on the synthesized
+and final netlists. Routing and exceptions had not finished when
 the session had to land, and the run was stopped with it.
 
 The rtl check pairs the registers of the RTL and the netlist by name. The

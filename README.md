@@ -126,8 +126,8 @@ Open, each listed in signoff/pending:
   partner, most of them the engine's control copies, and the differing
   points follow from them. equiv (final netlist against synthesis) passes.
   The cause, a fault of synthesis or a pairing that merged copies defeat,
-  is not yet found. The gate-level bench (gatesim) had not finished when
-  the session landed.
+  is not yet found. The gate-level bench on the synthesized and final
+  netlists (`signoff run --only gatesim`) passes 24 of 24 runs.
 - The port registers of clk lie up to 52.6 ps from the mean clock arrival
   at SS in func on r30 (6 of 250 over 47.15 ps, the latest
   u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
