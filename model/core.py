@@ -69,29 +69,48 @@ class InterSource:
 
     The beats after a first beat belong to its frame, and are dropped once
     the adder has left that frame or when the first beat itself was not
-    taken. The numbers of the frames that the adder steps over are closed,
-    and a first beat of a closed frame 1 to 8 frames behind the adder is
-    dropped without being asked for. A first beat that leaves the head, or
-    a frame of that number reaching the adder, opens the number again."""
+    taken. When the adder's frame changes, the numbers of the frames it
+    steps over are closed, and so is that of the frame it leaves unless
+    that frame took a first beat. A first beat of a closed frame 1 to 8
+    frames behind the adder is dropped without being asked for. A first
+    beat that leaves the head, or a frame of that number reaching the
+    adder, opens the number again.
 
-    def __init__(self, beats):
+    Motion compensation sends a frame's first beat no more than LEAD frames
+    ahead of the frame at the adder, so until then that beat and the rest
+    of the stream behind it have not arrived."""
+
+    LEAD = 7
+
+    def __init__(self, beats, frames=()):
         self.beats = beats
         self.position = 0
         self.adder = None
+        self.adder_ordinal = -1
         self.tag = None
         self.tag_live = False
         self.closed = set()
+        self.ordinal = {inter: ordinal for ordinal, (_, inter) in enumerate(frames)
+                        if inter is not None}
+
+    def _arrived(self, position):
+        ordinal = self.ordinal.get(position)
+        return ordinal is None or ordinal <= self.LEAD or \
+            self.adder_ordinal >= ordinal - self.LEAD
 
     def frame_start(self, number):
         """Every frame-start command, taken or rejected."""
         if self.adder is None:
             self.adder = (number - 1) % 16
 
-    def step(self, number):
+    def step(self, number, ordinal=-1):
         """A transform block of frame number reaches the adder."""
+        self.adder_ordinal = ordinal
         if number != self.adder:
             skipped = (number - self.adder - 1) % 16
             self.closed.update((self.adder + 1 + k) % 16 for k in range(skipped))
+            if not self.tag_live:
+                self.closed.add(self.adder)
             self.closed.discard(number)
             self.tag_live = False
             self.adder = number
@@ -100,6 +119,8 @@ class InterSource:
     def _drop_gone(self):
         while self.position < len(self.beats):
             first, frame, _ = self.beats[self.position]
+            if first and not self._arrived(self.position):
+                return
             if first and frame in self.closed and 1 <= (self.adder - frame) % 16 <= 8:
                 self.tag = frame
                 self.tag_live = False
@@ -128,8 +149,10 @@ class InterSource:
 
 
 class Core:
-    def __init__(self, inter_beats):
-        self.inter = InterSource(inter_beats)
+    def __init__(self, inter_beats, frames=()):
+        self.inter = InterSource(inter_beats, frames)
+        self.ordinals = {coef: ordinal for ordinal, (coef, _) in enumerate(frames)}
+        self.frame_ordinal = -1
         self.errors = 0
         self.pixels = []
         self.frame_pixels = {}
@@ -194,6 +217,7 @@ class Core:
         width = (data >> 4) & 0xFFFF
         height = (data >> 20) & 0xFFFF
         self.inter.frame_start((data >> 36) & 0xF)
+        self.frame_ordinal = self.ordinals.get(index, -1)
         self.frame_pixels[index] = len(self.pixels)
         self.frame_key = index
         self.walk = None
@@ -271,7 +295,7 @@ class Core:
             self.reconstruct(pending.fields, block, coefs)
 
     def reconstruct(self, fields, block, coefs):
-        self.inter.step(self.frame.number)
+        self.inter.step(self.frame.number, self.frame_ordinal)
         if fields.inter:
             prediction = self.inter_prediction(block)
         else:
@@ -335,4 +359,4 @@ class Core:
 
 def run(beats):
     """Expected pixel beats and ERROR register for a pair of input streams."""
-    return Core(beats.inter).run(beats.coef)
+    return Core(beats.inter, beats.frames).run(beats.coef)

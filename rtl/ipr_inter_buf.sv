@@ -60,10 +60,11 @@ module ipr_inter_buf (
   // Frame alignment
   // --------------------------------------------------------------------------
 
-  // The frames that the adder steps over were never decoded, and their
-  // numbers are closed. A first beat of a closed frame 1 to 8 frames behind
-  // the adder is dropped at once, with the rest of its frame, instead of
-  // when the adder asks.
+  // When the adder's frame steps, the numbers of the frames it steps over
+  // are closed, and so is the number of the frame it leaves unless that
+  // frame took a first beat. A first beat of a closed frame 1 to 8 frames
+  // behind the adder is dropped at once, with the rest of its frame, instead
+  // of when the adder asks.
   logic        anchored;
   logic [3:0]  frame_tag;
   logic        tag_live;
@@ -183,8 +184,10 @@ module ipr_inter_buf (
   // next frame of that number, 16 frames on, keeps its beats.
   logic [15:0] closed_stepped;
   logic [15:0] closed_used;
+  logic [15:0] left_unused;
 
-  assign closed_stepped = step ? (closed | skipped) & ~(16'd1 << ib_frame) : closed;
+  assign left_unused    = tag_live ? 16'd0 : 16'd1 << adder_frame;
+  assign closed_stepped = step ? (closed | skipped | left_unused) & ~(16'd1 << ib_frame) : closed;
   assign closed_used    = (pop && head_first) ? 16'd1 << head_frame : 16'd0;
 
   always_ff @(posedge clk) begin
