@@ -330,16 +330,17 @@ many frames pass before the next inter beat is needed:
   on from that frame to a later one, or when that inter_first beat was
   itself dropped,
 * every beat of a frame that the core never decodes (its frame-start
-  command was rejected, or all its blocks were), once the core has moved
-  past it and while it is 1 to 8 frames behind.
+  command was rejected, or all its blocks were), or that the core decoded
+  without taking its inter_first beat, once the core has moved past it and
+  while it is 1 to 8 frames behind.
 
 A frame whose frame-start command was rejected therefore has its inter
 beats dropped too, and so has every beat that its own frame did not
-consume. An undecoded frame's number stays marked until one inter_first
+consume. The number of such a frame stays marked until one inter_first
 beat with that number has been dropped or the core decodes a frame with
 that number, so motion compensation must not send the inter_first beat of
 the frame 16 numbers later while the core is 1 to 8 frames past the
-undecoded one. A lead of at most 7 frames ensures this.
+marked one. A lead of at most 7 frames ensures this.
 
 A beat of a later frame (``(F - beat frame) mod 16`` in 9 to 15) at the head
 of the stream when frame F needs an inter beat is not taken, and the error

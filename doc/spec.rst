@@ -640,14 +640,17 @@ The buffer follows the frame of the block at the adder (ib_frame while
 ib_frame_valid is high). When that frame changes from a to b, the numbers
 strictly between a and b are those of frames that the core never decodes:
 rejected frames, and frames whose blocks were all rejected. They are
-closed. A number opens again when the adder reaches a frame of that number,
-and when a first beat of that number leaves the head, so that each such
-frame closes the number for one frame's beats. The first frame-start
+closed, and so is a itself unless a first beat of frame a was taken, since
+no beat of a can be consumed once the adder has left it. A number opens
+again when the adder reaches a frame of that number, and when a first beat
+of that number leaves the head, so that each such frame closes the number
+for one frame's beats. The first frame-start
 command after rst_n, taken or rejected, sets the adder's frame to the
 number before its own, so that the first frame at the adder closes the
 numbers of the frames rejected ahead of it. A first beat of a closed frame
-is dropped without waiting for the adder to ask, so a rejected frame's
-beats leave the buffer one edge after the adder has moved past the frame.
+is dropped without waiting for the adder to ask, so the beats of a rejected
+frame, and those of a decoded frame that took none of them, leave the
+buffer one edge after the adder has moved past the frame.
 Any other beat of an earlier frame is dropped only while the adder asks
 for a beat, so that a stale ib_frame while the adder asks for nothing
 never drops a beat of a coming frame. The adder must therefore raise
@@ -668,9 +671,9 @@ drop, which is off that path. The rules decide right as long as the frame
 numbers count up by one from one frame-start command to the next and
 motion compensation sends a frame's first beat no more than 7 frames
 ahead of the frame at the adder. A frame 8 to 15 frames ahead whose number
-a skipped frame closed is dropped with its beats, and the first beat of a
-frame that the core never decodes, arriving once the adder is 9 or more
-frames past it, is taken for a later frame's.
+is closed is dropped with its beats, and the first beat of a closed frame,
+arriving once the adder is 9 or more frames past it, is taken for a later
+frame's.
 
 9. Control port and crossings
 =============================
