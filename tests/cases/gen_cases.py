@@ -303,8 +303,8 @@ def case_intra_modes(rng):
     frames += mode_frames(rng, 8, 1, 10)
     frames += mode_frames(rng, 16, 2, 4)
     # Sizes off the 8-pixel grid: edge pixels come from the decoded area.
-    for number, (width, height) in enumerate(((70, 45), (33, 17), (57, 63), (9, 30))):
-        frames.append(random_frame(rng, width, height, number, inter_share=0.2))
+    for width, height in ((70, 45), (33, 17), (57, 63), (9, 30)):
+        frames.append(random_frame(rng, width, height, len(frames) % 16, inter_share=0.2))
     return frames
 
 
