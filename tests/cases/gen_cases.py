@@ -16,7 +16,7 @@ import numpy as np
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1]))
 
-from model import casefile, commands, core, encoder, intra, layout  # noqa: E402
+from model import casefile, commands, core, encoder, intra, layout, transform  # noqa: E402
 from model.commands import Block  # noqa: E402
 from model.encoder import (Frame, RawCoefficients, RawCommand, TileStart,  # noqa: E402
                            lossless_coefs)
@@ -778,6 +778,93 @@ def case_inter_surplus(rng):
     return frames
 
 
+def case_inter_unused(rng):
+    # Rounds of a 128x64 frame X whose first superblock is decoded from
+    # intra blocks, followed by a tile start of column 1 to 1 (COMMAND) and
+    # the dropped commands and coefficients of inter blocks over the second.
+    # X still sends the 1,536 inter beats of those blocks. Then frames X+1 to
+    # X+k-1 of 8x8 without inter blocks, and a 16x16 inter frame Y = X+k
+    # that must be built from its own 96 beats, with k = 9, 12, 16 and 8.
+    geometry = layout.Geometry(128, 64)
+
+    def decoded(number):
+        items = [TileStart(0, 1, 0, 1)]
+        for bsize, _, _ in partition(geometry, 0, 0, 64, random_partition(rng)):
+            items.append(intra_block(rng, bsize))
+        items.append(RawCommand(commands.tile_start(1, 1, 0, 1)))
+
+        prediction = random_prediction(rng)
+        stray = []
+        for bsize, mi_col, mi_row in partition(geometry, 8, 0, 64, random_partition(rng)):
+            block = inter_block(rng, bsize, skip=False)
+            items.append(RawCommand(commands.block_command(block)))
+            data = []
+            for piece in layout.transform_blocks(block, geometry, mi_col, mi_row):
+                values = np.asarray(block.coefs(piece)).reshape(-1)
+                data += [list(values[k:k + 8]) for k in range(0, len(values), 8)]
+                stray += [commands.pack_pixels(column)
+                          for _, _, column in commands.column_beats(prediction(piece))]
+            items.append(RawCoefficients(data))
+        if len(stray) != 1536:
+            raise AssertionError(f"inter_unused: X sends {len(stray)} inter beats")
+        return Frame(128, 64, number, items, stray_inter=stray)
+
+    def inter_16(bsize, mi_col, mi_row):
+        return inter_block(rng, bsize, tx_size=2, skip=False)
+
+    frames = []
+    number = 5
+    for between in (9, 12, 16, 8):
+        frames.append(decoded(number))
+        for offset in range(1, between):
+            frames.append(random_frame(rng, 8, 8, (number + offset) % 16, inter_share=0.0))
+        frames.append(build_frame(16, 16, (number + between) % 16, inter_16, uniform(16)))
+        number = (number + between + 1) % 16
+    return frames
+
+
+def check_inter_unused(beats, result):
+    """Every 16x16 frame equals its own inter beats plus its residual."""
+    geometry = layout.Geometry(16, 16)
+    checked = 0
+    for coef_index, inter_index in beats.frames:
+        word = beats.coef[coef_index][1]
+        if (word >> 4) & 0xFFFF != 16:
+            continue
+        number = (word >> 36) & 0xF
+        fields = commands.decode_block(beats.coef[coef_index + 2][1])
+        if beats.inter[inter_index][:2] != (1, number):
+            raise AssertionError(f"inter_unused: frame {number} has no first beat of its own")
+        coefs = (value for _, data in beats.coef[coef_index + 3:]
+                 for value in commands.unpack_coefficients(data))
+        inter = (commands.unpack_pixels(data) for _, _, data in beats.inter[inter_index:])
+
+        expected = []
+        for piece in layout.transform_blocks(fields, geometry, 0, 0):
+            size = piece.size
+            if piece.row_adst or piece.col_adst:
+                raise AssertionError("inter_unused: inter blocks take the DCT")
+            prediction = np.zeros((size, size), dtype=np.int64)
+            for column in range(size):
+                for row in range(0, size, 4):
+                    prediction[row:row + 4, column] = next(inter)
+            residual = transform.inverse_2d([next(coefs) for _ in range(size * size)],
+                                            size, False, False)
+            pixels = np.clip(prediction + residual, 0, 255)
+            for column, row, values in commands.column_beats(pixels):
+                last = column == size - 1 and row == size - 4
+                expected.append(core.PixelBeat(commands.pack_pixels(values),
+                                               piece.x + column, piece.y + row,
+                                               piece.plane, last))
+
+        first = result.frames[coef_index]
+        if result.pixels[first:first + len(expected)] != expected:
+            raise AssertionError(f"inter_unused: frame {number} differs from its own beats")
+        checked += 1
+    if checked != 4:
+        raise AssertionError(f"inter_unused: {checked} frames of 16x16 checked")
+
+
 CASES = {
     "transforms": (case_transforms, 0),
     "intra_modes": (case_intra_modes, 0),
@@ -799,16 +886,19 @@ CASES = {
     "stall_chain": (case_stall_chain, 0),
     "inter_stale": (case_inter_stale, commands.FRAME_SIZE),
     "inter_surplus": (case_inter_surplus, 0),
+    "inter_unused": (case_inter_unused, commands.COMMAND, check_inter_unused),
 }
 
 
 def generate(name, seed, folder):
-    build, errors = CASES[name]
+    build, errors, *checks = CASES[name]
     frames = build(random.Random(1000 + seed))
     beats = encoder.encode(frames)
     result = core.run(beats)
     if result.errors != errors:
         raise AssertionError(f"{name}: ERROR {result.errors}, expected {errors}")
+    for check in checks:
+        check(beats, result)
     casefile.write_case(folder / name, beats, result, GENERATOR,
                         figures=name == "workload")
     print(f"{name:16s} frames {len(frames):3d}  coef {len(beats.coef):6d}  "
