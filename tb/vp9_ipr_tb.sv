@@ -23,6 +23,10 @@ module vp9_ipr_tb;
   // beat (interface document, section 3.4).
   localparam int READY_LEAD    = 0;
 
+  // Frames that motion compensation may send a first inter beat ahead of
+  // the frame being output (interface document, section 4.2)
+  localparam int INTER_LEAD    = 7;
+
   // inter_surplus: beats held back ahead of each inter frame, and the
   // edges waited before the first of them and after each
   localparam int SURPLUS_HELD  = 4;
@@ -206,6 +210,8 @@ module vp9_ipr_tb;
   int          inter_transfers;
   logic        inter_stale;
   logic        inter_left;
+  int          lead_frame;
+  int          lead_stop;
 
   // Pixel sink
   int          pix_next;
@@ -573,8 +579,24 @@ module vp9_ipr_tb;
   // Inter-sample source
   // ==========================================================================
 
+  // The first inter beat of frame g (g >= 8) and every beat after it wait
+  // until a pixel beat of frame g-7 or later has been taken. If frames g-7
+  // to g-1 send no pixels, the wait ends once every pixel beat ahead of
+  // frame g is out, since frame g's own pixels need its inter beats.
+  function automatic logic lead_released(input int g);
+    for (int k = g - INTER_LEAD; k < g; k++) begin
+      if (frame_pix(k) != NONE) return pix_next > frame_pix(k);
+    end
+    for (int k = g; k < frame_total; k++) begin
+      if (frame_pix(k) != NONE) return pix_next >= frame_pix(k);
+    end
+    return pix_next >= pix_total;
+  endfunction
+
   always @(posedge clk) begin : inter_source
     int          n;
+    int          g;
+    int          stop;
     logic [31:0] r;
     n = inter_next;
     r = xorshift(inter_rng);
@@ -589,8 +611,16 @@ module vp9_ipr_tb;
         n = n + 1;
       end
     end
+
+    // Lead pacing
+    g = lead_frame;
+    while (g < frame_total && (frame_inter(g) == NONE || frame_inter(g) < n || lead_released(g))) begin
+      g = g + 1;
+    end
+    stop = (g < frame_total) ? frame_inter(g) : inter_total;
+
     if (!(inter_valid && !inter_ready)) begin
-      if (n < inter_stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
+      if (n < inter_stop && n < stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
         inter_valid <= 1'b1;
         inter_first <= inter_mem[n + 1][36];
         inter_frame <= inter_mem[n + 1][35:32];
@@ -600,6 +630,8 @@ module vp9_ipr_tb;
       end
     end
     inter_next <= n;
+    lead_frame <= g;
+    lead_stop  <= stop;
   end
 
   // ==========================================================================
@@ -713,7 +745,7 @@ module vp9_ipr_tb;
   always @(posedge clk) begin : latency_conditions
     logic hazard;
     int   earlier;
-    hazard  = !pix_ready || (!inter_valid && inter_next < inter_total);
+    hazard  = !pix_ready || (!inter_valid && inter_next < inter_total && inter_next < lead_stop);
     earlier = (cycle > 0) ? hazard_last[cycle - 1] : -1000;
     if (cycle < DEPTH) begin
       hazard_last[cycle] <= hazard ? cycle : earlier;
@@ -912,7 +944,10 @@ module vp9_ipr_tb;
     pix_next        = 0;
     coef_stop       = coef_total;
     inter_stop      = inter_total;
+    lead_frame      = INTER_LEAD + 1;
+    lead_stop       = inter_total;
     realign_pending = 1'b1;
+
     if (inject_first) begin
       inject_at       = 0;
       inject_beat     = first_beat;
@@ -2024,6 +2059,8 @@ module vp9_ipr_tb;
     inter_transfers      = 0;
     inter_stale          = 1'b0;
     inter_left           = 1'b0;
+    lead_frame           = 0;
+    lead_stop            = 0;
     pix_next             = 0;
     pix_stall_pct        = 0;
     pix_phase            = 0;
