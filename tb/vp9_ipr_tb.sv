@@ -213,6 +213,12 @@ module vp9_ipr_tb;
   int          lead_frame;
   int          lead_stop;
 
+  // Frame numbers continue from case to case: each case's numbers are
+  // moved by number_offset, and number_last is the last frame start sent
+  logic [3:0]  number_offset;
+  logic [3:0]  number_last;
+  logic        number_sent;
+
   // Pixel sink
   int          pix_next;
   int          pix_stall_pct;
@@ -528,6 +534,10 @@ module vp9_ipr_tb;
         coef_edge[n] <= cycle;
         n = n + 1;
       end
+      if (coef_cmd && coef_data[3:0] == 4'd1) begin
+        number_last <= coef_data[39:36];
+        number_sent <= 1'b1;
+      end
       if (coef_cmd && coef_data[3:0] == 4'd1 && frame_size_ok(coef_data)) begin
         frame_start_accepted(injected_now ? -1 : n - 1);
       end
@@ -544,6 +554,9 @@ module vp9_ipr_tb;
         coef_valid          <= 1'b1;
         coef_cmd            <= coef_mem[n + 1][128];
         coef_data           <= coef_mem[n + 1][127:0];
+        if (coef_mem[n + 1][128] && coef_mem[n + 1][3:0] == 4'd1) begin
+          coef_data[39:36]  <= coef_mem[n + 1][39:36] + number_offset;
+        end
         coef_offer_injected <= 1'b0;
       end else begin
         coef_valid          <= 1'b0;
@@ -623,7 +636,7 @@ module vp9_ipr_tb;
       if (n < inter_stop && n < stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
         inter_valid <= 1'b1;
         inter_first <= inter_mem[n + 1][36];
-        inter_frame <= inter_mem[n + 1][35:32];
+        inter_frame <= inter_mem[n + 1][35:32] + number_offset;
         inter_data  <= inter_mem[n + 1][31:0];
       end else begin
         inter_valid <= 1'b0;
@@ -912,7 +925,9 @@ module vp9_ipr_tb;
   // frames, when above 0, keeps only the first frames of the case
   task automatic load_case(input string name, input logic inject_first, input logic [128:0] first_beat,
                            input int frames);
-    string dir;
+    string      dir;
+    logic [3:0] first_number;
+    logic [3:0] next_number;
     dir = {"tests/cases/", name, "/"};
     foreach (case_files[i]) begin
       if (!file_exists({dir, case_files[i]})) begin
@@ -947,6 +962,16 @@ module vp9_ipr_tb;
     lead_frame      = INTER_LEAD + 1;
     lead_stop       = inter_total;
     realign_pending = 1'b1;
+
+    // The case's first frame follows the last frame start sent, an
+    // injected one included
+    first_number = coef_mem[frame_coef(0) + 1][39:36];
+    next_number  = number_sent ? number_last + 4'd1 : first_number;
+    if (inject_first && first_beat[128] && first_beat[3:0] == 4'd1) begin
+      first_beat[39:36] = next_number;
+      next_number       = next_number + 4'd1;
+    end
+    number_offset = next_number - first_number;
 
     if (inject_first) begin
       inject_at       = 0;
@@ -2061,6 +2086,9 @@ module vp9_ipr_tb;
     inter_left           = 1'b0;
     lead_frame           = 0;
     lead_stop            = 0;
+    number_offset        = '0;
+    number_last          = '0;
+    number_sent          = 1'b0;
     pix_next             = 0;
     pix_stall_pct        = 0;
     pix_phase            = 0;
