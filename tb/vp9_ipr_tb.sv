@@ -1660,6 +1660,7 @@ module vp9_ipr_tb;
     play_error_case("inter_lost");
     play_error_case("inter_stale");
     play_inter_surplus();
+    play_error_case("inter_unused");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -2202,6 +2203,8 @@ module vp9_ipr_tb;
         play_held_case("back_to_back", 1);
         set_traffic(30, 0, 0);
         play_idle_pair("back_to_back", 1);
+        set_traffic(30, 30, 30);
+        play_case("inter_unused", 1'b0, 1'b0);
         print_latency_figure();
       end
       "errors":     run_errors();
