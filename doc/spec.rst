@@ -1761,14 +1761,15 @@ test=latency        back_to_back                     4x4 blocks right after 32x3
 test=errors         frame_reject, beat_count,        every error bit, a rejected frame's inter beats
                     commands, inter_lost,            9 to 15 frames ahead of an inter frame,
                     inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
-                    resets frame 0                   frames after their own, then injected beats
-                                                     (R8, R15)
+                    inter_unused, resets frame 0     frames after their own, the unused beats of
+                                                     a decoded frame 8 to 16 frames ahead of an
+                                                     inter frame, then injected beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
                                                      a core reset (R7, R9)
-test=stalls +seed=7 back_to_back, frame 0            random gaps on both sources and random
-                                                     pix_ready stalls (R6), the last beat
+test=stalls +seed=7 back_to_back, frame 0;          random gaps on both sources and random
+                    inter_unused                     pix_ready stalls (R6), the last beat
                                                      held, idle inputs of the coefficient
                                                      stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
@@ -1784,6 +1785,7 @@ been read, and BUSY must be 1. The frame is then played twice more with the
 same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
 and coef_data at zero in the idle cycles and then with a command and random
 data there. coef_ready must be the same in every cycle of the two passes.
+inter_unused is played last, with the gaps and stalls of the first pass.
 
 test=workload plays stall_chain after the workload case. In its first frame,
 an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
@@ -1792,6 +1794,24 @@ to the end of the frame it is low for 2 to 12 edges every 30 to 60 cycles.
 In its second frame the inter stream stops for 40 cycles at beat 200 of an
 inter 32x32 block of 4x4 transforms and again two beats before its end,
 ahead of an intra 32x32 block of 4x4 transforms.
+
+The cases of a run follow each other without a core reset, so their frame
+numbers must go on counting up by one. The bench adds one offset, modulo 16,
+to the number of every frame-start command and to inter_frame of every inter
+beat of a case, so that the case's first frame takes the number after the
+last frame start sent. An injected frame start takes that number and the
+case's first frame the next one. The offset does not change the expected
+streams, because the model compares frame numbers only with each other,
+modulo 16.
+
+The inter source keeps the lead of at most 7 frames of the interface
+document (section 4.2). The first inter beat of frame g of a case, for g of
+8 or more, waits with every beat after it until the pixel sink has taken a
+beat of frame g-7 or later. If frames g-7 to g-1 send no pixel beats, the
+beat waits until every pixel beat ahead of frame g has left instead. The
+first eight frames of a case are not held, as in the model, so frame 7 of a
+case can be sent 8 frames ahead of the last frame of the case before it.
+No case has inter beats in its frame 7.
 
 test=errors holds back the last 4 of the 7 surplus inter beats ahead of
 the second and third inter frames of inter_surplus until that frame's
@@ -1858,11 +1878,11 @@ A 4x4 block with coefficient beats counts for the latency bound when
 pix_ready is high at every edge from the edge that accepts its first
 coefficient beat to its last pixel beat, its second coefficient beat is
 offered at the edge after its first, and at none of those edges is
-inter_valid low while the case has inter beats left to send. The other
-blocks are counted and left out. test=workload, test=latency,
-test=transforms, test=intra, test=split, test=tiles, test=edges and
-test=stalls map their blocks, and each run prints how many blocks counted
-and how many were left out.
+inter_valid low while the case has inter beats left to send ahead of a
+beat that the lead rule holds back. The other blocks are counted and left
+out. test=workload, test=latency, test=transforms, test=intra, test=split,
+test=tiles, test=edges and test=stalls map their blocks, and each run
+prints how many blocks counted and how many were left out.
 
 After a core reset, or at the start of a case, no pixel beat is expected
 until the block accepts a frame start. The expected stream then resumes at
