@@ -780,17 +780,18 @@ def case_inter_surplus(rng):
 
 def case_inter_unused(rng):
     # Rounds of a 128x64 frame X whose first superblock is decoded from
-    # intra blocks, followed by a tile start of column 1 to 1 (COMMAND) and
-    # the dropped commands and coefficients of inter blocks over the second.
-    # X still sends the 1,536 inter beats of those blocks. Then frames X+1 to
-    # X+k-1 of 8x8 without inter blocks, and a 16x16 inter frame Y = X+k
-    # that must be built from its own 96 beats, with k = 9, 12, 16 and 8.
+    # intra 32x32 blocks, followed by a tile start of column 1 to 1
+    # (COMMAND) and the dropped commands and coefficients of inter blocks
+    # over the second. X still sends the 1,536 inter beats of those blocks.
+    # Then frames X+1 to X+k-1 of 8x8 without inter blocks, and a 16x16
+    # inter frame Y = X+k that must be built from its own 96 beats, with
+    # k = 9, 12, 16 and 8. The 32x32 transforms keep X short.
     geometry = layout.Geometry(128, 64)
 
     def decoded(number):
         items = [TileStart(0, 1, 0, 1)]
-        for bsize, _, _ in partition(geometry, 0, 0, 64, random_partition(rng)):
-            items.append(intra_block(rng, bsize))
+        for bsize, _, _ in partition(geometry, 0, 0, 64, uniform(32)):
+            items.append(intra_block(rng, bsize, tx_size=3, skip=False))
         items.append(RawCommand(commands.tile_start(1, 1, 0, 1)))
 
         prediction = random_prediction(rng)
