@@ -23,6 +23,10 @@ module vp9_ipr_tb;
   // beat (interface document, section 3.4).
   localparam int READY_LEAD    = 0;
 
+  // Frames that motion compensation may send a first inter beat ahead of
+  // the frame being output (interface document, section 4.2)
+  localparam int INTER_LEAD    = 7;
+
   // inter_surplus: beats held back ahead of each inter frame, and the
   // edges waited before the first of them and after each
   localparam int SURPLUS_HELD  = 4;
@@ -206,6 +210,14 @@ module vp9_ipr_tb;
   int          inter_transfers;
   logic        inter_stale;
   logic        inter_left;
+  int          lead_frame;
+  int          lead_stop;
+
+  // Frame numbers continue from case to case: each case's numbers are
+  // moved by number_offset, and number_last is the last frame start sent
+  logic [3:0]  number_offset;
+  logic [3:0]  number_last;
+  logic        number_sent;
 
   // Pixel sink
   int          pix_next;
@@ -522,6 +534,10 @@ module vp9_ipr_tb;
         coef_edge[n] <= cycle;
         n = n + 1;
       end
+      if (coef_cmd && coef_data[3:0] == 4'd1) begin
+        number_last <= coef_data[39:36];
+        number_sent <= 1'b1;
+      end
       if (coef_cmd && coef_data[3:0] == 4'd1 && frame_size_ok(coef_data)) begin
         frame_start_accepted(injected_now ? -1 : n - 1);
       end
@@ -538,6 +554,9 @@ module vp9_ipr_tb;
         coef_valid          <= 1'b1;
         coef_cmd            <= coef_mem[n + 1][128];
         coef_data           <= coef_mem[n + 1][127:0];
+        if (coef_mem[n + 1][128] && coef_mem[n + 1][3:0] == 4'd1) begin
+          coef_data[39:36]  <= coef_mem[n + 1][39:36] + number_offset;
+        end
         coef_offer_injected <= 1'b0;
       end else begin
         coef_valid          <= 1'b0;
@@ -573,8 +592,24 @@ module vp9_ipr_tb;
   // Inter-sample source
   // ==========================================================================
 
+  // The first inter beat of frame g (g >= 8) and every beat after it wait
+  // until a pixel beat of frame g-7 or later has been taken. If frames g-7
+  // to g-1 send no pixels, the wait ends once every pixel beat ahead of
+  // frame g is out, since frame g's own pixels need its inter beats.
+  function automatic logic lead_released(input int g);
+    for (int k = g - INTER_LEAD; k < g; k++) begin
+      if (frame_pix(k) != NONE) return pix_next > frame_pix(k);
+    end
+    for (int k = g; k < frame_total; k++) begin
+      if (frame_pix(k) != NONE) return pix_next >= frame_pix(k);
+    end
+    return pix_next >= pix_total;
+  endfunction
+
   always @(posedge clk) begin : inter_source
     int          n;
+    int          g;
+    int          stop;
     logic [31:0] r;
     n = inter_next;
     r = xorshift(inter_rng);
@@ -589,17 +624,27 @@ module vp9_ipr_tb;
         n = n + 1;
       end
     end
+
+    // Lead pacing
+    g = lead_frame;
+    while (g < frame_total && (frame_inter(g) == NONE || frame_inter(g) < n || lead_released(g))) begin
+      g = g + 1;
+    end
+    stop = (g < frame_total) ? frame_inter(g) : inter_total;
+
     if (!(inter_valid && !inter_ready)) begin
-      if (n < inter_stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
+      if (n < inter_stop && n < stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
         inter_valid <= 1'b1;
         inter_first <= inter_mem[n + 1][36];
-        inter_frame <= inter_mem[n + 1][35:32];
+        inter_frame <= inter_mem[n + 1][35:32] + number_offset;
         inter_data  <= inter_mem[n + 1][31:0];
       end else begin
         inter_valid <= 1'b0;
       end
     end
     inter_next <= n;
+    lead_frame <= g;
+    lead_stop  <= stop;
   end
 
   // ==========================================================================
@@ -713,7 +758,7 @@ module vp9_ipr_tb;
   always @(posedge clk) begin : latency_conditions
     logic hazard;
     int   earlier;
-    hazard  = !pix_ready || (!inter_valid && inter_next < inter_total);
+    hazard  = !pix_ready || (!inter_valid && inter_next < inter_total && inter_next < lead_stop);
     earlier = (cycle > 0) ? hazard_last[cycle - 1] : -1000;
     if (cycle < DEPTH) begin
       hazard_last[cycle] <= hazard ? cycle : earlier;
@@ -880,7 +925,9 @@ module vp9_ipr_tb;
   // frames, when above 0, keeps only the first frames of the case
   task automatic load_case(input string name, input logic inject_first, input logic [128:0] first_beat,
                            input int frames);
-    string dir;
+    string      dir;
+    logic [3:0] first_number;
+    logic [3:0] next_number;
     dir = {"tests/cases/", name, "/"};
     foreach (case_files[i]) begin
       if (!file_exists({dir, case_files[i]})) begin
@@ -912,7 +959,20 @@ module vp9_ipr_tb;
     pix_next        = 0;
     coef_stop       = coef_total;
     inter_stop      = inter_total;
+    lead_frame      = INTER_LEAD + 1;
+    lead_stop       = inter_total;
     realign_pending = 1'b1;
+
+    // The case's first frame follows the last frame start sent, an
+    // injected one included
+    first_number = coef_mem[frame_coef(0) + 1][39:36];
+    next_number  = number_sent ? number_last + 4'd1 : first_number;
+    if (inject_first && first_beat[128] && first_beat[3:0] == 4'd1) begin
+      first_beat[39:36] = next_number;
+      next_number       = next_number + 4'd1;
+    end
+    number_offset = next_number - first_number;
+
     if (inject_first) begin
       inject_at       = 0;
       inject_beat     = first_beat;
@@ -1600,6 +1660,7 @@ module vp9_ipr_tb;
     play_error_case("inter_lost");
     play_error_case("inter_stale");
     play_inter_surplus();
+    play_error_case("inter_unused");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -2024,6 +2085,11 @@ module vp9_ipr_tb;
     inter_transfers      = 0;
     inter_stale          = 1'b0;
     inter_left           = 1'b0;
+    lead_frame           = 0;
+    lead_stop            = 0;
+    number_offset        = '0;
+    number_last          = '0;
+    number_sent          = 1'b0;
     pix_next             = 0;
     pix_stall_pct        = 0;
     pix_phase            = 0;
@@ -2137,6 +2203,8 @@ module vp9_ipr_tb;
         play_held_case("back_to_back", 1);
         set_traffic(30, 0, 0);
         play_idle_pair("back_to_back", 1);
+        set_traffic(30, 30, 30);
+        play_case("inter_unused", 1'b0, 1'b0);
         print_latency_figure();
       end
       "errors":     run_errors();
