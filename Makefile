@@ -82,7 +82,7 @@ $(RESULTS)/3_place.odb: $(REPORTS)/3_3_check_placed.pass $(call stamp,detail_pla
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts,flow/cts.mk flow/cts_pre.tcl \
-		flow/cts_post.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/port_registers.tcl $(CONSTRAINTS))
+		flow/cts_post.tcl flow/clock_tree.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/port_registers.tcl flow/port_skew.tcl $(CONSTRAINTS))
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,global_route,flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_tree.tcl)

@@ -110,6 +110,91 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock leaves over the slew limit split
+# ----------------------------------------------------------------------------
+
+# A leaf whose sinks spread far (nine sinks over 83 um behind the coefficient
+# buffer's gate in run r09) breaks the 60 ps clock slew limit at TT after
+# routing while its estimate stays under it. Such a leaf hands its farther
+# half to a new buffer at their centre. The threshold is the estimate at
+# the slow corner that the worst leaves of run r10 showed.
+#
+# The new buffer is a sibling of the leaf buffer, fed from that buffer's
+# input, so its sinks keep the leaf's depth. Hung behind the leaf, as until
+# run r30, it added 42 ps to its sinks, and the six pix_buf port registers
+# among them ended 51 to 53 ps late at SS. A leaf driven by a clock gate
+# has no such input and still gets its buffer behind it.
+set ::leaf_slew_limit 45.0
+set ::leaf_split_cell BUFx8_ASAP7_75t_L
+set leaf_split_master [[ord::get_db] findMaster $::leaf_split_cell]
+set leaf_loads [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] == 1} {
+        dict lappend leaf_loads [get_full_name $net] $pin
+    }
+}
+set split 0
+dict for {net_name pins} $leaf_loads {
+    if {[llength $pins] < 4} continue
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    if {$worst <= $::leaf_slew_limit} continue
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set origin [[sta::sta_to_db_pin $driver] getAvgXY]
+    lassign $origin found driver_x driver_y
+    set ranked {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set centre_x [expr {round($sum_x / [llength $far])}]
+    set centre_y [expr {round($sum_y / [llength $far])}]
+    set tag "leaf_split_$split"
+
+    set leaf_buffer [[sta::sta_to_db_pin $driver] getInst]
+    set leaf_input [$leaf_buffer findITerm A]
+    if {[string match BUF* [[$leaf_buffer getMaster] getName]] && $leaf_input ne "NULL"
+        && [$leaf_input getNet] ne "NULL"} {
+        set buffer [odb::dbInst_create $block $leaf_split_master $tag]
+        set net [odb::dbNet_create $block ${tag}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$leaf_input getNet]
+        [$buffer findITerm Y] connect $net
+        foreach entry $far {
+            set sink [sta::sta_to_db_pin [lindex $entry 1]]
+            $sink disconnect
+            $sink connect $net
+        }
+        $buffer setLocation $centre_x $centre_y
+        $buffer setPlacementStatus PLACED
+        set place "beside [$leaf_buffer getName]"
+    } else {
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::leaf_split_cell -load_pins [lmap entry $far {lindex $entry 1}] \
+            -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+            -buffer_name $tag -net_name ${tag}_net
+        set place "behind [$leaf_buffer getName]"
+    }
+    puts [format "cts_post.tcl: %s (%d sinks, %.1f ps) splits %d far sinks to %s, %s" \
+        $net_name [llength $pins] $worst [llength $far] $tag $place]
+    incr split
+}
+puts "cts_post.tcl: $split clock leaves split"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock gates of port registers held to the mean arrival
 # ----------------------------------------------------------------------------
 
@@ -159,6 +244,9 @@ dict for {gate_name registers} $port_gates {
         estimate_parasitics -placement
     }
 }
+
+# Registers left off the window after the gates go to other leaves.
+source $::env(PROJECT_DIR)/flow/port_skew.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains in clock arrival order
@@ -252,61 +340,6 @@ estimate_parasitics -placement
 # and some SI wires grew past the slew limit, so the nets are repaired
 # again before hold.
 repair_design
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Clock leaves over the slew limit split
-# ----------------------------------------------------------------------------
-
-# A leaf whose sinks spread far (nine sinks over 83 um behind the coefficient
-# buffer's gate in run r09) breaks the 60 ps clock slew limit at TT after
-# routing while its estimate stays under it. Such a leaf hands its farther
-# half to a new buffer at their centre. The threshold is the estimate at
-# the slow corner that the worst leaves of run r10 showed.
-set ::leaf_slew_limit 45.0
-set ::leaf_split_cell BUFx8_ASAP7_75t_L
-set leaf_loads [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-    set net [get_nets -of_objects $pin]
-    if {[llength $net] == 1} {
-        dict lappend leaf_loads [get_full_name $net] $pin
-    }
-}
-set split 0
-dict for {net_name pins} $leaf_loads {
-    if {[llength $pins] < 4} continue
-    set worst 0.0
-    foreach pin $pins {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-    if {$worst <= $::leaf_slew_limit} continue
-    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-    if {[llength $driver] != 1} continue
-    set origin [[sta::sta_to_db_pin $driver] getAvgXY]
-    lassign $origin found driver_x driver_y
-    set ranked {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin $x $y]
-    }
-    set ranked [lsort -real -decreasing -index 0 $ranked]
-    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $far {
-        set sum_x [expr {$sum_x + [lindex $entry 2]}]
-        set sum_y [expr {$sum_y + [lindex $entry 3]}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set centre [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-    set tag "leaf_split_$split"
-    insert_buffer -buffer_cell $::leaf_split_cell -load_pins [lmap entry $far {lindex $entry 1}] \
-        -location $centre -buffer_name $tag -net_name ${tag}_net
-    puts [format "cts_post.tcl: %s (%d sinks, %.1f ps) splits %d far sinks to %s" \
-        $net_name [llength $pins] $worst [llength $far] $tag]
-    incr split
-}
-puts "cts_post.tcl: $split clock leaves split"
 estimate_parasitics -placement
 
 puts "cts_post.tcl: before repair"
