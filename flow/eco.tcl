@@ -18,9 +18,12 @@ set routed_odb  [file join $::env(RESULTS_DIR) 5_4_routed.odb]
 
 # Margins on extracted parasitics. The hold margin covers only the
 # difference between this extraction and sign-off's, and the slew margin
-# the typical corner, which the flow does not load.
+# the typical corner, which the flow does not load. The setup margin covers
+# the nets that the repair changes, which are timed on their placement
+# estimate until they are routed again.
 set hold_margin  10
 set slew_margin  10
+set setup_margin 20
 set mend_cell    BUFx2_ASAP7_75t_R
 set split_cell   BUFx12f_ASAP7_75t_R
 
@@ -199,6 +202,12 @@ if {$step eq "repair"} {
     }
     puts "eco.tcl: $split nets split for slew"
     report_tns -digits 1
+
+    # Setup on every violating endpoint. The repair at global route takes
+    # only the worst tenth of them and ends at about -40 ps (run r30), and
+    # routing keeps that figure, so the routed design is repaired again.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    ::report_state "after setup repair, func"
     repair_timing -hold -hold_margin $hold_margin -verbose
 
     # Input ports are timed from the register nearest the mean clock
