@@ -3,12 +3,11 @@
 # ============================================================================
 
 # Sign-off holds every port register of clk within 5% of the period of the
-# mean arrival at each corner. The placement estimate reads the spread
-# narrower than the routed design does (run r30: 6 pix_buf registers at
-# +51 to +53 ps routed), so a register is moved once its estimate at the
-# slow corner leaves half of that window. It goes to the leaf nearest the
-# mean within reach, among the leaves that clock only registers of its own
-# clock gate, or of the free tree, on the same edge.
+# mean arrival at each corner. A register whose estimate at the slow corner
+# lies more than half of that window off the mean is moved, which leaves
+# the other half for routing and the other corners. It goes to the leaf
+# nearest the mean within reach, among the leaves that clock only
+# registers behind the same clock gate, or on the free tree.
 set ::port_skew_limit   [expr {0.05 * 943.0}]
 set ::port_skew_target  [expr {$::port_skew_limit / 2}]
 set ::port_skew_reach   30.0
@@ -23,6 +22,39 @@ proc ::pin_clock_arrival {pin} {
         return {}
     }
     return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# The clock gate or port that a register's clock passes last, through any
+# single-input cell, so that a move never takes a register off its gate
+proc ::clock_domain {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver {}
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} {
+                set driver [$it getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set inputs [lmap it [$driver getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return {}
 }
 
 proc ::port_skew_window {label mean} {
@@ -63,9 +95,7 @@ foreach pin [sta::all_registers -clock_pins] {
     if {![::is_flop $inst]} continue
     set arrival [::pin_clock_arrival $pin]
     if {$arrival eq {}} continue
-    set gate [::register_gate $inst]
-    dict lappend leaf_sinks [[$iterm getNet] getName] \
-        [list [expr {$gate eq {} ? "-" : [$gate getName]}] $arrival]
+    dict lappend leaf_sinks [[$iterm getNet] getName] [list [::clock_domain $inst] $arrival]
 }
 
 set leaves [dict create]
@@ -79,13 +109,13 @@ dict for {net_name sinks} $leaf_sinks {
     }
     if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} continue
     set gates [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
-    if {[llength $gates] != 1} continue
+    if {[llength $gates] != 1 || [lindex $gates 0] eq {}} continue
     set sum 0.0
     foreach sink $sinks {
         set sum [expr {$sum + [lindex $sink 1]}]
     }
     lassign [$driver getLocation] x y
-    dict set leaves $net_name [list $gates [expr {$sum / [llength $sinks]}] [llength $sinks] $x $y]
+    dict set leaves $net_name [list [lindex $gates 0] [expr {$sum / [llength $sinks]}] [llength $sinks] $x $y]
 }
 
 # Registers off the window
@@ -96,15 +126,14 @@ dict for {name ports} [::port_registers] {
     if {[::clock_port $inst] ne "clk"} continue
     set offset [expr {[::register_arrival $inst clk slow] - $mean}]
     if {abs($offset) <= $::port_skew_target} continue
-    set gate [::register_gate $inst]
-    set gate_name [expr {$gate eq {} ? "-" : [$gate getName]}]
+    set domain [::clock_domain $inst]
     set clock_pin [$inst findITerm CLK]
     lassign [$inst getLocation] x y
 
     set best {}
     dict for {net_name leaf} $leaves {
-        lassign $leaf gates arrival count leaf_x leaf_y
-        if {$gates ne $gate_name || $net_name eq [[$clock_pin getNet] getName] || $count >= $::port_skew_sinks} continue
+        lassign $leaf gate arrival count leaf_x leaf_y
+        if {$domain eq {} || $gate ne $domain || $net_name eq [[$clock_pin getNet] getName] || $count >= $::port_skew_sinks} continue
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$distance > $::port_skew_reach} continue
         set leaf_offset [expr {$arrival - $mean}]
