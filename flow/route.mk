@@ -7,8 +7,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 # Repair at global route is an own hook in place of the flow's, with its
 # own margins. Slew is held 30% under the limit: routed nets of run r13
 # still missed it by up to 1.5% at SS with 20%, on one transpose net that a
-# BUFx24 drove to 55 loads. Setup is repaired there on the worst tenth of
-# the failing endpoints: in trial r18b it took TNS from -45.2 to -5.9 ns.
+# BUFx24 drove to 55 loads. Setup is repaired there on every failing
+# endpoint with a 20 ps margin. On the worst tenth with no margin, as until
+# run r30, it stopped at -41.7 ps and the route kept -33.1 ps at SS. On a
+# copy of r30's global route the full repair reached +0.7 ps in 21 minutes
+# at 3 threads, 1,159 cells resized and 225 buffers added.
 # GRT_MAX_FANOUT sets a fanout limit for the slew repair (0: none); a limit
 # of 40 cost 385 ps of setup in trial r18c.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -16,9 +19,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/grt_post.tcl
 export GRT_SLEW_MARGIN  = 30
 export GRT_CAP_MARGIN   = 10
 export GRT_SETUP_REPAIR = 1
-export GRT_SETUP_MARGIN = 0
+export GRT_SETUP_MARGIN = 20
 export GRT_MAX_FANOUT   = 0
-export GRT_TNS_PERCENT  = 10
+export GRT_TNS_PERCENT  = 100
 export GRT_HOLD_MARGIN  = $(CTS_HOLD_MARGIN)
 # Rip-up rounds of the whole route that ends the repair
 export GRT_FINAL_ITERATIONS = 30
