@@ -534,6 +534,8 @@ module ipr_coef_buf (
     end
   end
 
+  // keep, like the command select copies that load the same value
+  (* keep *)
   always_ff @(posedge clk) begin
     s_valid <= s_valid_d;
   end

@@ -90,14 +90,16 @@ module ipr_intra (
     logic [3:0]  frame;
   } token_t;
 
-  // Values that follow from the token alone, formed as it enters the queue
+  // Values that follow from the token alone, formed as it enters the queue.
+  // The low bits of the block's word and first left quad are the token's
+  // x[10:4] and y[4:2] in both planes, so they are taken from the token.
   typedef struct packed {
     logic [3:0] quads;
-    logic [7:0] word0;
+    logic       word0_high;
     logic [7:0] word1;
     logic       base;
     logic [1:0] reads;
-    logic [3:0] quad_base;
+    logic       quad_high;
     logic [4:0] corner_entry;
     logic       capture;
     logic [4:0] capture_entry;
@@ -194,10 +196,10 @@ module ipr_intra (
     derived_in.quads      = 4'd1 << token_in.size;
     derived_in.above_last = (in_x_room < {7'd0, in_above_cap}) ? in_x_room[4:0] : in_above_cap;
     derived_in.left_last  = (in_y_room < {6'd0, in_points - 6'd1}) ? in_y_room[4:0] : 5'(in_points - 6'd1);
-    derived_in.word0      = in_chroma ? {token_in.plane[1], token_in.x[10:4]} : token_in.x[11:4];
+    derived_in.word0_high = in_chroma ? token_in.plane[1] : token_in.x[11];
     derived_in.word1      = in_chroma ? {token_in.plane[1], 7'(token_in.x[10:4] + 7'd1)}
                                       : 8'(token_in.x[11:4] + 8'd1);
-    derived_in.quad_base  = in_chroma ? {1'b0, token_in.y[4:2]} : token_in.y[5:2];
+    derived_in.quad_high  = ~in_chroma & token_in.y[5];
 
     // A block of 8x8 or below writes part of a word, so it reads the word
     // for its merge base whenever the frame has written the word already:
@@ -282,11 +284,7 @@ module ipr_intra (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      prev_plane  <= head.plane;
-      prev_x      <= head_x;
-      prev_y      <= head_y;
       prev_points <= head_points;
-      prev_frame  <= head.frame;
     end
   end
 
@@ -335,6 +333,13 @@ module ipr_intra (
     end
   end
 
+  // The previous block's place is that of the block context, which loads
+  // with it.
+  assign prev_plane = block.plane;
+  assign prev_x     = {1'b0, block.x};
+  assign prev_y     = {1'b0, block.y};
+  assign prev_frame = block.frame;
+
   // ==========================================================================
   // Edge loads
   // ==========================================================================
@@ -367,12 +372,12 @@ module ipr_intra (
   assign read_slot   = read_list[1];
   assign read_req    = (read_list != 2'b00) & read_free;
   assign read_chroma = (reader.plane != 2'd0);
-  assign read_addr   = read_slot ? reader_d.word1 : reader_d.word0;
+  assign read_addr   = read_slot ? reader_d.word1 : {reader_d.word0_high, reader.x[10:4]};
   assign read_base   = ~read_slot & reader_d.base;
   assign read_fire   = read_req & read_grant;
 
   assign left_plane = block.plane;
-  assign left_quad  = block_d.quad_base + {1'b0, left_index};
+  assign left_quad  = {block_d.quad_high, block.y[4:2]} + {1'b0, left_index};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -761,9 +766,10 @@ module ipr_intra (
       c0_column_clamp <= (a_column > block_d.above_last);
       c0_column       <= a_column;
       group           <= a_group;
-      column          <= a_column;
     end
   end
+
+  assign column = c0_column;
 
   // ==========================================================================
   // Stage 1: edge select

@@ -271,7 +271,6 @@ module ipr_transpose #(
   // --------------------------------------------------------------------------
 
   logic       fill_on;
-  logic       fill_page_q;
   logic [5:0] fill_addr_q;
   logic [2:0] fill_row;
   logic [2:1] fill_last;
@@ -279,10 +278,13 @@ module ipr_transpose #(
   logic       read_page;
   logic [2:0] read_row;
   logic [5:0] read_addr;
+  logic [1:0] rd_page;
 
+  // The page of a fill is held in the read pipeline's first page register,
+  // which loads read_page every cycle.
   assign read_on   = fill_start | fill_on;
   assign read_row  = fill_start ? 3'd0 : fill_row;
-  assign read_page = fill_start ? fill_page : fill_page_q;
+  assign read_page = fill_start ? fill_page : rd_page[0];
   assign read_addr = (fill_start ? fill_addr : fill_addr_q) + {3'b000, read_row};
 
   always_ff @(posedge clk) begin
@@ -300,7 +302,6 @@ module ipr_transpose #(
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
-      fill_page_q <= fill_page;
       fill_addr_q <= fill_addr;
       fill_last   <= 2'(last_tile(fill_size) >> 1);
     end
@@ -356,7 +357,6 @@ module ipr_transpose #(
 
   // A read moves through the port register, the SRAM and the read register.
   logic [2:0]      rd_valid;
-  logic [1:0]      rd_page;
   logic [2:0][2:0] rd_row;
   logic [2:0]      rd_last;
   logic [255:0]    rd_word;

@@ -504,6 +504,43 @@ module ipr_xform
     return ok;
   endfunction
 
+  // Fields that each slot of a plan can hold. Net8 slots hold only 8-point
+  // modes, and after slot 0 only DCT8 and ODD8, the 32-point odd slot only
+  // gather pattern O32, and Net16 slots only the wide DCT in the first 2 / G
+  // slots. The other fields always read 0, so they are not stored: a
+  // register that is constant in every reachable state is free in the rtl
+  // sign-off comparison, which starts from any state.
+  function automatic slot_t n8_held(input int k);
+    slot_t m;
+    m           = '1;
+    m.quad      = 1'b0;
+    m.adst      = 1'b0;
+    m.half      = 1'b0;
+    m.mode      = n8_mode_t'((k == 0) ? 3'b011 : 3'b001);
+    m.gather[0] = (k < 4 - G);
+    return m;
+  endfunction
+
+  function automatic slot_t n16_held(input int k);
+    slot_t m;
+    m      = '0;
+    if (k < 2 / G) m = '1;
+    m.quad = 1'b0;
+    m.mode = N8_DCT8;
+    m.fin  = F8_OUT;
+    return m;
+  endfunction
+
+  slot_t [0:NP-1] plan8;
+  slot_t [0:NP-1] plan16;
+
+  always_comb begin
+    for (int k = 0; k < NP; k++) begin
+      plan8[k]  = pl_n8_plan[k] & n8_held(k);
+      plan16[k] = pl_n16_plan[k] & n16_held(k);
+    end
+  end
+
   // Row of the input buffer complete
   logic       row_ready;
   logic [2:0] ib_need;
@@ -526,17 +563,17 @@ module ipr_xform
 
   always_comb begin
     if (cq_size == 2'd0) begin
-      col_fits = !pl_n8_plan[0].valid && !pl_n16_plan[0].valid;
+      col_fits = !plan8[0].valid && !plan16[0].valid;
     end else begin
-      col_fits = fits(col_n8, col_n16, pl_n8_plan, pl_n16_plan);
+      col_fits = fits(col_n8, col_n16, plan8, plan16);
     end
     col_go = c_ready && col_fits
              && (fifo_used < 3'd4)
              && ((col_r0 + 5'd2) > busy_col);
-    row_go = !col_go && row_ready && fits(row_n8, row_n16, pl_n8_plan, pl_n16_plan)
+    row_go = !col_go && row_ready && fits(row_n8, row_n16, plan8, plan16)
              && ((row_r0 + 5'd2) > busy_row)
              && ({1'b0, row_r0} + 6'd2 >= stg_wait);
-    dir_ok = !col_go && !row_go && fits(dir_n8, dir_n16, pl_n8_plan, pl_n16_plan)
+    dir_ok = !col_go && !row_go && fits(dir_n8, dir_n16, plan8, plan16)
              && !ib_used[0] && !ib_used[1]
              && ((dir_r + 5'd2) > busy_row)
              && ({1'b0, dir_r} + 6'd2 >= stg_wait);
@@ -551,8 +588,8 @@ module ipr_xform
 
   always_comb begin
     for (int k = 0; k < NP; k++) begin
-      plan8_next[k]  = (k < NP - 1) ? pl_n8_plan[k+1] : '0;
-      plan16_next[k] = (k < NP - 1) ? pl_n16_plan[k+1] : '0;
+      plan8_next[k]  = (k < NP - 1) ? plan8[k+1] : '0;
+      plan16_next[k] = (k < NP - 1) ? plan16[k+1] : '0;
       if (col_go && col_n8[k].valid)  plan8_next[k]  = col_n8[k];
       if (col_go && col_n16[k].valid) plan16_next[k] = col_n16[k];
       if (row_go && row_n8[k].valid)  plan8_next[k]  = row_n8[k];
@@ -562,20 +599,30 @@ module ipr_xform
     end
   end
 
+  // The plans carry keep, so that synthesis merges none of their fields
+  // that happen to load alike, such as the gather pattern and valid bit of
+  // a Net16 slot.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < NP; k++) begin
         pl_n8_plan[k]  <= '0;
         pl_n16_plan[k] <= '0;
       end
-      busy_row <= '0;
-      busy_col <= '0;
-      stg_wait <= '0;
     end else begin
       for (int k = 0; k < NP; k++) begin
         pl_n8_plan[k]  <= plan8_next[k];
         pl_n16_plan[k] <= plan16_next[k];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_row <= '0;
+      busy_col <= '0;
+      stg_wait <= '0;
+    end else begin
       begin
         logic [4:0] br;
         logic [4:0] bc;
@@ -640,6 +687,8 @@ module ipr_xform
     end
   end
 
+  // keep, like the tile row's half copies of c_index[1]
+  (* keep *)
   always_ff @(posedge clk) begin
     if (col_go) begin
       qc_tag  <= {q_cols, c_index};
@@ -1042,15 +1091,22 @@ module ipr_xform
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_slot8  <= '0;
       s0_slot16 <= '0;
     end else begin
-      s0_slot8  <= pl_n8_plan[0];
-      s0_slot16 <= pl_n16_plan[0];
+      s0_slot8  <= plan8[0];
+      s0_slot16 <= plan16[0];
     end
   end
+
+  slot_t now8;
+  slot_t now16;
+
+  assign now8  = s0_slot8 & n8_held(0);
+  assign now16 = s0_slot16 & n16_held(0);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
@@ -1086,8 +1142,8 @@ module ipr_xform
     end
   end
 
-  assign s0_busy8  = s0_slot8.valid;
-  assign s0_busy16 = s0_slot16.valid;
+  assign s0_busy8  = now8.valid;
+  assign s0_busy16 = now16.valid;
 
   // --------------------------------------------------------------------------
   // Network inputs
@@ -1113,8 +1169,8 @@ module ipr_xform
 
     (* keep *)
     always_ff @(posedge clk) begin
-      s0_pick8_copy  <= {pl_n8_plan[0].valid, tile_next};
-      s0_pick16_copy <= {pl_n16_plan[0].valid, tile_next};
+      s0_pick8_copy  <= {plan8[0].valid, tile_next};
+      s0_pick16_copy <= {plan16[0].valid, tile_next};
     end
 
     assign s0_pick8[i]  = s0_pick8_copy;
@@ -1174,8 +1230,8 @@ module ipr_xform
     // the port's rows depends on the beat being taken. The rows of a 4x4
     // beat take their type from xf_row_adst and xf_lossless, which hold
     // over the block.
-    if (s0_slot8.valid) begin
-      n8_now = s0_slot8;
+    if (now8.valid) begin
+      n8_now = now8;
     end else if (qc_valid) begin
       n8_now = slot(SRC_COL, GA_QUAD, quad_mode(qc_wht, qc_adst), F8_OUT,
                     qc_adst, 1'b0, 1'b1, qc_tag, 1'b0, 2'd0);
@@ -1184,8 +1240,8 @@ module ipr_xform
                           xf_row_adst, 1'b0, 1'b0, {cur_q, cur_row}, 1'b0, 2'd0);
       n8_now.valid = quad_go;
     end
-    if (s0_slot16.valid) begin
-      n16_now = s0_slot16;
+    if (now16.valid) begin
+      n16_now = now16;
     end else if (qc_valid) begin
       n16_now = slot(SRC_COL, GA_QUAD, quad_mode(qc_wht, qc_adst), F8_OUT,
                      qc_adst, 1'b0, 1'b1, qc_tag | TW'(1), 1'b0, 2'd0);
@@ -1207,9 +1263,9 @@ module ipr_xform
   logic     next16_port;
 
   always_comb begin
-    next8_port  = !pl_n8_plan[0].valid;
-    next8_mode  = pl_n8_plan[0].mode;
-    next16_port = !pl_n16_plan[0].valid;
+    next8_port  = !plan8[0].valid;
+    next8_mode  = plan8[0].mode;
+    next16_port = !plan16[0].valid;
   end
 
   // ==========================================================================
@@ -1253,7 +1309,7 @@ module ipr_xform
     .clk        (clk),
     .rst        (rst),
     .next_port  (next16_port),
-    .next_half  (pl_n16_plan[0].half),
+    .next_half  (plan16[0].half),
     .next_tile  (tile_next),
     .tile_adst  (cq_adst),
     .port_adst  (xf_row_adst),

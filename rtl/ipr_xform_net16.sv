@@ -271,6 +271,9 @@ module ipr_xform_net16
     end
   end
 
+  // These carry keep like the lane and select copies loaded from the same
+  // values, which would otherwise absorb them.
+  (* keep *)
   always_ff @(posedge clk) begin
     s1_quad <= in_quad;
     s1_adst <= in_adst;
@@ -537,7 +540,12 @@ module ipr_xform_net16
     logic [3:0]      s2_sel1;
 
     always_ff @(posedge clk) begin
-      s2_ops  <= l2_ops;
+      s2_ops <= l2_ops;
+    end
+
+    // keep, since s2_sel0[1] loads as s2_half does
+    (* keep *)
+    always_ff @(posedge clk) begin
       s2_sel0 <= ((G == 2) ? 1'(g) : s1_half) ? 2'b10 : 2'b01;
       s2_sel1 <= 4'b0001 << {s1_adst, (G == 2) ? 1'(g) : s1_half};
     end
@@ -869,11 +877,15 @@ module ipr_xform_net16
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
-      s8_adst     <= s7_adst;
-      s8_sub      <= 1'b0;
-      s8_col      <= s7_col;
-      s8_tag      <= s7_tag;
+      s8_adst <= s7_adst;
+      s8_sub  <= 1'b0;
+      s8_col  <= s7_col;
+      s8_tag  <= s7_tag;
+    end
+
+    always_ff @(posedge clk) begin
       s8_cross[0] <= cross_round(xa_sum, xa_carry, xa_pass, {8{s7_adst, 1'b0}}, {8{s7_adst, 1'b0}},
                                  cross_cpa({s7_adst, 1'b0}), cross_cpa({s7_adst, 1'b0}));
       s8_cross[1] <= cross_round(xb_sum, xb_carry, xb_pass, {8{s7_adst, 1'b1}}, {8{s7_adst, 1'b1}},
@@ -891,9 +903,6 @@ module ipr_xform_net16
     logic [1:0][29:0] s8_held_b_carry;
     logic [1:0][15:0] s8_held_b_pass;
     logic             s8_second;
-    logic             s8_held_adst;
-    logic             s8_held_col;
-    logic [TW-1:0]    s8_held_tag;
 
     logic                first_half;
     logic                next_first;
@@ -913,10 +922,10 @@ module ipr_xform_net16
     assign next_first = s6_valid & s6_half;
 
     // Type {adst, second cross half} of the cross half formed in stage 8:
-    // the slot's type for the first cross half, the held one for the
-    // second. It loads into two copies for each lane, and its pair sum
+    // the slot's type for the first cross half, the one that stage 8 holds
+    // for the second. It loads into two copies for each lane, and its pair sum
     // controls into one for each product.
-    assign next_type = next_first ? {s6_adst, 1'b0} : {first_half ? s7_adst : s8_held_adst, 1'b1};
+    assign next_type = next_first ? {s6_adst, 1'b0} : {first_half ? s7_adst : s8_adst, 1'b1};
 
     for (genvar i = 0; i < 8; i++) begin : g_type
       logic [1:0] s7_type_lo_copy;
@@ -1026,17 +1035,20 @@ module ipr_xform_net16
       if (s7_load_b[2]) begin
         s8_held_b_pass <= l8_pass[0][3:2];
       end
-      if (first_half) begin
-        s8_held_adst <= s7_adst;
-        s8_held_col  <= s7_col;
-        s8_held_tag  <= s7_tag;
-      end
-      s8_adst     <= first_half ? s7_adst : s8_held_adst;
-      s8_sub      <= ~first_half;
-      s8_col      <= first_half ? s7_col : s8_held_col;
-      s8_tag      <= first_half ? s7_tag : s8_held_tag;
       s8_cross[0] <= cross_round(x_sum, x_carry, x_pass, s7_ltype_lo, s7_ltype_hi, s7_lcpa,
                                  s7_lcpa_hi);
+    end
+
+    // The slot's type, column flag and tag load with the first cross half
+    // and hold for the second.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s8_sub <= ~first_half;
+      if (first_half) begin
+        s8_adst <= s7_adst;
+        s8_col  <= s7_col;
+        s8_tag  <= s7_tag;
+      end
     end
 
   end
@@ -1062,11 +1074,15 @@ module ipr_xform_net16
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     s9_adst <= s8_adst;
     s9_sub  <= s8_sub;
     s9_col  <= s8_col;
     s9_tag  <= s8_tag;
+  end
+
+  always_ff @(posedge clk) begin
     for (int c = 0; c < G; c++) begin
       s9_lane[c] <= cross_sum(s8_cross[c]);
     end
@@ -1117,6 +1133,7 @@ module ipr_xform_net16
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     s10_adst <= s9_adst;
     s10_sub  <= s9_sub;

@@ -215,8 +215,14 @@ module ipr_xform_net8
     end
   end
 
+  // The stage modes carry keep like their lane copies, which would otherwise
+  // absorb them.
+  (* keep *)
   always_ff @(posedge clk) begin
-    s1_mode     <= in_mode;
+    s1_mode <= in_mode;
+  end
+
+  always_ff @(posedge clk) begin
     s1_final    <= in_final;
     s1_col      <= in_col;
     s1_tag      <= in_tag;
@@ -502,8 +508,12 @@ module ipr_xform_net8
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    s4_mode  <= s3_mode;
+    s4_mode <= s3_mode;
+  end
+
+  always_ff @(posedge clk) begin
     s4_final <= s3_final;
     s4_col   <= s3_col;
     s4_tag   <= s3_tag;
