@@ -31,7 +31,7 @@ structure, grid, equiv, crossings, lvs, macros, electrical, parasitics,
 corners, power, ir and drc (the deck's judged rules clean in its sampled
 windows); slack is open on setup alone (-33.1 ps at SS in func), and rtl
 fails (8,098 registers' next states differ from the RTL in sign-off's
-comparison, cause not yet found). sdc and constrained pass; clocks fails
+comparison, fixed in the RTL since, see below). sdc and constrained pass; clocks fails
 on the port-register skew (52.6 ps against 47.15 ps at SS, 6 of 250
 registers). Routing and exceptions had not finished when the session
 landed. No whole `signoff run` has run on
@@ -82,7 +82,7 @@ are estimates.
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds | r30 | met |
 | Detailed route, DRC, LVS | clean | router converged with no marker after iteration 8 (2 h 50 min, 12 threads); lvs passes; drc passes, the deck's judged rules clean in its 140 sampled windows of 696; routing not finished | r30 | open |
-| Final netlist | equal to synthesis and RTL | equiv passes; rtl fails, 8,098 of 24,265 registers' next states differ from the RTL in sign-off's comparison, cause not yet found | r30 | open |
+| Final netlist | equal to synthesis and RTL | equiv passes; rtl fails, 8,098 of 24,265 registers' next states differ from the RTL in sign-off's comparison; a synthesis of the revised RTL (commit 6ef8732) passes rtl | r30 | open |
 | Power | measured on the workload | power passes; sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r30 | met |
 | Static IR drop | <= 3% a rail | ir passes: 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r30 | met |
 | Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished | r30 | open |
@@ -125,9 +125,15 @@ Open, each listed in signoff/pending:
   name leaves 522 registers of the RTL and 363 of the netlist without a
   partner, most of them the engine's control copies, and the differing
   points follow from them. equiv (final netlist against synthesis) passes.
-  The cause, a fault of synthesis or a pairing that merged copies defeat,
-  is not yet found. The gate-level bench on the synthesized and final
-  netlists (`signoff run --only gatesim`) passes 24 of 24 runs.
+  The gate-level bench on the synthesized and final netlists (`signoff run
+  --only gatesim`) passes 24 of 24 runs. The cause lies in the RTL. The
+  check starts both designs from any state, and an RTL register that
+  synthesis removes as constant or merges into a keep copy is free there.
+  Since commit 6ef8732 the RTL stores no such field of the planner's slots
+  and gives the merged control registers keep, and the check passes on a
+  synthesis of it (24,547 of 24,594 registers' next states proved, 47 on
+  20,000 random cycles with no difference). The fix reaches a final
+  netlist with the next layout.
 - The port registers of clk lie up to 52.6 ps from the mean clock arrival
   at SS in func on r30 (6 of 250 over 47.15 ps, the latest
   u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
