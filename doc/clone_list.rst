@@ -18,6 +18,13 @@ stage-4 rounding control reached 509 loads. The copies are registers of the
 RTL, so the sign-off rtl check pairs each of them with its own RTL register
 (section 5).
 
+A register that loads the same value as a group of copies carries keep as
+well. Otherwise synthesis merges it into one of the copies, and the rtl
+check, which starts from any state, finds the RTL register free. Such
+registers are net8's s1_mode and s4_mode, the control of net16's stages 1
+to 11 and its stage 2 selects, the planner's slots and slot 0 registers,
+qc_tag and the coefficient buffer's s_valid.
+
 The run records give the loads of one register bit after generic synthesis
 (r08) or in the mapped netlist. The figures of run r21 count, for each copy
 bit of its final netlist, the cell inputs reached through buffers and
@@ -168,9 +175,14 @@ equiv  fail, whole run              The build folder's synthesized netlist had b
 equiv  pass, ``--only equiv,size``  With the netlist of 8840983 synthesized again, byte-identical to that
                                     of r13: 24,215 of 24,215 registers' next states, clocks and resets,
                                     and 95 of 95 outputs proved equal.
+rtl    pass, ``--only rtl``         On a synthesis of commit 6ef8732: 24,547 of 24,594 registers' next
+                                    states, 95 of 95 outputs and 808 of 808 macro inputs proved equal to
+                                    the RTL. The other 47, none of them a copy, rest on 64 random runs of
+                                    20,000 cycles with no difference.
 ====== ============================ ======================================================================
 
-The copies of commits ab473e2 and dc61292 are in no signed-off netlist yet,
-and the equiv and rtl checks of the release run will cover them. The unit
+The copies of commits ab473e2 and dc61292 are in no signed-off netlist yet.
+A synthesis of commit 6ef8732, which holds them, passes the rtl check, and
+the equiv and rtl checks of the release run will cover a final netlist. The unit
 benches of dc61292 compare its new flags with the old rules in every cycle
 (run r23).
