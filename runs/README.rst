@@ -51,6 +51,7 @@ r27  detailed placement (22)  -374       -305       -1.0         --       28,315
 r28  clock tree (23)          -58        -13.4      +13.5        --       --           --         --         r27
 r29  detailed route (24)      -49        -2.2       +14.4        0        --           --         0 (24)     r29
 r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --           173,456    0 (25)     r30
+r31  global route (26)        -29        -3.1       --           --       28,565 (26)  175,923    --         r31
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -182,6 +183,10 @@ the final database, extracted; hold is the worst over func and shift at
 SS, TT and FF (+7.9 ps at FF in both modes). DRC is the router's count after
 iteration 8; sign-off's drc is in the record.
 
+(26) Commit 8828a7d from an empty build folder, stopped in the global
+route's hold repair. Timing is the global route's after its slew and
+setup repair (hold not yet repaired); the area is the synthesis figure.
+
 
 2. Records
 ==========
@@ -234,3 +239,9 @@ The records are kept beside this table, one file a run:
   the wider M5 pitch, through the detailed route
 - r30_revision_pass.rst: the revision at the ports laid out from an empty
   build folder, the routed database's sign-off groups and own checks
+- r30_timing_causes.rst: the causes of r30's port skew and setup misses,
+  and the trials of the tree hook and the repairs on copies of its
+  databases
+- r31_inter_drop_trial.rst: the inter-drop revision through the tree and
+  into global route, stopped for the flow fixes and the RTL forms of the
+  rtl check
