@@ -242,10 +242,16 @@ cfg_clk   west edge, y 78 to 80         10,000 ps   10,000 ps
 clk enters at the junction of the two arms, so that its tree reaches both
 arms from their common corner. The tree is built of LVT buffers only and
 gives each SRAM clock pin a buffer of its own (the specification, section
-13.4). Its insertion delay runs from 350.9 to 545.0 ps at SS, a skew of
-194.0 ps over all registers (run r21). At FF it ran from 207.7 to
-321.0 ps on the routed database of run r13, whose tree r21 keeps. The
-insertion delay of the cfg_clk tree has not been recorded.
+13.4). The mean clock arrival at the registers on the routed database of
+run r30 is given in the following table, as sign-off's clocks check
+computes it. That check gives a skew of 94.8 ps over the registers of clk.
+
+========= ============ ============ ============
+Clock     SS           TT           FF
+========= ============ ============ ============
+clk       399.1 ps     287.7 ps     227.7 ps
+cfg_clk   91.4 ps      65.6 ps      51.8 ps
+========= ============ ============ ============
 
 The clock gates inside the block are ICG cells whose test enable is
 scan_en.
@@ -310,13 +316,14 @@ rest of the period, less the uncertainty of section 5.2. Every minimum is
 0, so an input may change at the edge and an output changes no earlier
 than it.
 
-The port registers of clk lie within 5% of the period (47.15 ps) of the
-mean arrival. Their skew was 43.3 ps at SS against that limit in run r20,
-and the clocks check passes in run r21. The chip must clock the registers
-on the far side of each port at the block's mean arrival. Any offset from
-it comes out of the budget for setup, and out of the minimum of 0 for
-hold. No run has yet recorded the value of the mean arrival on the routed
-database.
+The port registers of clk must lie within 5% of the period (47.15 ps) of
+the mean arrival, whose values are given in section 4.1. On run r30 they
+lie within 52.6 ps at SS, 37.8 ps at TT and 29.1 ps at FF. Six of the 250
+registers are over the limit at SS, the latest u_recon/u_pix_buf/pix_data[11]
+at 451.8 ps, so sign-off's clocks check fails that item. The chip must
+clock the registers on the far side of each port at the block's mean
+arrival. Any offset from it comes out of the budget for setup, and out of
+the minimum of 0 for hold.
 
 5.2 Margins, drivers and loads
 ------------------------------
