@@ -52,6 +52,7 @@ r28  clock tree (23)          -58        -13.4      +13.5        --       --    
 r29  detailed route (24)      -49        -2.2       +14.4        0        --           --         0 (24)     r29
 r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --           173,456    0 (25)     r30
 r31  global route (26)        -29        -3.1       --           --       28,565 (26)  175,923    --         r31
+r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -187,6 +188,10 @@ iteration 8; sign-off's drc is in the record.
 route's hold repair. Timing is the global route's after its slew and
 setup repair (hold not yet repaired); the area is the synthesis figure.
 
+(27) Commit ace3e85 from an empty build folder with ``make global-route``,
+stopped there to land. Timing is the global route's after its hold repair,
+on global-route parasitics; area and cells are the synthesis figures.
+
 
 2. Records
 ==========
@@ -245,3 +250,5 @@ The records are kept beside this table, one file a run:
 - r31_inter_drop_trial.rst: the inter-drop revision through the tree and
   into global route, stopped for the flow fixes and the RTL forms of the
   rtl check
+- r32_revision_route.rst: the inter-drop and register-form revision with
+  the tree and repair fixes, from an empty build folder to global route

@@ -16,37 +16,61 @@ arm with their channel between them, the line SRAMs on the south edge, and
 the notch empty. The placement density of the same run is in
 runs/img/place_r30.png.
 
-The block is **not signed off**. The latest pass, run r30
-(runs/r30_revision_pass.rst), is `make signoff NUM_CORES=12` of commit
-f7183a4 from an empty build folder, through GDS. It lays out the RTL of
-commit 1bd2aab with the rebalanced engine of a9e5a3e, density screens over
-the transpose channel in global placement, M5 straps at 10.8 um, and
-shift-mode timing of scan_en from its budget to every SE pin and clock-gate
-test enable. Its global route has no overflow, with -41.2 ps of setup
-slack and +14.9 ps of hold on global-route parasitics, and its detailed
-route converged with no marker after iteration 8 (2 h 50 min at 12
-threads). On its final database, `signoff run --only
-layout,decks,timing,logic` passed placement, size,
+The block is **not signed off**. The last routed layout is run r30
+(runs/r30_revision_pass.rst), `make signoff NUM_CORES=12` of commit
+f7183a4 from an empty build folder, through GDS. On its final database,
+`signoff run --only layout,decks,timing,logic` passed placement, size,
 structure, grid, equiv, crossings, lvs, macros, electrical, parasitics,
-corners, power, ir and drc (the deck's judged rules clean in its sampled
-windows); slack is open on setup alone (-33.1 ps at SS in func), and rtl
-fails (8,098 registers' next states differ from the RTL in sign-off's
-comparison, fixed in the RTL since, see below). sdc and constrained pass; clocks fails
-on the port-register skew (52.6 ps against 47.15 ps at SS, 6 of 250
-registers). Routing and exceptions had not finished when the session
-landed. No whole `signoff run` has run on
-it yet.
+corners, power, ir, drc (the deck's judged rules clean in its sampled
+windows), sdc and constrained. Slack is open on setup alone (-33.1 ps at
+SS in func), clocks fails on the port-register skew (52.6 ps against
+47.15 ps at SS, 6 of 250 registers), and rtl fails (8,098 registers' next
+states differ from the RTL in sign-off's comparison). No whole `signoff
+run` has run on it.
 
-The RTL of that pass holds the 4x4 bound after pixel stalls and inter
-gaps, since the coefficient buffer's 4x4 admission counts the cycles in
-which the adder is held (specification, section 8.2). The level
-synchronizers of CTRL.ENABLE, ERROR_CLEAR, the status handshake and
-CORE_RESET have no reset, so a reset of one domain leaves a level that the
-other domain holds (section 6). The inter buffer drops the beats of frames
-that it will never use, however many frames lie between (section 8.3). The
-bench has a test for each (test=workload and test=stalls with stalled
-traffic, test=control, test=reset_cfg, and test=errors with a rejected
-frame's stale beats). What is open is listed below and in signoff/pending.
+Since r30 the RTL, the testbench and the flow have changed, and run r32
+lays the result out from an empty build folder (commit ace3e85, `make
+global-route NUM_CORES=12`, runs/r32_revision_route.rst). It has reached
+global route. Its detailed route, GDS and whole sign-off run are still to
+come. The changes are these:
+
+- The inter buffer closes the number of a frame that the adder leaves
+  without taking a first inter beat, so that the beats of a decoded frame
+  whose inter blocks were all dropped are dropped too, however many frames
+  pass (specification, section 8.3; interface, section 4.2). The model
+  follows, and holds a first inter beat back until its frame is at most
+  7 frames ahead of the adder, as the interface's lead rule allows.
+- Registers that synthesis removed as constant or merged into keep copies
+  are no longer stored, or carry keep themselves (commit 6ef8732). Sign-off's
+  rtl check starts both designs from any state and found each of them
+  free. The check passes on a synthesis of that RTL (24,547 of 24,594
+  registers' next states proved, 47 on 64 random runs of 20,000 cycles
+  with no difference, and 808 of 808 SRAM inputs).
+- The post-tree hook splits a crowded clock leaf with a sibling buffer at
+  the leaf's own depth, and moves a port register that lies more than
+  23.6 ps from the mean arrival to a leaf nearer the mean behind the same
+  clock gate (flow/port_skew.tcl). On r30 all six late port registers hung
+  on one split buffer that sat a level below its leaf
+  (runs/r30_timing_causes.rst).
+- Setup is repaired at global route on every failing endpoint with a
+  20 ps margin, in place of the worst tenth with none.
+- The testbench paces each first inter beat by the interface's lead of
+  7 frames and carries frame numbers on from case to case, the case
+  intra_modes counts its frame numbers up by one, and the new case
+  inter_unused (test=errors and test=stalls) fails on the inter buffer of
+  commit 5c39062 and passes now.
+
+The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
+coefficient buffer's 4x4 admission counts the cycles in which the adder is
+held (specification, section 8.2). The level synchronizers of CTRL.ENABLE,
+ERROR_CLEAR, the status handshake and CORE_RESET have no reset, so a reset
+of one domain leaves a level that the other domain holds (section 6). The
+inter buffer drops the beats of frames that it will never use, and those
+that their own frame did not consume, however many frames lie between
+(section 8.3). The bench has a test for each (test=workload and
+test=stalls with stalled traffic, test=control, test=reset_cfg, and
+test=errors with a rejected frame's stale beats and a decoded frame's
+unconsumed ones). What is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -55,7 +79,8 @@ the following table. Routed figures come from run r30 (commit f7183a4,
 runs/r30_revision_pass.rst) and the `signoff run --only
 layout,decks,timing,logic` on its final database; runs/signoff.csv still
 holds the recorded figures of r20. Bench figures come from the function run
-of commit 1bd2aab. SRAM timing and power rest on typical-only Liberty and
+of commit f84e58c in a clean checkout (`.ci/run`), on the RTL that r32 lays
+out. SRAM timing and power rest on typical-only Liberty and
 are estimates.
 
 | Target | Goal | Measured | Run | Status |
@@ -66,12 +91,12 @@ are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks fails one item: port-register skew 52.6 ps at SS in func, 6 of 250 port registers over 47.15 ps (latest u_recon/u_pix_buf/pix_data[11]); clock slew passes | r30 | open |
 | Slew, capacitance, fanout | Liberty limits | electrical passes | r30 | met |
-| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 1bd2aab | met |
-| Reconstruction loop | <= 4 cycles | 4 | 1bd2aab | met |
-| 32x32 block, inter | 256 cycles | 256 | 1bd2aab | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 1bd2aab | open |
-| Dependent 4x4 interval | 8 cycles | 8 | 1bd2aab | met |
-| Bench time | twelve runs under 40 s | 439 us of simulated time (436 us for the bench of 1bd2aab), run with the RTL of commit f7588c5; one run after another on one core beside other runs, 43.5 s of simulation against 44.2 s for the bench of 1bd2aab in the same conditions, and 49 s in all as the bench check counts it | 4058213 | open |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | f84e58c | met |
+| Reconstruction loop | <= 4 cycles | 4 | f84e58c | met |
+| 32x32 block, inter | 256 cycles | 256 | f84e58c | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f84e58c | open |
+| Dependent 4x4 interval | 8 cycles | 8 | f84e58c | met |
+| Bench time | twelve runs under 40 s | 37.3 s of simulation as the bench check counts it, in the clean checkout of f84e58c on three cores beside a layout run, and 39.5 s for the same bench on one shared core; a wall-clock figure that load moves | f84e58c | met |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
@@ -82,21 +107,21 @@ are estimates.
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds | r30 | met |
 | Detailed route, DRC, LVS | clean | router converged with no marker after iteration 8 (2 h 50 min, 12 threads); lvs passes; drc passes, the deck's judged rules clean in its 140 sampled windows of 696; routing not finished | r30 | open |
-| Final netlist | equal to synthesis and RTL | equiv passes; rtl fails, 8,098 of 24,265 registers' next states differ from the RTL in sign-off's comparison; a synthesis of the revised RTL (commit 6ef8732) passes rtl | r30 | open |
+| Final netlist | equal to synthesis and RTL | equiv passes on r30; rtl fails on r30's final netlist (8,098 of 24,265 registers' next states differ), and passes on a synthesis of commit 6ef8732, whose RTL r32 lays out (24,547 of 24,594 proved, 47 on random cycles) | r30 | open |
 | Power | measured on the workload | power passes; sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r30 | met |
 | Static IR drop | <= 3% a rail | ir passes: 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r30 | met |
-| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished | r30 | open |
+| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished; r32 not yet routed | r30 | open |
 
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 20 generated test
+with 25 findings, the bit-exact reference model and its 21 generated test
 cases, the full RTL at LANES = 8, the top-level testbench (twelve runs),
-line and branch coverage (99.92% and 99.72% at commit 320755b), the mutant
-check (passing its bars; the survivors are described in section 18.5 of
-the specification), the four-state run in Icarus Verilog (XCHECK PASS on
-run r30's build), constraints for func and shift, the scan shift
+line and branch coverage (99.92% and 99.72% at commit f84e58c), the mutant
+check (27 of 30 and 18 of 20 caught at commit f84e58c; the survivors are
+described in section 18.5 of the specification), the four-state run in
+Icarus Verilog (XCHECK PASS at commit ace3e85), constraints for func and shift, the scan shift
 simulation, and the flow from synthesis to GDS with the L-shaped outline,
 macro and pin plan, power grid, scan swap, eight stitched chains reordered
 by clock arrival, a scan enable tree by location, setup, slew and hold
@@ -114,9 +139,16 @@ Open, each listed in signoff/pending:
   last beat, and then loads its left column one quad a cycle.
 - Setup misses 943 ps at SS in func by 33.1 ps on r30's converged route
   (97 of 47,794 endpoints, TNS -0.96 ns), from u_xform/rs_pick into the 4x4
-  residual register rs_data, the output row of the stage table. No repair
-  runs on the routed database (the ECO stage, `ROUTED_REPAIR=1`, is off by
-  default; see the Makefile).
+  residual register rs_data, the output row of the stage table. The repair
+  at global route now takes every failing endpoint with a 20 ps margin, and
+  r32's global route ends at -10.3 ps (TNS -57.4 ps) on global-route
+  parasitics, against -41.2 ps in r30. The repair on the routed database
+  (the ECO stage, `ROUTED_REPAIR=1`) stays off. On a copy of r30's final
+  database its repair reached +20.1 ps, but its detailed route stopped
+  once on signal 6 in GuideProcessor::coverPins and once on a 24 GiB
+  memory cap while it routed the whole die again
+  (runs/r30_timing_causes.rst). The Makefile's comment says that the stage
+  runs without jemalloc, while its route step preloads it.
 - The stage-balance target: 574.9 ps routed in r30 against 141 ps, set by
   the transpose's column registers (+541.8 ps) against the output into
   rs_data (-33.1 ps); 203.9 ps over s0 to s12 alone.
@@ -132,14 +164,23 @@ Open, each listed in signoff/pending:
   Since commit 6ef8732 the RTL stores no such field of the planner's slots
   and gives the merged control registers keep, and the check passes on a
   synthesis of it (24,547 of 24,594 registers' next states proved, 47 on
-  20,000 random cycles with no difference). The fix reaches a final
-  netlist with the next layout.
+  20,000 random cycles with no difference). Run r32 lays out that RTL, and
+  the row stays until its final netlist passes. 16 bits of the RTL
+  (constant low bits of net8's s7 and net16's s10 carry-save rows) still
+  have no partner, which the check tolerates.
 - The port registers of clk lie up to 52.6 ps from the mean clock arrival
   at SS in func on r30 (6 of 250 over 47.15 ps, the latest
   u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
-  so clocks fails that item.
+  so clocks fails that item. All six hung on one leaf split buffer that
+  sat a level below its leaf. In r32 the split buffers sit beside their
+  leaves and the hook moves port registers to leaves near the mean. The
+  tree's estimate puts them from -30.2 to +22.2 ps, and the routed figure
+  is still to come.
 - DRC passes on r30 in sign-off's sampled windows, with the grid of seven
   via rows; its pending row is removed.
+- Run r32 stands at global route: its detailed route, GDS, hand-off views,
+  whole `signoff run` and own checks are still to run. They resume from
+  its global-route database (runs/r32_revision_route.rst).
 - No whole `signoff run` has run on r30's database: the session that built
   it ran `signoff run --only layout,decks,timing,logic` beside the hand-off
   views, so the function checks (bench, coverage, mutants, gatesim) and the
@@ -151,7 +192,8 @@ Open, each listed in signoff/pending:
   min; the tree stage ran twice, the first stopping on a fault of the
   post-tree hook). The views, the sign-off groups above and the own checks
   then took about half an hour on split cores; a whole `signoff run` is
-  estimated at about an hour.
+  estimated at about an hour. Run r32 took 1 h 27 min from synthesis to
+  the end of global route at 12 threads.
 - The lock comment calls `cells` (300,000) a ceiling, twice the planned
   150,000, while the size check reads it as the planned size and bounds
   the count at 1.5 times it (450,000). The check passes either way.
