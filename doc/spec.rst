@@ -1771,7 +1771,7 @@ test=reset_core     resets                           core reset at both skews an
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
                                                      a core reset (R7, R9)
-test=stalls +seed=7 back_to_back, frame 0;          random gaps on both sources and random
+test=stalls +seed=7 back_to_back, frame 0;           random gaps on both sources and random
                     inter_unused                     pix_ready stalls (R6), the last beat
                                                      held, idle inputs of the coefficient
                                                      stream
