@@ -27,12 +27,16 @@ set required [lrange $rows 0 end-1]
 # the stage's logic). Synthesis names some network registers after the port
 # that they drive, and leaves a few anonymous; an anonymous one takes the
 # stage after that of the engine register that starts its worst path. The
+# stage 0 slots and net16's stage 4 half take the names of the wires that
+# mask them (now8, now16, half_s4). The
 # staging and the output buffer end the last stage of whichever network
 # fills them (3 for a 4x4 pair, 9 for net8, 12 for net16), and rs_data
 # ends stage 3 on the 4x4 bypass or else the output buffer's read, each
 # judged by its worst path.
 set stage_rules {
     {^(ib_value|pl_beat)\[}                              intake
+    {^(now8|now16)\[}                                    s0
+    {^u_net16/g_half\[\d+\]\.half_s4$}                   s4
     {(?:^|[/.])s(\d+)_}                                  number
     {^u_net(?:8|16)/(?:.*[/.])?l(\d+)_}                  number
     {^u_net8/even16\[}                                   s9
