@@ -82,6 +82,21 @@ one that counts.
 
 The density of the global-route database is shown in runs/img/place_r32.png.
 
+The stage table (``make stage-slack``) stopped at first on 23 registers
+under u_xform that no rule of scripts/xform_stage_slack.tcl matched. The
+RTL forms of 6ef8732 leave the stage 0 slots and net16's stage 4 half
+named after the wires that mask them (now8, now16 and half_s4), and
+commit f8a0c8c places them in s0 and s4. On the placed database, with the
+placement estimate and before the tree's repair, the table then gives a
+spread of 944.2 ps, from -333.6 ps at the output into rs_data to +610.6 ps
+at the transpose's column registers. Only the routed figure is comparable
+with r30's 574.9 ps.
+
+The floorplan check on the placed database passes all its items (58.3%
+utilization over the L), and so do the early sign-off run (placement, sdc,
+constrained, exceptions) and the scan items (23,349 scan flip-flops in
+eight chains).
+
 4. Not run
 ==========
 
