@@ -92,6 +92,20 @@ spread of 944.2 ps, from -333.6 ps at the output into rs_data to +610.6 ps
 at the transpose's column registers. Only the routed figure is comparable
 with r30's 574.9 ps.
 
+``signoff run --only rtl`` on the placed database (3_place.odb read as the
+final database, with its scan chains, compared with scan_en at 0) passes
+each of its items, where r30 and r31 failed:
+
+::
+
+    registers pass 24606 of 24654 registers' next states proved equal to the RTL
+    macros pass 808 of 808 macro inputs proved equal to the RTL
+    random pass 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The 48 points that rest on random cycles are counters and coordinates
+(u_recon.u_intra.dc_total and others). The run still ends FAIL, on the
+pending row for rtl, which stays until the final netlist passes.
+
 The floorplan check on the placed database passes all its items (58.3%
 utilization over the L), and so do the early sign-off run (placement, sdc,
 constrained, exceptions) and the scan items (23,349 scan flip-flops in

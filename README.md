@@ -165,7 +165,9 @@ Open, each listed in signoff/pending:
   and gives the merged control registers keep, and the check passes on a
   synthesis of it (24,547 of 24,594 registers' next states proved, 47 on
   20,000 random cycles with no difference). Run r32 lays out that RTL, and
-  the row stays until its final netlist passes. 16 bits of the RTL
+  on its placed netlist, scan chains included, the check passes every item
+  (24,606 of 24,654 next states proved, 48 on random cycles). The row
+  stays until r32's final netlist passes. 16 bits of the RTL
   (constant low bits of net8's s7 and net16's s10 carry-save rows) still
   have no partner, which the check tolerates.
 - The port registers of clk lie up to 52.6 ps from the mean clock arrival
