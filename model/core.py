@@ -69,12 +69,13 @@ class InterSource:
 
     The beats after a first beat belong to its frame, and are dropped once
     the adder has left that frame or when the first beat itself was not
-    taken. When the adder's frame changes, the numbers of the frames it
-    steps over are closed, and so is that of the frame it leaves unless
-    that frame took a first beat. A first beat of a closed frame 1 to 8
-    frames behind the adder is dropped without being asked for. A first
-    beat that leaves the head, or a frame of that number reaching the
-    adder, opens the number again.
+    taken. A frame whose beats can never be consumed has its number closed:
+    a frame that had an inter block command but put no block into the walk,
+    at its successor's frame-start command, and a frame with blocks that had
+    an inter block command and took no first beat, when the adder moves on
+    to the next frame with blocks. The next first beat of a closed number is
+    dropped with its frame, whatever its distance from the adder's frame,
+    and opens the number again.
 
     Motion compensation sends a frame's first beat no more than LEAD frames
     ahead of the frame at the adder, so until then that beat and the rest
@@ -92,6 +93,12 @@ class InterSource:
         self.closed = set()
         self.ordinal = {inter: ordinal for ordinal, (_, inter) in enumerate(frames)
                         if inter is not None}
+        self.started = False
+        self.number = None
+        self.frame_inter = False
+        self.frame_blocks = False
+        self.new_frame = False
+        self.left_inter = False
 
     def _arrived(self, position):
         ordinal = self.ordinal.get(position)
@@ -100,20 +107,35 @@ class InterSource:
 
     def frame_start(self, number):
         """Every frame-start command, taken or rejected."""
-        if self.adder is None:
-            self.adder = (number - 1) % 16
+        if self.started and self.frame_inter and not self.frame_blocks:
+            self.closed.add(self.number)
+            self._drop_gone()
+        if self.frame_blocks:
+            self.left_inter = self.frame_inter
+        self.started = True
+        self.number = number
+        self.frame_inter = False
+        self.frame_blocks = False
+        self.new_frame = True
+
+    def inter_command(self):
+        """A block command with its inter flag set, taken or dropped."""
+        if self.started:
+            self.frame_inter = True
+
+    def block_taken(self):
+        """A block command that the walk takes."""
+        self.frame_blocks = True
 
     def step(self, number, ordinal=-1):
         """A transform block of frame number reaches the adder."""
         self.adder_ordinal = ordinal
-        if number != self.adder:
-            skipped = (number - self.adder - 1) % 16
-            self.closed.update((self.adder + 1 + k) % 16 for k in range(skipped))
-            if not self.tag_live:
+        if self.new_frame:
+            if self.left_inter and not self.tag_live:
                 self.closed.add(self.adder)
-            self.closed.discard(number)
             self.tag_live = False
             self.adder = number
+            self.new_frame = False
         self._drop_gone()
 
     def _drop_gone(self):
@@ -121,7 +143,7 @@ class InterSource:
             first, frame, _ = self.beats[self.position]
             if first and not self._arrived(self.position):
                 return
-            if first and frame in self.closed and 1 <= (self.adder - frame) % 16 <= 8:
+            if first and frame in self.closed:
                 self.tag = frame
                 self.tag_live = False
                 self.closed.discard(frame)
@@ -199,6 +221,8 @@ class Core:
             self.dropping = None
 
         opcode = data & 0xF
+        if opcode == commands.BLOCK and (data >> 8) & 1:
+            self.inter.inter_command()
         if opcode == commands.FRAME_START:
             self.frame_start(index, data)
         elif self.dropping == "frame":
@@ -271,6 +295,7 @@ class Core:
             return
         if self._modes_are_bad(fields):
             self.errors |= COMMAND
+        self.inter.block_taken()
         position = self.walk.place(fields.bsize)
         transforms = layout.transform_blocks(fields, self.frame.geometry, *position)
         beats = 0 if fields.skip else sum(t.beats for t in transforms)
