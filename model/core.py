@@ -75,7 +75,8 @@ class InterSource:
     an inter block command and took no first beat, when the adder moves on
     to the next frame with blocks. The next first beat of a closed number is
     dropped with its frame, whatever its distance from the adder's frame,
-    and opens the number again.
+    and opens the number again. A first beat that is taken also opens the 8
+    numbers behind it.
 
     Motion compensation sends a frame's first beat no more than LEAD frames
     ahead of the frame at the adder, so until then that beat and the rest
@@ -99,6 +100,7 @@ class InterSource:
         self.frame_blocks = False
         self.new_frame = False
         self.left_inter = False
+        self.took_first = False
 
     def _arrived(self, position):
         ordinal = self.ordinal.get(position)
@@ -131,9 +133,10 @@ class InterSource:
         """A transform block of frame number reaches the adder."""
         self.adder_ordinal = ordinal
         if self.new_frame:
-            if self.left_inter and not self.tag_live:
+            if self.left_inter and not self.took_first:
                 self.closed.add(self.adder)
             self.tag_live = False
+            self.took_first = False
             self.adder = number
             self.new_frame = False
         self._drop_gone()
@@ -163,6 +166,9 @@ class InterSource:
                 self.tag = frame
                 self.tag_live = distance == 0
                 self.closed.discard(frame)
+                if distance == 0:
+                    self.took_first = True
+                    self.closed.difference_update((frame - k) % 16 for k in range(1, 9))
             self.position += 1
             if distance == 0:
                 return data

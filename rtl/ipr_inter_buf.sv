@@ -21,9 +21,11 @@ module ipr_inter_buf (
   output logic        ib_fill,
   input  logic [3:0]  ib_frame,
   input  logic        ib_frame_valid,
+  input  logic        ib_new_frame,
+  input  logic        ib_left_inter,
 
-  input  logic        frame_start,
-  input  logic [3:0]  frame_number,
+  input  logic        frame_close,
+  input  logic [3:0]  frame_close_number,
 
   output logic        err_inter_frame
 );
@@ -60,28 +62,22 @@ module ipr_inter_buf (
   // Frame alignment
   // --------------------------------------------------------------------------
 
-  // When the adder's frame steps, the numbers of the frames it steps over
-  // are closed, and so is the number of the frame it leaves unless that
-  // frame took a first beat. A first beat of a closed frame 1 to 8 frames
-  // behind the adder is dropped at once, with the rest of its frame, instead
-  // of when the adder asks.
-  logic        anchored;
+  // A closed number marks a frame whose beats can never be consumed: one
+  // that put no block into the walk although it had an inter block command,
+  // and one with blocks that had an inter block command but took no first
+  // beat before the adder reached the next frame. The next first beat of a
+  // closed number is that frame's, so it is dropped with the rest of its
+  // frame at once, at any distance from ib_frame.
   logic [3:0]  frame_tag;
   logic        tag_live;
   logic [15:0] closed;
-  logic [15:0] skipped;
   logic [3:0]  adder_frame;
+  logic        took_first;
   logic        step;
-  logic [3:0]  step_size;
+  logic        leave;
 
-  assign step      = anchored & ib_frame_valid & (ib_frame != adder_frame);
-  assign step_size = ib_frame - adder_frame;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      skipped[k] = 4'(k) - adder_frame - 4'd1 < step_size - 4'd1;
-    end
-  end
+  assign step  = ib_new_frame;
+  assign leave = step & ib_left_inter & ~took_first;
 
   // Any other beat of an earlier frame is dropped only while the adder asks
   // for a beat, so that a stale ib_frame never discards beats of a coming
@@ -119,6 +115,8 @@ module ipr_inter_buf (
   logic [2:0] head_class;
   logic       s_known;
   logic       p_known;
+  logic       s_ready;
+  logic       p_ready;
   logic       s_gone;
   logic       p_gone;
 
@@ -132,6 +130,8 @@ module ipr_inter_buf (
   assign p_known      = p_valid & (p_first | tag_known);
   assign s_gone       = s_first & closed[s_frame];
   assign p_gone       = p_first & closed[p_frame];
+  assign s_ready      = s_known & ~s_gone & ~leave;
+  assign p_ready      = p_known & ~p_gone & ~leave;
 
   assign head_class = s_pick ? s_head_class : p_head_class;
   assign known      = s_pick ? s_known : p_known;
@@ -141,7 +141,9 @@ module ipr_inter_buf (
 
   // A beat of a later frame is left at the head for its own frame, and the
   // adder fills its beat with 128 instead. Nothing is popped, so the rest
-  // of the current frame's inter beats are filled the same way.
+  // of the current frame's inter beats are filled the same way. Nothing is
+  // offered in the cycle that closes the frame the adder leaves, since its
+  // first beat may be at the head.
   // The verdicts of both entries carry keep, so that synthesis leaves the
   // pick as the last gate.
   (* keep *) logic s_offer;
@@ -149,58 +151,67 @@ module ipr_inter_buf (
   (* keep *) logic s_fill;
   (* keep *) logic p_fill;
 
-  assign s_offer         = s_known & ~s_head_class[1];
-  assign p_offer         = p_known & ~p_head_class[1];
-  assign s_fill          = s_known & s_head_class[0];
-  assign p_fill          = p_known & p_head_class[0];
+  assign s_offer         = s_ready & ~s_head_class[1];
+  assign p_offer         = p_ready & ~p_head_class[1];
+  assign s_fill          = s_ready & s_head_class[0];
+  assign p_fill          = p_ready & p_head_class[0];
   assign ib_valid        = s_pick ? s_offer : p_offer;
   assign ib_fill         = s_pick ? s_fill : p_fill;
   assign err_inter_frame = ib_fill & ib_ready;
 
-  assign take = known & current & ib_ready;
-  assign drop = head_valid & (~known | (stale & (ib_ready | gone)));
+  assign take = known & ~gone & ~leave & current & ib_ready;
+  assign drop = head_valid & (~known | gone | (stale & ib_ready));
   assign pop  = take | drop;
 
-  // The first frame-start command after rst_n anchors the adder's frame at
-  // the frame before it, so that the adder's first frame steps over every
-  // frame rejected ahead of it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      anchored <= 1'b0;
-    end else if (frame_start) begin
-      anchored <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_start && !anchored) begin
-      adder_frame <= frame_number - 4'd1;
-    end else if (ib_frame_valid) begin
+    if (ib_frame_valid) begin
       adder_frame <= ib_frame;
     end
   end
 
-  // A first beat that leaves the head uses up its number's closure, so the
-  // next frame of that number, 16 frames on, keeps its beats.
-  logic [15:0] closed_stepped;
+  // A first beat that leaves the head opens its number again, and a first
+  // beat that is taken also opens the 8 numbers behind it, since no beat of
+  // an earlier frame can follow it. The second keeps a frame whose first
+  // beat never came from closing its number for good. A number closed by a
+  // frame-start command stays closed through both.
+  logic [15:0] closed_left;
+  logic [15:0] closed_start;
   logic [15:0] closed_used;
-  logic [15:0] left_unused;
+  logic [15:0] behind_head;
 
-  assign left_unused    = tag_live ? 16'd0 : 16'd1 << adder_frame;
-  assign closed_stepped = step ? (closed | skipped | left_unused) & ~(16'd1 << ib_frame) : closed;
-  assign closed_used    = (pop && head_first) ? 16'd1 << head_frame : 16'd0;
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      behind_head[k] = head_frame - 4'(k) - 4'd1 < 4'd8;
+    end
+  end
+
+  assign closed_left  = leave ? 16'd1 << adder_frame : 16'd0;
+  assign closed_start = frame_close ? 16'd1 << frame_close_number : 16'd0;
+  assign closed_used  = (pop && head_first) ? (16'd1 << head_frame) | (take ? behind_head : 16'd0) : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closed <= '0;
     end else begin
-      closed <= closed_stepped & ~closed_used;
+      closed <= ((closed | closed_left) & ~closed_used) | closed_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop && head_first) begin
       frame_tag <= head_frame;
+    end
+  end
+
+  // The tag can pass to a dropped frame while the adder's frame goes on, so
+  // the leaving frame's own first beat is flagged apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      took_first <= 1'b0;
+    end else if (take && head_first) begin
+      took_first <= 1'b1;
+    end else if (step) begin
+      took_first <= 1'b0;
     end
   end
 

@@ -16,6 +16,8 @@ module ipr_recon (
   input  logic         pass_inter,
   input  logic         pass_residual,
   input  logic [3:0]   pass_frame,
+  input  logic         pass_new_frame,
+  input  logic         pass_left_inter,
   input  logic         pass_base,
 
   // Predicted beats
@@ -35,6 +37,8 @@ module ipr_recon (
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
   output logic         ib_frame_valid,
+  output logic         ib_new_frame,
+  output logic         ib_left_inter,
 
   // Above-line reads of the predictor
   input  logic         read_req,
@@ -82,6 +86,8 @@ module ipr_recon (
     logic        inter;
     logic        residual;
     logic [3:0]  frame;
+    logic        new_frame;
+    logic        left_inter;
     logic        base;
   } job_t;
 
@@ -119,6 +125,8 @@ module ipr_recon (
   assign job_in.inter    = pass_inter;
   assign job_in.residual = pass_residual;
   assign job_in.frame    = pass_frame;
+  assign job_in.new_frame  = pass_new_frame;
+  assign job_in.left_inter = pass_left_inter;
   assign job_in.base     = pass_base;
 
   always_ff @(posedge clk) begin
@@ -129,11 +137,14 @@ module ipr_recon (
     end
   end
 
+  // A new frame is marked in the head's first cycle only
   always_ff @(posedge clk) begin
     if (job_done) begin
       job_head <= (job_count == 2'd2) ? job_next : job_in;
     end else if (pass_valid && job_count == 2'd0) begin
       job_head <= job_in;
+    end else begin
+      job_head.new_frame <= 1'b0;
     end
     if (pass_valid && (job_count - {1'b0, job_done}) == 2'd1) begin
       job_next <= job_in;
@@ -216,6 +227,8 @@ module ipr_recon (
   // The queue head keeps the last block's frame while the queue is empty
   assign ib_frame       = job_head.frame;
   assign ib_frame_valid = job_valid;
+  assign ib_new_frame   = job_valid & job_head.new_frame;
+  assign ib_left_inter  = job_head.left_inter;
 
   // Adder input queue for predicted beats. Two entries let the predictor
   // see a registered ready and still deliver a beat every cycle.

@@ -23,6 +23,8 @@ module ipr_recon_top (
   input  logic         tk_have_left,
   input  logic         tk_have_right,
   input  logic [3:0]   tk_frame,
+  input  logic         tk_new_frame,
+  input  logic         tk_left_inter,
 
   input  logic         rs_valid,
   output logic         rs_ready,
@@ -35,6 +37,8 @@ module ipr_recon_top (
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
   output logic         ib_frame_valid,
+  output logic         ib_new_frame,
+  output logic         ib_left_inter,
 
   output logic         pix_valid,
   input  logic         pix_ready,
@@ -58,6 +62,8 @@ module ipr_recon_top (
   logic         pass_inter;
   logic         pass_residual;
   logic [3:0]   pass_frame;
+  logic         pass_new_frame;
+  logic         pass_left_inter;
   logic         pass_base;
 
   logic         pred_valid;
@@ -118,6 +124,8 @@ module ipr_recon_top (
     .tk_have_left  (tk_have_left),
     .tk_have_right (tk_have_right),
     .tk_frame      (tk_frame),
+    .tk_new_frame  (tk_new_frame),
+    .tk_left_inter (tk_left_inter),
     .pass_valid    (pass_valid),
     .pass_plane    (pass_plane),
     .pass_size     (pass_size),
@@ -126,6 +134,8 @@ module ipr_recon_top (
     .pass_inter    (pass_inter),
     .pass_residual (pass_residual),
     .pass_frame    (pass_frame),
+    .pass_new_frame  (pass_new_frame),
+    .pass_left_inter (pass_left_inter),
     .pass_base     (pass_base),
     .pred_valid    (pred_valid),
     .pred_ready    (pred_ready),
@@ -168,6 +178,8 @@ module ipr_recon_top (
     .pass_inter    (pass_inter),
     .pass_residual (pass_residual),
     .pass_frame    (pass_frame),
+    .pass_new_frame  (pass_new_frame),
+    .pass_left_inter (pass_left_inter),
     .pass_base     (pass_base),
     .pred_valid    (pred_valid),
     .pred_ready    (pred_ready),
@@ -181,6 +193,8 @@ module ipr_recon_top (
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .ib_frame_valid (ib_frame_valid),
+    .ib_new_frame  (ib_new_frame),
+    .ib_left_inter (ib_left_inter),
     .read_req      (read_req),
     .read_chroma   (read_chroma),
     .read_addr     (read_addr),

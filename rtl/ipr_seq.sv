@@ -35,9 +35,11 @@ module ipr_seq (
   output logic        tk_have_left,
   output logic        tk_have_right,
   output logic [3:0]  tk_frame,
+  output logic        tk_new_frame,
+  output logic        tk_left_inter,
 
-  output logic        frame_cmd,
-  output logic [3:0]  frame_cmd_number,
+  output logic        frame_close,
+  output logic [3:0]  frame_close_number,
 
   input  logic        err_beat_count,
   input  logic        err_inter_frame,
@@ -241,18 +243,54 @@ module ipr_seq (
 
   assign frame_started = take_frame;
 
-  // Frame-start commands for the inter buffer, rejected ones included
+  // Frames for the inter buffer
+  //
+  // A frame that had an inter block command, taken or dropped, but put no
+  // block into the walk has its number closed at the next frame-start
+  // command, taken or rejected. The first block after a frame-start command
+  // carries whether the last frame with blocks had an inter block command,
+  // so that the inter buffer can close that frame when the adder leaves it.
+  logic       frame_seen;
+  logic       cur_inter;
+  logic       cur_blocks;
+  logic       pend_new;
+  logic       blocks_inter;
+  logic [3:0] cur_number;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_cmd <= 1'b0;
+      frame_seen   <= 1'b0;
+      cur_inter    <= 1'b0;
+      cur_blocks   <= 1'b0;
+      pend_new     <= 1'b0;
+      blocks_inter <= 1'b0;
+      frame_close  <= 1'b0;
     end else begin
-      frame_cmd <= accept & is_frame;
+      frame_close <= accept & is_frame & cur_inter & ~cur_blocks;
+      if (accept && is_frame) begin
+        frame_seen <= 1'b1;
+        cur_inter  <= 1'b0;
+        cur_blocks <= 1'b0;
+        pend_new   <= 1'b1;
+        if (cur_blocks) begin
+          blocks_inter <= cur_inter;
+        end
+      end else begin
+        if (accept && is_block && blk_inter && frame_seen) begin
+          cur_inter <= 1'b1;
+        end
+        if (take_block) begin
+          cur_blocks <= 1'b1;
+          pend_new   <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept && is_frame) begin
-      frame_cmd_number <= cmd_data[39:36];
+      cur_number         <= cmd_data[39:36];
+      frame_close_number <= cur_number;
     end
   end
 
@@ -454,6 +492,8 @@ module ipr_seq (
     .chroma_y_max  (chroma_y_max[11:2]),
     .tile_left     ({tile_col_start, 6'b000000}),
     .frame         (frame),
+    .new_frame     (pend_new),
+    .left_inter    (blocks_inter),
     .lossless      (frame_lossless),
     .active        (walk_active),
     .tags_pending  (tags_pending),
@@ -477,7 +517,9 @@ module ipr_seq (
     .tk_have_above (tk_have_above),
     .tk_have_left  (tk_have_left),
     .tk_have_right (tk_have_right),
-    .tk_frame      (tk_frame)
+    .tk_frame      (tk_frame),
+    .tk_new_frame  (tk_new_frame),
+    .tk_left_inter (tk_left_inter)
   );
 
   // --------------------------------------------------------------------------

@@ -26,6 +26,8 @@ module ipr_seq_walk (
   input  logic [11:2] chroma_y_max,
   input  logic [11:0] tile_left,
   input  logic [3:0]  frame,
+  input  logic        new_frame,
+  input  logic        left_inter,
   input  logic        lossless,
 
   output logic        active,
@@ -52,7 +54,9 @@ module ipr_seq_walk (
   output logic        tk_have_above,
   output logic        tk_have_left,
   output logic        tk_have_right,
-  output logic [3:0]  tk_frame
+  output logic [3:0]  tk_frame,
+  output logic        tk_new_frame,
+  output logic        tk_left_inter
 );
 
   // --------------------------------------------------------------------------
@@ -71,6 +75,8 @@ module ipr_seq_walk (
   logic [3:0]  blk_uv_mode;
   logic [11:2] uv_x_end;
   logic [11:2] uv_y_end;
+  logic        blk_new;
+  logic        blk_left_inter;
 
   // --------------------------------------------------------------------------
   // Walk state, one transform block of the current plane
@@ -290,6 +296,18 @@ module ipr_seq_walk (
       tk_have_left   <= (pos_x != left_edge);
       tk_have_right  <= have_right;
       tk_frame       <= frame;
+      tk_new_frame   <= blk_new;
+      tk_left_inter  <= blk_new & blk_left_inter;
+    end
+  end
+
+  // Only the block's first token marks a new frame
+  always_ff @(posedge clk) begin
+    if (start) begin
+      blk_new        <= new_frame;
+      blk_left_inter <= left_inter;
+    end else if (emit) begin
+      blk_new <= 1'b0;
     end
   end
 

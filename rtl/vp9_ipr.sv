@@ -87,8 +87,12 @@ module vp9_ipr #(
   logic         ib_fill;
   logic [3:0]   ib_frame;
   logic         ib_frame_valid;
-  logic         frame_cmd;
-  logic [3:0]   frame_cmd_number;
+  logic         tk_new_frame;
+  logic         tk_left_inter;
+  logic         ib_new_frame;
+  logic         ib_left_inter;
+  logic         frame_close;
+  logic [3:0]   frame_close_number;
 
   logic         rc_beat;
   logic         rc_hold;
@@ -211,8 +215,10 @@ module vp9_ipr #(
     .tk_have_left   (tk_have_left),
     .tk_have_right  (tk_have_right),
     .tk_frame       (tk_frame),
-    .frame_cmd      (frame_cmd),
-    .frame_cmd_number (frame_cmd_number),
+    .tk_new_frame   (tk_new_frame),
+    .tk_left_inter  (tk_left_inter),
+    .frame_close    (frame_close),
+    .frame_close_number (frame_close_number),
     .err_beat_count (err_beat_count),
     .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
@@ -243,8 +249,10 @@ module vp9_ipr #(
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
     .ib_frame_valid  (ib_frame_valid),
-    .frame_start     (frame_cmd),
-    .frame_number    (frame_cmd_number),
+    .ib_new_frame    (ib_new_frame),
+    .ib_left_inter   (ib_left_inter),
+    .frame_close     (frame_close),
+    .frame_close_number (frame_close_number),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -329,6 +337,8 @@ module vp9_ipr #(
     .tk_have_left  (tk_have_left),
     .tk_have_right (tk_have_right),
     .tk_frame      (tk_frame),
+    .tk_new_frame  (tk_new_frame),
+    .tk_left_inter (tk_left_inter),
     .rs_valid      (rs_valid),
     .rs_ready      (rs_ready),
     .rs_data       (rs_data),
@@ -339,6 +349,8 @@ module vp9_ipr #(
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .ib_frame_valid (ib_frame_valid),
+    .ib_new_frame  (ib_new_frame),
+    .ib_left_inter (ib_left_inter),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),

@@ -48,7 +48,8 @@ module recon_tb;
   logic         ib_fill;
   logic [3:0]   ib_frame;
   logic         ib_frame_valid;
-  logic         frame_start;
+  logic         ib_new_frame;
+  logic         ib_left_inter;
   logic         err_inter_frame;
 
   logic         pix_valid;
@@ -80,8 +81,10 @@ module recon_tb;
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
     .ib_frame_valid  (ib_frame_valid),
-    .frame_start     (frame_start),
-    .frame_number    (token_mem[1][64:61]),
+    .ib_new_frame    (ib_new_frame),
+    .ib_left_inter   (ib_left_inter),
+    .frame_close     (1'b0),
+    .frame_close_number (4'd0),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -105,6 +108,8 @@ module recon_tb;
     .tk_have_left  (tk_word[59]),
     .tk_have_right (tk_word[60]),
     .tk_frame      (tk_word[64:61]),
+    .tk_new_frame  (tk_word[64:61] != last_frame),
+    .tk_left_inter (1'b0),
     .rs_valid      (rs_valid),
     .rs_ready      (rs_ready),
     .rs_data       (rs_data),
@@ -115,6 +120,8 @@ module recon_tb;
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
     .ib_frame_valid (ib_frame_valid),
+    .ib_new_frame  (ib_new_frame),
+    .ib_left_inter (ib_left_inter),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -320,10 +327,15 @@ module recon_tb;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
   end
 
-  // The stream starts with the first token's frame, as if its frame-start
-  // command had been taken in the first cycle after the reset.
+  // A token starts a new frame when its frame differs from the last one's
+  logic [3:0] last_frame;
+
   always @(posedge clk) begin
-    frame_start <= rst;
+    if (rst) begin
+      last_frame <= ~token_mem[1][64:61];
+    end else if (tk_valid && tk_ready) begin
+      last_frame <= tk_word[64:61];
+    end
   end
 
   always @(posedge clk) begin
