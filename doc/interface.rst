@@ -329,18 +329,20 @@ many frames pass before the next inter beat is needed:
 * every beat of a frame after its inter_first beat, once the core has moved
   on from that frame to a later one, or when that inter_first beat was
   itself dropped,
-* every beat of a frame that the core never decodes (its frame-start
-  command was rejected, or all its blocks were), or that the core decoded
-  without taking its inter_first beat, once the core has moved past it and
-  while it is 1 to 8 frames behind.
+* every beat of a frame that had an inter block command but that the core
+  never decodes (its frame-start command was rejected, or all its blocks
+  were), once the core has taken the next frame-start command,
+* every beat of a frame that the core decoded without taking its
+  inter_first beat, once a block of a later frame has reached the core.
 
 A frame whose frame-start command was rejected therefore has its inter
 beats dropped too, and so has every beat that its own frame did not
-consume. The number of such a frame stays marked until one inter_first
-beat with that number has been dropped or the core decodes a frame with
-that number, so motion compensation must not send the inter_first beat of
-the frame 16 numbers later while the core is 1 to 8 frames past the
-marked one. A lead of at most 7 frames ensures this.
+consume, however many frames without a block follow it. The number of such
+a frame stays marked until one inter_first beat with that number has been
+dropped, or until the inter_first beat of one of the 8 frames after it is
+used. A frame with an inter block command must therefore send at least
+one inter beat, or the inter_first beat of a later frame with the same
+number is dropped.
 
 A beat of a later frame (``(F - beat frame) mod 16`` in 9 to 15) at the head
 of the stream when frame F needs an inter beat is not taken, and the error

@@ -145,6 +145,9 @@ tk_have_above   1     above edge available
 tk_have_left    1     left edge available (tile rule)
 tk_have_right   1     4x4 block with real above-right pixels
 tk_frame        4     frame number, for the inter buffer
+tk_new_frame    1     first token after a frame-start command
+tk_left_inter   1     with tk_new_frame, the last frame that had tokens had an
+                      inter block command
 =============== ===== ============================================================
 
 3.4 Inter beats to the adder
@@ -160,12 +163,15 @@ ib_fill         1     head beat of a later frame: predict 128, beat kept
 ib_frame        4     frame number that the adder needs (input)
 ib_frame_valid  1     a block is at the adder, so ib_frame names a frame
                       being decoded (input)
+ib_new_frame    1     tk_new_frame of the block at the adder, in its first
+                      cycle there (input)
+ib_left_inter   1     tk_left_inter of the block at the adder (input)
 =============== ===== ============================================
 
 ib_valid is also high while ib_fill is, and ib_data is then not used. The
-sequencer also tells the inter buffer of every frame-start command it
-takes, rejected ones included, with the command's frame number, one edge
-later (section 8.3).
+sequencer also closes the number of a frame that had an inter block command
+but put no block into the walk, on frame_close with frame_close_number, one
+edge after the next frame-start command (section 8.3).
 
 3.5 Adder progress
 ------------------
@@ -365,6 +371,8 @@ tk_have_left    x is not the left edge of the tile in the plane (64 or 32
 tk_have_right   tk_size is 0 and x + 4 is inside the plane block
 tk_x_max        8 * mi_cols - 1 for luma, 4 * mi_cols - 1 for chroma
 tk_y_max        8 * mi_rows - 1 for luma, 4 * mi_rows - 1 for chroma
+tk_new_frame    1 on the first token of the first block command that the walk
+                takes after a frame-start command, taken or rejected
 =============== ==============================================================
 
 tk_have_right is 1 on the top row of the block too, where the above-right
@@ -623,34 +631,45 @@ order. A beat that is offered is popped when the adder takes it.
 Head beat                                                       Action
 =============================================================== ===================================
 not a first beat, tag not live                                  dropped at once
-first beat of a closed frame 1 to 8 frames behind ib_frame      dropped at once
+first beat of a closed number                                   dropped at once
 of frame ib_frame                                               offered on ib_*
 1 to 8 frames behind ib_frame                                   dropped when ib_ready is high
 9 to 15 frames behind ib_frame                                  kept, ib_fill and ib_valid raised
 =============================================================== ===================================
 
 The tag is live from the edge at which its first beat is taken until the
-adder's frame changes. It is not live after rst_n and when its first beat
-was dropped, so the rest of a frame is dropped with a first beat that is
-not taken, and the beats that a frame has not consumed are dropped once
-the adder has moved on, however many frames later the next inter beat is
-needed.
+first block of the next frame reaches the adder. It is not live after rst_n
+and when its first beat was dropped, so the rest of a frame is dropped with
+a first beat that is not taken, and the beats that a frame has not consumed
+are dropped once the adder has moved on, however many frames later the next
+inter beat is needed.
 
-The buffer follows the frame of the block at the adder (ib_frame while
-ib_frame_valid is high). When that frame changes from a to b, the numbers
-strictly between a and b are those of frames that the core never decodes:
-rejected frames, and frames whose blocks were all rejected. They are
-closed, and so is a itself unless a first beat of frame a was taken, since
-no beat of a can be consumed once the adder has left it. A number opens
-again when the adder reaches a frame of that number, and when a first beat
-of that number leaves the head, so that each such frame closes the number
-for one frame's beats. The first frame-start
-command after rst_n, taken or rejected, sets the adder's frame to the
-number before its own, so that the first frame at the adder closes the
-numbers of the frames rejected ahead of it. A first beat of a closed frame
-is dropped without waiting for the adder to ask, so the beats of a rejected
-frame, and those of a decoded frame that took none of them, leave the
-buffer one edge after the adder has moved past the frame.
+The buffer learns of a new frame from the blocks themselves. The first
+token after a frame-start command carries tk_new_frame, which reaches the
+buffer as ib_new_frame in that block's first cycle at the adder, so a frame
+change is seen whatever the two frame numbers are.
+
+A closed number marks a frame whose beats can never be consumed, so that
+its first beat, whenever it reaches the head, is dropped with the rest of
+its frame. A number is closed in two ways:
+
+* by the sequencer, for a frame that had an inter block command, taken or
+  dropped, but put no block into the walk (a rejected frame, a frame whose
+  blocks were all rejected, or one with no block command at all), one edge
+  after the next frame-start command,
+* by the buffer, for the frame with blocks that the adder leaves, when it
+  had an inter block command (tk_left_inter) and took no first beat. In that
+  cycle nothing is offered, since the frame's first beat may be at the head.
+
+A number opens again when a first beat of that number leaves the head, and
+a first beat that is taken also opens the 8 numbers behind it, since no
+beat of an earlier frame can follow it in the stream. The second rule keeps
+a frame whose inter_first beat never came from closing its number for good.
+A number closed by the sequencer stays closed through both in the same
+cycle. Because a closed number is dropped at any distance from ib_frame,
+the beats of a frame that the core leaves unused are dropped however many
+frames without a block follow it.
+
 Any other beat of an earlier frame is dropped only while the adder asks
 for a beat, so that a stale ib_frame while the adder asks for nothing
 never drops a beat of a coming frame. The adder must therefore raise
@@ -665,15 +684,25 @@ rules, and a frame whose beats arrive in order loses no cycle to them.
 Each entry's frame and the frame tag are compared with ib_frame apart, and
 a copy of s_valid picks the head's verdict last, so that neither the
 compare nor the data selects' fanout lies ahead of the adder's fire (run
-r22 placed that path 145 ps worse than r13). The closed numbers and the
-step of the adder's frame are formed from registers and enter only the
-drop, which is off that path. The rules decide right as long as the frame
-numbers count up by one from one frame-start command to the next and
-motion compensation sends a frame's first beat no more than 7 frames
-ahead of the frame at the adder. A frame 8 to 15 frames ahead whose number
-is closed is dropped with its beats, and the first beat of a closed frame,
-arriving once the adder is 9 or more frames past it, is taken for a later
-frame's.
+r22 placed that path 145 ps worse than r13). The closed numbers, the frame
+change and the hold in the leaving cycle come from registers and join the
+verdicts of both entries ahead of the pick.
+
+The rules decide right as long as the frame numbers count up by one from
+one frame-start command to the next and motion compensation sends a
+frame's first beat no more than 7 frames ahead of the frame at the adder.
+They assume the following as well, and decide wrong otherwise:
+
+* Each closed number stands for one frame. If a second frame closes the
+  same number before the first one's first beat has left the head, the
+  second frame's first beat is classed by its distance from ib_frame.
+* A frame that had an inter block command sends at least one inter beat.
+  An inter block command whose transform blocks all lie outside the frame
+  sends none (interface document, section 4.1), and the next first beat of
+  that number, 16 or more frames later, is dropped.
+* A frame that the sequencer closes is less than 8 frames ahead of the
+  frame at the adder. A frame closed 8 to 15 frames ahead has a number 1 to
+  8 behind ib_frame, which a taken first beat opens again.
 
 9. Control port and crossings
 =============================
