@@ -1750,10 +1750,10 @@ Above-right pixels of a 4x4 transform block     real whenever the block is not i
 Frame of an inter beat                          the beats from an inter_first beat on belong to
                                                 the next frame start in stream order, after the
                                                 previous inter_first beat's, that carries its
-                                                number and is rejected or followed by an inter
-                                                block command. A beat of a frame started before
-                                                the current one is dropped, however many frames
-                                                lie between
+                                                number and is followed by an inter block
+                                                command, taken or dropped. A beat of a frame
+                                                started before the current one is dropped,
+                                                however many frames lie between
 =============================================== ==================================================
 
 18. Verification
