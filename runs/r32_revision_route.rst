@@ -114,5 +114,9 @@ eight chains).
 4. Not run
 ==========
 
-The detailed route, the GDS, the hand-off views and the whole sign-off run
-of r32 are still to run, and so are the own checks on its final database.
+The detailed route was started from the global-route database with 12
+threads and stopped 24 minutes in, during its first iteration (60% of the
+die, 17,728 violations, 32 GB), to give the machine to run r33. That run
+lays out the same flow with the RTL change for frames that put no block at
+the adder (commit 3a469de). The GDS, the hand-off views, the whole sign-off
+run and the own checks on a final database were not run for r32.
