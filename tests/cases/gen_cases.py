@@ -725,31 +725,54 @@ def case_stall_chain(rng):
             build_frame(64, 32, 1, chain, uniform(32))]
 
 
+def rejected_16(rng, number):
+    """A 16x16 inter frame rejected for width 0 that still sends its 96
+    inter beats."""
+    items = [RawCommand(commands.tile_start(0, 1, 0, 1)),
+             RawCommand(commands.block_command(Block(bsize=6, inter=True, tx_size=2))),
+             RawCoefficients([[rng.randint(-300, 300) for _ in range(8)]
+                              for _ in range(48)])]
+    prediction = random_prediction(rng)
+    stray = []
+    for transform in layout.transform_blocks(Block(bsize=6, inter=True, tx_size=2),
+                                             layout.Geometry(16, 16), 0, 0):
+        pixels = prediction(transform)
+        stray += [commands.pack_pixels(column)
+                  for _, _, column in commands.column_beats(pixels)]
+    return Frame(0, 16, number, items, stray_inter=stray)
+
+
+def dropped_tile(rng, geometry, sb_col):
+    """A tile start of column sb_col to sb_col (COMMAND), the dropped
+    commands and coefficients of inter blocks over that superblock, and the
+    inter beats that those blocks would have taken."""
+    items = [RawCommand(commands.tile_start(sb_col, sb_col, 0, 1))]
+    prediction = random_prediction(rng)
+    beats = []
+    for bsize, mi_col, mi_row in partition(geometry, 8 * sb_col, 0, 64, random_partition(rng)):
+        block = inter_block(rng, bsize, skip=False)
+        items.append(RawCommand(commands.block_command(block)))
+        data = []
+        for piece in layout.transform_blocks(block, geometry, mi_col, mi_row):
+            values = np.asarray(block.coefs(piece)).reshape(-1)
+            data += [list(values[k:k + 8]) for k in range(0, len(values), 8)]
+            beats += [commands.pack_pixels(column)
+                      for _, _, column in commands.column_beats(prediction(piece))]
+        items.append(RawCoefficients(data))
+    return items, beats
+
+
 def case_inter_stale(rng):
     # Three rounds of a rejected 16x16 frame A (width 0) that sends its 96
     # inter beats, 9, 12 or 15 frames of 8x8 without inter blocks, and a
     # 16x16 inter frame B. B's number lies 10, 13 and 16 on from A's.
-    def rejected(number):
-        items = [RawCommand(commands.tile_start(0, 1, 0, 1)),
-                 RawCommand(commands.block_command(Block(bsize=6, inter=True, tx_size=2))),
-                 RawCoefficients([[rng.randint(-300, 300) for _ in range(8)]
-                                  for _ in range(48)])]
-        prediction = random_prediction(rng)
-        stray = []
-        for transform in layout.transform_blocks(Block(bsize=6, inter=True, tx_size=2),
-                                                 layout.Geometry(16, 16), 0, 0):
-            pixels = prediction(transform)
-            stray += [commands.pack_pixels(column)
-                      for _, _, column in commands.column_beats(pixels)]
-        return Frame(0, 16, number, items, stray_inter=stray)
-
     def inter_16(bsize, mi_col, mi_row):
         return inter_block(rng, bsize, tx_size=2, skip=False)
 
     frames = []
     number = 9
     for between in (9, 12, 15):
-        frames.append(rejected(number))
+        frames.append(rejected_16(rng, number))
         for offset in range(1, between + 1):
             frames.append(random_frame(rng, 8, 8, (number + offset) % 16, inter_share=0.0))
         frames.append(build_frame(16, 16, (number + between + 1) % 16, inter_16, uniform(16)))
@@ -792,20 +815,8 @@ def case_inter_unused(rng):
         items = [TileStart(0, 1, 0, 1)]
         for bsize, _, _ in partition(geometry, 0, 0, 64, uniform(32)):
             items.append(intra_block(rng, bsize, tx_size=3, skip=False))
-        items.append(RawCommand(commands.tile_start(1, 1, 0, 1)))
-
-        prediction = random_prediction(rng)
-        stray = []
-        for bsize, mi_col, mi_row in partition(geometry, 8, 0, 64, random_partition(rng)):
-            block = inter_block(rng, bsize, skip=False)
-            items.append(RawCommand(commands.block_command(block)))
-            data = []
-            for piece in layout.transform_blocks(block, geometry, mi_col, mi_row):
-                values = np.asarray(block.coefs(piece)).reshape(-1)
-                data += [list(values[k:k + 8]) for k in range(0, len(values), 8)]
-                stray += [commands.pack_pixels(column)
-                          for _, _, column in commands.column_beats(prediction(piece))]
-            items.append(RawCoefficients(data))
+        dropped, stray = dropped_tile(rng, geometry, 1)
+        items += dropped
         if len(stray) != 1536:
             raise AssertionError(f"inter_unused: X sends {len(stray)} inter beats")
         return Frame(128, 64, number, items, stray_inter=stray)
@@ -824,46 +835,133 @@ def case_inter_unused(rng):
     return frames
 
 
+IDLE_ROUNDS = (("rejected", 15), ("rejected", 9), ("rejected", 12), ("rejected", 16),
+               ("intra", 12), ("inter", 16))
+
+
+def case_inter_idle(rng):
+    # Rounds of a frame X whose inter beats are never consumed, frames X+1
+    # to X+k-1 of 8x8 with a tile start and no block, and a 16x16 inter
+    # frame Y = X+k. X is a 16x16 frame rejected for width 0 ("rejected"),
+    # or a 128x64 frame whose first superblock is decoded and whose second
+    # tile is dropped while the 1,536 inter beats of its blocks are still
+    # sent after the frame's own. The first superblock holds intra 32x32
+    # blocks ("intra") or inter 32x32 blocks with beats of their own
+    # ("inter").
+    geometry = layout.Geometry(128, 64)
+
+    def decoded(number, inter):
+        items = [TileStart(0, 1, 0, 1)]
+        for bsize, _, _ in partition(geometry, 0, 0, 64, uniform(32)):
+            if inter:
+                items.append(inter_block(rng, bsize, tx_size=3, skip=False))
+            else:
+                items.append(intra_block(rng, bsize, tx_size=3, skip=False))
+        dropped, unused = dropped_tile(rng, geometry, 1)
+        items += dropped
+        if len(unused) != 1536:
+            raise AssertionError(f"inter_idle: X leaves {len(unused)} inter beats")
+        return Frame(128, 64, number, items, surplus_inter=unused)
+
+    def inter_16(bsize, mi_col, mi_row):
+        return inter_block(rng, bsize, tx_size=2, skip=False)
+
+    frames = []
+    number = 2
+    for form, distance in IDLE_ROUNDS:
+        if form == "rejected":
+            frames.append(rejected_16(rng, number))
+        else:
+            frames.append(decoded(number, form == "inter"))
+        for offset in range(1, distance):
+            frames.append(Frame(8, 8, (number + offset) % 16, [TileStart(0, 1, 0, 1)]))
+        frames.append(build_frame(16, 16, (number + distance) % 16, inter_16, uniform(16)))
+        number = (number + distance + 1) % 16
+    return frames
+
+
+# -----------------------------------------------------------------------------
+# Checks independent of the model's inter source
+# -----------------------------------------------------------------------------
+
+def frame_size(beats, coef_index):
+    word = beats.coef[coef_index][1]
+    return (word >> 4) & 0xFFFF, (word >> 20) & 0xFFFF
+
+
+def check_own_beats(name, beats, result, coef_index, inter_index):
+    """A frame of one 16x16 inter block equals its own inter beats plus its
+    residual."""
+    geometry = layout.Geometry(16, 16)
+    number = (beats.coef[coef_index][1] >> 36) & 0xF
+    fields = commands.decode_block(beats.coef[coef_index + 2][1])
+    if inter_index is None or beats.inter[inter_index][:2] != (1, number):
+        raise AssertionError(f"{name}: frame {number} has no first beat of its own")
+    coefs = (value for _, data in beats.coef[coef_index + 3:]
+             for value in commands.unpack_coefficients(data))
+    inter = (commands.unpack_pixels(data) for _, _, data in beats.inter[inter_index:])
+
+    expected = []
+    for piece in layout.transform_blocks(fields, geometry, 0, 0):
+        size = piece.size
+        if piece.row_adst or piece.col_adst:
+            raise AssertionError(f"{name}: inter blocks take the DCT")
+        prediction = np.zeros((size, size), dtype=np.int64)
+        for column in range(size):
+            for row in range(0, size, 4):
+                prediction[row:row + 4, column] = next(inter)
+        residual = transform.inverse_2d([next(coefs) for _ in range(size * size)],
+                                        size, False, False)
+        pixels = np.clip(prediction + residual, 0, 255)
+        for column, row, values in commands.column_beats(pixels):
+            last = column == size - 1 and row == size - 4
+            expected.append(core.PixelBeat(commands.pack_pixels(values),
+                                           piece.x + column, piece.y + row,
+                                           piece.plane, last))
+
+    first = result.frames[coef_index]
+    if result.pixels[first:first + len(expected)] != expected:
+        raise AssertionError(f"{name}: frame {number} differs from its own beats")
+
+
 def check_inter_unused(beats, result):
     """Every 16x16 frame equals its own inter beats plus its residual."""
-    geometry = layout.Geometry(16, 16)
     checked = 0
     for coef_index, inter_index in beats.frames:
-        word = beats.coef[coef_index][1]
-        if (word >> 4) & 0xFFFF != 16:
-            continue
-        number = (word >> 36) & 0xF
-        fields = commands.decode_block(beats.coef[coef_index + 2][1])
-        if beats.inter[inter_index][:2] != (1, number):
-            raise AssertionError(f"inter_unused: frame {number} has no first beat of its own")
-        coefs = (value for _, data in beats.coef[coef_index + 3:]
-                 for value in commands.unpack_coefficients(data))
-        inter = (commands.unpack_pixels(data) for _, _, data in beats.inter[inter_index:])
-
-        expected = []
-        for piece in layout.transform_blocks(fields, geometry, 0, 0):
-            size = piece.size
-            if piece.row_adst or piece.col_adst:
-                raise AssertionError("inter_unused: inter blocks take the DCT")
-            prediction = np.zeros((size, size), dtype=np.int64)
-            for column in range(size):
-                for row in range(0, size, 4):
-                    prediction[row:row + 4, column] = next(inter)
-            residual = transform.inverse_2d([next(coefs) for _ in range(size * size)],
-                                            size, False, False)
-            pixels = np.clip(prediction + residual, 0, 255)
-            for column, row, values in commands.column_beats(pixels):
-                last = column == size - 1 and row == size - 4
-                expected.append(core.PixelBeat(commands.pack_pixels(values),
-                                               piece.x + column, piece.y + row,
-                                               piece.plane, last))
-
-        first = result.frames[coef_index]
-        if result.pixels[first:first + len(expected)] != expected:
-            raise AssertionError(f"inter_unused: frame {number} differs from its own beats")
-        checked += 1
+        if frame_size(beats, coef_index)[0] == 16:
+            check_own_beats("inter_unused", beats, result, coef_index, inter_index)
+            checked += 1
     if checked != 4:
         raise AssertionError(f"inter_unused: {checked} frames of 16x16 checked")
+
+
+def check_inter_idle(beats, result):
+    """Every frame Y equals its own inter beats plus its residual, and each
+    round played alone ends with the error bit of its frame X only."""
+    starts = [index for index, (coef_index, _) in enumerate(beats.frames)
+              if frame_size(beats, coef_index)[0] in (0, 128)]
+    if len(starts) != len(IDLE_ROUNDS):
+        raise AssertionError(f"inter_idle: {len(starts)} rounds found")
+
+    ends = starts[1:] + [len(beats.frames)]
+    for (form, distance), first, last in zip(IDLE_ROUNDS, starts, ends):
+        coef_index, inter_index = beats.frames[last - 1]
+        if last - first != distance + 1 or frame_size(beats, coef_index) != (16, 16):
+            raise AssertionError(f"inter_idle: round {form} {distance} ends in no 16x16 frame")
+        check_own_beats("inter_idle", beats, result, coef_index, inter_index)
+
+        coef_base, inter_base = beats.frames[first]
+        coef_end, inter_end = (beats.frames[last] if last < len(beats.frames)
+                               else (len(beats.coef), len(beats.inter)))
+        alone = commands.Beats(
+            coef=beats.coef[coef_base:coef_end], inter=beats.inter[inter_base:inter_end],
+            frames=[[coef - coef_base, None if inter is None else inter - inter_base]
+                    for coef, inter in beats.frames[first:last]])
+        errors = core.run(alone).errors
+        expected = commands.FRAME_SIZE if form == "rejected" else commands.COMMAND
+        if errors != expected:
+            raise AssertionError(f"inter_idle: round {form} {distance} ends with "
+                                 f"ERROR {errors}, expected {expected}")
 
 
 CASES = {
@@ -888,6 +986,7 @@ CASES = {
     "inter_stale": (case_inter_stale, commands.FRAME_SIZE),
     "inter_surplus": (case_inter_surplus, 0),
     "inter_unused": (case_inter_unused, commands.COMMAND, check_inter_unused),
+    "inter_idle": (case_inter_idle, commands.FRAME_SIZE | commands.COMMAND, check_inter_idle),
 }
 
 
