@@ -595,11 +595,14 @@ module vp9_ipr_tb;
   // The first inter beat of frame g (g >= 8) and every beat after it wait
   // until a pixel beat of frame g-7 or later has been taken. If frames g-7
   // to g-1 send no pixels, the wait ends once every pixel beat ahead of
-  // frame g is out, since frame g's own pixels need its inter beats.
+  // frame g is out and frame g's frame start has been taken, a lead of 0
+  // frames. It cannot last longer, since frame g's own pixels need its
+  // inter beats.
   function automatic logic lead_released(input int g);
     for (int k = g - INTER_LEAD; k < g; k++) begin
       if (frame_pix(k) != NONE) return pix_next > frame_pix(k);
     end
+    if (coef_next <= frame_coef(g)) return 1'b0;
     for (int k = g; k < frame_total; k++) begin
       if (frame_pix(k) != NONE) return pix_next >= frame_pix(k);
     end
@@ -1661,6 +1664,7 @@ module vp9_ipr_tb;
     play_error_case("inter_stale");
     play_inter_surplus();
     play_error_case("inter_unused");
+    play_error_case("inter_idle");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -2205,6 +2209,7 @@ module vp9_ipr_tb;
         play_idle_pair("back_to_back", 1);
         set_traffic(30, 30, 30);
         play_case("inter_unused", 1'b0, 1'b0);
+        play_error_case("inter_idle");
         print_latency_figure();
       end
       "errors":     run_errors();
