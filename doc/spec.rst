@@ -1764,15 +1764,17 @@ test=latency        back_to_back                     4x4 blocks right after 32x3
 test=errors         frame_reject, beat_count,        every error bit, a rejected frame's inter beats
                     commands, inter_lost,            9 to 15 frames ahead of an inter frame,
                     inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
-                    inter_unused, resets frame 0     frames after their own, the unused beats of
-                                                     a decoded frame 8 to 16 frames ahead of an
-                                                     inter frame, then injected beats (R8, R15)
+                    inter_unused, inter_idle,        frames after their own, the unused beats of
+                    resets frame 0                   a decoded frame 8 to 16 frames ahead of an
+                                                     inter frame, the same beats and a rejected
+                                                     frame's 9 to 16 frames ahead across frames
+                                                     with no block, then injected beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
                                                      a core reset (R7, R9)
 test=stalls +seed=7 back_to_back, frame 0;           random gaps on both sources and random
-                    inter_unused                     pix_ready stalls (R6), the last beat
+                    inter_unused, inter_idle         pix_ready stalls (R6), the last beat
                                                      held, idle inputs of the coefficient
                                                      stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
@@ -1788,7 +1790,8 @@ been read, and BUSY must be 1. The frame is then played twice more with the
 same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
 and coef_data at zero in the idle cycles and then with a command and random
 data there. coef_ready must be the same in every cycle of the two passes.
-inter_unused is played last, with the gaps and stalls of the first pass.
+inter_unused and inter_idle are played last, with the gaps and stalls of
+the first pass, and the registers are read after inter_idle.
 
 test=workload plays stall_chain after the workload case. In its first frame,
 an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
@@ -1811,7 +1814,8 @@ The inter source keeps the lead of at most 7 frames of the interface
 document (section 4.2). The first inter beat of frame g of a case, for g of
 8 or more, waits with every beat after it until the pixel sink has taken a
 beat of frame g-7 or later. If frames g-7 to g-1 send no pixel beats, the
-beat waits until every pixel beat ahead of frame g has left instead. The
+beat waits instead until every pixel beat ahead of frame g has left and the
+frame start of frame g has been accepted, which is a lead of 0 frames. The
 first eight frames of a case are not held, as in the model, so frame 7 of a
 case can be sent 8 frames ahead of the last frame of the case before it.
 No case has inter beats in its frame 7.
