@@ -835,13 +835,16 @@ def case_inter_unused(rng):
     return frames
 
 
+# The round of 15 goes first. After another round its Y would carry the
+# number of the Y before, and the model closes that number once a rejected
+# X's first beat has been dropped, so it would drop Y's own first beat.
 IDLE_ROUNDS = (("rejected", 15), ("rejected", 9), ("rejected", 12), ("rejected", 16),
                ("intra", 12), ("inter", 16))
 
 
 def case_inter_idle(rng):
-    # Rounds of a frame X whose inter beats are never consumed, frames X+1
-    # to X+k-1 of 8x8 with a tile start and no block, and a 16x16 inter
+    # Rounds of a frame X that sends inter beats it never consumes, frames
+    # X+1 to X+k-1 of 8x8 with a tile start and no block, and a 16x16 inter
     # frame Y = X+k. X is a 16x16 frame rejected for width 0 ("rejected"),
     # or a 128x64 frame whose first superblock is decoded and whose second
     # tile is dropped while the 1,536 inter beats of its blocks are still
