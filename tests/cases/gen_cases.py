@@ -835,10 +835,7 @@ def case_inter_unused(rng):
     return frames
 
 
-# The round of 15 goes first. After another round its Y would carry the
-# number of the Y before, and the model closes that number once a rejected
-# X's first beat has been dropped, so it would drop Y's own first beat.
-IDLE_ROUNDS = (("rejected", 15), ("rejected", 9), ("rejected", 12), ("rejected", 16),
+IDLE_ROUNDS = (("rejected", 9), ("rejected", 12), ("rejected", 15), ("rejected", 16),
                ("intra", 12), ("inter", 16))
 
 
