@@ -2037,7 +2037,8 @@ before (section 3.4).
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
 18 of its 20 in control logic, with five more proved equivalent by the tool
-(commit f84e58c, the same five survivors as at commit 4058213; 18 of 20
+(commit 702d9b1, the same five survivors as at commits 4058213 and
+f84e58c; 18 of 20
 in control logic in run r22 at commit ab473e2, 19 of 20 at commit 1773257).
 The survivors are listed in the following table with what was found for
 each. None is answered by a test in the bench.
