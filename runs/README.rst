@@ -53,6 +53,7 @@ r29  detailed route (24)      -49        -2.2       +14.4        0        --    
 r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --           173,456    0 (25)     r30
 r31  global route (26)        -29        -3.1       --           --       28,565 (26)  175,923    --         r31
 r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
+r33  global route (28)        -3         -0.003     +12.5        0        28,638 (28)  176,442    --         r33
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -192,6 +193,12 @@ setup repair (hold not yet repaired); the area is the synthesis figure.
 stopped there to land. Timing is the global route's after its hold repair,
 on global-route parasitics; area and cells are the synthesis figures.
 
+(28) Commit b7306aa, the revision with the inter buffer's change for
+frames that put no block at the adder, from an empty build folder with
+``make global-route`` and then ``make signoff``. Timing is the global
+route's after its hold repair, on global-route parasitics; area and cells
+are the synthesis figures.
+
 
 2. Records
 ==========
@@ -252,3 +259,6 @@ The records are kept beside this table, one file a run:
   rtl check
 - r32_revision_route.rst: the inter-drop and register-form revision with
   the tree and repair fixes, from an empty build folder to global route
+- r33_revision_route.rst: the whole revision with the inter buffer's
+  change for frames that put no block at the adder, from an empty build
+  folder

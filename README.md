@@ -28,18 +28,26 @@ SS in func), clocks fails on the port-register skew (52.6 ps against
 states differ from the RTL in sign-off's comparison). No whole `signoff
 run` has run on it.
 
-Since r30 the RTL, the testbench and the flow have changed, and run r32
-lays the result out from an empty build folder (commit ace3e85, `make
-global-route NUM_CORES=12`, runs/r32_revision_route.rst). It has reached
-global route. Its detailed route, GDS and whole sign-off run are still to
-come. The changes are these:
+Since r30 the RTL, the testbench and the flow have changed, and run r33
+lays the result out from an empty build folder (commit b7306aa, `make
+global-route NUM_CORES=12`, then `make signoff`,
+runs/r33_revision_route.rst). Its detailed route, GDS and whole sign-off
+run are still to come. Run r32 laid out the same flow on the RTL before the
+last change to global route (runs/r32_revision_route.rst). The changes are
+these:
 
-- The inter buffer closes the number of a frame that the adder leaves
-  without taking a first inter beat, so that the beats of a decoded frame
-  whose inter blocks were all dropped are dropped too, however many frames
-  pass (specification, section 8.3; interface, section 4.2). The model
-  follows, and holds a first inter beat back until its frame is at most
-  7 frames ahead of the adder, as the interface's lead rule allows.
+- The inter buffer sees every frame change, whatever the frame numbers,
+  from a mark that the first token after a frame-start command carries to
+  the adder (commit 3a469de). The number of a frame whose inter beats can
+  never be consumed is closed, by the sequencer for a frame that had an
+  inter block command but put no block into the walk, and by the buffer
+  for a frame with blocks that took no first beat when the adder leaves
+  it. The next first beat of a closed number is dropped with its frame at
+  any distance from the adder's frame, so the beats are dropped however
+  many frames without a block follow (specification, section 8.3;
+  interface, section 4.2). The model follows, and holds a first inter beat
+  back until its frame is at most 7 frames ahead of the adder, as the
+  interface's lead rule allows.
 - Registers that synthesis removed as constant or merged into keep copies
   are no longer stored, or carry keep themselves (commit 6ef8732). Sign-off's
   rtl check starts both designs from any state and found each of them
@@ -56,9 +64,9 @@ come. The changes are these:
   20 ps margin, in place of the worst tenth with none.
 - The testbench paces each first inter beat by the interface's lead of
   7 frames and carries frame numbers on from case to case, the case
-  intra_modes counts its frame numbers up by one, and the new case
-  inter_unused (test=errors and test=stalls) fails on the inter buffer of
-  commit 5c39062 and passes now.
+  intra_modes counts its frame numbers up by one, and the new cases
+  inter_unused and inter_idle (test=errors and test=stalls) fail on the
+  inter buffers of commits 5c39062 and 2d29fbd and pass now.
 
 The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
 coefficient buffer's 4x4 admission counts the cycles in which the adder is
@@ -66,11 +74,11 @@ held (specification, section 8.2). The level synchronizers of CTRL.ENABLE,
 ERROR_CLEAR, the status handshake and CORE_RESET have no reset, so a reset
 of one domain leaves a level that the other domain holds (section 6). The
 inter buffer drops the beats of frames that it will never use, and those
-that their own frame did not consume, however many frames lie between
-(section 8.3). The bench has a test for each (test=workload and
-test=stalls with stalled traffic, test=control, test=reset_cfg, and
-test=errors with a rejected frame's stale beats and a decoded frame's
-unconsumed ones). What is open is listed below and in signoff/pending.
+that their own frame did not consume, however many frames lie between,
+frames without a block included (section 8.3). The bench has a test for
+each (test=workload and test=stalls with stalled traffic, test=control,
+test=reset_cfg, and test=errors with a rejected frame's stale beats and a
+decoded frame's unconsumed ones, also across frames with no block). What is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -79,8 +87,8 @@ the following table. Routed figures come from run r30 (commit f7183a4,
 runs/r30_revision_pass.rst) and the `signoff run --only
 layout,decks,timing,logic` on its final database; runs/signoff.csv still
 holds the recorded figures of r20. Bench figures come from the function run
-of commit f84e58c in a clean checkout (`.ci/run`), on the RTL that r32 lays
-out. SRAM timing and power rest on typical-only Liberty and
+(`signoff run --only lock,design,bench,coverage`) of commit 6a3aac4, whose
+RTL r33 lays out. SRAM timing and power rest on typical-only Liberty and
 are estimates.
 
 | Target | Goal | Measured | Run | Status |
@@ -91,12 +99,12 @@ are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks fails one item: port-register skew 52.6 ps at SS in func, 6 of 250 port registers over 47.15 ps (latest u_recon/u_pix_buf/pix_data[11]); clock slew passes | r30 | open |
 | Slew, capacitance, fanout | Liberty limits | electrical passes | r30 | met |
-| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | f84e58c | met |
-| Reconstruction loop | <= 4 cycles | 4 | f84e58c | met |
-| 32x32 block, inter | 256 cycles | 256 | f84e58c | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f84e58c | open |
-| Dependent 4x4 interval | 8 cycles | 8 | f84e58c | met |
-| Bench time | twelve runs under 40 s | 37.3 s of simulation as the bench check counts it, in the clean checkout of f84e58c on three cores beside a layout run, and 39.5 s for the same bench on one shared core; a wall-clock figure that load moves | f84e58c | met |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 6a3aac4 | met |
+| Reconstruction loop | <= 4 cycles | 4 | 6a3aac4 | met |
+| 32x32 block, inter | 256 cycles | 256 | 6a3aac4 | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 6a3aac4 | open |
+| Dependent 4x4 interval | 8 cycles | 8 | 6a3aac4 | met |
+| Bench time | twelve runs under 40 s | 45 s of simulation as the bench check counts it, at commit 702d9b1 on one core beside a 12-thread global route; 37.3 s at f84e58c, before the case inter_idle (about 25,000 cycles, 2.5 s), in a clean checkout on three cores beside a layout run. A wall-clock figure that load moves, not yet shown under 40 s with the new case | 702d9b1 | open |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
@@ -116,12 +124,12 @@ are estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 21 generated test
+with 25 findings, the bit-exact reference model and its 22 generated test
 cases, the full RTL at LANES = 8, the top-level testbench (twelve runs),
-line and branch coverage (99.92% and 99.72% at commit f84e58c), the mutant
-check (27 of 30 and 18 of 20 caught at commit f84e58c; the survivors are
+line and branch coverage (99.92% and 99.73% at commit 6a3aac4), the mutant
+check (27 of 30 and 18 of 20 caught at commit 702d9b1; the survivors are
 described in section 18.5 of the specification), the four-state run in
-Icarus Verilog (XCHECK PASS at commit ace3e85), constraints for func and shift, the scan shift
+Icarus Verilog (XCHECK PASS on the RTL of commit b7306aa), constraints for func and shift, the scan shift
 simulation, and the flow from synthesis to GDS with the L-shaped outline,
 macro and pin plan, power grid, scan swap, eight stitched chains reordered
 by clock arrival, a scan enable tree by location, setup, slew and hold
@@ -141,8 +149,8 @@ Open, each listed in signoff/pending:
   (97 of 47,794 endpoints, TNS -0.96 ns), from u_xform/rs_pick into the 4x4
   residual register rs_data, the output row of the stage table. The repair
   at global route now takes every failing endpoint with a 20 ps margin, and
-  r32's global route ends at -10.3 ps (TNS -57.4 ps) on global-route
-  parasitics, against -41.2 ps in r30. The repair on the routed database
+  r33's global route ends at -2.8 ps at one endpoint on global-route
+  parasitics (r32 -10.3 ps, r30 -41.2 ps). The repair on the routed database
   (the ECO stage, `ROUTED_REPAIR=1`) stays off. On a copy of r30's final
   database its repair reached +20.1 ps, but its detailed route stopped
   once on signal 6 in GuideProcessor::coverPins and once on a 24 GiB
@@ -164,25 +172,33 @@ Open, each listed in signoff/pending:
   Since commit 6ef8732 the RTL stores no such field of the planner's slots
   and gives the merged control registers keep, and the check passes on a
   synthesis of it (24,547 of 24,594 registers' next states proved, 47 on
-  20,000 random cycles with no difference). Run r32 lays out that RTL, and
-  on its placed netlist, scan chains included, the check passes every item
-  (24,606 of 24,654 next states proved, 48 on random cycles). The row
-  stays until r32's final netlist passes. 16 bits of the RTL
+  20,000 random cycles with no difference). On the placed netlists of runs
+  r32 and r33, scan chains included, the check passes every item (r33:
+  24,630 of 24,675 next states proved, 45 on random cycles, 808 of 808 SRAM
+  inputs). The row stays until r33's final netlist passes. 16 bits of the RTL
   (constant low bits of net8's s7 and net16's s10 carry-save rows) still
   have no partner, which the check tolerates.
 - The port registers of clk lie up to 52.6 ps from the mean clock arrival
   at SS in func on r30 (6 of 250 over 47.15 ps, the latest
   u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
   so clocks fails that item. All six hung on one leaf split buffer that
-  sat a level below its leaf. In r32 the split buffers sit beside their
-  leaves and the hook moves port registers to leaves near the mean. The
-  tree's estimate puts them from -30.2 to +22.2 ps, and the routed figure
-  is still to come.
+  sat a level below its leaf. Since r32 the split buffers sit beside their
+  leaves and the hook moves port registers to leaves near the mean. r33's
+  tree estimate puts them from -38.6 to +29.7 ps, and the routed figure is
+  still to come.
 - DRC passes on r30 in sign-off's sampled windows, with the grid of seven
   via rows; its pending row is removed.
-- Run r32 stands at global route: its detailed route, GDS, hand-off views,
-  whole `signoff run` and own checks are still to run. They resume from
-  its global-route database (runs/r32_revision_route.rst).
+- Run r33 has passed global route (runs/r33_revision_route.rst). Its
+  detailed route, GDS, hand-off views, whole `signoff run` and own checks
+  are still to run, and `make signoff` in its build folder resumes from the
+  last stage that finished. Run r32's detailed route was stopped for it.
+- The bench's twelve runs took 45 s of simulation at commit 702d9b1 on
+  one core beside a global route, against the 40 s target. The new case
+  inter_idle adds about 25,000 cycles (2.5 s) to the 37.3 s measured at
+  f84e58c in a clean checkout, so the target is not shown with it.
+- The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
+  inter buffer and the adder but was not run. No make target or check runs
+  the unit benches.
 - No whole `signoff run` has run on r30's database: the session that built
   it ran `signoff run --only layout,decks,timing,logic` beside the hand-off
   views, so the function checks (bench, coverage, mutants, gatesim) and the
@@ -194,8 +210,9 @@ Open, each listed in signoff/pending:
   min; the tree stage ran twice, the first stopping on a fault of the
   post-tree hook). The views, the sign-off groups above and the own checks
   then took about half an hour on split cores; a whole `signoff run` is
-  estimated at about an hour. Run r32 took 1 h 27 min from synthesis to
-  the end of global route at 12 threads.
+  estimated at about an hour. Run r33 took 1 h 48 min from synthesis to
+  the end of global route at 12 threads, with bench and check runs on the
+  other three cores (r32: 1 h 27 min).
 - The lock comment calls `cells` (300,000) a ceiling, twice the planned
   150,000, while the size check reads it as the planned size and bounds
   the count at 1.5 times it (450,000). The check passes either way.
