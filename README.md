@@ -197,7 +197,7 @@ Open, each listed in signoff/pending:
   inter_idle adds about 25,000 cycles (2.5 s) to the 37.3 s measured at
   f84e58c in a clean checkout, so the target is not shown with it.
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
-  inter buffer and the adder but was not run. No make target or check runs
+  inter buffer and the adder and passes Verilator's lint, but was not run. No make target or check runs
   the unit benches.
 - No whole `signoff run` has run on r30's database: the session that built
   it ran `signoff run --only layout,decks,timing,logic` beside the hand-off
