@@ -87,7 +87,7 @@ the following table. Routed figures come from run r30 (commit f7183a4,
 runs/r30_revision_pass.rst) and the `signoff run --only
 layout,decks,timing,logic` on its final database; runs/signoff.csv still
 holds the recorded figures of r20. Bench figures come from the function run
-(`signoff run --only lock,design,bench,coverage`) of commit 6a3aac4, whose
+(`signoff run --only lock,design,bench,coverage`) of commit f50e351, whose
 RTL r33 lays out. SRAM timing and power rest on typical-only Liberty and
 are estimates.
 
@@ -99,12 +99,12 @@ are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks fails one item: port-register skew 52.6 ps at SS in func, 6 of 250 port registers over 47.15 ps (latest u_recon/u_pix_buf/pix_data[11]); clock slew passes | r30 | open |
 | Slew, capacitance, fanout | Liberty limits | electrical passes | r30 | met |
-| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 6a3aac4 | met |
-| Reconstruction loop | <= 4 cycles | 4 | 6a3aac4 | met |
-| 32x32 block, inter | 256 cycles | 256 | 6a3aac4 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 6a3aac4 | open |
-| Dependent 4x4 interval | 8 cycles | 8 | 6a3aac4 | met |
-| Bench time | twelve runs under 40 s | 45 s of simulation as the bench check counts it, at commit 702d9b1 on one core beside a 12-thread global route; 37.3 s at f84e58c, before the case inter_idle (about 25,000 cycles, 2.5 s), in a clean checkout on three cores beside a layout run. A wall-clock figure that load moves, not yet shown under 40 s with the new case | 702d9b1 | open |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | f50e351 | met |
+| Reconstruction loop | <= 4 cycles | 4 | f50e351 | met |
+| 32x32 block, inter | 256 cycles | 256 | f50e351 | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f50e351 | open |
+| Dependent 4x4 interval | 8 cycles | 8 | f50e351 | met |
+| Bench time | twelve runs under 40 s | 39.6 s of simulation as the bench check counts it, at commit f50e351 on three cores beside a 12-thread detailed route; 45 s at 702d9b1 on one core beside a global route. A wall-clock figure that load moves, with little margin since the case inter_idle added about 25,000 cycles | f50e351 | met |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
@@ -126,7 +126,7 @@ are estimates.
 Closed: the specification and interface (doc/), the design review table
 with 25 findings, the bit-exact reference model and its 22 generated test
 cases, the full RTL at LANES = 8, the top-level testbench (twelve runs),
-line and branch coverage (99.92% and 99.73% at commit 6a3aac4), the mutant
+line and branch coverage (99.92% and 99.73% at commit f50e351), the mutant
 check (27 of 30 and 18 of 20 caught at commit 702d9b1; the survivors are
 described in section 18.5 of the specification), the four-state run in
 Icarus Verilog (XCHECK PASS on the RTL of commit b7306aa), constraints for func and shift, the scan shift
@@ -192,10 +192,6 @@ Open, each listed in signoff/pending:
   detailed route, GDS, hand-off views, whole `signoff run` and own checks
   are still to run, and `make signoff` in its build folder resumes from the
   last stage that finished. Run r32's detailed route was stopped for it.
-- The bench's twelve runs took 45 s of simulation at commit 702d9b1 on
-  one core beside a global route, against the 40 s target. The new case
-  inter_idle adds about 25,000 cycles (2.5 s) to the 37.3 s measured at
-  f84e58c in a clean checkout, so the target is not shown with it.
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
   inter buffer and the adder and passes Verilator's lint, but was not run. No make target or check runs
   the unit benches.
