@@ -100,6 +100,9 @@ each of its items:
 The run ends FAIL only on the pending row for rtl, which stays until the
 final netlist passes.
 
+``signoff run --only gatesim`` on the same copy passes 24 of 24 bench runs
+on the synthesized and placed netlists (1,622 s at two jobs).
+
 4. Not run
 ==========
 
