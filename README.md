@@ -115,10 +115,10 @@ are estimates.
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
 | Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds | r30 | met |
 | Detailed route, DRC, LVS | clean | router converged with no marker after iteration 8 (2 h 50 min, 12 threads); lvs passes; drc passes, the deck's judged rules clean in its 140 sampled windows of 696; routing not finished | r30 | open |
-| Final netlist | equal to synthesis and RTL | equiv passes on r30; rtl fails on r30's final netlist (8,098 of 24,265 registers' next states differ), and passes on a synthesis of commit 6ef8732, whose RTL r32 lays out (24,547 of 24,594 proved, 47 on random cycles) | r30 | open |
+| Final netlist | equal to synthesis and RTL | equiv passes on r30; rtl fails on r30's final netlist (8,098 of 24,265 registers' next states differ), passes on a synthesis of commit 6ef8732 (24,547 of 24,594 proved, 47 on random cycles) and on r33's placed netlist (24,630 of 24,675 proved, 45 on random cycles), where gatesim passes 24 of 24 runs | r30, r33 | open |
 | Power | measured on the workload | power passes; sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r30 | met |
 | Static IR drop | <= 3% a rail | ir passes: 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r30 | met |
-| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished; r32 not yet routed | r30 | open |
+| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished; r33 not yet routed | r30 | open |
 
 
 ## What is closed and what is open
