@@ -53,7 +53,7 @@ r29  detailed route (24)      -49        -2.2       +14.4        0        --    
 r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --           173,456    0 (25)     r30
 r31  global route (26)        -29        -3.1       --           --       28,565 (26)  175,923    --         r31
 r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
-r33  global route (28)        -3         -0.003     +12.5        0        28,638 (28)  176,442    --         r33
+r33  GDS, sign-off (28)       +3         0          +5.1         0        28,638 (28)  176,442    0          r33
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -195,9 +195,10 @@ on global-route parasitics; area and cells are the synthesis figures.
 
 (28) Commit b7306aa, the revision with the inter buffer's change for
 frames that put no block at the adder, from an empty build folder with
-``make global-route`` and then ``make signoff``. Timing is the global
-route's after its hold repair, on global-route parasitics; area and cells
-are the synthesis figures.
+``make global-route`` and then ``make signoff``. Timing from the whole
+sign-off run's reports, extracted; electrical fails slew at 10 pins by up
+to 4.7 ps. DRC is the detailed router's marker count. Area and cells are
+the synthesis figures.
 
 
 2. Records
@@ -261,4 +262,4 @@ The records are kept beside this table, one file a run:
   the tree and repair fixes, from an empty build folder to global route
 - r33_revision_route.rst: the whole revision with the inter buffer's
   change for frames that put no block at the adder, from an empty build
-  folder
+  folder through GDS and a whole sign-off run

@@ -35,6 +35,8 @@ Synthesis                      8 min 36 s
 Floorplan and placement        18 min 35 s
 Clock tree and its repair      26 min 9 s
 Global route and its repair    54 min 35 s
+Detailed route                 2 h 7 min 47 s
+Fill, finish report and GDS    8 min 5 s
 ============================== ==========
 
 3. Results
@@ -103,12 +105,99 @@ final netlist passes.
 ``signoff run --only gatesim`` on the same copy passes 24 of 24 bench runs
 on the synthesized and placed netlists (1,622 s at two jobs).
 
-4. Not run
+4. Detailed route and finish
+============================
+
+The detailed route converged in eight iterations with 12 threads, against
+r30's nine (0 at iteration 8) and 2 h 56 min. Its peak memory was 46.9 GB, in the first
+iteration. The router's violations by iteration are given in the following
+table.
+
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Iteration 0       1       2       3       4       5       6       7
+========= ======= ======= ======= ======= ======= ======= ======= =======
+r33       47,595  6,505   4,482   162     17      3       3       0
+r30       47,430  6,658   4,829   227     48      30      23      20
+========= ======= ======= ======= ======= ======= ======= ======= =======
+
+The final database holds 174,802 cells besides 198,755 fill and 5,732 tap
+cells, and every clock tree cell is LVT. The flow's report on it with its
+own extraction (flow/report_timing.tcl, the same parasitics at both
+corners) gives these figures:
+
+::
+
+    setup, SS, clk   +3.34 ps  u_xform/rs_data[31] (worst of 5: rs_data, q_out, q_count)
+    hold, FF         +5.1 ps
+    wns max 0.0, tns max 0.0
+
+The routed picture with signal wiring is runs/img/route_r33.png. The
+hand-off views (views/) were written from this database by ``make
+handoff`` and are committed.
+
+5. Whole sign-off run
+=====================
+
+``make signoff`` went on to ``make handoff`` and ``signoff run
+signoff/vp9_ipr.toml --out build/signoff/full``. The checks that had
+finished when the session had to land are given in the following table.
+
+=========== ========= ===================================================
+Check       Result    Note
+=========== ========= ===================================================
+size        pass      2 of 2 items
+placement   pass      4 of 4 items
+structure   pass      7 of 7 items
+design      pass      14 of 14 items
+bench       pass      16 of 16 items
+crossings   pass      9 of 9 items
+coverage    pass      3 of 3 items
+equiv       pass      6 of 6 items
+grid        pass      7 of 7 items
+parasitics  pass      3 of 3 items
+electrical  fail      11 of 13 items: slew at SS in func and shift, 10
+                      pins over 0.32 ns by up to 4.7 ps (worst
+                      u_seq/_1313_/B at 0.3247 ns), the loads of
+                      cmd_data[17] and cmd_data[18]
+macros      pass      11 of 11 items
+slack       fail      36 of 37 items: every timing item passes; the
+                      pending row for slack is stale
+corners     pass      11 of 11 items
+lvs         pass      7 of 7 items
+gatesim     pass      24 of 24 items
+mutants     pass      2 of 2 items
+power       pass      4 of 4 items
+ir          pass      2 of 2 items
+drc         pass      3 of 3 items
+constrained pass      19 of 19 items
+clocks      fail      16 of 17 items: every clock item passes,
+                      port-register skew included; the pending row for
+                      clocks is stale
+sdc         pass      23 of 23 items
+rtl         fail      7 of 8 items: every comparison passes on the final
+                      netlist; the pending row for rtl is stale
+rebuilt     fail      1 of 3 items: views/ held r30's timing views
+frozen      n/a       the configuration freezes nothing
+antenna     n/a       the kit has no antenna rules
+=========== ========= ===================================================
+
+The stale rows for slack, clocks and rtl are removed from signoff/pending,
+and a row for the slew miss is added. The signoff timing reports give
++3.3 ps of setup at SS in func (u_xform/rs_pick[19] to
+u_xform/rs_data[31]) and a worst hold of +5.1 ps at FF. r33's views are
+committed, which rebuilt needs for its next run.
+
+The two nets that break the slew limit are driven by RVT OA21x2 cells in
+u_coef_buf (u_coef_buf/_1436_ with 6 loads, u_coef_buf/_1432_ with 4).
+The flow repairs slew last at global route, on its own estimates, and
+sign-off's extraction puts these nets 1 to 1.5% over. Their drivers can be
+swapped to LVT on the routed database with no new wiring.
+
+6. Not run
 ==========
 
-``make signoff NUM_CORES=12`` started the detailed route from the
-global-route database with 12 threads. The detailed route, the GDS, the
-hand-off views, the whole sign-off run and the own checks on the final
-database had not finished when this record was written. ``make signoff``
-in the same build folder goes on from the last stage that finished, since
-the stage stamps are keyed to content.
+The checks routing, exceptions, levels, goals, faults and record had not
+finished when the run was stopped for the session to land. The own checks
+on the final database (``make -k final-checks xcheck``) were not run, so
+the stage table, the SLVT share and the clock report of r33 are still to
+come.

@@ -8,33 +8,30 @@ compensation, adds the residual and streams pixels to the loop filter. It is
 built as one flat ASAP7 level, an L-shaped block with four SRAM macros, for
 943 ps (1.06 GHz) at the SS corner.
 
-![routed vp9_ipr, signal wiring over the L](runs/img/route_r30.png)
+![routed vp9_ipr, signal wiring over the L](runs/img/route_r33.png)
 
-The picture (run r30, written by scripts/layout_image.tcl with WIRES=1)
+The picture (run r33, written by scripts/layout_image.tcl with WIRES=1)
 shows the routed block: the transpose SRAMs on the north edge of the west
 arm with their channel between them, the line SRAMs on the south edge, and
-the notch empty. The placement density of the same run is in
-runs/img/place_r30.png.
+the notch empty. The placement density of the same run at global route is
+in runs/img/place_r33.png.
 
-The block is **not signed off**. The last routed layout is run r30
-(runs/r30_revision_pass.rst), `make signoff NUM_CORES=12` of commit
-f7183a4 from an empty build folder, through GDS. On its final database,
-`signoff run --only layout,decks,timing,logic` passed placement, size,
-structure, grid, equiv, crossings, lvs, macros, electrical, parasitics,
-corners, power, ir, drc (the deck's judged rules clean in its sampled
-windows), sdc and constrained. Slack is open on setup alone (-33.1 ps at
-SS in func), clocks fails on the port-register skew (52.6 ps against
-47.15 ps at SS, 6 of 250 registers), and rtl fails (8,098 registers' next
-states differ from the RTL in sign-off's comparison). No whole `signoff
-run` has run on it.
+The block is **not signed off**. The last routed layout is run r33
+(runs/r33_revision_route.rst), `make global-route` and then `make signoff
+NUM_CORES=12` of commit b7306aa from an empty build folder, through GDS,
+the hand-off views and a whole `signoff run`. In that run every check
+that finished passed but two. electrical fails on the slew limit at SS
+(10 pins over 0.32 ns by up to 4.7 ps, on two nets that u_coef_buf drives
+into u_seq), and rebuilt fails since the committed views were those of
+r30; they are now r33's. slack, clocks and rtl pass every item and end
+FAIL only because their pending rows were still listed; those rows are
+removed. Setup at SS in func has +3.3 ps (u_xform/rs_pick to
+u_xform/rs_data), and hold +5.1 ps at FF.
 
-Since r30 the RTL, the testbench and the flow have changed, and run r33
-lays the result out from an empty build folder (commit b7306aa, `make
-global-route NUM_CORES=12`, then `make signoff`,
-runs/r33_revision_route.rst). Its detailed route, GDS and whole sign-off
-run are still to come. Run r32 laid out the same flow on the RTL before the
-last change to global route (runs/r32_revision_route.rst). The changes are
-these:
+Since run r30 (runs/r30_revision_pass.rst) the RTL, the testbench and the
+flow have changed, and run r33 lays the result out. Run r32 laid out the
+same flow on the RTL before the last change, to global route
+(runs/r32_revision_route.rst). The changes are these:
 
 - The inter buffer sees every frame change, whatever the frame numbers,
   from a mark that the first token after a frame-start command carries to
@@ -83,22 +80,23 @@ decoded frame's unconsumed ones, also across frames with no block). What is open
 ## Targets and measured results
 
 The targets of the specification against the measured figures are given in
-the following table. Routed figures come from run r30 (commit f7183a4,
-runs/r30_revision_pass.rst) and the `signoff run --only
-layout,decks,timing,logic` on its final database; runs/signoff.csv still
-holds the recorded figures of r20. Bench figures come from the function run
+the following table. Routed figures marked r33 come from the whole
+`signoff run` of `make signoff` on run r33 (commit b7306aa,
+runs/r33_revision_route.rst); those marked r30 from run r30 (commit
+f7183a4, runs/r30_revision_pass.rst), whose own checks have not been
+repeated on r33. runs/signoff.csv still holds the recorded figures of r20. Bench figures come from the function run
 (`signoff run --only lock,design,bench,coverage`) of commit f50e351, whose
 RTL r33 lays out. SRAM timing and power rest on typical-only Liberty and
 are estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -33.1 ps routed and extracted at SS in func (97 of 47,794 endpoints, TNS -0.96 ns), u_xform/rs_pick into the 4x4 residual register rs_data | r30 | open |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | met in func and shift at SS, TT and FF, scan_en to the SE pins included | r30 | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | +3.3 ps routed and extracted at SS in func, u_xform/rs_pick[19] into the 4x4 residual register rs_data[31]; slack passes every item (r30: -33.1 ps) | r33 | met |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | met in func and shift at SS, TT and FF, worst +5.1 ps at FF in func; slack passes every item | r33 | met |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
-| Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks fails one item: port-register skew 52.6 ps at SS in func, 6 of 250 port registers over 47.15 ps (latest u_recon/u_pix_buf/pix_data[11]); clock slew passes | r30 | open |
-| Slew, capacitance, fanout | Liberty limits | electrical passes | r30 | met |
+| Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes every item, port-register skew included (r30: 52.6 ps, 6 of 250 registers over) | r33 | met |
+| Slew, capacitance, fanout | Liberty limits | electrical fails slew at SS in func and shift: 10 pins over 0.32 ns by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18] (RVT OA21x2 drivers in u_coef_buf); capacitance and fanout pass | r33 | open |
 | 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | f50e351 | met |
 | Reconstruction loop | <= 4 cycles | 4 | f50e351 | met |
 | 32x32 block, inter | 256 cycles | 256 | f50e351 | met |
@@ -113,12 +111,12 @@ are estimates.
 | Edges | coef, cfg, clocks west; inter on the notch; pix south | floorplan check passes | r30 | met |
 | Layers | signals to M7, M8 and M9 for power | floorplan check passes | r30 | met |
 | Macro area | >= 5,900 um2 | 5,921 um2 | r21 | met |
-| Global route | no overflow | none after the first route and after the final whole route, each with 30 rip-up rounds | r30 | met |
-| Detailed route, DRC, LVS | clean | router converged with no marker after iteration 8 (2 h 50 min, 12 threads); lvs passes; drc passes, the deck's judged rules clean in its 140 sampled windows of 696; routing not finished | r30 | open |
-| Final netlist | equal to synthesis and RTL | equiv passes on r30; rtl fails on r30's final netlist (8,098 of 24,265 registers' next states differ), passes on a synthesis of commit 6ef8732 (24,547 of 24,594 proved, 47 on random cycles) and on r33's placed netlist (24,630 of 24,675 proved, 45 on random cycles), where gatesim passes 24 of 24 runs | r30, r33 | open |
-| Power | measured on the workload | power passes; sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r30 | met |
-| Static IR drop | <= 3% a rail | ir passes: 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r30 | met |
-| Sign-off | SIGNOFF PASS | no whole run on r30; the groups layout, decks, timing and logic: rtl and clocks fail, slack open, routing and exceptions unfinished; r33 not yet routed | r30 | open |
+| Global route | no overflow | none after the final whole route with 30 rip-up rounds, 28.3% of the tracks used | r33 | met |
+| Detailed route, DRC, LVS | clean | router converged with no marker after iteration 7 (2 h 8 min, 12 threads); drc and lvs pass | r33 | met |
+| Final netlist | equal to synthesis and RTL | equiv and rtl pass on the final netlist; gatesim passes 24 of 24 runs on the synthesized and final netlists | r33 | met |
+| Power | measured on the workload | power passes in r33; in r30 sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r33, r30 | met |
+| Static IR drop | <= 3% a rail | ir passes in r33; in r30 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r33, r30 | met |
+| Sign-off | SIGNOFF PASS | whole run on r33: electrical and rebuilt fail, slack, clocks and rtl pass every item but their stale pending rows (now removed); see the r33 record for the checks that had not finished | r33 | open |
 
 
 ## What is closed and what is open
@@ -145,61 +143,31 @@ Open, each listed in signoff/pending:
   of the block before, in DC) and 260 after a block they depend on (275 in
   DC). A block starts only when the previous intra block has issued its
   last beat, and then loads its left column one quad a cycle.
-- Setup misses 943 ps at SS in func by 33.1 ps on r30's converged route
-  (97 of 47,794 endpoints, TNS -0.96 ns), from u_xform/rs_pick into the 4x4
-  residual register rs_data, the output row of the stage table. The repair
-  at global route now takes every failing endpoint with a 20 ps margin, and
-  r33's global route ends at -2.8 ps at one endpoint on global-route
-  parasitics (r32 -10.3 ps, r30 -41.2 ps). The repair on the routed database
-  (the ECO stage, `ROUTED_REPAIR=1`) stays off. On a copy of r30's final
-  database its repair reached +20.1 ps, but its detailed route stopped
-  once on signal 6 in GuideProcessor::coverPins and once on a 24 GiB
-  memory cap while it routed the whole die again
+- Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
+  by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
+  u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
+  repair runs at global route, on its own estimates. A swap of the two
+  drivers to LVT on the routed database, as a scripted stage beside the
+  clock tree's Vt step, is the planned mend. The repair stage on the routed
+  database (`ROUTED_REPAIR=1`) stays off: on a copy of r30's final
+  database its detailed route stopped once on signal 6 in
+  GuideProcessor::coverPins and once on a 24 GiB memory cap
   (runs/r30_timing_causes.rst). The Makefile's comment says that the stage
   runs without jemalloc, while its route step preloads it.
 - The stage-balance target: 574.9 ps routed in r30 against 141 ps, set by
   the transpose's column registers (+541.8 ps) against the output into
   rs_data (-33.1 ps); 203.9 ps over s0 to s12 alone.
-- The rtl check fails on r30's final netlist: 8,098 of 24,265 registers'
-  next states and 18 of 808 SRAM inputs differ from the RTL. Its pairing by
-  name leaves 522 registers of the RTL and 363 of the netlist without a
-  partner, most of them the engine's control copies, and the differing
-  points follow from them. equiv (final netlist against synthesis) passes.
-  The gate-level bench on the synthesized and final netlists (`signoff run
-  --only gatesim`) passes 24 of 24 runs. The cause lies in the RTL. The
-  check starts both designs from any state, and an RTL register that
-  synthesis removes as constant or merges into a keep copy is free there.
-  Since commit 6ef8732 the RTL stores no such field of the planner's slots
-  and gives the merged control registers keep, and the check passes on a
-  synthesis of it (24,547 of 24,594 registers' next states proved, 47 on
-  20,000 random cycles with no difference). On the placed netlists of runs
-  r32 and r33, scan chains included, the check passes every item (r33:
-  24,630 of 24,675 next states proved, 45 on random cycles, 808 of 808 SRAM
-  inputs). The row stays until r33's final netlist passes. 16 bits of the RTL
-  (constant low bits of net8's s7 and net16's s10 carry-save rows) still
-  have no partner, which the check tolerates.
-- The port registers of clk lie up to 52.6 ps from the mean clock arrival
-  at SS in func on r30 (6 of 250 over 47.15 ps, the latest
-  u_recon/u_pix_buf/pix_data[11] at 451.8 ps against a mean of 399.1 ps),
-  so clocks fails that item. All six hung on one leaf split buffer that
-  sat a level below its leaf. Since r32 the split buffers sit beside their
-  leaves and the hook moves port registers to leaves near the mean. r33's
-  tree estimate puts them from -38.6 to +29.7 ps, and the routed figure is
-  still to come.
-- DRC passes on r30 in sign-off's sampled windows, with the grid of seven
-  via rows; its pending row is removed.
-- Run r33 has passed global route (runs/r33_revision_route.rst). Its
-  detailed route, GDS, hand-off views, whole `signoff run` and own checks
-  are still to run, and `make signoff` in its build folder resumes from the
-  last stage that finished. Run r32's detailed route was stopped for it.
+- The whole `signoff run` of r33 had not finished routing, exceptions,
+  levels, goals, faults and record when the session had to land; the
+  r33 record lists what ran. rebuilt failed there because views/ still
+  held r30's views; r33's are committed now, so a second run is needed
+  for it. The own checks on r33's final database (`make -k final-checks
+  xcheck`: floorplan, SLVT share, clock report, stage table, scan shift)
+  were not run, so the stage-balance, cell, SLVT and utilization figures
+  are still r30's.
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
-  inter buffer and the adder and passes Verilator's lint, but was not run. No make target or check runs
-  the unit benches.
-- No whole `signoff run` has run on r30's database: the session that built
-  it ran `signoff run --only layout,decks,timing,logic` beside the hand-off
-  views, so the function checks (bench, coverage, mutants, gatesim) and the
-  project checks (lock, rebuilt, goals, faults, record) of that database
-  are still to run. The committed views (views/) are those of r30.
+  inter buffer and the adder and passes Verilator's lint, but was not run.
+  No make target or check runs the unit benches.
 - A `make signoff` from an empty build folder reaches GDS in about 4 h 40
   min (run r30 at 12 threads: synthesis to placement 29 min, the tree 21
   min, global route 42 min, detailed route 2 h 56 min, finish and GDS 10
@@ -208,7 +176,8 @@ Open, each listed in signoff/pending:
   then took about half an hour on split cores; a whole `signoff run` is
   estimated at about an hour. Run r33 took 1 h 48 min from synthesis to
   the end of global route at 12 threads, with bench and check runs on the
-  other three cores (r32: 1 h 27 min).
+  other three cores (r32: 1 h 27 min), then 2 h 8 min of detailed route
+  and 8 min to GDS.
 - The lock comment calls `cells` (300,000) a ceiling, twice the planned
   150,000, while the size check reads it as the planned size and bounds
   the count at 1.5 times it (450,000). The check passes either way.
