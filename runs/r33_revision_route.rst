@@ -139,8 +139,9 @@ handoff`` and are committed.
 =====================
 
 ``make signoff`` went on to ``make handoff`` and ``signoff run
-signoff/vp9_ipr.toml --out build/signoff/full``. The checks that had
-finished when the session had to land are given in the following table.
+signoff/vp9_ipr.toml --out build/signoff/full``. The run ended
+SIGNOFF FAIL, with 21 checks passed. Its checks are given in the following
+table.
 
 =========== ========= ===================================================
 Check       Result    Note
@@ -177,6 +178,16 @@ sdc         pass      23 of 23 items
 rtl         fail      7 of 8 items: every comparison passes on the final
                       netlist; the pending row for rtl is stale
 rebuilt     fail      1 of 3 items: views/ held r30's timing views
+exceptions  pass      3 of 3 items
+routing     fail      5 of 6 items: one Corner_Spacing marker on M3
+                      between net12224 and scan_enable_leaf_505 at
+                      (74.151, 244.017) um
+goals       open      6 of 8 items: the two intra 32x32 figures, listed
+record      fail      11 of 21 items: runs/signoff.csv holds r20's
+                      figures (setup -60.2 ps recorded against +3.3 ps
+                      now, 176,442 synthesis cells against 165,800)
+levels      n/a       no macro is a hardened block
+faults      n/a       no fault is listed for this run
 frozen      n/a       the configuration freezes nothing
 antenna     n/a       the kit has no antenna rules
 =========== ========= ===================================================
@@ -196,8 +207,9 @@ swapped to LVT on the routed database with no new wiring.
 6. Not run
 ==========
 
-The checks routing, exceptions, levels, goals, faults and record had not
-finished when the run was stopped for the session to land. The own checks
-on the final database (``make -k final-checks xcheck``) were not run, so
-the stage table, the SLVT share and the clock report of r33 are still to
-come.
+The own checks on the final database (``make -k final-checks xcheck``)
+were started after the sign-off run and stopped for the session to land,
+after the floorplan check had passed its items (60.8% utilization over the
+L), so the stage table, the SLVT share and the clock report of r33 are
+still to come. Neither the slew nor the routing marker has been mended
+yet, and ``signoff run --record`` has not written r33's figures.

@@ -19,13 +19,14 @@ in runs/img/place_r33.png.
 The block is **not signed off**. The last routed layout is run r33
 (runs/r33_revision_route.rst), `make global-route` and then `make signoff
 NUM_CORES=12` of commit b7306aa from an empty build folder, through GDS,
-the hand-off views and a whole `signoff run`. In that run every check
-that finished passed but two. electrical fails on the slew limit at SS
-(10 pins over 0.32 ns by up to 4.7 ps, on two nets that u_coef_buf drives
-into u_seq), and rebuilt fails since the committed views were those of
-r30; they are now r33's. slack, clocks and rtl pass every item and end
-FAIL only because their pending rows were still listed; those rows are
-removed. Setup at SS in func has +3.3 ps (u_xform/rs_pick to
+the hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
+with 21 checks passed. electrical fails on the slew limit at SS (10 pins
+over 0.32 ns by up to 4.7 ps, on two nets that u_coef_buf drives into
+u_seq), routing on one Corner_Spacing marker on M3, rebuilt since the
+committed views were those of r30 (they are now r33's), and record since
+runs/signoff.csv holds r20's figures. slack, clocks and rtl pass every
+item and failed only because their pending rows were still listed; those
+rows are removed. Setup at SS in func has +3.3 ps (u_xform/rs_pick to
 u_xform/rs_data), and hold +5.1 ps at FF.
 
 Since run r30 (runs/r30_revision_pass.rst) the RTL, the testbench and the
@@ -116,7 +117,7 @@ are estimates.
 | Final netlist | equal to synthesis and RTL | equiv and rtl pass on the final netlist; gatesim passes 24 of 24 runs on the synthesized and final netlists | r33 | met |
 | Power | measured on the workload | power passes in r33; in r30 sign-off's table of instances sums to 75.2 mW at TT, the four SRAMs at their Liberty figures of about 3.0 mW each (an estimate) | r33, r30 | met |
 | Static IR drop | <= 3% a rail | ir passes in r33; in r30 2.32% on VDD and 2.35% on VSS at the workload's power, static, fed at the M9 pins | r33, r30 | met |
-| Sign-off | SIGNOFF PASS | whole run on r33: electrical and rebuilt fail, slack, clocks and rtl pass every item but their stale pending rows (now removed); see the r33 record for the checks that had not finished | r33 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on r33, 21 checks passed: electrical (slew), routing (one marker), rebuilt (old views) and record (r20's figures) fail; slack, clocks and rtl pass every item but their stale pending rows (now removed); goals open | r33 | open |
 
 
 ## What is closed and what is open
@@ -157,11 +158,13 @@ Open, each listed in signoff/pending:
 - The stage-balance target: 574.9 ps routed in r30 against 141 ps, set by
   the transpose's column registers (+541.8 ps) against the output into
   rs_data (-33.1 ps); 203.9 ps over s0 to s12 alone.
-- The whole `signoff run` of r33 had not finished routing, exceptions,
-  levels, goals, faults and record when the session had to land; the
-  r33 record lists what ran. rebuilt failed there because views/ still
-  held r30's views; r33's are committed now, so a second run is needed
-  for it. The own checks on r33's final database (`make -k final-checks
+- Routing: sign-off's routing check finds one Corner_Spacing marker on
+  M3 in r33 (net12224 against scan_enable_leaf_505), where the detailed
+  router ended with none. rebuilt failed because views/ still held r30's
+  views; r33's are committed now, so a second run is needed for it. The
+  record check compares with runs/signoff.csv, which still holds r20's
+  figures, and `--record` is to write r33's once the run's misses are
+  mended. The own checks on r33's final database (`make -k final-checks
   xcheck`: floorplan, SLVT share, clock report, stage table, scan shift)
   were not run, so the stage-balance, cell, SLVT and utilization figures
   are still r30's.
