@@ -69,14 +69,13 @@ class InterSource:
 
     The beats after a first beat belong to its frame, and are dropped once
     the adder has left that frame or when the first beat itself was not
-    taken. A frame whose beats can never be consumed has its number closed:
-    a frame that had an inter block command but put no block into the walk,
-    at its successor's frame-start command, and a frame with blocks that had
-    an inter block command and took no first beat, when the adder moves on
-    to the next frame with blocks. The next first beat of a closed number is
-    dropped with its frame, whatever its distance from the adder's frame,
-    and opens the number again. A first beat that is taken also opens the 8
-    numbers behind it.
+    taken. A frame whose beats can never be consumed has its number closed
+    when the adder moves on to the next frame with blocks: a frame that had
+    an inter block command but put no block into the walk, and a frame with
+    blocks that had an inter block command and took no first beat. The
+    next first beat of a closed number is dropped with its frame, whatever
+    its distance from the adder's frame, and opens the number again. A
+    first beat that is taken also opens the 8 numbers behind it.
 
     Motion compensation sends a frame's first beat no more than LEAD frames
     ahead of the frame at the adder, so until then that beat and the rest
@@ -92,6 +91,7 @@ class InterSource:
         self.tag = None
         self.tag_live = False
         self.closed = set()
+        self.closing = set()
         self.ordinal = {inter: ordinal for ordinal, (_, inter) in enumerate(frames)
                         if inter is not None}
         self.started = False
@@ -110,8 +110,7 @@ class InterSource:
     def frame_start(self, number):
         """Every frame-start command, taken or rejected."""
         if self.started and self.frame_inter and not self.frame_blocks:
-            self.closed.add(self.number)
-            self._drop_gone()
+            self.closing.add(self.number)
         if self.frame_blocks:
             self.left_inter = self.frame_inter
         self.started = True
@@ -135,6 +134,8 @@ class InterSource:
         if self.new_frame:
             if self.left_inter and not self.took_first:
                 self.closed.add(self.adder)
+            self.closed |= self.closing
+            self.closing.clear()
             self.tag_live = False
             self.took_first = False
             self.adder = number

@@ -26,6 +26,7 @@ module ipr_inter_buf (
 
   input  logic        frame_close,
   input  logic [3:0]  frame_close_number,
+  input  logic        frame_issue,
 
   output logic        err_inter_frame
 );
@@ -65,9 +66,11 @@ module ipr_inter_buf (
   // A closed number marks a frame whose beats can never be consumed: one
   // that put no block into the walk although it had an inter block command,
   // and one with blocks that had an inter block command but took no first
-  // beat before the adder reached the next frame. The next first beat of a
-  // closed number is that frame's, so it is dropped with the rest of its
-  // frame at once, at any distance from ib_frame.
+  // beat before the adder reached the next frame. Both are closed only once
+  // the adder steps onto a later frame, so every closed number belongs to a
+  // frame behind the adder. The next first beat of a closed number is then
+  // that frame's, and it is dropped with the rest of its frame at once, at
+  // any distance from ib_frame.
   logic [3:0]  frame_tag;
   logic        tag_live;
   logic [15:0] closed;
@@ -75,9 +78,54 @@ module ipr_inter_buf (
   logic        took_first;
   logic        step;
   logic        leave;
+  logic        shut;
+
+  // Closes from the sequencer wait in one entry per frame in flight, and
+  // the entry at the bottom applies when the adder steps onto its frame.
+  // Only one block is in the walk at a time, and the intra and adder queues
+  // hold two transform blocks each, so at most 6 frames are in flight.
+  localparam int QUEUE = 8;
+
+  logic [15:0]       close_pend;
+  logic [15:0]       close_queue [QUEUE];
+  logic [QUEUE-1:0]  close_any;
+  logic [3:0]        close_count;
+  logic [3:0]        close_slot;
 
   assign step  = ib_new_frame;
   assign leave = step & ib_left_inter & ~took_first;
+  assign shut  = leave | (step & close_any[0]);
+
+  assign close_slot = close_count - {3'd0, step & (close_count != 4'd0)};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_pend  <= '0;
+      close_count <= '0;
+      close_any   <= '0;
+      for (int k = 0; k < QUEUE; k++) begin
+        close_queue[k] <= '0;
+      end
+    end else begin
+      if (frame_issue) begin
+        close_pend <= frame_close ? 16'd1 << frame_close_number : 16'd0;
+      end else if (frame_close) begin
+        close_pend <= close_pend | (16'd1 << frame_close_number);
+      end
+
+      close_count <= close_slot + {3'd0, frame_issue};
+
+      for (int k = 0; k < QUEUE; k++) begin
+        if (frame_issue && close_slot == 4'(k)) begin
+          close_queue[k] <= close_pend;
+          close_any[k]   <= |close_pend;
+        end else if (step) begin
+          close_queue[k] <= (k < QUEUE - 1) ? close_queue[(k + 1) % QUEUE] : 16'd0;
+          close_any[k]   <= (k < QUEUE - 1) ? close_any[(k + 1) % QUEUE] : 1'b0;
+        end
+      end
+    end
+  end
 
   // Any other beat of an earlier frame is dropped only while the adder asks
   // for a beat, so that a stale ib_frame never discards beats of a coming
@@ -130,8 +178,8 @@ module ipr_inter_buf (
   assign p_known      = p_valid & (p_first | tag_known);
   assign s_gone       = s_first & closed[s_frame];
   assign p_gone       = p_first & closed[p_frame];
-  assign s_ready      = s_known & ~s_gone & ~leave;
-  assign p_ready      = p_known & ~p_gone & ~leave;
+  assign s_ready      = s_known & ~s_gone & ~shut;
+  assign p_ready      = p_known & ~p_gone & ~shut;
 
   assign head_class = s_pick ? s_head_class : p_head_class;
   assign known      = s_pick ? s_known : p_known;
@@ -142,8 +190,8 @@ module ipr_inter_buf (
   // A beat of a later frame is left at the head for its own frame, and the
   // adder fills its beat with 128 instead. Nothing is popped, so the rest
   // of the current frame's inter beats are filled the same way. Nothing is
-  // offered in the cycle that closes the frame the adder leaves, since its
-  // first beat may be at the head.
+  // offered in a cycle that closes numbers, since a closed frame's first
+  // beat may be at the head.
   // The verdicts of both entries carry keep, so that synthesis leaves the
   // pick as the last gate.
   (* keep *) logic s_offer;
@@ -159,7 +207,7 @@ module ipr_inter_buf (
   assign ib_fill         = s_pick ? s_fill : p_fill;
   assign err_inter_frame = ib_fill & ib_ready;
 
-  assign take = known & ~gone & ~leave & current & ib_ready;
+  assign take = known & ~gone & ~shut & current & ib_ready;
   assign drop = head_valid & (~known | gone | (stale & ib_ready));
   assign pop  = take | drop;
 
@@ -172,10 +220,11 @@ module ipr_inter_buf (
   // A first beat that leaves the head opens its number again, and a first
   // beat that is taken also opens the 8 numbers behind it, since no beat of
   // an earlier frame can follow it. The second keeps a frame whose first
-  // beat never came from closing its number for good. A number closed by a
-  // frame-start command stays closed through both.
+  // beat never came from closing its number for good. No first beat is
+  // taken in a cycle that closes numbers, and one dropped then is the
+  // closed frame's own, so its number stays open.
   logic [15:0] closed_left;
-  logic [15:0] closed_start;
+  logic [15:0] closed_step;
   logic [15:0] closed_used;
   logic [15:0] behind_head;
 
@@ -186,14 +235,14 @@ module ipr_inter_buf (
   end
 
   assign closed_left  = leave ? 16'd1 << adder_frame : 16'd0;
-  assign closed_start = frame_close ? 16'd1 << frame_close_number : 16'd0;
+  assign closed_step  = step ? close_queue[0] : 16'd0;
   assign closed_used  = (pop && head_first) ? (16'd1 << head_frame) | (take ? behind_head : 16'd0) : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closed <= '0;
     end else begin
-      closed <= ((closed | closed_left) & ~closed_used) | closed_start;
+      closed <= (closed | closed_left | closed_step) & ~closed_used;
     end
   end
 

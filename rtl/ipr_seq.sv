@@ -40,6 +40,7 @@ module ipr_seq (
 
   output logic        frame_close,
   output logic [3:0]  frame_close_number,
+  output logic        frame_issue,
 
   input  logic        err_beat_count,
   input  logic        err_inter_frame,
@@ -247,9 +248,11 @@ module ipr_seq (
   //
   // A frame that had an inter block command, taken or dropped, but put no
   // block into the walk has its number closed at the next frame-start
-  // command, taken or rejected. The first block after a frame-start command
-  // carries whether the last frame with blocks had an inter block command,
-  // so that the inter buffer can close that frame when the adder leaves it.
+  // command, taken or rejected. frame_issue marks the first block of a frame
+  // in command order, so that the buffer holds each close until the adder
+  // reaches a later frame. That first block also carries whether the last
+  // frame with blocks had an inter block command, so that the buffer can
+  // close that frame when the adder leaves it.
   logic       frame_seen;
   logic       cur_inter;
   logic       cur_blocks;
@@ -265,8 +268,10 @@ module ipr_seq (
       pend_new     <= 1'b0;
       blocks_inter <= 1'b0;
       frame_close  <= 1'b0;
+      frame_issue  <= 1'b0;
     end else begin
       frame_close <= accept & is_frame & cur_inter & ~cur_blocks;
+      frame_issue <= take_block & pend_new;
       if (accept && is_frame) begin
         frame_seen <= 1'b1;
         cur_inter  <= 1'b0;

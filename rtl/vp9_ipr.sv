@@ -93,6 +93,7 @@ module vp9_ipr #(
   logic         ib_left_inter;
   logic         frame_close;
   logic [3:0]   frame_close_number;
+  logic         frame_issue;
 
   logic         rc_beat;
   logic         rc_hold;
@@ -219,6 +220,7 @@ module vp9_ipr #(
     .tk_left_inter  (tk_left_inter),
     .frame_close    (frame_close),
     .frame_close_number (frame_close_number),
+    .frame_issue    (frame_issue),
     .err_beat_count (err_beat_count),
     .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
@@ -253,6 +255,7 @@ module vp9_ipr #(
     .ib_left_inter   (ib_left_inter),
     .frame_close     (frame_close),
     .frame_close_number (frame_close_number),
+    .frame_issue     (frame_issue),
     .err_inter_frame (err_inter_frame)
   );
 
