@@ -319,9 +319,13 @@ beat belongs to the frame named by the last inter_first beat before it.
 Frame numbers count up by one from one frame-start command to the next,
 rejected ones included. When the core needs an inter beat for frame F, a
 beat of an earlier frame (``(F - beat frame) mod 16`` in 1 to 8) is dropped,
-a beat of frame F is used, and a beat of a later frame waits. After rst_n,
-and until the first inter beat with inter_first high, every inter beat is
-dropped.
+a beat of frame F is used, and a beat of a later frame waits. The
+inter_first beat of frame F must therefore be sent only after a pixel beat
+of frame F - 7 or a later frame has left the core, or, if frames F - 7 to
+F - 1 send no pixel beat, only after every pixel beat before frame F has
+left and the frame-start command of frame F has been accepted. After
+rst_n, and until the first inter beat with inter_first high, every inter
+beat is dropped.
 
 Some beats are dropped without waiting for a frame to need them, however
 many frames pass before the next inter beat is needed:
@@ -331,9 +335,14 @@ many frames pass before the next inter beat is needed:
   itself dropped,
 * every beat of a frame that had an inter block command but that the core
   never decodes (its frame-start command was rejected, or all its blocks
-  were), once the core has taken the next frame-start command,
+  were), once a block of a later frame has reached the core's adder,
 * every beat of a frame that the core decoded without taking its
-  inter_first beat, once a block of a later frame has reached the core.
+  inter_first beat, once a block of a later frame has reached the core's
+  adder.
+
+Until then such beats wait at the head of the stream, and the beats behind
+them wait too. The command stream may run any number of frames ahead of
+the frame at the adder.
 
 A frame whose frame-start command was rejected therefore has its inter
 beats dropped too, and so has every beat that its own frame did not

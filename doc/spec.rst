@@ -169,9 +169,10 @@ ib_left_inter   1     tk_left_inter of the block at the adder (input)
 =============== ===== ============================================
 
 ib_valid is also high while ib_fill is, and ib_data is then not used. The
-sequencer also closes the number of a frame that had an inter block command
-but put no block into the walk, on frame_close with frame_close_number, one
-edge after the next frame-start command (section 8.3).
+sequencer also gives the number of a frame that had an inter block command
+but put no block into the walk, on frame_close with frame_close_number one
+edge after the next frame-start command, and raises frame_issue one edge
+after it takes the first block of a frame (section 8.3).
 
 3.5 Adder progress
 ------------------
@@ -649,26 +650,40 @@ token after a frame-start command carries tk_new_frame, which reaches the
 buffer as ib_new_frame in that block's first cycle at the adder, so a frame
 change is seen whatever the two frame numbers are.
 
-A closed number marks a frame whose beats can never be consumed, so that
-its first beat, whenever it reaches the head, is dropped with the rest of
-its frame. A number is closed in two ways:
+A closed number marks a frame behind the adder whose beats can never be
+consumed, so that its first beat, whenever it reaches the head, is dropped
+with the rest of its frame. Numbers are closed only when a block of a new
+frame reaches the adder (ib_new_frame), in two ways:
 
-* by the sequencer, for a frame that had an inter block command, taken or
-  dropped, but put no block into the walk (a rejected frame, a frame whose
-  blocks were all rejected, or one with no block command at all), one edge
-  after the next frame-start command,
-* by the buffer, for the frame with blocks that the adder leaves, when it
-  had an inter block command (tk_left_inter) and took no first beat. In that
-  cycle nothing is offered, since the frame's first beat may be at the head.
+* for each frame that had an inter block command, taken or dropped, but
+  put no block into the walk (a rejected frame, a frame whose blocks were
+  all rejected, or one with no block command at all) since the last frame
+  with blocks,
+* for the frame with blocks that the adder leaves, when it had an inter
+  block command (tk_left_inter) and took no first beat.
+
+The sequencer can run any number of frames ahead of the adder, so its
+closes wait in the buffer. Those that arrive between two frame_issue
+pulses are gathered into one 16-bit entry of a queue, which takes one
+entry at each frame_issue and gives one up at each ib_new_frame, so that
+each entry is applied when the adder reaches the first frame with blocks
+after the closed frames. The first block of a frame lies at the origin of
+a tile inside the frame, so it always has a token, and the two counts stay
+in step. Only one block is in the walk at a time, and the intra and adder
+queues hold two transform blocks each, so at most 6 frames with blocks lie
+between the walk and the adder. The queue holds 8 entries. In a cycle that
+closes a number nothing is offered, since a closed frame's first beat may
+be at the head.
 
 A number opens again when a first beat of that number leaves the head, and
 a first beat that is taken also opens the 8 numbers behind it, since no
 beat of an earlier frame can follow it in the stream. The second rule keeps
 a frame whose inter_first beat never came from closing its number for good.
-A number closed by the sequencer stays closed through both in the same
-cycle. Because a closed number is dropped at any distance from ib_frame,
-the beats of a frame that the core leaves unused are dropped however many
-frames without a block follow it.
+Every closed number belongs to a frame behind the adder, so the second rule
+never opens the number of a frame that comes after the one at the adder.
+Because a closed number is dropped at any distance from ib_frame, the beats
+of a frame that the core leaves unused are dropped however many frames
+without a block follow it.
 
 Any other beat of an earlier frame is dropped only while the adder asks
 for a beat, so that a stale ib_frame while the adder asks for nothing
@@ -685,13 +700,13 @@ Each entry's frame and the frame tag are compared with ib_frame apart, and
 a copy of s_valid picks the head's verdict last, so that neither the
 compare nor the data selects' fanout lies ahead of the adder's fire (run
 r22 placed that path 145 ps worse than r13). The closed numbers, the frame
-change and the hold in the leaving cycle come from registers and join the
+change and the hold in a closing cycle come from registers and join the
 verdicts of both entries ahead of the pick.
 
 The rules decide right as long as the frame numbers count up by one from
-one frame-start command to the next and motion compensation sends a
-frame's first beat no more than 7 frames ahead of the frame at the adder.
-They assume the following as well, and decide wrong otherwise:
+one frame-start command to the next and motion compensation sends each
+inter_first beat no earlier than the interface document allows (section
+4.2). They assume the following as well, and decide wrong otherwise:
 
 * Each closed number stands for one frame. If a second frame closes the
   same number before the first one's first beat has left the head, the
@@ -700,9 +715,6 @@ They assume the following as well, and decide wrong otherwise:
   An inter block command whose transform blocks all lie outside the frame
   sends none (interface document, section 4.1), and the next first beat of
   that number, 16 or more frames later, is dropped.
-* A frame that the sequencer closes is less than 8 frames ahead of the
-  frame at the adder. A frame closed 8 to 15 frames ahead has a number 1 to
-  8 behind ib_frame, which a taken first beat opens again.
 
 9. Control port and crossings
 =============================
