@@ -85,6 +85,7 @@ module recon_tb;
     .ib_left_inter   (ib_left_inter),
     .frame_close     (1'b0),
     .frame_close_number (4'd0),
+    .frame_issue     (1'b0),
     .err_inter_frame (err_inter_frame)
   );
 
