@@ -880,6 +880,51 @@ def case_inter_idle(rng):
     return frames
 
 
+AHEAD_ROUNDS = ((5, 11), (11, 11), (8, 9), (15, 15), (9, 12), (10, 16))
+
+
+def skip_8x8(rng, inter):
+    if inter:
+        return inter_block(rng, 3, tx_size=1, skip=True)
+    return intra_block(rng, 3, tx_size=1, skip=True)
+
+
+def rejected_8(rng, number):
+    """An 8x8 frame rejected for width 0 whose inter block command still
+    sends its 24 inter beats."""
+    block = Block(bsize=3, inter=True, skip=True, tx_size=1)
+    prediction = random_prediction(rng)
+    beats = [commands.pack_pixels(column)
+             for piece in layout.transform_blocks(block, layout.Geometry(8, 8), 0, 0)
+             for _, _, column in commands.column_beats(prediction(piece))]
+    items = [RawCommand(commands.tile_start(0, 1, 0, 1)),
+             RawCommand(commands.block_command(block))]
+    return Frame(0, 8, number, items, stray_inter=beats)
+
+
+def case_inter_ahead(rng):
+    # Rounds of an 8x8 inter frame A, frames of 8x8 with a tile start and
+    # no block up to a frame C rejected for width 0, more of them up to a
+    # 16x8 frame Y of an intra and an inter 8x8 skip block. C lies the
+    # first distance of AHEAD_ROUNDS after A and Y the second after C.
+    # holds.hex keeps A's beats back until C+1's frame start is taken, so
+    # that C is closed while A is still at the adder, and C's beats until
+    # Y's first pixel beat has left.
+    frames = []
+    number = 12
+    for to_rejected, to_inter in AHEAD_ROUNDS:
+        frames.append(Frame(8, 8, number, [TileStart(0, 1, 0, 1), skip_8x8(rng, True)]))
+        for offset in range(1, to_rejected + to_inter):
+            if offset == to_rejected:
+                frames.append(rejected_8(rng, (number + offset) % 16))
+            else:
+                frames.append(Frame(8, 8, (number + offset) % 16, [TileStart(0, 1, 0, 1)]))
+        frames.append(Frame(16, 8, (number + to_rejected + to_inter) % 16,
+                            [TileStart(0, 1, 0, 1), skip_8x8(rng, False), skip_8x8(rng, True)]))
+        number = (number + to_rejected + to_inter + 1) % 16
+    return frames
+
+
 # -----------------------------------------------------------------------------
 # Checks independent of the model's inter source
 # -----------------------------------------------------------------------------
@@ -964,6 +1009,86 @@ def check_inter_idle(beats, result):
                                  f"ERROR {errors}, expected {expected}")
 
 
+def ahead_rounds():
+    """Frame indexes of A, C and Y in every round of inter_ahead."""
+    first = 0
+    for to_rejected, to_inter in AHEAD_ROUNDS:
+        yield first, first + to_rejected, first + to_rejected + to_inter
+        first += to_rejected + to_inter + 1
+
+
+def check_inter_ahead(beats, result):
+    """The inter block of every frame Y equals Y's own inter beats, and each
+    round played alone ends with FRAME_SIZE only."""
+    rounds = list(ahead_rounds())
+    if rounds[-1][2] + 1 != len(beats.frames):
+        raise AssertionError(f"inter_ahead: {len(beats.frames)} frames in {len(rounds)} rounds")
+
+    geometry = layout.Geometry(16, 8)
+    for index, (first, rejected, last) in enumerate(rounds):
+        shapes = [frame_size(beats, beats.frames[f][0]) for f in (first, rejected, last)]
+        if shapes != [(8, 8), (0, 8), (16, 8)]:
+            raise AssertionError(f"inter_ahead: round {index} has frames of {shapes}")
+
+        # Y: frame start, tile start, intra block, inter block, all skip
+        coef_index, inter_index = beats.frames[last]
+        number = (beats.coef[coef_index][1] >> 36) & 0xF
+        if inter_index is None or beats.inter[inter_index][:2] != (1, number):
+            raise AssertionError(f"inter_ahead: frame {number} has no first beat of its own")
+        intra_fields = commands.decode_block(beats.coef[coef_index + 2][1])
+        inter_fields = commands.decode_block(beats.coef[coef_index + 3][1])
+        if intra_fields.inter or not inter_fields.inter or not inter_fields.skip:
+            raise AssertionError(f"inter_ahead: frame {number} is no intra and inter block")
+        own = (data for _, _, data in beats.inter[inter_index:])
+        expected = []
+        for piece in layout.transform_blocks(inter_fields, geometry, 1, 0):
+            for column in range(piece.size):
+                for row in range(0, piece.size, 4):
+                    last_beat = column == piece.size - 1 and row == piece.size - 4
+                    expected.append(core.PixelBeat(next(own), piece.x + column,
+                                                   piece.y + row, piece.plane, last_beat))
+        start = result.frames[coef_index] + sum(
+            piece.pixel_beats for piece in layout.transform_blocks(intra_fields, geometry, 0, 0))
+        if result.pixels[start:start + len(expected)] != expected:
+            raise AssertionError(f"inter_ahead: round {index}, frame {number} differs "
+                                 f"from its own beats")
+
+        coef_base, inter_base = beats.frames[first]
+        coef_end, inter_end = (beats.frames[last + 1] if last + 1 < len(beats.frames)
+                               else (len(beats.coef), len(beats.inter)))
+        alone = commands.Beats(
+            coef=beats.coef[coef_base:coef_end], inter=beats.inter[inter_base:inter_end],
+            frames=[[coef - coef_base, None if inter is None else inter - inter_base]
+                    for coef, inter in beats.frames[first:last + 1]])
+        errors = core.run(alone).errors
+        if errors != commands.FRAME_SIZE:
+            raise AssertionError(f"inter_ahead: round {index} ends with ERROR {errors}, "
+                                 f"expected {commands.FRAME_SIZE}")
+
+
+# -----------------------------------------------------------------------------
+# Inter holds
+# -----------------------------------------------------------------------------
+
+HOLD_DIGITS = 11
+HOLD_COEF = 0
+HOLD_PIXEL = 1
+
+
+def holds_inter_ahead(beats, result):
+    """A's first beat waits for C+1's frame start, C's for Y's first pixel."""
+    words = []
+    for first, rejected, last in ahead_rounds():
+        release = beats.frames[rejected + 1][0]
+        words.append(HOLD_COEF << 40 | release << 20 | beats.frames[first][1])
+        release = result.frames[beats.frames[last][0]]
+        words.append(HOLD_PIXEL << 40 | release << 20 | beats.frames[rejected][1])
+    return words
+
+
+HOLDS = {"inter_ahead": holds_inter_ahead}
+
+
 CASES = {
     "transforms": (case_transforms, 0),
     "intra_modes": (case_intra_modes, 0),
@@ -987,6 +1112,7 @@ CASES = {
     "inter_surplus": (case_inter_surplus, 0),
     "inter_unused": (case_inter_unused, commands.COMMAND, check_inter_unused),
     "inter_idle": (case_inter_idle, commands.FRAME_SIZE | commands.COMMAND, check_inter_idle),
+    "inter_ahead": (case_inter_ahead, commands.FRAME_SIZE, check_inter_ahead),
 }
 
 
@@ -1001,6 +1127,9 @@ def generate(name, seed, folder):
         check(beats, result)
     casefile.write_case(folder / name, beats, result, GENERATOR,
                         figures=name == "workload")
+    if name in HOLDS:
+        casefile.write_words(folder / name / "holds.hex", HOLDS[name](beats, result),
+                             HOLD_DIGITS, GENERATOR)
     print(f"{name:16s} frames {len(frames):3d}  coef {len(beats.coef):6d}  "
           f"inter {len(beats.inter):6d}  pix {len(result.pixels):6d}  "
           f"error {result.errors}")
