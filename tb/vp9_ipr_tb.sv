@@ -33,6 +33,11 @@ module vp9_ipr_tb;
   localparam int SURPLUS_WAIT  = 64;
   localparam int SURPLUS_GAP   = 8;
 
+  // holds.hex: entries per case, and the edges from the acceptance of a
+  // releasing coefficient beat to the first edge that samples the held beat
+  localparam int HOLD_DEPTH    = 256;
+  localparam int HOLD_EDGES    = 4;
+
   localparam logic [15:0] ADDR_CTRL        = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_ERROR       = 16'h0008;
@@ -149,6 +154,11 @@ module vp9_ipr_tb;
   int           frame_total;
   logic [3:0]   meta_error;
   string        case_files [5] = '{"coef.hex", "inter.hex", "pix.hex", "frames.hex", "meta.hex"};
+
+  // Inter holds of the optional holds.hex
+  logic [43:0]  hold_mem  [0:HOLD_DEPTH];
+  int           hold_total;
+  int           hold_next;
 
   // Transfer edges of each beat, for the figures
   int coef_edge [0:DEPTH-1];
@@ -609,9 +619,25 @@ module vp9_ipr_tb;
     return pix_next >= pix_total;
   endfunction
 
+  // A held beat waits for its own release on top of the lead rule: the
+  // acceptance of a coefficient beat, or the departure of a pixel beat.
+  function automatic int hold_inter(input int h);
+    return int'(hold_mem[h + 1][19:0]);
+  endfunction
+
+  function automatic int hold_release(input int h);
+    return int'(hold_mem[h + 1][39:20]);
+  endfunction
+
+  function automatic logic hold_released(input int h);
+    if (hold_mem[h + 1][40]) return pix_next > hold_release(h);
+    return coef_next > hold_release(h) && cycle + 1 >= coef_edge[hold_release(h)] + HOLD_EDGES;
+  endfunction
+
   always @(posedge clk) begin : inter_source
     int          n;
     int          g;
+    int          h;
     int          stop;
     logic [31:0] r;
     n = inter_next;
@@ -635,6 +661,15 @@ module vp9_ipr_tb;
     end
     stop = (g < frame_total) ? frame_inter(g) : inter_total;
 
+    // Holds
+    h = hold_next;
+    while (h < hold_total && (hold_inter(h) < n || hold_released(h))) begin
+      h = h + 1;
+    end
+    if (h < hold_total && hold_inter(h) < stop) begin
+      stop = hold_inter(h);
+    end
+
     if (!(inter_valid && !inter_ready)) begin
       if (n < inter_stop && n < stop && n < inter_total && (r % 100) >= inter_gap_pct) begin
         inter_valid <= 1'b1;
@@ -648,6 +683,7 @@ module vp9_ipr_tb;
     inter_next <= n;
     lead_frame <= g;
     lead_stop  <= stop;
+    hold_next  <= h;
   end
 
   // ==========================================================================
@@ -965,6 +1001,7 @@ module vp9_ipr_tb;
     lead_frame      = INTER_LEAD + 1;
     lead_stop       = inter_total;
     realign_pending = 1'b1;
+    load_holds(dir);
 
     // The case's first frame follows the last frame start sent, an
     // injected one included
@@ -984,6 +1021,29 @@ module vp9_ipr_tb;
     $display("[%0d] case %s: %0d coefficient beats, %0d inter beats, %0d pixel beats, %0d frames",
              cycle, name, coef_total, inter_total, pix_total, frame_total);
     truncate_case(frames);
+  endtask
+
+  // Each hold names a first inter beat, in ascending order, and a beat
+  // of the case that releases it
+  task automatic load_holds(input string dir);
+    hold_total = 0;
+    hold_next  = 0;
+    if (!file_exists({dir, "holds.hex"})) begin
+      return;
+    end
+    $readmemh({dir, "holds.hex"}, hold_mem);
+    hold_total = int'(hold_mem[0]);
+    if (hold_total > HOLD_DEPTH) begin
+      fail($sformatf("case %s lists %0d holds, more than the bench's %0d", case_name, hold_total, HOLD_DEPTH));
+    end
+    for (int h = 0; h < hold_total; h++) begin
+      if (hold_inter(h) >= inter_total || !inter_mem[hold_inter(h) + 1][36]
+          || (h > 0 && hold_inter(h) <= hold_inter(h - 1))
+          || hold_release(h) >= (hold_mem[h + 1][40] ? pix_total : coef_total)) begin
+        fail($sformatf("case %s: hold %0d of inter beat %0d on %s beat %0d names no first beat in order or no beat of the case",
+                       case_name, h, hold_inter(h), hold_mem[h + 1][40] ? "pixel" : "coefficient", hold_release(h)));
+      end
+    end
   endtask
 
   // Ends the case after its first frames, before the sources start
@@ -1665,6 +1725,7 @@ module vp9_ipr_tb;
     play_inter_surplus();
     play_error_case("inter_unused");
     play_error_case("inter_idle");
+    play_error_case("inter_ahead");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -2091,6 +2152,8 @@ module vp9_ipr_tb;
     inter_left           = 1'b0;
     lead_frame           = 0;
     lead_stop            = 0;
+    hold_total           = 0;
+    hold_next            = 0;
     number_offset        = '0;
     number_last          = '0;
     number_sent          = 1'b0;
@@ -2210,6 +2273,7 @@ module vp9_ipr_tb;
         set_traffic(30, 30, 30);
         play_case("inter_unused", 1'b0, 1'b0);
         play_error_case("inter_idle");
+        play_error_case("inter_ahead");
         print_latency_figure();
       end
       "errors":     run_errors();
