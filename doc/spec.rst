@@ -1794,17 +1794,19 @@ test=errors         frame_reject, beat_count,        every error bit, a rejected
                     commands, inter_lost,            9 to 15 frames ahead of an inter frame,
                     inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
                     inter_unused, inter_idle,        frames after their own, the unused beats of
-                    resets frame 0                   a decoded frame 8 to 16 frames ahead of an
+                    inter_ahead, resets frame 0      a decoded frame 8 to 16 frames ahead of an
                                                      inter frame, the same beats and a rejected
                                                      frame's 9 to 16 frames ahead across frames
-                                                     with no block, then injected beats (R8, R15)
+                                                     with no block, a rejected frame closed 8 to
+                                                     15 frames ahead of the adder, then injected
+                                                     beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
                                                      a core reset (R7, R9)
 test=stalls +seed=7 back_to_back, frame 0;           random gaps on both sources and random
-                    inter_unused, inter_idle         pix_ready stalls (R6), the last beat
-                                                     held, idle inputs of the coefficient
+                    inter_unused, inter_idle,        pix_ready stalls (R6), the last beat
+                    inter_ahead                      held, idle inputs of the coefficient
                                                      stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
                                                      under traffic (R11), core resets with ENABLE
@@ -1819,8 +1821,10 @@ been read, and BUSY must be 1. The frame is then played twice more with the
 same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
 and coef_data at zero in the idle cycles and then with a command and random
 data there. coef_ready must be the same in every cycle of the two passes.
-inter_unused and inter_idle are played last, with the gaps and stalls of
-the first pass, and the registers are read after inter_idle.
+inter_unused, inter_idle and inter_ahead are played last, with the gaps
+and stalls of the first pass, and the registers are read after inter_idle
+and after inter_ahead. The holds of inter_ahead (vp9_ipr test cases,
+section 1) apply on top of the inter gaps.
 
 test=workload plays stall_chain after the workload case. In its first frame,
 an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
