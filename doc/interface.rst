@@ -319,11 +319,12 @@ beat belongs to the frame named by the last inter_first beat before it.
 Frame numbers count up by one from one frame-start command to the next,
 rejected ones included. When the core needs an inter beat for frame F, a
 beat of an earlier frame (``(F - beat frame) mod 16`` in 1 to 8) is dropped,
-a beat of frame F is used, and a beat of a later frame waits. The
-inter_first beat of frame F must therefore be sent only after a pixel beat
-of frame F - 7 or a later frame has left the core, or, if frames F - 7 to
-F - 1 send no pixel beat, only after every pixel beat before frame F has
-left and the frame-start command of frame F has been accepted. After
+a beat of frame F is used, and a beat of a later frame waits. By the lead
+rule, the inter_first beat of frame F must therefore be sent only after a
+pixel beat of frame F - 7 or a later frame has left the core, or, if
+frames F - 7 to F - 1 send no pixel beat, only after every pixel beat
+before frame F has left and the frame-start command of frame F has been
+accepted. After
 rst_n, and until the first inter beat with inter_first high, every inter
 beat is dropped.
 

@@ -705,8 +705,8 @@ verdicts of both entries ahead of the pick.
 
 The rules decide right as long as the frame numbers count up by one from
 one frame-start command to the next and motion compensation sends each
-inter_first beat no earlier than the interface document allows (section
-4.2). They assume the following as well, and decide wrong otherwise:
+inter_first beat no earlier than the lead rule of the interface document
+allows (section 4.2). They assume the following as well, and decide wrong otherwise:
 
 * Each closed number stands for one frame. If a second frame closes the
   same number before the first one's first beat has left the head, the
@@ -1855,15 +1855,12 @@ case's first frame the next one. The offset does not change the expected
 streams, because the model compares frame numbers only with each other,
 modulo 16.
 
-The inter source keeps the lead of at most 7 frames of the interface
-document (section 4.2). The first inter beat of frame g of a case, for g of
-8 or more, waits with every beat after it until the pixel sink has taken a
-beat of frame g-7 or later. If frames g-7 to g-1 send no pixel beats, the
-beat waits instead until every pixel beat ahead of frame g has left and the
-frame start of frame g has been accepted, which is a lead of 0 frames. The
-first eight frames of a case are not held, as in the model, so frame 7 of a
-case can be sent 8 frames ahead of the last frame of the case before it.
-No case has inter beats in its frame 7.
+The inter source holds the first inter beat of frame g of a case, for g of
+8 or more, and every beat after it, until the lead rule of the interface
+document allows that beat (section 4.2). The first eight frames of a case
+are not held, as in the model, so frame 7 of a case can be sent 8 frames
+ahead of the last frame of the case before it. No case has inter beats in
+its frame 7.
 
 test=errors holds back the last 4 of the 7 surplus inter beats ahead of
 the second and third inter frames of inter_surplus until that frame's
