@@ -881,6 +881,7 @@ def case_inter_idle(rng):
 
 
 AHEAD_ROUNDS = ((5, 11), (11, 11), (8, 9), (15, 15), (9, 12), (10, 16))
+QUEUED_DISTANCE = 11
 
 
 def skip_8x8(rng, inter):
@@ -922,6 +923,28 @@ def case_inter_ahead(rng):
         frames.append(Frame(16, 8, (number + to_rejected + to_inter) % 16,
                             [TileStart(0, 1, 0, 1), skip_8x8(rng, False), skip_8x8(rng, True)]))
         number = (number + to_rejected + to_inter + 1) % 16
+
+    # Queued round: a 64x64 inter frame A, an 8x8 intra frame B, C = A+2
+    # rejected, 8x8 frames of a tile start and no block, and an 8x8 inter
+    # frame Z whose beats follow C's.
+    # The encoder draws the predictions while it encodes, so the round has a
+    # generator of its own to leave the earlier rounds unchanged.
+    queued = random.Random("inter_ahead queued")
+
+    # A's 32x32 chroma blocks hold the adder for 512 cycles after B's walk
+    # has ended, and Z's block is taken in that time while B still waits. An
+    # 8x8 A held for its inter beats does not work, because its transform
+    # blocks and B's fill the token register and the predictor and adder
+    # queues before B's walk ends.
+    frames.append(Frame(64, 64, number,
+                        [TileStart(0, 1, 0, 1), inter_block(queued, 12, tx_size=3, skip=True)]))
+    frames.append(Frame(8, 8, (number + 1) % 16,
+                        [TileStart(0, 1, 0, 1), skip_8x8(queued, False)]))
+    frames.append(rejected_8(queued, (number + 2) % 16))
+    for offset in range(3, QUEUED_DISTANCE + 2):
+        frames.append(Frame(8, 8, (number + offset) % 16, [TileStart(0, 1, 0, 1)]))
+    frames.append(Frame(8, 8, (number + QUEUED_DISTANCE + 2) % 16,
+                        [TileStart(0, 1, 0, 1), skip_8x8(queued, True)]))
     return frames
 
 
@@ -1017,12 +1040,52 @@ def ahead_rounds():
         first += to_rejected + to_inter + 1
 
 
+def queued_round():
+    """Frame indexes of A, B, C and Z in the queued round of inter_ahead."""
+    first = sum(to_rejected + to_inter + 1 for to_rejected, to_inter in AHEAD_ROUNDS)
+    return first, first + 1, first + 2, first + 2 + QUEUED_DISTANCE
+
+
+def skip_beats(fields, geometry, mi_col, words):
+    """Pixel beats of an inter skip block at superblock row 0, from its own
+    inter words."""
+    own = iter(words)
+    expected = []
+    for piece in layout.transform_blocks(fields, geometry, mi_col, 0):
+        for column in range(piece.size):
+            for row in range(0, piece.size, 4):
+                last = column == piece.size - 1 and row == piece.size - 4
+                expected.append(core.PixelBeat(next(own), piece.x + column,
+                                               piece.y + row, piece.plane, last))
+    return expected
+
+
+def own_words(beats, frame):
+    coef_index, inter_index = beats.frames[frame]
+    number = (beats.coef[coef_index][1] >> 36) & 0xF
+    if inter_index is None or beats.inter[inter_index][:2] != (1, number):
+        raise AssertionError(f"inter_ahead: frame {number} has no first beat of its own")
+    return number, [data for _, _, data in beats.inter[inter_index:]]
+
+
+def alone_errors(beats, first, last):
+    """ERROR after frames first to last are played on their own."""
+    coef_base, inter_base = beats.frames[first]
+    coef_end, inter_end = (beats.frames[last + 1] if last + 1 < len(beats.frames)
+                           else (len(beats.coef), len(beats.inter)))
+    alone = commands.Beats(
+        coef=beats.coef[coef_base:coef_end], inter=beats.inter[inter_base:inter_end],
+        frames=[[coef - coef_base, None if inter is None else inter - inter_base]
+                for coef, inter in beats.frames[first:last + 1]])
+    return core.run(alone).errors
+
+
 def check_inter_ahead(beats, result):
-    """The inter block of every frame Y equals Y's own inter beats, and each
-    round played alone ends with FRAME_SIZE only."""
+    """The inter block of every frame Y and of Z equals its own inter beats,
+    and each round played alone ends with FRAME_SIZE only."""
     rounds = list(ahead_rounds())
-    if rounds[-1][2] + 1 != len(beats.frames):
-        raise AssertionError(f"inter_ahead: {len(beats.frames)} frames in {len(rounds)} rounds")
+    if queued_round()[-1] + 1 != len(beats.frames):
+        raise AssertionError(f"inter_ahead: {len(beats.frames)} frames in {len(rounds) + 1} rounds")
 
     geometry = layout.Geometry(16, 8)
     for index, (first, rejected, last) in enumerate(rounds):
@@ -1031,39 +1094,53 @@ def check_inter_ahead(beats, result):
             raise AssertionError(f"inter_ahead: round {index} has frames of {shapes}")
 
         # Y: frame start, tile start, intra block, inter block, all skip
-        coef_index, inter_index = beats.frames[last]
-        number = (beats.coef[coef_index][1] >> 36) & 0xF
-        if inter_index is None or beats.inter[inter_index][:2] != (1, number):
-            raise AssertionError(f"inter_ahead: frame {number} has no first beat of its own")
+        coef_index = beats.frames[last][0]
+        number, own = own_words(beats, last)
         intra_fields = commands.decode_block(beats.coef[coef_index + 2][1])
         inter_fields = commands.decode_block(beats.coef[coef_index + 3][1])
         if intra_fields.inter or not inter_fields.inter or not inter_fields.skip:
             raise AssertionError(f"inter_ahead: frame {number} is no intra and inter block")
-        own = (data for _, _, data in beats.inter[inter_index:])
-        expected = []
-        for piece in layout.transform_blocks(inter_fields, geometry, 1, 0):
-            for column in range(piece.size):
-                for row in range(0, piece.size, 4):
-                    last_beat = column == piece.size - 1 and row == piece.size - 4
-                    expected.append(core.PixelBeat(next(own), piece.x + column,
-                                                   piece.y + row, piece.plane, last_beat))
+        expected = skip_beats(inter_fields, geometry, 1, own)
         start = result.frames[coef_index] + sum(
             piece.pixel_beats for piece in layout.transform_blocks(intra_fields, geometry, 0, 0))
         if result.pixels[start:start + len(expected)] != expected:
             raise AssertionError(f"inter_ahead: round {index}, frame {number} differs "
                                  f"from its own beats")
 
-        coef_base, inter_base = beats.frames[first]
-        coef_end, inter_end = (beats.frames[last + 1] if last + 1 < len(beats.frames)
-                               else (len(beats.coef), len(beats.inter)))
-        alone = commands.Beats(
-            coef=beats.coef[coef_base:coef_end], inter=beats.inter[inter_base:inter_end],
-            frames=[[coef - coef_base, None if inter is None else inter - inter_base]
-                    for coef, inter in beats.frames[first:last + 1]])
-        errors = core.run(alone).errors
+        errors = alone_errors(beats, first, last)
         if errors != commands.FRAME_SIZE:
             raise AssertionError(f"inter_ahead: round {index} ends with ERROR {errors}, "
                                  f"expected {commands.FRAME_SIZE}")
+
+    # Queued round: B sends no inter beats, and Z's follow C's
+    index = len(rounds)
+    first, intra_frame, rejected, last = queued_round()
+    shapes = [frame_size(beats, beats.frames[f][0])
+              for f in (first, intra_frame, rejected, last)]
+    if shapes != [(64, 64), (8, 8), (0, 8), (8, 8)]:
+        raise AssertionError(f"inter_ahead: round {index} has frames of {shapes}")
+    starts = [beats.frames[f][1] for f in (first, intra_frame, rejected, last)]
+    if None in (starts[0], starts[2]) or starts[1] is not None \
+            or starts[0] + 1536 != starts[2] or starts[2] + 24 != starts[3]:
+        raise AssertionError(f"inter_ahead: round {index} has first inter beats at {starts}")
+    if commands.decode_block(beats.coef[beats.frames[intra_frame][0] + 2][1]).inter:
+        raise AssertionError(f"inter_ahead: round {index} has no intra frame B")
+
+    coef_index = beats.frames[last][0]
+    number, own = own_words(beats, last)
+    fields = commands.decode_block(beats.coef[coef_index + 2][1])
+    if not fields.inter or not fields.skip:
+        raise AssertionError(f"inter_ahead: frame {number} is no inter skip block")
+    expected = skip_beats(fields, layout.Geometry(8, 8), 0, own)
+    start = result.frames[coef_index]
+    if result.pixels[start:] != expected:
+        raise AssertionError(f"inter_ahead: round {index}, frame {number} differs "
+                             f"from its own beats")
+
+    errors = alone_errors(beats, first, last)
+    if errors != commands.FRAME_SIZE:
+        raise AssertionError(f"inter_ahead: round {index} ends with ERROR {errors}, "
+                             f"expected {commands.FRAME_SIZE}")
 
 
 # -----------------------------------------------------------------------------
