@@ -1810,8 +1810,9 @@ test=errors         frame_reject, beat_count,        every error bit, a rejected
                                                      inter frame, the same beats and a rejected
                                                      frame's 9 to 16 frames ahead across frames
                                                      with no block, a rejected frame closed 8 to
-                                                     15 frames ahead of the adder, then injected
-                                                     beats (R8, R15)
+                                                     15 frames ahead of the adder, and one closed
+                                                     between two frames queued behind it, then
+                                                     injected beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
 test=reset_cfg      workload, frame 0                configuration reset with traffic, and inside
