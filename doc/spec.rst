@@ -669,9 +669,12 @@ entry at each frame_issue and gives one up at each ib_new_frame, so that
 each entry is applied when the adder reaches the first frame with blocks
 after the closed frames. The first block of a frame lies at the origin of
 a tile inside the frame, so it always has a token, and the two counts stay
-in step. Only one block is in the walk at a time, and the intra and adder
-queues hold two transform blocks each, so at most 6 frames with blocks lie
-between the walk and the adder. The queue holds 8 entries. In a cycle that
+in step. Only one block is in the walk at a time, and every block has at
+least three transform blocks (luma, U and V), while the token register and
+the predictor and adder queues hold at most four transform blocks behind
+the one at the adder. At most two frames with blocks therefore lie between
+the walk and the adder, so only the first two of the queue's 8 entries are
+ever used. In a cycle that
 closes a number nothing is offered, since a closed frame's first beat may
 be at the head.
 
@@ -2050,12 +2053,13 @@ before (section 3.4).
 ----------------------
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
-18 of its 20 in control logic, with five more proved equivalent by the tool
-(commit 702d9b1, the same five survivors as at commits 4058213 and
-f84e58c; 18 of 20
-in control logic in run r22 at commit ab473e2, 19 of 20 at commit 1773257).
-The survivors are listed in the following table with what was found for
-each. None is answered by a test in the bench.
+17 of its 20 in control logic, with five more proved equivalent by the tool
+(bench of commit 5f6e507 on the RTL of commit b70818c). Five of the six
+survivors are those of commits 702d9b1, 4058213 and f84e58c, and the sixth
+lies in the inter buffer's queue of closes (18 of 20 in control logic at
+commit 702d9b1 and in run r22 at commit ab473e2, 19 of 20 at commit
+1773257). The survivors are listed in the following table with what was
+found for each. None is answered by a test in the bench.
 
 ============================== ===============================================================
 Survivor                       Finding
@@ -2097,6 +2101,13 @@ take (cmd_tx4)                 coefficients, as it does for a 4x4 block, so the 
                                same. The interface document bounds coef_ready only before a
                                4x4 block, and edge h is not visible at the ports, so no bench
                                check follows from either document.
+Inter buffer, shift of the     Equivalent by a count of the queues (section 8.3). The mutant
+flag of close entry 5          keeps entry 5's flag (close_any) when the queue shifts. At most
+                               two entries are ever in use, so entries 2 to 7 and their flags
+                               stay zero. The seventh round of inter_ahead fills two entries,
+                               and a copy of the RTL whose flags never shift fails it in
+                               test=errors and test=stalls (pixel beat 1992: got 80808080,
+                               expected 50484244).
 ============================== ===============================================================
 
 18.6 Four-state simulation
