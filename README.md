@@ -16,55 +16,47 @@ arm with their channel between them, the line SRAMs on the south edge, and
 the notch empty. The placement density of the same run at global route is
 in runs/img/place_r33.png.
 
-The block is **not signed off**. The last routed layout is run r33
-(runs/r33_revision_route.rst), `make global-route` and then `make signoff
-NUM_CORES=12` of commit b7306aa from an empty build folder, through GDS,
+The block is **not signed off**, and the RTL of main is not the RTL of a
+finished layout. The last finished layout is run r33
+(runs/r33_revision_route.rst) of commit b7306aa, `make global-route` and
+then `make signoff NUM_CORES=12` from an empty build folder, through GDS,
 the hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
-with 21 checks passed. electrical fails on the slew limit at SS (10 pins
+with 21 checks passed. electrical failed on the slew limit at SS (10 pins
 over 0.32 ns by up to 4.7 ps, on two nets that u_coef_buf drives into
 u_seq), routing on one Corner_Spacing marker on M3, rebuilt since the
-committed views were those of r30 (they are now r33's), and record since
-runs/signoff.csv holds r20's figures. slack, clocks and rtl pass every
-item and failed only because their pending rows were still listed; those
-rows are removed. Setup at SS in func has +3.3 ps (u_xform/rs_pick to
-u_xform/rs_data), and hold +5.1 ps at FF.
+committed views were those of r30, and record since runs/signoff.csv holds
+r20's figures. slack, clocks and rtl passed every item. Setup at SS in func
+had +3.3 ps (u_xform/rs_pick to u_xform/rs_data), and hold +5.1 ps at FF.
+The views in views/ are r33's.
 
-Since run r30 (runs/r30_revision_pass.rst) the RTL, the testbench and the
-flow have changed, and run r33 lays the result out. Run r32 laid out the
-same flow on the RTL before the last change, to global route
-(runs/r32_revision_route.rst). The changes are these:
+Run r34 (runs/r34_revision_route.rst) lays out the RTL of commit b70818c,
+which later commits leave unchanged, from an empty build folder. It reached
+global route; its detailed route has not been run. The changes since r33
+are these:
 
-- The inter buffer sees every frame change, whatever the frame numbers,
-  from a mark that the first token after a frame-start command carries to
-  the adder (commit 3a469de). The number of a frame whose inter beats can
-  never be consumed is closed, by the sequencer for a frame that had an
-  inter block command but put no block into the walk, and by the buffer
-  for a frame with blocks that took no first beat when the adder leaves
-  it. The next first beat of a closed number is dropped with its frame at
-  any distance from the adder's frame, so the beats are dropped however
-  many frames without a block follow (specification, section 8.3;
-  interface, section 4.2). The model follows, and holds a first inter beat
-  back until its frame is at most 7 frames ahead of the adder, as the
-  interface's lead rule allows.
-- Registers that synthesis removed as constant or merged into keep copies
-  are no longer stored, or carry keep themselves (commit 6ef8732). Sign-off's
-  rtl check starts both designs from any state and found each of them
-  free. The check passes on a synthesis of that RTL (24,547 of 24,594
-  registers' next states proved, 47 on 64 random runs of 20,000 cycles
-  with no difference, and 808 of 808 SRAM inputs).
-- The post-tree hook splits a crowded clock leaf with a sibling buffer at
-  the leaf's own depth, and moves a port register that lies more than
-  23.6 ps from the mean arrival to a leaf nearer the mean behind the same
-  clock gate (flow/port_skew.tcl). On r30 all six late port registers hung
-  on one split buffer that sat a level below its leaf
-  (runs/r30_timing_causes.rst).
-- Setup is repaired at global route on every failing endpoint with a
-  20 ps margin, in place of the worst tenth with none.
-- The testbench paces each first inter beat by the interface's lead of
-  7 frames and carries frame numbers on from case to case, the case
-  intra_modes counts its frame numbers up by one, and the new cases
-  inter_unused and inter_idle (test=errors and test=stalls) fail on the
-  inter buffers of commits 5c39062 and 2d29fbd and pass now.
+- The inter buffer holds the sequencer's closes of frames that put no
+  block into the walk until the adder steps onto a later frame, in a queue
+  of one entry per frame with blocks in flight (commit b70818c). Every
+  closed number then belongs to a frame behind the adder, so the reopening
+  of the 8 numbers behind a taken first beat never reaches a frame that
+  the command stream has closed ahead of it, and the command stream may
+  run any number of frames ahead of the adder (specification, section
+  8.3; interface, section 4.2). The model closes such frames at the same
+  point.
+- The interface states the lead rule for inter_first beats once, in
+  section 4.2, in terms that a source can keep at the ports. The
+  specification, the case README and the testbench refer to it.
+- The new case inter_ahead (test=errors and test=stalls) has seven rounds
+  of a rejected frame that the command stream closes while the adder still
+  waits 8 to 15 frames behind it, with the source's first beats held by
+  the new optional case file holds.hex, and one round with two frames
+  queued behind the adder around a close. It fails on the RTL of commit
+  6975970 (pixel beat 120: got 80808080, expected 53545a5c) and passes on
+  that of b70818c.
+- After detailed route the drivers of nets within 10% of the slew limit
+  take a faster Vt of the same cell on the routed database
+  (flow/slew_vt.tcl), for r33's slew miss. No layout has run the stage
+  yet.
 
 The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
 coefficient buffer's 4x4 admission counts the cycles in which the adder is
@@ -73,10 +65,12 @@ ERROR_CLEAR, the status handshake and CORE_RESET have no reset, so a reset
 of one domain leaves a level that the other domain holds (section 6). The
 inter buffer drops the beats of frames that it will never use, and those
 that their own frame did not consume, however many frames lie between,
-frames without a block included (section 8.3). The bench has a test for
-each (test=workload and test=stalls with stalled traffic, test=control,
-test=reset_cfg, and test=errors with a rejected frame's stale beats and a
-decoded frame's unconsumed ones, also across frames with no block). What is open is listed below and in signoff/pending.
+frames without a block included, and however far the command stream runs
+ahead (section 8.3). The bench has a test for each (test=workload and
+test=stalls with stalled traffic, test=control, test=reset_cfg, and
+test=errors with a rejected frame's stale beats, a decoded frame's
+unconsumed ones, also across frames with no block, and frames closed ahead
+of a waiting adder). What is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -85,10 +79,12 @@ the following table. Routed figures marked r33 come from the whole
 `signoff run` of `make signoff` on run r33 (commit b7306aa,
 runs/r33_revision_route.rst); those marked r30 from run r30 (commit
 f7183a4, runs/r30_revision_pass.rst), whose own checks have not been
-repeated on r33. runs/signoff.csv still holds the recorded figures of r20. Bench figures come from the function run
-(`signoff run --only lock,design,bench,coverage`) of commit f50e351, whose
-RTL r33 lays out. SRAM timing and power rest on typical-only Liberty and
-are estimates.
+repeated on r33. r33 lays out the RTL before commit b70818c, and no layout
+of the RTL of main has finished. runs/signoff.csv still holds the recorded
+figures of r20. Bench figures come from the function run (`signoff run
+--only lock,design,bench,coverage`) of commit 5f6e507 on the RTL of
+b70818c. SRAM timing and power rest on typical-only Liberty and are
+estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
@@ -98,11 +94,11 @@ are estimates.
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes every item, port-register skew included (r30: 52.6 ps, 6 of 250 registers over) | r33 | met |
 | Slew, capacitance, fanout | Liberty limits | electrical fails slew at SS in func and shift: 10 pins over 0.32 ns by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18] (RVT OA21x2 drivers in u_coef_buf); capacitance and fanout pass | r33 | open |
-| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | f50e351 | met |
-| Reconstruction loop | <= 4 cycles | 4 | f50e351 | met |
-| 32x32 block, inter | 256 cycles | 256 | f50e351 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | f50e351 | open |
-| Dependent 4x4 interval | 8 cycles | 8 | f50e351 | met |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 5f6e507 | met |
+| Reconstruction loop | <= 4 cycles | 4 | 5f6e507 | met |
+| 32x32 block, inter | 256 cycles | 256 | 5f6e507 | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 5f6e507 | open |
+| Dependent 4x4 interval | 8 cycles | 8 | 5f6e507 | met |
 | Bench time | twelve runs under 40 s | 39.6 s of simulation as the bench check counts it, at commit f50e351 on three cores beside a 12-thread detailed route; 45 s at 702d9b1 on one core beside a global route. A wall-clock figure that load moves, with little margin since the case inter_idle added about 25,000 cycles | f50e351 | met |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
