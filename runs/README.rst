@@ -54,6 +54,7 @@ r30  GDS, sign-off (25)       -33        -0.96      +7.9         0        --    
 r31  global route (26)        -29        -3.1       --           --       28,565 (26)  175,923    --         r31
 r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
 r33  GDS, sign-off (28)       +3         0          +5.1         0        28,638 (28)  176,442    0          r33
+r34  global route (29)        -43        -0.53      +14.7        0        28,726 (29)  177,093    --         r34
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -200,6 +201,11 @@ sign-off run's reports, extracted; electrical fails slew at 10 pins by up
 to 4.7 ps. DRC is the detailed router's marker count. Area and cells are
 the synthesis figures.
 
+(29) Commit b70818c, the inter buffer's queue of closes, from an empty
+build folder with ``make global-route`` on a slower machine, not routed
+further. Timing is the global route's after its hold repair, on
+global-route parasitics; area and cells are the synthesis figures.
+
 
 2. Records
 ==========
@@ -263,3 +269,6 @@ The records are kept beside this table, one file a run:
 - r33_revision_route.rst: the whole revision with the inter buffer's
   change for frames that put no block at the adder, from an empty build
   folder through GDS and a whole sign-off run
+- r34_revision_route.rst: the inter buffer's queue of closes, from an
+  empty build folder to global route, with the rtl and gatesim checks on
+  its placed database

@@ -31,7 +31,10 @@ The views in views/ are r33's.
 
 Run r34 (runs/r34_revision_route.rst) lays out the RTL of commit b70818c,
 which later commits leave unchanged, from an empty build folder. It reached
-global route; its detailed route has not been run. The changes since r33
+global route with no overflow, -43.4 ps of setup at SS (u_xform/u_net8
+into its stage 2 operands) and +14.7 ps of hold on global-route
+parasitics, against r33's -2.8 ps there. Its detailed route has not been
+run. The changes since r33
 are these:
 
 - The inter buffer holds the sequencer's closes of frames that put no
@@ -99,7 +102,7 @@ estimates.
 | 32x32 block, inter | 256 cycles | 256 | 5f6e507 | met |
 | 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 5f6e507 | open |
 | Dependent 4x4 interval | 8 cycles | 8 | 5f6e507 | met |
-| Bench time | twelve runs under 40 s | 39.6 s of simulation as the bench check counts it, at commit f50e351 on three cores beside a 12-thread detailed route; 45 s at 702d9b1 on one core beside a global route. A wall-clock figure that load moves, with little margin since the case inter_idle added about 25,000 cycles | f50e351 | met |
+| Bench time | twelve runs under 40 s | 73 s of simulation as the bench check counts it, at commit 8c4ae66 on three cores of a nearly idle machine, 510 us of simulated time at 6 to 8 us a second; 39.6 s at commit f50e351 on the machine before, at about 12.6 us a second. The cases added since (inter_ahead) add under 1% of simulated time, so the miss is the slower machine | 8c4ae66 | open |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
@@ -119,20 +122,22 @@ estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 22 generated test
+with 25 findings, the bit-exact reference model and its 23 generated test
 cases, the full RTL at LANES = 8, the top-level testbench (twelve runs),
-line and branch coverage (99.92% and 99.73% at commit f50e351), the mutant
-check (27 of 30 and 18 of 20 caught at commit 702d9b1; the survivors are
-described in section 18.5 of the specification), the four-state run in
-Icarus Verilog (XCHECK PASS on the RTL of commit b7306aa), constraints for func and shift, the scan shift
-simulation, and the flow from synthesis to GDS with the L-shaped outline,
-macro and pin plan, power grid, scan swap, eight stitched chains reordered
-by clock arrival, a scan enable tree by location, setup, slew and hold
-repair after the tree and again at global route with the clock trees held
-dont-touch, and detailed routing to convergence. On r30's final database
-the sign-off checks placement, size, structure, grid, equiv, crossings,
-lvs, macros, electrical, parasitics, corners, power, ir, drc, sdc and
-constrained pass, and slack passes every item but setup at SS in func.
+line and branch coverage (99.925% and 99.639% at commit aa82a42; the one
+branch of the inter buffer left out, a close in the same cycle as a
+frame's first block, cannot occur), the mutant check (27 of 30 and 17 of
+20 caught at commit 5f6e507; the survivors are described in section 18.5
+of the specification), the four-state run in Icarus Verilog (XCHECK PASS
+on the RTL of commit b70818c), constraints for func and shift, the scan
+shift simulation, and the flow from synthesis to GDS with the L-shaped
+outline, macro and pin plan, power grid, scan swap, eight stitched chains
+reordered by clock arrival, a scan enable tree by location, setup, slew
+and hold repair after the tree and again at global route with the clock
+trees held dont-touch, and detailed routing to convergence. On r30's final database the sign-off
+checks placement, size, structure, grid, equiv, crossings, lvs, macros,
+electrical, parasitics, corners, power, ir, drc, sdc and constrained pass,
+and slack passes every item but setup at SS in func.
 
 Open, each listed in signoff/pending:
 
@@ -140,12 +145,28 @@ Open, each listed in signoff/pending:
   of the block before, in DC) and 260 after a block they depend on (275 in
   DC). A block starts only when the previous intra block has issued its
   last beat, and then loads its left column one quad a cycle.
+- The layout of the RTL of main: run r34 reached global route with
+  -43.4 ps of setup at SS on global-route parasitics, where the repair at
+  global route stopped short (RSZ-0062 at -28.8 ps, before the last whole
+  route) on the transform engine's net8 stage 1 to 2 paths and the pixel
+  buffer's and predictor's inputs, none in the changed logic. On the worst
+  path the capture leaf is 43.3 ps early after the reconvergence credit,
+  about the whole miss, so the tree's skew there is to be read and mended
+  before a detailed route. The detailed route, GDS, hand-off views, whole sign-off
+  run and own checks of that RTL are still to come, and the sign-off
+  comparison of a final netlist with it (rtl passes on r34's placed
+  netlist, 7 of 7 items, and gatesim 24 of 24 runs).
+  On r34's tree database the 37 input registers of the inter buffer, behind
+  its input clock gate, lie 47.9 to 50.5 ps before the mean arrival of the
+  port registers on the placement estimate, against 47.15 ps, so the
+  port-register skew of r33 may not hold on r34 (runs/r34_revision_route.rst).
 - Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
   by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
   u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
-  repair runs at global route, on its own estimates. A swap of the two
-  drivers to LVT on the routed database, as a scripted stage beside the
-  clock tree's Vt step, is the planned mend. The repair stage on the routed
+  repair runs at global route, on its own estimates. The flow now swaps
+  the drivers of nets within 10% of the limit to a faster Vt on the routed
+  database (flow/slew_vt.tcl), which no finished layout has run yet. It
+  was tried on a copy of r34's tree database only. The repair stage on the routed
   database (`ROUTED_REPAIR=1`) stays off: on a copy of r30's final
   database its detailed route stopped once on signal 6 in
   GuideProcessor::coverPins and once on a 24 GiB memory cap
@@ -167,8 +188,13 @@ Open, each listed in signoff/pending:
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
   inter buffer and the adder and passes Verilator's lint, but was not run.
   No make target or check runs the unit benches.
-- A `make signoff` from an empty build folder reaches GDS in about 4 h 40
-  min (run r30 at 12 threads: synthesis to placement 29 min, the tree 21
+- On the machine of r34, synthesis took 1.5 times as long as on r33's, and
+  `make global-route` from an empty build folder took 3 h 59 min (r33:
+  1 h 48 min), so a `make signoff` from an empty folder there is estimated
+  at 7 to 8 hours, more than one working session.
+  On earlier machines a `make signoff` from an empty build folder reached
+  GDS in about 4 h 40 min (run r30 at 12 threads: synthesis to placement
+  29 min, the tree 21
   min, global route 42 min, detailed route 2 h 56 min, finish and GDS 10
   min; the tree stage ran twice, the first stopping on a fault of the
   post-tree hook). The views, the sign-off groups above and the own checks
