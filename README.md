@@ -34,8 +34,7 @@ which later commits leave unchanged, from an empty build folder. It reached
 global route with no overflow, -43.4 ps of setup at SS (u_xform/u_net8
 into its stage 2 operands) and +14.7 ps of hold on global-route
 parasitics, against r33's -2.8 ps there. Its detailed route has not been
-run. The changes since r33
-are these:
+run. The changes since r33 are these:
 
 - The inter buffer holds the sequencer's closes of frames that put no
   block into the walk until the adder steps onto a later frame, in a queue
@@ -44,16 +43,19 @@ are these:
   of the 8 numbers behind a taken first beat never reaches a frame that
   the command stream has closed ahead of it, and the command stream may
   run any number of frames ahead of the adder (specification, section
-  8.3; interface, section 4.2). The model closes such frames at the same
-  point.
+  8.3; interface, section 4.2). Such a frame's beats are therefore dropped
+  once a block of a later frame reaches the adder, no longer at the next
+  frame-start command, and wait at the head of the stream until then. The
+  model closes such frames at the same point.
 - The interface states the lead rule for inter_first beats once, in
   section 4.2, in terms that a source can keep at the ports. The
   specification, the case README and the testbench refer to it.
-- The new case inter_ahead (test=errors and test=stalls) has seven rounds
+- The new case inter_ahead (test=errors and test=stalls) has six rounds
   of a rejected frame that the command stream closes while the adder still
-  waits 8 to 15 frames behind it, with the source's first beats held by
-  the new optional case file holds.hex, and one round with two frames
-  queued behind the adder around a close. It fails on the RTL of commit
+  waits behind it, 8 to 15 frames in five of them and 5 in a control
+  round, with the source's first beats held by the new optional case file
+  holds.hex, and a seventh round with two frames queued behind the adder
+  around a close. It fails on the RTL of commit
   6975970 (pixel beat 120: got 80808080, expected 53545a5c) and passes on
   that of b70818c.
 - After detailed route the drivers of nets within 10% of the slew limit
