@@ -342,8 +342,10 @@ many frames pass before the next inter beat is needed:
   adder.
 
 Until then such beats wait at the head of the stream, and the beats behind
-them wait too. The command stream may run any number of frames ahead of
-the frame at the adder.
+them wait too. The adder is the stage that adds prediction and residual,
+and the frame at the adder is that of the next transform block whose
+pixels it forms, in decode order. The command stream may run any number
+of frames ahead of the frame at the adder.
 
 A frame whose frame-start command was rejected therefore has its inter
 beats dropped too, and so has every beat that its own frame did not
