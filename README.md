@@ -299,4 +299,6 @@ clean checkouts of runs r22 and r23, on three cores beside other work
 | total | about 32 to 38 min |
 
 A whole `.ci/run` of commit 652b87e (the rebalanced engine) on a clean
-clone, with an empty HOME and pinned to three cores, passed in 39 min.
+clone, with an empty HOME and pinned to three cores, passed in 39 min. On
+the slower machine of run r34, that of commit a6e774a, pinned to twelve
+cores, passed in 48 min (mutants 9.5 min at eight jobs).
