@@ -113,10 +113,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 ROUTED_REPAIR ?= 0
 
 # Either way, drivers of nets near the slew limit on the extracted wires
-# then take a faster Vt of the same cell (flow/slew_vt.tcl), and the clock
-# tree's cells must still be LVT (flow/clock_vt.tcl).
+# then take a faster Vt of the same cell (flow/slew_vt.tcl), cells on the
+# paths of the last setup and hold misses another Vt (flow/timing_vt.tcl),
+# and the clock tree's cells must still be LVT (flow/clock_vt.tcl).
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb \
-		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/slew_vt.tcl flow/open_db.tcl \
+		$(call stamp,eco_$(ROUTED_REPAIR),flow/eco.tcl flow/slew_vt.tcl flow/timing_vt.tcl flow/open_db.tcl \
 		flow/clock_vt.tcl flow/clock_tree.tcl $(CONSTRAINTS))
 	rm -f $@ $(RESULTS)/5_4_routed.odb
 ifeq ($(ROUTED_REPAIR),1)
@@ -135,6 +136,9 @@ endif
 	SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef OUT_ODB=$(CURDIR)/$(RESULTS)/5_4_slew.odb \
 		CLOCK_TREE_BUILT=1 $(call run,flow/slew_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_slew_vt)
 	mv $(RESULTS)/5_4_slew.odb $(RESULTS)/5_4_routed.odb
+	SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_before.spef OUT_ODB=$(CURDIR)/$(RESULTS)/5_4_timing.odb \
+		CLOCK_TREE_BUILT=1 $(call run,flow/timing_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_timing_vt)
+	mv $(RESULTS)/5_4_timing.odb $(RESULTS)/5_4_routed.odb
 	$(call run,flow/clock_vt.tcl,$(RESULTS)/5_4_routed.odb,5_5_clock_vt)
 	cp $(RESULTS)/5_4_routed.odb $@
 	$(ORFS) do-5_route.sdc
