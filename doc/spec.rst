@@ -1340,18 +1340,14 @@ build the tree as follows:
   budgets count from the propagated arrival.
 - The port registers behind a clock gate must lie within 5% of the period
   of the mean clock arrival, like every port register. The tree builder
-  balances a gated branch only coarsely, and in run r10 the 128 coef_data
-  registers behind the coefficient buffer's input gate, near the clock's
-  entry, were 49 to 65 ps before the mean at SS after routing, and 27 to
-  44 ps before it on the estimate at this point. Where the port registers
-  behind a gate lie more than 10 ps before the mean on the whole, BUFx2
-  cells can go in ahead of the gate's clock pin, one at a time, until they
-  are within 10 ps or their latest one passes half the window. In run r11
-  two such buffers centred the coef_data registers but moved the launch of
-  the coefficient buffer's head as late, and setup after repair fell from
-  -124 to -199 ps with 5,300 hold buffers; the step is therefore off by
-  default (CTS_GATE_DELAY_MAX = 0) and only reports each gate's offset,
-  and the coef_data registers stay early (clocks row of the pending list).
+  balances a gated branch only coarsely, and the input gates of the
+  coefficient and inter buffers sit near the clock's entry, so their port
+  registers come out early. Where the port registers behind a gate lie
+  more than 10 ps before the mean on the whole, BUFx2 cells go in ahead of
+  the gate's clock pin, one at a time and at most CTS_GATE_DELAY_MAX = 4,
+  until they are within 10 ps or their latest one passes half the window.
+  Each buffer moves the launch from those registers as late, which the
+  setup repairs after the tree and at global route meet.
 - Each scan chain keeps its flip-flops and is put in order of falling clock
   arrival at the fast corner. The clock leaves are taken latest first, in
   10 ps steps of arrival, and in band order within a step, and the

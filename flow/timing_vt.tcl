@@ -104,8 +104,10 @@ proc ::mend {kind} {
     }
     set swaps {}
     set left {}
-    foreach path [::ends $delay $corner $margin] {
-        set endpoint [get_property $path endpoint]
+    # Path ends go stale once the timing is updated, so only their
+    # endpoints are kept.
+    set endpoints [lmap path [::ends $delay $corner $margin] {get_property $path endpoint}]
+    foreach endpoint $endpoints {
         set slack [::end_slack $delay $corner $endpoint]
         if {$slack >= $margin} continue
         # Two rounds, since a cell moves one Vt step at a time
