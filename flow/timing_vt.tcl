@@ -7,8 +7,8 @@
 # database a cell may still take another Vt of the same cell, which has
 # the same outline and pins, so no wire changes. Setup misses at SS take
 # faster cells on their paths, largest delay first, and hold misses at FF
-# take slower ones. Each swap is kept only if the other check still holds
-# through that cell. Registers, clock gates and the clock tree (dont-touch)
+# take slower ones. Each swap is kept only if it gains 0.5 ps and the other
+# check keeps its margin through that cell. Registers, clock gates and the clock tree (dont-touch)
 # keep their cells. The timing is read on an extraction of the routed
 # database (ECO_STEP extract of flow/eco.tcl), from SPEF.
 foreach name {ODB SPEF OUT_ODB} {
@@ -28,6 +28,10 @@ read_sdc $::sdc_file
 set ::setup_margin 5.0
 set ::hold_margin  5.0
 set ::max_swaps    400
+# Tries in all and for each endpoint; each costs an update of the timing
+# (0.64 s a try on the tree database of run r35).
+set ::max_tries    1500
+set ::end_tries    12
 # A slower cell may not take its net's slew past 80% of the cells' limit
 # of 320 ps at SS.
 set ::slew_cap     256.0
@@ -102,7 +106,6 @@ proc ::mend {kind} {
         set other_margin $::setup_margin
         set map $::slower
     }
-    set swaps {}
     set left {}
     # Path ends go stale once the timing is updated, so only their
     # endpoints are kept.
@@ -110,33 +113,44 @@ proc ::mend {kind} {
     foreach endpoint $endpoints {
         set slack [::end_slack $delay $corner $endpoint]
         if {$slack >= $margin} continue
-        # Two rounds, since a cell moves one Vt step at a time
-        for {set round 0} {$round < 2 && $slack < $margin} {incr round} {
-        set paths [find_timing_paths -path_delay $delay -scenes $corner -to $endpoint -group_path_count 1]
-        foreach entry [::path_cells [lindex $paths 0]] {
-            if {$slack >= $margin || [llength $::swapped] >= $::max_swaps} break
-            lassign $entry inst pin
+        # The worst path to the endpoint is read again after each swap, since
+        # another path may then bind. A cell is tried once at each Vt, and a
+        # swap must gain at least 0.5 ps.
+        set tried [dict create]
+        for {set attempt 0} {$attempt < $::end_tries && $slack < $margin && [llength $::swapped] < $::max_swaps
+                             && $::tries < $::max_tries} {incr attempt} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -to $endpoint -group_path_count 1]
+            set candidate {}
+            foreach entry [::path_cells [lindex $paths 0]] {
+                lassign $entry inst pin
+                set master [get_property $inst ref_name]
+                set key "[get_full_name $inst] $master"
+                if {[dict exists $tried $key]} continue
+                dict set tried $key 1
+                set target [string map $map $master]
+                if {$target eq $master} continue
+                set cell [get_lib_cells -quiet */$target]
+                if {![llength $cell]} continue
+                set candidate [list $inst $pin $master $target [lindex $cell 0]]
+                break
+            }
+            if {$candidate eq {}} break
+            lassign $candidate inst pin master target cell
             set name [get_full_name $inst]
-            set master [get_property $inst ref_name]
-            set target [string map $map $master]
-            if {$target eq $master} continue
-            set cell [get_lib_cells -quiet */$target]
-            if {![llength $cell]} continue
-            set other_before [::through_slack $other_delay $other_corner $pin]
-            replace_cell $inst [lindex $cell 0]
+            incr ::tries
+            replace_cell $inst $cell
             set other_after [::through_slack $other_delay $other_corner $pin]
             set after [::end_slack $delay $corner $endpoint]
-            if {($other_after < $other_margin && $other_after < $other_before) || $after <= $slack
+            if {$other_after < $other_margin || $after < $slack + 0.5
                 || ($kind eq "hold" && [::net_slew $pin] > $::slew_cap)} {
                 replace_cell $inst [lindex [get_lib_cells */$master] 0]
                 continue
             }
-            puts [format "timing_vt.tcl: %s %s %s to %s, %s %.1f to %.1f ps, %s through it %.1f to %.1f ps" \
+            puts [format "timing_vt.tcl: %s %s %s to %s, %s %.1f to %.1f ps, %s through it %.1f ps" \
                 $kind $name $master $target [get_full_name $endpoint] $slack $after \
-                [expr {$kind eq "setup" ? "hold" : "setup"}] $other_before $other_after]
+                [expr {$kind eq "setup" ? "hold" : "setup"}] $other_after]
             lappend ::swapped "$kind $name $master $target"
             set slack $after
-        }
         }
         if {$slack < $margin} {
             lappend left [list [get_full_name $endpoint] $slack]
@@ -162,11 +176,12 @@ proc ::state {label} {
 }
 
 set ::swapped {}
+set ::tries 0
 ::state "before the swaps"
 ::mend setup
 ::mend hold
 ::state "after the swaps"
-puts "timing_vt.tcl: [llength $::swapped] cells swapped"
+puts "timing_vt.tcl: [llength $::swapped] cells swapped in $::tries tries"
 
 set report [open [file join $::env(REPORTS_DIR) 5_5_timing_vt.txt] w]
 puts $report "# cells swapped by flow/timing_vt.tcl: check, instance, master before, master after"
