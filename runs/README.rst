@@ -55,6 +55,7 @@ r31  global route (26)        -29        -3.1       --           --       28,565
 r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
 r33  GDS, sign-off (28)       +3         0          +5.1         0        28,638 (28)  176,442    0          r33
 r34  global route (29)        -43        -0.53      +14.7        0        28,726 (29)  177,093    --         r34
+r35  global route (30)        -45        -0.38      +15.0        0        28,726 (30)  177,093    --         r35
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -206,6 +207,12 @@ build folder with ``make global-route`` on a slower machine, not routed
 further. Timing is the global route's after its hold repair, on
 global-route parasitics; area and cells are the synthesis figures.
 
+(30) The RTL of commit b70818c with delay buffers ahead of early
+port-register clock gates and Vt swaps after detailed route (commits
+fe6e7fe to 3f8ed75), from an empty build folder. Timing is the global
+route's after its hold repair, on global-route parasitics; area and cells
+are the synthesis figures.
+
 
 2. Records
 ==========
@@ -272,3 +279,7 @@ The records are kept beside this table, one file a run:
 - r34_revision_route.rst: the inter buffer's queue of closes, from an
   empty build folder to global route, with the rtl and gatesim checks on
   its placed database
+- r35_gate_delay_route.rst: the causes of the setup, hold and
+  port-register skew misses of the sign-off run of commit cf3f25d, and the
+  same RTL with delay buffers ahead of early port-register gates, from an
+  empty build folder to global route

@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. r35_gate_delay_route.rst : port-register gates delayed, Vt swaps after route
+.. ===========================================================================
+
+==================================================================
+Run r35: early port-register gates delayed, Vt swaps after route
+==================================================================
+
+1. Purpose and set-up
+=====================
+
+``make signoff`` of commit cf3f25d from a clean checkout failed three
+sign-off items that signoff/pending did not list:
+
+- slack, setup at SS in func: -27.5 ps, u_xform/u_net8/s1_prow[218] into
+  u_xform/u_net8/s2_ops[341], 18 of 48,198 endpoints, TNS -0.146 ns;
+- slack, hold at FF in func and in shift: -1.8 ps,
+  u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints;
+- clocks, port-register skew at SS: 56.5 ps against 47.15 ps, 84 of 249
+  port registers over, the earliest u_inter_buf/p_data[8] at 375.0 ps
+  against a mean of 431.5 ps.
+
+Run r35 lays out the same RTL (commit b70818c) with two changes to the
+flow:
+
+- Up to four BUFx2 cells go in ahead of the clock pin of a clock gate whose
+  port registers lie more than 10 ps before the mean arrival on the whole
+  (CTS_GATE_DELAY_MAX = 4, flow/cts.mk; the step itself is unchanged in
+  flow/cts_post.tcl).
+- After detailed route and the slew swaps, the cells on the paths of the
+  last setup misses at SS take a faster Vt and those on the paths of the
+  last hold misses at FF a slower one (flow/timing_vt.tcl), on the same
+  extraction, with no new wiring.
+
+It ran from an empty build folder, ``make place NUM_CORES=12``, ``make cts
+NUM_CORES=7``, ``make global-route NUM_CORES=8`` and ``make route
+NUM_CORES=12``, on a new machine of the same kind (15 cores, 47 GiB, AMD
+EPYC, with 18 GiB of swap added by flow/router_host.sh). Probe sessions
+shared the other cores.
+
+2. Causes
+=========
+
+2.1 Port-register skew
+----------------------
+
+The tree and the post-tree hook up to its repair were run in a probe
+session on r35's 3_place.odb, once with no delay buffer and once with
+four allowed. The port registers fall in three groups, given in the
+following table as offsets from the mean arrival at SS on the placement
+estimate.
+
+=============================== ===== ======================= =======================
+Port registers                  Count No buffer               Delay buffers allowed
+=============================== ===== ======================= =======================
+u_inter_buf, gate u_icg_pin     37    -50.5 to -47.9 ps       -7.5 to -5.0 ps (2)
+u_coef_buf, gate u_icg_pin      129   -31.2 to +13.2 ps       -9.3 to +29.6 ps (1)
+free tree                       79    -3.4 to +22.9 ps        -3.4 to +22.9 ps
+=============================== ===== ======================= =======================
+
+The two input gates of the coefficient and inter buffers are clocked near
+the clock's entry and their branches come out early; routing took them
+further off (84 registers over in the sign-off run of cf3f25d, where the
+estimate had 37). Each BUFx2 ahead of a gate moved its registers by about
+23 ps. The buffers also move the launch from those registers as late:
+before the repair the worst path from u_inter_buf/p_first went from
+-561.2 to -607.8 ps and from u_coef_buf/p_cmd from -108.3 to -149.7 ps,
+but after the tree's repair none of them is among the 40 worst endpoints.
+
+2.2 Setup
+---------
+
+After the tree's repair the worst endpoints are net8's stage 2 operands,
+as in r34 (-63.9 ps, u_xform/u_net8/s1_prow[96] into s2_ops[137]). On
+that path the launch leaf lies 16.3 ps and the capture leaf 13.1 ps after
+the mean arrival: the tree's own skew there is 12 ps below their common
+buffer, and the 5% derates on the 150 ps below it cost 13.5 ps more. The
+rest is logic: twenty cells of 850 ps at SS, among them RVT XNOR2x2,
+OA21x2 and OA211x2 cells left by the repair. In a probe session on
+4_cts.odb with the placement estimate, flow/timing_vt.tcl took
+s2_ops[272] from -53.0 to -26.5 ps and s2_ops[69] from -58.1 to -40.1 ps
+in 40 tries (26 s), by RVT to LVT and LVT to SLVT swaps.
+
+2.3 Hold
+--------
+
+The hold miss runs from the coefficient buffer's port register p_data[74]
+into the transform's input register ib_value[458]. The delay buffer ahead
+of the coefficient buffer's input gate moves that launch about 23 ps
+later, and flow/timing_vt.tcl mends what is left on the routed database.
+
+3. Stage times
+==============
+
+The stage times are given in the following table, with those of r33 and
+r34 on the machines before.
+
+============================== ============== ============== ==============
+Stage                          r33            r34            r35
+============================== ============== ============== ==============
+Synthesis                      8 min 36 s     13 min 13 s    9 min 39 s
+Floorplan and placement        18 min 35 s    30 min 10 s    18 min 59 s
+Clock tree and its repair      26 min 9 s     1 h 6 min 8 s  41 min 25 s
+Global route and its repair    54 min 35 s    2 h 6 min 27 s 1 h 46 min 15 s
+============================== ============== ============== ==============
+
+The tree ran at 7 threads and global route at 8, beside the probe
+sessions. Global route spent 1 h 35 min in its own hook, most of it in a
+setup repair of 5,700 iterations.
+
+4. Results to global route
+==========================
+
+Synthesis gave the same netlist as r34 (28,726 um2). The timing after each
+step is given in the following table, on the placement estimate after the
+tree and on global-route parasitics at SS, as the flow reports it, with
+hold at the fast corner.
+
+============================================ ============ ============
+Figure                                       r34          r35
+============================================ ============ ============
+Tree, WNS before repair                      -784.2 ps    -784.2 ps
+Tree, WNS after repair                       -42.9 ps     -63.9 ps
+Tree, TNS after repair                       -7.80 ns     -13.29 ns
+Tree, hold buffers                           5,021        5,080
+Global route, first route                    -142.9 ps    -100.7 ps
+Global route, after setup repair             -20.3 ps     -21.1 ps
+Global route, final WNS                      -43.4 ps     -45.3 ps
+Global route, final TNS                      -0.53 ns     -0.38 ns
+Global route, worst hold                     +14.7 ps     +15.0 ps
+Global route, hold buffers                   865          923
+Global route, overflow                       0            0
+============================================ ============ ============
+
+The tree's repair ended with RSZ-0062 on net8's stage 2 operands
+(u_xform/u_net8/s2_ops[137]), whose cause is read in section 2.2. At
+global route the slew repair resized 560 cells and added 974 buffers on
+464 nets; the setup repair, on every failing endpoint with a 20 ps margin,
+resized 3,774 cells (2,787 of them by Vt), added 621 buffers and cloned
+27 cells, and stopped with RSZ-0062 at -20.8 ps. The last whole route, with
+30 rip-up rounds, left no overflow, with 28.2% of the tracks used and M2
+and M3 the fullest at 54.5% and 55.4%, and took the worst path to
+-45.3 ps.
+
+The hook split six clock leaves, put two BUFx2 ahead of
+u_inter_buf/u_icg_pin and one ahead of u_coef_buf/u_icg_pin, and moved
+three port registers. The port registers then lay from -9.3 ps
+(u_coef_buf/p_data[83]) to +30.6 ps (u_xform/u_transpose/ram_we[0]) off
+the mean arrival at SS on the placement estimate, none over 47.15 ps,
+where r34's lay from -50.5 to +30.8 ps with 37 over.
+
+5. Not run
+==========
+
+The detailed route, the stage after it (slew swaps, the new Vt swaps and
+the tree's Vt check), finish, GDS, the hand-off views, the whole sign-off
+run and the own checks have not finished on r35, so none of the three
+sign-off items is judged on it yet. They stay in signoff/pending with the
+figures of the sign-off run of cf3f25d.

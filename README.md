@@ -16,52 +16,54 @@ arm with their channel between them, the line SRAMs on the south edge, and
 the notch empty. The placement density of the same run at global route is
 in runs/img/place_r33.png.
 
-The block is **not signed off**, and the RTL of main is not the RTL of a
-finished layout. The last finished layout is run r33
-(runs/r33_revision_route.rst) of commit b7306aa, `make global-route` and
-then `make signoff NUM_CORES=12` from an empty build folder, through GDS,
-the hand-off views and a whole `signoff run`, which ended SIGNOFF FAIL
-with 21 checks passed. electrical failed on the slew limit at SS (10 pins
-over 0.32 ns by up to 4.7 ps, on two nets that u_coef_buf drives into
-u_seq), routing on one Corner_Spacing marker on M3, rebuilt since the
-committed views were those of r30, and record since runs/signoff.csv holds
-r20's figures. slack, clocks and rtl passed every item. Setup at SS in func
-had +3.3 ps (u_xform/rs_pick to u_xform/rs_data), and hold +5.1 ps at FF.
-The views in views/ are r33's.
+The block is **not signed off**. `make signoff` of commit cf3f25d, whose
+RTL is that of main (commit b70818c), ran from a clean checkout through GDS
+and a whole `signoff run`, and failed three items that signoff/pending did
+not list: setup at SS in func (-27.5 ps, u_xform/u_net8/s1_prow[218] into
+s2_ops[341], 18 endpoints, TNS -0.146 ns), hold at FF in func and shift
+(-1.8 ps, u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints)
+and the port-register skew at SS (56.5 ps against 47.15 ps, 84 of 249
+port registers over, the earliest u_inter_buf/p_data[8]). Only those three
+items of that run are known here. They are now listed in signoff/pending,
+with the rest of what is open.
 
-Run r34 (runs/r34_revision_route.rst) lays out the RTL of commit b70818c,
-which later commits leave unchanged, from an empty build folder. It reached
-global route with no overflow, -43.4 ps of setup at SS (u_xform/u_net8
-into its stage 2 operands) and +14.7 ps of hold on global-route
-parasitics, against r33's -2.8 ps there. Its detailed route has not been
-run. The changes since r33 are these:
+The flow has two changes for them since that commit:
 
-- The inter buffer holds the sequencer's closes of frames that put no
-  block into the walk until the adder steps onto a later frame, in a queue
-  of one entry per frame with blocks in flight (commit b70818c). Every
-  closed number then belongs to a frame behind the adder, so the reopening
-  of the 8 numbers behind a taken first beat never reaches a frame that
-  the command stream has closed ahead of it, and the command stream may
-  run any number of frames ahead of the adder (specification, section
-  8.3; interface, section 4.2). Such a frame's beats are therefore dropped
-  once a block of a later frame reaches the adder, no longer at the next
-  frame-start command, and wait at the head of the stream until then. The
-  model closes such frames at the same point.
-- The interface states the lead rule for inter_first beats once, in
-  section 4.2, in terms that a source can keep at the ports. The
-  specification, the case README and the testbench refer to it.
-- The new case inter_ahead (test=errors and test=stalls) has six rounds
-  of a rejected frame that the command stream closes while the adder still
-  waits behind it, 8 to 15 frames in five of them and 5 in a control
-  round, with the source's first beats held by the new optional case file
-  holds.hex, and a seventh round with two frames queued behind the adder
-  around a close. It fails on the RTL of commit
-  6975970 (pixel beat 120: got 80808080, expected 53545a5c) and passes on
-  that of b70818c.
-- After detailed route the drivers of nets within 10% of the slew limit
-  take a faster Vt of the same cell on the routed database
-  (flow/slew_vt.tcl), for r33's slew miss. No layout has run the stage
-  yet.
+- Up to four BUFx2 cells go in ahead of the clock pin of a clock gate whose
+  port registers lie more than 10 ps before the mean arrival
+  (CTS_GATE_DELAY_MAX = 4 in flow/cts.mk). The input gates of the inter
+  and coefficient buffers get two and one, which take their port registers
+  from -50.5 to -47.9 ps and -31.2 to +13.2 ps off the mean arrival to
+  -7.5 to -5.0 ps and -9.3 to +29.6 ps on the tree's placement estimate
+  (run r35). The coefficient buffer's delay also moves the launch of the
+  hold path above 23 ps later.
+- After detailed route and the slew swaps, cells on the paths of the last
+  setup misses at SS take a faster Vt of the same cell and those of the
+  last hold misses at FF a slower one (flow/timing_vt.tcl), each swap kept
+  only if it gains and the other check keeps its margin. A Vt swap keeps
+  outline and pins, so no wire changes.
+
+Run r35 (runs/r35_gate_delay_route.rst) lays out the RTL of main with
+both changes from an empty build folder. It reached global route with no
+overflow, -45.3 ps of setup at SS (net8's stage 2 operands, as in the run
+of cf3f25d, which routing then took to -27.5 ps) and +15.0 ps of hold on
+global-route parasitics. Its port registers lay from -9.3 to +30.6 ps off
+the mean arrival on the tree's estimate, none over 47.15 ps. Its detailed
+route, the Vt swaps after it and its sign-off run have not finished, so
+the three items are not yet judged on a layout with the changes.
+
+The last layout whose whole sign-off run is recorded here is run r33
+(runs/r33_revision_route.rst, commit b7306aa, the RTL before b70818c),
+which ended SIGNOFF FAIL with 21 checks passed: electrical (slew at SS,
+10 pins over 0.32 ns by up to 4.7 ps), routing (one Corner_Spacing marker
+on M3), rebuilt (the views then committed were r30's) and record
+(runs/signoff.csv holds r20's figures). Its slack, clocks and rtl passed
+every item. The views in views/ are r33's. Since then the inter buffer
+holds the sequencer's closes of frames without a block until the adder
+steps onto a later frame (commit b70818c; specification, section 8.3;
+interface, section 4.2), which the bench's case inter_ahead tests, and
+the drivers of nets within 10% of the slew limit take a faster Vt on the
+routed database (flow/slew_vt.tcl).
 
 The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
 coefficient buffer's 4x4 admission counts the cycles in which the adder is
@@ -84,8 +86,10 @@ the following table. Routed figures marked r33 come from the whole
 `signoff run` of `make signoff` on run r33 (commit b7306aa,
 runs/r33_revision_route.rst); those marked r30 from run r30 (commit
 f7183a4, runs/r30_revision_pass.rst), whose own checks have not been
-repeated on r33. r33 lays out the RTL before commit b70818c, and no layout
-of the RTL of main has finished. runs/signoff.csv still holds the recorded
+repeated on r33. r33 lays out the RTL before commit b70818c. Figures
+marked cf3f25d come from the `make signoff` of that commit, whose RTL is
+main's and whose flow had neither change above; of that run only its three
+failing items are known here. runs/signoff.csv still holds the recorded
 figures of r20. Bench figures come from the function run (`signoff run
 --only lock,design,bench,coverage`) of commit 5f6e507 on the RTL of
 b70818c. SRAM timing and power rest on typical-only Liberty and are
@@ -93,11 +97,11 @@ estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | +3.3 ps routed and extracted at SS in func, u_xform/rs_pick[19] into the 4x4 residual register rs_data[31]; slack passes every item (r30: -33.1 ps) | r33 | met |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | met in func and shift at SS, TT and FF, worst +5.1 ps at FF in func; slack passes every item | r33 | met |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -27.5 ps at SS in func in the `make signoff` of commit cf3f25d (RTL of main), u_xform/u_net8/s1_prow[218] into s2_ops[341], 18 of 48,198 endpoints, TNS -0.146 ns; r33 (RTL before b70818c) had +3.3 ps | cf3f25d | open |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | -1.8 ps at FF in func and shift in the `make signoff` of commit cf3f25d, u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints; r33 had +5.1 ps | cf3f25d | open |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
-| Skew at port registers, clock slew | <= 47 ps, 60 ps | clocks passes every item, port-register skew included (r30: 52.6 ps, 6 of 250 registers over) | r33 | met |
+| Skew at port registers, clock slew | <= 47 ps, 60 ps | port-register skew 56.5 ps at SS in the `make signoff` of commit cf3f25d, 84 of 249 port registers over, the earliest u_inter_buf/p_data[8] (375.0 ps against a mean of 431.5 ps); r33 passed every clocks item | cf3f25d | open |
 | Slew, capacitance, fanout | Liberty limits | electrical fails slew at SS in func and shift: 10 pins over 0.32 ns by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18] (RVT OA21x2 drivers in u_coef_buf); capacitance and fanout pass | r33 | open |
 | 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 5f6e507 | met |
 | Reconstruction loop | <= 4 cycles | 4 | 5f6e507 | met |
@@ -147,21 +151,14 @@ Open, each listed in signoff/pending:
   of the block before, in DC) and 260 after a block they depend on (275 in
   DC). A block starts only when the previous intra block has issued its
   last beat, and then loads its left column one quad a cycle.
-- The layout of the RTL of main: run r34 reached global route with
-  -43.4 ps of setup at SS on global-route parasitics, where the repair at
-  global route stopped short (RSZ-0062 at -28.8 ps, before the last whole
-  route) on the transform engine's net8 stage 1 to 2 paths and the pixel
-  buffer's and predictor's inputs, none in the changed logic. On the worst
-  path the capture leaf is 43.3 ps early after the reconvergence credit,
-  about the whole miss, so the tree's skew there is to be read and mended
-  before a detailed route. The detailed route, GDS, hand-off views, whole sign-off
-  run and own checks of that RTL are still to come, and the sign-off
-  comparison of a final netlist with it (rtl passes on r34's placed
-  netlist, 7 of 7 items, and gatesim 24 of 24 runs).
-  On r34's tree database the 37 input registers of the inter buffer, behind
-  its input clock gate, lie 47.9 to 50.5 ps before the mean arrival of the
-  port registers on the placement estimate, against 47.15 ps, so the
-  port-register skew of r33 may not hold on r34 (runs/r34_revision_route.rst).
+- Setup, hold and port-register skew: the `make signoff` of commit
+  cf3f25d, on the RTL of main, missed setup at SS by 27.5 ps (net8's
+  stage 1 into stage 2 operands), hold at FF by 1.8 ps (the coefficient
+  buffer's port register p_data[74] into the transform's input register)
+  and the port-register skew by 9.4 ps (56.5 ps, the registers behind the
+  input gates of the inter and coefficient buffers). The flow's two
+  changes above are aimed at them; no finished layout has either yet
+  (runs/r35_gate_delay_route.rst).
 - Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
   by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
   u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
@@ -190,21 +187,14 @@ Open, each listed in signoff/pending:
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
   inter buffer and the adder and passes Verilator's lint, but was not run.
   No make target or check runs the unit benches.
-- On the machine of r34, synthesis took 1.5 times as long as on r33's, and
-  `make global-route` from an empty build folder took 3 h 59 min (r33:
-  1 h 48 min), so a `make signoff` from an empty folder there is estimated
-  at 7 to 8 hours, more than one working session.
-  On earlier machines a `make signoff` from an empty build folder reached
-  GDS in about 4 h 40 min (run r30 at 12 threads: synthesis to placement
-  29 min, the tree 21
-  min, global route 42 min, detailed route 2 h 56 min, finish and GDS 10
-  min; the tree stage ran twice, the first stopping on a fault of the
-  post-tree hook). The views, the sign-off groups above and the own checks
-  then took about half an hour on split cores; a whole `signoff run` is
-  estimated at about an hour. Run r33 took 1 h 48 min from synthesis to
-  the end of global route at 12 threads, with bench and check runs on the
-  other three cores (r32: 1 h 27 min), then 2 h 8 min of detailed route
-  and 8 min to GDS.
+- Run time: on the machine of r35, `make place`, `make cts` and `make
+  global-route` from an empty build folder took 3 h 0 min (synthesis
+  9 min 39 s, floorplan and placement 19 min, the tree 41 min at 7
+  threads, global route 1 h 46 min at 8); on r34's machine the same took
+  3 h 59 min. r33's detailed route took 2 h 8 min at 12 threads and its
+  finish and GDS 8 min, so a `make signoff` from an empty folder takes
+  about 5.5 h to GDS, and its hand-off views, whole `signoff run` and own
+  checks about an hour more, more than most of one working session.
 - The lock comment calls `cells` (300,000) a ceiling, twice the planned
   150,000, while the size check reads it as the planned size and bounds
   the count at 1.5 times it (450,000). The check passes either way.
