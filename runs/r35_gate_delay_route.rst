@@ -81,6 +81,30 @@ OA21x2 and OA211x2 cells left by the repair. In a probe session on
 s2_ops[272] from -53.0 to -26.5 ps and s2_ops[69] from -58.1 to -40.1 ps
 in 40 tries (26 s), by RVT to LVT and LVT to SLVT swaps.
 
+On r35's global-route database, with global-route parasitics, the
+worst path is u_xform/u_net8/s1_prow[65] into s2_ops[342] (-45.3 ps). Its
+launch and capture branches part below clkbuf_2_0_0_clk_regs: the launch
+branch passes clkbuf_6_4__f_clk_regs, which drives 13 leaves and 47.0 fF
+(50.7 ps), and leaf 422 with 30 sinks (43.8 ps); the capture branch passes
+clkbuf_6_9__f_clk_regs, 8 leaves and 24.7 fF (32.9 ps), and leaf 447
+(30.9 ps). The launch clock arrives at 538.8 ps and the capture clock at
+451.8 ps (1,394.8 - 943.0), both with their derates, and the reconvergence
+credit gives back 45.3 ps, so the tree costs this path about 42 ps. Every
+cell of the data path is SLVT but two (an OA211x2 of LVT and an AO21x1 of
+RVT). The worst endpoints are net8's stage 2 operands behind two
+launching registers, s1_prow[65] (+17.7 ps off the mean arrival) and
+s1_prow[339] (+26.9 ps), into s2_ops[342] (-1.9 ps), s2_ops[478],
+s2_ops[137] and s2_ops[341] (+14 to +18 ps).
+
+flow/timing_vt.tcl was tried on the same database with global-route
+parasitics (probe session, 3 threads). It made 8 swaps in 8 tries, took
+the worst slack from -45.3 to -40.6 ps (the OA211x2 to SLVT) and the
+pixel buffer's input paths from pix_ready from -22.0 to +12.8 ps, and
+then found no cell left to swap on 29 endpoints under its 5 ps margin,
+all but one net8 stage 2 operands. The Vt swaps therefore cannot close
+these paths; the imbalance of the tree's two branches above, or the late
+launch registers, is what is to be mended, in the tree stage.
+
 2.3 Hold
 --------
 
