@@ -105,6 +105,19 @@ all but one net8 stage 2 operands. The Vt swaps therefore cannot close
 these paths; the imbalance of the tree's two branches above, or the late
 launch registers, is what is to be mended, in the tree stage.
 
+Two mends in the tree stage were read and not taken. Splitting each
+buffer above the leaves that drives 11 or more leaf buffers in two, with
+a sibling fed from its input (a probe of the tree and hook on r35's
+3_place.odb, 11 buffers split), put a fifth to eighth load on the
+buffers above them and raised the spread of arrival at the split level
+from a standard deviation of 5.5 to 7.9 ps (latest 475.7 to 485.6 ps),
+so it was dropped. Moving the late launch registers to an earlier leaf,
+as flow/port_skew.tcl moves port registers, finds little within 30 um on
+the global-route database: the earliest leaf near s1_prow[65] (+17.7 ps)
+lies at +14.2 ps and near s1_prow[339] (+26.9 ps) at +15.8 ps, since the
+whole region hangs under the slow branch. Their own inputs have 153.5 and
+97.5 ps of setup slack.
+
 2.3 Hold
 --------
 
