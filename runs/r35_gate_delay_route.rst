@@ -105,6 +105,12 @@ all but one net8 stage 2 operands. The Vt swaps therefore cannot close
 these paths; the imbalance of the tree's two branches above, or the late
 launch registers, is what is to be mended, in the tree stage.
 
+A second setup repair after the last whole route, with the same 20 ps
+margin (a probe session on r35's global-route database, 8 min at 3
+threads, without the reroute of the changed nets), resized 320 cells and
+added 40 buffers and stopped with RSZ-0062 at -38.3 ps, against -45.3 ps,
+with the worst hold down from +15.0 to +9.3 ps before any hold repair.
+
 Two mends in the tree stage were read and not taken. Splitting each
 buffer above the leaves that drives 11 or more leaf buffers in two, with
 a sibling fed from its input (a probe of the tree and hook on r35's

@@ -158,7 +158,19 @@ Open, each listed in signoff/pending:
   and the port-register skew by 9.4 ps (56.5 ps, the registers behind the
   input gates of the inter and coefficient buffers). The flow's two
   changes above are aimed at them; no finished layout has either yet
-  (runs/r35_gate_delay_route.rst).
+  (runs/r35_gate_delay_route.rst). On r35's global-route database the
+  port registers lie within 25 ps of the mean and the coefficient
+  buffer's port registers have at least 15.0 ps of hold at FF, but the
+  setup miss is still there (-45.3 ps on global-route parasitics, where
+  the run of cf3f25d had -43.4 ps before routing took it to -27.5 ps).
+  Three mends were tried on r35's databases in probe sessions: the Vt
+  swaps (-40.6 ps; the data path is SLVT but for two cells), a second
+  setup repair after the last whole route (-38.3 ps), and a split of the
+  tree buffers that drive 11 or more leaves (which widened the arrival
+  spread and was dropped). What limits it is the tree: the launch branch
+  of the worst path passes a buffer with 13 leaves and 47 fF, against 8
+  leaves and 25 fF on its capture branch, which with the derates costs
+  the path about 42 ps.
 - Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
   by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
   u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
