@@ -75,8 +75,8 @@ as in r34 (-63.9 ps, u_xform/u_net8/s1_prow[96] into s2_ops[137]). On
 that path the launch leaf lies 16.3 ps and the capture leaf 13.1 ps after
 the mean arrival: the tree's own skew there is 12 ps below their common
 buffer, and the 5% derates on the 150 ps below it cost 13.5 ps more. The
-rest is logic: twenty cells of 850 ps at SS, among them RVT XNOR2x2,
-OA21x2 and OA211x2 cells left by the repair. In a probe session on
+rest is logic: twenty cells of 850 ps at SS, among them RVT XNOR2x2 and
+OA21x2 cells and an LVT OA211x2 left by the repair. In a probe session on
 4_cts.odb with the placement estimate, flow/timing_vt.tcl took
 s2_ops[272] from -53.0 to -26.5 ps and s2_ops[69] from -58.1 to -40.1 ps
 in 40 tries (26 s), by RVT to LVT and LVT to SLVT swaps.
@@ -84,9 +84,9 @@ in 40 tries (26 s), by RVT to LVT and LVT to SLVT swaps.
 On r35's global-route database, with global-route parasitics, the
 worst path is u_xform/u_net8/s1_prow[65] into s2_ops[342] (-45.3 ps). Its
 launch and capture branches part below clkbuf_2_0_0_clk_regs: the launch
-branch passes clkbuf_6_4__f_clk_regs, which drives 13 leaves and 47.0 fF
+branch passes clkbuf_6_4__f_clk_regs, which drives 13 loads and 47.0 fF
 (50.7 ps), and leaf 422 with 30 sinks (43.8 ps); the capture branch passes
-clkbuf_6_9__f_clk_regs, 8 leaves and 24.7 fF (32.9 ps), and leaf 447
+clkbuf_6_9__f_clk_regs, 8 loads and 24.7 fF (32.9 ps), and leaf 447
 (30.9 ps). The launch clock arrives at 538.8 ps and the capture clock at
 451.8 ps (1,394.8 - 943.0), both with their derates, and the reconvergence
 credit gives back 45.3 ps, so the tree costs this path about 42 ps. Every
@@ -111,13 +111,16 @@ threads, without the reroute of the changed nets), resized 320 cells and
 added 40 buffers and stopped with RSZ-0062 at -38.3 ps, against -45.3 ps,
 with the worst hold down from +15.0 to +9.3 ps before any hold repair.
 
-Two mends in the tree stage were read and not taken. Splitting each
+Three mends in the tree stage were read and not taken. Splitting each
 buffer above the leaves that drives 11 or more leaf buffers in two, with
 a sibling fed from its input (a probe of the tree and hook on r35's
 3_place.odb, 11 buffers split), put a fifth to eighth load on the
 buffers above them and raised the spread of arrival at the split level
 from a standard deviation of 5.5 to 7.9 ps (latest 475.7 to 485.6 ps),
-so it was dropped. Moving the late launch registers to an earlier leaf,
+so it was dropped. Taking the 14 buffers with 11 or more loads from
+BUFx12f to BUFx24 instead (the same probe database, placement estimate)
+left the spread at 6.1 ps and moved s1_prow[65] by 0.8 ps: the late
+arrival comes from above that level. Moving the late launch registers to an earlier leaf,
 as flow/port_skew.tcl moves port registers, finds little within 30 um on
 the global-route database: the earliest leaf near s1_prow[65] (+17.7 ps)
 lies at +14.2 ps and near s1_prow[339] (+26.9 ps) at +15.8 ps, since the

@@ -168,8 +168,8 @@ Open, each listed in signoff/pending:
   setup repair after the last whole route (-38.3 ps), and a split of the
   tree buffers that drive 11 or more leaves (which widened the arrival
   spread and was dropped). What limits it is the tree: the launch branch
-  of the worst path passes a buffer with 13 leaves and 47 fF, against 8
-  leaves and 25 fF on its capture branch, which with the derates costs
+  of the worst path passes a buffer with 13 loads and 47 fF, against 8
+  loads and 25 fF on its capture branch, which with the derates costs
   the path about 42 ps.
 - Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
   by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
