@@ -1454,14 +1454,29 @@ stage is therefore off by default, and the finishing stage takes the routed
 and filled database as it is, after the repair at global route.
 
 Whether or not that repair runs, the stage that writes the routed database
-for finishing sets every buffer and inverter of the clk and cfg_clk trees
-back to the tree's LVT flavour (flow/clock_vt.tcl). The tree is built of
-LVT buffers only (section 13.4), but the setup repair at global route of
-run r19 swapped four buffers at the top of one root branch to SLVT, which
-moved that half of the tree about 30 ps earlier and took the port-register
-skew at SS from 46.7 to 68.8 ps. The flavours share footprint and pins, so
-the swap needs no new wires; the tree's dummy loads, which drive nothing,
-keep the flavour that the tree builder chose.
+for finishing then swaps threshold flavours on an extraction of the routed
+wires, which needs no new wiring, since the flavours of a cell share
+footprint and pins:
+
+- The driver of each net within 10% of the slew limit takes the next
+  faster flavour of the same cell, unless hold through it would then fall
+  under 10 ps at FF (flow/slew_vt.tcl).
+- Each setup endpoint under 5 ps at SS takes faster flavours for the cells
+  of its worst path, largest delay first, and each hold endpoint under 5 ps
+  at FF slower ones (flow/timing_vt.tcl). The worst path is read again
+  after each swap; a swap stays only if it gains at least 0.5 ps and the
+  other check keeps 5 ps through that cell, and a slower cell may not take
+  its net's slew past 256 ps. At most 12 tries go to an endpoint and 1,500
+  to the stage.
+
+Registers, clock gates and the dont-touch clock tree keep their cells in
+both. The stage then checks that every buffer and inverter of the clk and
+cfg_clk trees is still of the tree's LVT flavour and fails otherwise
+(flow/clock_vt.tcl). The tree is built of LVT buffers only (section 13.4),
+and every repair holds it dont-touch; before that, the setup repair at
+global route of run r19 swapped four buffers at the top of one root branch
+to SLVT, which moved that half of the tree about 30 ps earlier and took the
+port-register skew at SS from 46.7 to 68.8 ps.
 
 14. Power grid
 ==============
