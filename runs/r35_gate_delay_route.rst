@@ -96,6 +96,15 @@ launching registers, s1_prow[65] (+17.7 ps off the mean arrival) and
 s1_prow[339] (+26.9 ps), into s2_ops[342] (-1.9 ps), s2_ops[478],
 s2_ops[137] and s2_ops[341] (+14 to +18 ps).
 
+Every one of these endpoints is a bit of a lane's correction field:
+s2_ops holds eight lanes of 68 bits (four 16-bit rows and a 4-bit
+correction in the low bits, ipr_xform_pkg's lane_t), and s2_ops[342],
+[341] and [340] are corr[2:0] of lane 5, s2_ops[137] of lane 2, [69] of
+lane 1, [478] to [476] of lane 7 and [1] of lane 0. The correction sums
+the rounding carries of stage 2, a 16-bit add over the 14 low bits of
+each carry-save pair (low_carry, pair_low), which comes after the stage's
+carry-save trees. That carry is the logic on these paths.
+
 flow/timing_vt.tcl was tried on the same database with global-route
 parasitics (probe session, 3 threads). It made 8 swaps in 8 tries, took
 the worst slack from -45.3 to -40.6 ps (the OA211x2 to SLVT) and the

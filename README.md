@@ -170,7 +170,10 @@ Open, each listed in signoff/pending:
   spread and was dropped). What limits it is the tree: the launch branch
   of the worst path passes a buffer with 13 loads and 47 fF, against 8
   loads and 25 fF on its capture branch, which with the derates costs
-  the path about 42 ps.
+  the path about 42 ps, and the logic of stage 2: every failing endpoint
+  is a bit of a lane's correction field, which sums the rounding carries
+  of a 16-bit add over the 14 low bits of each carry-save pair after the
+  stage's trees.
 - Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
   by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
   u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
