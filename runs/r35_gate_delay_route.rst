@@ -207,8 +207,11 @@ where r34's lay from -50.5 to +30.8 ps with 37 over.
 5. Not run
 ==========
 
-The detailed route, the stage after it (slew swaps, the new Vt swaps and
-the tree's Vt check), finish, GDS, the hand-off views, the whole sign-off
-run and the own checks have not finished on r35, so none of the three
-sign-off items is judged on it yet. They stay in signoff/pending with the
+The detailed route (``make route NUM_CORES=12``) was started on the
+global-route database and stopped in its second iteration, after 1 h 20
+min, since it and the stage after it could not end within the working
+session; its first iteration left 31,071 markers (r33: 47,595). The stage
+after it (slew swaps, the new Vt swaps and the tree's Vt check), finish,
+GDS, the hand-off views, the whole sign-off run and the own checks were
+not run on r35, so none of the three sign-off items is judged on it yet. They stay in signoff/pending with the
 figures of the sign-off run of cf3f25d.

@@ -49,8 +49,10 @@ overflow, -45.3 ps of setup at SS (net8's stage 2 operands, as in the run
 of cf3f25d, which routing then took to -27.5 ps) and +15.0 ps of hold on
 global-route parasitics. Its port registers lay from -9.3 to +30.6 ps off
 the mean arrival on the tree's estimate, none over 47.15 ps. Its detailed
-route, the Vt swaps after it and its sign-off run have not finished, so
-the three items are not yet judged on a layout with the changes.
+route was stopped in its second iteration, since it and the stage after it
+could not end within the working session, so the Vt swaps after route,
+the finish and the sign-off run were not run, and the three items are not
+yet judged on a layout with the changes.
 
 The last layout whose whole sign-off run is recorded here is run r33
 (runs/r33_revision_route.rst, commit b7306aa, the RTL before b70818c),
