@@ -195,7 +195,8 @@ resized 3,774 cells (2,787 of them by Vt), added 621 buffers and cloned
 27 cells, and stopped with RSZ-0062 at -20.8 ps. The last whole route, with
 30 rip-up rounds, left no overflow, with 28.2% of the tracks used and M2
 and M3 the fullest at 54.5% and 55.4%, and took the worst path to
--45.3 ps.
+-45.3 ps. The placement density of the global-route database is shown in
+runs/img/place_r35.png, written by scripts/layout_image.tcl.
 
 The hook split six clock leaves, put two BUFx2 ahead of
 u_inter_buf/u_icg_pin and one ahead of u_coef_buf/u_icg_pin, and moved
