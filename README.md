@@ -308,4 +308,5 @@ clean checkouts of runs r22 and r23, on three cores beside other work
 A whole `.ci/run` of commit 652b87e (the rebalanced engine) on a clean
 clone, with an empty HOME and pinned to three cores, passed in 39 min. On
 the slower machine of run r34, that of commit a6e774a, pinned to twelve
-cores, passed in 48 min (mutants 9.5 min at eight jobs).
+cores, passed in 48 min (mutants 9.5 min at eight jobs), and on the machine
+of run r35 that of commit 6b1d7c4, pinned to twelve cores, in 35 min.
