@@ -6,6 +6,7 @@
 # interface document, reconstruction the *VP9 Bitstream and Decoding Process
 # Specification*.
 
+from collections import Counter
 from dataclasses import dataclass, field, replace
 
 import numpy as np
@@ -69,13 +70,12 @@ class InterSource:
 
     The beats after a first beat belong to its frame, and are dropped once
     the adder has left that frame or when the first beat itself was not
-    taken. A frame whose beats can never be consumed has its number closed
-    when the adder moves on to the next frame with blocks: a frame that had
-    an inter block command but put no block into the walk, and a frame with
-    blocks that had an inter block command and took no first beat. The
-    next first beat of a closed number is dropped with its frame, whatever
-    its distance from the adder's frame, and opens the number again. A
-    first beat that is taken also opens the 8 numbers behind it.
+    taken. A frame that had an inter block command but put no inter block
+    into the walk has its number closed when the adder moves on to the next
+    frame with blocks. A number is closed once for each such frame, and
+    each of its next first beats up to that count is dropped with its
+    frame, whatever its distance from the adder's frame. A first beat that
+    is taken also opens the 8 numbers behind it.
 
     Motion compensation sends a frame's first beat no more than LEAD frames
     ahead of the frame at the adder, so until then that beat and the rest
@@ -90,17 +90,15 @@ class InterSource:
         self.adder_ordinal = -1
         self.tag = None
         self.tag_live = False
-        self.closed = set()
-        self.closing = set()
+        self.closed = Counter()
+        self.closing = Counter()
         self.ordinal = {inter: ordinal for ordinal, (_, inter) in enumerate(frames)
                         if inter is not None}
         self.started = False
         self.number = None
         self.frame_inter = False
-        self.frame_blocks = False
+        self.frame_inter_walk = False
         self.new_frame = False
-        self.left_inter = False
-        self.took_first = False
 
     def _arrived(self, position):
         ordinal = self.ordinal.get(position)
@@ -109,14 +107,12 @@ class InterSource:
 
     def frame_start(self, number):
         """Every frame-start command, taken or rejected."""
-        if self.started and self.frame_inter and not self.frame_blocks:
-            self.closing.add(self.number)
-        if self.frame_blocks:
-            self.left_inter = self.frame_inter
+        if self.started and self.frame_inter and not self.frame_inter_walk:
+            self.closing[self.number] += 1
         self.started = True
         self.number = number
         self.frame_inter = False
-        self.frame_blocks = False
+        self.frame_inter_walk = False
         self.new_frame = True
 
     def inter_command(self):
@@ -124,20 +120,18 @@ class InterSource:
         if self.started:
             self.frame_inter = True
 
-    def block_taken(self):
+    def block_taken(self, inter):
         """A block command that the walk takes."""
-        self.frame_blocks = True
+        if inter:
+            self.frame_inter_walk = True
 
     def step(self, number, ordinal=-1):
         """A transform block of frame number reaches the adder."""
         self.adder_ordinal = ordinal
         if self.new_frame:
-            if self.left_inter and not self.took_first:
-                self.closed.add(self.adder)
-            self.closed |= self.closing
+            self.closed.update(self.closing)
             self.closing.clear()
             self.tag_live = False
-            self.took_first = False
             self.adder = number
             self.new_frame = False
         self._drop_gone()
@@ -147,29 +141,36 @@ class InterSource:
             first, frame, _ = self.beats[self.position]
             if first and not self._arrived(self.position):
                 return
-            if first and frame in self.closed:
-                self.tag = frame
-                self.tag_live = False
-                self.closed.discard(frame)
+            if first and self.closed[frame] > 0:
+                self._drop_closed(frame)
             elif first or self.tag_live:
                 return
             self.position += 1
+
+    def _drop_closed(self, frame):
+        self.tag = frame
+        self.tag_live = False
+        self.closed[frame] -= 1
 
     def take(self, number):
         """The next beat of frame number, or None if a later frame's is at the head."""
         self._drop_gone()
         while self.position < len(self.beats):
             first, frame, data = self.beats[self.position]
+            if first and self.closed[frame] > 0:
+                self._drop_closed(frame)
+                self.position += 1
+                self._drop_gone()
+                continue
             distance = (number - (frame if first else self.tag)) % 16
             if distance > 8:
                 return None
             if first:
                 self.tag = frame
                 self.tag_live = distance == 0
-                self.closed.discard(frame)
                 if distance == 0:
-                    self.took_first = True
-                    self.closed.difference_update((frame - k) % 16 for k in range(1, 9))
+                    for k in range(1, 9):
+                        self.closed[(frame - k) % 16] = 0
             self.position += 1
             if distance == 0:
                 return data
@@ -302,7 +303,7 @@ class Core:
             return
         if self._modes_are_bad(fields):
             self.errors |= COMMAND
-        self.inter.block_taken()
+        self.inter.block_taken(fields.inter)
         position = self.walk.place(fields.bsize)
         transforms = layout.transform_blocks(fields, self.frame.geometry, *position)
         beats = 0 if fields.skip else sum(t.beats for t in transforms)

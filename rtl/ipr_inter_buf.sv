@@ -20,13 +20,13 @@ module ipr_inter_buf (
   output logic [31:0] ib_data,
   output logic        ib_fill,
   input  logic [3:0]  ib_frame,
-  input  logic        ib_frame_valid,
   input  logic        ib_new_frame,
-  input  logic        ib_left_inter,
 
   input  logic        frame_close,
   input  logic [3:0]  frame_close_number,
   input  logic        frame_issue,
+  input  logic        frames_drained,
+  output logic [15:0] close_owed,
 
   output logic        err_inter_frame
 );
@@ -63,27 +63,28 @@ module ipr_inter_buf (
   // Frame alignment
   // --------------------------------------------------------------------------
 
-  // A closed number marks a frame whose beats can never be consumed: one
-  // that put no block into the walk although it had an inter block command,
-  // and one with blocks that had an inter block command but took no first
-  // beat before the adder reached the next frame. Both are closed only once
-  // the adder steps onto a later frame, so every closed number belongs to a
-  // frame behind the adder. The next first beat of a closed number is then
-  // that frame's, and it is dropped with the rest of its frame at once, at
-  // any distance from ib_frame.
+  // A closed number marks a frame whose beats are never needed, one that
+  // had an inter block command but put no inter block into the walk. It is
+  // closed only once the adder has passed every frame before it, so the
+  // next first beat of that number is the closed frame's own, and it is
+  // dropped with the rest of its frame at once, at any distance from
+  // ib_frame. The sequencer holds back a second close of a number until
+  // the first has been used.
   logic [3:0]  frame_tag;
   logic        tag_live;
   logic [15:0] closed;
-  logic [3:0]  adder_frame;
-  logic        took_first;
   logic        step;
-  logic        leave;
   logic        shut;
 
   // Closes from the sequencer wait in one entry per frame in flight, and
   // the entry at the bottom applies when the adder steps onto its frame.
   // Only one block is in the walk at a time, and the intra and adder queues
   // hold two transform blocks each, so at most 6 frames are in flight.
+  // Once every issued frame has stepped, the last one is over and the
+  // pipeline has drained, the waiting closes apply at once and the tag
+  // dies, since no block is left to take a beat. Otherwise a beat that
+  // waits at the head for a frame with blocks could hold a closed frame's
+  // first beat behind it while the sequencer holds a close.
   localparam int QUEUE = 8;
 
   logic [15:0]       close_pend;
@@ -91,10 +92,11 @@ module ipr_inter_buf (
   logic [QUEUE-1:0]  close_any;
   logic [3:0]        close_count;
   logic [3:0]        close_slot;
+  logic              drain;
 
   assign step  = ib_new_frame;
-  assign leave = step & ib_left_inter & ~took_first;
-  assign shut  = leave | (step & close_any[0]);
+  assign shut  = step & close_any[0];
+  assign drain = frames_drained & ~frame_issue & (close_count == 4'd0);
 
   assign close_slot = close_count - {3'd0, step & (close_count != 4'd0)};
 
@@ -107,7 +109,7 @@ module ipr_inter_buf (
         close_queue[k] <= '0;
       end
     end else begin
-      if (frame_issue) begin
+      if (frame_issue || drain) begin
         close_pend <= frame_close ? 16'd1 << frame_close_number : 16'd0;
       end else if (frame_close) begin
         close_pend <= close_pend | (16'd1 << frame_close_number);
@@ -211,20 +213,13 @@ module ipr_inter_buf (
   assign drop = head_valid & (~known | gone | (stale & ib_ready));
   assign pop  = take | drop;
 
-  always_ff @(posedge clk) begin
-    if (ib_frame_valid) begin
-      adder_frame <= ib_frame;
-    end
-  end
-
   // A first beat that leaves the head opens its number again, and a first
   // beat that is taken also opens the 8 numbers behind it, since no beat of
   // an earlier frame can follow it. The second keeps a frame whose first
   // beat never came from closing its number for good. No first beat is
-  // taken in a cycle that closes numbers, and one dropped then is the
-  // closed frame's own, so its number stays open.
-  logic [15:0] closed_left;
+  // taken in a cycle that closes numbers.
   logic [15:0] closed_step;
+  logic [15:0] closed_drain;
   logic [15:0] closed_used;
   logic [15:0] behind_head;
 
@@ -234,15 +229,29 @@ module ipr_inter_buf (
     end
   end
 
-  assign closed_left  = leave ? 16'd1 << adder_frame : 16'd0;
   assign closed_step  = step ? close_queue[0] : 16'd0;
+  assign closed_drain = drain ? close_pend : 16'd0;
   assign closed_used  = (pop && head_first) ? (16'd1 << head_frame) | (take ? behind_head : 16'd0) : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closed <= '0;
     end else begin
-      closed <= (closed | closed_left | closed_step) & ~closed_used;
+      closed <= (closed | closed_step | closed_drain) & ~closed_used;
+    end
+  end
+
+  // Numbers closed or waiting to close, for the sequencer's hold
+  always_ff @(posedge clk) begin
+    logic [15:0] waiting;
+    waiting = close_pend;
+    for (int k = 0; k < QUEUE; k++) begin
+      waiting = waiting | close_queue[k];
+    end
+    if (rst) begin
+      close_owed <= '0;
+    end else begin
+      close_owed <= closed | waiting;
     end
   end
 
@@ -252,24 +261,12 @@ module ipr_inter_buf (
     end
   end
 
-  // The tag can pass to a dropped frame while the adder's frame goes on, so
-  // the leaving frame's own first beat is flagged apart.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      took_first <= 1'b0;
-    end else if (take && head_first) begin
-      took_first <= 1'b1;
-    end else if (step) begin
-      took_first <= 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_live <= 1'b0;
     end else if (pop && head_first) begin
       tag_live <= take;
-    end else if (step) begin
+    end else if (step || drain) begin
       tag_live <= 1'b0;
     end
   end

@@ -24,7 +24,6 @@ module ipr_intra (
   input  logic         tk_have_right,
   input  logic [3:0]   tk_frame,
   input  logic         tk_new_frame,
-  input  logic         tk_left_inter,
 
   // Blocks passed on to the adder
   output logic         pass_valid,
@@ -36,7 +35,6 @@ module ipr_intra (
   output logic         pass_residual,
   output logic [3:0]   pass_frame,
   output logic         pass_new_frame,
-  output logic         pass_left_inter,
   output logic         pass_base,
 
   // Predicted beats
@@ -93,7 +91,6 @@ module ipr_intra (
     logic        have_right;
     logic [3:0]  frame;
     logic        new_frame;
-    logic        left_inter;
   } token_t;
 
   // Values that follow from the token alone, formed as it enters the queue.
@@ -155,7 +152,6 @@ module ipr_intra (
   assign token_in.have_right = tk_have_right;
   assign token_in.frame      = tk_frame;
   assign token_in.new_frame  = tk_new_frame;
-  assign token_in.left_inter = tk_left_inter;
 
   assign tk_ready = (queue_count != 2'd2);
   assign push     = tk_valid & tk_ready;
@@ -327,7 +323,6 @@ module ipr_intra (
   assign pass_residual = head.residual;
   assign pass_frame    = head.frame;
   assign pass_new_frame  = head.new_frame;
-  assign pass_left_inter = head.left_inter;
   assign pass_base     = head_d.base;
 
   // Block context

@@ -17,7 +17,6 @@ module ipr_recon (
   input  logic         pass_residual,
   input  logic [3:0]   pass_frame,
   input  logic         pass_new_frame,
-  input  logic         pass_left_inter,
   input  logic         pass_base,
 
   // Predicted beats
@@ -36,9 +35,7 @@ module ipr_recon (
   input  logic [31:0]  ib_data,
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
-  output logic         ib_frame_valid,
   output logic         ib_new_frame,
-  output logic         ib_left_inter,
 
   // Above-line reads of the predictor
   input  logic         read_req,
@@ -87,7 +84,6 @@ module ipr_recon (
     logic        residual;
     logic [3:0]  frame;
     logic        new_frame;
-    logic        left_inter;
     logic        base;
   } job_t;
 
@@ -126,7 +122,6 @@ module ipr_recon (
   assign job_in.residual = pass_residual;
   assign job_in.frame    = pass_frame;
   assign job_in.new_frame  = pass_new_frame;
-  assign job_in.left_inter = pass_left_inter;
   assign job_in.base     = pass_base;
 
   always_ff @(posedge clk) begin
@@ -226,9 +221,7 @@ module ipr_recon (
 
   // The queue head keeps the last block's frame while the queue is empty
   assign ib_frame       = job_head.frame;
-  assign ib_frame_valid = job_valid;
   assign ib_new_frame   = job_valid & job_head.new_frame;
-  assign ib_left_inter  = job_head.left_inter;
 
   // Adder input queue for predicted beats. Two entries let the predictor
   // see a registered ready and still deliver a beat every cycle.

@@ -24,7 +24,6 @@ module ipr_recon_top (
   input  logic         tk_have_right,
   input  logic [3:0]   tk_frame,
   input  logic         tk_new_frame,
-  input  logic         tk_left_inter,
 
   input  logic         rs_valid,
   output logic         rs_ready,
@@ -36,9 +35,7 @@ module ipr_recon_top (
   input  logic [31:0]  ib_data,
   input  logic         ib_fill,
   output logic [3:0]   ib_frame,
-  output logic         ib_frame_valid,
   output logic         ib_new_frame,
-  output logic         ib_left_inter,
 
   output logic         pix_valid,
   input  logic         pix_ready,
@@ -63,7 +60,6 @@ module ipr_recon_top (
   logic         pass_residual;
   logic [3:0]   pass_frame;
   logic         pass_new_frame;
-  logic         pass_left_inter;
   logic         pass_base;
 
   logic         pred_valid;
@@ -125,7 +121,6 @@ module ipr_recon_top (
     .tk_have_right (tk_have_right),
     .tk_frame      (tk_frame),
     .tk_new_frame  (tk_new_frame),
-    .tk_left_inter (tk_left_inter),
     .pass_valid    (pass_valid),
     .pass_plane    (pass_plane),
     .pass_size     (pass_size),
@@ -135,7 +130,6 @@ module ipr_recon_top (
     .pass_residual (pass_residual),
     .pass_frame    (pass_frame),
     .pass_new_frame  (pass_new_frame),
-    .pass_left_inter (pass_left_inter),
     .pass_base     (pass_base),
     .pred_valid    (pred_valid),
     .pred_ready    (pred_ready),
@@ -179,7 +173,6 @@ module ipr_recon_top (
     .pass_residual (pass_residual),
     .pass_frame    (pass_frame),
     .pass_new_frame  (pass_new_frame),
-    .pass_left_inter (pass_left_inter),
     .pass_base     (pass_base),
     .pred_valid    (pred_valid),
     .pred_ready    (pred_ready),
@@ -192,9 +185,7 @@ module ipr_recon_top (
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
-    .ib_frame_valid (ib_frame_valid),
     .ib_new_frame  (ib_new_frame),
-    .ib_left_inter (ib_left_inter),
     .read_req      (read_req),
     .read_chroma   (read_chroma),
     .read_addr     (read_addr),

@@ -36,11 +36,12 @@ module ipr_seq (
   output logic        tk_have_right,
   output logic [3:0]  tk_frame,
   output logic        tk_new_frame,
-  output logic        tk_left_inter,
 
   output logic        frame_close,
   output logic [3:0]  frame_close_number,
   output logic        frame_issue,
+  output logic        frames_drained,
+  input  logic [15:0] close_owed,
 
   input  logic        err_beat_count,
   input  logic        err_inter_frame,
@@ -247,48 +248,67 @@ module ipr_seq (
   // Frames for the inter buffer
   //
   // A frame that had an inter block command, taken or dropped, but put no
-  // block into the walk has its number closed at the next frame-start
-  // command, taken or rejected. frame_issue marks the first block of a frame
-  // in command order, so that the buffer holds each close until the adder
-  // reaches a later frame. That first block also carries whether the last
-  // frame with blocks had an inter block command, so that the buffer can
-  // close that frame when the adder leaves it.
+  // inter block into the walk has its number closed at the next frame-start
+  // command, taken or rejected. Its beats are then never needed, and every
+  // frame with an inter block in the walk takes its own first beat.
+  // frame_issue marks the first block of a frame in command order, so that
+  // the buffer holds each close until the adder has passed the frame.
   logic       frame_seen;
   logic       cur_inter;
-  logic       cur_blocks;
+  logic       cur_inter_walk;
   logic       pend_new;
-  logic       blocks_inter;
   logic [3:0] cur_number;
+  logic       owed_cur;
+  logic       close_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_seen   <= 1'b0;
-      cur_inter    <= 1'b0;
-      cur_blocks   <= 1'b0;
-      pend_new     <= 1'b0;
-      blocks_inter <= 1'b0;
-      frame_close  <= 1'b0;
-      frame_issue  <= 1'b0;
+      frame_seen     <= 1'b0;
+      cur_inter      <= 1'b0;
+      cur_inter_walk <= 1'b0;
+      pend_new       <= 1'b0;
+      frame_close    <= 1'b0;
+      frame_issue    <= 1'b0;
     end else begin
-      frame_close <= accept & is_frame & cur_inter & ~cur_blocks;
+      frame_close <= accept & is_frame & cur_inter & ~cur_inter_walk;
       frame_issue <= take_block & pend_new;
       if (accept && is_frame) begin
-        frame_seen <= 1'b1;
-        cur_inter  <= 1'b0;
-        cur_blocks <= 1'b0;
-        pend_new   <= 1'b1;
-        if (cur_blocks) begin
-          blocks_inter <= cur_inter;
-        end
+        frame_seen     <= 1'b1;
+        cur_inter      <= 1'b0;
+        cur_inter_walk <= 1'b0;
+        pend_new       <= 1'b1;
       end else begin
         if (accept && is_block && blk_inter && frame_seen) begin
           cur_inter <= 1'b1;
         end
         if (take_block) begin
-          cur_blocks <= 1'b1;
-          pend_new   <= 1'b0;
+          pend_new <= 1'b0;
+          if (blk_inter) begin
+            cur_inter_walk <= 1'b1;
+          end
         end
       end
+    end
+  end
+
+  // The buffer holds one close of each number at a time. A frame-start
+  // command that would close a number still owed waits until the owed
+  // frame's first beat has been dropped. Any two frames of one number lie
+  // 16 frame-start commands apart, so the owed flags may lag by a few
+  // cycles.
+  always_ff @(posedge clk) begin
+    owed_cur <= close_owed[cur_number];
+  end
+
+  assign close_hold = cur_inter & ~cur_inter_walk & owed_cur;
+
+  // Every block issued so far has left the core, and a frame-start command
+  // has been taken since the last of them, so that frame is over
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frames_drained <= 1'b0;
+    end else begin
+      frames_drained <= pend_new & ~(walk_active | tk_valid | rc_busy);
     end
   end
 
@@ -463,7 +483,8 @@ module ipr_seq (
     end
   end
 
-  assign cmd_ready = ~walk_active & ~advance & ~sb_enter & ~covered_new;
+  assign cmd_ready = ~walk_active & ~advance & ~sb_enter & ~covered_new
+                   & ~(is_frame & close_hold);
 
   // --------------------------------------------------------------------------
   // Transform block walk
@@ -498,7 +519,6 @@ module ipr_seq (
     .tile_left     ({tile_col_start, 6'b000000}),
     .frame         (frame),
     .new_frame     (pend_new),
-    .left_inter    (blocks_inter),
     .lossless      (frame_lossless),
     .active        (walk_active),
     .tags_pending  (tags_pending),
@@ -523,8 +543,7 @@ module ipr_seq (
     .tk_have_left  (tk_have_left),
     .tk_have_right (tk_have_right),
     .tk_frame      (tk_frame),
-    .tk_new_frame  (tk_new_frame),
-    .tk_left_inter (tk_left_inter)
+    .tk_new_frame  (tk_new_frame)
   );
 
   // --------------------------------------------------------------------------

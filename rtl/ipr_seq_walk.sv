@@ -27,7 +27,6 @@ module ipr_seq_walk (
   input  logic [11:0] tile_left,
   input  logic [3:0]  frame,
   input  logic        new_frame,
-  input  logic        left_inter,
   input  logic        lossless,
 
   output logic        active,
@@ -55,8 +54,7 @@ module ipr_seq_walk (
   output logic        tk_have_left,
   output logic        tk_have_right,
   output logic [3:0]  tk_frame,
-  output logic        tk_new_frame,
-  output logic        tk_left_inter
+  output logic        tk_new_frame
 );
 
   // --------------------------------------------------------------------------
@@ -76,7 +74,6 @@ module ipr_seq_walk (
   logic [11:2] uv_x_end;
   logic [11:2] uv_y_end;
   logic        blk_new;
-  logic        blk_left_inter;
 
   // --------------------------------------------------------------------------
   // Walk state, one transform block of the current plane
@@ -297,15 +294,13 @@ module ipr_seq_walk (
       tk_have_right  <= have_right;
       tk_frame       <= frame;
       tk_new_frame   <= blk_new;
-      tk_left_inter  <= blk_new & blk_left_inter;
     end
   end
 
   // Only the block's first token marks a new frame
   always_ff @(posedge clk) begin
     if (start) begin
-      blk_new        <= new_frame;
-      blk_left_inter <= left_inter;
+      blk_new <= new_frame;
     end else if (emit) begin
       blk_new <= 1'b0;
     end

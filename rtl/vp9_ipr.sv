@@ -86,14 +86,13 @@ module vp9_ipr #(
   logic [31:0]  ib_data;
   logic         ib_fill;
   logic [3:0]   ib_frame;
-  logic         ib_frame_valid;
   logic         tk_new_frame;
-  logic         tk_left_inter;
   logic         ib_new_frame;
-  logic         ib_left_inter;
   logic         frame_close;
   logic [3:0]   frame_close_number;
   logic         frame_issue;
+  logic         frames_drained;
+  logic [15:0]  close_owed;
 
   logic         rc_beat;
   logic         rc_hold;
@@ -217,10 +216,11 @@ module vp9_ipr #(
     .tk_have_right  (tk_have_right),
     .tk_frame       (tk_frame),
     .tk_new_frame   (tk_new_frame),
-    .tk_left_inter  (tk_left_inter),
     .frame_close    (frame_close),
     .frame_close_number (frame_close_number),
     .frame_issue    (frame_issue),
+    .frames_drained (frames_drained),
+    .close_owed     (close_owed),
     .err_beat_count (err_beat_count),
     .err_inter_frame (err_inter_frame),
     .error_clear    (ctrl_error_clear),
@@ -250,12 +250,12 @@ module vp9_ipr #(
     .ib_data         (ib_data),
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
-    .ib_frame_valid  (ib_frame_valid),
     .ib_new_frame    (ib_new_frame),
-    .ib_left_inter   (ib_left_inter),
     .frame_close     (frame_close),
     .frame_close_number (frame_close_number),
     .frame_issue     (frame_issue),
+    .frames_drained  (frames_drained),
+    .close_owed      (close_owed),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -341,7 +341,6 @@ module vp9_ipr #(
     .tk_have_right (tk_have_right),
     .tk_frame      (tk_frame),
     .tk_new_frame  (tk_new_frame),
-    .tk_left_inter (tk_left_inter),
     .rs_valid      (rs_valid),
     .rs_ready      (rs_ready),
     .rs_data       (rs_data),
@@ -351,9 +350,7 @@ module vp9_ipr #(
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
-    .ib_frame_valid (ib_frame_valid),
     .ib_new_frame  (ib_new_frame),
-    .ib_left_inter (ib_left_inter),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),

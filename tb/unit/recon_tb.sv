@@ -47,9 +47,7 @@ module recon_tb;
   logic [31:0]  ib_data;
   logic         ib_fill;
   logic [3:0]   ib_frame;
-  logic         ib_frame_valid;
   logic         ib_new_frame;
-  logic         ib_left_inter;
   logic         err_inter_frame;
 
   logic         pix_valid;
@@ -80,12 +78,12 @@ module recon_tb;
     .ib_data         (ib_data),
     .ib_fill         (ib_fill),
     .ib_frame        (ib_frame),
-    .ib_frame_valid  (ib_frame_valid),
     .ib_new_frame    (ib_new_frame),
-    .ib_left_inter   (ib_left_inter),
     .frame_close     (1'b0),
     .frame_close_number (4'd0),
     .frame_issue     (1'b0),
+    .frames_drained  (1'b0),
+    .close_owed      (),
     .err_inter_frame (err_inter_frame)
   );
 
@@ -110,7 +108,6 @@ module recon_tb;
     .tk_have_right (tk_word[60]),
     .tk_frame      (tk_word[64:61]),
     .tk_new_frame  (tk_word[64:61] != last_frame),
-    .tk_left_inter (1'b0),
     .rs_valid      (rs_valid),
     .rs_ready      (rs_ready),
     .rs_data       (rs_data),
@@ -120,9 +117,7 @@ module recon_tb;
     .ib_data       (ib_data),
     .ib_fill       (ib_fill),
     .ib_frame      (ib_frame),
-    .ib_frame_valid (ib_frame_valid),
     .ib_new_frame  (ib_new_frame),
-    .ib_left_inter (ib_left_inter),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
