@@ -1726,6 +1726,7 @@ module vp9_ipr_tb;
     play_error_case("inter_unused");
     play_error_case("inter_idle");
     play_error_case("inter_ahead");
+    play_error_case("inter_alias");
 
     load_case("resets", 1'b1, frame_beat(4097, 64), 1);
     @(negedge clk);
@@ -2274,6 +2275,7 @@ module vp9_ipr_tb;
         play_case("inter_unused", 1'b0, 1'b0);
         play_error_case("inter_idle");
         play_error_case("inter_ahead");
+        play_error_case("inter_alias");
         print_latency_figure();
       end
       "errors":     run_errors();

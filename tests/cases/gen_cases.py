@@ -948,6 +948,41 @@ def case_inter_ahead(rng):
     return frames
 
 
+# Each round of inter_alias gives the number of rejected frames that share
+# one number, the frames from the last of them to S, whether S has an intra
+# block ahead of its inter block, and whether holds.hex keeps the rejected
+# frames' beats back past their closes.
+ALIAS_ROUNDS = ((2, 10, False, False), (2, 16, True, False), (2, 12, False, False),
+                (3, 11, False, False), (2, 13, True, True))
+
+
+def case_inter_alias(rng):
+    # Rounds of an 8x8 intra frame P, rejected 8x8 frames X, X+16 and so on
+    # that each send the 24 inter beats of an inter 8x8 skip block, 8x8
+    # frames of a tile start and no block around them, and a decoded frame
+    # S of an inter 8x8 skip block, which a 16x8 S has behind an intra one.
+    # Every rejected frame of a round closes the same number before S's
+    # block reaches the adder.
+    frames = []
+    number = 13
+    for rejected, distance, intra_ahead, _ in ALIAS_ROUNDS:
+        frames.append(Frame(8, 8, number, [TileStart(0, 1, 0, 1), skip_8x8(rng, False)]))
+        span = 1 + 16 * (rejected - 1) + distance
+        offsets = {1 + 16 * k for k in range(rejected)}
+        for offset in range(1, span):
+            if offset in offsets:
+                frames.append(rejected_8(rng, (number + offset) % 16))
+            else:
+                frames.append(Frame(8, 8, (number + offset) % 16, [TileStart(0, 1, 0, 1)]))
+        items = [TileStart(0, 1, 0, 1)]
+        if intra_ahead:
+            items.append(skip_8x8(rng, False))
+        items.append(skip_8x8(rng, True))
+        frames.append(Frame(16 if intra_ahead else 8, 8, (number + span) % 16, items))
+        number = (number + span + 1) % 16
+    return frames
+
+
 # -----------------------------------------------------------------------------
 # Checks independent of the model's inter source
 # -----------------------------------------------------------------------------
@@ -1060,19 +1095,23 @@ def skip_beats(fields, geometry, mi_col, words):
     return expected
 
 
-def own_words(beats, frame):
+def own_words(name, beats, frame):
     coef_index, inter_index = beats.frames[frame]
     number = (beats.coef[coef_index][1] >> 36) & 0xF
     if inter_index is None or beats.inter[inter_index][:2] != (1, number):
-        raise AssertionError(f"inter_ahead: frame {number} has no first beat of its own")
+        raise AssertionError(f"{name}: frame {number} has no first beat of its own")
     return number, [data for _, _, data in beats.inter[inter_index:]]
 
 
 def alone_errors(beats, first, last):
     """ERROR after frames first to last are played on their own."""
-    coef_base, inter_base = beats.frames[first]
-    coef_end, inter_end = (beats.frames[last + 1] if last + 1 < len(beats.frames)
-                           else (len(beats.coef), len(beats.inter)))
+    def inter_from(frame):
+        return next((inter for _, inter in beats.frames[frame:] if inter is not None),
+                    len(beats.inter))
+
+    coef_base = beats.frames[first][0]
+    coef_end = beats.frames[last + 1][0] if last + 1 < len(beats.frames) else len(beats.coef)
+    inter_base, inter_end = inter_from(first), inter_from(last + 1)
     alone = commands.Beats(
         coef=beats.coef[coef_base:coef_end], inter=beats.inter[inter_base:inter_end],
         frames=[[coef - coef_base, None if inter is None else inter - inter_base]
@@ -1095,7 +1134,7 @@ def check_inter_ahead(beats, result):
 
         # Y: frame start, tile start, intra block, inter block, all skip
         coef_index = beats.frames[last][0]
-        number, own = own_words(beats, last)
+        number, own = own_words("inter_ahead", beats, last)
         intra_fields = commands.decode_block(beats.coef[coef_index + 2][1])
         inter_fields = commands.decode_block(beats.coef[coef_index + 3][1])
         if intra_fields.inter or not inter_fields.inter or not inter_fields.skip:
@@ -1127,7 +1166,7 @@ def check_inter_ahead(beats, result):
         raise AssertionError(f"inter_ahead: round {index} has no intra frame B")
 
     coef_index = beats.frames[last][0]
-    number, own = own_words(beats, last)
+    number, own = own_words("inter_ahead", beats, last)
     fields = commands.decode_block(beats.coef[coef_index + 2][1])
     if not fields.inter or not fields.skip:
         raise AssertionError(f"inter_ahead: frame {number} is no inter skip block")
@@ -1141,6 +1180,62 @@ def check_inter_ahead(beats, result):
     if errors != commands.FRAME_SIZE:
         raise AssertionError(f"inter_ahead: round {index} ends with ERROR {errors}, "
                              f"expected {commands.FRAME_SIZE}")
+
+
+def alias_rounds():
+    """Frame indexes of P, of the rejected frames and of S in every round of
+    inter_alias."""
+    first = 0
+    for rejected, distance, _, _ in ALIAS_ROUNDS:
+        frames = [first + 1 + 16 * k for k in range(rejected)]
+        yield first, frames, frames[-1] + distance
+        first = frames[-1] + distance + 1
+
+
+def check_inter_alias(beats, result):
+    """The inter block of every frame S equals its own inter beats, and each
+    round played alone ends with FRAME_SIZE only."""
+    rounds = list(alias_rounds())
+    if rounds[-1][2] + 1 != len(beats.frames):
+        raise AssertionError(f"inter_alias: {len(beats.frames)} frames in {len(rounds)} rounds")
+
+    for index, ((first, rejected, last), (_, distance, intra_ahead, _)) in \
+            enumerate(zip(rounds, ALIAS_ROUNDS)):
+        width = 16 if intra_ahead else 8
+        shapes = [frame_size(beats, beats.frames[f][0]) for f in [first] + rejected + [last]]
+        if shapes != [(8, 8)] + [(0, 8)] * len(rejected) + [(width, 8)]:
+            raise AssertionError(f"inter_alias: round {index} has frames of {shapes}")
+        numbers = [(beats.coef[beats.frames[f][0]][1] >> 36) & 0xF for f in rejected]
+        if len(set(numbers)) != 1 or any(beats.frames[f][1] is None for f in rejected):
+            raise AssertionError(f"inter_alias: round {index} has rejected frames of "
+                                 f"numbers {numbers} or without inter beats")
+
+        # S: frame start, tile start, the intra block if any, the inter block
+        coef_index = beats.frames[last][0]
+        number, own = own_words("inter_alias", beats, last)
+        if (number - numbers[0]) % 16 != distance % 16:
+            raise AssertionError(f"inter_alias: round {index}, frame {number} is not "
+                                 f"{distance} frames after frame {numbers[0]}")
+        geometry = layout.Geometry(width, 8)
+        start = result.frames[coef_index]
+        if intra_ahead:
+            intra_fields = commands.decode_block(beats.coef[coef_index + 2][1])
+            if intra_fields.inter:
+                raise AssertionError(f"inter_alias: frame {number} has no intra block ahead")
+            start += sum(piece.pixel_beats
+                         for piece in layout.transform_blocks(intra_fields, geometry, 0, 0))
+        fields = commands.decode_block(beats.coef[coef_index + 2 + int(intra_ahead)][1])
+        if not fields.inter or not fields.skip:
+            raise AssertionError(f"inter_alias: frame {number} is no inter skip block")
+        expected = skip_beats(fields, geometry, int(intra_ahead), own)
+        if result.pixels[start:start + len(expected)] != expected:
+            raise AssertionError(f"inter_alias: round {index}, frame {number} differs "
+                                 f"from its own beats")
+
+        errors = alone_errors(beats, first, last)
+        if errors != commands.FRAME_SIZE:
+            raise AssertionError(f"inter_alias: round {index} ends with ERROR {errors}, "
+                                 f"expected {commands.FRAME_SIZE}")
 
 
 # -----------------------------------------------------------------------------
@@ -1163,7 +1258,60 @@ def holds_inter_ahead(beats, result):
     return words
 
 
-HOLDS = {"inter_ahead": holds_inter_ahead}
+def lead_pixel(beats, result, frame):
+    """The pixel beat whose departure lets the first inter beat of frame go
+    by the lead rule: the first of frames frame-7 to frame-1, else the first
+    of frame or a later frame. A pixel beat of frame or later leaves only
+    after frame's own frame start has been accepted, so it meets both
+    conditions of the rule."""
+    window = range(max(0, frame - core.InterSource.LEAD), frame)
+    for candidate in itertools.chain(window, range(frame, len(beats.frames))):
+        pixel = result.frames.get(beats.frames[candidate][0])
+        if pixel is not None:
+            return pixel
+    raise AssertionError(f"frame {frame} is followed by no pixel beat")
+
+
+def release_frame(beats, result, kind, release):
+    """The frame of a hold's releasing beat."""
+    if kind == HOLD_COEF:
+        starts = [coef for coef, _ in beats.frames]
+    else:
+        starts = [result.frames.get(coef) for coef, _ in beats.frames]
+    return max(frame for frame, start in enumerate(starts)
+               if start is not None and start <= release)
+
+
+def holds_inter_alias(beats, result):
+    """X's first beat waits for P's first pixel beat. In the held round it
+    waits for the last command of X+15 instead, and the first beats of the
+    later rejected frames for S's first pixel beat."""
+    words = []
+    for (first, rejected, last), (_, _, _, held) in zip(alias_rounds(), ALIAS_ROUNDS):
+        if held:
+            holds = [(rejected[0], HOLD_COEF, beats.frames[rejected[0] + 16][0] - 1)]
+            holds += [(frame, HOLD_PIXEL, result.frames[beats.frames[last][0]])
+                      for frame in rejected[1:]]
+        else:
+            holds = [(rejected[0], HOLD_PIXEL, result.frames[beats.frames[first][0]])]
+
+        # The bench paces only frames after the first 8 of a case by the lead
+        # rule, so a hold on an earlier frame must keep the rule itself. No
+        # hold may wait for a command of a frame 16 or more frames on, since
+        # the core may keep that command until the held frame's first beat
+        # has been dropped.
+        for frame, kind, release in holds:
+            paced = frame > core.InterSource.LEAD
+            if not paced and (kind != HOLD_PIXEL or release < lead_pixel(beats, result, frame)):
+                raise AssertionError(f"inter_alias: the hold of frame {frame} breaks the lead rule")
+            if release_frame(beats, result, kind, release) - frame >= 16:
+                raise AssertionError(f"inter_alias: the hold of frame {frame} waits for a "
+                                     f"frame 16 or more frames on")
+            words.append(kind << 40 | release << 20 | beats.frames[frame][1])
+    return words
+
+
+HOLDS = {"inter_ahead": holds_inter_ahead, "inter_alias": holds_inter_alias}
 
 
 CASES = {
@@ -1190,6 +1338,7 @@ CASES = {
     "inter_unused": (case_inter_unused, commands.COMMAND, check_inter_unused),
     "inter_idle": (case_inter_idle, commands.FRAME_SIZE | commands.COMMAND, check_inter_idle),
     "inter_ahead": (case_inter_ahead, commands.FRAME_SIZE, check_inter_ahead),
+    "inter_alias": (case_inter_alias, commands.FRAME_SIZE, check_inter_alias),
 }
 
 
@@ -1198,10 +1347,11 @@ def generate(name, seed, folder):
     frames = build(random.Random(1000 + seed))
     beats = encoder.encode(frames)
     result = core.run(beats)
-    if result.errors != errors:
-        raise AssertionError(f"{name}: ERROR {result.errors}, expected {errors}")
+    # The case's own checks go first, since they name the frame that fails.
     for check in checks:
         check(beats, result)
+    if result.errors != errors:
+        raise AssertionError(f"{name}: ERROR {result.errors}, expected {errors}")
     casefile.write_case(folder / name, beats, result, GENERATOR,
                         figures=name == "workload")
     if name in HOLDS:
