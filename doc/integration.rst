@@ -148,7 +148,11 @@ coef_data    128   in    west (M4)    clk       490
 
 The inter-sample stream from motion compensation uses the pins of the
 following table. Its protocol is given in the interface document,
-section 4.
+section 4. Motion compensation must send the inter beats of every frame F
+without waiting for the core to accept a command after the frame-start
+command of frame F + 17, because the core holds a frame-start command back
+until a frame whose beats it never decodes has sent its inter_first beat,
+where two such frames share a number (interface document, section 4.2).
 
 ================= ===== ===== ================== ========= ===========
 Port              Width Dir   Edge (layer)       Clock     Budget (ps)

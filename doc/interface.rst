@@ -296,7 +296,8 @@ offered as soon as coef_ready allows.
 
 coef_ready is also low while CTRL.ENABLE is 0 (taking effect at the next
 command boundary is not guaranteed: it stops the stream at any beat) and
-while the core is in reset.
+while the core is in reset, and once two beats wait behind a frame-start
+command that the inter stream's frame alignment holds (section 4.2).
 
 4. Inter-sample stream
 ======================
@@ -332,14 +333,16 @@ Some beats are dropped without waiting for a frame to need them, however
 many frames pass before the next inter beat is needed:
 
 * every beat of a frame after its inter_first beat, once the core has moved
-  on from that frame to a later one, or when that inter_first beat was
-  itself dropped,
-* every beat of a frame that had an inter block command but that the core
-  never decodes (its frame-start command was rejected, or all its blocks
-  were), once a block of a later frame has reached the core's adder,
-* every beat of a frame that the core decoded without taking its
-  inter_first beat, once a block of a later frame has reached the core's
-  adder.
+  on from that frame to a later one or has finished it, or when that
+  inter_first beat was itself dropped,
+* every beat of a frame that had an inter block command but none of whose
+  inter blocks the core decodes (its frame-start command was rejected, or
+  all its inter blocks were rejected or given up), once a block of a later
+  frame has reached the core's adder or every frame with blocks before it
+  is finished.
+
+A frame is finished once every pixel beat of it has left the core and a
+frame-start command after it has been accepted.
 
 Until then such beats wait at the head of the stream, and the beats behind
 them wait too. The adder is the stage that adds prediction and residual,
@@ -349,12 +352,21 @@ of frames ahead of the frame at the adder.
 
 A frame whose frame-start command was rejected therefore has its inter
 beats dropped too, and so has every beat that its own frame did not
-consume, however many frames without a block follow it. The number of such
-a frame stays marked until one inter_first beat with that number has been
-dropped, or until the inter_first beat of one of the 8 frames after it is
-used. A frame with an inter block command must therefore send at least
-one inter beat, or the inter_first beat of a later frame with the same
-number is dropped.
+consume, however many frames without a block follow it and however many
+of them share its number. The number of a frame whose beats are never
+decoded stays marked until that frame's inter_first beat has been dropped,
+or until the inter_first beat of one of the 8 frames after it is used.
+While it is marked, the frame-start command that ends another such frame
+of the same number waits inside the core until the mark is gone, and
+coef_ready falls once the core's two-beat coefficient buffer behind it is
+full. That command is at the earliest the frame-start command of frame
+F + 17 for a frame F. Motion compensation must therefore send the inter
+beats of frame F without waiting for the core to accept any command after
+the frame-start command of frame F + 17. A frame with an inter block
+command must also send at least one inter beat, or the inter_first beat
+of a later frame with the same number is dropped, and the frame-start
+command that ends the next such frame of that number waits until the
+inter_first beat of one of the 8 frames after the first is used.
 
 A beat of a later frame (``(F - beat frame) mod 16`` in 9 to 15) at the head
 of the stream when frame F needs an inter beat is not taken, and the error

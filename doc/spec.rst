@@ -146,8 +146,6 @@ tk_have_left    1     left edge available (tile rule)
 tk_have_right   1     4x4 block with real above-right pixels
 tk_frame        4     frame number, for the inter buffer
 tk_new_frame    1     first token after a frame-start command
-tk_left_inter   1     with tk_new_frame, the last frame that had tokens had an
-                      inter block command
 =============== ===== ============================================================
 
 3.4 Inter beats to the adder
@@ -161,18 +159,28 @@ ib_ready        1     beat taken by the adder
 ib_data         32    four predicted pixels, top one in bits 7:0
 ib_fill         1     head beat of a later frame: predict 128, beat kept
 ib_frame        4     frame number that the adder needs (input)
-ib_frame_valid  1     a block is at the adder, so ib_frame names a frame
-                      being decoded (input)
 ib_new_frame    1     tk_new_frame of the block at the adder, in its first
                       cycle there (input)
-ib_left_inter   1     tk_left_inter of the block at the adder (input)
 =============== ===== ============================================
 
 ib_valid is also high while ib_fill is, and ib_data is then not used. The
-sequencer also gives the number of a frame that had an inter block command
-but put no block into the walk, on frame_close with frame_close_number one
-edge after the next frame-start command, and raises frame_issue one edge
-after it takes the first block of a frame (section 8.3).
+sequencer and the buffer also exchange the signals of the following table
+for the frames whose inter beats are never needed (section 8.3).
+
+=================== ===== ========================================================
+Signal              Width Meaning
+=================== ===== ========================================================
+frame_close         1     a frame had an inter block command but put no inter
+                          block into the walk, one edge after the next
+                          frame-start command
+frame_close_number  4     that frame's number
+frame_issue         1     the first block of a frame was taken, one edge later
+frames_drained      1     a frame-start command was taken after the last block
+                          issued, and the walk, the token register and the
+                          reconstruction units were empty at the last edge
+close_owed          16    numbers closed or waiting in the queue of closes, one
+                          edge late (output of the buffer)
+=================== ===== ========================================================
 
 3.5 Adder progress
 ------------------
@@ -408,7 +416,9 @@ Next command taken after frame start   h + 1 at the earliest
 ====================================== =====================================
 
 Entering the next superblock takes two cycles after the block that completes
-the current one, which the walk of that block always covers.
+the current one, which the walk of that block always covers. A frame-start
+command that would close a number the inter buffer still owes waits at the
+head until that number is released (section 8.3).
 
 7.4 Errors and counters
 -----------------------
@@ -650,40 +660,58 @@ token after a frame-start command carries tk_new_frame, which reaches the
 buffer as ib_new_frame in that block's first cycle at the adder, so a frame
 change is seen whatever the two frame numbers are.
 
-A closed number marks a frame behind the adder whose beats can never be
-consumed, so that its first beat, whenever it reaches the head, is dropped
-with the rest of its frame. Numbers are closed only when a block of a new
-frame reaches the adder (ib_new_frame), in two ways:
+A closed number marks a frame whose beats are never needed, so that its
+first beat, whenever it reaches the head, is dropped with the rest of its
+frame. Such a frame had an inter block command, taken or dropped, but put
+no inter block into the walk: a rejected frame, a frame whose inter blocks
+were all rejected or given up, and a frame with no block command at all.
+The sequencer reports it on frame_close at the next frame-start command.
+A block's position is always inside the frame, so every inter block in the
+walk has a present transform block, and a frame with an inter block in the
+walk always asks for and takes its own first beat.
 
-* for each frame that had an inter block command, taken or dropped, but
-  put no block into the walk (a rejected frame, a frame whose blocks were
-  all rejected, or one with no block command at all) since the last frame
-  with blocks,
-* for the frame with blocks that the adder leaves, when it had an inter
-  block command (tk_left_inter) and took no first beat.
+A number may be closed only once the adder has passed every frame before
+the closed one, because until then an earlier frame of the same number may
+still take its first beat. The sequencer can run any number of frames ahead
+of the adder, so its closes wait in the buffer. Those that arrive between
+two frame_issue pulses are gathered into one 16-bit entry of a queue, which
+takes one entry at each frame_issue and gives one up at each ib_new_frame,
+so that each entry is applied when the adder reaches the first frame with
+blocks after the closed frames. The first block of a frame lies at the
+origin of a tile inside the frame, so it always has a token, and the two
+counts stay in step. Only one block is in the walk at a time, and every
+block has at least three transform blocks (luma, U and V), while the token
+register and the predictor and adder queues hold at most four transform
+blocks behind the one at the adder. At most two frames with blocks
+therefore lie between the walk and the adder, so only the first two of the
+queue's 8 entries are ever used. In a cycle that closes a number at
+ib_new_frame nothing is offered, since a closed frame's first beat may be
+at the head.
 
-The sequencer can run any number of frames ahead of the adder, so its
-closes wait in the buffer. Those that arrive between two frame_issue
-pulses are gathered into one 16-bit entry of a queue, which takes one
-entry at each frame_issue and gives one up at each ib_new_frame, so that
-each entry is applied when the adder reaches the first frame with blocks
-after the closed frames. The first block of a frame lies at the origin of
-a tile inside the frame, so it always has a token, and the two counts stay
-in step. Only one block is in the walk at a time, and every block has at
-least three transform blocks (luma, U and V), while the token register and
-the predictor and adder queues hold at most four transform blocks behind
-the one at the adder. At most two frames with blocks therefore lie between
-the walk and the adder, so only the first two of the queue's 8 entries are
-ever used. In a cycle that
-closes a number nothing is offered, since a closed frame's first beat may
-be at the head.
+The waiting entry is also applied without a later frame. When the queue is
+empty and frames_drained is high, the frame at the adder is over and no
+block is left in the pipeline, so the entry applies at once, and the frame
+tag stops being live, since no block is left to take a beat of its frame.
+
+Each number stands for one closed frame at a time. close_owed flags every
+number that is closed or waiting in an entry, and the sequencer holds a
+frame-start command whose close would fall on a flagged number at the head
+of the coefficient buffer (cmd_ready low) until the flag falls. Two frames
+of one number lie 16 frame-start commands apart, so a flag that lags by a
+few edges is safe. The hold always ends without a later command: an entry
+in the queue applies when its frame's first block reaches the adder, the
+entry still being gathered applies once the pipeline has drained, and a
+closed frame's first beat then reaches the head and is dropped, since no
+beat ahead of it can wait for a block. A hold therefore waits only for the
+pipeline to drain and for motion compensation to send the closed frame's
+first beat.
 
 A number opens again when a first beat of that number leaves the head, and
 a first beat that is taken also opens the 8 numbers behind it, since no
 beat of an earlier frame can follow it in the stream. The second rule keeps
 a frame whose inter_first beat never came from closing its number for good.
-Every closed number belongs to a frame behind the adder, so the second rule
-never opens the number of a frame that comes after the one at the adder.
+A closed number belongs to a frame before the one whose first beat is next
+taken, so the second rule never opens the number of a later frame.
 Because a closed number is dropped at any distance from ib_frame, the beats
 of a frame that the core leaves unused are dropped however many frames
 without a block follow it.
@@ -709,15 +737,18 @@ verdicts of both entries ahead of the pick.
 The rules decide right as long as the frame numbers count up by one from
 one frame-start command to the next and motion compensation sends each
 inter_first beat no earlier than the lead rule of the interface document
-allows (section 4.2). They assume the following as well, and decide wrong otherwise:
+allows (section 4.2). They assume the following as well:
 
-* Each closed number stands for one frame. If a second frame closes the
-  same number before the first one's first beat has left the head, the
-  second frame's first beat is classed by its distance from ib_frame.
 * A frame that had an inter block command sends at least one inter beat.
   An inter block command whose transform blocks all lie outside the frame
-  sends none (interface document, section 4.1), and the next first beat of
-  that number, 16 or more frames later, is dropped.
+  sends none (interface document, section 4.1). Its number then stays
+  closed until a first beat of one of the 8 frames after it is taken, so
+  the next first beat of that number, 16 or more frames later, is dropped,
+  and a frame-start command that closes the number again waits for that
+  take.
+* Motion compensation sends the inter beats of a closed frame F without
+  waiting for the core to accept a command after the frame-start command
+  of frame F + 17, the first that can be held for F's first beat.
 
 9. Control port and crossings
 =============================
@@ -1820,12 +1851,14 @@ test=errors         frame_reject, beat_count,        every error bit, a rejected
                     commands, inter_lost,            9 to 15 frames ahead of an inter frame,
                     inter_stale, inter_surplus,      surplus inter beats sent alone 10 and 16
                     inter_unused, inter_idle,        frames after their own, the unused beats of
-                    inter_ahead, resets frame 0      a decoded frame 8 to 16 frames ahead of an
-                                                     inter frame, the same beats and a rejected
+                    inter_ahead, inter_alias,        a decoded frame 8 to 16 frames ahead of an
+                    resets frame 0                   inter frame, the same beats and a rejected
                                                      frame's 9 to 16 frames ahead across frames
                                                      with no block, a rejected frame closed 8 to
-                                                     15 frames ahead of the adder, and one closed
-                                                     between two frames queued behind it, then
+                                                     15 frames ahead of the adder, one closed
+                                                     between two frames queued behind it, and two
+                                                     or three rejected frames of one number in
+                                                     one run of frames with no block, then
                                                      injected beats (R8, R15)
 test=reset_core     resets                           core reset at both skews and in mid-block (R7,
                                                      R8, R9, R22)
@@ -1833,7 +1866,7 @@ test=reset_cfg      workload, frame 0                configuration reset with tr
                                                      a core reset (R7, R9)
 test=stalls +seed=7 back_to_back, frame 0;           random gaps on both sources and random
                     inter_unused, inter_idle,        pix_ready stalls (R6), the last beat
-                    inter_ahead                      held, idle inputs of the coefficient
+                    inter_ahead, inter_alias         held, idle inputs of the coefficient
                                                      stream
 test=control        workload, frames 0 and 1         registers, ENABLE, ERROR_CLEAR, counters
                                                      under traffic (R11), core resets with ENABLE
@@ -1848,10 +1881,10 @@ been read, and BUSY must be 1. The frame is then played twice more with the
 same coefficient gaps and neither inter gaps nor stalls, first with coef_cmd
 and coef_data at zero in the idle cycles and then with a command and random
 data there. coef_ready must be the same in every cycle of the two passes.
-inter_unused, inter_idle and inter_ahead are played last, with the gaps
-and stalls of the first pass, and the registers are read after inter_idle
-and after inter_ahead. The holds of inter_ahead (vp9_ipr test cases,
-section 1) apply on top of the inter gaps.
+inter_unused, inter_idle, inter_ahead and inter_alias are played last,
+with the gaps and stalls of the first pass, and the registers are read
+after each of the last three. The holds of inter_ahead and inter_alias
+(vp9_ipr test cases, section 1) apply on top of the inter gaps.
 
 test=workload plays stall_chain after the workload case. In its first frame,
 an intra 64x64 block of 4x4 transforms, pix_ready is low for 7 edges once
