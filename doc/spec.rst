@@ -2098,7 +2098,7 @@ before (section 3.4).
 
 The sign-off mutant check catches 27 of its 30 mutants over all modules and
 17 of its 20 in control logic, with five more proved equivalent by the tool
-(bench of commit 5f6e507 on the RTL of commit b70818c). Five of the six
+(bench and RTL of commit bee7152). Five of the six
 survivors are those of commits 702d9b1, 4058213 and f84e58c, and the sixth
 lies in the inter buffer's queue of closes (18 of 20 in control logic at
 commit 702d9b1 and in run r22 at commit ab473e2, 19 of 20 at commit
@@ -2150,8 +2150,8 @@ flag of close entry 5          keeps entry 5's flag (close_any) when the queue s
                                two entries are ever in use, so entries 2 to 7 and their flags
                                stay zero. The seventh round of inter_ahead fills two entries,
                                and a copy of the RTL whose flags never shift fails it in
-                               test=errors and test=stalls (pixel beat 1992: got 80808080,
-                               expected 50484244).
+                               test=errors (pixel beat 1992: got 80808080, expected
+                               50484244), while test=stalls passes on that copy.
 ============================== ===============================================================
 
 18.6 Four-state simulation
