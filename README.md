@@ -16,56 +16,58 @@ arm with their channel between them, the line SRAMs on the south edge, and
 the notch empty. The placement density of the same run at global route is
 in runs/img/place_r33.png.
 
-The block is **not signed off**. `make signoff` of commit cf3f25d, whose
-RTL is that of main (commit b70818c), ran from a clean checkout through GDS
-and a whole `signoff run`, and failed three items that signoff/pending did
-not list: setup at SS in func (-27.5 ps, u_xform/u_net8/s1_prow[218] into
-s2_ops[341], 18 endpoints, TNS -0.146 ns), hold at FF in func and shift
-(-1.8 ps, u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints)
-and the port-register skew at SS (56.5 ps against 47.15 ps, 84 of 249
-port registers over, the earliest u_inter_buf/p_data[8]). Only those three
-items of that run are known here. They are now listed in signoff/pending,
-with the rest of what is open.
+The block is **not signed off**, and the RTL of main (commit b6f98a9) is
+not yet the RTL of a finished layout. Run r36
+(runs/r36_inter_alias_route.rst) lays it out from an empty build folder
+with the flow of main; it has not yet passed detailed route, so no
+sign-off run has judged it. The last finished layout whose whole
+`signoff run` is recorded here is run r33 (runs/r33_revision_route.rst,
+commit b7306aa), which ended SIGNOFF FAIL with 21 checks passed:
+electrical (slew at SS, 10 pins over 0.32 ns by up to 4.7 ps), routing
+(one Corner_Spacing marker on M3), rebuilt (the views then committed were
+r30's) and record (runs/signoff.csv holds r20's figures). Its slack,
+clocks and rtl passed every item. The views in views/ are r33's. r36 is a
+whole run, so no ECO or metal change is kept for it.
 
-The flow has two changes for them since that commit:
+Commit b6f98a9 mends the frame alignment of the inter buffer. Two frames
+whose inter beats are never decoded and which share a frame number could
+be closed before the first one's inter_first beat had left, and the second
+frame's beats were then predicted from 128 or taken by a later frame of
+the same number. The sequencer now closes every frame with an inter block
+command and no inter block in the walk, the buffer holds one closed frame
+for each number, and a frame-start command that would close a number
+still owed waits until the owed frame's inter_first beat has been dropped
+(specification, section 8.3; interface, section 4.2). Motion compensation
+must therefore send a frame F's inter beats without waiting for the core
+to accept a command after the frame-start command of frame F + 17. The
+bench's case inter_alias covers it.
+
+`make signoff` of commit cf3f25d (the RTL of b70818c, before that mend)
+ran from a clean checkout through GDS and a whole `signoff run`, and
+failed three items that signoff/pending did not list: setup at SS in func
+(-27.5 ps, u_xform/u_net8/s1_prow[218] into s2_ops[341], 18 endpoints,
+TNS -0.146 ns), hold at FF in func and shift (-1.8 ps,
+u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints) and the
+port-register skew at SS (56.5 ps against 47.15 ps, 84 of 249 port
+registers over, the earliest u_inter_buf/p_data[8]). Only those three
+items of that run are known here. They are listed in signoff/pending,
+with the rest of what is open. The flow has two changes for them since
+that commit, which r36 carries:
 
 - Up to four BUFx2 cells go in ahead of the clock pin of a clock gate whose
   port registers lie more than 10 ps before the mean arrival
-  (CTS_GATE_DELAY_MAX = 4 in flow/cts.mk). The input gates of the inter
-  and coefficient buffers get two and one, which take their port registers
-  from -50.5 to -47.9 ps and -31.2 to +13.2 ps off the mean arrival to
-  -7.5 to -5.0 ps and -9.3 to +29.6 ps on the tree's placement estimate
-  (run r35). The coefficient buffer's delay also moves the launch of the
-  hold path above 23 ps later.
+  (CTS_GATE_DELAY_MAX = 4 in flow/cts.mk).
 - After detailed route and the slew swaps, cells on the paths of the last
   setup misses at SS take a faster Vt of the same cell and those of the
   last hold misses at FF a slower one (flow/timing_vt.tcl), each swap kept
   only if it gains and the other check keeps its margin. A Vt swap keeps
   outline and pins, so no wire changes.
 
-Run r35 (runs/r35_gate_delay_route.rst) lays out the RTL of main with
-both changes from an empty build folder. It reached global route with no
-overflow, -45.3 ps of setup at SS (net8's stage 2 operands, as in the run
-of cf3f25d, which routing then took to -27.5 ps) and +15.0 ps of hold on
-global-route parasitics. Its port registers lay from -9.3 to +30.6 ps off
-the mean arrival on the tree's estimate, none over 47.15 ps. Its detailed
-route was stopped in its second iteration, since it and the stage after it
-could not end within the working session, so the Vt swaps after route,
-the finish and the sign-off run were not run, and the three items are not
-yet judged on a layout with the changes.
-
-The last layout whose whole sign-off run is recorded here is run r33
-(runs/r33_revision_route.rst, commit b7306aa, the RTL before b70818c),
-which ended SIGNOFF FAIL with 21 checks passed: electrical (slew at SS,
-10 pins over 0.32 ns by up to 4.7 ps), routing (one Corner_Spacing marker
-on M3), rebuilt (the views then committed were r30's) and record
-(runs/signoff.csv holds r20's figures). Its slack, clocks and rtl passed
-every item. The views in views/ are r33's. Since then the inter buffer
-holds the sequencer's closes of frames without a block until the adder
-steps onto a later frame (commit b70818c; specification, section 8.3;
-interface, section 4.2), which the bench's case inter_ahead tests, and
-the drivers of nets within 10% of the slew limit take a faster Vt on the
-routed database (flow/slew_vt.tcl).
+Run r35 (runs/r35_gate_delay_route.rst) laid out the RTL of b70818c with
+both changes. On its global-route database the port registers lay within
+25 ps of the mean arrival and hold from the coefficient buffer's port
+registers was at least 15.0 ps at FF, while setup at SS stayed at
+-45.3 ps (net8's stage 2 operands).
 
 The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
 coefficient buffer's 4x4 admission counts the cycles in which the adder is
@@ -74,12 +76,13 @@ ERROR_CLEAR, the status handshake and CORE_RESET have no reset, so a reset
 of one domain leaves a level that the other domain holds (section 6). The
 inter buffer drops the beats of frames that it will never use, and those
 that their own frame did not consume, however many frames lie between,
-frames without a block included, and however far the command stream runs
-ahead (section 8.3). The bench has a test for each (test=workload and
-test=stalls with stalled traffic, test=control, test=reset_cfg, and
-test=errors with a rejected frame's stale beats, a decoded frame's
-unconsumed ones, also across frames with no block, and frames closed ahead
-of a waiting adder). What is open is listed below and in signoff/pending.
+frames without a block included, however many of them share a number, and
+however far the command stream runs ahead (section 8.3). The bench has a
+test for each (test=workload and test=stalls with stalled traffic,
+test=control, test=reset_cfg, and test=errors with a rejected frame's
+stale beats, a decoded frame's unconsumed ones, also across frames with no
+block, frames closed ahead of a waiting adder, and rejected frames that
+share a number). What is open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
@@ -90,27 +93,27 @@ runs/r33_revision_route.rst); those marked r30 from run r30 (commit
 f7183a4, runs/r30_revision_pass.rst), whose own checks have not been
 repeated on r33. r33 lays out the RTL before commit b70818c. Figures
 marked cf3f25d come from the `make signoff` of that commit, whose RTL is
-main's and whose flow had neither change above; of that run only its three
-failing items are known here. runs/signoff.csv still holds the recorded
-figures of r20. Bench figures come from the function run (`signoff run
---only lock,design,bench,coverage`) of commit 5f6e507 on the RTL of
-b70818c. SRAM timing and power rest on typical-only Liberty and are
-estimates.
+that of b70818c and whose flow had neither change above; of that run only
+its three failing items are known here. runs/signoff.csv still holds the
+recorded figures of r20. Bench figures come from the function run
+(`signoff run --only design,bench,coverage`, then mutants) of commit
+bee7152 on the RTL of main. SRAM timing and power rest on typical-only
+Liberty and are estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -27.5 ps at SS in func in the `make signoff` of commit cf3f25d (RTL of main), u_xform/u_net8/s1_prow[218] into s2_ops[341], 18 of 48,198 endpoints, TNS -0.146 ns; r33 (RTL before b70818c) had +3.3 ps | cf3f25d | open |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -27.5 ps at SS in func in the `make signoff` of commit cf3f25d (RTL of b70818c), u_xform/u_net8/s1_prow[218] into s2_ops[341], 18 of 48,198 endpoints, TNS -0.146 ns; r33 (RTL before b70818c) had +3.3 ps | cf3f25d | open |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | -1.8 ps at FF in func and shift in the `make signoff` of commit cf3f25d, u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints; r33 had +5.1 ps | cf3f25d | open |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
 | Skew at port registers, clock slew | <= 47 ps, 60 ps | port-register skew 56.5 ps at SS in the `make signoff` of commit cf3f25d, 84 of 249 port registers over, the earliest u_inter_buf/p_data[8] (375.0 ps against a mean of 431.5 ps); r33 passed every clocks item | cf3f25d | open |
 | Slew, capacitance, fanout | Liberty limits | electrical fails slew at SS in func and shift: 10 pins over 0.32 ns by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18] (RVT OA21x2 drivers in u_coef_buf); capacitance and fanout pass | r33 | open |
-| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | 5f6e507 | met |
-| Reconstruction loop | <= 4 cycles | 4 | 5f6e507 | met |
-| 32x32 block, inter | 256 cycles | 256 | 5f6e507 | met |
-| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | 5f6e507 | open |
-| Dependent 4x4 interval | 8 cycles | 8 | 5f6e507 | met |
-| Bench time | twelve runs under 40 s | 73 s of simulation as the bench check counts it, at commit 8c4ae66 on three cores of a nearly idle machine, 510 us of simulated time at 6 to 8 us a second; 39.6 s at commit f50e351 on the machine before, at about 12.6 us a second. The cases added since (inter_ahead) add under 1% of simulated time, so the miss is the slower machine | 8c4ae66 | open |
+| 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | bee7152 | met |
+| Reconstruction loop | <= 4 cycles | 4 | bee7152 | met |
+| 32x32 block, inter | 256 cycles | 256 | bee7152 | met |
+| 32x32 block, intra | 256 cycles, 260 after a block it depends on | 270 (DC; 265 in H), and 275 after a block it depends on (DC; 265 in H) | bee7152 | open |
+| Dependent 4x4 interval | 8 cycles | 8 | bee7152 | met |
+| Bench time | twelve runs under 40 s | 39.1 s of simulation in the function run of commit bee7152 as sign-off counts it, but 53 s and 49 s in two other bench runs of the same session while other runs shared the machine; 73 s at commit 8c4ae66 on the machine before last | bee7152 | open |
 | Stage balance of the engine | spread <= 141 ps | 574.9 ps routed in r30 with the flow's extraction, over every datapath register of the engine grouped by the stage that it ends (the transpose's column registers highest at +541.8 ps, the output into rs_data lowest at -33.1 ps; 203.9 ps over s0 to s12 alone) | r30 | open |
 | Cells | planned 150,000 logic cells at LANES = 8, ceiling 300,000 | 175,976 cells at synthesis as the flow counts them, 173,456 in the final database; size passes | r30 | met |
 | SLVT share | <= 35% of cells | 25.0% of 173,456 cells, final database | r30 | met |
@@ -130,14 +133,14 @@ estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table
-with 25 findings, the bit-exact reference model and its 23 generated test
+with 25 findings, the bit-exact reference model and its 24 generated test
 cases, the full RTL at LANES = 8, the top-level testbench (twelve runs),
-line and branch coverage (99.925% and 99.639% at commit aa82a42; the one
-branch of the inter buffer left out, a close in the same cycle as a
-frame's first block, cannot occur), the mutant check (27 of 30 and 17 of
-20 caught at commit 5f6e507; the survivors are described in section 18.5
-of the specification), the four-state run in Icarus Verilog (XCHECK PASS
-on the RTL of commit b70818c), constraints for func and shift, the scan
+line and branch coverage (99.925% and 99.729% at commit bee7152, with
+rtl/ipr_intra.sv lines 516 and 517 and two else branches of
+rtl/ipr_xform.sv, lines 634 and 640, not reached), the mutant check (27 of
+30 and 17 of 20 caught at commit bee7152; the survivors are described in
+section 18.5 of the specification), the four-state run in Icarus Verilog
+(XCHECK PASS on the RTL of commit b6f98a9), constraints for func and shift, the scan
 shift simulation, and the flow from synthesis to GDS with the L-shaped
 outline, macro and pin plan, power grid, scan swap, eight stitched chains
 reordered by clock arrival, a scan enable tree by location, setup, slew
@@ -154,7 +157,7 @@ Open, each listed in signoff/pending:
   DC). A block starts only when the previous intra block has issued its
   last beat, and then loads its left column one quad a cycle.
 - Setup, hold and port-register skew: the `make signoff` of commit
-  cf3f25d, on the RTL of main, missed setup at SS by 27.5 ps (net8's
+  cf3f25d, on the RTL of b70818c, missed setup at SS by 27.5 ps (net8's
   stage 1 into stage 2 operands), hold at FF by 1.8 ps (the coefficient
   buffer's port register p_data[74] into the transform's input register)
   and the port-register skew by 9.4 ps (56.5 ps, the registers behind the
