@@ -1456,6 +1456,24 @@ its three rip-up rounds; a probe with 30 rounds cleared them. A fanout
 limit of 40 for the slew repair cost 385 ps of setup (trial r18c) and is
 not set.
 
+After the setup repair, a register that still ends a setup miss at SS takes
+a later clock where the paths that it launches and its own hold allow it
+(flow/useful_skew.tcl). Up to two BUFx2 cells of the tree's LVT flavour go
+in ahead of its clock pin, one for each 15 ps of the miss, as long as the
+paths that it launches keep 20 ps of setup at SS and its input keeps
+15 ps of hold at FF, both counted at 15 ps a buffer. Port registers keep
+their clock for the port-register skew. The registers of one clock net
+that take the same number of buffers share them, placed at their centre,
+and the buffers join the dont-touch tree before the whole route below.
+On run r35's global-route database the misses ended in net8's stage-2
+operand registers, whose correction bits sum the rounding carries after
+the stage's trees, and whose launched paths had 38 ps or more to spare
+and hold 41 ps or more. There, in a probe, 29 buffers went in ahead of 25
+of the 34 misses, and an incremental global route took the worst setup at
+SS from -45.3 to -22.0 ps, where the pixel buffer's port registers behind
+pix_ready were then the worst, and the worst hold at FF from +15.0 to
+-1.2 ps before the hold repair that follows.
+
 A global route left with overflow still goes on to detailed routing, so
 that a pass reaches GDS, and the overflow is judged from its report.
 Detailed routing runs its

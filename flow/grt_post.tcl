@@ -54,6 +54,8 @@ if {$::env(GRT_SETUP_REPAIR)} {
 }
 ::grt_report "after slew and setup repair"
 
+source $::env(PROJECT_DIR)/flow/useful_skew.tcl
+
 # The incremental routes keep every other route as it was, and after the
 # repairs above they left a few tiles of the transpose region over
 # capacity (trial r18a; 13 tracks in four tiles in run r19, after three
