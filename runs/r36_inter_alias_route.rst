@@ -25,10 +25,13 @@ ib_left_inter, ib_frame_valid).
 Run r36 lays out that RTL with the flow of main, which carries the two
 flow changes of run r35 (the delay buffers ahead of early port-register
 gates, CTS_GATE_DELAY_MAX = 4, and the Vt swaps after route,
-flow/timing_vt.tcl), from an empty build folder: ``make place
-NUM_CORES=5``, ``make cts NUM_CORES=5`` and ``make global-route
-NUM_CORES=8``, on the machine of r35 (15 cores, 47 GiB, 18 GiB of swap).
-The detailed route of r35 and the function runs shared the machine.
+flow/timing_vt.tcl) and, from commit 1710bfe on, the useful skew after
+the setup repair at global route (flow/useful_skew.tcl). It ran from an
+empty build folder: ``make place NUM_CORES=5`` and ``make cts
+NUM_CORES=5`` at commit b6f98a9, and ``make global-route NUM_CORES=8`` at
+1710bfe, whose changes lie in that stage only, on the machine of r35
+(15 cores, 47 GiB, 18 GiB of swap). The detailed route of r35 and the
+function runs shared the machine.
 
 2. Function on the RTL
 ======================

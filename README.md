@@ -51,7 +51,7 @@ u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints) and the
 port-register skew at SS (56.5 ps against 47.15 ps, 84 of 249 port
 registers over, the earliest u_inter_buf/p_data[8]). Only those three
 items of that run are known here. They are listed in signoff/pending,
-with the rest of what is open. The flow has two changes for them since
+with the rest of what is open. The flow has three changes for them since
 that commit, which r36 carries:
 
 - Up to four BUFx2 cells go in ahead of the clock pin of a clock gate whose
@@ -62,6 +62,12 @@ that commit, which r36 carries:
   last hold misses at FF a slower one (flow/timing_vt.tcl), each swap kept
   only if it gains and the other check keeps its margin. A Vt swap keeps
   outline and pins, so no wire changes.
+- After the setup repair at global route, a register that still ends a
+  setup miss takes one or two BUFx2 ahead of its clock pin where the paths
+  that it launches keep 20 ps of setup and its input 15 ps of hold
+  (flow/useful_skew.tcl, specification section 13.5). In a probe on r35's
+  global-route database this took the worst setup from -45.3 to -22.0 ps,
+  the rest being the pixel buffer's port registers behind pix_ready.
 
 Run r35 (runs/r35_gate_delay_route.rst) laid out the RTL of b70818c with
 both changes. On its global-route database the port registers lay within
