@@ -1458,13 +1458,17 @@ not set.
 
 After the setup repair, a register that still ends a setup miss at SS takes
 a later clock where the paths that it launches and its own hold allow it
-(flow/useful_skew.tcl). Up to two BUFx2 cells of the tree's LVT flavour go
-in ahead of its clock pin, one for each 15 ps of the miss, as long as the
+(flow/useful_skew.tcl). Up to three BUFx2 cells of the tree's LVT flavour
+go in ahead of its clock pin, one for each 15 ps of the miss, as long as the
 paths that it launches keep 20 ps of setup at SS and its input keeps
 15 ps of hold at FF, both counted at 15 ps a buffer. Port registers keep
 their clock for the port-register skew. The registers of one clock net
-that take the same number of buffers share them, placed at their centre,
-and the buffers join the dont-touch tree before the whole route below.
+that take the same number of buffers share them, placed at their centre
+by the resizer's insert_buffer inside an incremental global route, and the
+buffers join the dont-touch tree before the whole route below. Cells made
+straight in the database left the estimator's record of changed nets
+stale, and the hold repair after the whole route then stopped with
+EST-0104 (run r36's first global route).
 On run r35's global-route database the misses ended in net8's stage-2
 operand registers, whose correction bits sum the rounding carries after
 the stage's trees, and whose launched paths had 38 ps or more to spare

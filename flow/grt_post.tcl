@@ -54,7 +54,12 @@ if {$::env(GRT_SETUP_REPAIR)} {
 }
 ::grt_report "after slew and setup repair"
 
+global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/useful_skew.tcl
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_useful_skew.rpt
+estimate_parasitics -global_routing
+::grt_report "after useful skew"
 
 # The incremental routes keep every other route as it was, and after the
 # repairs above they left a few tiles of the transpose region over

@@ -7,7 +7,7 @@
 # net8's s2_ops, where the launch branch of the tree is the slower one and
 # the data path is SLVT already). Those registers launch paths with 38 ps
 # or more to spare and take their data with 29 ps or more of hold. Such a
-# register gets its clock through up to two more buffers, which move slack
+# register gets its clock through up to three more buffers, which move slack
 # from the paths that it launches to the paths that it ends. Port
 # registers keep their clock for the port-register skew, and a register
 # whose launched paths or hold would keep less than the margins stays as
@@ -15,7 +15,7 @@
 
 set ::skew_cell        BUFx2_ASAP7_75t_L
 set ::skew_step        15.0
-set ::skew_max_steps   2
+set ::skew_max_steps   3
 set ::skew_setup_keep  20.0
 set ::skew_hold_keep   15.0
 set ::skew_max_ends    200
@@ -67,44 +67,30 @@ foreach miss $misses {
 }
 
 # One chain of buffers for each clock net and depth, at the centre of its
-# registers. The cells are made in the database, since insert_buffer
-# stopped on SIGFPE in the placer's legal-position search for a single
-# load in a probe on run r35's global-route database.
-set skew_master [[ord::get_db] findMaster $::skew_cell]
-if {$skew_master eq "NULL"} {
-    error "useful_skew.tcl: no cell $::skew_cell"
-}
+# registers. insert_buffer keeps the estimator's record of changed nets,
+# which cells made straight in the database skip: the hold repair after
+# the whole route then stopped with EST-0104 (run r36, and a probe on run
+# r35's global-route database). It needs the detailed placer set up by an
+# earlier detailed_placement in the session, or it stops on SIGFPE.
+set dbu [$block getDbUnitsPerMicron]
 set added 0
 dict for {key pins} $groups {
     lassign $key net_name steps
-    set sinks [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-    set centre_x [expr {$sum_x / [llength $sinks]}]
-    set centre_y [expr {$sum_y / [llength $sinks]}]
-    set source [[lindex $sinks 0] getNet]
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
     for {set step 0} {$step < $steps} {incr step} {
         set tag "useful_skew_$added"
-        set buffer [odb::dbInst_create $block $skew_master $tag]
-        set net [odb::dbNet_create $block ${tag}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        foreach sink $sinks {
-            $sink disconnect
-            $sink connect $net
-        }
-        $buffer setLocation $centre_x $centre_y
-        $buffer setPlacementStatus PLACED
-        set source $net
+        insert_buffer -buffer_cell $::skew_cell -load_pins $pins -location $location \
+            -buffer_name $tag -net_name ${tag}_net
         incr added
     }
-    puts [format "useful_skew.tcl: %d registers on %s behind %d buffers" [llength $sinks] $net_name $steps]
+    puts [format "useful_skew.tcl: %d registers on %s behind %d buffers" [llength $pins] $net_name $steps]
 }
 puts "useful_skew.tcl: $chosen of [llength $misses] setup misses take a later clock, $added buffers"
 

@@ -63,7 +63,7 @@ that commit, which r36 carries:
   only if it gains and the other check keeps its margin. A Vt swap keeps
   outline and pins, so no wire changes.
 - After the setup repair at global route, a register that still ends a
-  setup miss takes one or two BUFx2 ahead of its clock pin where the paths
+  setup miss takes up to three BUFx2 ahead of its clock pin where the paths
   that it launches keep 20 ps of setup and its input 15 ps of hold
   (flow/useful_skew.tcl, specification section 13.5). In a probe on r35's
   global-route database this took the worst setup from -45.3 to -22.0 ps,
