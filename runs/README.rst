@@ -55,7 +55,7 @@ r31  global route (26)        -29        -3.1       --           --       28,565
 r32  global route (27)        -10        -0.06      +13.3        0        28,654 (27)  176,641    --         r32
 r33  GDS, sign-off (28)       +3         0          +5.1         0        28,638 (28)  176,442    0          r33
 r34  global route (29)        -43        -0.53      +14.7        0        28,726 (29)  177,093    --         r34
-r35  global route (30)        -45        -0.38      +15.0        0        28,726 (30)  177,093    --         r35
+r35  GDS, part sign-off (30)  -24        -0.07      +0.8         0        28,726 (30)  177,093    0          r35
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -209,9 +209,10 @@ global-route parasitics; area and cells are the synthesis figures.
 
 (30) The RTL of commit b70818c with delay buffers ahead of early
 port-register clock gates and Vt swaps after detailed route (commits
-fe6e7fe to 3f8ed75), from an empty build folder. Timing is the global
-route's after its hold repair, on global-route parasitics; area and cells
-are the synthesis figures.
+fe6e7fe to 3f8ed75), from an empty build folder through GDS. Timing from
+``signoff run --only slack,clocks,electrical`` on the final database;
+the other sign-off checks were not run. DRC is the detailed router's
+marker count. Area and cells are the synthesis figures.
 
 
 2. Records
@@ -281,5 +282,8 @@ The records are kept beside this table, one file a run:
   its placed database
 - r35_gate_delay_route.rst: the causes of the setup, hold and
   port-register skew misses of the sign-off run of commit cf3f25d, and the
-  same RTL with delay buffers ahead of early port-register gates, from an
-  empty build folder to global route
+  same RTL with delay buffers ahead of early port-register gates and Vt
+  swaps after route, from an empty build folder through GDS, with the
+  slack, clocks and electrical checks of sign-off
+- r36_inter_alias_route.rst: the inter buffer's alias mend with the flow
+  of main and useful skew at global route, from an empty build folder

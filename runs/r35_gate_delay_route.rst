@@ -205,14 +205,53 @@ three port registers. The port registers then lay from -9.3 ps
 the mean arrival at SS on the placement estimate, none over 47.15 ps,
 where r34's lay from -50.5 to +30.8 ps with 37 over.
 
-5. Not run
-==========
+5. Detailed route, finish and sign-off items
+============================================
 
-The detailed route (``make route NUM_CORES=12``) was started on the
-global-route database and stopped in its second iteration, after 1 h 20
-min, since it and the stage after it could not end within the working
-session; its first iteration left 31,071 markers (r33: 47,595). The stage
-after it (slew swaps, the new Vt swaps and the tree's Vt check), finish,
-GDS, the hand-off views, the whole sign-off run and the own checks were
-not run on r35, so none of the three sign-off items is judged on it yet. They stay in signoff/pending with the
-figures of the sign-off run of cf3f25d.
+The detailed route was run again from the global-route database in a
+later session (``make route NUM_CORES=10``, worktree at commit b8f9f37,
+whose flow is that of 3f8ed75), while r36's placement, tree and global
+route and the function runs shared the machine. It converged in nine
+iterations with no marker after iteration 8, in 2 h 22 min, with a peak
+of 46.8 GB. The router's violations by iteration are given in the
+following table.
+
+========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Iteration 0       1       2       3       4       5       6       7       8
+========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+r35       46,891  6,615   4,234   181     19      6       1       1       0
+========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+On the extraction after route, the slew swaps took 2 scan-enable leaf
+buffers to LVT, with no pin left over the limit. The Vt swaps after route
+ran inside the flow for the first time: 15 cells in 15 tries, 8 of them
+on setup, which took s2_ops[341] from -43.8 to -24.0 ps, and 7 on hold at
+FF, where the worst endpoint stayed at +0.8 ps and 11 endpoints stayed
+under the 5 ps margin. The tree's Vt check found 2,194 buffers and
+inverters, none of them off LVT. ``make gds`` then wrote the final
+database and GDS.
+
+``signoff run signoff/vp9_ipr.toml --only slack,clocks,electrical`` on
+that database (the pending rows of b8f9f37) gave the figures of the
+following table against those of the sign-off run of cf3f25d, the same
+RTL without the two flow changes.
+
+=============================== ============================ ============================
+Item                            cf3f25d                      r35
+=============================== ============================ ============================
+Setup at SS, func               -27.5 ps, 18 endpoints,      -24.0 ps, 7 endpoints,
+                                TNS -0.146 ns                TNS -0.067 ns
+Hold at FF, func and shift      -1.8 ps, 4 endpoints         +0.8 ps
+Port-register skew at SS, clk   56.5 ps, 84 of 249 over      31.9 ps, 0 of 245 over
+Slew at SS                      not known                    pass, worst 0.263 ns
+Clock slew at TT                not known                    58.7 ps (at most 60)
+=============================== ============================ ============================
+
+The setup miss runs from u_xform/u_net8/s1_prow[309] into s2_ops[341], the
+same correction bit. The hold item's worst path is now a scan path,
+u_coef_buf/p_data[104] into u_xform/u_transpose/stg_value[1582]/SI. slack,
+clocks and electrical failed on their pending rows for hold, port-register
+skew and slew, under which nothing fails on r35, and slack on setup. The
+other checks (function, equivalence, crossings, routing, DRC, LVS, power,
+IR and the rest) were not run on r35, nor were the hand-off views and the
+own checks. r35 is not the RTL of main, which run r36 lays out.

@@ -70,10 +70,13 @@ that commit, which r36 carries:
   the rest being the pixel buffer's port registers behind pix_ready.
 
 Run r35 (runs/r35_gate_delay_route.rst) laid out the RTL of b70818c with
-both changes. On its global-route database the port registers lay within
-25 ps of the mean arrival and hold from the coefficient buffer's port
-registers was at least 15.0 ps at FF, while setup at SS stayed at
--45.3 ps (net8's stage 2 operands).
+the first two changes through GDS. `signoff run --only
+slack,clocks,electrical` on its final database passed hold at FF
+(+0.8 ps), the port-register skew (31.9 ps, none over) and slew, and
+missed setup at SS by 24.0 ps (7 endpoints, net8's stage 2 operands). The
+other sign-off checks were not run on r35. The pending rows of hold,
+port-register skew and slew are removed on that evidence, and the three
+items are judged on main's RTL once r36 is routed.
 
 The RTL holds the 4x4 bound after pixel stalls and inter gaps, since the
 coefficient buffer's 4x4 admission counts the cycles in which the adder is
@@ -108,12 +111,12 @@ Liberty and are estimates.
 
 | Target | Goal | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -27.5 ps at SS in func in the `make signoff` of commit cf3f25d (RTL of b70818c), u_xform/u_net8/s1_prow[218] into s2_ops[341], 18 of 48,198 endpoints, TNS -0.146 ns; r33 (RTL before b70818c) had +3.3 ps | cf3f25d | open |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | -1.8 ps at FF in func and shift in the `make signoff` of commit cf3f25d, u_coef_buf/p_data[74] into u_xform/ib_value[458], 4 endpoints; r33 had +5.1 ps | cf3f25d | open |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | -24.0 ps at SS in func on r35's final database (RTL of b70818c), u_xform/u_net8/s1_prow[309] into s2_ops[341], 7 endpoints, TNS -0.067 ns; -27.5 ps in the `make signoff` of cf3f25d; r36 (RTL of main, with useful skew) not yet routed | r35 | open |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +0.8 ps at FF in func and shift on r35's final database (RTL of b70818c), u_coef_buf/p_data[104] into u_xform/u_transpose/stg_value[1582]/SI; -1.8 ps in the `make signoff` of cf3f25d; not yet judged on main's RTL | r35 | met on r35 |
 | Config clock | 10 ns | cfg_clk setup slack +4.60 ns at SS after routing, extracted (cfg_addr[15] to u_cfg/cfg_rdata[13]) | r20 | met |
 | Port budgets (490, 360, 425 ps, 5 ns) | in the SDC, from the mean clock arrival | sdc and constrained pass in func and shift | r30 | met |
-| Skew at port registers, clock slew | <= 47 ps, 60 ps | port-register skew 56.5 ps at SS in the `make signoff` of commit cf3f25d, 84 of 249 port registers over, the earliest u_inter_buf/p_data[8] (375.0 ps against a mean of 431.5 ps); r33 passed every clocks item | cf3f25d | open |
-| Slew, capacitance, fanout | Liberty limits | electrical fails slew at SS in func and shift: 10 pins over 0.32 ns by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18] (RVT OA21x2 drivers in u_coef_buf); capacitance and fanout pass | r33 | open |
+| Skew at port registers, clock slew | <= 47 ps, 60 ps | port-register skew 31.9 ps at SS on r35's final database (RTL of b70818c), 0 of 245 over; clock slew 58.7 ps at TT; 56.5 ps with 84 over in the `make signoff` of cf3f25d; not yet judged on main's RTL | r35 | met on r35 |
+| Slew, capacitance, fanout | Liberty limits | slew and capacitance pass in func and shift on r35's final database (worst 0.263 ns against 0.32 ns at SS); r33 had 10 pins over by up to 4.7 ps; not yet judged on main's RTL | r35 | met on r35 |
 | 4x4 latency | <= 16 cycles | 14, the worst over every qualifying 4x4 block of the workload with pix_ready high and of stall_chain with pixel stalls and inter gaps (24 on the RTL of 3df49c3) | bee7152 | met |
 | Reconstruction loop | <= 4 cycles | 4 | bee7152 | met |
 | 32x32 block, inter | 256 cycles | 256 | bee7152 | met |
@@ -162,36 +165,32 @@ Open, each listed in signoff/pending:
   of the block before, in DC) and 260 after a block they depend on (275 in
   DC). A block starts only when the previous intra block has issued its
   last beat, and then loads its left column one quad a cycle.
-- Setup, hold and port-register skew: the `make signoff` of commit
-  cf3f25d, on the RTL of b70818c, missed setup at SS by 27.5 ps (net8's
-  stage 1 into stage 2 operands), hold at FF by 1.8 ps (the coefficient
-  buffer's port register p_data[74] into the transform's input register)
-  and the port-register skew by 9.4 ps (56.5 ps, the registers behind the
-  input gates of the inter and coefficient buffers). The flow's two
-  changes above are aimed at them; no finished layout has either yet
-  (runs/r35_gate_delay_route.rst). On r35's global-route database the
-  port registers lie within 25 ps of the mean and the coefficient
-  buffer's port registers have at least 15.0 ps of hold at FF, but the
-  setup miss is still there (-45.3 ps on global-route parasitics, where
-  the run of cf3f25d had -43.4 ps before routing took it to -27.5 ps).
-  Three mends were tried on r35's databases in probe sessions: the Vt
-  swaps (-40.6 ps; the data path is SLVT but for two cells), a second
-  setup repair after the last whole route (-38.3 ps), and a split of the
-  tree buffers that drive 11 or more leaves (which widened the arrival
-  spread and was dropped). What limits it is the tree: the launch branch
-  of the worst path passes a buffer with 13 loads and 47 fF, against 8
-  loads and 25 fF on its capture branch, which with the derates costs
-  the path about 42 ps, and the logic of stage 2: every failing endpoint
-  is a bit of a lane's correction field, which sums the rounding carries
-  of a 16-bit add over the 14 low bits of each carry-save pair after the
-  stage's trees.
-- Slew at SS: on r33's final database 10 pins lie over the 0.32 ns limit
-  by up to 4.7 ps, the loads of cmd_data[17] and cmd_data[18], which
-  u_coef_buf drives into u_seq with RVT OA21x2 cells. The flow's last slew
-  repair runs at global route, on its own estimates. The flow now swaps
-  the drivers of nets within 10% of the limit to a faster Vt on the routed
-  database (flow/slew_vt.tcl), which no finished layout has run yet. It
-  was tried on a copy of r34's tree database only. The repair stage on the routed
+- Setup at SS: r35's final database (RTL of b70818c) misses by 24.0 ps at
+  7 endpoints. The five in sign-off's report are correction bits of net8's
+  stage 2 lanes, which sum the
+  rounding carries of a 16-bit add over the 14 low bits of each carry-save
+  pair after the stage's trees. The launch branch of the tree is the
+  slower one there (a buffer with 13 loads and 47 fF against 8 loads and
+  25 fF, about 42 ps with the derates), and the data path is SLVT but for
+  two cells. The Vt swaps after route took r35 from -43.8 to -24.0 ps; a
+  second setup repair after the last whole route (-38.3 ps) and a split or
+  upsizing of the tree buffers were tried in probes and dropped. The
+  useful-skew step at global route is aimed at it, and r36 carries it;
+  on r36's first global route, which stopped in its hold repair, it read
+  -14.0 ps after the whole route (u_recon/u_intra/snoop_left, net8's
+  misses having been repaired there). The item stays open until r36's
+  sign-off run.
+- Hold, port-register skew and slew: passed on r35's final database
+  (above); not yet judged on main's RTL.
+- The pixel buffer's port registers behind pix_ready were -22.0 ps on
+  r35's global-route database, where the input's path runs through four
+  hold buffers and a chain of seven BUFx6f slew buffers, one behind the
+  other, each driving nine loads (about 220 ps). On r35's final database
+  it is not among the misses in sign-off's report at SS and leads setup
+  at TT and FF (+147 ps and +221 ps). Useful skew leaves port registers
+  alone, so this path is the one to watch on r36.
+- The slew swaps on the routed database (flow/slew_vt.tcl) took two
+  drivers to LVT on r35, which then passed slew. The repair stage on the routed
   database (`ROUTED_REPAIR=1`) stays off: on a copy of r30's final
   database its detailed route stopped once on signal 6 in
   GuideProcessor::coverPins and once on a 24 GiB memory cap
