@@ -48,3 +48,71 @@ latency 14.
 
 The new case inter_alias fails on the RTL of b8f9f37 (pixel beat 24: got
 80808080, expected b7b4adac) and passes on b6f98a9.
+
+3. Synthesis, placement and tree
+================================
+
+Synthesis gave 177,873 cells and 28,819 um2 (r35: 177,093 cells). The
+stage times are given in the following table.
+
+============================== ==================== ==========
+Stage                          Threads              Time
+============================== ==================== ==========
+Synthesis                      1                    6 min 42 s
+Floorplan and placement        5                    about 14 min
+Clock tree and its repair      5                    25 min 45 s
+============================== ==================== ==========
+
+The tree's hook put one BUFx2 ahead of each of the two input gates
+(u_coef_buf/u_icg_pin from -22.0 to +0.4 ps off the mean, u_inter_buf/u_icg_pin
+from -18.2 to +4.8 ps), and the port registers then lay from -17.3 to
++31.9 ps off the mean arrival on the placement estimate, none over
+47.15 ps. After the tree's repair setup at SS was -60.6 ps (TNS
+-11.77 ns, 754 endpoints, the worst u_xform/u_net16/g_half[0].s2_ops[408])
+with 4,562 hold buffers (r35: -63.9 ps, -13.29 ns, 5,080).
+
+4. Global route
+===============
+
+The first global route at commit 1710bfe ran the useful-skew step with
+cells made straight in the database, and its hold repair after the whole
+route then stopped with ``[ERROR EST-0104] inconsistent parasitics
+state``, since those cells bypass the estimator's record of changed
+nets. The step was changed to insert_buffer inside an incremental route
+(commit e19fd94, tried first in a probe on r35's global-route database),
+and the stage was run again from the tree's database. The figures after
+each step are given in the following table, at SS on global-route
+parasitics, with hold at FF.
+
+============================================ ============ ============
+Figure                                       r35          r36
+============================================ ============ ============
+First route                                  -100.7 ps    -133.8 ps
+After slew and setup repair                  -21.1 ps     -49.5 ps
+After useful skew (incremental route)        --           -2.7 ps
+Final WNS, after the whole route             -45.3 ps     -5.8 ps
+Final TNS                                    -0.38 ns     -0.05 ns
+Worst hold after hold repair                 +15.0 ps     +12.0 ps
+Overflow                                     0            0
+============================================ ============ ============
+
+The slew repair resized 487 cells and added 1,052 buffers on 529 nets. The
+setup repair added 404 buffers, resized 2,008 cells (1,548 by Vt), swapped
+pins on 155 and cloned 19, and stopped with RSZ-0062 at -49.5 ps. Its last
+misses were not net8's this time but u_recon/u_intra/snoop_left
+(-49.5 ps) and 21 registers of the adder's queues (pred_spare, pred_word,
+job_head, at -9.1 ps or better). The useful-skew step gave 19 of the 22 a
+later clock with 11 BUFx2, three of them ahead of snoop_left, whose
+launched paths had 272.8 ps and whose hold had 62.8 ps to spare. Three
+registers with too little hold for one buffer (19.1 to 26.8 ps) kept
+their clock. The whole route with 30 rip-up rounds left no overflow,
+28.6% of the tracks used and M2 and M3 the fullest at 54.5% and 56.7%,
+and read -5.8 ps. The hold repair then took the worst hold from -10.9 to
++12.0 ps. The stage took 43 min 12 s. The placement density of the
+global-route database is shown in runs/img/place_r36.png, written by
+scripts/layout_image.tcl.
+
+5. Detailed route
+=================
+
+``make route NUM_CORES=13`` was started on the global-route database.

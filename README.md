@@ -19,7 +19,9 @@ in runs/img/place_r33.png.
 The block is **not signed off**, and the RTL of main (commit b6f98a9) is
 not yet the RTL of a finished layout. Run r36
 (runs/r36_inter_alias_route.rst) lays it out from an empty build folder
-with the flow of main; it has not yet passed detailed route, so no
+with the flow of main. It reached global route with no overflow, -5.8 ps
+of setup at SS and +12.0 ps of hold on global-route parasitics
+(runs/img/place_r36.png), and has not yet passed detailed route, so no
 sign-off run has judged it. The last finished layout whose whole
 `signoff run` is recorded here is run r33 (runs/r33_revision_route.rst,
 commit b7306aa), which ended SIGNOFF FAIL with 21 checks passed:
@@ -175,11 +177,12 @@ Open, each listed in signoff/pending:
   two cells. The Vt swaps after route took r35 from -43.8 to -24.0 ps; a
   second setup repair after the last whole route (-38.3 ps) and a split or
   upsizing of the tree buffers were tried in probes and dropped. The
-  useful-skew step at global route is aimed at it, and r36 carries it;
-  on r36's first global route, which stopped in its hold repair, it read
-  -14.0 ps after the whole route (u_recon/u_intra/snoop_left, net8's
-  misses having been repaired there). The item stays open until r36's
-  sign-off run.
+  useful-skew step at global route is aimed at it, and r36 carries it:
+  r36's global route ended at -5.8 ps (TNS -0.05 ns) with +12.0 ps of
+  hold and no overflow, against r35's -45.3 ps there. Its setup repair
+  had left u_recon/u_intra/snoop_left at -49.5 ps and net8's misses
+  repaired, and the step gave 19 of its 22 misses a later clock. The item
+  stays open until r36's sign-off run.
 - Hold, port-register skew and slew: passed on r35's final database
   (above); not yet judged on main's RTL.
 - The pixel buffer's port registers behind pix_ready were -22.0 ps on
