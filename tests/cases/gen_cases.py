@@ -1297,16 +1297,19 @@ def holds_inter_alias(beats, result):
 
         # The bench paces only frames after the first 8 of a case by the lead
         # rule, so a hold on an earlier frame must keep the rule itself. No
-        # hold may wait for a command of a frame 16 or more frames on, since
-        # the core may keep that command until the held frame's first beat
-        # has been dropped.
+        # hold of frame F may wait for a command after the frame start of
+        # F + 17, nor for a pixel beat of F + 17 or later, since the core may
+        # keep that frame start until F's first beat has been dropped.
         for frame, kind, release in holds:
             paced = frame > core.InterSource.LEAD
             if not paced and (kind != HOLD_PIXEL or release < lead_pixel(beats, result, frame)):
                 raise AssertionError(f"inter_alias: the hold of frame {frame} breaks the lead rule")
-            if release_frame(beats, result, kind, release) - frame >= 16:
-                raise AssertionError(f"inter_alias: the hold of frame {frame} waits for a "
-                                     f"frame 16 or more frames on")
+            after = release_frame(beats, result, kind, release) - frame
+            late_command = (kind == HOLD_COEF and after >= 17
+                            and release > beats.frames[frame + 17][0])
+            if late_command or after > 17 or (kind == HOLD_PIXEL and after == 17):
+                raise AssertionError(f"inter_alias: the hold of frame {frame} waits past "
+                                     f"the frame start of frame {frame} + 17")
             words.append(kind << 40 | release << 20 | beats.frames[frame][1])
     return words
 
