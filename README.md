@@ -215,14 +215,15 @@ Open, each listed in signoff/pending:
 - The unit testbench tb/unit/recon_tb.sv is wired to the new ports of the
   inter buffer and the adder and passes Verilator's lint, but was not run.
   No make target or check runs the unit benches.
-- Run time: on the machine of r35, `make place`, `make cts` and `make
-  global-route` from an empty build folder took 3 h 0 min (synthesis
-  9 min 39 s, floorplan and placement 19 min, the tree 41 min at 7
-  threads, global route 1 h 46 min at 8); on r34's machine the same took
-  3 h 59 min. r33's detailed route took 2 h 8 min at 12 threads and its
-  finish and GDS 8 min, so a `make signoff` from an empty folder takes
-  about 5.5 h to GDS, and its hand-off views, whole `signoff run` and own
-  checks about an hour more, more than most of one working session.
+- Run time: on the machine of r35, r36's `make place`, `make cts` and
+  `make global-route` from an empty build folder took about 1 h 30 min
+  (synthesis 6 min 42 s, floorplan and placement about 15 min at 5
+  threads, the tree 25 min 45 s at 5, global route 43 min at 8), where
+  r35's took 3 h 0 min with probe sessions beside them. r35's detailed
+  route took 2 h 22 min at 10 threads, and its stage after route, finish
+  and GDS about 20 min, so a `make signoff` from an empty folder takes
+  about 4.5 h to GDS, and its hand-off views, whole `signoff run` and own
+  checks about an hour more, most of one working session.
 - The lock comment calls `cells` (300,000) a ceiling, twice the planned
   150,000, while the size check reads it as the planned size and bounds
   the count at 1.5 times it (450,000). The check passes either way.
