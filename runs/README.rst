@@ -56,7 +56,7 @@ r32  global route (27)        -10        -0.06      +13.3        0        28,654
 r33  GDS, sign-off (28)       +3         0          +5.1         0        28,638 (28)  176,442    0          r33
 r34  global route (29)        -43        -0.53      +14.7        0        28,726 (29)  177,093    --         r34
 r35  GDS, part sign-off (30)  -24        -0.07      +0.8         0        28,726 (30)  177,093    0          r35
-r36  global route (31)        -6         -0.05      +12.0        0        28,819 (31)  177,873    --         r36
+r36  detailed route (31)      -6         -0.05      +12.0        0        28,819 (31)  177,873    0          r36
 ==== ======================== ========== ========== ============ ======== ============ ========== ========== =======
 
 (1) Hold after repair at every endpoint but the SI pins of the scan chains,
@@ -217,8 +217,9 @@ marker count. Area and cells are the synthesis figures.
 
 (31) The RTL of commit b6f98a9 (the inter buffer's alias mend) with the
 flow of commit e19fd94, useful skew at global route included, from an
-empty build folder. Timing is the global route's after its hold repair,
-on global-route parasitics; area and cells are the synthesis figures.
+empty build folder through detailed route. Timing is the global route's
+after its hold repair, on global-route parasitics; DRC is the detailed
+router's marker count; area and cells are the synthesis figures.
 
 
 2. Records

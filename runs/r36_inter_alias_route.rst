@@ -115,4 +115,22 @@ scripts/layout_image.tcl.
 5. Detailed route
 =================
 
-``make route NUM_CORES=13`` was started on the global-route database.
+``make route NUM_CORES=13`` on the global-route database converged in
+eight iterations, with no marker after iteration 7, in 2 h 3 min and a
+peak of 48.9 GB (swap included). The router's violations by iteration are
+given in the following table.
+
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Iteration 0       1       2       3       4       5       6       7
+========= ======= ======= ======= ======= ======= ======= ======= =======
+r36       47,007  6,674   4,563   239     66      16      16      0
+r35       46,891  6,615   4,234   181     19      6       1       1
+========= ======= ======= ======= ======= ======= ======= ======= =======
+
+On the extraction after route, no net was within 10% of the slew limit,
+so the slew swaps changed nothing. The Vt swaps after route were running
+when the working session ended, and the run was stopped there. The routed
+and filled databases (5_2_route.odb, 5_3_fillcell.odb) and the extraction
+are kept in the build folder, so the next ``make route`` starts at the Vt
+swaps; finish, GDS, the views, the whole sign-off run and the own checks
+are still to run on r36.

@@ -21,8 +21,9 @@ not yet the RTL of a finished layout. Run r36
 (runs/r36_inter_alias_route.rst) lays it out from an empty build folder
 with the flow of main. It reached global route with no overflow, -5.8 ps
 of setup at SS and +12.0 ps of hold on global-route parasitics
-(runs/img/place_r36.png), and has not yet passed detailed route, so no
-sign-off run has judged it. The last finished layout whose whole
+(runs/img/place_r36.png), and its detailed route converged with no
+marker. The Vt swaps after route, finish, GDS and the sign-off run have
+not run on it yet, so no sign-off run has judged it. The last finished layout whose whole
 `signoff run` is recorded here is run r33 (runs/r33_revision_route.rst,
 commit b7306aa), which ended SIGNOFF FAIL with 21 checks passed:
 electrical (slew at SS, 10 pins over 0.32 ns by up to 4.7 ps), routing
