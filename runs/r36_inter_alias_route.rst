@@ -128,8 +128,12 @@ r35       46,891  6,615   4,234   181     19      6       1       1
 ========= ======= ======= ======= ======= ======= ======= ======= =======
 
 On the extraction after route, no net was within 10% of the slew limit,
-so the slew swaps changed nothing. The Vt swaps after route were running
-when the working session ended, and the run was stopped there. The routed
+so the slew swaps changed nothing. The Vt swaps after route read a worst
+setup of -0.9 ps at SS (u_recon/u_recon/read_data[51]) and a worst hold of
+-3.0 ps at FF (u_xform/pl_beat[115]) on the flow's extraction before any
+swap. Three setup swaps left no setup endpoint under the 5 ps margin, and
+the hold swaps were running when the working session ended, so the run
+was stopped there. These are the flow's figures, not sign-off's. The routed
 and filled databases (5_2_route.odb, 5_3_fillcell.odb) and the extraction
 are kept in the build folder, so the next ``make route`` starts at the Vt
 swaps; finish, GDS, the views, the whole sign-off run and the own checks
